@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had no part in it and worked
+concrete cases through it. Each row gives the failing case they showed, its
+severity, the fix now in the specification (or the reason for none) and the
+bench run or flow run that covers it. Bench runs are named by their plusargs
+(``+test=NAME``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - List 1 fraction 12/16 with a sub-pel result of +6/16 needs rows Y+1
+       and Y+2 in every cost row, but the first cost read is issued before
+       the divider has its result. The same happens upwards for fraction 0
+       and -3/16, and sideways when the carry is -1 at a word boundary.
+     - serious
+     - The carry can only go one way for a given initial fraction, so the
+       cost pass reads the 18 rows that cover both outcomes into a
+       three-row buffer and picks the pair at vertical interpolation. It
+       reads from one sample left of the refined column.
+     - ``+test=subpel`` (fractions 0, 3, 8, 12, 15 with sub-pel results of
+       both signs and ±8, every result against the model)
+   * - R2
+     - A block packet and its first candidate arrive in the acceptance
+       window, when the single-port block queue is free only every other
+       cycle. The candidate is accepted late and the interval exceeds 64.
+     - serious
+     - A four-beat write buffer in front of the block queue takes block
+       beats at full rate and writes them in free cycles.
+     - ``+test=workload`` with blocks of 1, 2 and 8 candidates,
+       ``FIGURE candidate_cycles``
+   * - R3
+     - A reset asserted while a port is busy lets three more transfers
+       complete, which are then lost.
+     - serious
+     - Superseded by case 1 of the second review. The ports are gated by
+       the synchronized reset, so a transfer can complete only at the first
+       two edges after the input falls, and is discarded with the rest of
+       the domain's state. The specification states this window.
+     - ``+test=reset_core``, ``+test=reset_fill``
+   * - R4
+     - With ``res_ready`` low and one free result place, a candidate that
+       starts while another is still in flight finds the result FIFO full.
+     - serious
+     - A credit is taken when a candidate starts and returned when its
+       result leaves the FIFO.
+     - ``+test=backpressure``
+   * - R5
+     - A load of the wrong length either hangs the block or shifts every
+       later load.
+     - serious
+     - A load ends at ``fill_tlast`` or its 512th beat. An overlong load's
+       extra beats are dropped up to the next ``fill_tlast``. A bad load
+       still hands the window over, and candidates on it return invalid.
+     - ``+test=swap`` (short load, long load, ``fill_tdest`` change in
+       mid-load, each followed by a good load)
+   * - R6
+     - Sixteen banks of 8.36 um with 8 um channels make 197.8 um, which a
+       192 um wide core cannot hold.
+     - serious
+     - Channels kept free of cells and only about 5 um wide, with M5 to M7
+       routed over the banks. The fit is checked when the outline is set,
+       with the list 1 window moving to the south edge as the fallback.
+     - floorplan check in CI, first global route
+   * - R7
+     - Scaling the delay tables slows early paths too, so some setup and
+       hold checks become looser than stock SS with OCV.
+     - serious
+     - At ``SS_aged`` the early cell derate is 0.95/1.04, so early delays
+       equal stock with OCV and late ones are 1.092 times stock.
+     - the aged-view arc check, shown once to fail on an unscaled library
+   * - R8
+     - A configuration packet held until earlier candidates finished cost
+       about 12 idle cycles.
+     - minor
+     - The rate term and the enables travel with each candidate from its
+       acceptance.
+     - ``+test=config``
+   * - R9
+     - The bounds check covered list 1 only, so a list 0 block needing row
+       66 wrapped to row 0 and returned valid.
+     - minor
+     - Both lists are checked, and an outside candidate returns invalid.
+     - ``+test=edges``
+   * - R10
+     - A register behind a clock gate whose enable is cleared by reset never
+       sees its reset.
+     - minor
+     - The clock-gate wrapper ORs the reset into the enable.
+     - four-state reset check, gate simulation from random start states
+   * - R11
+     - Bank clock pins at the closed end of a 35 um channel see about 59 ps
+       of slew.
+     - minor
+     - A strip of full-width rows between the banks and the north edge holds
+       the banks' clock leaf buffers and the fill registers.
+     - clock slew check at every clock pin
+   * - R12
+     - An interval averaged over window swaps misses 64.
+     - minor
+     - The interval is defined in steady state between swaps, and the swap
+       stall is stated.
+     - ``+test=workload``; ``+test=swap`` prints the stall
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An asynchronously asserted reset reaches ordinary flops, clock-gate
+       enables and port gates at slightly different times. A fill reset just
+       before an edge clears the list select but not the write valid, and
+       the next write lands in the list 0 window that stays in use.
+     - serious
+     - Assertion and release are both synchronized by two flops, and every
+       register, enable and port gate takes the synchronized reset as a
+       timed path. The minimum reset length includes the extra cycles.
+     - ``+test=reset_fill``, ``+test=reset_core``, the constraints' reset
+       paths (timed as ordinary synchronous paths)
+   * - S2
+     - A reset just after a load's last beat either keeps or loses the load,
+       and the ports cannot tell which.
+     - serious
+     - Each reset is crossed into the other domain, and either one
+       discards both windows once reads in flight end. Both windows are then
+       reloaded.
+     - ``+test=reset_handover``
+   * - S3
+     - The horizontal sub-pel offset is needed at horizontal interpolation,
+       two cycles before the divider delivers it, and the interval has no
+       slack.
+     - serious
+     - The cost pass has its own list 1 interpolation lanes behind a sample
+       delay, with the list 0 prediction delayed to match.
+     - ``+test=subpel``, ``FIGURE latency_cycles``
+   * - S4
+     - A prefetched list 0 load blocks the single fill stream while the next
+       header releases only list 1, and the block hangs.
+     - serious
+     - Loads must arrive in the order in which headers release the
+       windows. The specification states the rule and the testbench checks
+       its own stimulus against it.
+     - ``+test=swap``
+   * - S5
+     - No rule said when a block queue slot may be rewritten, so a new block
+       could replace originals still being read.
+     - serious
+     - The header names its slot, and a slot may be rewritten only after the
+       result of its block's last candidate has been received.
+     - ``+test=workload`` (slot use checked by the bench)

@@ -1,0 +1,133 @@
+Cervera-ME specification
+========================
+
+Cervera-ME repeats the decoder's bilateral refinement of list 1 for every
+motion candidate that mode decision tries in the mode that codes an MVD on
+list 0 only. For each candidate it predicts list 0 at the coded position,
+searches list 1 over 25 integer offsets on alternate rows, adds a parametric
+sub-pel step, and scores the bi-prediction against the original block as SAD
+plus lambda times the MVD rate. It returns one result per candidate and the
+best candidate of each block. The port-level behaviour is defined in the
+interface page. This page explains how the block is built to do that at
+1.35 GHz, and derives its sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Instance
+     - Contents
+   * - job port
+     - ``u_job``
+     - packet parser, configuration registers and rate table, block beats
+       into the block queue's write buffer, candidate descriptors with their
+       rate term, the acceptance rule behind ``job_ready``
+   * - sequencer
+     - ``u_seq``
+     - candidate start, window bounds and status, swap handling, credits
+   * - search engine
+     - ``u_engine``
+     - read address generation and bank rotation for both windows,
+       alignment crossbars, interpolation lanes, bilateral SAD array,
+       minimum, error-surface step, cost pass
+   * - block queue
+     - ``u_queue``
+     - four-beat write buffer and the ``fakeram7_64x256`` macro, 8 slots of
+       8 words
+   * - result
+     - ``u_result``
+     - cost with rate term and saturation, best per block, result FIFO and
+       the ``res_`` port
+   * - windows
+     - ``u_win0``, ``u_win1``
+     - eight ``fakeregfile_128x64`` banks each, written on ``fill_clk`` and
+       read on ``core_clk``
+   * - fill port and owner
+     - ``u_fill``, ``u_owner``
+     - AXI4-Stream load handling on ``fill_clk``, and the ownership
+       handshake of both windows on the core side
+
+SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers (``cme_sram_window_bank``, ``cme_sram_block_queue``,
+``cme_clock_gate``, ``cme_reset_sync``, ``cme_sync_level``).
+
+Schedule
+--------
+
+A candidate takes 64 issue slots of the engine. Slots 0 to 39 are the search
+row steps, in vertical-offset order (``dy`` from -2 to 2, then the even rows
+0 to 14). Each step reads two rows of both windows once and scores five
+horizontal offsets, so 20 of the 25 costs are settled before the last eight
+steps. Slots 40 to 47 leave room for the last sums, the minimum and the
+error-surface step. Slots 48 to 63 are the cost pass over all 16 rows.
+
+The latency budget, from the handshake of the candidate beat to
+``res_valid``, is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - wait in the job port (acceptance window)
+     - at most 14
+   * - start to the engine's result
+     - at most 76
+   * - cost, best and result FIFO
+     - at most 6
+   * - total (limit 96)
+     - at most 96
+
+A window read cycle carries the 218 ps access of the bank (250 ps with the
+aged and typical-only derates) and the bank rotation. The next cycle selects
+the samples of each lane (an 8-to-1 choice). The word layout puts any four
+consecutive words of row ``y`` and the same words of row ``y+1`` in eight
+different banks, so one read returns the two rows that vertical
+interpolation needs.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (740 ps) runs everything but the write side of the windows,
+which runs on ``fill_clk`` (1250 ps). The two are asynchronous. Signals cross
+only through two-flop level synchronizers (``core_owns`` toward the fill side,
+``fill_loaded`` toward the core) and as data held stable under a synchronized
+level (the bad-load bits), and each crossing is bounded by a maximum delay of
+one core period in the constraints.
+
+Each reset is synchronized on both clocks. Assertion is synchronized too, so
+every register, clock-gate enable and port gate sees the reset at the same
+edge as an ordinary timed path. The clock-gate wrapper ORs the reset into the
+enable, so a gated register still sees its reset. The minimum reset length of
+16 core cycles and 8 fill cycles covers two synchronizer stages on each clock,
+one cycle of uncertainty on each, and the clearing of the ownership levels,
+which must have reached the far side before it leaves reset.
+
+Test
+----
+
+Every register except the four reset synchronizers' flops is a scan flop, in
+16 chains that stay inside one clock domain (chains 0 to 14 on ``core_clk``,
+chain 15 on ``fill_clk``). Clock gates take ``scan_en`` as their test enable.
+The memory enables are gated with ``scan_en``, so shifting never writes or
+reads a memory. The ``shift`` mode runs both clocks at 200 MHz with
+``scan_en`` held at 1, and ``func`` holds it at 0.
+
+The aged view
+-------------
+
+The slow corner ``SS_aged`` is derived at build time from the kit's SS
+libraries. Every cell's delay tables are scaled by 1.04 for end-of-life aging,
+the transition and constraint tables are left alone, every pin's
+``max_transition`` becomes the smaller of the kit's value and 120 ps, and
+every ``max_capacitance`` is cut to 0.8 of the kit's. The two macros' views,
+which are typical only, get the same 4% on top of the 10% derate that the
+constraints give a typical-only view. The constraints add 5% OCV, early and
+late, on cells and nets. At ``SS_aged`` the early cell derate is 0.95/1.04
+(0.913), so that early delays equal stock SS with OCV and late delays are 1.092
+times stock: the view only tightens. Hold is judged at ``FF`` with the stock
+libraries.

@@ -1,0 +1,41 @@
+# Sign-off configuration of Cervera-ME, one flat level
+include = "signoff/cervera_me.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/cervera_me.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# aged slow view, built by scripts/aged_view.tcl
+[[corner]]
+name = "SS_aged"
+lib = ["build/views/SS_aged/asap7sc7p5t_*.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cervera_me.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cervera_me.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lib = { SS_aged = "build/views/SS_aged/fakeregfile_128x64.lib" }
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lib = { SS_aged = "build/views/SS_aged/fakeram7_64x256.lib" }
+model = ["sim/models/fakeram7_64x256.sv"]
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
