@@ -23,6 +23,9 @@ package cme_pkg;
   localparam int COST_STEPS = 16;
   localparam int ACCEPT_WINDOW = 14;
 
+  // engine start to its done pulse
+  localparam int DONE_LATENCY = 73;
+
   // job packet types
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
   localparam logic [3:0] TYPE_BLOCK = 4'd2;
