@@ -1,0 +1,73 @@
+{
+  "top": "cervera_me",
+  "files": [
+    "rtl/cme_pkg.sv",
+    "rtl/cervera_me.sv",
+    "rtl/cme_block_queue.sv",
+    "rtl/cme_clock_gate.sv",
+    "rtl/cme_fill_port.sv",
+    "rtl/cme_job_port.sv",
+    "rtl/cme_reset_sync.sv",
+    "rtl/cme_result.sv",
+    "rtl/cme_search_engine.sv",
+    "rtl/cme_sequencer.sv",
+    "rtl/cme_sram_block_queue.sv",
+    "rtl/cme_sram_window_bank.sv",
+    "rtl/cme_sync_level.sv",
+    "rtl/cme_window.sv",
+    "rtl/cme_window_owner.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "fill_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fill_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cervera_me_tb",
+    "files": [
+      "tb/cme_model.sv",
+      "tb/cervera_me_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/cme_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": []
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
