@@ -1,0 +1,86 @@
+# Macro placement: the window banks in one row under the north strip, the
+# block queue on the south edge
+
+set stage_input build/pnr/2_scan.odb
+source [file join [file dirname [info script]] common.tcl]
+
+set core [$block getCoreArea]
+set core_x1 [expr {[$core xMin] / 1000.0}]
+set core_y1 [expr {[$core yMin] / 1000.0}]
+set core_x2 [expr {[$core xMax] / 1000.0}]
+set core_y2 [expr {[$core yMax] / 1000.0}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 1000.0}]
+
+# Macros by master, banks by window
+set window_banks(0) {}
+set window_banks(1) {}
+set queues {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $bank_master} {
+        if {[string match *win0* $name]} {
+            lappend window_banks(0) $name
+        } elseif {[string match *win1* $name]} {
+            lappend window_banks(1) $name
+        } else {
+            error "macros: bank $name belongs to neither window"
+        }
+    } elseif {$master eq $queue_master} {
+        lappend queues $name
+    }
+}
+foreach window {0 1} {
+    if {[llength $window_banks($window)] != 8} {
+        error "macros: window $window has [llength $window_banks($window)] banks, not 8"
+    }
+    set window_banks($window) [lsort -dictionary $window_banks($window)]
+}
+if {[llength $queues] != 1} {
+    error "macros: [llength $queues] block queues, not 1"
+}
+
+# Window row: pairs of banks, the west one mirrored, pin edges facing a channel
+set bank [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {[$bank getWidth] / 1000.0}]
+set bank_height [expr {[$bank getHeight] / 1000.0}]
+set pair_width [expr {2 * $bank_width + $channel_width}]
+set window_width [expr {4 * $pair_width}]
+set row_top [expr {$core_y2 - $north_strip_rows * $row_height}]
+set bank_y [expr {$core_y1 + floor(($row_top - $bank_height - $core_y1) / $row_height) * $row_height}]
+set window_x(0) $core_x1
+set window_x(1) [expr {$core_x2 - $window_width}]
+puts "macros: banks at y [format %.3f $bank_y], [format %.2f $window_width] um per window, channels $channel_width um"
+
+set channels {}
+foreach window {0 1} {
+    foreach {west east} $window_banks($window) pair {0 1 2 3} {
+        set x [expr {$window_x($window) + $pair * $pair_width}]
+        place_macro -macro_name $west -location [list $x $bank_y] -orientation MY
+        place_macro -macro_name $east -location [list [expr {$x + $bank_width + $channel_width}] $bank_y] -orientation R0
+        set west_box [[$block findInst $west] getBBox]
+        set east_box [[$block findInst $east] getBBox]
+        lappend channels [list [expr {[$west_box xMax] / 1000.0}] [expr {[$west_box yMin] / 1000.0}] \
+            [expr {[$east_box xMin] / 1000.0}] [expr {[$east_box yMax] / 1000.0}]]
+    }
+}
+
+# Channels stay free of cells; M5 to M7 pass over the banks
+foreach channel $channels {
+    create_blockage -region $channel
+    puts "macros: channel [format {%.3f %.3f %.3f %.3f} {*}$channel]"
+}
+
+# Block queue, pins facing west
+set queue [lindex $queues 0]
+place_macro -macro_name $queue -location [list [expr {$core_x1 + $queue_west_offset}] $core_y1] -orientation R0
+
+foreach name [concat $window_banks(0) $window_banks(1) $queues] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    $inst setPlacementStatus FIRM
+    puts "macros: $name [$inst getOrient] [format {%.3f %.3f %.3f %.3f} \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]"
+}
+
+write_db $pnr_dir/3_macros.odb

@@ -1,0 +1,55 @@
+# Pin placement: job, result, scan and core clock pins on the west edge, the
+# fill port on the north edge
+
+set stage_input build/pnr/3_macros.odb
+source [file join [file dirname [info script]] common.tcl]
+
+set west_ports {}
+set north_ports {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    foreach pattern $west_port_patterns {
+        if {[string match $pattern $name]} {
+            set side west
+        }
+    }
+    foreach pattern $north_port_patterns {
+        if {[string match $pattern $name]} {
+            set side north
+        }
+    }
+    if {$side eq ""} {
+        error "pins: port $name has no side"
+    }
+    lappend ${side}_ports $name
+}
+puts "pins: [llength $west_ports] on the west edge, [llength $north_ports] on the north edge"
+
+# The result port sits beside the cost stage, level with the block queue; the
+# job port and the rest of the west pins above it, below the window row.
+set queue_top 0
+set bank_bottom 1e9
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq $queue_master} {
+        set queue_top [expr {[$box yMax] / 1000.0}]
+    } elseif {$master eq $bank_master} {
+        set bank_bottom [expr {min($bank_bottom, [$box yMin] / 1000.0)}]
+    }
+}
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / 1000.0}]
+set result_ports [lsearch -all -inline -glob $west_ports res_*]
+set job_side_ports [lsearch -all -inline -not -glob $west_ports res_*]
+
+set_io_pin_constraint -pin_names $result_ports -region left:0-$queue_top
+set_io_pin_constraint -pin_names $job_side_ports -region left:$queue_top-$bank_bottom
+set_io_pin_constraint -pin_names $north_ports -region top:0-$die_width
+place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
+
+write_db $pnr_dir/4_pins.odb

@@ -1,0 +1,90 @@
+# Flow settings, by stage
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeregfile_128x64.lef \
+    $platform_dir/lef/fakeram7_64x256.lef]
+set site asap7sc7p5t
+set bank_master fakeregfile_128x64
+set queue_master fakeram7_64x256
+
+# Design and corner
+set top cervera_me
+set netlist build/synth/cervera_me.v
+set sdc_file constraints/cervera_me.sdc
+set flow_mode func
+set flow_corner SS_aged
+set pnr_dir build/pnr
+set report_dir build/pnr/reports
+
+# Cells kept out of repair; RVT serves only the instantiated clock gates and
+# DFFHQx4/DFFLQx4 have no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
+
+# Routing layers; M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set lowest_signal_layer M1
+set highest_signal_layer M7
+set power_layers {M8 M9}
+
+# M8 and M9 have no resistance in the platform's setRC.tcl
+set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan
+set target_utilization 0.66
+set aspect_ratio 1.5
+set repair_allowance 0.12
+set core_margin 2.16
+set utilization_band {0.63 0.69}
+
+# Macros
+set north_strip_rows 36
+set channel_width 5.0
+set queue_west_offset 40.0
+set macro_halo_x 1.0
+set macro_halo_y 0.54
+
+# Pins
+set pin_horizontal_layer M4
+set pin_vertical_layer M5
+set west_port_patterns {job_* res_* scan_* core_clk core_rst_n}
+set north_port_patterns {fill_*}
+
+# Taps: the kit's rule is 30 um from every cell, both wells
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_row_min_width 14
+
+# Scan swap: every flop but the reset synchronizers takes its scan twin
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set scan_enable_port scan_en
+set scan_skip_patterns {u_*_rst_*sync.*}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m5_m8_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Placement
+set placement_density 0.70
