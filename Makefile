@@ -9,8 +9,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export PLATFORM_DIR
 
-.PHONY: all views FORCE
-all: views
+.PHONY: all views synth floorplan place early-def FORCE
+all: place
 
 # Aged view
 # LVT and SLVT in full; RVT only for the clock gate (ICGx1) and the port driver (BUFx2).
@@ -65,3 +65,83 @@ views-bad-input:
 	! tclsh scripts/aged_view.tcl $(BAD_DIR)/no_tables.lib $(BAD_DIR)/out.lib
 	! tclsh scripts/aged_view.tcl $(BAD_DIR)/missing.lib $(BAD_DIR)/out.lib
 	@echo "views-bad-input: each damaged input was refused"
+
+# Content stamps
+# A stamp's date moves only when the content of its inputs does, so a stage
+# runs again only when what it reads has changed, whatever the file dates.
+STAMP_DIR := build/stamps
+define content_stamp
+$(STAMP_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+FORCE:
+
+$(eval $(call content_stamp,views,$(AGED_LIBS)))
+
+# Synthesis
+SYNTH_DIR := build/synth
+NETLIST := $(SYNTH_DIR)/cervera_me.v
+RTL_FILES := rtl/cme_pkg.sv $(filter-out rtl/cme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES := constraints/cervera_me.sdc constraints/ocv_derates.sdc
+$(eval $(call content_stamp,synth,tools/synth.tcl $(SDC_FILES) $(RTL_FILES) $(STAMP_DIR)/views.md5))
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMP_DIR)/synth.md5
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=cervera_me SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(AGED_LIBS)" \
+	  SYNTH_SDC=constraints/cervera_me.sdc SYNTH_OUTPUT_DIR=$(SYNTH_DIR) \
+	  SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged \
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# Place and route, one database per stage
+PNR_DIR := build/pnr
+LOG_DIR := $(PNR_DIR)/logs
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) $(STAMP_DIR)/views.md5
+FLOOR_STAGES := 1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn
+
+define pnr_stage
+$(eval $(call content_stamp,$(1),flow/$(1).tcl $(FLOW_COMMON) $(2)))
+$(PNR_DIR)/$(1).odb: $(STAMP_DIR)/$(1).md5
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	@grep -h "^[a-z]*: " $(LOG_DIR)/$(1).log || true
+endef
+
+$(eval $(call pnr_stage,1_floorplan,$(NETLIST)))
+$(eval $(call pnr_stage,2_scan,$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_macros,$(PNR_DIR)/2_scan.odb))
+$(eval $(call pnr_stage,4_pins,$(PNR_DIR)/3_macros.odb))
+$(eval $(call pnr_stage,5_taps,$(PNR_DIR)/4_pins.odb))
+$(eval $(call pnr_stage,6_pdn,$(PNR_DIR)/5_taps.odb))
+$(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_pdn.odb))
+$(PNR_DIR)/7_place.def: $(PNR_DIR)/7_place.odb ;
+
+floorplan: $(PNR_DIR)/6_pdn.odb
+
+# Placed-stage timing at SS_aged
+PLACE_REPORT := $(PNR_DIR)/reports/7_place_timing.rpt
+$(eval $(call content_stamp,report_place,flow/report_place.tcl $(FLOW_COMMON) $(PNR_DIR)/7_place.odb))
+$(PLACE_REPORT): $(STAMP_DIR)/report_place.md5
+	$(PNR) flow/report_place.tcl > $(LOG_DIR)/report_place.log 2>&1 || { tail -30 $(LOG_DIR)/report_place.log; exit 1; }
+	@sed -n '1,/^total negative/p' $@
+
+place: $(PLACE_REPORT)
+
+# Placed DEF for sign-off's early run
+early-def: $(PNR_DIR)/7_place.def
+	@echo "signoff run signoff/cervera_me.toml --early $(PNR_DIR)/7_place.def"
+
+# Floorplan targets on the placed design, and a DEF with a pin on the wrong
+# edge that the check must refuse
+.PHONY: floorplan-check floorplan-check-bad-pin
+floorplan-check: $(PNR_DIR)/7_place.def
+	FLOORPLAN_DEF=$< $(OPENROAD) checks/floorplan_check.tcl
+
+floorplan-check-bad-pin: $(PNR_DIR)/7_place.def
+	tclsh checks/floorplan_bad_pin.tcl $< $(PNR_DIR)/bad_pin.def job_valid
+	! FLOORPLAN_DEF=$(PNR_DIR)/bad_pin.def $(OPENROAD) checks/floorplan_check.tcl
+	@echo "floorplan-check-bad-pin: the moved pin was refused"

@@ -1,0 +1,211 @@
+# Placed design and flow settings against the floorplan targets
+#
+#   openroad -exit checks/floorplan_check.tcl      (FLOORPLAN_DEF names the DEF)
+#
+# Utilization must lie in the settings' band (63% to 69% of the core, cells,
+# taps and macros counted as sign-off counts them). Every failed item is
+# printed, and the script exits 1 if there is one, or if it cannot run.
+
+source flow/settings.tcl
+
+set failures {}
+proc check {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "ok    $message"
+    } else {
+        puts "FAIL  $message"
+        lappend failures $message
+    }
+}
+proc um {value} {
+    return [expr {$value / 1000.0}]
+}
+
+# Layout
+if {![info exists ::env(FLOORPLAN_DEF)] || ![file readable $::env(FLOORPLAN_DEF)]} {
+    puts "FAIL  no readable DEF in FLOORPLAN_DEF"
+    exit 1
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $::env(FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x1 [um [$core xMin]]
+set core_y1 [um [$core yMin]]
+set core_x2 [um [$core xMax]]
+set core_y2 [um [$core yMax]]
+set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# Utilization and shape
+set used 0.0
+set banks {}
+set queues {}
+set cells {}
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set class [$master getType]
+    if {[$inst getPlacementStatus] eq "UNPLACED" || [$inst getPlacementStatus] eq "NONE"} {
+        incr unplaced
+    }
+    if {[string match CORE_SPACER $class] || [string match *FILLER* [$master getName]]} {
+        continue
+    }
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq $bank_master} {
+        lappend banks $inst
+    } elseif {[$master getName] eq $queue_master} {
+        lappend queues $inst
+    } elseif {![$master isBlock]} {
+        lappend cells $inst
+    }
+}
+set utilization [expr {$used / $core_area}]
+lassign $utilization_band low high
+check {$unplaced == 0} "every instance placed ($unplaced unplaced)"
+check {$utilization >= $low && $utilization <= $high} \
+    [format "utilization %.1f%% within %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+set ratio [expr {($core_x2 - $core_x1) / ($core_y2 - $core_y1)}]
+check {abs($ratio - $aspect_ratio) < 0.02} [format "core %.2f x %.2f um, aspect %.3f against %.3f" \
+    [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] $ratio $aspect_ratio]
+
+# Window row: 16 banks in one row below the north strip, list 0 west, list 1 east
+check {[llength $banks] == 16} "16 window banks ([llength $banks] found)"
+set bank_rows {}
+set bank_tops {}
+set middle [expr {($core_x1 + $core_x2) / 2}]
+foreach inst $banks {
+    set box [$inst getBBox]
+    dict set bank_rows [$box yMin] 1
+    lappend bank_tops [um [$box yMax]]
+    set name [$inst getName]
+    if {[string match *win0* $name]} {
+        check {[um [$box xMax]] <= $middle} "$name in the west half"
+    } elseif {[string match *win1* $name]} {
+        check {[um [$box xMin]] >= $middle} "$name in the east half"
+    } else {
+        check 0 "$name belongs to a window"
+    }
+}
+check {[dict size $bank_rows] == 1} "banks in one row ([dict size $bank_rows] rows)"
+set strip [expr {$core_y2 - [tcl::mathfunc::max {*}$bank_tops]}]
+set strip_target [expr {$north_strip_rows * $row_height}]
+check {$strip >= $strip_target - $row_height && $strip <= $strip_target + 2 * $row_height} \
+    [format "north strip %.2f um above the banks (%.2f planned)" $strip $strip_target]
+
+# Pairs: sorted west to east, each a mirrored bank and a plain one whose pin
+# edges face a channel that a placement blockage keeps free
+set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+foreach {west east} $sorted {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    check {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} \
+        "pair [$west getName] [$west getOrient] / [$east getName] [$east getOrient] faces its channel"
+    set channel_x1 [$west_box xMax]
+    set channel_x2 [$east_box xMin]
+    set width [um [expr {$channel_x2 - $channel_x1}]]
+    check {$width >= 0.9 * $channel_width && $width <= 1.2 * $channel_width} \
+        [format "channel at x %.2f is %.2f um wide" [um $channel_x1] $width]
+    set covered 0
+    foreach box $blockages {
+        if {[$box xMin] <= $channel_x1 && [$box xMax] >= $channel_x2 \
+                && [$box yMin] <= [$west_box yMin] && [$box yMax] >= [$west_box yMax]} {
+            set covered 1
+        }
+    }
+    check $covered [format "channel at x %.2f has a placement blockage" [um $channel_x1]]
+    set intruders 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {[$box xMax] > $channel_x1 && [$box xMin] < $channel_x2 \
+                && [$box yMax] > [$west_box yMin] && [$box yMin] < [$west_box yMax]} {
+            incr intruders
+        }
+    }
+    check {$intruders == 0} [format "channel at x %.2f holds no cell (%d found)" [um $channel_x1] $intruders]
+}
+
+# Block queue: on the south edge, about 40 um from the west edge, pins west
+check {[llength $queues] == 1} "one block queue ([llength $queues] found)"
+foreach inst $queues {
+    set box [$inst getBBox]
+    check {[$inst getOrient] eq "R0"} "block queue orientation [$inst getOrient], pins facing west"
+    check {abs([um [$box yMin]] - $core_y1) < 0.01} [format "block queue flush with the south edge (y %.3f)" [um [$box yMin]]]
+    set offset [expr {[um [$box xMin]] - $core_x1}]
+    check {abs($offset - $queue_west_offset) <= 2.0} [format "block queue %.2f um from the west edge" $offset]
+}
+
+# Pin sides
+set wrong_side {}
+set pin_count 0
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set side ""
+    foreach pattern $west_port_patterns {
+        if {[string match $pattern $name]} {
+            set side west
+        }
+    }
+    foreach pattern $north_port_patterns {
+        if {[string match $pattern $name]} {
+            set side north
+        }
+    }
+    foreach bpin [$bterm getBPins] {
+        incr pin_count
+        foreach box [$bpin getBoxes] {
+            dict set pin_layers [[$box getTechLayer] getName] 1
+            set on_west [expr {[$box xMin] == [$die xMin]}]
+            set on_north [expr {[$box yMax] == [$die yMax]}]
+            if {($side eq "west" && !$on_west) || ($side eq "north" && !$on_north) || $side eq ""} {
+                lappend wrong_side $name
+            }
+        }
+    }
+}
+check {$pin_count > 0} "$pin_count signal pins placed"
+check {[llength $wrong_side] == 0} "every pin on its edge (wrong: [lrange [lsort -unique $wrong_side] 0 9])"
+
+# Routing layers
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+lassign [split $signal_layers -] signal_low signal_high
+check {[lsearch $layer_order $signal_low] >= [lsearch $layer_order $lowest_signal_layer] \
+        && $signal_high eq $highest_signal_layer} "signal routing $signal_layers within $lowest_signal_layer-$highest_signal_layer"
+lassign [split $clock_layers -] clock_low clock_high
+check {[lsearch $layer_order $clock_high] <= [lsearch $layer_order $highest_signal_layer]} "clock routing $clock_layers at most $highest_signal_layer"
+foreach layer [dict keys $pin_layers] {
+    check {[lsearch $layer_order $layer] <= [lsearch $layer_order $highest_signal_layer]} "pins on $layer"
+}
+foreach layer $power_layers {
+    set found 0
+    foreach net {VDD VSS} {
+        set net_object [$block findNet $net]
+        if {$net_object eq "NULL"} {
+            continue
+        }
+        foreach swire [$net_object getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq $layer} {
+                    set found 1
+                }
+            }
+        }
+    }
+    check $found "power mesh on $layer"
+}
+if {[llength $failures] > 0} {
+    puts "floorplan_check: FAIL, [llength $failures] items"
+    exit 1
+}
+puts "floorplan_check: PASS"
