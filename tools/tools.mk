@@ -15,4 +15,6 @@ PNR = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 STA = sta -no_init -no_splash -exit
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-TOOL_VERSIONS = for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
+.PHONY: tool-versions
+tool-versions:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
