@@ -2,6 +2,7 @@
 
 THREADS := 8
 export THREADS
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 
@@ -132,8 +133,12 @@ $(PLACE_REPORT): $(STAMP_DIR)/report_place.md5
 place: $(PLACE_REPORT)
 
 # Placed DEF for sign-off's early run
+.PHONY: early
 early-def: $(PNR_DIR)/7_place.def
-	@echo "signoff run signoff/cervera_me.toml --early $(PNR_DIR)/7_place.def"
+	@echo "placed DEF for the early run: $<"
+
+early: early-def
+	signoff run signoff/cervera_me.toml --early $(PNR_DIR)/7_place.def
 
 # Floorplan targets on the placed design, and a DEF with a pin on the wrong
 # edge that the check must refuse

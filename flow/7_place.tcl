@@ -9,6 +9,7 @@ global_placement -timing_driven -virtual_cts -density $placement_density
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 detailed_placement
 improve_placement

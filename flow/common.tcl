@@ -36,8 +36,3 @@ foreach {layer resistance} $extra_layer_resistance {
 if {[llength [$block getTrackGrids]] > 0} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
-
-# Tool settings that only one place-and-route tool has
-if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
-    source $::env(PNR_HOOKS)
-}

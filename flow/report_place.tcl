@@ -39,5 +39,5 @@ report_worst_slack -max >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 >> $report
-report_checks -path_delay max -group_path_count 1 -through [get_pins -hierarchical */GCLK] -digits 1 >> $report
+report_checks -path_delay max -group_path_count 1 -to [get_pins -hierarchical */ENA] -digits 1 >> $report
 puts "report: $report"
