@@ -26,6 +26,10 @@ package cme_pkg;
   // engine start to its done pulse
   localparam int DONE_LATENCY = 73;
 
+  // search cost of one offset (8 rows) and cost pass sum (16 rows)
+  localparam int SEARCH_SUM_W = 15;
+  localparam int COST_SUM_W = 16;
+
   // job packet types
   localparam logic [3:0] TYPE_CONFIG = 4'd1;
   localparam logic [3:0] TYPE_BLOCK = 4'd2;
