@@ -28,6 +28,8 @@ set report_dir build/pnr/reports
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # Routing layers; M8 and M9 carry power only
+# Signals may use M1 to M7. The router starts at M2 because M1 holds the
+# cells' pins and rails.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set lowest_signal_layer M1

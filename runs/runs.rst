@@ -1,0 +1,21 @@
+Runs
+====
+
+One row for each run of the flow. Slack is setup at SS_aged in the func mode,
+in ps, with ideal clocks at placement. Hold, routing overflow and DRC are not
+measured before the clock tree and routing, so those columns stay empty. Area
+is the synthesizer's total (cells and macros by Liberty) for synthesis runs,
+and ``report_design_area`` (cells, taps, buffers and macros) for placed runs.
+
+=====  ============  =========  ========  ====  ========  ===  ========  ========================================
+Run    Stage         WNS (ps)   TNS (ps)  Hold  Overflow  DRC  Area um2  Note
+=====  ============  =========  ========  ====  ========  ===  ========  ========================================
+S1     synthesis     -96 (est)                                 12586.5   first synthesis, 46,587 cells, SLVT 34%
+S2     synthesis     -70 (est)                                 12838.2   SLVT priced, 48,997 cells, SLVT 15%
+P0     placement     -211.2     -8562.0                        14707     reset synchronizers swapped to scan
+P1     placement     -90.3      -5000.2                        14718     S2, repair_design only, util 67.2%
+P2     placement     +26.7      0.0                            14813     S2, with repair_timing, util 67.6%
+=====  ============  =========  ========  ====  ========  ===  ========  ========================================
+
+Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
+(P0 to P2).
