@@ -3,19 +3,28 @@
   "files": [
     "rtl/cme_pkg.sv",
     "rtl/cervera_me.sv",
+    "rtl/cme_align.sv",
     "rtl/cme_block_queue.sv",
     "rtl/cme_clock_gate.sv",
+    "rtl/cme_cost_pass.sv",
+    "rtl/cme_error_surface.sv",
     "rtl/cme_fill_port.sv",
+    "rtl/cme_interp_horizontal.sv",
+    "rtl/cme_interp_vertical.sv",
     "rtl/cme_job_port.sv",
+    "rtl/cme_min_select.sv",
     "rtl/cme_reset_sync.sv",
     "rtl/cme_result.sv",
+    "rtl/cme_row_buffer.sv",
+    "rtl/cme_sad_array.sv",
     "rtl/cme_search_engine.sv",
     "rtl/cme_sequencer.sv",
     "rtl/cme_sram_block_queue.sv",
     "rtl/cme_sram_window_bank.sv",
     "rtl/cme_sync_level.sv",
     "rtl/cme_window.sv",
-    "rtl/cme_window_owner.sv"
+    "rtl/cme_window_owner.sv",
+    "rtl/cme_window_read.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,7 +72,9 @@
   "platform": "asap7",
   "flow": {
     "config": null,
-    "sdc": []
+    "sdc": [
+      "constraints/cervera_me.sdc"
+    ]
   },
   "goal": null,
   "lineage": {
