@@ -17,13 +17,14 @@ module cme_cost_pass #(
   input  logic [1:0][LANES-1:0][11:0] pair,
 
   // one cost step, with list 0 of that row
+  input  logic next_step_odd,
   input  logic step_valid,
   input  logic [3:0] step,
   input  logic row_shift,
   input  logic [3:0] fraction,
   input  logic [LANES-1:0][7:0] list0,
 
-  // two original rows, captured two cycles after their read
+  // two original rows, valid in the cycle of original_capture
   input  logic original_capture,
   input  logic [1:0][LANES-1:0][7:0] original,
 
@@ -32,6 +33,9 @@ module cme_cost_pass #(
 );
 
   import cme_pkg::*;
+
+  localparam int GROUP = 4;
+  localparam int COPIES = (LANES + GROUP - 1) / GROUP;
 
   // row pair for the vertical stage
   logic [2:0][LANES-1:0][11:0] buffered;
@@ -52,30 +56,44 @@ module cme_cost_pass #(
 
   // Step 2j sees rows 2j - 1 to 2j + 1 in the buffer and rows 2j + 2 and
   // 2j + 3 arriving; step 2j + 1 sees rows 2j + 1 to 2j + 3 in the buffer.
-  always_comb begin
-    if (!step[0] && row_shift) begin
-      upper = buffered[2];
-      lower = pair[0];
-    end else if (!step[0] || row_shift) begin
-      upper = buffered[1];
-      lower = buffered[2];
-    end else begin
-      upper = buffered[0];
-      lower = buffered[1];
-    end
+  // The choice is decoded a cycle early and registered for every four lanes.
+  logic [COPIES-1:0] use_arriving_q;
+  logic [COPIES-1:0] use_middle_q;
+  logic [COPIES-1:0] use_oldest_q;
+
+  always_ff @(posedge clk) begin
+    use_arriving_q <= {COPIES{!next_step_odd && row_shift}};
+    use_middle_q <= {COPIES{next_step_odd == row_shift}};
+    use_oldest_q <= {COPIES{next_step_odd && !row_shift}};
+  end
+
+  for (genvar c = 0; c < LANES; c++) begin : g_pick
+    logic use_arriving;
+    logic use_middle;
+    logic use_oldest;
+
+    assign use_arriving = use_arriving_q[c/GROUP];
+    assign use_middle = use_middle_q[c/GROUP];
+    assign use_oldest = use_oldest_q[c/GROUP];
+    assign upper[c] = ({12{use_arriving}} & buffered[2][c])
+                    | ({12{use_middle}} & buffered[1][c])
+                    | ({12{use_oldest}} & buffered[0][c]);
+    assign lower[c] = ({12{use_arriving}} & pair[0][c])
+                    | ({12{use_middle}} & buffered[2][c])
+                    | ({12{use_oldest}} & buffered[1][c]);
   end
 
   cme_interp_vertical #(
     .LANES (LANES)
   ) u_vertical (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .valid    (step_valid),
-    .upper    (upper),
-    .lower    (lower),
-    .fraction (fraction),
-    .samples  (list1)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .valid          (step_valid),
+    .upper          (upper),
+    .lower          (lower),
+    .fraction_early (fraction),
+    .samples        (list1)
   );
 
   // list 0 held to meet list 1
@@ -97,37 +115,59 @@ module cme_cost_pass #(
     average_step_q <= step;
   end
 
-  // originals
+  // Originals. The first row of a word goes straight to the row register and
+  // the second waits a cycle, so that no row choice sits in front of the
+  // difference.
   logic original_clk;
-  logic [1:0][LANES-1:0][7:0] original_q;
+  logic second_clk;
+  logic second_due_q;
+  logic [LANES-1:0][7:0] second_q;
+  logic [LANES-1:0][7:0] original_q;
 
   cme_clock_gate u_original_gate (
     .clk         (clk),
-    .enable      (original_capture),
+    .enable      (original_capture || second_due_q),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (original_clk)
   );
 
+  cme_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (original_capture),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
   always_ff @(posedge original_clk) begin
-    original_q <= original;
+    original_q <= original_capture ? original[0] : second_q;
   end
 
-  // bi-average and absolute difference
+  always_ff @(posedge second_clk) begin
+    second_q <= original[1];
+  end
+
+  // Bi-average and absolute difference. With t = 2 * O - (P0 + Q1 + 1) we
+  // have |O - B| = (u + 1) >> 1 for u = t, or ~t when t is negative, so the
+  // stage keeps u >> 1 and the low bit of u and the sum adds both.
   logic difference_clk;
-  logic [LANES-1:0][7:0] difference;
-  logic [LANES-1:0][7:0] difference_q;
+  logic [LANES-1:0][7:0] half;
+  logic [LANES-1:0] odd;
+  logic [LANES-1:0][7:0] half_q;
+  logic [LANES-1:0] odd_q;
   logic sum_valid_q;
   logic sum_first_q;
   logic sum_last_q;
 
   for (genvar c = 0; c < LANES; c++) begin : g_lane
-    logic [7:0] average;
-    logic [7:0] target;
+    logic [9:0] twice_difference;
+    logic [8:0] magnitude;
 
-    assign average = 8'(({1'b0, list0_q[c]} + {1'b0, list1[c]} + 9'd1) >> 1);
-    assign target = original_q[average_step_q[0]][c];
-    assign difference[c] = (target >= average) ? target - average : average - target;
+    assign twice_difference = {1'b0, original_q[c], 1'b0} - {2'b00, list0_q[c]} - {2'b00, list1[c]} - 10'd1;
+    assign magnitude = twice_difference[8:0] ^ {9{twice_difference[9]}};
+    assign half[c] = magnitude[8:1];
+    assign odd[c] = magnitude[0];
   end
 
   cme_clock_gate u_difference_gate (
@@ -139,7 +179,8 @@ module cme_cost_pass #(
   );
 
   always_ff @(posedge difference_clk) begin
-    difference_q <= difference;
+    half_q <= half;
+    odd_q <= odd;
     sum_first_q <= (average_step_q == 4'd0);
     sum_last_q <= (average_step_q == 4'(COST_STEPS - 1));
   end
@@ -150,7 +191,7 @@ module cme_cost_pass #(
   always_comb begin
     next_sad = sum_first_q ? '0 : sad;
     for (int c = 0; c < LANES; c++) begin
-      next_sad = next_sad + COST_SUM_W'(difference_q[c]);
+      next_sad = next_sad + COST_SUM_W'(half_q[c]) + COST_SUM_W'(odd_q[c]);
     end
   end
 
@@ -164,10 +205,12 @@ module cme_cost_pass #(
     if (!rst_n) begin
       average_valid_q <= 1'b0;
       sum_valid_q <= 1'b0;
+      second_due_q <= 1'b0;
       done <= 1'b0;
     end else begin
       average_valid_q <= step_valid;
       sum_valid_q <= average_valid_q;
+      second_due_q <= original_capture;
       done <= sum_valid_q & sum_last_q;
     end
   end

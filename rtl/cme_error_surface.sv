@@ -9,8 +9,8 @@ module cme_error_surface (
   input  logic clk,
   input  logic rst_n,
   input  logic chosen,
-  input  logic [2:0] dx_index,
-  input  logic [2:0] dy_index,
+  input  logic [4:0] dx_select,
+  input  logic [4:0] dy_select,
   input  logic [4:0][4:0][cme_pkg::SEARCH_SUM_W-1:0] sums,
   input  logic refine_en,
   input  logic subpel_en,
@@ -31,32 +31,45 @@ module cme_error_surface (
   logic surface_valid_q;
   logic divide_valid_q;
 
-  // neighbours of the chosen cost on each axis
-  logic [1:0] axis_valid;
-  logic [1:0][2:0][W-1:0] neighbours;
+  // The chosen row and column of costs, by the one-hot offsets.
   logic [4:0][W-1:0] chosen_row;
   logic [4:0][W-1:0] chosen_column;
-  logic [2:0] centre_x;
-  logic [2:0] centre_y;
 
-  assign chosen_row = sums[dy_index];
-
-  for (genvar d = 0; d < 5; d++) begin : g_column
-    assign chosen_column[d] = sums[d][dx_index];
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      chosen_row[i] = '0;
+      chosen_column[i] = '0;
+      for (int d = 0; d < 5; d++) begin
+        chosen_row[i] = chosen_row[i] | ({W{dy_select[d]}} & sums[d][i]);
+        chosen_column[i] = chosen_column[i] | ({W{dx_select[d]}} & sums[i][d]);
+      end
+    end
   end
 
-  // Off the interior the axis gets no step, so the clamp only keeps the
-  // neighbour indices in range.
-  assign centre_x = (dx_index == 3'd0) ? 3'd1 : ((dx_index == 3'd4) ? 3'd3 : dx_index);
-  assign centre_y = (dy_index == 3'd0) ? 3'd1 : ((dy_index == 3'd4) ? 3'd3 : dy_index);
+  // Neighbours on each axis. Off the interior the axis gets no step, so the
+  // centre is moved inward only to keep the choice defined.
+  logic [1:0] axis_valid;
+  logic [1:0][2:0] centre;
+  logic [1:0][4:0][W-1:0] line;
+  logic [1:0][2:0][W-1:0] neighbours;
 
-  for (genvar n = 0; n < 3; n++) begin : g_neighbour
-    assign neighbours[0][n] = chosen_row[centre_x + 3'(n) - 3'd1];
-    assign neighbours[1][n] = chosen_column[centre_y + 3'(n) - 3'd1];
+  assign centre[0] = {dx_select[4] | dx_select[3], dx_select[2], dx_select[1] | dx_select[0]};
+  assign centre[1] = {dy_select[4] | dy_select[3], dy_select[2], dy_select[1] | dy_select[0]};
+  assign line[0] = chosen_row;
+  assign line[1] = chosen_column;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int n = 0; n < 3; n++) begin
+        neighbours[a][n] = ({W{centre[a][0]}} & line[a][n])
+                         | ({W{centre[a][1]}} & line[a][n+1])
+                         | ({W{centre[a][2]}} & line[a][n+2]);
+      end
+    end
   end
 
-  assign axis_valid[0] = refine_en & subpel_en & (centre_x == dx_index);
-  assign axis_valid[1] = refine_en & subpel_en & (centre_y == dy_index);
+  assign axis_valid[0] = refine_en & subpel_en & (dx_select[3:1] != 3'b000);
+  assign axis_valid[1] = refine_en & subpel_en & (dy_select[3:1] != 3'b000);
 
   // num = 8 * (Em - Ep), den = Em + Ep - 2 * E0
   logic [1:0][W-1:0] magnitude_q;

@@ -8,7 +8,9 @@ module cme_min_select (
   input  logic refine_en,
   output logic chosen,
   output logic [2:0] dx_index,
-  output logic [2:0] dy_index
+  output logic [2:0] dy_index,
+  output logic [4:0] dx_select,
+  output logic [4:0] dy_select
 );
 
   import cme_pkg::*;
@@ -66,17 +68,23 @@ module cme_min_select (
     if (!rst_n) begin
       dx_index <= 3'd2;
       dy_index <= 3'd2;
+      dx_select <= 5'b00100;
+      dy_select <= 5'b00100;
       chosen <= 1'b0;
     end else begin
       chosen <= row_done & last_row;
       if (row_done && last_row && !refine_en) begin
         dx_index <= 3'd2;
         dy_index <= 3'd2;
-      end else begin
+        dx_select <= 5'b00100;
+        dy_select <= 5'b00100;
+      end else if (row_done && (wins != 5'b00000)) begin
+        dx_select <= wins;
+        dy_select <= 5'b00001 << done_row;
+        dy_index <= done_row;
         for (int i = 0; i < 5; i++) begin
-          if (row_done && wins[i]) begin
+          if (wins[i]) begin
             dx_index <= 3'(i);
-            dy_index <= done_row;
           end
         end
       end

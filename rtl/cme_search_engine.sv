@@ -140,6 +140,8 @@ module cme_search_engine #(
   // chosen offset, as dx + 2 and dy + 2
   logic [2:0] dx_index;
   logic [2:0] dy_index;
+  logic [4:0] dx_select;
+  logic [4:0] dy_select;
 
   // read requests
   logic searching;
@@ -203,13 +205,11 @@ module cme_search_engine #(
   logic horizontal_valid0_q;
   logic horizontal_valid1_q;
   logic [5:0] horizontal_step_q;
-  logic [3:0] horizontal_fraction_x0_q;
   logic [3:0] horizontal_fraction_y0_q;
 
   logic vertical_valid0_q;
   logic vertical_valid1_q;
   logic [5:0] vertical_step_q;
-  logic [3:0] vertical_fraction_y0_q;
 
   logic predicted_valid_q;
   logic [5:0] predicted_step_q;
@@ -262,11 +262,9 @@ module cme_search_engine #(
     align_fraction_y0_q <= read_fraction_y0_q;
 
     horizontal_step_q <= align_step_q;
-    horizontal_fraction_x0_q <= align_fraction_x0_q;
     horizontal_fraction_y0_q <= align_fraction_y0_q;
 
     vertical_step_q <= horizontal_step_q;
-    vertical_fraction_y0_q <= horizontal_fraction_y0_q;
 
     predicted_step_q <= vertical_step_q;
   end
@@ -321,10 +319,10 @@ module cme_search_engine #(
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .valid    (horizontal_valid0_q),
-    .samples  (samples0),
-    .fraction (horizontal_fraction_x0_q),
-    .sums     (horizontal0)
+    .valid          (horizontal_valid0_q),
+    .samples        (samples0),
+    .fraction_early (align_fraction_x0_q),
+    .sums           (horizontal0)
   );
 
   cme_interp_vertical #(
@@ -333,11 +331,11 @@ module cme_search_engine #(
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .valid    (vertical_valid0_q),
-    .upper    (horizontal0[0]),
-    .lower    (horizontal0[1]),
-    .fraction (vertical_fraction_y0_q),
-    .samples  (list0)
+    .valid          (vertical_valid0_q),
+    .upper          (horizontal0[0]),
+    .lower          (horizontal0[1]),
+    .fraction_early (horizontal_fraction_y0_q),
+    .samples        (list0)
   );
 
   // list 1 lanes: search, and row pairs for the cost pass
@@ -385,10 +383,10 @@ module cme_search_engine #(
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .valid    (horizontal_valid1_q),
-    .samples  (samples1),
-    .fraction (is_search(horizontal_step_q) ? p1x_q[3:0] : cost_fraction_x),
-    .sums     (horizontal1)
+    .valid          (horizontal_valid1_q),
+    .samples        (samples1),
+    .fraction_early (is_search(align_step_q) ? p1x_q[3:0] : cost_fraction_x),
+    .sums           (horizontal1)
   );
 
   cme_interp_vertical #(
@@ -397,11 +395,11 @@ module cme_search_engine #(
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .valid    (vertical_valid1_q && is_search(vertical_step_q)),
-    .upper    (horizontal1[0]),
-    .lower    (horizontal1[1]),
-    .fraction (p1y_q[3:0]),
-    .samples  (list1)
+    .valid          (vertical_valid1_q && is_search(vertical_step_q)),
+    .upper          (horizontal1[0]),
+    .lower          (horizontal1[1]),
+    .fraction_early (p1y_q[3:0]),
+    .samples        (list1)
   );
 
   // bilateral costs and their minimum
@@ -438,7 +436,9 @@ module cme_search_engine #(
     .refine_en (refine_en_q),
     .chosen    (chosen),
     .dx_index  (dx_index),
-    .dy_index  (dy_index)
+    .dy_index  (dy_index),
+    .dx_select (dx_select),
+    .dy_select (dy_select)
   );
 
   // sub-pel step
@@ -449,8 +449,8 @@ module cme_search_engine #(
     .clk             (clk),
     .rst_n           (rst_n),
     .chosen          (chosen),
-    .dx_index        (dx_index),
-    .dy_index        (dy_index),
+    .dx_select       (dx_select),
+    .dy_select       (dy_select),
     .sums            (sums),
     .refine_en       (refine_en_q),
     .subpel_en       (subpel_en_q),
@@ -503,6 +503,7 @@ module cme_search_engine #(
     .scan_en          (scan_en),
     .capture          (vertical_valid1_q && !is_search(vertical_step_q)),
     .pair             (cost_pair),
+    .next_step_odd    (vertical_step_q[0]),
     .step_valid       (predicted_valid_q && !is_search(predicted_step_q)),
     .step             (predicted_step_q[3:0]),
     .row_shift        (row_shift),
