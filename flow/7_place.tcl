@@ -9,7 +9,9 @@ global_placement -timing_driven -virtual_cts -density $placement_density
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# Repair keeps each cell's threshold flavour: swaps to SLVT took its share to
+# 28% in one run for no gain in slack, so upsizing and buffering do the work.
+repair_timing -setup -skip_vt_swap
 
 detailed_placement
 improve_placement

@@ -42,7 +42,7 @@ set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Floorplan
 set target_utilization 0.66
 set aspect_ratio 1.5
-set repair_allowance 0.12
+set repair_allowance 0.20
 set core_margin 2.16
 set utilization_band {0.63 0.69}
 

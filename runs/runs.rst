@@ -15,7 +15,12 @@ S2     synthesis     -70 (est)                                 12838.2   SLVT pr
 P0     placement     -211.2     -8562.0                        14707     reset synchronizers swapped to scan
 P1     placement     -90.3      -5000.2                        14718     S2, repair_design only, util 67.2%
 P2     placement     +26.7      0.0                            14813     S2, with repair_timing, util 67.6%
+P3     placement     -50.8      -331.8                         14770     new RTL, VT swaps to 28% SLVT
+P4     placement     -38.5      -236.2                         14980     P3 netlist, -skip_vt_swap, SLVT 14%
+P5     placement     +28.9      0.0                            15664     RTL copy, medium effort, util 70%
+P6     placement     -48.8      -96.7                          15510     same RTL copy, high effort, util 69%
+P7     placement     -60.6      -229.8                         15058     46,829 cells, allowance 20%, util 67.1%
 =====  ============  =========  ========  ====  ========  ===  ========  ========================================
 
 Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
-(P0 to P2).
+(P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7).
