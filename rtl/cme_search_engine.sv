@@ -24,14 +24,18 @@
 //   bi-average and |O - B|                              54 + k
 //   sum and accumulation of D                           55 + k
 //
-//   slot    minimum, sub-pel step and cost reads
-//   46      minimum over the last vertical offset: dx, dy
-//   47      neighbour costs, num and den; addresses of the first cost read
-//   48      divider comparisons
-//   49      quotient, sx and sy, carry and fraction of the refined position
-//   48, 49, 51, 53, ..., 63   list 1 row pairs 0 to 8 of the cost pass
-//   51, 53, ..., 65           original reads, words 0 to 7
-//   71      done, 73 cycles after start (DONE_LATENCY)
+//   slot                 operation
+//   46                   minimum over the last vertical offset (dx, dy)
+//   47                   neighbour costs, |num| and den, first cost addresses
+//   48                   divider comparisons
+//   49                   sx, sy, carry and fraction of the refined position
+//   p = 48, 49, 51 .. 63 issue of list 1 row pair 0 to 8 of the cost pass,
+//                        read p + 1, alignment p + 2, horizontal p + 3,
+//                        into the row buffer p + 4
+//   51, 53 .. 65         original reads, words 0 to 7 (data 2 slots later)
+//   71                   done, 73 cycles after start (DONE_LATENCY)
+//
+// The schedule is that of 16 lanes, one row step for each block row.
 //
 // The cost pass reads list 1 as nine row pairs that cover both possible
 // vertical carries, starting one column left of the integer position. Pair 0
@@ -517,5 +521,8 @@ module cme_search_engine #(
 
   assign done_dx = dx_index - 3'd2;
   assign done_dy = dy_index - 3'd2;
+
+  // the sequencer starts only on start_ready
+  start_when_ready: assert property (@(posedge clk) disable iff (!rst_n) start |-> start_ready);
 
 endmodule
