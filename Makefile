@@ -53,7 +53,8 @@ views-check-unscaled: $(AGED_LIBS)
 	! STA="$(STA)" tclsh scripts/aged_view_check.tcl \
 	  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz $(wordlist 2,4,$(AGED_CHECK_ARGS))
 
-# The view script must stop on a truncated file, a damaged line and a missing file.
+# The view script must stop on a truncated file, a damaged line, a file
+# without delay tables and a missing file.
 BAD_DIR := build/views/bad_input
 views-bad-input:
 	mkdir -p $(BAD_DIR)

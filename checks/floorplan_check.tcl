@@ -1,10 +1,10 @@
 # Placed design and flow settings against the floorplan targets
 #
-#   openroad -exit checks/floorplan_check.tcl      (FLOORPLAN_DEF names the DEF)
 #
-# Utilization must lie in the settings' band (63% to 69% of the core, cells,
-# taps and macros counted as sign-off counts them). Every failed item is
-# printed, and the script exits 1 if there is one, or if it cannot run.
+#   FLOORPLAN_DEF=build/pnr/7_place.def openroad -exit checks/floorplan_check.tcl
+#
+# Utilization counts cells, taps and macros over the core, as sign-off does,
+# and must lie in the band of flow/settings.tcl (63% to 69%).
 
 source flow/settings.tcl
 

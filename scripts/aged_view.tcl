@@ -2,13 +2,9 @@
 # Aged slow view: one Liberty file of the kit in, its aged copy out.
 #
 #   tclsh scripts/aged_view.tcl INPUT.lib[.gz] OUTPUT.lib
-#
-# Every cell_rise and cell_fall table is scaled by the aging factor, every pin
-# gets max_transition = min(kit value, 120 ps), and every max_capacitance is cut
-# to 0.8 of the kit value. Transition, constraint and power tables stay as they
-# are. Any line that does not parse, and a file without delay tables, stops the
-# script with a non-zero exit.
 
+# Aging of cell_rise/cell_fall, pin slew limit, cut of max_capacitance;
+# transition, constraint and power tables stay as the kit has them
 set delay_scale 1.04
 set max_transition_ps 120.0
 set capacitance_scale 0.8

@@ -1,12 +1,11 @@
 #!/usr/bin/env tclsh
-# Aged view against stock SS on one arc: late delays must be 1.04 times stock
-# with OCV, early delays must equal stock with OCV (design review R7).
+# Design review R7 on one arc: the aged view against stock SS with OCV
 #
 #   tclsh scripts/aged_view_check.tcl AGED_CELL_LIB STOCK_CELL_LIB MACRO_LIBS...
-#
-# Both sessions read constraints/ocv_derates.sdc, so the derates are the
-# SDC's own. STA names the timer (default sta).
 
+# Late delays must be 1.04 times stock with OCV and early ones equal to it.
+# Both timer sessions read constraints/ocv_derates.sdc, so the derates are the
+# SDC's own.
 set aging 1.04
 set tolerance 0.002
 
