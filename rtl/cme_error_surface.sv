@@ -46,15 +46,15 @@ module cme_error_surface (
     end
   end
 
-  // Neighbours on each axis. Off the interior the axis gets no step, so the
-  // centre is moved inward only to keep the choice defined.
+  // Neighbours on each axis. An axis gets a step only from an interior
+  // offset, so the edge offsets select nothing.
   logic [1:0] axis_valid;
   logic [1:0][2:0] centre;
   logic [1:0][4:0][W-1:0] line;
   logic [1:0][2:0][W-1:0] neighbours;
 
-  assign centre[0] = {dx_select[4] | dx_select[3], dx_select[2], dx_select[1] | dx_select[0]};
-  assign centre[1] = {dy_select[4] | dy_select[3], dy_select[2], dy_select[1] | dy_select[0]};
+  assign centre[0] = dx_select[3:1];
+  assign centre[1] = dy_select[3:1];
   assign line[0] = chosen_row;
   assign line[1] = chosen_column;
 
@@ -68,8 +68,8 @@ module cme_error_surface (
     end
   end
 
-  assign axis_valid[0] = refine_en & subpel_en & (dx_select[3:1] != 3'b000);
-  assign axis_valid[1] = refine_en & subpel_en & (dy_select[3:1] != 3'b000);
+  assign axis_valid[0] = refine_en & subpel_en & (centre[0] != 3'b000);
+  assign axis_valid[1] = refine_en & subpel_en & (centre[1] != 3'b000);
 
   // num = 8 * (Em - Ep), den = Em + Ep - 2 * E0
   logic [1:0][W-1:0] magnitude_q;
