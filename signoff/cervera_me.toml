@@ -25,12 +25,12 @@ vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeregfile_128x64"
-lib = { SS_aged = "build/views/SS_aged/fakeregfile_128x64.lib" }
+lib = { SS_aged = "build/views/SS_aged/fakeregfile_128x64.lib", TT = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", FF = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["sim/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-lib = { SS_aged = "build/views/SS_aged/fakeram7_64x256.lib" }
+lib = { SS_aged = "build/views/SS_aged/fakeram7_64x256.lib", TT = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib", FF = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/models/fakeram7_64x256.sv"]
 
 # scan chains are stitched after placement
