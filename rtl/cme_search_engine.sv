@@ -320,9 +320,9 @@ module cme_search_engine #(
   cme_interp_horizontal #(
     .LANES (LANES)
   ) u_horizontal0 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .valid          (horizontal_valid0_q),
     .samples        (samples0),
     .fraction_early (align_fraction_x0_q),
@@ -332,9 +332,9 @@ module cme_search_engine #(
   cme_interp_vertical #(
     .LANES (LANES)
   ) u_vertical0 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .valid          (vertical_valid0_q),
     .upper          (horizontal0[0]),
     .lower          (horizontal0[1]),
@@ -384,9 +384,9 @@ module cme_search_engine #(
   cme_interp_horizontal #(
     .LANES (LIST1_LANES)
   ) u_horizontal1 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .valid          (horizontal_valid1_q),
     .samples        (samples1),
     .fraction_early (is_search(align_step_q) ? p1x_q[3:0] : cost_fraction_x),
@@ -396,9 +396,9 @@ module cme_search_engine #(
   cme_interp_vertical #(
     .LANES (LIST1_LANES)
   ) u_vertical1 (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .valid          (vertical_valid1_q && is_search(vertical_step_q)),
     .upper          (horizontal1[0]),
     .lower          (horizontal1[1]),
