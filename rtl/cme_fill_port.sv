@@ -128,7 +128,7 @@ module cme_fill_port (
   end
 
   // handshake toward the core
-  for (genvar x = 0; x < 2; x++) begin : u_level
+  for (genvar x = 0; x < 2; x++) begin : g_window
     always_ff @(posedge clk) begin
       if (!rst_n || !core_rst_n) begin
         loaded_q[x] <= 1'b0;

@@ -51,7 +51,7 @@ module cme_window_owner (
     end
   end
 
-  for (genvar x = 0; x < 2; x++) begin : u_state
+  for (genvar x = 0; x < 2; x++) begin : g_window
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owns_q[x] <= 1'b0;
