@@ -55,12 +55,26 @@
     "top": "cervera_me_tb",
     "files": [
       "tb/cme_model.sv",
+      "tb/cme_stimulus.sv",
       "tb/cervera_me_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=swap +seed=3",
+      "+test=config +seed=4",
+      "+test=edges +seed=5",
+      "+test=subpel +seed=6",
+      "+test=malformed +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_fill +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=reset_handover +kind=core +seed=11",
+      "+test=reset_handover +kind=fill +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -460,6 +460,7 @@ module cervera_me_tb;
         automatic bit starting = !model.fill_in_load && !model.fill_dropping;
         fill_handshake = 1;
         last_progress_cycle = core_cycle;
+        if (trace && (starting || last_in)) $display("trace: %0d fill beat list %0d last %0d starting %0d", core_cycle, dest_in, last_in, starting);
         if (starting) begin
           if (release_order.size() == 0 || !release_order[0][dest_in])
             fail($sformatf("stimulus: load for list %0d is not the next released window", dest_in));
@@ -491,10 +492,7 @@ module cervera_me_tb;
       fill_abort_unstarted = 1;
       fill_judged = 1;
     end
-    if (fill_effect || core_effect) begin
-      release_order.delete();
-      release_order.push_back(3);
-    end
+    if (fill_effect || core_effect) reset_release_queues();
     if ((fill_ended || core_ended) && fill_on_fill.state == TRACK_IDLE && core_on_fill.state == TRACK_IDLE) begin
       automatic realtime in_flight = last_candidate_time + 100.0 * core_period_ns;
       tready_wait = 1;
@@ -586,6 +584,7 @@ module cervera_me_tb;
         automatic bit gap = fill_gap_percent > 0 && rng.chance(fill_gap_percent);
         if (plan == null && release_queue.size() > 0 && fill_pick_allowed()) begin
           list = release_queue.pop_front();
+          if (trace) $display("trace: %0d fill driver loads list %0d", core_cycle, list);
           if (list == 0 && plans0.size() > 0) plan = plans0.pop_front();
           else if (list == 1 && plans1.size() > 0) plan = plans1.pop_front();
           else plan = default_plan();
