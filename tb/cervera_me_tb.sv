@@ -227,6 +227,7 @@ module cervera_me_tb;
   int short_seen = 0;
   int no_block_seen = 0;
   int bad_seen = 0;
+  int late_transfers[3] = '{0, 0, 0};
 
   // Sub-pel classes that the subpel run must reach
   localparam int CLASS_COUNT = 23;
@@ -318,6 +319,7 @@ module cervera_me_tb;
         automatic bit [1:0] swap;
         job_handshake = 1;
         last_progress_cycle = core_cycle;
+        if (core_on_core.state == TRACK_FALL1 || core_effect) late_transfers[0]++;
         for (int l = 0; l < 2; l++)
           if (hold_active[l] && core_cycle > hold_from[l])
             fail($sformatf("job beat accepted while list %0d still waits for its load", l));
@@ -358,6 +360,7 @@ module cervera_me_tb;
         automatic string message = model.check_result(result, rec);
         results_received++;
         last_progress_cycle = core_cycle;
+        if (core_on_core.state == TRACK_FALL1 || core_effect) late_transfers[1]++;
         if (message != "") fail(message);
         else if (rec != null) begin
           automatic score_t s = model.matched_score;
@@ -460,6 +463,8 @@ module cervera_me_tb;
         automatic bit starting = !model.fill_in_load && !model.fill_dropping;
         fill_handshake = 1;
         last_progress_cycle = core_cycle;
+        if (fill_on_fill.state == TRACK_FALL1 || fill_effect || core_on_fill.state == TRACK_FALL1 || core_effect)
+          late_transfers[2]++;
         if (trace && (starting || last_in)) $display("trace: %0d fill beat list %0d last %0d starting %0d", core_cycle, dest_in, last_in, starting);
         if (starting) begin
           if (release_order.size() == 0 || !release_order[0][dest_in])
@@ -1527,6 +1532,9 @@ module cervera_me_tb;
     wait_idle(20000);
     $display("cervera_me_tb: %0d results checked, %0d candidates accepted, %0d loads, %0d resets, %0d cycles",
              model.results_checked, candidate_cycles_log.size(), loads_completed, resets_seen, core_cycle);
+    if (resets_seen > 2)
+      $display("cervera_me_tb: transfers at the two edges after a reset input fell: job %0d, result %0d, fill %0d",
+               late_transfers[0], late_transfers[1], late_transfers[2]);
     if (model.results_checked == 0) fail("no result was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
