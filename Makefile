@@ -151,3 +151,23 @@ floorplan-check-bad-pin: $(PNR_DIR)/7_place.def
 	tclsh checks/floorplan_bad_pin.tcl $< $(PNR_DIR)/bad_pin.def job_valid
 	! FLOORPLAN_DEF=$(PNR_DIR)/bad_pin.def $(OPENROAD) checks/floorplan_check.tcl
 	@echo "floorplan-check-bad-pin: the moved pin was refused"
+
+# Sign-off command, by group
+SIGNOFF_CONFIG := signoff/cervera_me.toml
+.PHONY: bench signoff-function signoff-early ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: early-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
+
+# Continuous integration: the README's test command
+ci:
+	$(MAKE) signoff-function
+	$(MAKE) views-check views-check-unscaled views-bad-input
+	$(MAKE) place
+	$(MAKE) signoff-early
+	$(MAKE) floorplan-check floorplan-check-bad-pin

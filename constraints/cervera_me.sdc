@@ -102,10 +102,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fill_clk]
 set_false_path -hold -from [get_clocks fill_clk] -to [get_clocks core_clk]
 
 # Resets
-# Each reset asserts its domain's synchronizer asynchronously and gates the
-# port handshakes, so it is bounded like a crossing and has no hold relation.
+# Each reset pin is asynchronous to both clocks and enters a two-flop
+# synchronizer on each clock it acts on, so the pin is bounded like a crossing
+# and has no hold relation. Everything after the synchronizers is timed as an
+# ordinary synchronous path.
 set_max_delay 740 -ignore_clock_latency -from [get_ports {core_rst_n fill_rst_n}]
-# Asynchronous assertion, no hold relation.
+# Asynchronous pin, no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n fill_rst_n}]
 
 # Transition limits
