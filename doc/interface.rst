@@ -212,7 +212,9 @@ Block packet
      - original sample at row ``2(k-1)+m``, column ``c`` (``m`` = 0, 1; ``c`` = 0 to 15)
 
 A block packet opens a block: the candidates that follow, up to the one marked
-``last``, belong to it, and their index counts from 0. The swap bits and the
+``last``, belong to it, and their index counts from 0. Mode decision sends a
+block header only when no block is open, that is after the last candidate of
+the previous block. The swap bits and the
 slot take effect with the header. A block packet that ends before beat 8 still
 opens the block, but the block is marked *short*, and each of its candidates
 returns invalid with the ``short_block`` status bit.
@@ -335,7 +337,16 @@ synchronously and at the same edge.
        a new load
 
 After either reset both windows must be loaded again before any candidate is
-scored. No port accepts or offers a transfer while the logic behind it is in
+scored. A fill beat accepted at the first two edges after ``core_rst_n`` falls
+belongs to the load in progress, so the rest of that load is dropped. When
+both resets overlap, the fill reset's rule applies and the first beat after
+them starts a load. A fill reset counts as a release of both windows: a swap
+still waiting for its load when the reset is seen is satisfied by the reload,
+and candidates that have not started read the reloaded windows. A candidate
+accepted in the last cycles before the core sees a fill reset may have
+started already and then reads the old windows. While the windows are being
+released, the first beat of a reload waits in the holding register as
+described under Ownership and swaps. No port accepts or offers a transfer while the logic behind it is in
 reset: ``job_ready`` and ``res_valid`` are low while the core side is in
 reset, and ``fill_tready`` is low while the fill side is in reset, which
 includes the time in which it sees ``core_rst_n``. A transfer can still
@@ -429,7 +440,8 @@ Best per block
 The best candidate of a block is its valid candidate with the lowest cost,
 and the lowest index among equals. Invalid candidates are never chosen. The
 result of the candidate marked ``last`` carries the best index of the whole
-block, itself included.
+block, itself included. When no candidate of the block is valid, the best
+index is 0 and ``best_valid`` is low.
 
 Results
 -------
@@ -479,7 +491,8 @@ never dropped. A result is *valid* when no status bit is set.
      - 0
 
 An invalid candidate has ``dx``, ``dy``, ``sx`` and ``sy`` at 0. Its status
-bits are all that apply to it.
+bits are all that apply to it: a candidate with no block open or in a short
+block also has ``outside``, ``bad_l0`` and ``bad_l1`` set where they apply.
 
 Throughput and latency
 ----------------------
