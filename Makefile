@@ -155,13 +155,13 @@ floorplan-check-bad-pin: $(PNR_DIR)/7_place.def
 # Sign-off command, by group
 SIGNOFF_CONFIG := signoff/cervera_me.toml
 .PHONY: bench signoff-function signoff-early ci
-bench:
+bench: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-signoff-function:
+signoff-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-signoff-early: early-def
+signoff-early: views early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
 
 # Continuous integration: the README's test command
@@ -171,3 +171,11 @@ ci:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin
+
+# Layout picture for the README, from the latest placed or routed DEF
+PICTURE_DEF ?= $(PNR_DIR)/7_place.def
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@test -s doc/images/layout.png
