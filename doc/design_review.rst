@@ -149,9 +149,13 @@ Second review
        two cycles before the divider delivers it, and the interval has no
        slack.
      - serious
-     - The cost pass has its own list 1 interpolation lanes behind a sample
-       delay, with the list 0 prediction delayed to match.
-     - ``+test=subpel``, ``FIGURE latency_cycles``
+     - The engine decides the minimum in one stage and registers the sub-pel
+       step in slot 49, one slot before the cost pass aligns its first row
+       pair, so the carry and the new fraction are there in time. The cost
+       pass shares the search's list 1 horizontal lanes and has its own
+       vertical lanes behind the three-row buffer. No sample delay was
+       needed, and the interval stays 64.
+     - ``+test=subpel``, ``FIGURE latency_cycles`` (89 in the workload run)
    * - S4
      - A prefetched list 0 load blocks the single fill stream while the next
        header releases only list 1, and the block hangs.

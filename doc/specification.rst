@@ -73,14 +73,23 @@ The latency budget, from the handshake of the candidate beat to
 
    * - Part
      - Cycles
-   * - wait in the job port (acceptance window)
-     - at most 14
+   * - acceptance to start (acceptance window)
+     - 1 to 14
    * - start to the engine's result
-     - at most 76
+     - 73
    * - cost, best and result FIFO
-     - at most 6
+     - 2
    * - total (limit 96)
-     - at most 96
+     - at most 89
+
+The top-level testbench measured 89 cycles in its workload run, the worst
+case of the table. The engine's own schedule, the stage of every operation
+in every slot, is the table at the head of ``rtl/cme_search_engine.sv``. The
+minimum over the last vertical offset is decided in slot 46, the
+error-surface terms in slot 47, the divider's comparisons in slot 48, and the
+sub-pel offsets with the carry in slot 49. The cost pass issues its first
+row pairs in slots 48 and 49 without the carry, because the rows it reads
+cover both outcomes, and applies the carry at alignment in slot 50.
 
 A window read cycle carries the 218 ps access of the bank (250 ps with the
 aged and typical-only derates) and the bank rotation. The next cycle selects
@@ -131,3 +140,59 @@ late, on cells and nets. At ``SS_aged`` the early cell derate is 0.95/1.04
 (0.913), so that early delays equal stock SS with OCV and late delays are 1.092
 times stock: the view only tightens. Hold is judged at ``FF`` with the stock
 libraries.
+
+Floorplan
+---------
+
+The outline follows from the measured synthesis (run P8) and the 66%
+utilization target, counting cells and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells
+     - 6,964.9
+   * - growth from the scan swap
+     - 565.9
+   * - allowance for repair and the clock tree (20%)
+     - 1,506.2
+   * - 16 window banks and the block queue (by LEF)
+     - 6,050.4
+   * - core at 66%
+     - 22,859.7
+
+A 3:2 core of that area, rounded to whole rows of 0.27 um, is 185.22 by
+123.66 um, and a margin of 2.16 um on each side gives a die of 189.54 by
+127.98 um. The repair allowance was measured: cell area grew by about a fifth
+from the netlist to placement in the first runs.
+
+The 16 window banks stand in one row with their tops 9.85 um below the core's
+north edge. List 0's window takes the west half and list 1's the east half.
+A bank's pins are all on its west edge on M4, so each window is four mirrored
+pairs (``MY`` then ``R0``) whose pin edges face a shared channel. The
+channels are 5 um wide, which pin access needs, and are kept free of cells
+by placement blockages. The row is 16 x 8.36 + 8 x 5 = 173.76 um long and fits
+the 185.22 um core with 11.5 um to spare (design review R6). The 36 rows
+between the banks and the north edge hold the fill port's registers, the
+write-side logic and the leaf buffers of the banks' clocks, next to the
+clock pins at the banks' north ends (design review R11).
+
+The block queue stands flush with the south edge, 40 um from the west edge of
+the core, unrotated so that its pins face west toward the job port and the
+cost stage. The job, result, scan, core clock and core reset pins are on the
+west edge, and the fill port, fill clock and fill reset pins on the north
+edge, next to the window row. The engine's crossbars, lanes and SAD array fill
+the middle, where the row of banks feeds them from the north.
+
+Power
+-----
+
+VDD and VSS run as rails on M1 and M2 along the rows, straps on M5 every
+5.4 um over cells and macros, and a mesh of 1.6 um straps every 21.6 um on M8
+and M9, which also carry the block's supply pins. M6 and M7 hold only the
+vias of the stack, so they stay free for the clock trunks and long routes.
+The banks' and the block queue's M4 supply pins meet the M5 straps that
+cross them. The static drop target is 2% of the supply on each rail, with
+3 mW for each window bank and 6 mW for the block queue.

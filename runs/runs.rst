@@ -20,7 +20,9 @@ P4     placement     -38.5      -236.2                         14980     P3 netl
 P5     placement     +28.9      0.0                            15664     RTL copy, medium effort, util 70%
 P6     placement     -48.8      -96.7                          15510     same RTL copy, high effort, util 69%
 P7     placement     -60.6      -229.8                         15058     46,829 cells, allowance 20%, util 67.1%
+P8     placement     +7.0       0.0                            14819     full RTL, 49,478 cells, util 64.7%       
 =====  ============  =========  ========  ====  ========  ===  ========  ========================================
 
 Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
-(P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7).
+(P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7), ``placement_full_rtl.rst``
+(P8).

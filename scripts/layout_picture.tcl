@@ -20,4 +20,4 @@ gui::set_display_controls "Layers/V8" visible false
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
     [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -width 900 -area $area $::env(PICTURE_PNG)
+save_image -width 760 -area $area $::env(PICTURE_PNG)
