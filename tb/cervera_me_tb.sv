@@ -1262,6 +1262,113 @@ module cervera_me_tb;
     if (list.size() > 0) send_block(generation, list, 2'b00, 9, 1, 0, sent);
     wait_idle(20000);
     foreach (class_hit[i]) if (!class_hit[i]) fail($sformatf("subpel run did not reach class '%s'", class_name[i]));
+    test_search_rounding(generation, image, cfg);
+  endtask
+
+  // Which of list 1's search lanes, each rounded with 127 or 129 instead of
+  // 128, would move the chosen offset or the sub-pel step. Lane c of the
+  // search holds column ix - 2 + c, so offset dx reads column c in lane c + dx + 2.
+  localparam int SEARCH_LANES = 20;
+
+  function automatic void rounding_lanes(cme_scorer scorer, candidate_t c, config_t cfg, window_image image,
+                                         score_t exact, ref bit moves[2][SEARCH_LANES]);
+    int p0[16][16];
+    int cost[2][SEARCH_LANES][5][5];
+    bit touched[2][SEARCH_LANES];
+    foreach (moves[d, l]) moves[d][l] = 0;
+    foreach (touched[d, l]) touched[d][l] = 0;
+    foreach (cost[d, l, i, j]) cost[d][l][i][j] = exact.search_cost[i][j];
+    for (int r = 0; r < 16; r++)
+      for (int col = 0; col < 16; col++)
+        p0[r][col] = scorer.predict(image, c.p0x, c.p0y, r, col);
+
+    for (int oy = -2; oy <= 2; oy++)
+      for (int ox = -2; ox <= 2; ox++)
+        for (int r = 0; r < 16; r += 2)
+          for (int col = 0; col < 16; col++) begin
+            int sum = scorer.exact_sum(image, c.p1x + 16 * ox, c.p1y + 16 * oy, r, col);
+            int exact_sample = (sum + 128) >> 8;
+            for (int d = 0; d < 2; d++) begin
+              int sample = (sum + 127 + 2 * d) >> 8;
+              if (sample != exact_sample) begin
+                cost[d][col + ox + 2][oy + 2][ox + 2] += abs_int(p0[r][col] - sample) - abs_int(p0[r][col] - exact_sample);
+                touched[d][col + ox + 2] = 1;
+              end
+            end
+          end
+
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < SEARCH_LANES; l++)
+        if (touched[d][l]) begin
+          int dx, dy, sx, sy;
+          scorer.choose_offset(cost[d][l], cfg.refine_en, cfg.subpel_en, dx, dy, sx, sy);
+          moves[d][l] = (dx != exact.dx || dy != exact.dy || sx != exact.sx || sy != exact.sy);
+        end
+  endfunction
+
+  // Random fractions on the sub-pel run's window, then on alternating
+  // windows with mostly odd fractions, which the rounding of 128 + 1 needs.
+  // A candidate is kept when it moves for a lane and direction that no kept
+  // candidate covers yet, and one in eight is kept anyway.
+  task automatic test_search_rounding(int generation, window_image image, config_t cfg);
+    byte unsigned original[16][16];
+    candidate_t list[$];
+    int covered[2][SEARCH_LANES];
+    int uncovered = 2 * SEARCH_LANES;
+    int attempts = 0;
+    int kept = 0;
+    bit [1:0] swap = 2'b00;
+    bit sent;
+
+    foreach (covered[d, l]) covered[d][l] = 0;
+    while (attempts < 2400 && uncovered > 0) begin
+      candidate_t c = maker.random_candidate(0);
+      score_t exact;
+      bit moves[2][SEARCH_LANES];
+      bit useful = 0;
+      attempts++;
+
+      // Alternating windows from here on
+      if (attempts == 401) begin
+        load_plan plan0;
+        load_plan plan1;
+        if (list.size() > 0) send_block(generation, list, swap, 9, 1, 0, sent);
+        list.delete();
+        image = maker.alternating_image(100, 140);
+        plan0 = new(image);
+        plan1 = new(image);
+        plans0.push_back(plan0);
+        plans1.push_back(plan1);
+        swap = 2'b11;
+      end
+      if (attempts > 400 && rng.chance(75)) begin
+        c.p1x |= 1;
+        c.p1y |= 1;
+      end
+
+      exact = model.scorer.score(c, cfg, original, image, image, 0, 0);
+      rounding_lanes(model.scorer, c, cfg, image, exact, moves);
+      foreach (moves[d, l]) if (moves[d][l] && covered[d][l] == 0) useful = 1;
+      foreach (moves[d, l]) if (moves[d][l] && useful) covered[d][l]++;
+      if (useful || attempts % 8 == 0) begin
+        kept++;
+        list.push_back(c);
+      end
+      if (list.size() == 6) begin
+        send_block(generation, list, swap, 9, 1, 0, sent);
+        swap = 2'b00;
+        list.delete();
+      end
+      uncovered = 0;
+      foreach (covered[d, l]) if (covered[d][l] == 0) uncovered++;
+    end
+    if (swap != 2'b00 && list.size() == 0) list.push_back(maker.random_candidate(0));
+    if (list.size() > 0) send_block(generation, list, swap, 9, 1, 0, sent);
+    wait_idle(20000);
+    $display("subpel: %0d of %0d random candidates sent, %0d of %0d lane roundings covered",
+             kept, attempts, 2 * SEARCH_LANES - uncovered, 2 * SEARCH_LANES);
+    foreach (covered[d, l])
+      if (covered[d][l] == 0) fail($sformatf("no candidate hangs on list 1 search lane %0d rounded with %0d", l, 127 + 2 * d));
   endtask
 
   // Unknown packets, packets of every type too short or too long, candidates with no block

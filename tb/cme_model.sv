@@ -160,6 +160,11 @@ package cme_model;
 
     // Bilinear prediction of one sample; the caller keeps the reads inside the window
     function int predict(window_image w, int px, int py, int r, int c);
+      return (exact_sum(w, px, py, r, c) + 128) >> 8;
+    endfunction
+
+    // The prediction before its rounding, 256 times the sample
+    function int exact_sum(window_image w, int px, int py, int r, int c);
       int ix = px >>> 4;
       int fx = px & 15;
       int iy = py >>> 4;
@@ -174,7 +179,7 @@ package cme_model;
       end
       h0 = (16 - fx) * int'(w.sample[y][x]) + fx * int'(w.sample[y][x + 1]);
       h1 = (16 - fx) * int'(w.sample[y + 1][x]) + fx * int'(w.sample[y + 1][x + 1]);
-      return ((16 - fy) * h0 + fy * h1 + 128) >> 8;
+      return (16 - fy) * h0 + fy * h1;
     endfunction
 
     // Sub-pel offset of one axis from three costs

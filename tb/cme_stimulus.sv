@@ -148,6 +148,19 @@ package cme_stimulus;
     endfunction
 
 
+    // Rows of smooth random values in which every odd column is raised by an
+    // amount of its row. Search costs then repeat every two columns, so that
+    // offsets tie and one sample more or less moves the choice.
+    function window_image alternating_image(int low, int high);
+      window_image rows = smooth_image(8, 0, low, high);
+      window_image w = new();
+      for (int y = 0; y < w.rows; y++) begin
+        int raise = rng.range(1, high - low);
+        for (int x = 0; x < w.columns; x++)
+          w.sample[y][x] = clamp8(int'(rows.sample[y][0]) + ((x % 2 == 1) ? raise : 0));
+      end
+      return w;
+    endfunction
 
     function bit [255:0] filler(bit garbage);
       return garbage ? rng.bits256() : '0;
