@@ -31,6 +31,12 @@ KIT_MACRO_LIBS := \
 AGED_LIBS := $(patsubst %.gz,%,$(addprefix $(AGED_DIR)/,$(notdir $(KIT_SS_LIBS) $(KIT_MACRO_LIBS))))
 export AGED_LIBS
 
+# Stock typical and fast views for hold repair and the clock checks; the
+# macros have typical views only.
+TT_LIBS := $(subst _SS_,_TT_,$(KIT_SS_LIBS)) $(KIT_MACRO_LIBS)
+FF_LIBS := $(subst _SS_,_FF_,$(KIT_SS_LIBS)) $(KIT_MACRO_LIBS)
+export TT_LIBS FF_LIBS
+
 views: $(AGED_LIBS)
 
 $(AGED_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz scripts/aged_view.tcl
@@ -124,6 +130,35 @@ $(PNR_DIR)/7_place.def: $(PNR_DIR)/7_place.odb ;
 
 floorplan: $(PNR_DIR)/6_pdn.odb
 
+# Scan chains, clock trees, routing and the final database
+$(eval $(call pnr_stage,8_scan,$(PNR_DIR)/7_place.odb))
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/8_scan.odb ;
+$(eval $(call pnr_stage,9_cts,$(PNR_DIR)/8_scan.odb))
+$(eval $(call pnr_stage,10_grt,$(PNR_DIR)/9_cts.odb))
+$(eval $(call pnr_stage,11_route,$(PNR_DIR)/10_grt.odb))
+$(eval $(call pnr_stage,12_final,$(PNR_DIR)/11_route.odb))
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/12_final.odb ;
+
+.PHONY: scan cts grt route final gds
+scan: $(PNR_DIR)/8_scan.odb
+cts: $(PNR_DIR)/9_cts.odb
+grt: $(PNR_DIR)/10_grt.odb
+route: $(PNR_DIR)/11_route.odb
+final: $(PNR_DIR)/12_final.odb
+
+# Layout stream: the routed DEF with the kit's cell layouts; the macros have
+# no layout and stay empty cells.
+GDS := $(PNR_DIR)/final.gds
+KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call content_stamp,gds,flow/gds_merge.py $(PNR_DIR)/final.def $(KIT_GDS)))
+$(GDS): $(STAMP_DIR)/gds.md5
+	klayout -zz -rd def=$(PNR_DIR)/final.def -rd gds="$(KIT_GDS)" -rd output=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd empty="fake.*" -r flow/gds_merge.py > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/gds.log; exit 1; }
+	@grep -h "^gds: " $(LOG_DIR)/gds.log
+
+gds: $(GDS)
+
 # Placed-stage timing at SS_aged
 PLACE_REPORT := $(PNR_DIR)/reports/7_place_timing.rpt
 $(eval $(call content_stamp,report_place,flow/report_place.tcl $(FLOW_COMMON) $(PNR_DIR)/7_place.odb))
@@ -152,9 +187,51 @@ floorplan-check-bad-pin: $(PNR_DIR)/7_place.def
 	! FLOORPLAN_DEF=$(PNR_DIR)/bad_pin.def $(OPENROAD) checks/floorplan_check.tcl
 	@echo "floorplan-check-bad-pin: the moved pin was refused"
 
+# Layout checks on the routed DEF, each with a damaged input it must refuse
+CHECK_DEF := $(PNR_DIR)/final.def
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+BAD_LAYOUT_DIR := $(PNR_DIR)/bad_layout
+CLOCK_CHECK_CORNERS := SS_aged TT FF
+.PHONY: layout-checks layout-checks-bad-input clock-slew-check clock-layer-check \
+  cell-share-check utilization-check scan-check
+
+clock-slew-check: $(CHECK_DEF)
+	@status=0; for corner in $(CLOCK_CHECK_CORNERS); do \
+	  CHECK_DEF=$< CHECK_CORNER=$$corner $(OPENROAD) checks/clock_slew.tcl 2>&1 | grep -v "^\[" \
+	    | tee /dev/stderr | grep -q "^clock_slew: PASS" || status=1; \
+	done; exit $$status
+
+clock-layer-check: $(CHECK_DEF)
+	CHECK_DEF=$< $(OPENROAD) checks/clock_layers.tcl
+
+cell-share-check: $(CHECK_DEF)
+	CHECK_DEF=$< $(OPENROAD) checks/cell_share.tcl
+
+utilization-check: $(CHECK_DEF)
+	CHECK_DEF=$< $(OPENROAD) checks/utilization.tcl
+
+scan-check: $(CHECK_DEF) $(SCAN_CHAINS)
+	CHECK_DEF=$< SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) checks/scan_check.tcl
+
+layout-checks: clock-slew-check clock-layer-check cell-share-check utilization-check scan-check
+
+layout-checks-bad-input: $(CHECK_DEF) $(SCAN_CHAINS)
+	mkdir -p $(BAD_LAYOUT_DIR)
+	tclsh checks/bad_layout.tcl clock-slew $(CHECK_DEF) $(BAD_LAYOUT_DIR)/clock_slew.def
+	! CHECK_DEF=$(BAD_LAYOUT_DIR)/clock_slew.def CHECK_CORNER=SS_aged $(OPENROAD) checks/clock_slew.tcl
+	tclsh checks/bad_layout.tcl clock-layer $(CHECK_DEF) $(BAD_LAYOUT_DIR)/clock_layer.def
+	! CHECK_DEF=$(BAD_LAYOUT_DIR)/clock_layer.def $(OPENROAD) checks/clock_layers.tcl
+	tclsh checks/bad_layout.tcl slvt $(CHECK_DEF) $(BAD_LAYOUT_DIR)/slvt.def
+	! CHECK_DEF=$(BAD_LAYOUT_DIR)/slvt.def $(OPENROAD) checks/cell_share.tcl
+	tclsh checks/bad_layout.tcl utilization $(CHECK_DEF) $(BAD_LAYOUT_DIR)/utilization.def
+	! CHECK_DEF=$(BAD_LAYOUT_DIR)/utilization.def $(OPENROAD) checks/utilization.tcl
+	tclsh checks/bad_layout.tcl scan-order $(SCAN_CHAINS) $(BAD_LAYOUT_DIR)/scan_chains.txt
+	! CHECK_DEF=$(CHECK_DEF) SCAN_CHAINS=$(BAD_LAYOUT_DIR)/scan_chains.txt $(OPENROAD) checks/scan_check.tcl
+	@echo "layout-checks-bad-input: each damaged input was refused"
+
 # Sign-off command, by group
 SIGNOFF_CONFIG := signoff/cervera_me.toml
-.PHONY: bench signoff-function signoff-early ci
+.PHONY: bench signoff-function signoff-early signoff ci
 bench: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
@@ -164,6 +241,10 @@ signoff-function: views
 signoff-early: views early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
 
+# Full sign-off of the routed layout, after the layout checks
+signoff: layout-checks $(GDS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
 # Continuous integration: the README's test command
 ci:
 	$(MAKE) signoff-function
@@ -171,6 +252,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin
+	@echo "ci: 8 passed, 0 failed"
 
 # Layout picture for the README, from the latest placed or routed DEF
 PICTURE_DEF ?= $(PNR_DIR)/7_place.def

@@ -48,6 +48,38 @@ set pair_width [expr {2 * $bank_width + $channel_width}]
 set window_width [expr {4 * $pair_width}]
 set row_top [expr {$core_y2 - $north_strip_rows * $row_height}]
 set bank_y [expr {$core_y1 + floor(($row_top - $bank_height - $core_y1) / $row_height) * $row_height}]
+
+# Bank pins on the M4 tracks
+# The banks' M4 pins lie at a fixed pitch up the pin edge, between the ends
+# of their own M4 supply rails. Off the track grid, every wire out of a pin
+# jogs against those rail ends, and the router left over 2,000 spacing
+# markers there, so the row moves down onto the grid.
+set pin_layer [[[ord::get_db] getTech] findLayer $bank_pin_layer]
+set track_y [[$block findTrackGrid $pin_layer] getGridY]
+set track_origin [lindex $track_y 0]
+set track_pitch [expr {[lindex $track_y 1] - $track_origin}]
+set pin_center ""
+foreach mterm [$bank getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq $bank_pin_layer} {
+                set pin_center [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    if {$pin_center ne ""} {
+        break
+    }
+}
+if {$pin_center eq ""} {
+    error "macros: $bank_master has no signal pin on $bank_pin_layer"
+}
+set bank_y_dbu [expr {round($bank_y * 1000)}]
+set bank_y_dbu [expr {$bank_y_dbu - ($bank_y_dbu + $pin_center - $track_origin) % $track_pitch}]
+set bank_y [expr {$bank_y_dbu / 1000.0}]
 set window_x(0) $core_x1
 set window_x(1) [expr {$core_x2 - $window_width}]
 puts "macros: banks at y [format %.3f $bank_y], [format %.2f $window_width] um per window, channels $channel_width um"

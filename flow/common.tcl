@@ -6,9 +6,18 @@ file mkdir $pnr_dir $report_dir
 set ::SIGNOFF_MODE $flow_mode
 set ::SIGNOFF_CORNER $flow_corner
 
-# Libraries
-foreach lib $::env(AGED_LIBS) {
-    read_liberty $lib
+# Libraries: the aged view, or one set for each corner that a stage loads
+if {[info exists stage_corners]} {
+    define_corners {*}$stage_corners
+    foreach corner $stage_corners {
+        foreach lib $::env([dict get $corner_libraries $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(AGED_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # Design: the netlist for the first stage, else the previous stage's database

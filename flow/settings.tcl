@@ -20,6 +20,7 @@ set netlist build/synth/cervera_me.v
 set sdc_file constraints/cervera_me.sdc
 set flow_mode func
 set flow_corner SS_aged
+set corner_libraries {SS_aged AGED_LIBS TT TT_LIBS FF FF_LIBS}
 set pnr_dir build/pnr
 set report_dir build/pnr/reports
 
@@ -31,7 +32,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *
 # Signals may use M1 to M7. The router starts at M2 because M1 holds the
 # cells' pins and rails.
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock range binds the tree's nets above its leaf buffers; leaf nets,
+# which drive register and macro clock pins, route as signals.
+set clock_layers M6-M7
 set lowest_signal_layer M1
 set highest_signal_layer M7
 set power_layers {M8 M9}
@@ -49,6 +52,7 @@ set utilization_band {0.63 0.69}
 # Macros
 set north_strip_rows 36
 set channel_width 5.0
+set bank_pin_layer M4
 set queue_west_offset 40.0
 set macro_halo_x 1.0
 set macro_halo_y 0.54
@@ -90,3 +94,35 @@ set m8_m9_cut_pitch {0.114 0.114}
 
 # Placement
 set placement_density 0.70
+
+# Scan chains: 15 on core_clk, one on fill_clk
+set scan_flop_pattern SDF*
+set core_chain_count 15
+set sync_first_stage_pattern {*_sync.stage_q*}
+set sync_second_stage_pattern {*_sync.sync_q*}
+set scan_chain_file build/pnr/scan_chains.txt
+
+# Clock tree
+# The macros' clock pins stay off the tree while it is built and then hang
+# on it (the queue on its nearest leaf net, each bank on its own gate).
+set macro_clock_pins {clk rclk wclk}
+set clock_max_skew 25
+set hold_margin 5
+
+# Routing and fill
+set lowest_routed_layer M2
+set bank_pin_keepout {layer M5 inside 0.5 outside 0.05}
+# Each threshold flavour has its own implant, so fill comes in all three.
+set filler_masters {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+
+# Layout checks
+set clock_ports {core_clk fill_clk}
+set clock_slew_limit 60
+set clock_check_corners {SS_aged TT FF}
+set clock_check_modes {func shift}
+set clock_tree_layers {M6 M7}
+set slvt_share_limit 0.28
