@@ -63,6 +63,7 @@ module cervera_me_tb;
 
   cme_model model;
   rng_t rng;
+  rng_t idle_rng;
   stimulus_maker maker;
 
   // Errors
@@ -606,8 +607,10 @@ module cervera_me_tb;
           fill_tdest = (plan.kind == LOAD_DEST_CHANGE && accepted >= plan.change_beat) ? !list[0] : list[0];
           fill_tlast = (accepted == total - 1);
         end else begin
+          // Idle data comes from a sequence of its own, so that the others stay as they were.
           fill_tvalid = 0;
           fill_tlast = 0;
+          if (idle_rng != null) fill_tdata = idle_rng.bits256();
         end
       end
       fill_current_beat = accepted;
@@ -1502,6 +1505,77 @@ module cervera_me_tb;
     traffic_on = 0;
     wait_idle(20000);
     if (resets_seen < 5) fail("reset run saw fewer resets than it made");
+    if (!core) fill_resets_over_edge_rows();
+  endtask
+
+  // Candidates that read row 0 or row 63 of both windows, where the fill
+  // side's write address points after a load (row 63) or while the first beat
+  // of the next one waits (row 0)
+  function automatic candidate_t edge_row_candidate(int kind);
+    candidate_t c = maker.random_candidate(0);
+    bit bottom = kind[0];
+    bit right = kind[1];
+    if (bottom) begin
+      c.p0y = 47 * 16 + rng.range(1, 15);
+      c.p1y = 44 * 16 + rng.range(0, 15);
+    end else begin
+      c.p0y = rng.range(0, 15);
+      c.p1y = 3 * 16 + rng.range(0, 15);
+    end
+    if (right) begin
+      c.p0x = rng.range(64, 111) * 16 + rng.range(0, 15);
+      c.p1x = rng.range(92, 108) * 16 + rng.range(0, 15);
+    end else begin
+      c.p0x = rng.range(0, 47) * 16 + rng.range(0, 15);
+      c.p1x = rng.range(3, 19) * 16 + rng.range(0, 15);
+    end
+    return c;
+  endfunction
+
+  // Fill resets at minimum length while such candidates are in flight. Each
+  // round first swaps one window, so that its load is the last one before
+  // the reset, and puts the reset at its own point of the candidate
+  // interval. Every candidate must score on the windows that it started on.
+  bit edge_sender_busy = 0;
+
+  task automatic fill_resets_over_edge_rows();
+    res_mode = 0;
+    for (int round = 0; round < 8; round++) begin
+      int generation;
+      int accepted;
+      int waited;
+      int kind = round % 4;
+      bit [1:0] swap = (round / 4 == 0) ? 2'b10 : 2'b01;
+      wait_windows(6000);
+      generation = core_generation;
+      accepted = candidate_cycles_log.size();
+      waited = 0;
+      edge_sender_busy = 1;
+      fork
+        begin
+          candidate_t list[$];
+          bit sent;
+          for (int b = 0; b < 3; b++) begin
+            list.delete();
+            for (int i = 0; i < 4; i++) list.push_back(edge_row_candidate(kind));
+            send_block(generation, list, (b == 0) ? swap : 2'b00, 9, 1, 0, sent);
+          end
+          edge_sender_busy = 0;
+        end
+      join_none
+
+      // The reset falls 0 to 42 cycles after the sixth candidate was taken.
+      while (candidate_cycles_log.size() < accepted + 6 && waited < 6000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 6000) fail("edge-row round took no candidates");
+      core_wait(6 * round);
+      reset_in_traffic(0, 1, 0.0, 0.0, 0.0);
+      wait_windows(6000);
+      while (edge_sender_busy) core_wait(1);
+      wait_idle(20000);
+    end
   endtask
 
   // Both resets at their minimum length in several phase relations, in
@@ -1597,6 +1671,7 @@ module cervera_me_tb;
     trace = $test$plusargs("trace");
     void'($value$plusargs("period_ns=%f", core_period_ns));
     rng = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    idle_rng = new(longint'(seed) * 1000 + 999);
     maker = new(rng);
     model = new();
     min_reset_ns = ((16.0 * core_period_ns > 8.0 * fill_period_ns) ? 16.0 * core_period_ns : 8.0 * fill_period_ns) + 0.05;
