@@ -1653,6 +1653,13 @@ module cervera_me_tb;
     end
   endtask
 
+  // Ports before the reset has acted, which show the start state
+  initial begin : start_state
+    @(negedge core_clk);
+    $display("cervera_me_tb: ports at the first core edge: job_ready %b res_valid %b fill_tready %b res_data %016x",
+             job_ready, res_valid, fill_tready, res_data);
+  end
+
   // Watchdog
   real watchdog_us = 200.0;
 
