@@ -1,0 +1,93 @@
+#!/usr/bin/env tclsh
+# The testbench's reset runs in poppy, each from several random two-state starts of the design
+# Usage: tclsh tools/random_start.tcl OUT_DIR [START ...] [+PLUSARG ...]
+package require json
+
+set out_dir [lindex $argv 0]
+if {$out_dir eq ""} {
+    puts stderr "usage: tclsh tools/random_start.tcl OUT_DIR \[START ...\] \[+PLUSARG ...\]"
+    exit 2
+}
+set starts {}
+set extra {}
+foreach word [lrange $argv 1 end] {
+    if {[string index $word 0] eq "+"} {
+        lappend extra $word
+    } else {
+        lappend starts $word
+    }
+}
+if {[llength $starts] == 0} {
+    set starts {1 2 3 4}
+}
+
+set handle [open design.json]
+set design [json::json2dict [read $handle]]
+close $handle
+set bench [dict get $design bench]
+set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
+
+# Sources: the RTL, the simulation models of the SRAMs and the clock gate, the bench
+file mkdir $out_dir
+set list_file [file join $out_dir files.f]
+set handle [open $list_file w]
+foreach source [concat [dict get $design files] [lsort [glob sim/models/*.sv]] [dict get $bench files]] {
+    puts $handle $source
+}
+close $handle
+
+set runs {}
+foreach plusargs [dict get $bench plusargs] {
+    if {[string match "+test=reset_*" $plusargs]} {
+        lappend runs $plusargs
+    }
+}
+if {[llength $runs] == 0} {
+    puts stderr "random_start: design.json lists no reset run"
+    exit 1
+}
+
+set failures 0
+set count 0
+foreach plusargs $runs {
+    foreach start $starts {
+        set name "[string map {"+" "" " " ","} $plusargs],start=$start"
+        set log [file join $out_dir $name.log]
+        set command [list poppy sim -f $list_file --top [dict get $bench top] \
+            --timescale [dict get $bench timescale] \
+            --two-state=random:$start --two-state-module [dict get $design top] \
+            {*}$plusargs {*}$extra +period_ns=$period_ns]
+        set handle [open $log.cmd w]
+        puts $handle [join $command]
+        close $handle
+        set status [catch {exec {*}$command > $log 2> $log.err}]
+
+        # The bench passes on a last line of BENCH PASS with no BENCH FAIL before it.
+        set handle [open $log]
+        set lines [split [string trim [read $handle]] "\n"]
+        close $handle
+        set last [lindex $lines end]
+        # The outputs at the first core edge show the start, and an unknown
+        # among them means that the two-state start did not take.
+        set state ""
+        regexp {ports at the first core edge: (.*)$} [lsearch -inline -glob $lines "*ports at the first core edge*"] -> state
+        set verdict pass
+        if {$status != 0 || $last ne "BENCH PASS" || [lsearch -glob $lines "BENCH FAIL*"] >= 0} {
+            set verdict FAIL
+        }
+        if {$state eq "" || [regexp {[xXzZ]} $state]} {
+            set verdict FAIL
+        }
+        if {$verdict eq "FAIL"} {
+            incr failures
+        }
+        incr count
+        puts [format "%-4s  %-42s  %s" $verdict $name $state]
+        if {$verdict eq "FAIL"} {
+            puts "      last line: $last (log $log)"
+        }
+    }
+}
+
+puts "random_start: $count runs, $failures failed"
+exit [expr {$failures > 0}]

@@ -1,0 +1,60 @@
+#!/usr/bin/env tclsh
+# Four-state reset check in poppy: tb/xcheck_tb.sv on the RTL and the simulation models
+# Usage: tclsh tools/xcheck.tcl OUT_DIR [+PLUSARG ...]
+package require json
+
+set out_dir [lindex $argv 0]
+set plusargs [lrange $argv 1 end]
+if {$out_dir eq ""} {
+    puts stderr "usage: tclsh tools/xcheck.tcl OUT_DIR \[+PLUSARG ...\]"
+    exit 2
+}
+
+set handle [open design.json]
+set design [json::json2dict [read $handle]]
+close $handle
+set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
+
+file mkdir $out_dir
+set list_file [file join $out_dir files.f]
+set handle [open $list_file w]
+foreach source [concat [dict get $design files] [lsort [glob sim/models/*.sv]] tb/xcheck_tb.sv] {
+    puts $handle $source
+}
+close $handle
+
+# Four states throughout: no two-state part and no initial register values
+set log [file join $out_dir xcheck.log]
+set command [list poppy sim -f $list_file --top xcheck_tb --timescale 1ns/1ps \
+    +period_ns=$period_ns {*}$plusargs]
+set handle [open $log.cmd w]
+puts $handle [join $command]
+close $handle
+set status [catch {exec {*}$command > $log 2> $log.err}]
+
+set handle [open $log]
+set lines [split [string trim [read $handle]] "\n"]
+close $handle
+set unknowns 0
+set assertions 0
+foreach line $lines {
+    if {[string match "ERROR:*xcheck:*" $line]} {
+        incr unknowns
+        if {$unknowns <= 6} {
+            puts $line
+        }
+    } elseif {[string match "ERROR:*" $line]} {
+        incr assertions
+    } elseif {[string match "xcheck*" $line]} {
+        puts $line
+    }
+}
+if {$assertions > 0} {
+    puts "xcheck: $assertions failed assertions in the design (log $log)"
+}
+set last [lindex $lines end]
+if {$status != 0 || $last ne "XCHECK PASS"} {
+    puts "xcheck: FAIL (exit status $status, last line '$last', log $log)"
+    exit 1
+}
+puts "xcheck: pass"
