@@ -261,3 +261,23 @@ picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@test -s doc/images/layout.png
+
+# Simulator runs outside the sign-off command: the reset runs from random
+# starts of the design, and the four-state reset check
+SIM_DIR := build/sim
+.PHONY: bench-random-start bench-random-start-bad xcheck xcheck-bad
+bench-random-start:
+	tclsh tools/random_start.tcl $(SIM_DIR)/random_start 1 2 3 4
+
+# The same runs with the model self-test broken must fail.
+bench-random-start-bad:
+	! tclsh tools/random_start.tcl $(SIM_DIR)/random_start_bad 1 +selftest_break
+	@echo "bench-random-start-bad: the broken runs failed"
+
+xcheck:
+	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
+
+# A core reset pulse that no core edge sees must leave the outputs unknown.
+xcheck-bad:
+	! tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck_bad +bad=short_core_reset
+	@echo "xcheck-bad: the short core reset was refused"
