@@ -196,9 +196,11 @@ CLOCK_CHECK_CORNERS := SS_aged TT FF
   cell-share-check utilization-check scan-check
 
 clock-slew-check: $(CHECK_DEF)
+	@mkdir -p $(LOG_DIR)
 	@status=0; for corner in $(CLOCK_CHECK_CORNERS); do \
-	  CHECK_DEF=$< CHECK_CORNER=$$corner $(OPENROAD) checks/clock_slew.tcl 2>&1 | grep -v "^\[" \
-	    | tee /dev/stderr | grep -q "^clock_slew: PASS" || status=1; \
+	  CHECK_DEF=$< CHECK_CORNER=$$corner $(OPENROAD) checks/clock_slew.tcl \
+	    > $(LOG_DIR)/clock_slew_$$corner.log 2>&1 || status=1; \
+	  grep -h "^ok\|^FAIL\|^      \|^clock_slew" $(LOG_DIR)/clock_slew_$$corner.log; \
 	done; exit $$status
 
 clock-layer-check: $(CHECK_DEF)
@@ -236,7 +238,7 @@ bench: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 signoff-function: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: views early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
