@@ -82,7 +82,11 @@ foreach held $held_pins {
         error "cts: no leaf net for $name"
     }
     $iterm connect $nearest
-    puts "cts: $name on leaf net [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um from its driver"
+    # The macro's clock pin alone took the leaf to 93 ps of slew at SS_aged,
+    # so it gets a buffer of its own on that leaf.
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list $name] \
+        -buffer_name macro_clkbuf -net_name macro_clknet
+    puts "cts: $name on leaf net [$nearest getName] through a $macro_clock_buffer, [format %.1f [expr {$nearest_distance / 1000.0}]] um from its driver"
 }
 
 # Port budgets follow the built tree

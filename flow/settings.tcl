@@ -106,6 +106,7 @@ set scan_chain_file build/pnr/scan_chains.txt
 # The macros' clock pins stay off the tree while it is built and then hang
 # on it (the queue on its nearest leaf net, each bank on its own gate).
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set hold_margin 5
 
