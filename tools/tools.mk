@@ -18,3 +18,6 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 .PHONY: tool-versions
 tool-versions:
 	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
+
+# Equivalence of a netlist with the RTL
+EQUIV = tclsh tools/equiv.tcl

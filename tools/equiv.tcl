@@ -1,0 +1,84 @@
+#!/usr/bin/env tclsh
+# Equivalence of a netlist of the flow with the RTL, by eqcheck
+#
+#   tclsh tools/equiv.tcl NETLIST.v
+#
+# Reads RTL_FILES, AGED_LIBS and SYNTH_STAGES from the environment. eqcheck
+# refuses paths through a symbolic link and inputs in its working folder, so
+# the job runs in the real build folder with its inputs one folder below.
+
+proc fail {message} {
+    puts stderr "equiv: error: $message"
+    exit 1
+}
+
+if {[llength $argv] != 1} {
+    fail "usage: equiv.tcl NETLIST.v"
+}
+set netlist [file normalize [lindex $argv 0]]
+foreach name {RTL_FILES AGED_LIBS SYNTH_STAGES} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+if {![file readable $netlist]} {
+    fail "cannot read $netlist"
+}
+
+# Working folder
+file mkdir build
+set work [file join [exec realpath build] equiv]
+file delete -force $work
+file mkdir [file join $work in]
+set libs [lmap lib $::env(AGED_LIBS) {exec realpath $lib}]
+
+# Reference from the RTL, as word-level cells with no optimisation
+set ref_args [list ref --top cervera_me -o [file join $work in ref.v] \
+    --findings [file join $work in findings.txt]]
+foreach lib $libs {
+    lappend ref_args --lib $lib
+}
+if {[catch {exec gatesyn {*}$ref_args {*}$::env(RTL_FILES) 2>@1} message]} {
+    fail "reference not written: $message"
+}
+
+# Candidate and the synthesis stages as hints
+file copy $netlist [file join $work in net.v]
+file copy [exec realpath $::env(SYNTH_STAGES)] [file join $work in stages]
+
+# Job
+# The RTL leaves some bits x where no input reaches them (an index past the
+# last FIFO place), so an x of the reference may take any value. Scan is held
+# off, and both resets start the run. control_rule is off because two clocks
+# are compared: glitches and crossings are left to the sign-off command.
+set quoted_libs [join [lmap lib $libs {string cat ' $lib '}] ", "]
+set job [open [file join $work job.yaml] w]
+puts $job "input_paths:"
+puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
+puts $job "verilog_design1_top: 'cervera_me'"
+puts $job "verilog_design2_top: 'cervera_me'"
+puts $job "liberty_files: \[$quoted_libs\]"
+puts $job "mode: replace"
+puts $job "golden_x: dont_care"
+puts $job "coarse_cells: true"
+puts $job "clock: \['core_clk', 'fill_clk'\]"
+puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
+puts $job "reset: {core_rst_n: 0, fill_rst_n: 0}"
+puts $job "reset_cycles: 20"
+puts $job "hints: \['in/stages'\]"
+puts $job "threads: $::env(THREADS)"
+puts $job "budget_wall_s: 1800"
+puts $job "report_json: 'report.json'"
+puts $job "log_file: 'eqcheck.log'"
+close $job
+
+# Only exit 0 is a proof; 2 is no answer and fails too
+cd $work
+set status [catch {exec eqcheck --config job.yaml >@stdout 2>@1} message options]
+if {$status != 0} {
+    set code [lindex [dict get $options -errorcode] end]
+    fail "eqcheck did not prove [file tail $netlist] equal to the RTL (exit $code); see $work/eqcheck.log"
+}
+puts "equiv: [file tail $netlist] is equivalent to the RTL"
