@@ -231,6 +231,16 @@ layout-checks-bad-input: $(CHECK_DEF) $(SCAN_CHAINS)
 	! CHECK_DEF=$(CHECK_DEF) SCAN_CHAINS=$(BAD_LAYOUT_DIR)/scan_chains.txt $(OPENROAD) checks/scan_check.tcl
 	@echo "layout-checks-bad-input: each damaged input was refused"
 
+# Equivalence of the flow's last netlist with the RTL
+EQUIV_NETLIST ?= $(PNR_DIR)/7_place.v
+.PHONY: equiv
+$(PNR_DIR)/7_place.v: $(PNR_DIR)/7_place.odb flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_V=$@ $(PNR) flow/write_netlist.tcl > $(LOG_DIR)/write_netlist.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/write_netlist.log; exit 1; }
+
+equiv: views $(EQUIV_NETLIST)
+	RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages $(EQUIV) $(EQUIV_NETLIST)
+
 # Sign-off command, by group
 SIGNOFF_CONFIG := signoff/cervera_me.toml
 .PHONY: bench signoff-function signoff-early signoff ci
@@ -254,7 +264,8 @@ ci:
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) equiv
+	@echo "ci: 9 passed, 0 failed"
 
 # Layout picture for the README, from the latest placed or routed DEF
 PICTURE_DEF ?= $(PNR_DIR)/7_place.def
