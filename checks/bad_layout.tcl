@@ -4,7 +4,7 @@
 #
 #   tclsh checks/bad_layout.tcl KIND IN OUT
 #
-# clock-slew   the first leaf buffer of core_clk becomes a BUFx2
+# clock-slew   every leaf buffer of the clock trees becomes a BUFx2
 # clock-layer  the first M6/M7 segment of the core_clk root net moves to M4
 # slvt         every LVT buffer, inverter, NAND2 and NOR2 becomes SLVT
 # utilization  the upper half of the rows is dropped, so the core shrinks
@@ -22,7 +22,7 @@ proc refuse {message} {
 
 switch -- $kind {
     clock-slew {
-        set count [regsub {(\n    - clkbuf_leaf_0_core_clk )\S+} $text {\1BUFx2_ASAP7_75t_L} text]
+        set count [regsub -all {(\n    - clkbuf_leaf_\S+ )\S+} $text {\1BUFx2_ASAP7_75t_L} text]
     }
     clock-layer {
         set start [string first "\n    - clknet_0_core_clk " $text]
