@@ -241,6 +241,14 @@ $(PNR_DIR)/7_place.v: $(PNR_DIR)/7_place.odb flow/write_netlist.tcl
 equiv: views $(EQUIV_NETLIST)
 	RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages $(EQUIV) $(EQUIV_NETLIST)
 
+# The same proof on a netlist with one AND gate turned into an OR must fail.
+.PHONY: equiv-bad
+equiv-bad: views $(SYNTH_DIR)/cervera_me.v
+	@mkdir -p build/equiv_bad
+	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(SYNTH_DIR)/cervera_me.v > build/equiv_bad/cervera_me.v
+	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages $(EQUIV) build/equiv_bad/cervera_me.v
+	@echo "equiv-bad: the damaged netlist was refused"
+
 # Sign-off command, by group
 SIGNOFF_CONFIG := signoff/cervera_me.toml
 .PHONY: bench signoff-function signoff-early signoff ci
