@@ -83,12 +83,21 @@ puts "grt: on global routes, setup [format %.1f [worst_slack -max]] ps, hold [fo
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap
+
+# Hold repair in both modes, with the delay cells
+# Shift mode pads the paths that func mode leaves for want of setup slack,
+# mostly the bank inputs with their 50 ps hold time, so setup is repaired
+# once more in func mode afterwards and hold checked again.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set ::SIGNOFF_MODE shift
 read_sdc $sdc_file
 repair_timing -hold -hold_margin $hold_margin
 set ::SIGNOFF_MODE $flow_mode
 read_sdc $sdc_file
+repair_timing -setup -skip_vt_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion.rpt

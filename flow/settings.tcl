@@ -109,6 +109,8 @@ set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set hold_margin 5
+# The platform bars every *xp* cell; hold repair may use its delay cells.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing and fill
 set lowest_routed_layer M2
@@ -127,3 +129,4 @@ set clock_check_corners {SS_aged TT FF}
 set clock_check_modes {func shift}
 set clock_tree_layers {M6 M7}
 set slvt_share_limit 0.28
+set clock_pin_access_reach 1.0
