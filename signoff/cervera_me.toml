@@ -39,3 +39,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fill_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop synchronizer on every clock it acts on (cme_reset_sync)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fill_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronized resets are held inactive by scan_en, so the reset pins reach no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_owner.owns_q"]
+reason = "core_owns levels reach the fill side through the two-flop synchronizer u_fill.u_owns_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill.loaded_q"]
+reason = "fill_loaded levels reach the core through the two-flop synchronizer u_owner.u_loaded_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill.bad_q"]
+reason = "the bad-load bits are held stable while fill_loaded is high, and the core takes them only when its synchronized fill_loaded rises"
