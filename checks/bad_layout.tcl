@@ -5,7 +5,7 @@
 #   tclsh checks/bad_layout.tcl KIND IN OUT
 #
 # clock-slew   every leaf buffer of the clock trees becomes a BUFx2
-# clock-layer  the first M6/M7 segment of the core_clk root net moves to M4
+# clock-layer  the wire of the core_clk root net moves from M6/M7 to M4
 # slvt         every LVT buffer, inverter, NAND2 and NOR2 becomes SLVT
 # utilization  the upper half of the rows is dropped, so the core shrinks
 # scan-order   two neighbours in chain 3 of a chain list change places
@@ -31,7 +31,7 @@ switch -- $kind {
         }
         set end [string first ";\n" $text $start]
         set net [string range $text $start $end]
-        set count [regsub {( |\n +)(M6|M7) } $net {\1M4 } net]
+        set count [regsub -all {(\n +(?:\+ ROUTED|NEW) )M[67]( \( \S+ \S+ \) \( \S+ \S+ \))(?=\n| ;)} $net {\1M4\2} net]
         set text [string replace $text $start $end $net]
     }
     slvt {

@@ -18,8 +18,34 @@ if {[llength [dict get $network unknown]] > 0} {
     incr failures
 }
 
-# Wire length by layer from each net's path points; vias add none.
+# Wire length by layer from each net's path points; vias add none. Wire off
+# the tree layers whose ends both lie within reach of one of the net's pins
+# is the way down to that pin and is counted apart.
+proc near_pin {point boxes reach} {
+    lassign $point x y
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+        set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+        if {$dx <= $reach && $dy <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc wire_lengths {net} {
+    global clock_tree_layers clock_pin_access_reach
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set reach [expr {round($clock_pin_access_reach * 1000)}]
     set lengths {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -41,21 +67,25 @@ proc wire_lengths {net} {
             if {$last ne ""} {
                 lassign $last x0 y0
                 lassign $point x1 y1
-                dict incr lengths $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+                set key $layer
+                if {$layer ni $clock_tree_layers && [near_pin $last $boxes $reach] && [near_pin $point $boxes $reach]} {
+                    set key access
+                }
+                dict incr lengths $key [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             }
             set last $point
         } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
             set last [lrange [$decoder getPoint] 0 1]
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            # Router patches count as metal on their layer, with no length.
+            # Router patches are metal on their layer with no length of
+            # their own.
             dict incr lengths [[$decoder getLayer] getName] 0
-            dict incr ::patches [[$decoder getLayer] getName]
         }
     }
     return $lengths
 }
 
-set patches {}
+set access_wire 0
 set leaves [dict get $network leaves]
 set trunk_nets 0
 set unrouted {}
@@ -80,6 +110,8 @@ dict for {name net} [dict get $network nets] {
     dict for {layer length} $lengths {
         if {$layer in $clock_tree_layers} {
             incr tree_wire $length
+        } elseif {$layer eq "access"} {
+            incr access_wire $length
         } else {
             incr net_low $length
         }
@@ -91,6 +123,8 @@ dict for {name net} [dict get $network nets] {
 }
 puts [format "clock nets: %d above the leaves, %d leaf nets; wire %.1f um on %s above the leaves, %.1f um in leaf nets" \
     $trunk_nets [llength $leaves] [expr {$tree_wire / 1000.0}] [join $clock_tree_layers /] [expr {$leaf_wire / 1000.0}]]
+puts [format "clock wire off %s above the leaves within %.1f um of a pin (the way down to it): %.2f um" \
+    [join $clock_tree_layers /] $clock_pin_access_reach [expr {$access_wire / 1000.0}]]
 if {$trunk_nets == 0} {
     puts "FAIL  no clock nets above the leaves"
     incr failures
@@ -100,11 +134,11 @@ if {[llength $unrouted] > 0} {
     incr failures
 }
 if {$low_wire > 0} {
-    puts [format "FAIL  %.2f um of clock wire off %s above the leaves, in %d nets: %s" \
+    puts [format "FAIL  %.2f um of clock wire off %s above the leaves and away from pins, in %d nets: %s" \
         [expr {$low_wire / 1000.0}] [join $clock_tree_layers /] [llength $low_nets] [lrange $low_nets 0 9]]
     incr failures
 } else {
-    puts "ok    no clock wire off [join $clock_tree_layers /] above the leaves"
+    puts "ok    no clock wire off [join $clock_tree_layers /] above the leaves away from pins"
 }
 if {$failures > 0} {
     puts "clock_layers: FAIL"

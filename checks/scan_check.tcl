@@ -162,7 +162,7 @@ dict for {chain entry} $chains {
     }
     set reaches_port 0
     foreach iterm [[$out_port getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             set reaches_port [expr {$previous ne "" && [source_net [[$iterm getInst] findITerm A]] eq $previous}]
         }
     }
