@@ -302,3 +302,25 @@ xcheck:
 xcheck-bad:
 	! tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck_bad +bad=short_core_reset
 	@echo "xcheck-bad: the short core reset was refused"
+
+# Scan shift through every chain of the routed netlist, in four states
+SCAN_SHIFT_DIR := $(SIM_DIR)/scan_shift
+SCAN_SHIFT_SEED ?= 1
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	tclsh scripts/scan_shift_inputs.tcl $(PNR_DIR)/final.v $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)
+	tclsh tools/scan_shift.tcl $(SCAN_SHIFT_DIR) +seed=$(SCAN_SHIFT_SEED)
+
+# Chain 4 listed one flop short and two scan inputs of chain 9 swapped in
+# the netlist: the check must fail on exactly these two chains.
+SCAN_SHIFT_BAD_DIR := $(SIM_DIR)/scan_shift_bad
+scan-shift-bad:
+	tclsh scripts/scan_shift_damage.tcl $(PNR_DIR)/final.v $(SCAN_CHAINS) $(SCAN_SHIFT_BAD_DIR)/damaged 4 9
+	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_BAD_DIR)/damaged/final.v \
+	  $(SCAN_SHIFT_BAD_DIR)/damaged/scan_chains.txt $(SCAN_SHIFT_BAD_DIR)
+	tclsh tools/scan_shift.tcl $(SCAN_SHIFT_BAD_DIR) +seed=$(SCAN_SHIFT_SEED) > $(SCAN_SHIFT_BAD_DIR)/result.txt; \
+	  status=$$?; cat $(SCAN_SHIFT_BAD_DIR)/result.txt; test $$status -ne 0
+	test "$$(grep -c '^chain .* FAIL$$' $(SCAN_SHIFT_BAD_DIR)/result.txt)" = 2
+	grep -q '^chain  4 .* FAIL$$' $(SCAN_SHIFT_BAD_DIR)/result.txt
+	grep -q '^chain  9 .* FAIL$$' $(SCAN_SHIFT_BAD_DIR)/result.txt
+	@echo "scan-shift-bad: the short chain list and the swapped scan inputs were refused"
