@@ -81,7 +81,11 @@ estimate_parasitics -global_routing
 puts "grt: on global routes, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 global_route -start_incremental
+# scan_en is held constant in both modes, and repair leaves a constant
+# net's slew alone, so its tree is repaired with the case analysis lifted.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+read_sdc $sdc_file
 repair_timing -setup -skip_vt_swap
 
 # Hold repair in both modes, with the delay cells

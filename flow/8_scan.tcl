@@ -249,8 +249,12 @@ if {$enables != $flop_count} {
     error "scan: scan_en reaches $enables SE pins of $flop_count"
 }
 
+# scan_en is held constant in both modes, and repair leaves a constant
+# net's slew alone, so its tree is repaired with the case analysis lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+read_sdc $sdc_file
 detailed_placement
 check_placement
 puts "scan: worst setup slack [format %.1f [worst_slack -max]] ps"
