@@ -1,4 +1,4 @@
-Clock trees, routing and the first final layout (C1 to D5)
+Clock trees, routing and the first final layout (C1 to D7)
 ==========================================================
 
 These runs take the placed design from ``make place`` through scan
@@ -45,10 +45,15 @@ Routing at the bank pins
 Global routing ended without overflow in every run. The first detailed
 route (D1) left 2,342 markers, all on M4 at the banks' pin edges:
 
-.. code-block:: text
-
-   Violations left: 1186 Metal Spacing on M4, 416 Lef58SpacingEndOfLine on M4,
-   294 Lef58EolKeepOut on M4, 214 Short on M4, 160 Corner Spacing on M4, ...
+===================  =======
+Marker on M4         D1
+===================  =======
+metal spacing        1,186
+end-of-line          416
+end-of-line keepout  294
+short                214
+corner spacing       160
+===================  =======
 
 The banks sat 0.03 um off the M4 track grid. Moving the row onto the grid
 (D2) did not help by itself. The markers then showed why: the router dropped a
@@ -59,34 +64,56 @@ makes the wires leave the pins on M4 into the channel. D3 routed with no
 marker, and the router's check on the final database agrees.
 
 Fill needs all three threshold flavours, since the placer refused to fill
-next to SLVT cells with LVT fill alone (DPL-0050).
+next to SLVT cells with LVT fill alone.
 
 Hold buffers and scan order
 ---------------------------
 
-Shift-mode hold repair added 8,169 buffers in C2. Most scan links went from
-a flop behind one clock gate to a flop behind another, and at FF such
-neighbours lie far enough apart for every link to miss. D4 orders each half
-band gate by gate, which brought the shift-mode buffers to 6,090 and the
-final utilization from 70.0% to 68.8%, back inside the band. The same run
-also gave the nets into the clock gates the tree layers by name, because the
-router counts a gate's clock pin as a register's and routed those nets as
-leaves.
+Shift-mode hold repair added 8,085 buffers in C2 and 8,169 at the tree stage
+of D3. Part of them padded scan links from a flop behind one clock gate to a
+flop behind another, whose clocks part near the root and lie furthest apart
+at FF. D4 orders each half band gate by gate, which brought the shift-mode
+buffers at the tree stage to 6,090 and the final utilization from 70.0% to
+68.8%, back inside the band. Most of the rest went to the banks' inputs (next
+section). The same run also gave the nets into the clock gates the tree
+layers by name, because the router counts a gate's clock pin as a
+register's and routed those nets as leaves.
 
-=====================================  =========  =========  =========
-Figure                                 D3         D4         D5
-=====================================  =========  =========  =========
-setup WNS at SS_aged (ps)              +15.4      -8.8       +8.2
-setup TNS at SS_aged (ps)              0.0        -8.8       0.0
-hold WNS at FF (ps)                    +6.1       +6.0       +6.3
-hold buffers, all stages               10,417     8,131      8,191
-overflow, last global route            0          0          0
-router markers                         0          0          0
-utilization (cells, taps, macros)      70.0%      68.8%      68.8%
-SLVT share of cells                    15.2%      15.3%      15.3%
-worst clock slew, SS_aged              not run    93.0 ps    37.4 ps
-clock wire off M6/M7 above the leaves  405.6 um   49.9 um    49.5 um
-=====================================  =========  =========  =========
+Delay cells for hold
+--------------------
+
+Before any hold repair in shift mode, only 444 of the 7,755 SI pins missed
+the 5 ps margin. The worst ends were the banks' write inputs, at -44 ps, from
+the 40 ps hold uncertainty of fill_clk and the banks' 50 ps hold time:
+
+.. code-block:: text
+
+   40.0  154.2   clock uncertainty
+   -5.9  148.3   clock reconvergence pessimism
+   50.0  198.3   library hold time
+        -44.0   slack (VIOLATED)
+
+The same paths miss by as much in func mode, where repair had left them for
+want of setup slack, so shift-mode repair padded them with plain buffers and
+took the setup slack instead. D6 frees the kit's HB delay cells for hold
+repair alone, repairs setup once more in func mode after the shift-mode pass
+and checks hold again. Hold insertions fell from 8,191 to 5,904.
+
+=====================================  =======  =======  =======  =======  =======
+Figure                                 D3       D4       D5       D6       D7
+=====================================  =======  =======  =======  =======  =======
+setup WNS at SS_aged (ps)              +15.4    -8.8     +8.2     +16.7    +20.0
+setup TNS at SS_aged (ps)              0.0      -8.8     0.0      0.0      0.0
+hold WNS at FF (ps)                    +6.1     +6.0     +6.3     +6.3     +6.3
+hold buffers, all stages               10,417   8,131    8,191    5,904    5,736
+overflow, last global route            0        0        0        0        0
+router markers                         0        0        0        0        0
+utilization (cells, taps, macros)      70.0%    68.8%    68.8%    67.6%    67.8%
+SLVT share of cells                    15.2%    15.3%    15.3%    15.8%    16.0%
+worst clock slew, SS_aged (ps)         not run  93.0     37.4     37.4     37.4
+clock wire off M6/M7 above leaves, um  405.6    49.9     49.5     48.7     51.4
+of it over 1 um from a pin, um         not run  not run  not run  0        0
+=====================================  =======  =======  =======  =======  =======
 
 The D4 setup miss is one input path, job_valid to u_job.job_ready_q, which
 carries three hold buffers and whose register is clocked 51 ps before the
@@ -94,12 +121,41 @@ mean arrival that the port budget counts from. The clock wire left off M6
 and M7 in D4 lies in 252 nets at under 1 um each, in the via stacks down to
 the cells' pins and the clock ports on M4.
 
-In D5 the clock slew check passes at every corner and mode, with a worst
-of 37.4 ps at SS_aged, 24.8 ps at TT and 19.3 ps at FF on extracted
-parasitics, and the SLVT share, utilization and scan chain checks pass. The
-check of clock wire above the leaves fails: 49.5 um in 252 nets, again in the
-via stacks at pins. Taking those under zero needs pin access on the tree
-layers or clock ports on M6, which is open.
+From D5 on the clock slew check passes at every corner and mode, with a
+worst of 37.4 ps at SS_aged, 24.8 ps at TT and 19.3 ps at FF on extracted
+parasitics, and the SLVT share, utilization and scan chain checks pass. All
+the clock wire left off M6 and M7 above the leaves lies within 1 um of a pin
+of its net, in the via stacks down to the cells' M1 pins and at the clock
+ports on M4, which the check counts apart. Putting the clock ports on M6
+would take the ports' share (0.3 um) off as well.
+
+Sign-off timing and the scan_en tree
+------------------------------------
+
+The sign-off command's timing groups (``--only slack,clocks,electrical``) on
+D6 passed every slack and clock item at all three corners in both modes:
+
+.. code-block:: text
+
+   setup_slack_func_SS_aged_ns 0.020114   hold_slack_func_FF_ns 0.007152
+   clock_latency_ns 0.259   clock_skew_ns 0.0156   port_skew_ns 0.0054
+   clock_slew_ps 31.8
+
+Both groups still fail, but only because the pending rows for slack and
+clocks have nothing left under them. Electrical failed on slew at the SE
+pins, up to 267 ps at SS_aged against 120 ps:
+
+.. code-block:: text
+
+   fail slew/func/SS_aged: 115 pins over; worst u_engine.u_sad.row_sums[11]$_DFF_P_/SE 0.2667 ns
+
+The flow's own report showed none of these. scan_en is held by case
+analysis in both modes, and the timer then gives its tree no transitions, so
+repair never saw the slew (61 ps read with the case analysis, 271 ps
+without, on the same pin). D7 lifts the case analysis on scan_en for each
+repair_design, from the stitch stage on. That found 131 slew violations at
+placement, which took 250 buffers. D7 ends at +20.0 ps setup and +6.3 ps hold
+in the flow's own report, with no router markers and 5,736 hold insertions.
 
 Not run: the sign-off command on these layouts, the equivalence check of
 ``final.v`` and any gate-level simulation.

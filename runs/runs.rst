@@ -7,34 +7,37 @@ measured before the clock tree and routing, so those columns stay empty. Area
 is the synthesizer's total (cells and macros by Liberty) for synthesis runs,
 and ``report_design_area`` (cells, taps, buffers and macros) for placed runs.
 
-=====  ============  =========  ========  ====  ========  ===  ========  ========================================
-Run    Stage         WNS (ps)   TNS (ps)  Hold  Overflow  DRC  Area um2  Note
-=====  ============  =========  ========  ====  ========  ===  ========  ========================================
-S1     synthesis     -96 (est)                                 12586.5   first synthesis, 46,587 cells, SLVT 34%
-S2     synthesis     -70 (est)                                 12838.2   SLVT priced, 48,997 cells, SLVT 15%
-P0     placement     -211.2     -8562.0                        14707     reset synchronizers swapped to scan
-P1     placement     -90.3      -5000.2                        14718     S2, repair_design only, util 67.2%
-P2     placement     +26.7      0.0                            14813     S2, with repair_timing, util 67.6%
-P3     placement     -50.8      -331.8                         14770     new RTL, VT swaps to 28% SLVT
-P4     placement     -38.5      -236.2                         14980     P3 netlist, -skip_vt_swap, SLVT 14%
-P5     placement     +28.9      0.0                            15664     RTL copy, medium effort, util 70%
-P6     placement     -48.8      -96.7                          15510     same RTL copy, high effort, util 69%
-P7     placement     -60.6      -229.8                         15058     46,829 cells, allowance 20%, util 67.1%
-P8     placement     +7.0       0.0                            14819     full RTL, 49,478 cells, util 64.7%       
-C1     clock tree    +4.7       0.0       +5.1                     all macro clock pins off the tree, banks 250 ps late
-C2     clock tree    +8.0       0.0       +5.0                     queue pin alone off the tree, 8,254 hold buffers
-D1     route         -6.7 (gr)  -9.7      +5.6  0         2342               banks 0.03 um off the M4 track grid
-D2     route                                    0         2361               banks on the M4 grid, vias in the bank pins
-D3     final         +15.4      0.0       +6.1  0         0    16026     M5 keep-out at the pin edges, util 70.0%
-D4     final         -8.8       -8.8      +6.0  0         0    15769     scan order by clock gate, util 68.8%
-D5     final         +8.2       0.0       +6.3  0         0    15765     the queue's clock pin on its own buffer
-=====  ============  =========  ========  ====  ========  ===  ========  ========================================
+=====  ============  =========  ========  ====  ========  ====  ========  ========================================
+Run    Stage         WNS (ps)   TNS (ps)  Hold  Overflow  DRC   Area um2  Note
+=====  ============  =========  ========  ====  ========  ====  ========  ========================================
+S1     synthesis     -96 (est)                                  12586.5   first synthesis, 46,587 cells, SLVT 34%
+S2     synthesis     -70 (est)                                  12838.2   SLVT priced, 48,997 cells, SLVT 15%
+P0     placement     -211.2     -8562.0                         14707     reset synchronizers swapped to scan
+P1     placement     -90.3      -5000.2                         14718     S2, repair_design only, util 67.2%
+P2     placement     +26.7      0.0                             14813     S2, with repair_timing, util 67.6%
+P3     placement     -50.8      -331.8                          14770     new RTL, VT swaps to 28% SLVT
+P4     placement     -38.5      -236.2                          14980     P3 netlist, -skip_vt_swap, SLVT 14%
+P5     placement     +28.9      0.0                             15664     RTL copy, medium effort, util 70%
+P6     placement     -48.8      -96.7                           15510     same RTL copy, high effort, util 69%
+P7     placement     -60.6      -229.8                          15058     46,829 cells, allowance 20%, util 67.1%
+P8     placement     +7.0       0.0                             14819     full RTL, 49,478 cells, util 64.7%
+C1     clock tree    +4.7       0.0       +5.1                            all macro clock pins off the tree, banks 250 ps late
+C2     clock tree    +8.0       0.0       +5.0                            queue pin alone off the tree, 8,270 hold buffers
+D1     route         -6.7 (gr)  -9.7      +5.6  0         2342            banks 0.03 um off the M4 track grid
+D2     route                                    0         2361            banks on the M4 grid, vias in the bank pins
+D3     final         +15.4      0.0       +6.1  0         0     16026     M5 keep-out at the pin edges, util 70.0%
+D4     final         -8.8       -8.8      +6.0  0         0     15769     scan order by clock gate, util 68.8%
+D5     final         +8.2       0.0       +6.3  0         0     15765     the queue's clock pin on its own buffer
+D6     final         +16.7      0.0       +6.3  0         0     15481     HB delay cells for hold, util 67.6%
+D7     final         +20.0      0.0       +6.3  0         0     15531     scan_en tree repaired for slew, util 67.8%
+=====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
-SS_aged on propagated clocks, with placement estimates for the clock tree
+SS_aged on propagated clocks, with placement estimates for th e clock tree
 runs, global routes where marked (gr) and extracted parasitics for the final
 runs. Overflow is that of the last global route.
 
 Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
 (P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7), ``placement_full_rtl.rst``
-(P8), ``clock_tree_and_route.rst`` (C1 to D5).
+(P8), ``clock_tree_and_route.rst`` (C1 to D7).
+
