@@ -20,7 +20,9 @@ foreach {layer strap} [list M5 $m5_strap M8 $m8_strap M9 $m9_strap] {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+# The stack from M5 up to M8 lands on M6 and M7 pads as tall as the M8 strap
+# unless its rows are bounded, and the kit allows M6 no more than 0.64 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Macros: their M4 supply pins meet the M5 straps that cross them

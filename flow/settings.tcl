@@ -90,6 +90,7 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
 set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set m5_m8_cut_pitch {0.078 0.078}
+set m5_m8_max_rows 4
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Placement
