@@ -43,6 +43,36 @@ proc leaf_nets {} {
     }
     return $leaves
 }
+# The net a clock net starts from, through the tree's buffers. A clock gate
+# has more than one input, so a gated leaf never leads back to the root.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return NULL
+        }
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return NULL
+        }
+    }
+    return NULL
+}
+
 set leaves {}
 foreach held $held_pins {
     lassign $held iterm net
@@ -67,6 +97,11 @@ foreach held $held_pins {
     set nearest NULL
     set nearest_distance 1e12
     foreach leaf $leaves {
+        # Only a leaf of the pin's own ungated clock may take it.
+        set root [clock_root $leaf]
+        if {$root eq "NULL" || [$root getId] != [$net getId]} {
+            continue
+        }
         foreach other [$leaf getITerms] {
             if {[$other isOutputSignal]} {
                 lassign [$other getAvgXY] found x y
