@@ -1,4 +1,4 @@
-Clock trees, routing and the first final layout (C1 to D7)
+Clock trees, routing and the first final layout (C1 to D8)
 ==========================================================
 
 These runs take the placed design from ``make place`` through scan
@@ -37,7 +37,13 @@ banks' pins stay on their gates while the tree is built, and the builder
 buffers and balances each gate. Only the block queue's pin, which hangs on
 core_clk itself, is held off and then put on the nearest leaf net. In D4 that
 leaf reached 93 ps of slew at SS_aged, because of the macro's pin alone, so
-D5 gives the pin a BUFx12f of its own on that leaf.
+D5 gives the pin a BUFx12f of its own on that leaf. The nearest leaf can also
+lie behind an engine clock gate, which would clock the queue only while that
+stage is enabled, so the stage now takes only a leaf whose drivers lead back
+through buffers to the pin's own clock net. D5 to D8 happened to find a leaf
+of the ungated tree (clknet_leaf_77_core_clk and clknet_leaf_79_core_clk),
+but C2 and D1 to D3 had hung the queue on a gated leaf
+(clknet_leaf_1__009056_).
 
 Routing at the bank pins
 ------------------------
@@ -99,21 +105,21 @@ took the setup slack instead. D6 frees the kit's HB delay cells for hold
 repair alone, repairs setup once more in func mode after the shift-mode pass
 and checks hold again. Hold insertions fell from 8,191 to 5,904.
 
-=====================================  =======  =======  =======  =======  =======
-Figure                                 D3       D4       D5       D6       D7
-=====================================  =======  =======  =======  =======  =======
-setup WNS at SS_aged (ps)              +15.4    -8.8     +8.2     +16.7    +20.0
-setup TNS at SS_aged (ps)              0.0      -8.8     0.0      0.0      0.0
-hold WNS at FF (ps)                    +6.1     +6.0     +6.3     +6.3     +6.3
-hold buffers, all stages               10,417   8,131    8,191    5,904    5,736
-overflow, last global route            0        0        0        0        0
-router markers                         0        0        0        0        0
-utilization (cells, taps, macros)      70.0%    68.8%    68.8%    67.6%    67.8%
-SLVT share of cells                    15.2%    15.3%    15.3%    15.8%    16.0%
-worst clock slew, SS_aged (ps)         not run  93.0     37.4     37.4     37.4
-clock wire off M6/M7 above leaves, um  405.6    49.9     49.5     48.7     51.4
-of it over 1 um from a pin, um         not run  not run  not run  0        0
-=====================================  =======  =======  =======  =======  =======
+=====================================  =======  =======  =======  =======  =======  =======
+Figure                                 D3       D4       D5       D6       D7       D8
+=====================================  =======  =======  =======  =======  =======  =======
+setup WNS at SS_aged (ps)              +15.4    -8.8     +8.2     +16.7    +20.0    +19.9
+setup TNS at SS_aged (ps)              0.0      -8.8     0.0      0.0      0.0      0.0
+hold WNS at FF (ps)                    +6.1     +6.0     +6.3     +6.3     +6.3     +5.8
+hold buffers, all stages               10,417   8,131    8,191    5,904    5,736    6,456
+overflow, last global route            0        0        0        0        0        0
+router markers                         0        0        0        0        0        0
+utilization (cells, taps, macros)      70.0%    68.8%    68.8%    67.6%    67.8%    68.3%
+SLVT share of cells                    15.2%    15.3%    15.3%    15.8%    16.0%    15.1%
+worst clock slew, SS_aged (ps)         not run  93.0     37.4     37.4     37.4     37.4
+clock wire off M6/M7 above leaves, um  405.6    49.9     49.5     48.7     51.4     56.2
+of it over 1 um from a pin, um         not run  not run  not run  0        0        0
+=====================================  =======  =======  =======  =======  =======  =======
 
 The D4 setup miss is one input path, job_valid to u_job.job_ready_q, which
 carries three hold buffers and whose register is clocked 51 ps before the
@@ -157,5 +163,30 @@ repair_design, from the stitch stage on. That found 131 slew violations at
 placement, which took 250 buffers. D7 ends at +20.0 ps setup and +6.3 ps hold
 in the flow's own report, with no router markers and 5,736 hold insertions.
 
-Not run: the sign-off command on these layouts, the equivalence check of
-``final.v`` and any gate-level simulation.
+The first whole sign-off run (SO1, in its own record) found two DRC rules
+outside those that stock blocks break, both at the stacks from the M5 straps
+up to M8, beside the SE slews above and the supply drop at the banks:
+
+.. code-block:: text
+
+   rule/M6.W.2: 106 of 'Max. vertical width of M6 : 640nm' at (14.16, 49.36) ...
+   rule/V7.M7.EN.1: 33 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+The stack's M6 and M7 pads took the full height of the 1.6 um M8 strap. D8
+bounds the stack to four rows of cuts, and the deck (``--only drc``, 50 of
+the 247 windows) then finds nothing outside the stock rules. D7's and D8's
+timing groups passed every item:
+
+============================  =========  =========
+Sign-off figure               D7         D8
+============================  =========  =========
+setup slack (ns)              0.0246     0.0260
+hold slack (ns)               0.0076     0.0073
+clock latency (ns)            0.285      0.316
+clock skew (ns)               0.0159     0.0189
+port skew (ns)                0.0051     0.0058
+clock slew (ps)               31.2       33.4
+============================  =========  =========
+
+Not run on these layouts: the ir and power checks after D6, lvs after D6,
+and the flow's own equivalence job on ``final.v``.
