@@ -27,7 +27,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Macros: their M4 supply pins meet the M5 straps that cross them
 define_pdn_grid -name macros -macro -cells [list $bank_master $queue_master] -voltage_domains CORE
+# Denser M5 over the macros, clear of the banks' pin edges
+add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
+    -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \
+    -offset [dict get $macro_m5_strap offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 
 pdngen
 

@@ -87,10 +87,14 @@ set scan_skip_patterns {u_*_rst_*sync.*}
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# M8 straps every 10.8 um and extra M5 straps over the macros bring the
+# banks' 3 mW each down to M4 over short M5 runs: at a 21.6 um M8 pitch and
+# the 5.4 um M5 pitch alone the drop reached 3.3% at the window row.
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set m5_m8_cut_pitch {0.078 0.078}
 set m5_m8_max_rows 4
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.4 offset 1.2}
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Placement
