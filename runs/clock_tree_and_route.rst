@@ -43,7 +43,9 @@ stage is enabled, so the stage now takes only a leaf whose drivers lead back
 through buffers to the pin's own clock net. D5 to D8 happened to find a leaf
 of the ungated tree (clknet_leaf_77_core_clk and clknet_leaf_79_core_clk),
 but C2 and D1 to D3 had hung the queue on a gated leaf
-(clknet_leaf_1__009056_).
+(clknet_leaf_1__009056_). With the check in place, the tree stage wrote a
+database identical to D8's, so the later stages did not run again and D8
+stands for the flow as it is.
 
 Routing at the bank pins
 ------------------------
