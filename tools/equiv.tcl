@@ -32,9 +32,19 @@ file delete -force $work
 file mkdir [file join $work in]
 set libs [lmap lib $::env(AGED_LIBS) {exec realpath $lib}]
 
+# Ports left out of the comparison: the scan outputs, which the RTL ties low
+# and the stitched netlist drives from the chains
+set removed_ports {}
+if {[info exists ::env(EQUIV_REMOVE_PORTS)]} {
+    set removed_ports $::env(EQUIV_REMOVE_PORTS)
+}
+
 # Reference from the RTL, as word-level cells with no optimisation
 set ref_args [list ref --top cervera_me -o [file join $work in ref.v] \
     --findings [file join $work in findings.txt]]
+foreach port $removed_ports {
+    lappend ref_args --remove-port $port
+}
 foreach lib $libs {
     lappend ref_args --lib $lib
 }
@@ -42,8 +52,21 @@ if {[catch {exec gatesyn {*}$ref_args {*}$::env(RTL_FILES) 2>@1} message]} {
     fail "reference not written: $message"
 }
 
-# Candidate and the synthesis stages as hints
-file copy $netlist [file join $work in net.v]
+# Candidate, with the removed ports turned into wires, and the synthesis
+# stages as hints
+set source [open $netlist r]
+set text [read $source]
+close $source
+foreach port $removed_ports {
+    set declaration [string map [list PORT $port] {^(\s*)output((\s+\[[0-9]+:[0-9]+\])?\s+PORT;)}]
+    set listed [string map [list PORT $port] {,\s*PORT\s*\)}]
+    if {![regsub -line $declaration $text {\1wire\2} text] || ![regsub $listed $text ")" text]} {
+        fail "output port $port not found as the last port of [file tail $netlist]"
+    }
+}
+set target [open [file join $work in net.v] w]
+puts -nonewline $target $text
+close $target
 file copy [exec realpath $::env(SYNTH_STAGES)] [file join $work in stages]
 
 # Job
