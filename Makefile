@@ -261,19 +261,37 @@ signoff-function: views
 signoff-early: views early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
 
-# Full sign-off of the routed layout, after the layout checks
-signoff: layout-checks $(GDS)
+# Routed layout gate: router markers, unrouted nets, unconnected supplies and
+# negative slack that signoff/pending does not list
+.PHONY: route-gate route-gate-bad
+route-gate: $(PNR_DIR)/final.def
+	ROUTE_DEF=$< ROUTE_LOG=$(LOG_DIR)/12_final.log $(OPENROAD) checks/route_gate.tcl
+
+route-gate-bad: $(PNR_DIR)/final.def
+	tclsh checks/route_gate_bad.tcl $< $(LOG_DIR)/12_final.log $(PNR_DIR)/bad_route.def $(PNR_DIR)/bad_route.log
+	! ROUTE_DEF=$(PNR_DIR)/bad_route.def ROUTE_LOG=$(PNR_DIR)/bad_route.log $(OPENROAD) checks/route_gate.tcl
+	@echo "route-gate-bad: the damaged layout was refused"
+
+# Equivalence of the routed, stitched netlist, with the scan outputs left out
+.PHONY: equiv-final
+equiv-final: views $(PNR_DIR)/final.v
+	RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
+	  $(EQUIV) $(PNR_DIR)/final.v
+
+# Full sign-off of the routed layout, after the project's own checks
+signoff: layout-checks route-gate floorplan-check scan-shift xcheck bench-random-start equiv-final $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Continuous integration: the README's test command
 ci:
 	$(MAKE) signoff-function
 	$(MAKE) views-check views-check-unscaled views-bad-input
-	$(MAKE) place
+	$(MAKE) place final
+	$(MAKE) route-gate route-gate-bad
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin
-	$(MAKE) equiv
-	@echo "ci: 9 passed, 0 failed"
+	$(MAKE) equiv-final
+	@echo "ci: 12 passed, 0 failed"
 
 # Layout picture for the README, from the latest placed or routed DEF
 PICTURE_DEF ?= $(PNR_DIR)/7_place.def
