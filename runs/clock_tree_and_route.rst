@@ -1,5 +1,5 @@
-Clock trees, routing and the first final layout (C1 to D8)
-==========================================================
+Clock trees, routing and the first final layout (C1 to D10)
+===========================================================
 
 These runs take the placed design from ``make place`` through scan
 stitching (``make scan``), the clock trees (``make cts``), global and
@@ -189,6 +189,13 @@ clock skew (ns)               0.0159     0.0189
 port skew (ns)                0.0051     0.0058
 clock slew (ps)               31.2       33.4
 ============================  =========  =========
+
+D10 is the flow with the denser grid over the window row (M8 every 10.8 um,
+extra M5 straps over the macros). It ends at +15.9 ps setup and +6.2 ps hold
+in the flow's own report, with no router markers, 5,470 hold insertions,
+68.4% utilization and 18.3% SLVT, and every layout check passes (37.2 ps
+worst clock slew at SS_aged, 43.8 um of clock wire at pins off M6/M7 and none
+away from them). Its sign-off timing, drc and ir were not run here.
 
 Not run on these layouts: the ir and power checks after D6, lvs after D6,
 and the flow's own equivalence job on ``final.v``.

@@ -31,6 +31,7 @@ D5     final         +8.2       0.0       +6.3  0         0     15765     the qu
 D6     final         +16.7      0.0       +6.3  0         0     15481     HB delay cells for hold, util 67.6%
 D7     final         +20.0      0.0       +6.3  0         0     15531     scan_en tree repaired for slew, util 67.8%
 D8     final         +19.9      0.0       +5.8  0         0     15635     M5 to M8 vias in four rows, DRC clean
+D10    final         +15.9      0.0       +6.2  0         0     15656     denser grid over the window row, util 68.4%
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -40,5 +41,5 @@ runs. Overflow is that of the last global route.
 
 Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
 (P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7), ``placement_full_rtl.rst``
-(P8), ``clock_tree_and_route.rst`` (C1 to D8).
+(P8), ``clock_tree_and_route.rst`` (C1 to D10).
 
