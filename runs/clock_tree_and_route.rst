@@ -195,7 +195,18 @@ extra M5 straps over the macros). It ends at +15.9 ps setup and +6.2 ps hold
 in the flow's own report, with no router markers, 5,470 hold insertions,
 68.4% utilization and 18.3% SLVT, and every layout check passes (37.2 ps
 worst clock slew at SS_aged, 43.8 um of clock wire at pins off M6/M7 and none
-away from them). Its sign-off timing, drc and ir were not run here.
+away from them). The sign-off command's timing groups passed every item on
+D10, with the pending rows for them gone:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   setup_slack_ns 0.0200  hold_slack_ns 0.0074  clock_latency_ns 0.294
+   clock_skew_ns 0.0139  port_skew_ns 0.0053  clock_slew_ps 32.6
+
+Its drc and ir were not run here.
 
 Not run on these layouts: the ir and power checks after D6, lvs after D6,
 and the flow's own equivalence job on ``final.v``.
