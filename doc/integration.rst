@@ -12,9 +12,12 @@ Views
 The hand-off is the GDS, the LEF abstract, Liberty timing models for
 ``SS_aged``, ``TT`` and ``FF``, the netlist, SPEF and SDC for each mode, and
 the script that builds the aged view (``scripts/aged_view.tcl``, run by
-``make views``). The flow in this revision ends at placement, so of these only
-the aged view script and the constraints (``constraints/cervera_me.sdc`` with
-``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set) exist yet.
+``make views``). In this revision ``make gds`` writes the GDS
+(``build/pnr/final.gds``), the routed DEF and the netlist with its scan chains
+(``build/pnr/final.def``, ``build/pnr/final.v``), and the constraints are
+``constraints/cervera_me.sdc`` with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER``
+set. The LEF abstract, the block's Liberty models and the SPEF files are not
+written yet.
 
 The aged Liberty model is a setup view. Its delays are 1.04 times the stock
 SS delays before derating. At the SoC top, apply a late cell derate of 1.05

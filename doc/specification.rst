@@ -190,9 +190,30 @@ Power
 -----
 
 VDD and VSS run as rails on M1 and M2 along the rows, straps on M5 every
-5.4 um over cells and macros, and a mesh of 1.6 um straps every 21.6 um on M8
-and M9, which also carry the block's supply pins. M6 and M7 hold only the
-vias of the stack, so they stay free for the clock trunks and long routes.
-The banks' and the block queue's M4 supply pins meet the M5 straps that
-cross them. The static drop target is 2% of the supply on each rail, with
-3 mW for each window bank and 6 mW for the block queue.
+5.4 um over the cells and every 2.4 um over the macros, 1.6 um straps every
+10.8 um on M8 and every 21.6 um on M9. M9 also carries the block's supply
+pins. M6 and M7 hold only the vias of the stack, so they stay free for the
+clock trunks and long routes. The via stacks from M5 to M8 are held to four
+rows, because their M6 and M7 pads would otherwise take the height of the M8
+strap, and the kit allows M6 no more than 0.64 um. The banks' and the block
+queue's M4 supply pins meet the M5 straps that cross them, clear of the banks'
+pin edges.
+
+The static drop target is 2% of the supply on each rail, with 3 mW for each
+window bank and 6 mW for the block queue. The banks draw their current in a
+row along the north of the core, so the drop peaks there: with M8 every
+21.6 um and no extra M5 over the macros, the first whole sign-off run (SO1)
+read 3.34% on VDD in the middle of a bank, and the denser grid brought a
+layout of the same flow to 1.67%. The SoC's own drop adds to the block's, so
+the SoC grid must leave room for it.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b2b7abc, the last change to ``rtl/``. At freeze
+the measured synthesis had 6,964.9 um2 of cells (49,461 cells), the macros
+6,050.4 um2, and the outline above follows from them: a die of 189.54 by
+127.98 um (24,257 um2). The routed layout of run SO2 holds 9,547.8 um2 of
+cells, 73,922 in all, at 68.4% utilization of the core, which routes with no
+overflow and no router marker. After freeze, an RTL change needs a reason
+from a report, a review or a failing test.

@@ -32,14 +32,19 @@ D6     final         +16.7      0.0       +6.3  0         0     15481     HB del
 D7     final         +20.0      0.0       +6.3  0         0     15531     scan_en tree repaired for slew, util 67.8%
 D8     final         +19.9      0.0       +5.8  0         0     15635     M5 to M8 vias in four rows, DRC clean
 D10    final         +15.9      0.0       +6.2  0         0     15656     denser grid over the window row, util 68.4%
+SO1    sign-off      +20.1      0.0       +7.2  0         139   15422     whole run before D6: ir, drc, slew missed
+SO2    sign-off      +20.0      0.0       +7.4  0         0     15598     whole run at 89e9e15: SIGNOFF PASS     
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
-SS_aged on propagated clocks, with placement estimates for th e clock tree
+SS_aged on propagated clocks, with placement estimates for the clock tree
 runs, global routes where marked (gr) and extracted parasitics for the final
-runs. Overflow is that of the last global route.
+runs. Overflow is that of the last global route. The sign-off rows (SO) give
+the command's worst slack over both modes and all corners, its DRC markers
+outside the stock rules, and its cell area plus macro area.
 
 Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
 (P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7), ``placement_full_rtl.rst``
-(P8), ``clock_tree_and_route.rst`` (C1 to D10).
+(P8), ``clock_tree_and_route.rst`` (C1 to D10), ``signoff_so1.rst`` (SO1),
+``signoff_so2.rst`` (SO2).
 

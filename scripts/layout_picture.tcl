@@ -12,6 +12,9 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Nets/Signal" visible true
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/M8" visible false

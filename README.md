@@ -9,39 +9,61 @@ times the MVD rate, and keeps the best candidate of each block. It is one flat
 block on ASAP7 with 16 window banks and a block queue, built for 1.35 GHz
 against an aged timing view for a fifteen-year mission.
 
-![Placed layout, run P8: window row under the north strip, block queue on the south edge](doc/images/layout.png)
+![Routed layout, run D10: window row under the north strip, block queue on the south edge](doc/images/layout.png)
 
-The picture is the placed layout of run P8 (`make picture`, from
+The picture is the routed layout of run D10 with the filler cells hidden
+(`make picture PICTURE_DEF=build/pnr/final.def`, from
 `scripts/layout_picture.tcl`).
 
 ## Status
 
-**Not signed off.** The RTL, its reference model and testbench, the aged
-view, the constraints and the flow through placement are in place. The flow
-stops at placement: there is no clock tree, routing or GDS yet, so the
-sign-off command's layout, timing and deck checks have nothing to read. Each
-open item stands in `signoff/pending`.
+The sign-off command gives **SIGNOFF PASS** on the routed layout of commit
+89e9e15 (run SO2, `runs/signoff_so2.rst`), in both modes and at all three
+corners, with the aged view as the slow corner. The flow scripts, RTL and
+constraints are unchanged since. The project's own checks pass, with one
+item open: the rule of zero clock wire below M6 above the leaf buffers holds
+only outside pin access (see `signoff/pending`). The locked cell count
+misstates the planned size and is listed there too. The hand-off views other
+than the GDS, the netlist and the aged view script (LEF abstract, Liberty
+models of the block, SPEF and SDC per mode) are not built yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS_aged (aged view) | 740 ps, setup slack >= 0 | +7.0 ps placed, ideal clocks | P8 |
-| window-fill clock | 1250 ps | met at placement | P8 |
-| hold at FF | >= 0 | not run (no clock tree) | |
-| port budgets | job/result 300 in, 330 out; fill 680 | constrained, early run passes | early run on P8 |
-| modes | func and shift | both constrained; shift timing not run | early run on P8 |
-| candidate interval | <= 64 cycles | 63.77 | bench `+test=workload` |
-| candidate latency | <= 96 cycles | 89 | bench `+test=workload` |
-| outline | 3:2 at 66% | 189.54 x 127.98 um die, 64.7% placed | P8 |
-| SLVT share | <= 28% of cells | 15.9% | P8 |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 set for routing; not routed | P8 |
-| clock wire above leaf buffers below M6 | 0 | no clock tree yet | |
-| static IR drop | 2% per rail | not run | |
-| size | about 85,000 placed cells (estimate) | 49,478 synthesized, 64,501 placed | P8 |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +20.0 ps | SO2 |
+| hold at FF, unaged | slack >= 0 | +7.4 ps | SO2 |
+| shift mode, 200 MHz | slack >= 0 | +546 ps setup, +7.4 ps hold | SO2 |
+| window-fill clock | 1250 ps | met in every mode and corner | SO2 |
+| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO2 |
+| clock slew at every clock pin | 60 ps | 37.2 ps worst (SS_aged) | D10, `make layout-checks` |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO2 |
+| clock wire below M6 above leaf buffers | 0 | 0 um of routing, 43.8 um of pin access | D10, `make clock-layer-check` |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO2 |
+| outline | 3:2 at 66% | 189.54 x 127.98 um die, 68.4% after repair | SO2 |
+| SLVT share | <= 28% of cells | 18.3% | D10, `make cell-share-check` |
+| static IR drop | 2% per rail | 1.67% | SO2 |
+| DRC, LVS | no class beyond a stock block's | none | SO2 |
+| candidate interval | <= 64 cycles | 63.77 | SO2, bench `+test=workload` |
+| candidate latency | <= 96 cycles | 89 | SO2, bench `+test=workload` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO2 |
+| coverage | 90% lines and branches | 100%, 100% | SO2 |
+| size | about 85,000 placed cells (estimate) | 49,461 synthesized, 73,922 placed | SO2 |
 
-All figures were measured on the RTL and testbench of commit 29501d5. The
-bench figures come from `signoff run signoff/cervera_me.toml --only
-lock,design,bench`, the layout figures from run P8 (`make place`), and the
-runs are listed in `runs/runs.rst`.
+Two results are specific to this job. Setup closes under the aged view with
++20.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7 only,
+apart from 43.8 um of via stacks and pads within 1 um of the pins they reach
+(the tree buffers' inputs are on M1, and the clock ports on M4).
+
+The block is one level, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL was frozen at commit b2b7abc. The measured synthesis gave 6,964.9 um2
+of cells and 6,050.4 um2 of macros, and the 66% outline with a 20% repair
+allowance is a die of 189.54 by 127.98 um (24,257 um2) around a core of
+185.22 by 123.66 um. The row of 16 banks and eight 5 um channels is
+173.76 um long and fits the core with 11.5 um to spare (design review R6).
+After freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Building
 
@@ -50,22 +72,29 @@ The test command is
     make ci
 
 It runs the sign-off command's function groups (lock, design, bench,
-mutants), the aged-view checks, the flow at full size through placement, the
-sign-off command's early run on the placed DEF and the floorplan check.
-Other targets:
+coverage, mutants), the aged-view checks, the flow at full size through
+detailed routing with a gate on router markers, unrouted nets, unconnected
+supplies and negative slack, the sign-off command's early run on the placed
+DEF, the floorplan check, and the equivalence proof of the routed netlist
+against the RTL. It takes about ten minutes on this machine.
 
-| Target | What it builds |
+| Target | What it builds or checks |
 |---|---|
 | `make views` | the aged slow view `build/views/SS_aged/*.lib` from the kit's SS libraries |
 | `make synth` | the netlist, on the aged view |
-| `make floorplan`, `make place` | the layout stages, one database each under `build/pnr/` |
-| `make bench` | the testbench through the sign-off command |
-| `make signoff-early` | the sign-off command's early run on the placed DEF |
-| `make floorplan-check` | utilization, keep-outs, pin sides, macro orientation, routing layers |
-| `make picture` | `doc/images/layout.png` from the latest DEF |
+| `make place`, `make final`, `make gds` | the layout stages, one database each under `build/pnr/` |
+| `make signoff` | every own check, then the whole sign-off command |
+| `make layout-checks` | clock slew, clock layers, SLVT share, utilization, scan chains |
+| `make scan-shift` | shift simulation through every chain of the routed netlist |
+| `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
+| `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL |
+| `make floorplan-check`, `make route-gate` | floorplan targets, and the routed layout gate |
+| `make picture` | `doc/images/layout.png` from a DEF |
 
-Every stage runs at 8 threads and runs again only when the content of its
-inputs changes. `build/` can be a link to a cache folder.
+Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
+damaged input and passes only if the check fails. Every stage runs at 8
+threads and runs again only when the content of its inputs changes.
+`build/` can be a link to a cache folder.
 
 ## Tools
 
@@ -81,12 +110,12 @@ folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `sim/models/` | own simulation models of the two SRAM macros and the clock gate cell |
-| `tb/` | the reference model and the top-level testbench |
+| `tb/` | the reference model, the top-level testbench and the benches of the own checks |
 | `constraints/` | the SDC, by clock and interface, for both modes |
-| `scripts/` | the aged view and its checks, the layout picture |
+| `scripts/` | the aged view and its checks, scan shift inputs, the layout picture |
 | `flow/` | one Tcl script per layout stage |
 | `checks/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | the specification, the interface, the design review and integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
