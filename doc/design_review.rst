@@ -110,7 +110,9 @@ First review
      - A strip of full-width rows between the banks and the north edge holds
        the banks' clock leaf buffers and the fill registers.
      - ``make clock-slew-check`` at every clock-tree pin, each corner and
-       mode (37.2 ps worst at SS_aged, run D10)
+       mode (37.2 ps worst at SS_aged, run D10); the banks' 32 read and
+       write clock gates lie in the north strip (y from 116.64 um, above
+       the banks' tops at 115.97 um, in run D10)
    * - R12
      - An interval averaged over window swaps misses 64.
      - minor
