@@ -217,3 +217,10 @@ the measured synthesis had 6,964.9 um2 of cells (49,461 cells), the macros
 cells, 73,922 in all, at 68.4% utilization of the core, which routes with no
 overflow and no router marker. After freeze, an RTL change needs a reason
 from a report, a review or a failing test.
+
+The planned size of about 85,000 placed cells at 16 lanes was an estimate
+made before the RTL existed. At freeze the block synthesized to 49,461 cells
+and placed and routed to 73,922 (run SO2), so it stands at 87% of the plan
+once the tree, repair buffers, taps and fill are counted. The sign-off size
+check allows the synthesized netlist up to 1.5 times the plan (127,500
+cells).

@@ -1,7 +1,7 @@
 # Cervera-ME sign-off limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 170000                 # ceiling: twice the planned 85,000 placed cells
+cells = 85000                  # planned size: about 85,000 placed cells at 16 lanes
 
 [limits]
 ir_drop_pct = 2                # static drop on each rail
@@ -55,21 +55,22 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.040, 0.040]
 
+# The frame-store reader is across the die. The first matching entry binds,
+# so the fill port comes before the rest.
+[[timing.port]]
+name = "fill_t*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Mode decision abuts the job and result ports.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.330]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-# The frame-store reader is across the die.
-[[timing.port]]
-name = "fill_t*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.680]
-output_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -80,3 +81,7 @@ max = 64                       # one candidate every 64 cycles at 16 lanes
 [[goal]]
 figure = "bench_latency_cycles"
 max = 96                       # acceptance to result, without backpressure
+
+[[goal]]
+figure = "die_area_um2"
+max = 24258                    # 3:2 outline at 66% utilization, fixed at RTL freeze (189.54 x 127.98 um)
