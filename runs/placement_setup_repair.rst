@@ -45,7 +45,8 @@ Worst paths in P2, all met: horizontal to vertical interpolation of list 1
 list 0 (+27.3 ps), and alignment to horizontal interpolation
 (``u_align0.samples[144]`` to ``u_horizontal0.sums[203]``, +27.4 ps). The
 clock-gating checks are met (``u_job.u_beat_gate.u_icg/ENA`` +259.4 ps). A
-laypnr effort setting of high on the same stage changed nothing.
+higher effort setting of the placer on the same stage changed nothing (the
+setting is named in ``tools/README.rst``).
 
 ``make floorplan-check`` passes on P2 (utilization 67.6% in the band of 63% to
 69%, channels, pin sides, macro orientation and row). ``signoff run --early``
