@@ -293,13 +293,17 @@ ci:
 	$(MAKE) equiv-final
 	@echo "ci: 12 passed, 0 failed"
 
-# Layout picture for the README, from the latest placed or routed DEF
-PICTURE_DEF ?= $(PNR_DIR)/7_place.def
+# Layout picture for the README
+# The picture is drawn from the DEF as it stands, so that it never starts a
+# layout run.
+PICTURE_DEF ?= $(PNR_DIR)/final.def
+PICTURE_PNG := doc/images/layout.png
 .PHONY: picture
-picture: $(PICTURE_DEF)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -gui scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
-	@test -s doc/images/layout.png
+picture:
+	@mkdir -p $(LOG_DIR)
+	klayout -zz -rd def=$(PICTURE_DEF) -rd png=$(PICTURE_PNG) -rd platform=$(PLATFORM_DIR) \
+	  -r scripts/layout_picture.py > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@grep -h "^picture: " $(LOG_DIR)/picture.log
 
 # Simulator runs outside the sign-off command: the reset runs from random
 # starts of the design, and the four-state reset check

@@ -9,11 +9,17 @@ times the MVD rate, and keeps the best candidate of each block. It is one flat
 block on ASAP7 with 16 window banks and a block queue, built for 1.35 GHz
 against an aged timing view for a fifteen-year mission.
 
-![Routed layout, run D10: window row under the north strip, block queue on the south edge](doc/images/layout.png)
+![Routed layout of run D10: the clock trunks on M6 and M7 over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture is the routed layout of run D10 with the filler cells hidden
-(`make picture PICTURE_DEF=build/pnr/final.def`, from
-`scripts/layout_picture.tcl`).
+The picture shows the routed layout of run D10 (`build/pnr/final.def`). It is
+a generated file, drawn by KLayout with `scripts/layout_picture.py` when
+`make picture` is run (`PICTURE_DEF=` names another routed DEF). The 16
+window banks stand in a row under the north strip of cells, and the block
+queue sits on the south edge. Standard cells are drawn as a pale area with
+the registers darker, and each clock buffer or clock gate as a black square.
+Clock wire is shown on M6 (red) and M7 (blue) only, widened so that it can be
+seen at this scale. Other signal wire, filler and tap cells are left out, and
+the M8/M9 power straps are dotted grey.
 
 ## Status
 
@@ -89,7 +95,7 @@ against the RTL. It takes about ten minutes on this machine.
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
 | `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL |
 | `make floorplan-check`, `make route-gate` | floorplan targets, and the routed layout gate |
-| `make picture` | `doc/images/layout.png` from a DEF |
+| `make picture` | `doc/images/layout.png` from the routed DEF |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
 damaged input and passes only if the check fails. Every stage runs at 8
