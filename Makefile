@@ -278,6 +278,43 @@ equiv-final: views $(PNR_DIR)/final.v
 	RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
 	  $(EQUIV) $(PNR_DIR)/final.v
 
+# Hand-off views for the SoC top, from the routed database
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS_aged TT FF
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/cervera_me.lef $(HANDOFF_DIR)/cervera_me_pg.v $(HANDOFF_DIR)/cervera_me.spef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/cervera_me.gds $(HANDOFF_DIR)/cervera_me.v $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/cervera_me.gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/cervera_me.v: $(PNR_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(PNR_DIR)/12_final.odb flow/handoff_layout.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(PNR) flow/handoff_layout.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
+	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/layout.log
+
+HANDOFF_TIMING_INPUTS := $(HANDOFF_DIR)/cervera_me.spef flow/handoff_timing.tcl flow/settings.tcl $(SDC_FILES) $(AGED_LIBS)
+
+$(HANDOFF_DIR)/cervera_me_%.lib: $(HANDOFF_TIMING_INPUTS)
+	HANDOFF_VIEW=model HANDOFF_MODE=func HANDOFF_CORNER=$* $(PNR) flow/handoff_timing.tcl \
+	  > $(HANDOFF_DIR)/logs/model_$*.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/model_$*.log; exit 1; }
+	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/model_$*.log
+
+# cervera_me_MODE_CORNER.sdc
+$(HANDOFF_DIR)/cervera_me_%.sdc: $(HANDOFF_TIMING_INPUTS)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(patsubst func_%,%,$(patsubst shift_%,%,$*)) \
+	  $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
+	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/sdc_$*.log
+
 # Full sign-off of the routed layout, after the project's own checks
 signoff: layout-checks route-gate floorplan-check scan-shift xcheck bench-random-start equiv-final $(GDS)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
