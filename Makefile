@@ -279,6 +279,8 @@ equiv-final: views $(PNR_DIR)/final.v
 	  $(EQUIV) $(PNR_DIR)/final.v
 
 # Hand-off views for the SoC top, from the routed database
+# The LEF abstract and the three models are also committed under handoff/,
+# where the sign-off command finds them equal to these.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := SS_aged TT FF
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/cervera_me.lef $(HANDOFF_DIR)/cervera_me_pg.v $(HANDOFF_DIR)/cervera_me.spef
