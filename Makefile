@@ -287,7 +287,7 @@ HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/cervera_me.lef $(HANDOFF_DIR)/cervera_me_
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/cervera_me.gds $(HANDOFF_DIR)/cervera_me.v $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
-.PHONY: handoff
+.PHONY: handoff model-check model-check-bad
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -316,6 +316,27 @@ $(HANDOFF_DIR)/cervera_me_%.sdc: $(HANDOFF_TIMING_INPUTS)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(patsubst func_%,%,$(patsubst shift_%,%,$*)) \
 	  $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/sdc_$*.log
+
+# The models against flat timing of the routed block, at SS_aged and FF
+MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
+MODEL_CHECK_ARGS = $(PNR_DIR)/final.v $(HANDOFF_DIR)/cervera_me.spef
+model-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final.v
+	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_DIR) $(MODEL_CHECK_ARGS) \
+	  SS_aged $(HANDOFF_DIR)/cervera_me_SS_aged.lib FF $(HANDOFF_DIR)/cervera_me_FF.lib
+
+# The aged model with the clock-to-output delays of res_* made 20% longer
+# must fail, on exactly the two output figures of that group.
+MODEL_CHECK_BAD_DIR := $(HANDOFF_DIR)/model_check_bad
+model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final.v
+	@mkdir -p $(MODEL_CHECK_BAD_DIR)
+	tclsh checks/model_damage.tcl $(HANDOFF_DIR)/cervera_me_SS_aged.lib $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib 1.2
+	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_BAD_DIR) $(MODEL_CHECK_ARGS) \
+	  SS_aged $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib > $(MODEL_CHECK_BAD_DIR)/result.txt; \
+	  status=$$?; cat $(MODEL_CHECK_BAD_DIR)/result.txt; test $$status -ne 0
+	test "$$(grep -c ' FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt)" = 2
+	grep -q '^SS_aged  res  *output_setup .* FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt
+	grep -q '^SS_aged  res  *output_hold .* FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt
+	@echo "model-check-bad: the damaged model was refused"
 
 # Full sign-off of the routed layout, after the project's own checks
 signoff: layout-checks route-gate floorplan-check scan-shift xcheck bench-random-start equiv-final $(GDS)
