@@ -339,7 +339,8 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final
 	@echo "model-check-bad: the damaged model was refused"
 
 # Full sign-off of the routed layout, after the project's own checks
-signoff: layout-checks route-gate floorplan-check scan-shift xcheck bench-random-start equiv-final $(GDS)
+signoff: layout-checks route-gate floorplan-check scan-shift xcheck bench-random-start equiv-final $(GDS) \
+  handoff model-check
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 # Continuous integration: the README's test command
