@@ -29,9 +29,11 @@ corners, with the aged view as the slow corner. The flow scripts, RTL and
 constraints are unchanged since. The project's own checks pass, with one
 item open: the rule of zero clock wire below M6 above the leaf buffers holds
 only outside pin access (see `signoff/pending`). The locked cell count
-misstates the planned size and is listed there too. The hand-off views other
-than the GDS, the netlist and the aged view script (LEF abstract, Liberty
-models of the block, SPEF and SDC per mode) are not built yet.
+misstates the planned size and is listed there too. `make handoff` writes the
+hand-off views of the routed block under `build/handoff/`, and the LEF
+abstract and the Liberty models at the three corners are also committed under
+`handoff/`. `make model-check` compares the models with flat timing of the
+routed block at SS_aged and FF.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -95,6 +97,8 @@ against the RTL. It takes about ten minutes on this machine.
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
 | `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL |
 | `make floorplan-check`, `make route-gate` | floorplan targets, and the routed layout gate |
+| `make handoff` | GDS, LEF abstract, netlists, SPEF, Liberty models and SDC of the routed block, under `build/handoff/` |
+| `make model-check` | the block's Liberty models against flat timing of the routed netlist with its SPEF |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
@@ -124,4 +128,5 @@ folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | the specification, the interface, the design review and integration notes |
+| `handoff/` | the LEF abstract and Liberty models of the block that `make handoff` writes, for the SoC top |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
