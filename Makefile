@@ -338,10 +338,20 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final
 	grep -q '^SS_aged  res  *output_hold .* FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt
 	@echo "model-check-bad: the damaged model was refused"
 
-# Full sign-off of the routed layout, after the project's own checks
-signoff: layout-checks route-gate floorplan-check scan-shift xcheck bench-random-start equiv-final $(GDS) \
-  handoff model-check
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Full sign-off of the routed layout, after every own check and its damaged
+# input
+OWN_CHECKS := views-check views-check-unscaled views-bad-input \
+  floorplan-check floorplan-check-bad-pin route-gate route-gate-bad \
+  layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
+  xcheck xcheck-bad bench-random-start bench-random-start-bad \
+  equiv-final equiv-bad model-check model-check-bad
+SIGNOFF_FLAGS ?= -j 6
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
+	@echo "own-checks: $(words $(OWN_CHECKS)) passed"
+
+signoff: own-checks handoff $(GDS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # Continuous integration: the README's test command
 ci:
