@@ -1,10 +1,25 @@
 # Clock wire above the leaf buffers: nets of the clock trees that drive no
-# register or macro clock pin may have wire on the tree layers alone
+# register or macro clock pin may have planar wire on the tree layers alone
 #
 #   CHECK_DEF=build/pnr/final.def openroad -exit checks/clock_layers.tcl
+#
+# Each way down from the tree layers to a pin is a via stack or has planar
+# wire below them. Planar wire within reach of a pin passes only while
+# signoff/pending lists clock_wire_below_m6, and planar wire away from the
+# pins always fails.
 
 source flow/settings.tcl
 source checks/clock_network.tcl
+
+set pending_key clock_wire_below_m6
+set pending_reason ""
+set pending_file [open signoff/pending r]
+foreach line [split [read $pending_file] "\n"] {
+    if {[regexp "^$pending_key\\s+(.+)\$" $line -> reason]} {
+        set pending_reason $reason
+    }
+}
+close $pending_file
 
 if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
     puts "FAIL  no readable DEF in CHECK_DEF"
@@ -18,11 +33,12 @@ if {[llength [dict get $network unknown]] > 0} {
     incr failures
 }
 
-# Wire length by layer from each net's path points; vias add none. Wire off
-# the tree layers whose ends both lie within reach of one of the net's pins
-# is the way down to that pin and is counted apart.
-proc near_pin {point boxes reach} {
-    lassign $point x y
+set tech [[ord::get_db] getTech]
+set tree_bottom [[$tech findLayer [lindex $clock_tree_layers 0]] getRoutingLevel]
+set reach [expr {round($clock_pin_access_reach * 1000)}]
+
+proc near_pin {x y boxes} {
+    global reach
     foreach box $boxes {
         lassign $box x1 y1 x2 y2
         set dx [expr {max($x1 - $x, 0, $x - $x2)}]
@@ -34,97 +50,204 @@ proc near_pin {point boxes reach} {
     return 0
 }
 
-proc wire_lengths {net} {
-    global clock_tree_layers clock_pin_access_reach
+proc pin_boxes {net} {
     set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set reach [expr {round($clock_pin_access_reach * 1000)}]
-    set lengths {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
+    return $boxes
+}
+
+# Planar segments {level x0 y0 x1 y1} and vias {bottom top x y} of a net
+proc wire_pieces {net} {
+    set segments {}
+    set vias {}
     set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
+    $decoder begin [$net getWire]
     set last ""
     while {1} {
         set opcode [$decoder next]
         if {$opcode == $odb::dbWireDecoder_END_DECODE} {
             break
         }
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
             set last ""
         } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            set layer [[$decoder getLayer] getName]
+            lassign [$decoder getPoint] x y
+            set level [[$decoder getLayer] getRoutingLevel]
             if {$last ne ""} {
                 lassign $last x0 y0
-                lassign $point x1 y1
-                set key $layer
-                if {$layer ni $clock_tree_layers && [near_pin $last $boxes $reach] && [near_pin $point $boxes $reach]} {
-                    set key access
+                if {$x0 != $x || $y0 != $y} {
+                    lappend segments [list $level $x0 $y0 $x $y]
                 }
-                dict incr lengths $key [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
             }
-            set last $point
-        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set last [lrange [$decoder getPoint] 0 1]
-        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-            # Router patches are metal on their layer with no length of
-            # their own.
-            dict incr lengths [[$decoder getLayer] getName] 0
+            set last [list $x $y]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+            if {$last eq ""} {
+                error "via without a point in [$net getName]"
+            }
+            if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+            } else {
+                set via [$decoder getVia]
+            }
+            lappend vias [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel] {*}$last]
+        } elseif {$opcode ni [list $odb::dbWireDecoder_RECT $odb::dbWireDecoder_ITERM \
+                $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+            error "opcode $opcode not read in [$net getName]"
         }
     }
-    return $lengths
+    return [list $segments $vias]
 }
 
-set access_wire 0
+proc on_segment {x y segment} {
+    lassign $segment level x0 y0 x1 y1
+    return [expr {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)}]
+}
+
+# Items below the tree layers that touch, joined into descents
+proc touch {a b} {
+    lassign $a kind_a level_a
+    lassign $b kind_b level_b
+    if {$kind_a eq "via" && $kind_b eq "via"} {
+        lassign $a - bottom_a top_a x_a y_a
+        lassign $b - bottom_b top_b x_b y_b
+        return [expr {$x_a == $x_b && $y_a == $y_b && ($bottom_a == $top_b || $top_a == $bottom_b)}]
+    }
+    if {$kind_a eq "via"} {
+        lassign [list $a $b] b a
+    }
+    set segment [lrange $a 1 end]
+    if {[lindex $b 0] eq "via"} {
+        lassign $b - bottom top x y
+        return [expr {([lindex $segment 0] in [list $bottom $top]) && [on_segment $x $y $segment]}]
+    }
+    lassign $b - level x0 y0 x1 y1
+    if {$level != [lindex $segment 0]} {
+        return 0
+    }
+    lassign $segment - sx0 sy0 sx1 sy1
+    return [expr {[on_segment $x0 $y0 $segment] || [on_segment $x1 $y1 $segment] \
+        || [on_segment $sx0 $sy0 [lrange $b 1 end]] || [on_segment $sx1 $sy1 [lrange $b 1 end]]}]
+}
+
+proc descents {items} {
+    set count [llength $items]
+    set parent {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend parent $i
+    }
+    set root {{parent i} {
+        while {[lindex $parent $i] != $i} {
+            set i [lindex $parent $i]
+        }
+        return $i
+    }}
+    for {set i 0} {$i < $count} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            if {[touch [lindex $items $i] [lindex $items $j]]} {
+                set root_i [apply $root $parent $i]
+                set root_j [apply $root $parent $j]
+                if {$root_i != $root_j} {
+                    lset parent $root_i $root_j
+                }
+            }
+        }
+    }
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        dict lappend groups [apply $root $parent $i] [lindex $items $i]
+    }
+    return [dict values $groups]
+}
+
 set leaves [dict get $network leaves]
 set trunk_nets 0
 set unrouted {}
-set low_wire 0
-set low_nets {}
 set tree_wire 0
 set leaf_wire 0
+set via_stacks 0
+set jogged 0
+set access_wire 0
+set away_wire 0
+set away_nets {}
+set planar_nets {}
+set layer_wire {}
 dict for {name net} [dict get $network nets] {
-    set lengths [wire_lengths $net]
-    if {$lengths eq ""} {
+    if {[$net getWire] eq "NULL"} {
         lappend unrouted $name
         continue
     }
+    lassign [wire_pieces $net] segments vias
     if {$name in $leaves} {
-        dict for {layer length} $lengths {
-            incr leaf_wire $length
+        foreach segment $segments {
+            lassign $segment level x0 y0 x1 y1
+            incr leaf_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         }
         continue
     }
     incr trunk_nets
-    set net_low 0
-    dict for {layer length} $lengths {
-        if {$layer in $clock_tree_layers} {
-            incr tree_wire $length
-        } elseif {$layer eq "access"} {
-            incr access_wire $length
+    set boxes [pin_boxes $net]
+    set items {}
+    foreach segment $segments {
+        lassign $segment level x0 y0 x1 y1
+        if {$level >= $tree_bottom} {
+            incr tree_wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         } else {
-            incr net_low $length
+            lappend items [list wire {*}$segment]
         }
     }
-    if {$net_low > 0} {
-        incr low_wire $net_low
-        lappend low_nets [format "%s %.2f" $name [expr {$net_low / 1000.0}]]
+    foreach via $vias {
+        if {[lindex $via 0] < $tree_bottom} {
+            lappend items [list via {*}$via]
+        }
+    }
+    set net_planar 0
+    set net_away 0
+    foreach descent [descents $items] {
+        set planar 0
+        foreach item $descent {
+            if {[lindex $item 0] ne "wire"} {
+                continue
+            }
+            lassign $item - level x0 y0 x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            incr planar $length
+            dict incr layer_wire [[$tech findRoutingLayer $level] getName] $length
+            if {[near_pin $x0 $y0 $boxes] && [near_pin $x1 $y1 $boxes]} {
+                incr access_wire $length
+            } else {
+                incr net_away $length
+            }
+        }
+        if {$planar == 0} {
+            incr via_stacks
+        } else {
+            incr jogged
+            incr net_planar $planar
+        }
+    }
+    if {$net_planar > 0} {
+        lappend planar_nets $name
+    }
+    if {$net_away > 0} {
+        incr away_wire $net_away
+        lappend away_nets [format "%s %.3f" $name [expr {$net_away / 1000.0}]]
     }
 }
+
+set tree_name [join $clock_tree_layers /]
+set planar_wire [expr {$access_wire + $away_wire}]
 puts [format "clock nets: %d above the leaves, %d leaf nets; wire %.1f um on %s above the leaves, %.1f um in leaf nets" \
-    $trunk_nets [llength $leaves] [expr {$tree_wire / 1000.0}] [join $clock_tree_layers /] [expr {$leaf_wire / 1000.0}]]
-puts [format "clock wire off %s above the leaves within %.1f um of a pin (the way down to it): %.2f um" \
-    [join $clock_tree_layers /] $clock_pin_access_reach [expr {$access_wire / 1000.0}]]
+    $trunk_nets [llength $leaves] [expr {$tree_wire / 1000.0}] $tree_name [expr {$leaf_wire / 1000.0}]]
+puts [format "descents below %s above the leaves: %d, of them %d via stacks and %d with planar wire" \
+    [lindex $clock_tree_layers 0] [expr {$via_stacks + $jogged}] $via_stacks $jogged]
+set by_layer [lmap layer [lsort [dict keys $layer_wire]] {format "%s %.2f" $layer [expr {[dict get $layer_wire $layer] / 1000.0}]}]
+puts [format "planar clock wire below %s above the leaves: %.2f um in %d nets (%s), %.2f um of it within %.1f um of a pin" \
+    [lindex $clock_tree_layers 0] [expr {$planar_wire / 1000.0}] [llength $planar_nets] [join $by_layer ", "] \
+    [expr {$access_wire / 1000.0}] $clock_pin_access_reach]
 if {$trunk_nets == 0} {
     puts "FAIL  no clock nets above the leaves"
     incr failures
@@ -133,12 +256,22 @@ if {[llength $unrouted] > 0} {
     puts "FAIL  [llength $unrouted] clock nets without wire: [lrange $unrouted 0 9]"
     incr failures
 }
-if {$low_wire > 0} {
-    puts [format "FAIL  %.2f um of clock wire off %s above the leaves and away from pins, in %d nets: %s" \
-        [expr {$low_wire / 1000.0}] [join $clock_tree_layers /] [llength $low_nets] [lrange $low_nets 0 9]]
+if {$away_wire > 0} {
+    puts [format "FAIL  %.2f um of planar clock wire below %s away from pins, in %d nets: %s" \
+        [expr {$away_wire / 1000.0}] [lindex $clock_tree_layers 0] [llength $away_nets] [lrange $away_nets 0 9]]
     incr failures
-} else {
-    puts "ok    no clock wire off [join $clock_tree_layers /] above the leaves away from pins"
+}
+if {$planar_wire == 0 && $pending_reason ne ""} {
+    puts "FAIL  signoff/pending lists $pending_key, but no planar clock wire is left below [lindex $clock_tree_layers 0]"
+    incr failures
+} elseif {$access_wire > 0 && $pending_reason eq ""} {
+    puts [format "FAIL  %.2f um of planar clock wire below %s at pins" [expr {$access_wire / 1000.0}] [lindex $clock_tree_layers 0]]
+    incr failures
+} elseif {$access_wire > 0} {
+    puts [format "open  %.2f um of planar clock wire below %s at pins is an open item, listed in signoff/pending as %s" \
+        [expr {$access_wire / 1000.0}] [lindex $clock_tree_layers 0] $pending_key]
+} elseif {$away_wire == 0} {
+    puts "ok    clock wire below [lindex $clock_tree_layers 0] above the leaves is via stacks alone"
 }
 if {$failures > 0} {
     puts "clock_layers: FAIL"
