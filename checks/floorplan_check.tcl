@@ -142,10 +142,13 @@ foreach inst $queues {
     check {abs($offset - $queue_west_offset) <= 2.0} [format "block queue %.2f um from the west edge" $offset]
 }
 
-# Pin sides
+# Pin sides and layers: M4 on the west edge, M5 on the north edge, the clock
+# ports on their tree layer
 set wrong_side {}
+set wrong_layer {}
 set pin_count 0
 set pin_layers {}
+set port_sides {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -162,10 +165,24 @@ foreach bterm [$block getBTerms] {
             set side north
         }
     }
+    dict set port_sides $name $side
+    set layer ""
+    if {$side eq "west"} {
+        set layer $pin_horizontal_layer
+    } elseif {$side eq "north"} {
+        set layer $pin_vertical_layer
+    }
+    if {[dict exists $clock_pin_layers $name]} {
+        set layer [dict get $clock_pin_layers $name]
+    }
     foreach bpin [$bterm getBPins] {
         incr pin_count
         foreach box [$bpin getBoxes] {
-            dict set pin_layers [[$box getTechLayer] getName] 1
+            set box_layer [[$box getTechLayer] getName]
+            dict set pin_layers $box_layer 1
+            if {$box_layer ne $layer} {
+                lappend wrong_layer "$name $box_layer"
+            }
             set on_west [expr {[$box xMin] == [$die xMin]}]
             set on_north [expr {[$box yMax] == [$die yMax]}]
             if {($side eq "west" && !$on_west) || ($side eq "north" && !$on_north) || $side eq ""} {
@@ -176,6 +193,17 @@ foreach bterm [$block getBTerms] {
 }
 check {$pin_count > 0} "$pin_count signal pins placed"
 check {[llength $wrong_side] == 0} "every pin on its edge (wrong: [lrange [lsort -unique $wrong_side] 0 9])"
+check {[llength $wrong_layer] == 0} "every pin on its layer (wrong: [lrange [lsort -unique $wrong_layer] 0 9])"
+set tech [[ord::get_db] getTech]
+foreach {port layer} $clock_pin_layers {
+    set side ""
+    if {[dict exists $port_sides $port]} {
+        set side [dict get $port_sides $port]
+    }
+    set crossing [dict get {west HORIZONTAL north VERTICAL "" none} $side]
+    check {[lsearch $clock_tree_layers $layer] >= 0 && [[$tech findLayer $layer] getDirection] eq $crossing} \
+        "$port on the tree layer $layer, which crosses its edge"
+}
 
 # Routing layers
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}

@@ -1,5 +1,5 @@
 # Pin placement: job, result, scan and core clock pins on the west edge, the
-# fill port on the north edge
+# fill port on the north edge, the two clock pins on M6 and M7
 
 set stage_input build/pnr/3_macros.odb
 source [file join [file dirname [info script]] common.tcl]
@@ -51,5 +51,24 @@ set_io_pin_constraint -pin_names $result_ports -region left:0-$queue_top
 set_io_pin_constraint -pin_names $job_side_ports -region left:$queue_top-$bank_bottom
 set_io_pin_constraint -pin_names $north_ports -region top:0-$die_width
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
+
+# Clock ports up to the tree layers, where place_pins put them
+set tech [[ord::get_db] getTech]
+foreach {port layer} $clock_pin_layers {
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set width [expr {[[$tech findLayer $layer] getWidth] / 1000.0}]
+    if {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"} {
+        set size [list $clock_pin_length $width]
+    } else {
+        set size [list $width $clock_pin_length]
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    puts [format "pins: %s on %s at (%.3f, %.3f)" $port $layer \
+        [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
 
 write_db $pnr_dir/4_pins.odb

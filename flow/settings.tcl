@@ -62,6 +62,10 @@ set pin_horizontal_layer M4
 set pin_vertical_layer M5
 set west_port_patterns {job_* res_* scan_* core_clk core_rst_n}
 set north_port_patterns {fill_*}
+# The clock ports sit on the tree layer that crosses their edge, so the root
+# nets need no vias below M6.
+set clock_pin_layers {core_clk M6 fill_clk M7}
+set clock_pin_length 0.072
 
 # Taps: the kit's rule is 30 um from every cell, both wells
 set tap_master TAPCELL_ASAP7_75t_L
