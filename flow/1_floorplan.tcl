@@ -65,6 +65,11 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+set tech [$db getTech]
+foreach {layer offsets} $moved_tracks {
+    odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
+    make_tracks $layer {*}$offsets
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 write_db $pnr_dir/1_floorplan.odb

@@ -153,6 +153,148 @@ repair_timing -setup -skip_vt_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
 
+# Tree cells onto columns where M1, M3 and M5 tracks meet
+# A tree cell whose clock input strip lies on such a column reaches M6 with
+# no jog in x. Each cell keeps its row and orientation, moves by the fewest
+# sites that get it there clear of fixed cells, blockages, M5 straps and
+# other tree cells, and is fixed, so that detailed placement moves the others
+# instead.
+set tech [[ord::get_db] getTech]
+array unset column
+foreach x [[$block findTrackGrid [$tech findLayer M1]] getGridX] {
+    set column($x) 1
+}
+foreach layer {M3 M5} {
+    array unset meets
+    foreach x [[$block findTrackGrid [$tech findLayer $layer]] getGridX] {
+        if {[info exists column($x)]} {
+            set meets($x) 1
+        }
+    }
+    array unset column
+    array set column [array get meets]
+}
+
+# An M5 strap blocks the columns within its spacing, and a stack there
+# would have to jog on M4 to the next free one.
+set strap_clearance [expr {[[$tech findLayer M5] getSpacing] + [[$tech findLayer M5] getWidth] / 2 + 16}]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+                lappend straps [list [expr {[$wire xMin] - $strap_clearance}] [expr {[$wire xMax] + $strap_clearance}] [$wire yMin] [$wire yMax]]
+            }
+        }
+    }
+}
+proc under_strap {x y1 y2} {
+    global straps
+    foreach strap $straps {
+        lassign $strap x1 x2 strap_y1 strap_y2
+        if {$x >= $x1 && $x <= $x2 && $y1 < $strap_y2 && $y2 > $strap_y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_x1 [[$block getCoreArea] xMin]
+set row_x2 [[$block getCoreArea] xMax]
+array unset taken
+proc take {box} {
+    global taken row_height
+    for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} {
+        lappend taken($row) [list [$box xMin] [$box xMax]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} {
+        take [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    take [$blockage getBBox]
+}
+
+set tree_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(BUF|ICG)} [$master getName]] || [$inst isFixed]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            lappend tree_cells [list $inst [$iterm getMTerm]]
+        }
+    }
+}
+set aligned 0
+set moved 0
+set stuck {}
+set shift_total 0
+foreach entry $tree_cells {
+    lassign $entry inst mterm
+    set strip ""
+    set height 0
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M1" && [$box getDY] > $height} {
+                set height [$box getDY]
+                set strip [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    set width [[$inst getMaster] getWidth]
+    if {[$inst getOrient] in {MY R180}} {
+        set strip [expr {$width - $strip}]
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set row [expr {$y / $row_height}]
+    set found ""
+    for {set step 0} {$step <= 12 && $found eq ""} {incr step} {
+        foreach shift [lsort -unique [list $step [expr {-$step}]]] {
+            set new_x [expr {$x + $shift * $site_width}]
+            if {$new_x < $row_x1 || $new_x + $width > $row_x2 || ![info exists column([expr {$new_x + $strip}])] \
+                    || [under_strap [expr {$new_x + $strip}] $y [expr {$y + $row_height}]]} {
+                continue
+            }
+            set clear 1
+            if {[info exists taken($row)]} {
+                foreach span $taken($row) {
+                    lassign $span x1 x2
+                    if {$new_x < $x2 && $new_x + $width > $x1} {
+                        set clear 0
+                        break
+                    }
+                }
+            }
+            if {$clear} {
+                set found $shift
+                break
+            }
+        }
+    }
+    if {$found eq ""} {
+        lappend stuck [$inst getName]
+        continue
+    }
+    $inst setLocation [expr {$x + $found * $site_width}] $y
+    $inst setPlacementStatus FIRM
+    take [$inst getBBox]
+    incr aligned
+    if {$found != 0} {
+        incr moved
+        incr shift_total [expr {abs($found)}]
+    }
+}
+puts [format "cts: %d of %d tree cells on aligned columns, %d moved by %.1f sites on average, %d left: %s" \
+    $aligned [llength $tree_cells] $moved [expr {$moved ? double($shift_total) / $moved : 0}] [llength $stuck] [lrange $stuck 0 4]]
+
 detailed_placement
 check_placement
 estimate_parasitics -placement

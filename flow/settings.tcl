@@ -49,6 +49,17 @@ set repair_allowance 0.20
 set core_margin 2.16
 set utilization_band {0.63 0.69}
 
+# Tracks: the kit's, with M5 to M7 moved
+# The kit's M5 tracks never meet those of M3 (offsets 12 and 9 nm, 0 and 9
+# mod 12), nor M6 those of M4 (16 and 12 nm, 0 and 12 mod 16), so every way
+# down from M6 to a cell pin jogged on M3 to M5. These offsets make M5 meet
+# M3 every 144 nm in x and M6 meet M4 every 192 nm in y.
+set moved_tracks {
+    M5 {-x_offset 0.021 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048}
+    M6 {-x_offset 0.021 -x_pitch 0.048 -y_offset 0.028 -y_pitch 0.064}
+    M7 {-x_offset 0.016 -x_pitch 0.064 -y_offset 0.028 -y_pitch 0.064}
+}
+
 # Macros
 set north_strip_rows 36
 set channel_width 5.0
