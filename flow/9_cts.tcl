@@ -124,6 +124,18 @@ foreach held $held_pins {
     puts "cts: $name on leaf net [$nearest getName] through a $macro_clock_buffer, [format %.1f [expr {$nearest_distance / 1000.0}]] um from its driver"
 }
 
+# The tree's wide-spacing rule on the tree layers only
+# Below M6 the tree nets only drop to their pins, where the doubled spacing
+# pushed stacks off their column beside a neighbour's wire.
+foreach ndr [$block getNonDefaultRules] {
+    foreach rule [$ndr getLayerRules] {
+        set layer [$rule getLayer]
+        if {[$layer getRoutingLevel] < [[[[ord::get_db] getTech] findLayer [lindex $clock_tree_layers 0]] getRoutingLevel]} {
+            $rule setSpacing [$layer getSpacing]
+        }
+    }
+}
+
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
