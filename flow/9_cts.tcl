@@ -127,10 +127,12 @@ foreach held $held_pins {
 # The tree's wide-spacing rule on the tree layers only
 # Below M6 the tree nets only drop to their pins, where the doubled spacing
 # pushed stacks off their column beside a neighbour's wire.
+set tech [[ord::get_db] getTech]
+set tree_level [[$tech findLayer [lindex $clock_tree_layers 0]] getRoutingLevel]
 foreach ndr [$block getNonDefaultRules] {
     foreach rule [$ndr getLayerRules] {
         set layer [$rule getLayer]
-        if {[$layer getRoutingLevel] < [[[[ord::get_db] getTech] findLayer [lindex $clock_tree_layers 0]] getRoutingLevel]} {
+        if {[$layer getRoutingLevel] < $tree_level} {
             $rule setSpacing [$layer getSpacing]
         }
     }
@@ -171,7 +173,6 @@ set_dont_use $hold_delay_cells
 # sites that get it there clear of fixed cells, blockages, M5 straps and
 # other tree cells, and is fixed, so that detailed placement moves the others
 # instead.
-set tech [[ord::get_db] getTech]
 array unset column
 foreach x [[$block findTrackGrid [$tech findLayer M1]] getGridX] {
     set column($x) 1
@@ -213,8 +214,20 @@ proc under_strap {x y1 y2} {
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_x1 [[$block getCoreArea] xMin]
-set row_x2 [[$block getCoreArea] xMax]
+array unset row_spans
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    lappend row_spans([$row_box yMin]) [list [$row_box xMin] [$row_box xMax]]
+}
+proc in_row {x1 x2 y} {
+    global row_spans
+    foreach span $row_spans($y) {
+        if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} {
+            return 1
+        }
+    }
+    return 0
+}
 array unset taken
 proc take {box} {
     global taken row_height
@@ -271,7 +284,7 @@ foreach entry $tree_cells {
     for {set step 0} {$step <= 12 && $found eq ""} {incr step} {
         foreach shift [lsort -unique [list $step [expr {-$step}]]] {
             set new_x [expr {$x + $shift * $site_width}]
-            if {$new_x < $row_x1 || $new_x + $width > $row_x2 || ![info exists column([expr {$new_x + $strip}])] \
+            if {![in_row $new_x [expr {$new_x + $width}] $y] || ![info exists column([expr {$new_x + $strip}])] \
                     || [under_strap [expr {$new_x + $strip}] $y [expr {$y + $row_height}]]} {
                 continue
             }
