@@ -250,11 +250,30 @@ foreach inst [$block getInsts] {
     if {![regexp {^(BUF|ICG)} [$master getName]] || [$inst isFixed]} {
         continue
     }
+    set pin ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            lappend tree_cells [list $inst [$iterm getMTerm]]
+            set pin [$iterm getMTerm]
         }
     }
+    if {$pin eq ""} {
+        continue
+    }
+    # A clock gate can reach its CLK pin anywhere along an M2 bar, so it
+    # lines up its GCLK strip instead where GCLK drives more of the tree.
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set trunk 1
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+                set trunk 0
+            }
+        }
+        if {$trunk} {
+            set pin [$output getMTerm]
+        }
+    }
+    lappend tree_cells [list $inst $pin]
 }
 set aligned 0
 set moved 0
