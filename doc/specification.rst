@@ -185,17 +185,19 @@ cost stage. The job, result, scan, core clock and core reset pins are on the
 west edge, and the fill port, fill clock and fill reset pins on the north
 edge, next to the window row. The pins are on M4 at the west edge and on M5
 at the north edge, except the two clock pins, which sit on the tree layer
-that crosses their edge (``core_clk`` on M6, ``fill_clk`` on M7).
+that crosses their edge (``core_clk`` on M6, ``fill_clk`` on M7). The
+engine's crossbars, lanes and SAD array fill the middle, where the row of
+banks feeds them from the north.
 
 Above their leaf buffers the clock trees run on M6 and M7, and their vias
 come down to the tree cells' pins on M1. The kit's tracks never line up for
-such a stack, so we moved two of them: M5's tracks start at 21 nm and M6's
+such a stack, so we moved M5 and M6. M5's tracks start at 21 nm and M6's
 at 28 nm instead of 12 and 16 nm. M5 then meets M3 every 144 nm in x and M6
 meets M4 every 192 nm in y, and the tree cells are placed with their clock
 input on a column where M1, M3 and M5 meet. The kit's M2 tracks lie on odd
 nanometres and M4's on even ones, so each stack still jogs at least 3 nm on
-M3 (run record *Clock wire below M6 (D11 to D13)*). The engine's crossbars, lanes and SAD array fill
-the middle, where the row of banks feeds them from the north.
+M3 (run record *Clock wire below M6 (D11 to D14)*). The clock gates line up
+their GCLK output instead where it drives the tree.
 
 Power
 -----

@@ -1,4 +1,4 @@
-Clock wire below M6 (D11 to D13)
+Clock wire below M6 (D11 to D14)
 ================================
 
 Above the leaf buffers the clock trees run on M6 and M7, and the rule is zero
@@ -16,8 +16,9 @@ reads:
    descents below M6 above the leaves: 871, of them 0 via stacks and 871 with planar wire
    planar clock wire below M6 above the leaves: 43.80 um in 224 nets (M2 9.87, M3 8.54, M4 15.84, M5 9.55), 43.80 um of it within 1.0 um of a pin
 
-So no descent in D10 was a via stack. All these runs start from the same
-netlist and run the flow from the pin stage on.
+So no descent in D10 was a via stack. All these runs start from D10's
+netlist. D11 runs the flow again from the pin stage, D12 from the floorplan,
+where the tracks are made, and D13 and D14 from the tree stage.
 
 Cause
 -----
@@ -100,6 +101,11 @@ tree nets just drop to their pins, and the wide spacing there pushed some
 stacks a column or a track aside next to a neighbour's wire. That took off
 another 1.0 um.
 
+D14 lines up the clock gates on their GCLK strip instead of CLK, wherever
+GCLK drives tree cells alone. The CLK pin has an M2 bar 406 nm long that the
+router can reach at any column, while GCLK has only its M1 strip. The gates'
+share fell from 6.2 to 5.1 um, and the total to 18.09 um.
+
 The tree changed with the moved tracks. From D12 on, the builder chose
 SLVT buffers, 472 of them against D11's 644 LVT ones, and 156 nets run
 above the leaves. We have not traced why the placement with the new tracks
@@ -109,76 +115,79 @@ limit, and the worst clock slew at SS_aged is 38.2 ps.
 Results
 -------
 
-=======================================  =======  =======  =======  =======
-Figure                                   D10      D11      D12      D13
-=======================================  =======  =======  =======  =======
-setup WNS at SS_aged (ps)                +15.9    +22.6    +26.3    +22.6
-hold WNS at FF (ps)                      +6.2     +5.4     +6.1     +6.0
-router markers                           0        0        0        0
-clock nets above the leaves              224      212      156      156
-descents below M6                        871      908      679      679
-via stacks                               0        0        0        0
-planar wire below M6 (um)                43.80    45.78    19.93    18.96
-of it on M2 / M3 / M4 / M5 (um)          9.87 /   10.04 /  3.65 /   3.85 /
-                                         8.54 /   9.09 /   7.64 /   7.60 /
-                                         15.84 /  17.11 /  3.28 /   2.74 /
-                                         9.55     9.52     5.36     4.77
-planar wire for each descent (nm)        50.3     50.4     29.4     27.9
-nets with planar wire below M6           224      212      156      156
-utilization (cells, taps, macros)        68.4%    68.0%    67.2%    67.3%
-=======================================  =======  =======  =======  =======
+=======================================  =======  =======  =======  =======  =======
+Figure                                   D10      D11      D12      D13      D14
+=======================================  =======  =======  =======  =======  =======
+setup WNS at SS_aged (ps)                +15.9    +22.6    +26.3    +22.6    +30.1
+hold WNS at FF (ps)                      +6.2     +5.4     +6.1     +6.0     +5.9
+router markers                           0        0        0        0        0
+clock nets above the leaves              224      212      156      156      156
+descents below M6                        871      908      679      679      678
+via stacks                               0        0        0        0        0
+planar wire below M6 (um)                43.80    45.78    19.93    18.96    18.09
+of it on M2 / M3 / M4 / M5 (um)          9.87 /   10.04 /  3.65 /   3.85 /   2.35 /
+                                         8.54 /   9.09 /   7.64 /   7.60 /   8.42 /
+                                         15.84 /  17.11 /  3.28 /   2.74 /   2.54 /
+                                         9.55     9.52     5.36     4.77     4.77
+planar wire for each descent (nm)        50.3     50.4     29.4     27.9     26.7
+nets with planar wire below M6           224      212      156      156      156
+utilization (cells, taps, macros)        68.4%    68.0%    67.2%    67.3%    67.3%
+=======================================  =======  =======  =======  =======  =======
 
 Slack is the final stage's figure on extracted parasitics. All of the planar
 wire lies within 1 um of a pin in every run, and the route gate, the layout
-checks and the floorplan check pass on D11 to D13.
+checks and the floorplan check pass on D11 to D14.
 
 What is left
 ------------
 
-No descent is a via stack yet. At D13 the 463 buffer inputs on aligned
-columns carry 8.0 um, 4.6 um of it the M3 jog from the M2 track to the M4
+No descent is a via stack yet. At D14 the 465 buffer inputs on aligned
+columns carry 8.4 um, 4.8 um of it the M3 jog from the M2 track to the M4
 track, which no column or row can remove while M2 stays on odd nanometres
-and M4 on even ones. The rest lies at pins that cannot share the column.
-The outputs of buffers that drive tree nets carry 4.8 um, because the
+and M4 on even ones, and 2.9 um of M5 jogs where the router took an M4 track
+that M6 does not meet. The rest lies at pins that cannot share the column.
+The outputs of buffers that drive tree nets carry 4.6 um, because the
 output strip sits an odd number of sites from the input strip. The clock
-gates carry 6.2 um, because their CLK and GCLK strips are 324 nm apart and
-the router often reaches CLK on its M2 bar. The ``clock_wire_below_m6`` row
-in ``signoff/pending`` carries the D13 figure.
+gates carry 5.1 um, because their CLK and GCLK pins are 324 nm apart. The
+``clock_wire_below_m6`` row in ``signoff/pending`` carries the D14 figure.
 
-Two more attempts were not kept. An extra M2 track wherever M4 and M6 meet
+Two attempts were not kept. An extra M2 track wherever M4 and M6 meet
 would let a whole stack stand at one point, but the router leaves out tracks
 that fall between a layer's own, and when the pattern was added to the
 database directly, detailed routing stopped with 104 D and SI pins of the
 SDFHx2 and SDFHx3 flops left with no access point. Letting each tree cell
 also move one row up or down, to a row where an M2 track in its strip lies
 3 nm from a point where M4 and M6 meet, brought the mean distance to 9.5 nm
-but the planar wire only from 18.96 to 18.73 um, because the router does not
-pick that access point, so the extra movement was left out.
+on D13 but the planar wire only from 18.96 to 18.73 um, because the router
+does not pick that access point, so the extra movement was left out.
 
-Sign-off groups on D13
+Sign-off groups on D14
 ----------------------
 
 The sign-off command's timing groups (``--only slack,clocks,electrical``)
-pass every item on D13:
+pass every item on D14, as they did on D13 (+30.7 ps setup, +7.5 ps hold):
 
 .. code-block:: text
 
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  clocks       16 of 16 items passed
-   setup_slack_ns 0.03065  hold_slack_ns 0.007537  clock_latency_ns 0.211
-   clock_skew_ns 0.0214  port_skew_ns 0.0073  clock_slew_ps 33.1
+   setup_slack_ns 0.0338  hold_slack_ns 0.0074  clock_latency_ns 0.212
+   clock_skew_ns 0.0213  port_skew_ns 0.0078  clock_slew_ps 33.3
 
-Against D10 the smaller SLVT tree is 83 ps faster to the registers and its
-skew is 7.5 ps larger, inside the limits. The drc group passes on the GDS of
-D13 as well, on the same 50 of the die's 247 windows as SO2, with 21,271
-markers in the rules that stock blocks break (21,904 in SO2):
+Against D10 the smaller SLVT tree is 82 ps faster to the registers and its
+skew is 7.4 ps larger, inside the limits. The drc group passes on the GDS of
+D13 and of D14, on the same 50 of the die's 247 windows as SO2, with 21,271
+and 21,285 markers in the rules that stock blocks break (21,904 in SO2) and
+none outside them:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed The routed netlist of D13 is
-equivalent to the RTL (``make equiv-final``), and all 16 scan chains shift
+   PASS  drc          3 of 3 items passed
+
+The routed netlists of D13 and D14 are equivalent to the RTL
+(``make equiv-final``), and all 16 scan chains shift on both
 (``make scan-shift``).
 
-Not run on D11 to D13: the sign-off command's ir and lvs groups, and the
+Not run on D11 to D14: the sign-off command's ir and lvs groups, and the
 whole command in one run.

@@ -37,6 +37,7 @@ SO2    sign-off      +20.0      0.0       +7.4  0         0     15598     whole 
 D11    final         +22.6      0.0       +5.4  0         0     15583     clock ports on M6/M7, 45.8 um below M6
 D12    final         +26.3      0.0       +6.1  0         0     15384     M5/M6 tracks moved, 19.9 um below M6
 D13    final         +22.6      0.0       +6.0  0         0     15419     tree spacing on M6/M7 only, 19.0 um
+D14    final         +30.1      0.0       +5.9  0         0     15409     clock gates on GCLK columns, 18.1 um
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -49,7 +50,7 @@ outside the stock rules, and its cell area plus macro area.
 Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
 (P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7), ``placement_full_rtl.rst``
 (P8), ``clock_tree_and_route.rst`` (C1 to D10), ``signoff_so1.rst`` (SO1),
-``signoff_so2.rst`` (SO2). Runs D11 to D13 are recorded in *Clock wire below
-M6 (D11 to D13)*, and their note gives the planar clock wire below M6 above
+``signoff_so2.rst`` (SO2). Runs D11 to D14 are recorded in *Clock wire below
+M6 (D11 to D14)*, and their note gives the planar clock wire below M6 above
 the leaves.
 

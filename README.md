@@ -27,10 +27,11 @@ The sign-off command gives **SIGNOFF PASS** on the routed layout of commit
 89e9e15 (run SO2, `runs/signoff_so2.rst`), in both modes and at all three
 corners, with the aged view as the slow corner. Since then the clock pins
 have moved to M6 and M7, the M5 and M6 tracks have moved, and the tree
-cells sit on the columns where the tracks meet (runs D11 to D13). On D13
+cells sit on the columns where the tracks meet (runs D11 to D14). On D14
 the sign-off command's timing groups (slack, clocks, electrical) pass, with
-+30.7 ps setup and +7.5 ps hold, but the whole command has not run again.
-The project's own checks pass, with one item open: 18.96 um of planar clock
++33.8 ps setup and +7.4 ps hold, and so does its drc group, but the whole
+command has not run again.
+The project's own checks pass, with one item open: 18.09 um of planar clock
 wire below M6 above the leaf buffers, all of it in jogs of a few nanometres
 between the vias down to the tree cells' pins (see `signoff/pending`).
 `make handoff` writes the hand-off views of the routed block under
@@ -45,12 +46,12 @@ models with flat timing of the routed block at SS_aged and FF.
 | shift mode, 200 MHz | slack >= 0 | +546 ps setup, +7.4 ps hold | SO2 |
 | window-fill clock | 1250 ps | met in every mode and corner | SO2 |
 | port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO2 |
-| clock slew at every clock pin | 60 ps | 38.2 ps worst (SS_aged) | D13, `make layout-checks` |
+| clock slew at every clock pin | 60 ps | 38.2 ps worst (SS_aged) | D14, `make layout-checks` |
 | data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO2 |
-| clock wire below M6 above leaf buffers | 0 | 18.96 um of jogs at the pins in 156 nets, none away from them | D13, `make clock-layer-check` |
+| clock wire below M6 above leaf buffers | 0 | 18.09 um of jogs at the pins in 156 nets, none away from them | D14, `make clock-layer-check` |
 | signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO2 |
 | outline | 3:2 at 66% | 189.54 x 127.98 um die, 68.4% after repair | SO2 |
-| SLVT share | <= 28% of cells | 16.5% | D13, `make cell-share-check` |
+| SLVT share | <= 28% of cells | 16.5% | D14, `make cell-share-check` |
 | static IR drop | 2% per rail | 1.67% | SO2 |
 | DRC, LVS | no class beyond a stock block's | none | SO2 |
 | candidate interval | <= 64 cycles | 63.77 | SO2, bench `+test=workload` |
@@ -61,10 +62,10 @@ models with flat timing of the routed block at SS_aged and FF.
 
 Two results are specific to this job. Setup closes under the aged view with
 +20.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7,
-apart from 18.96 um of jogs on M2 to M5 between the vias that come down to
+apart from 18.09 um of jogs on M2 to M5 between the vias that come down to
 the tree cells' M1 pins. The kit's M2 tracks never meet its M4 tracks, so a
 stack from an M1 pin jogs at least 3 nm on M3, and no way down is a via stack
-alone yet. Run record *Clock wire below M6 (D11 to D13)* gives the cause and
+alone yet. Run record *Clock wire below M6 (D11 to D14)* gives the cause and
 the figures.
 
 The block is one level, so flat timing across a hierarchy does not apply.
