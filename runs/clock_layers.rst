@@ -83,9 +83,10 @@ blockages, the M5 straps and other tree cells, and fixes it there before
 detailed placement. All 538 tree cells found a column, and 471 of them moved,
 by 2.9 sites on average. A first pass that ignored the straps and searched 8
 sites either way left 56 inputs with M4 jogs of 12 to 240 nm. Keeping the
-columns clear of the straps and searching 12 sites cut these to 12 and
-brought D12 from 26.22 to 19.93 um. A descent now looks like this one, at the
-input of ``clkbuf_leaf_1_core_clk``, with 3 nm on M3 and the rest stacked:
+columns clear of the straps and searching 12 sites cut them from 56 to 12
+and brought D12 from 26.22 to 19.93 um. A descent now looks like this one in
+D13, at the input of ``clkbuf_leaf_1_core_clk``, with 3 nm on M3 and the rest
+stacked:
 
 .. code-block:: text
 
@@ -104,7 +105,9 @@ another 1.0 um.
 D14 lines up the clock gates on their GCLK strip instead of CLK, wherever
 GCLK drives tree cells alone. The CLK pin has an M2 bar 406 nm long that the
 router can reach at any column, while GCLK has only its M1 strip. The gates'
-share fell from 6.2 to 5.1 um, and the total to 18.09 um.
+share fell from 6.2 to 5.1 um, and the total to 18.09 um. One tree cell
+(``clkbuf_0__009099_``) found no free column within 12 sites and stayed
+where it was.
 
 The tree changed with the moved tracks. From D12 on, the builder chose
 SLVT buffers, 472 of them against D11's 644 LVT ones, and 156 nets run
