@@ -4,16 +4,14 @@
 #   tclsh checks/model_check.tcl WORK_DIR NETLIST SPEF CORNER MODEL [CORNER MODEL ...]
 
 # Each port group's worst setup and hold slack, from inputs and to outputs,
-# must agree on the model and on the routed netlist with its SPEF, both as
-# one instance in the same wrapper and constraints.
-# The model's check tables over the two pins' slews read within 1.5 ps of
-# flat timing, and its early clock-to-output tables within 2.6 ps, so 3 ps
-# is left on those. The late clock-to-output tables keep only a few load
-# points (res_data rises at 1.0, 11.5 and 23.0 fF), and a straight line
-# between them lies up to 9 ps above the output buffer's own curve at the
-# 4 fF load used here. Output setup therefore has 10 ps, under half the 25 ps
-# setup uncertainty on core_clk.
-set tolerances {output_setup 10.0 other 3.0}
+# must agree on the model, as one instance in a wrapper, and on the routed
+# netlist with its SPEF, timed as the top, under the same constraints. The
+# routed netlist is not put in the wrapper, because the SPEF's port nets then
+# lose their wire (3.3 fF on res_valid), which made flat timing read up to
+# 9 ps fast on outputs. The model's tables over slew and load read within
+# 1 ps of flat timing, so 2 ps is left, under a tenth of core_clk's 25 ps
+# setup uncertainty.
+set tolerance 2.0
 set figures {
     job input_setup job input_hold job output_setup job output_hold
     res input_setup res input_hold res output_setup res output_hold
@@ -112,8 +110,8 @@ dict for {corner model} $models {
     dict set runs $corner flat [start_timer $corner flat $routed_netlist]
 }
 
-puts "model_check: worst slack by port group in ps, model against flat, tolerance [dict get $tolerances output_setup] ps on output setup and [dict get $tolerances other] ps on the rest"
-puts "model_check: budgets count from the clock edge at the wrapper's ports, so the figures carry the clock insertion delay"
+puts "model_check: worst slack by port group in ps, model against flat, tolerance $tolerance ps on every figure"
+puts "model_check: budgets count from the clock edge at the block's ports, so the figures carry the clock insertion delay"
 puts [format "%-8s %-12s %-13s %10s %10s %8s" corner group figure model flat difference]
 set failures 0
 dict for {corner model} $models {
@@ -133,7 +131,6 @@ dict for {corner model} $models {
             continue
         }
         set difference [expr {$model_slack - $flat_slack}]
-        set tolerance [dict get $tolerances [expr {$figure eq "output_setup" ? "output_setup" : "other"}]]
         set verdict ok
         if {abs($difference) > $tolerance} {
             set verdict FAIL

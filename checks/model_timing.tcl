@@ -1,5 +1,5 @@
-# Port timing of the one-instance wrapper, on the Liberty model of the block
-# or on its routed netlist with SPEF; run by checks/model_check.tcl
+# Port timing of the block, as its Liberty model in a one-instance wrapper or
+# as its routed netlist with SPEF; run by checks/model_check.tcl
 
 foreach name {MODEL_CHECK_VIEW MODEL_CHECK_LIBS MODEL_CHECK_WRAPPER MODEL_CHECK_BLOCK} {
     if {![info exists ::env($name)]} {
@@ -18,9 +18,8 @@ if {$view eq "model"} {
     link_design cervera_me_wrap
 } elseif {$view eq "flat"} {
     read_verilog $::env(MODEL_CHECK_BLOCK)
-    read_verilog $::env(MODEL_CHECK_WRAPPER)
-    link_design cervera_me_wrap
-    read_spef -path u_block $::env(MODEL_CHECK_SPEF)
+    link_design cervera_me
+    read_spef $::env(MODEL_CHECK_SPEF)
 } else {
     puts "FAIL  unknown view $view"
     exit 1
