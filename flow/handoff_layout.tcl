@@ -105,6 +105,9 @@ foreach bterm [$block getBTerms] {
             set edge west
         }
     }
+    if {[dict exists $clock_pin_layers $name]} {
+        set layer [dict get $clock_pin_layers $name]
+    }
     set pattern "\n  PIN [string map {[ \\[ ] \\]} $name]\n    DIRECTION \[A-Z\]+ ;\n    USE \[A-Z\]+ ;\n    PORT\n      LAYER (\[A-Z0-9\]+) ;\n        RECT  (\[-0-9.\]+) (\[-0-9.\]+) (\[-0-9.\]+) (\[-0-9.\]+) ;\n    END\n"
     if {![regexp $pattern $lef -> found_layer x0 y0 x1 y1]} {
         lappend misplaced "$name (not one shape)"
