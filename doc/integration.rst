@@ -3,27 +3,84 @@ Integration notes
 
 Cervera-ME is one flat hard block with one instance in the SoC. It sits next
 to mode decision, which drives the job port and takes the results, and it is
-loaded by the frame-store reader on the far side of the die. This page lists
-what the SoC top must provide and what it can rely on.
+loaded by the frame-store reader on the far side of the die. This page is
+what the SoC top needs to place, time, power, test and check the block. The
+ports, packets and processing are in the interface specification.
 
 Views
 -----
 
-The hand-off is the GDS, the LEF abstract, Liberty timing models for
-``SS_aged``, ``TT`` and ``FF``, the netlist, SPEF and SDC for each mode, and
-the script that builds the aged view (``scripts/aged_view.tcl``, run by
-``make views``). In this revision ``make gds`` writes the GDS
-(``build/pnr/final.gds``), the routed DEF and the netlist with its scan chains
-(``build/pnr/final.def``, ``build/pnr/final.v``), and the constraints are
-``constraints/cervera_me.sdc`` with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER``
-set. The LEF abstract, the block's Liberty models and the SPEF files are not
-written yet.
+Every view is written from the routed database of the signed-off flow.
+``make handoff`` writes them under ``build/handoff/`` and, on a clean
+checkout, first runs synthesis and every layout stage. The LEF abstract and
+the three Liberty models are also committed under ``handoff/``, and each
+sign-off run holds the committed files to the ones just built.
 
-The aged Liberty model is a setup view. Its delays are 1.04 times the stock
-SS delays before derating. At the SoC top, apply a late cell derate of 1.05
-and an early cell derate of 0.913 (0.95/1.04) to paths that use it, so that
-early delays match stock SS with 5% OCV. Hold is judged at FF with the stock
-libraries and the FF model.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path
+     - Contents
+   * - GDS
+     - ``build/handoff/cervera_me.gds``
+     - the layout with fill, as sign-off reads it; the two SRAM macros are
+       black boxes with their LEF pins
+   * - LEF abstract
+     - ``handoff/cervera_me.lef``
+     - class BLOCK, 189.54 by 127.98 um on site ``asap7sc7p5t``, every signal
+       pin on its edge and layer, ``VDD`` and ``VSS`` on M8 and M9, and
+       obstructions on M1 to M7 over the whole block
+   * - Liberty models
+     - ``handoff/cervera_me_SS_aged.lib``, ``_TT.lib``, ``_FF.lib``
+     - func mode, nominal delays at each corner with no OCV derate, the die
+       area, every pin with its direction, both clocks marked as clocks
+   * - netlist
+     - ``build/handoff/cervera_me.v``
+     - the routed netlist with its 16 scan chains, fill and taps left out
+   * - netlist with supplies
+     - ``build/handoff/cervera_me_pg.v``
+     - the same cells with ``VDD`` and ``VSS`` on every cell, for the SoC's
+       LVS
+   * - SPEF
+     - ``build/handoff/cervera_me.spef``
+     - the routed block with coupling capacitance, from the kit's one set of
+       RC rules, so one file serves every corner
+   * - SDC
+     - ``build/handoff/cervera_me_MODE_CORNER.sdc``
+     - the block's constraints for ``func`` and ``shift`` at each corner, as
+       the sign-off command reads them
+
+The SITE is defined in the kit's cell LEF, so a reader must load a cell LEF
+before the abstract. The SDC files name internal register pins as the
+reference for the port budgets and name the macros' libraries in their
+derates, so they serve the block's own timing or a flat top with the block's
+netlist and SPEF. A top that uses the Liberty models needs none of them.
+
+``scripts/aged_view.tcl`` (``make views``) builds the aged libraries
+(``build/views/SS_aged/``) from the kit's SS libraries. The SoC top needs
+them for its own logic at the aged corner.
+
+Timing with the models
+----------------------
+
+The models carry the block's nominal timing, so the SoC top applies the same
+OCV to the block as to its own cells. The aged model is a setup view. Its
+delays are 1.04 times the stock SS delays, so at the top apply a late cell
+derate of 1.05 and an early cell derate of 0.913 (0.95/1.04) to paths that
+use it, which gives stock SS with 5% OCV on early paths. Hold is judged at FF
+with the stock libraries and the FF model, unaged, with the usual 5% OCV.
+The block's own constraints give the two typical-only SRAM views 10% of
+derate above the cells, and the models do not carry that margin, so the top
+must add it where it times paths through them. No top path does, because
+every macro pin is inside the block.
+
+``make model-check`` compares the models with flat timing of the routed
+netlist and its SPEF, at SS_aged and FF, on the same constraints. For every
+port group (job inputs, result outputs, fill inputs, ``fill_tready``, the
+core and fill scan ports) the input setup and hold and the output setup and
+hold of the model agree with flat timing within 2 ps, and on D14 within
+0.6 ps. The TT model is built the same way but is not compared.
 
 Clocks and resets
 -----------------
@@ -42,6 +99,33 @@ Clocks and resets
      - asynchronous, active low, each held low for at least 16 ``core_clk``
        and 8 ``fill_clk`` cycles with both clocks running
 
+The clock insertion delay from each clock pin to its sinks, nominal and
+without OCV, is given below for rising edges (``report_clock_latency`` in the
+model sessions of ``make handoff``, written to
+``build/handoff/reports/``). The models carry the same figures as their
+clock tree paths, and their port arcs include the tree, so the SoC's clock
+tree needs no allowance beyond what the models give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS_aged min / max (ps)
+     - TT min / max (ps)
+     - FF min / max (ps)
+   * - ``core_clk``
+     - 183.7 / 244.2
+     - 136.1 / 180.9
+     - 112.5 / 151.3
+   * - ``fill_clk``
+     - 165.5 / 178.3
+     - 121.0 / 130.8
+     - 99.9 / 108.0
+
+The minimum of ``core_clk`` is at a register of the cost stage and the
+maximum at the block queue's clock pin. Both ends of ``fill_clk`` are at
+registers of the fill port. The figures are those of run D14.
+
 Either reset empties both windows, so the frame-store reader must reload
 both after any reset of the block. A load cut short by ``fill_rst_n`` must
 be sent again from its first beat. A load cut short by ``core_rst_n`` alone
@@ -50,7 +134,12 @@ is dropped by the block up to its ``fill_tlast``.
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's port registers.
+The block was closed to the port budgets below. They count from the mean
+clock arrival at the block's own port registers, so the block's insertion
+delay is outside them. The Liberty models hold the same paths as arcs from
+the clock pin, with the insertion delay included, and they are what the top
+should time with. The budget is what mode decision and the frame-store
+reader may spend outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +157,8 @@ Budgets count from the mean clock arrival at the block's port registers.
 ``job_ready``, ``res_valid`` and ``fill_tready`` come straight from
 registers. ``fill_tready`` changes only after ``fill_clk`` edges, also when a
 reset asserts, so the frame-store reader can sample it as an ordinary
-synchronous signal.
+synchronous signal. Inputs were timed with a ``BUFx2_ASAP7_75t_R`` driver
+and outputs with a 4 fF load.
 
 Rules for mode decision and the frame-store reader
 ---------------------------------------------------
@@ -86,8 +176,40 @@ Floorplan and power
 -------------------
 
 Job, result, scan, core clock and core reset pins are on the west edge; the
-fill port, fill clock and fill reset pins are on the north edge. Signals use
-M1 to M7. M8 and M9 carry the block's power mesh and its supply pins, and the
-SoC grid connects to them from above. The block's own static drop target is
-2% of the supply on each rail. The SoC's drop adds to it, so the SoC budget
-must leave room for the block's share.
+fill port, fill clock and fill reset pins are on the north edge. The data
+pins are on M4 (west) and M5 (north), ``core_clk`` is on M6 and ``fill_clk``
+on M7, the tree layers that cross those edges. Signals use M1 to M7 inside
+the block, which is obstructed on those layers for the top.
+
+The block moves the kit's M5 and M6 tracks so that the vias down from the
+clock trunks line up (M5 at x = 21 + 48k nm, M6 at y = 28 + 64k nm from the
+block's origin, against 12 and 16 nm in the kit's default tracks). The north
+pins on M5 and ``core_clk`` on M6 lie on the block's tracks, 9 nm and 12 nm
+off the default grid, while the west pins on M4 and ``fill_clk`` on M7 lie on
+the kit's tracks. No origin puts every pin on a top that keeps the default
+tracks, so the top's router must reach some of the pins off its grid; no top
+was routed to the abstract in this revision. M8 and M9 carry the
+block's power mesh, and ``VDD`` and ``VSS`` are pins on every M8 and M9
+strap of the abstract, so the SoC grid can land on either layer from above.
+
+The block's own static drop target is 2% of the supply on each rail, and the
+routed block reads 1.67% with its straps fed from above (run SO2, an
+estimate because the SRAMs' power rests on typical-only views). The SoC's
+drop adds to it, so the SoC budget must leave room for the block's share.
+The block draws about 114 mW in the sustained workload at TT (run SO2, an
+estimate on the same grounds).
+
+Test
+----
+
+With ``scan_en`` high, every register except the reset synchronizers forms
+16 scan chains from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 14 are on
+``core_clk`` and hold 506 or 507 flops each, and chain 15 is on ``fill_clk``
+with 152 flops. ASAP7's scan flops have only an inverted output, so a chain
+inverts when it holds an odd number of them: chains 7, 14 and 15 pass their
+data true and the others invert (``build/pnr/scan_chains.txt`` lists every
+chain in order). The shift clock is at most 200 MHz on both clocks, and the
+``shift`` mode's SDC gives its constraints. In shift the window banks and the
+block queue are neither written nor read, and the synchronized resets are
+held inactive. ``make scan-shift`` simulates a shift through every chain of
+the routed netlist.
