@@ -9,9 +9,9 @@ times the MVD rate, and keeps the best candidate of each block. It is one flat
 block on ASAP7 with 16 window banks and a block queue, built for 1.35 GHz
 against an aged timing view for a fifteen-year mission.
 
-![Routed layout of run D10: the clock trunks on M6 and M7 over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
+![Routed layout of run D14: the clock trunks on M6 and M7 over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture shows the routed layout of run D10 (`build/pnr/final.def`). It is
+The picture shows the routed layout of run D14 (`build/pnr/final.def`). It is
 a generated file, drawn by KLayout with `scripts/layout_picture.py` when
 `make picture` is run (`PICTURE_DEF=` names another routed DEF). The 16
 window banks stand in a row under the north strip of cells, and the block
