@@ -38,6 +38,11 @@ D11    final         +22.6      0.0       +5.4  0         0     15583     clock 
 D12    final         +26.3      0.0       +6.1  0         0     15384     M5/M6 tracks moved, 19.9 um below M6
 D13    final         +22.6      0.0       +6.0  0         0     15419     tree spacing on M6/M7 only, 19.0 um
 D14    final         +30.1      0.0       +5.9  0         0     15409     clock gates on GCLK columns, 18.1 um
+SO3    sign-off      +33.8      0.0       +7.4  0         0     15351     make signoff from a clean clone: PASS
+DR2    drc, seed 2                                        0               50 further windows of the D14 GDS
+DR3    drc, seed 3                                        0               50 further windows of the D14 GDS
+DR4    drc, seed 4                                        0               50 further windows of the D14 GDS
+DR5    drc, seed 5                                        0               50 further windows of the D14 GDS
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -52,5 +57,6 @@ Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
 (P8), ``clock_tree_and_route.rst`` (C1 to D10), ``signoff_so1.rst`` (SO1),
 ``signoff_so2.rst`` (SO2). Runs D11 to D14 are recorded in *Clock wire below
 M6 (D11 to D14)*, and their note gives the planar clock wire below M6 above
-the leaves.
+the leaves. *Whole sign-off from a clean clone (SO3)* records SO3 and the
+DRC    drc, seed C                                        0               50 further windows of the D14 GDS
 

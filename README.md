@@ -23,52 +23,75 @@ the M8/M9 power straps are dotted grey.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on the routed layout of commit
-89e9e15 (run SO2, `runs/signoff_so2.rst`), in both modes and at all three
-corners, with the aged view as the slow corner. Since then the clock pins
-have moved to M6 and M7, the M5 and M6 tracks have moved, and the tree
-cells sit on the columns where the tracks meet (runs D11 to D14). On D14
-the sign-off command's timing groups (slack, clocks, electrical) pass, with
-+33.8 ps setup and +7.4 ps hold, and so does its drc group, but the whole
-command has not run again.
-The project's own checks pass, with one item open: 18.09 um of planar clock
-wire below M6 above the leaf buffers, all of it in jogs of a few nanometres
-between the vias down to the tree cells' pins (see `signoff/pending`).
-`make handoff` writes the hand-off views of the routed block under
-`build/handoff/`, and the LEF abstract and the Liberty models at the three
-corners are also committed under `handoff/`. `make model-check` compares the
-models with flat timing of the routed block at SS_aged and FF.
+`make signoff` from a clean checkout of commit 1d805f4 gives **SIGNOFF
+PASS** (run SO3, run record *Whole sign-off from a clean clone (SO3)*): the
+flow rebuilt everything to the GDS, every own check passed with its damaged
+input, the hand-off views were written, and the sign-off command passed in
+both modes and at all three corners, with the aged view as the slow corner,
+on the revised locked limits. The commits after 1d805f4 change documents and
+run records only.
+
+One item is open, in `signoff/pending`: 18.09 um of planar clock wire below
+M6 above the leaf buffers, all of it in jogs of a few nanometres between the
+vias that come down to the tree cells' M1 pins, against a limit of zero.
+Three different fixes (the clock pins on the tree layers, the moved M5 and
+M6 tracks with the tree cells on aligned columns, and the clock gates on
+their output columns) brought it down from 43.8 um, and its cause is
+described below. Figures marked as estimates rest on the SRAMs' typical-only
+timing and power views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +20.0 ps | SO2 |
-| hold at FF, unaged | slack >= 0 | +7.4 ps | SO2 |
-| shift mode, 200 MHz | slack >= 0 | +546 ps setup, +7.4 ps hold | SO2 |
-| window-fill clock | 1250 ps | met in every mode and corner | SO2 |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO2 |
-| clock slew at every clock pin | 60 ps | 38.2 ps worst (SS_aged) | D14, `make layout-checks` |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO2 |
-| clock wire below M6 above leaf buffers | 0 | 18.09 um of jogs at the pins in 156 nets, none away from them | D14, `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO2 |
-| outline | 3:2 at 66% | 189.54 x 127.98 um die, 68.4% after repair | SO2 |
-| SLVT share | <= 28% of cells | 16.5% | D14, `make cell-share-check` |
-| static IR drop | 2% per rail | 1.67% | SO2 |
-| DRC, LVS | no class beyond a stock block's | none | SO2 |
-| candidate interval | <= 64 cycles | 63.77 | SO2, bench `+test=workload` |
-| candidate latency | <= 96 cycles | 89 | SO2, bench `+test=workload` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO2 |
-| coverage | 90% lines and branches | 100%, 100% | SO2 |
-| size | about 85,000 placed cells (estimate) | 49,461 synthesized, 73,922 placed | SO2 |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +33.8 ps | SO3 |
+| hold at FF, unaged | slack >= 0 | +7.4 ps | SO3 |
+| shift mode, 200 MHz | slack >= 0 | +551 ps setup, +7.4 ps hold | SO3 |
+| window-fill clock | 1250 ps | met in every mode and corner | SO3 |
+| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO3 |
+| port skew at port registers | 37 ps core, 62.5 ps fill | 7.8 ps, 3.5 ps | SO3 |
+| clock slew at every clock pin | 60 ps | 38.2 ps worst (SS_aged) | SO3, `make layout-checks` |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO3 |
+| clock wire below M6 above leaf buffers | 0 | 18.09 um of jogs at the pins in 156 nets, 0 of 678 ways down a via stack alone (open) | SO3, `make clock-layer-check` |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO3 |
+| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 67.3% after repair | SO3 |
+| SLVT share | <= 28% of cells | 16.5% | SO3, `make cell-share-check` |
+| static IR drop | 2% per rail | 1.67% VDD, 1.38% VSS (estimate) | SO3 |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows a run and four more draws | SO3, DR2 to DR5 |
+| candidate interval | <= 64 cycles | 63.77 | SO3, bench `+test=workload` |
+| candidate latency | <= 96 cycles | 89 | SO3, bench `+test=workload` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO3 |
+| coverage | 90% lines and branches | 100%, 100% | SO3 |
+| size | about 85,000 placed cells (estimate) | 49,461 synthesized, 69,936 placed | SO3 |
+| power | none set | 113.1 mW in the workload at TT (estimate) | SO3 |
 
 Two results are specific to this job. Setup closes under the aged view with
-+20.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7,
-apart from 18.09 um of jogs on M2 to M5 between the vias that come down to
-the tree cells' M1 pins. The kit's M2 tracks never meet its M4 tracks, so a
-stack from an M1 pin jogs at least 3 nm on M3, and no way down is a via stack
-alone yet. Run record *Clock wire below M6 (D11 to D14)* gives the cause and
-the figures.
++33.8 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
+from 18.09 um of jogs on M2 to M5 within 1 um of the pins, in 156 nets. Each
+of the 678 ways down from M6 to a tree cell's pin has vias on every layer but
+jogs 27 nm on average, so none is a via stack alone. The kit's M2 tracks lie
+on odd nanometres and its M4 tracks on even ones, so a stack from an M1 pin
+always jogs at least 3 nm on M3, and a tree cell cannot put both its input
+and its output on the columns where the moved M5 tracks meet M3. Run record
+*Clock wire below M6 (D11 to D14)* gives the cause and the figures of each
+attempt.
+
+The hand-off views are written by `make handoff` from the routed database:
+GDS, LEF abstract, Liberty models at SS_aged, TT and FF, the netlist with its
+scan chains and one with supply pins, SPEF, and SDC per mode and corner. The
+LEF abstract and the three models are committed under `handoff/`, and the
+sign-off command's rebuilt group holds them to the ones just built. `make
+model-check` compares the models with flat timing of the routed block at
+SS_aged and FF, within 2 ps (0.6 ps seen). The integration notes
+(`doc/integration.rst`) say how the SoC top uses them.
 
 The block is one level, so flat timing across a hierarchy does not apply.
+
+Not done: no SoC top was routed to the LEF abstract, the TT model is not
+compared with flat timing, and LANES = 8 elaborates but is neither scheduled
+nor verified. The DRC deck sees 50 of the die's 247 windows a run, and the
+five draws made do not tell how many different windows they covered. The
+sign-off command's rtl check rests 1,133 of its 25,989 compare points on
+20,000 random cycles rather than a proof, while eqcheck (`make equiv-final`)
+proves the routed netlist equal to the RTL with `scan_en` held at 0.
 
 ## RTL freeze
 
@@ -98,7 +121,7 @@ against the RTL. It takes about ten minutes on this machine.
 | `make views` | the aged slow view `build/views/SS_aged/*.lib` from the kit's SS libraries |
 | `make synth` | the netlist, on the aged view |
 | `make place`, `make final`, `make gds` | the layout stages, one database each under `build/pnr/` |
-| `make signoff` | every own check, then the whole sign-off command |
+| `make signoff` | every own check with its damaged input, the hand-off views, then the whole sign-off command (42 minutes from a clean checkout, run SO3; `SIGNOFF_FLAGS` adds options such as `--record`) |
 | `make layout-checks` | clock slew, clock layers, SLVT share, utilization, scan chains |
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
