@@ -46,7 +46,7 @@ list 0 (+27.3 ps), and alignment to horizontal interpolation
 (``u_align0.samples[144]`` to ``u_horizontal0.sums[203]``, +27.4 ps). The
 clock-gating checks are met (``u_job.u_beat_gate.u_icg/ENA`` +259.4 ps). A
 higher effort setting of the placer on the same stage changed nothing (the
-setting is named in ``tools/README.rst``).
+setting is named in the tools README).
 
 ``make floorplan-check`` passes on P2 (utilization 67.6% in the band of 63% to
 69%, channels, pin sides, macro orientation and row). ``signoff run --early``

@@ -52,11 +52,11 @@ runs. Overflow is that of the last global route. The sign-off rows (SO) give
 the command's worst slack over both modes and all corners, its DRC markers
 outside the stock rules, and its cell area plus macro area.
 
-Records: ``first_synthesis.rst`` (S1, S2), ``placement_setup_repair.rst``
-(P0 to P2), ``placement_threshold_swaps.rst`` (P3 to P7), ``placement_full_rtl.rst``
-(P8), ``clock_tree_and_route.rst`` (C1 to D10), ``signoff_so1.rst`` (SO1),
-``signoff_so2.rst`` (SO2). Runs D11 to D14 are recorded in *Clock wire below
-M6 (D11 to D14)*, and their note gives the planar clock wire below M6 above
-the leaves. *Whole sign-off from a clean clone (SO3)* records SO3 and the
-DRC    drc, seed C                                        0               50 further windows of the D14 GDS
-
+Records: *First synthesis (S1, S2)*, *Placement: scan swap and setup repair
+(P0 to P2)*, *Placement: threshold swaps and repair allowance (P3 to P7)*,
+*Placement of the full RTL (P8)*, *Clock trees, routing and the first final
+layout (C1 to D10)*, *Clock wire below M6 (D11 to D14)*, whose note gives the
+planar clock wire below M6 above the leaves, *First whole sign-off run
+(SO1)*, *Whole sign-off run on the committed flow (SO2)*, and *Whole
+sign-off from a clean clone (SO3)*, which also records the DRC runs DR2 to
+DR5, whose DRC column counts markers outside the stock rules.

@@ -42,7 +42,10 @@ tracks and the tree cells on the aligned columns of run D14. The tree builder
 chose SLVT buffers there, so the tree is smaller and faster, and the slack
 grew by 13.8 ps. The rebuilt group now holds the committed LEF abstract and
 models to the ones just built, and the goals group holds the die to the
-frozen outline.
+frozen outline. The revised limits also put the fill port's budget entry
+first, so that ``fill_t*`` is held to 680 ps. Before the layout changed, an
+``--only sdc`` run on the D10 layout with the revised limits passed 23 of 23
+items in 518 s, so the SDC's 680 ps already matched it.
 
 ============================  ============  ============
 Figure                        SO2           SO3

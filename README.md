@@ -80,8 +80,8 @@ scan chains and one with supply pins, SPEF, and SDC per mode and corner. The
 LEF abstract and the three models are committed under `handoff/`, and the
 sign-off command's rebuilt group holds them to the ones just built. `make
 model-check` compares the models with flat timing of the routed block at
-SS_aged and FF, within 2 ps (0.6 ps seen). The integration notes
-(`doc/integration.rst`) say how the SoC top uses them.
+SS_aged and FF, within 2 ps (0.6 ps seen). The *Integration notes* in
+`doc/` say how the SoC top uses them.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -140,7 +140,7 @@ threads and runs again only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 and OpenSTA, Verilator, KLayout, Tcl 8.6, GNU make, and the four tools named
-in `tools/README.rst` for synthesis, place and route, simulation and
+in the tools README (`tools/`) for synthesis, place and route, simulation and
 equivalence. The kit is ASAP7 from the OpenROAD flow scripts' platform
 folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
 
