@@ -97,5 +97,22 @@ The command does not say which windows a seed draws, so we cannot tell how
 many of the 247 the five draws (SO3's and DR2 to DR5) covered together; at
 most 250 window checks were made, and windows may repeat between draws.
 
-Not run in SO3: the release bars (``--release``, recorded apart below), a
-top routed to the LEF abstract, and the TT model against flat timing.
+Release bars (SR1)
+------------------
+
+After SO3, ``signoff run signoff/cervera_me.toml --release -j 6`` ran once
+in the same clone, with its own ``--out``, on the same build. It took
+1,546 s, found nothing open among the command's own items, held the run's
+figures to runs/signoff.csv as recorded by SO3, and ended in
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cervera_me: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its other figures equal SO3's. The project's own open row in
+``signoff/pending`` (``clock_wire_below_m6``) is not one of the command's
+items, so the release bars do not judge it, and it stays open.
+
+Not run in SO3: a top routed to the LEF abstract, and the TT model against
+flat timing.

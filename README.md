@@ -23,13 +23,20 @@ the M8/M9 power straps are dotted grey.
 
 ## Status
 
-`make signoff` from a clean checkout of commit 1d805f4 gives **SIGNOFF
-PASS** (run SO3, run record *Whole sign-off from a clean clone (SO3)*): the
-flow rebuilt everything to the GDS, every own check passed with its damaged
+This is release 1.0 of the block: the commit that first carries this
+paragraph is the release, and `make signoff` from a clean checkout of it is
+expected to give **SIGNOFF PASS**. The run that backs the release is
+recorded after it, in run record *Release 1.0 (SO4)*.
+
+`make signoff` from a clean checkout of commit 1d805f4 gave **SIGNOFF PASS**
+(run SO3, run record *Whole sign-off from a clean clone (SO3)*): the flow
+rebuilt everything to the GDS, every own check passed with its damaged
 input, the hand-off views were written, and the sign-off command passed in
 both modes and at all three corners, with the aged view as the slow corner,
 on the revised locked limits. The commits after 1d805f4 change documents and
-run records only.
+run records only, and the figures below are SO3's. The release bars
+(`signoff run signoff/cervera_me.toml --release`, run SR1 on SO3's build)
+also gave SIGNOFF PASS, with the figures held to `runs/signoff.csv`.
 
 One item is open, in `signoff/pending`: 18.09 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
