@@ -44,6 +44,7 @@ DR3    drc, seed 3                                        0               50 fur
 DR4    drc, seed 4                                        0               50 further windows of the D14 GDS
 DR5    drc, seed 5                                        0               50 further windows of the D14 GDS
 SR1    release       +33.8      0.0       +7.4  0         0     15351     --release on SO3's build: PASS
+SO4    sign-off      +33.8      0.0       +7.4  0         0     15351     make signoff at release 1.0: PASS
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -60,4 +61,5 @@ layout (C1 to D10)*, *Clock wire below M6 (D11 to D14)*, whose note gives the
 planar clock wire below M6 above the leaves, *First whole sign-off run
 (SO1)*, *Whole sign-off run on the committed flow (SO2)*, and *Whole
 sign-off from a clean clone (SO3)*, which also records the release run SR1
-and the DRC runs DR2 to DR5, whose DRC column counts markers outside the stock rules.
+and the DRC runs DR2 to DR5, whose DRC column counts markers outside the
+stock rules, and *Release 1.0 (SO4)*.

@@ -23,10 +23,11 @@ the M8/M9 power straps are dotted grey.
 
 ## Status
 
-This is release 1.0 of the block: the commit that first carries this
-paragraph is the release, and `make signoff` from a clean checkout of it is
-expected to give **SIGNOFF PASS**. The run that backs the release is
-recorded after it, in run record *Release 1.0 (SO4)*.
+Release 1.0 of the block is commit 856c291 (tag `v1.0`), the commit that
+first carried this paragraph. `make signoff` from a clean checkout of it
+gives **SIGNOFF PASS**, with 30 checks passed and every own check passing
+(run SO4, run record *Release 1.0 (SO4)*). Later commits change run records
+and documents only.
 
 `make signoff` from a clean checkout of commit 1d805f4 gave **SIGNOFF PASS**
 (run SO3, run record *Whole sign-off from a clean clone (SO3)*): the flow
