@@ -1,5 +1,5 @@
-# Pin placement: job, result, scan and core clock pins on the west edge, the
-# fill port on the north edge, the two clock pins on M6 and M7
+# Pin placement: job, result and scan pins on the west edge, the fill port
+# and both clock pins on the north edge
 
 set stage_input build/pnr/3_macros.odb
 source [file join [file dirname [info script]] common.tcl]
@@ -49,7 +49,10 @@ set job_side_ports [lsearch -all -inline -not -glob $west_ports res_*]
 
 set_io_pin_constraint -pin_names $result_ports -region left:0-$queue_top
 set_io_pin_constraint -pin_names $job_side_ports -region left:$queue_top-$bank_bottom
-set_io_pin_constraint -pin_names $north_ports -region top:0-$die_width
+set middle [expr {$die_width / 2}]
+set clock_span [list [expr {$middle - $core_clock_pin_span / 2}] [expr {$middle + $core_clock_pin_span / 2}]]
+set_io_pin_constraint -pin_names core_clk -region top:[join $clock_span -]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $north_ports core_clk] -region top:0-$die_width
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
 
 # Clock ports up to the tree layers, where place_pins put them

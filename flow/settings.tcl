@@ -69,14 +69,17 @@ set macro_halo_x 1.0
 set macro_halo_y 0.54
 
 # Pins
+# Every pin sits on a layer whose tracks are the kit's (M4 and M7), so that a
+# top on the kit's grid reaches it. The moved M5 and M6 tracks stay inside.
 set pin_horizontal_layer M4
-set pin_vertical_layer M5
-set west_port_patterns {job_* res_* scan_* core_clk core_rst_n}
-set north_port_patterns {fill_*}
+set pin_vertical_layer M7
+set west_port_patterns {job_* res_* scan_* core_rst_n}
+set north_port_patterns {fill_* core_clk}
 # The clock ports sit on the tree layer that crosses their edge, so the root
-# nets need no vias below M6.
-set clock_pin_layers {core_clk M6 fill_clk M7}
+# nets need no vias below M6. core_clk enters at the middle of the north edge.
+set clock_pin_layers {core_clk M7 fill_clk M7}
 set clock_pin_length 0.072
+set core_clock_pin_span 2.0
 
 # Taps: the kit's rule is 30 um from every cell, both wells
 set tap_master TAPCELL_ASAP7_75t_L
