@@ -187,6 +187,18 @@ floorplan-check-bad-pin: $(PNR_DIR)/7_place.def
 	! FLOORPLAN_DEF=$(PNR_DIR)/bad_pin.def $(OPENROAD) checks/floorplan_check.tcl
 	@echo "floorplan-check-bad-pin: the moved pin was refused"
 
+# A west pin and a north pin 5 nm off the kit's track grid must be refused
+# by the grid rule alone.
+.PHONY: floorplan-check-bad-grid
+floorplan-check-bad-grid: $(PNR_DIR)/7_place.def
+	tclsh checks/floorplan_bad_pin.tcl $< $(PNR_DIR)/bad_grid_west.def job_valid 5
+	tclsh checks/floorplan_bad_pin.tcl $(PNR_DIR)/bad_grid_west.def $(PNR_DIR)/bad_grid.def 'fill_tdata[3]' -5
+	FLOORPLAN_DEF=$(PNR_DIR)/bad_grid.def $(OPENROAD) checks/floorplan_check.tcl > $(PNR_DIR)/bad_grid.log; \
+	  status=$$?; grep -E '^(FAIL|floorplan_check)' $(PNR_DIR)/bad_grid.log; test $$status -ne 0
+	test "$$(grep -c '^FAIL' $(PNR_DIR)/bad_grid.log)" = 1
+	grep -q "^FAIL  every pin on the kit's default track grid of its layer (2 off: " $(PNR_DIR)/bad_grid.log
+	@echo "floorplan-check-bad-grid: the two pins off the track grid were refused"
+
 # Layout checks on the routed DEF, each with a damaged input it must refuse
 CHECK_DEF := $(PNR_DIR)/final.def
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
@@ -317,12 +329,12 @@ $(HANDOFF_DIR)/cervera_me_%.sdc: $(HANDOFF_TIMING_INPUTS)
 	  $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/sdc_$*.log
 
-# The models against flat timing of the routed block, at SS_aged and FF
+# The models against flat timing of the routed block, at every corner
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
 MODEL_CHECK_ARGS = $(PNR_DIR)/final.v $(HANDOFF_DIR)/cervera_me.spef
 model-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final.v
 	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_DIR) $(MODEL_CHECK_ARGS) \
-	  SS_aged $(HANDOFF_DIR)/cervera_me_SS_aged.lib FF $(HANDOFF_DIR)/cervera_me_FF.lib
+	  SS_aged $(HANDOFF_DIR)/cervera_me_SS_aged.lib TT $(HANDOFF_DIR)/cervera_me_TT.lib FF $(HANDOFF_DIR)/cervera_me_FF.lib
 
 # The aged model with the clock-to-output delays of res_* made 20% longer
 # must fail, on exactly the two output figures of that group.
@@ -341,7 +353,7 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final
 # Full sign-off of the routed layout, after every own check and its damaged
 # input
 OWN_CHECKS := views-check views-check-unscaled views-bad-input \
-  floorplan-check floorplan-check-bad-pin route-gate route-gate-bad \
+  floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid route-gate route-gate-bad \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad bench-random-start bench-random-start-bad \
   equiv-final equiv-bad model-check model-check-bad
@@ -360,9 +372,9 @@ ci:
 	$(MAKE) place final
 	$(MAKE) route-gate route-gate-bad
 	$(MAKE) signoff-early
-	$(MAKE) floorplan-check floorplan-check-bad-pin
+	$(MAKE) floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid
 	$(MAKE) equiv-final
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a

@@ -142,7 +142,7 @@ foreach inst $queues {
     check {abs($offset - $queue_west_offset) <= 2.0} [format "block queue %.2f um from the west edge" $offset]
 }
 
-# Pin sides and layers: M4 on the west edge, M5 on the north edge, the clock
+# Pin sides and layers: M4 on the west edge, M7 on the north edge, the clock
 # ports on their tree layer
 set wrong_side {}
 set wrong_layer {}
@@ -192,6 +192,61 @@ foreach bterm [$block getBTerms] {
     }
 }
 check {$pin_count > 0} "$pin_count signal pins placed"
+
+# Every pin on the kit's own track grid, so that a top on that grid reaches
+# it wherever the block is placed at the step of the integration notes
+set track_file $platform_dir/openRoad/make_tracks.tcl
+set default_tracks {}
+if {[file readable $track_file]} {
+    set channel [open $track_file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^make_tracks (\S+) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)\s*$} $line -> layer x_offset x_pitch y_offset y_pitch]} {
+            dict lappend default_tracks $layer [list $x_offset $x_pitch $y_offset $y_pitch]
+        } elseif {[string match make_tracks* $line]} {
+            puts "FAIL  unparsed track line in $track_file: $line"
+            lappend failures "track file"
+        }
+    }
+    close $channel
+}
+check {[dict size $default_tracks] > 0} "kit track grid read from $track_file ([dict size $default_tracks] layers)"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set off_grid {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set tech_layer [$box getTechLayer]
+            set layer [$tech_layer getName]
+            if {[$tech_layer getDirection] eq "VERTICAL"} {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+                set index {0 1}
+            } else {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+                set index {2 3}
+            }
+            set grids {}
+            if {[dict exists $default_tracks $layer]} {
+                set grids [dict get $default_tracks $layer]
+            }
+            set on_track 0
+            foreach grid $grids {
+                set offset [expr {round([lindex $grid [lindex $index 0]] * $dbu)}]
+                set pitch [expr {round([lindex $grid [lindex $index 1]] * $dbu)}]
+                set steps [expr {($centre - $offset) / $pitch}]
+                if {$steps == round($steps)} {
+                    set on_track 1
+                }
+            }
+            if {!$on_track} {
+                lappend off_grid [format "%s %s %.3f" [$bterm getName] $layer [expr {$centre / $dbu}]]
+            }
+        }
+    }
+}
+check {[llength $off_grid] == 0} "every pin on the kit's default track grid of its layer ([llength $off_grid] off: [lrange $off_grid 0 4])"
 check {[llength $wrong_side] == 0} "every pin on its edge (wrong: [lrange [lsort -unique $wrong_side] 0 9])"
 check {[llength $wrong_layer] == 0} "every pin on its layer (wrong: [lrange [lsort -unique $wrong_layer] 0 9])"
 set tech [[ord::get_db] getTech]
