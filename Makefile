@@ -350,13 +350,53 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final
 	grep -q '^SS_aged  res  *output_hold .* FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt
 	@echo "model-check-bad: the damaged model was refused"
 
+# Top-level route trial of the abstract: the block at two origins on the
+# kit's grid in a top of its own, each port on its pin's track, routed by
+# the flow's router and by OpenROAD's
+TOP_ROUTE_DIR := build/top_route
+TOP_ROUTE_LEF := $(HANDOFF_DIR)/cervera_me.lef
+TOP_ROUTE_ORIGINS := 17.28,21.6 39.744,15.12
+.PHONY: top-route top-route-bad
+top-route: $(TOP_ROUTE_LEF)
+	@status=0; for origin in $(TOP_ROUTE_ORIGINS); do \
+	  for router in pnr openroad; do \
+	    if [ $$router = pnr ]; then tool="$(PNR)"; else tool="$(OPENROAD)"; fi; \
+	    run=$(TOP_ROUTE_DIR)/$$router-$$origin; mkdir -p $$run; \
+	    TOP_ROUTE_LEF=$< TOP_ROUTE_ORIGIN="$$(echo $$origin | tr , ' ')" TOP_ROUTE_DIR=$$run \
+	      $$tool checks/top_route.tcl > $$run/route.log 2>&1 && grep -q '^top_route: PASS$$' $$run/route.log || status=1; \
+	    grep -h '^FAIL\|^top_route: origin (\|^top_route: PASS$$\|^top_route: FAIL$$' $$run/route.log | sed "s/^/$$router /"; \
+	  done; \
+	done; exit $$status
+
+# The abstract with M1 to M7 blocked whole, and with job_valid moved 5 nm
+# across its track: each route must fail, for that reason.
+TOP_ROUTE_BAD_DIR := $(TOP_ROUTE_DIR)/bad
+TOP_ROUTE_BAD_ORIGIN := 17.28 21.6
+top-route-bad: $(TOP_ROUTE_LEF)
+	tclsh checks/top_route_bad.tcl $< $(TOP_ROUTE_BAD_DIR) job_valid 0.005
+	@for router in pnr openroad; do \
+	  if [ $$router = pnr ]; then tool="$(PNR)"; else tool="$(OPENROAD)"; fi; \
+	  for damage in whole_obstruction moved_pin; do \
+	    run=$(TOP_ROUTE_BAD_DIR)/$$router-$$damage; mkdir -p $$run; \
+	    if TOP_ROUTE_LEF=$(TOP_ROUTE_BAD_DIR)/$$damage.lef TOP_ROUTE_ORIGIN="$(TOP_ROUTE_BAD_ORIGIN)" TOP_ROUTE_DIR=$$run \
+	      $$tool checks/top_route.tcl > $$run/route.log 2>&1; then echo "$$router $$damage: the route passed"; exit 1; fi; \
+	    grep -q '^top_route: FAIL$$' $$run/route.log || { tail -5 $$run/route.log; exit 1; }; \
+	    grep -h '^FAIL' $$run/route.log | sed "s/^/$$router $$damage: /"; \
+	  done; \
+	  grep -q "^FAIL  nets with wire in or within a spacing of the block's obstructions: 494 " \
+	    $(TOP_ROUTE_BAD_DIR)/$$router-whole_obstruction/route.log || exit 1; \
+	  grep -q '^FAIL  pins off the top.s tracks: 1 job_valid$$' $(TOP_ROUTE_BAD_DIR)/$$router-moved_pin/route.log || exit 1; \
+	  grep -q '^FAIL  pins without access: 1 job_valid$$' $(TOP_ROUTE_BAD_DIR)/$$router-moved_pin/route.log || exit 1; \
+	done
+	@echo "top-route-bad: the whole-block obstructions and the moved pin were refused"
+
 # Full sign-off of the routed layout, after every own check and its damaged
 # input
 OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid route-gate route-gate-bad \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad bench-random-start bench-random-start-bad \
-  equiv-final equiv-bad model-check model-check-bad
+  equiv-final equiv-bad model-check model-check-bad top-route top-route-bad
 SIGNOFF_FLAGS ?= -j 6
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

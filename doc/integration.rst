@@ -30,7 +30,8 @@ sign-off run holds the committed files to the ones just built.
      - ``handoff/cervera_me.lef``
      - class BLOCK, 189.54 by 127.98 um on site ``asap7sc7p5t``, every signal
        pin on its edge and layer, ``VDD`` and ``VSS`` on M8 and M9, and
-       obstructions on M1 to M7 over the whole block
+       obstructions on M1 to M7 over the whole block but a window at each
+       signal pin
    * - Liberty models
      - ``handoff/cervera_me_SS_aged.lib``, ``_TT.lib``, ``_FF.lib``
      - func mode, nominal delays at each corner with no OCV derate, the die
@@ -175,22 +176,38 @@ Rules for mode decision and the frame-store reader
 Floorplan and power
 -------------------
 
-Job, result, scan, core clock and core reset pins are on the west edge; the
-fill port, fill clock and fill reset pins are on the north edge. The data
-pins are on M4 (west) and M5 (north), ``core_clk`` is on M6 and ``fill_clk``
-on M7, the tree layers that cross those edges. Signals use M1 to M7 inside
-the block, which is obstructed on those layers for the top.
+Job, result, scan and core reset pins are on the west edge, on M4; the fill
+port, the fill reset and both clock pins are on the north edge, on M7, with
+``core_clk`` within 1 um of the middle of that edge. Both layers keep the
+kit's default tracks inside the block, so every pin lies on the default grid
+(M4 at y = 12 + 48k nm, M7 at x = 16 + 64k nm from the block's origin). The
+block moves its M5 and M6 tracks so that the vias down from the clock trunks
+line up, but no pin is on those layers. M8 and M9 carry the block's power
+mesh, and ``VDD`` and ``VSS`` are pins on every M8 and M9 strap of the
+abstract, so the SoC grid can land on either layer from above.
 
-The block moves the kit's M5 and M6 tracks so that the vias down from the
-clock trunks line up (M5 at x = 21 + 48k nm, M6 at y = 28 + 64k nm from the
-block's origin, against 12 and 16 nm in the kit's default tracks). The north
-pins on M5 and ``core_clk`` on M6 lie on the block's tracks, 9 nm and 12 nm
-off the default grid, while the west pins on M4 and ``fill_clk`` on M7 lie on
-the kit's tracks. No origin puts every pin on a top that keeps the default
-tracks, so the top's router must reach some of the pins off its grid; no top
-was routed to the abstract in this revision. M8 and M9 carry the
-block's power mesh, and ``VDD`` and ``VSS`` are pins on every M8 and M9
-strap of the abstract, so the SoC grid can land on either layer from above.
+Signals use M1 to M7 inside the block, and the abstract obstructs those
+layers for the top except for one window at each signal pin. A window is the
+pin grown by its layer's minimum spacing (0.024 um on M4, 0.032 um on M7)
+and open to the die edge; on M7 every window reaches as deep as the longest
+pin (the clock pins, 0.072 um). The tech LEF counts obstructions as wide
+metal, which needs 0.072 um, so the obstructions of M4 and M7 carry a
+``DESIGNRULEWIDTH`` of the layer's width and a top wire keeps only the
+minimum spacing from them. ``make handoff`` checks that each window is open
+and holds no metal of another net of the routed block.
+
+The top keeps the pins on its tracks and the block's rows on its own when
+the block's origin is a multiple of 1.728 um in x (the lcm of the 0.054 um
+site and the 0.064 um M7 pitch) and of 2.16 um in y (the lcm of the 0.270 um
+row and the 0.048 um M4 pitch), in R0, with the top's tracks and rows
+starting at its die corner. ``make top-route`` places the abstract at
+(17.28, 21.6) and at (39.744, 15.12) um in a test top 80 um wider and taller
+than the block, puts a port on the top's edge on the track of each pin, and
+routes M2 to M7 with the flow's router and with OpenROAD's. It fails on an
+open net, a pin without access, a router marker or a wire within a spacing
+of the obstructions. ``make top-route-bad`` restores the whole-block
+obstructions, and moves ``job_valid`` 5 nm off its track, and must see each
+fail.
 
 The block's own static drop target is 2% of the supply on each rail, and the
 routed block reads 1.67% with its straps fed from above (run SO2, an

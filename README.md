@@ -137,6 +137,7 @@ against the RTL. It takes about ten minutes on this machine.
 | `make floorplan-check`, `make route-gate` | floorplan targets, and the routed layout gate |
 | `make handoff` | GDS, LEF abstract, netlists, SPEF, Liberty models and SDC of the routed block, under `build/handoff/` |
 | `make model-check` | the block's Liberty models against flat timing of the routed netlist with its SPEF |
+| `make top-route` | a test top routed to the LEF abstract at two origins, by the flow's router and by OpenROAD's |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
