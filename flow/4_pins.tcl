@@ -50,9 +50,12 @@ set job_side_ports [lsearch -all -inline -not -glob $west_ports res_*]
 set_io_pin_constraint -pin_names $result_ports -region left:0-$queue_top
 set_io_pin_constraint -pin_names $job_side_ports -region left:$queue_top-$bank_bottom
 set middle [expr {$die_width / 2}]
-set clock_span [list [expr {$middle - $core_clock_pin_span / 2}] [expr {$middle + $core_clock_pin_span / 2}]]
-set_io_pin_constraint -pin_names core_clk -region top:[join $clock_span -]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $north_ports core_clk] -region top:0-$die_width
+foreach {port centre} $clock_pin_spans {
+    set low [expr {$middle + $centre - $clock_pin_span_width / 2}]
+    set high [expr {$middle + $centre + $clock_pin_span_width / 2}]
+    set_io_pin_constraint -pin_names $port -region top:$low-$high
+}
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $north_ports {^(core|fill)_clk$}] -region top:0-$die_width
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
 
 # Clock ports up to the tree layers, where place_pins put them

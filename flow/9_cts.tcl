@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $held_pins] macro clock pins held off the tree"
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
 
 # Macro clock pins back on
 # A pin whose net now has no driver of its own (the queue's, on core_clk)

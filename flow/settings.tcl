@@ -76,10 +76,13 @@ set pin_vertical_layer M7
 set west_port_patterns {job_* res_* scan_* core_rst_n}
 set north_port_patterns {fill_* core_clk}
 # The clock ports sit on the tree layer that crosses their edge, so the root
-# nets need no vias below M6. core_clk enters at the middle of the north edge.
+# nets need no vias below M6. Both enter near the middle of the north edge,
+# above the centre of their trees: each lies in a 2 um span whose centre is
+# given from the middle of the edge.
 set clock_pin_layers {core_clk M7 fill_clk M7}
 set clock_pin_length 0.072
-set core_clock_pin_span 2.0
+set clock_pin_spans {core_clk 0.0 fill_clk -6.0}
+set clock_pin_span_width 2.0
 
 # Taps: the kit's rule is 30 um from every cell, both wells
 set tap_master TAPCELL_ASAP7_75t_L
@@ -131,6 +134,15 @@ set scan_chain_file build/pnr/scan_chains.txt
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
+# The tree keeps to one threshold family. Left to choose, the builder took
+# LVT or SLVT on small changes of placement, so we name SLVT. Against LVT it
+# cuts the insertion delay at SS_aged by about 80 ps and the tree's cells by
+# a third, for about 10 uW more leakage at TT.
+set clock_buffers {
+    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+    BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+    BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
 set hold_margin 5
 # The platform bars every *xp* cell; hold repair may use its delay cells.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
