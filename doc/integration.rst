@@ -77,11 +77,11 @@ must add it where it times paths through them. No top path does, because
 every macro pin is inside the block.
 
 ``make model-check`` compares the models with flat timing of the routed
-netlist and its SPEF, at SS_aged and FF, on the same constraints. For every
-port group (job inputs, result outputs, fill inputs, ``fill_tready``, the
-core and fill scan ports) the input setup and hold and the output setup and
-hold of the model agree with flat timing within 2 ps, and on D14 within
-0.6 ps. The TT model is built the same way but is not compared.
+netlist and its SPEF, at SS_aged, TT and FF, on the same constraints. For
+every port group (job inputs, result outputs, fill inputs, ``fill_tready``,
+the core and fill scan ports) the input setup and hold and the output setup
+and hold of the model agree with flat timing within 2 ps, and on D16 within
+0.5 ps.
 
 Clocks and resets
 -----------------
@@ -115,17 +115,17 @@ tree needs no allowance beyond what the models give.
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``core_clk``
-     - 183.7 / 244.2
-     - 136.1 / 180.9
-     - 112.5 / 151.3
+     - 196.2 / 251.4
+     - 142.7 / 183.0
+     - 117.2 / 150.6
    * - ``fill_clk``
-     - 165.5 / 178.3
-     - 121.0 / 130.8
-     - 99.9 / 108.0
+     - 116.7 / 128.8
+     - 84.8 / 97.7
+     - 70.2 / 83.5
 
-The minimum of ``core_clk`` is at a register of the cost stage and the
-maximum at the block queue's clock pin. Both ends of ``fill_clk`` are at
-registers of the fill port. The figures are those of run D14.
+The minimum of ``core_clk`` is at a register of the horizontal filter and
+the maximum at the block queue's clock pin. Both ends of ``fill_clk`` are at
+registers of the fill port. The figures are those of run D16.
 
 Either reset empties both windows, so the frame-store reader must reload
 both after any reset of the block. A load cut short by ``fill_rst_n`` must
@@ -178,7 +178,8 @@ Floorplan and power
 
 Job, result, scan and core reset pins are on the west edge, on M4; the fill
 port, the fill reset and both clock pins are on the north edge, on M7, with
-``core_clk`` within 1 um of the middle of that edge. Both layers keep the
+``core_clk`` within 1 um of the middle of that edge and ``fill_clk`` 6 um
+west of it. Both layers keep the
 kit's default tracks inside the block, so every pin lies on the default grid
 (M4 at y = 12 + 48k nm, M7 at x = 16 + 64k nm from the block's origin). The
 block moves its M5 and M6 tracks so that the vias down from the clock trunks

@@ -181,13 +181,19 @@ clock pins at the banks' north ends (design review R11).
 
 The block queue stands flush with the south edge, 40 um from the west edge of
 the core, unrotated so that its pins face west toward the job port and the
-cost stage. The job, result, scan, core clock and core reset pins are on the
-west edge, and the fill port, fill clock and fill reset pins on the north
-edge, next to the window row. The pins are on M4 at the west edge and on M5
-at the north edge, except the two clock pins, which sit on the tree layer
-that crosses their edge (``core_clk`` on M6, ``fill_clk`` on M7). The
+cost stage. The job, result, scan and core reset pins are on the west edge,
+and the fill port, the fill reset and both clock pins on the north edge,
+next to the window row. Every pin lies on a layer whose tracks are the
+kit's own, M4 at the west edge and M7 at the north edge, so a top that keeps
+the kit's tracks reaches each pin on a track. The clock pins enter near the
+middle of the north edge, above the centre of their trees, on M7, a tree
+layer, so the root nets need no vias below M6. The
 engine's crossbars, lanes and SAD array fill the middle, where the row of
 banks feeds them from the north.
+
+The clock trees are built from SLVT buffers. Against LVT ones they reach
+the registers about 80 ps sooner at SS_aged with a third fewer cells, for
+about 10 uW more leakage at TT.
 
 Above their leaf buffers the clock trees run on M6 and M7, and their vias
 come down to the tree cells' pins on M1. The kit's tracks never line up for
@@ -197,7 +203,9 @@ meets M4 every 192 nm in y, and the tree cells are placed with their clock
 input on a column where M1, M3 and M5 meet. The kit's M2 tracks lie on odd
 nanometres and M4's on even ones, so each stack still jogs at least 3 nm on
 M3 (run record *Clock wire below M6 (D11 to D14)*). The clock gates line up
-their GCLK output instead where it drives the tree.
+their GCLK output instead where it drives the tree. No pin is on M5 or M6,
+so the moved tracks stay inside the block (run record *Pins on the kit's
+track grid (D15, D16)*).
 
 Power
 -----

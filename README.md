@@ -134,9 +134,9 @@ against the RTL. It takes about ten minutes on this machine.
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
 | `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL |
-| `make floorplan-check`, `make route-gate` | floorplan targets, and the routed layout gate |
+| `make floorplan-check`, `make route-gate` | floorplan targets with every pin on the kit's track grid, and the routed layout gate |
 | `make handoff` | GDS, LEF abstract, netlists, SPEF, Liberty models and SDC of the routed block, under `build/handoff/` |
-| `make model-check` | the block's Liberty models against flat timing of the routed netlist with its SPEF |
+| `make model-check` | the block's Liberty models against flat timing of the routed netlist with its SPEF, at SS_aged, TT and FF |
 | `make top-route` | a test top routed to the LEF abstract at two origins, by the flow's router and by OpenROAD's |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
 
