@@ -2,7 +2,7 @@ Release 1.0 (SO4)
 =================
 
 SO4 is ``make signoff`` in a fresh clone of commit 856c291, the release
-commit (tag ``v1.0``), with ``build/`` linked to an empty folder and the
+commit, with ``build/`` linked to an empty folder and the
 default flags (``-j 6``, no ``--record``), so the record group held the
 run's figures to runs/signoff.csv as SO3 wrote it. It took 2,510 s, 18
 minutes to the sign-off command and 24 minutes in it. The final DEF is byte

@@ -47,6 +47,7 @@ SR1    release       +33.8      0.0       +7.4  0         0     15351     --rele
 SO4    sign-off      +33.8      0.0       +7.4  0         0     15351     make signoff at release 1.0: PASS
 D15    final         +21.5      0.0       +5.8  0         0     15508     pins on the kit's grid, free tree took LVT, 25.2 um
 D16    final         +19.9      0.0       +5.6  0         0     15264     clock pins mid-north, SLVT tree by name, 27.0 um
+SO5    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff from a clean clone: PASS
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -64,5 +65,5 @@ planar clock wire below M6 above the leaves, *First whole sign-off run
 (SO1)*, *Whole sign-off run on the committed flow (SO2)*, and *Whole
 sign-off from a clean clone (SO3)*, which also records the release run SR1
 and the DRC runs DR2 to DR5, whose DRC column counts markers outside the
-stock rules, *Release 1.0 (SO4)*, and *Pins on the kit's track grid (D15,
-D16)*.
+stock rules, *Release 1.0 (SO4)*, *Pins on the kit's track grid (D15,
+D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*.

@@ -9,97 +9,105 @@ times the MVD rate, and keeps the best candidate of each block. It is one flat
 block on ASAP7 with 16 window banks and a block queue, built for 1.35 GHz
 against an aged timing view for a fifteen-year mission.
 
-![Routed layout of run D14: the clock trunks on M6 and M7 over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
+![Routed layout of run D16: the clock trunks on M6 and M7 over the standard cells, entering at the middle of the north edge, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture shows the routed layout of run D14 (`build/pnr/final.def`). It is
+The picture shows the routed layout of run D16 (`build/pnr/final.def`). It is
 a generated file, drawn by KLayout with `scripts/layout_picture.py` when
 `make picture` is run (`PICTURE_DEF=` names another routed DEF). The 16
 window banks stand in a row under the north strip of cells, and the block
 queue sits on the south edge. Standard cells are drawn as a pale area with
 the registers darker, and each clock buffer or clock gate as a black square.
 Clock wire is shown on M6 (red) and M7 (blue) only, widened so that it can be
-seen at this scale. Other signal wire, filler and tap cells are left out, and
+seen at this scale. Both clocks enter at the middle of the north edge. Other signal wire, filler and tap cells are left out, and
 the M8/M9 power straps are dotted grey.
 
 ## Status
 
-Release 1.0 of the block is commit 856c291 (tag `v1.0`), the commit that
-first carried this paragraph. `make signoff` from a clean checkout of it
-gives **SIGNOFF PASS**, with 30 checks passed and every own check passing
-(run SO4, run record *Release 1.0 (SO4)*). Later commits change run records
-and documents only.
+| Release | Commit | Backed by | What changed |
+|---|---|---|---|
+| 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
+| 1.1 | the commit that first carries this row | run SO5, `make signoff` from a clean checkout of 80cfa38, whose design and scripts it shares: SIGNOFF PASS, 28 checks | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
 
-`make signoff` from a clean checkout of commit 1d805f4 gave **SIGNOFF PASS**
-(run SO3, run record *Whole sign-off from a clean clone (SO3)*): the flow
-rebuilt everything to the GDS, every own check passed with its damaged
-input, the hand-off views were written, and the sign-off command passed in
-both modes and at all three corners, with the aged view as the slow corner,
-on the revised locked limits. The commits after 1d805f4 change documents and
-run records only, and the figures below are SO3's. The release bars
-(`signoff run signoff/cervera_me.toml --release`, run SR1 on SO3's build)
-also gave SIGNOFF PASS, with the figures held to `runs/signoff.csv`.
+Each release builds from its own commit with `make`. Release 1.1 differs
+from commit 80cfa38 in this README and in run records only. SO5 ran where no
+copy of the locked limits stood beside the clone, so its lock group compared
+nothing, and `make signoff` from a clean checkout of the release commit
+itself is the release's own run.
 
-One item is open, in `signoff/pending`: 18.09 um of planar clock wire below
+`make signoff` from a clean checkout of commit 80cfa38 gave **SIGNOFF PASS**
+(run SO5, run record *Whole sign-off with the pins on the kit's grid
+(SO5)*): the flow rebuilt everything to the GDS, all 22 own checks passed
+with their damaged inputs, the hand-off views were written, and the sign-off
+command passed in both modes and at all three corners, with the aged view as
+the slow corner. `runs/signoff.csv` holds its figures, and the table below
+gives them.
+
+One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
 vias that come down to the tree cells' M1 pins, against a limit of zero.
-Three different fixes (the clock pins on the tree layers, the moved M5 and
-M6 tracks with the tree cells on aligned columns, and the clock gates on
-their output columns) brought it down from 43.8 um, and its cause is
-described below. Figures marked as estimates rest on the SRAMs' typical-only
-timing and power views.
+Release 1.0's layout had 18.09 um. The moved M5 and M6 tracks and the tree
+cells on aligned columns are kept, but the tree of release 1.1 has one level
+more, so it comes down from M6 837 times against 678. Figures marked as
+estimates rest on the SRAMs' typical-only timing and power views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +33.8 ps | SO3 |
-| hold at FF, unaged | slack >= 0 | +7.4 ps | SO3 |
-| shift mode, 200 MHz | slack >= 0 | +551 ps setup, +7.4 ps hold | SO3 |
-| window-fill clock | 1250 ps | met in every mode and corner | SO3 |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO3 |
-| port skew at port registers | 37 ps core, 62.5 ps fill | 7.8 ps, 3.5 ps | SO3 |
-| clock slew at every clock pin | 60 ps | 38.2 ps worst (SS_aged) | SO3, `make layout-checks` |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO3 |
-| clock wire below M6 above leaf buffers | 0 | 18.09 um of jogs at the pins in 156 nets, 0 of 678 ways down a via stack alone (open) | SO3, `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO3 |
-| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 67.3% after repair | SO3 |
-| SLVT share | <= 28% of cells | 16.5% | SO3, `make cell-share-check` |
-| static IR drop | 2% per rail | 1.67% VDD, 1.38% VSS (estimate) | SO3 |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows a run and four more draws | SO3, DR2 to DR5 |
-| candidate interval | <= 64 cycles | 63.77 | SO3, bench `+test=workload` |
-| candidate latency | <= 96 cycles | 89 | SO3, bench `+test=workload` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO3 |
-| coverage | 90% lines and branches | 100%, 100% | SO3 |
-| size | about 85,000 placed cells (estimate) | 49,461 synthesized, 69,936 placed | SO3 |
-| power | none set | 113.1 mW in the workload at TT (estimate) | SO3 |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | SO5 |
+| hold at FF, unaged | slack >= 0 | +6.7 ps | SO5 |
+| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | SO5 |
+| window-fill clock | 1250 ps | met in every mode and corner | SO5 |
+| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO5 |
+| port skew at port registers | 37 ps core, 62.5 ps fill | 4.2 ps, 7.5 ps | SO5 |
+| clock slew at every clock pin | 60 ps | 38.1 ps worst (SS_aged) | SO5, `make layout-checks` |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO5 |
+| clock wire below M6 above leaf buffers | 0 | 26.99 um of jogs at the pins in 244 nets, 0 of 837 ways down a via stack alone (open) | SO5, `make clock-layer-check` |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO5 |
+| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | SO5, `make floorplan-check` |
+| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% after repair | SO5 |
+| SLVT share | <= 28% of cells | 16.9% | SO5, `make cell-share-check` |
+| static IR drop | 2% per rail | 1.67% VDD, 1.38% VSS (estimate) | SO5 |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows | SO5 |
+| candidate interval | <= 64 cycles | 63.77 | SO5, bench `+test=workload` |
+| candidate latency | <= 96 cycles | 89 | SO5, bench `+test=workload` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO5 |
+| coverage | 90% lines and branches | 100%, 100% | SO5 |
+| size | about 85,000 placed cells (estimate) | 49,461 synthesized, 67,907 placed | SO5 |
+| power | none set | 113.0 mW in the workload at TT (estimate) | SO5 |
 
 Two results are specific to this job. Setup closes under the aged view with
-+33.8 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
-from 18.09 um of jogs on M2 to M5 within 1 um of the pins, in 156 nets. Each
-of the 678 ways down from M6 to a tree cell's pin has vias on every layer but
-jogs 27 nm on average, so none is a via stack alone. The kit's M2 tracks lie
++25.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
+from 26.99 um of jogs on M2 to M5 within 1 um of the pins, in 244 nets. Each
+of the 837 ways down from M6 to a tree cell's pin has vias on every layer but
+jogs 32 nm on average, so none is a via stack alone. The kit's M2 tracks lie
 on odd nanometres and its M4 tracks on even ones, so a stack from an M1 pin
 always jogs at least 3 nm on M3, and a tree cell cannot put both its input
-and its output on the columns where the moved M5 tracks meet M3. Run record
-*Clock wire below M6 (D11 to D14)* gives the cause and the figures of each
-attempt.
+and its output on the columns where the moved M5 tracks meet M3. Run records
+*Clock wire below M6 (D11 to D14)* and *Pins on the kit's track grid (D15,
+D16)* give the cause and the figures of each attempt.
 
 The hand-off views are written by `make handoff` from the routed database:
 GDS, LEF abstract, Liberty models at SS_aged, TT and FF, the netlist with its
 scan chains and one with supply pins, SPEF, and SDC per mode and corner. The
 LEF abstract and the three models are committed under `handoff/`, and the
-sign-off command's rebuilt group holds them to the ones just built. `make
-model-check` compares the models with flat timing of the routed block at
-SS_aged and FF, within 2 ps (0.6 ps seen). The *Integration notes* in
-`doc/` say how the SoC top uses them.
+sign-off command's rebuilt group holds them to the ones just built. Every
+pin lies on the kit's default track grid, and the abstract leaves a window
+in its obstructions at each pin. `make top-route` routes a test top to the
+abstract at two origins on the placement step of 1.728 by 2.16 um, with the
+flow's router and with OpenROAD's, with no open net, no pin without access
+and no router marker. `make model-check` compares the models with flat
+timing of the routed block at SS_aged, TT and FF, within 2 ps (0.5 ps seen).
+The *Integration notes* in `doc/` say how the SoC top uses them.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
-Not done: no SoC top was routed to the LEF abstract, the TT model is not
-compared with flat timing, and LANES = 8 elaborates but is neither scheduled
-nor verified. The DRC deck sees 50 of the die's 247 windows a run, and the
-five draws made do not tell how many different windows they covered. The
-sign-off command's rtl check rests 1,133 of its 25,989 compare points on
-20,000 random cycles rather than a proof, while eqcheck (`make equiv-final`)
-proves the routed netlist equal to the RTL with `scan_en` held at 0.
+Not done: the route trial's top has ports only, so no SoC top with its own
+cells and power grid was routed to the abstract, and M8 and M9 were not
+routed in it. LANES = 8 elaborates but is neither scheduled nor verified.
+The DRC deck sees 50 of the die's 247 windows a run, and no further draws
+were made on release 1.1's layout. The sign-off command's rtl check rests 699
+of its 25,989 compare points on 20,000 random cycles rather than a proof,
+while eqcheck (`make equiv-final`) proves the routed netlist equal to the RTL
+with `scan_en` held at 0.
 
 ## RTL freeze
 
@@ -129,7 +137,7 @@ against the RTL. It takes about ten minutes on this machine.
 | `make views` | the aged slow view `build/views/SS_aged/*.lib` from the kit's SS libraries |
 | `make synth` | the netlist, on the aged view |
 | `make place`, `make final`, `make gds` | the layout stages, one database each under `build/pnr/` |
-| `make signoff` | every own check with its damaged input, the hand-off views, then the whole sign-off command (42 minutes from a clean checkout, run SO3; `SIGNOFF_FLAGS` adds options such as `--record`) |
+| `make signoff` | every own check with its damaged input, the hand-off views, then the whole sign-off command (38 minutes from a clean checkout, run SO5; `SIGNOFF_FLAGS` adds options such as `--record`) |
 | `make layout-checks` | clock slew, clock layers, SLVT share, utilization, scan chains |
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
