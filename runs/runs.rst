@@ -48,6 +48,8 @@ SO4    sign-off      +33.8      0.0       +7.4  0         0     15351     make s
 D15    final         +21.5      0.0       +5.8  0         0     15508     pins on the kit's grid, free tree took LVT, 25.2 um
 D16    final         +19.9      0.0       +5.6  0         0     15264     clock pins mid-north, SLVT tree by name, 27.0 um
 SO5    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff from a clean clone: PASS
+DR6    drc, seed 2                                        0               50 further windows of the D16 GDS
+DR7    drc, seed 3                                        0               50 further windows of the D16 GDS
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -66,4 +68,5 @@ planar clock wire below M6 above the leaves, *First whole sign-off run
 sign-off from a clean clone (SO3)*, which also records the release run SR1
 and the DRC runs DR2 to DR5, whose DRC column counts markers outside the
 stock rules, *Release 1.0 (SO4)*, *Pins on the kit's track grid (D15,
-D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*.
+D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*, which
+also records the DRC runs DR6 and DR7.

@@ -69,3 +69,20 @@ The power and IR figures rest on the SRAMs' typical-only views and are
 estimates. The lvs group traces metal and vias to the cells' pins and
 extracts no device. The rtl group rests 699 of its 25,989 compare points on
 random cycles, and eqcheck proves the routed netlist (``make equiv-final``).
+
+DRC on further windows (DR6, DR7)
+---------------------------------
+
+Each DRC run sees 50 of the die's 247 windows, drawn by its seed. Two more
+runs of ``signoff run signoff/cervera_me.toml --only drc --seed N -j 2``
+were made on SO5's build, each with its own ``--out``:
+
+=====  ====  =======================  =============  ======
+Run    Seed  Markers outside stock    Stock markers  Time
+=====  ====  =======================  =============  ======
+DR6    2     0                        20,363         972 s
+DR7    3     0                        21,721         1,095 s
+=====  ====  =======================  =============  ======
+
+Both passed. The draws were not compared with each other or with SO5's, so
+how many different windows the three runs covered is not known.

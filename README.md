@@ -66,7 +66,7 @@ estimates rest on the SRAMs' typical-only timing and power views.
 | outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% after repair | SO5 |
 | SLVT share | <= 28% of cells | 16.9% | SO5, `make cell-share-check` |
 | static IR drop | 2% per rail | 1.67% VDD, 1.38% VSS (estimate) | SO5 |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows | SO5 |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows a run and two more draws | SO5, DR6, DR7 |
 | candidate interval | <= 64 cycles | 63.77 | SO5, bench `+test=workload` |
 | candidate latency | <= 96 cycles | 89 | SO5, bench `+test=workload` |
 | mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO5 |
@@ -103,8 +103,9 @@ The block is one level, so flat timing across a hierarchy does not apply.
 Not done: the route trial's top has ports only, so no SoC top with its own
 cells and power grid was routed to the abstract, and M8 and M9 were not
 routed in it. LANES = 8 elaborates but is neither scheduled nor verified.
-The DRC deck sees 50 of the die's 247 windows a run, and no further draws
-were made on release 1.1's layout. The sign-off command's rtl check rests 699
+The DRC deck sees 50 of the die's 247 windows a run, and the three draws
+made on release 1.1's layout do not tell how many different windows they
+covered. The sign-off command's rtl check rests 699
 of its 25,989 compare points on 20,000 random cycles rather than a proof,
 while eqcheck (`make equiv-final`) proves the routed netlist equal to the RTL
 with `scan_en` held at 0.
