@@ -50,6 +50,7 @@ D16    final         +19.9      0.0       +5.6  0         0     15264     clock 
 SO5    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff from a clean clone: PASS
 DR6    drc, seed 2                                        0               50 further windows of the D16 GDS
 DR7    drc, seed 3                                        0               50 further windows of the D16 GDS
+SO6    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at release 1.1: PASS
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -69,4 +70,4 @@ sign-off from a clean clone (SO3)*, which also records the release run SR1
 and the DRC runs DR2 to DR5, whose DRC column counts markers outside the
 stock rules, *Release 1.0 (SO4)*, *Pins on the kit's track grid (D15,
 D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*, which
-also records the DRC runs DR6 and DR7.
+also records the DRC runs DR6 and DR7, and *Release 1.1 (SO6)*.

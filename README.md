@@ -26,21 +26,22 @@ the M8/M9 power straps are dotted grey.
 | Release | Commit | Backed by | What changed |
 |---|---|---|---|
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
-| 1.1 | the commit that first carries this row | run SO5, `make signoff` from a clean checkout of 80cfa38, whose design and scripts it shares: SIGNOFF PASS, 28 checks | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
+| 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
 
-Each release builds from its own commit with `make`. Release 1.1 differs
-from commit 80cfa38 in this README and in run records only. SO5 ran where no
-copy of the locked limits stood beside the clone, so its lock group compared
-nothing, and `make signoff` from a clean checkout of the release commit
-itself is the release's own run.
+Each release builds from its own commit with `make`. Release 1.1 is commit
+4a0f726, the commit that first carried its row here, and `make signoff` from
+a clean checkout of it gives **SIGNOFF PASS** with 30 checks and every own
+check passing (run SO6, run record *Release 1.1 (SO6)*), its figures held to
+`runs/signoff.csv`. Later commits change documents and run records only.
 
-`make signoff` from a clean checkout of commit 80cfa38 gave **SIGNOFF PASS**
-(run SO5, run record *Whole sign-off with the pins on the kit's grid
-(SO5)*): the flow rebuilt everything to the GDS, all 22 own checks passed
+`make signoff` from a clean checkout of commit 80cfa38, which has the
+release's design and scripts, gave **SIGNOFF PASS** (run SO5, run record
+*Whole sign-off with the pins on the kit's grid (SO5)*): the flow rebuilt everything to the GDS, all 22 own checks passed
 with their damaged inputs, the hand-off views were written, and the sign-off
 command passed in both modes and at all three corners, with the aged view as
 the slow corner. `runs/signoff.csv` holds its figures, and the table below
-gives them.
+gives them. SO5's clone stood where its lock group found no locked limits to
+compare, and SO6 compared them.
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
