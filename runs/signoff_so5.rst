@@ -24,7 +24,7 @@ byte for byte that of run D16. It took 2,262 s and ended in
    SIGNOFF PASS cervera_me: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 The clone stood in a folder with no copy of the locked limits next to it,
-so the lock group compared nothing (``there is no ../shared/lock``). The
+so the lock group found nothing to compare and was not applicable. The
 release run on the next commit was made in a clone where the lock group
 runs. ``runs/signoff.csv`` was recorded from SO5.
 
