@@ -405,6 +405,31 @@ own-checks: $(OWN_CHECKS)
 signoff: own-checks handoff $(GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 
+# ECO 1: early stop of the bilateral search
+# Release 1.1's RTL and testbench stay as they are; the ECO's changes are
+# patches applied to a copy under build/eco1/src.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_CONFIG := signoff/cervera_me_eco1.toml
+$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv))))
+.PHONY: eco-sources eco-bench eco-function
+
+$(ECO_SRC)/patched: $(STAMP_DIR)/eco_sources.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SRC)/patched
+
+eco-bench: views eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
+
+eco-function: views eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
+
 # Continuous integration: the README's test command
 ci:
 	$(MAKE) signoff-function

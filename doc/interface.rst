@@ -402,11 +402,33 @@ The chosen offset is the one with the smallest key::
 so the lowest cost wins, then the offset nearest the centre, then the first in
 raster order. With ``refine_en`` low the offset is (0, 0).
 
+Early stop
+~~~~~~~~~~
+
+The decoder does not refine a candidate whose two lists already agree at the
+initial position, and the block must predict it exactly. With ``refine_en``
+high and ``E(0, 0)`` below 256, the search stops at its start and the
+candidate is *stopped*: its offset is (0, 0), both sub-pel offsets are 0
+whatever ``subpel_en`` says, and the cost pass scores list 1 at
+``(p1x, p1y)``. The threshold is the sample count of the 16x16 block, while
+``E`` counts the 128 samples of the even rows. With ``E(0, 0)`` at 256 or
+above the search goes on as described above. For example, a candidate with
+``E(0, 0)`` = 255 and ``E(1, 0)`` = 40 returns offset (0, 0), and the same
+candidate with ``E(0, 0)`` = 256 returns (1, 0).
+
+The stop is part of the function from release 1.2 on. It has no enable,
+port, field or configuration bit, and the interval and latency below are
+unchanged, because the search keeps its schedule. Release 1.1 lacks the stop
+and refines every candidate with ``refine_en`` high. A stopped candidate's
+``dx``, ``dy``, ``sx``, ``sy`` and cost can differ from release 1.1's, and so
+can the best index on the last result of its block, also when only an earlier
+candidate of the block was stopped. Invalid candidates return as before.
+
 Sub-pel step
 ~~~~~~~~~~~~
 
-With ``subpel_en`` high and ``refine_en`` high, each axis gets a sub-pel
-offset from the costs of the chosen offset and its two neighbours on that
+With ``subpel_en`` high, ``refine_en`` high and the candidate not stopped,
+each axis gets a sub-pel offset from the costs of the chosen offset and its two neighbours on that
 axis, if both exist (``|dx| < 2`` for ``sx``, ``|dy| < 2`` for ``sy``);
 otherwise that axis's offset is 0. For the horizontal axis, with
 ``Em = E(dx-1, dy)``, ``E0 = E(dx, dy)``, ``Ep = E(dx+1, dy)``::
