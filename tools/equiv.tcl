@@ -3,9 +3,10 @@
 #
 #   tclsh tools/equiv.tcl NETLIST.v
 #
-# Reads RTL_FILES, AGED_LIBS and SYNTH_STAGES from the environment. eqcheck
-# refuses paths through a symbolic link and inputs in its working folder, so
-# the job runs in the real build folder with its inputs one folder below.
+# Reads RTL_FILES, AGED_LIBS, SYNTH_STAGES and, optionally, EQUIV_WORK (a
+# folder name under build/) from the environment. eqcheck refuses paths
+# through a symbolic link and inputs in its working folder, so the job runs
+# in the real build folder with its inputs one folder below.
 
 proc fail {message} {
     puts stderr "equiv: error: $message"
@@ -25,9 +26,13 @@ if {![file readable $netlist]} {
     fail "cannot read $netlist"
 }
 
-# Working folder
+# Working folder: EQUIV_WORK, else build/equiv
+set work_name equiv
+if {[info exists ::env(EQUIV_WORK)] && $::env(EQUIV_WORK) ne ""} {
+    set work_name $::env(EQUIV_WORK)
+}
 file mkdir build
-set work [file join [exec realpath build] equiv]
+set work [file join [exec realpath build] $work_name]
 file delete -force $work
 file mkdir [file join $work in]
 set libs [lmap lib $::env(AGED_LIBS) {exec realpath $lib}]
