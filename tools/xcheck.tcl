@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Four-state reset check in poppy: tb/xcheck_tb.sv on the RTL and the simulation models
+# Four-state reset check in poppy: tb/xcheck_tb.sv on the RTL or a netlist, with the simulation models
 # Usage: tclsh tools/xcheck.tcl OUT_DIR [+PLUSARG ...]
 package require json
 
@@ -10,7 +10,11 @@ if {$out_dir eq ""} {
     exit 2
 }
 
-set handle [open design.json]
+set design_file design.json
+if {[info exists ::env(DESIGN_JSON)]} {
+    set design_file $::env(DESIGN_JSON)
+}
+set handle [open $design_file]
 set design [json::json2dict [read $handle]]
 close $handle
 set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
@@ -18,7 +22,23 @@ set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
 file mkdir $out_dir
 set list_file [file join $out_dir files.f]
 set handle [open $list_file w]
-foreach source [concat [dict get $design files] [lsort [glob sim/models/*.sv]] tb/xcheck_tb.sv] {
+# The design: the RTL of design.json (or DESIGN_JSON), or with XCHECK_NETLIST
+# a netlist and the cell models listed in XCHECK_CELLS
+set design_sources [dict get $design files]
+set netlist_args {}
+if {[info exists ::env(XCHECK_NETLIST)]} {
+    foreach name {XCHECK_NETLIST XCHECK_CELLS} {
+        if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+            puts "xcheck: FAIL ($name is not set or not readable)"
+            exit 1
+        }
+    }
+    set cells [open $::env(XCHECK_CELLS)]
+    set design_sources [concat [split [string trim [read $cells]] "\n"] $::env(XCHECK_NETLIST)]
+    close $cells
+    set netlist_args -nospecify
+}
+foreach source [concat $design_sources [lsort [glob sim/models/*.sv]] tb/xcheck_tb.sv] {
     puts $handle $source
 }
 close $handle
@@ -26,7 +46,7 @@ close $handle
 # Four states throughout: no two-state part and no initial register values
 set log [file join $out_dir xcheck.log]
 set command [list poppy sim -f $list_file --top xcheck_tb --timescale 1ns/1ps \
-    +period_ns=$period_ns {*}$plusargs]
+    {*}$netlist_args +period_ns=$period_ns {*}$plusargs]
 set handle [open $log.cmd w]
 puts $handle [join $command]
 close $handle
