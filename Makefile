@@ -179,40 +179,44 @@ early: early-def
 # Floorplan targets on the placed design, and a DEF with a pin on the wrong
 # edge that the check must refuse
 .PHONY: floorplan-check floorplan-check-bad-pin
-floorplan-check: $(PNR_DIR)/7_place.def
+# CHECK_DIR takes the damaged copies; both are set again for the ECO's layout.
+FLOORPLAN_CHECK_DEF := $(PNR_DIR)/7_place.def
+CHECK_DIR := $(PNR_DIR)
+floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	FLOORPLAN_DEF=$< $(OPENROAD) checks/floorplan_check.tcl
 
-floorplan-check-bad-pin: $(PNR_DIR)/7_place.def
-	tclsh checks/floorplan_bad_pin.tcl $< $(PNR_DIR)/bad_pin.def job_valid
-	! FLOORPLAN_DEF=$(PNR_DIR)/bad_pin.def $(OPENROAD) checks/floorplan_check.tcl
+floorplan-check-bad-pin: $(FLOORPLAN_CHECK_DEF)
+	tclsh checks/floorplan_bad_pin.tcl $< $(CHECK_DIR)/bad_pin.def job_valid
+	! FLOORPLAN_DEF=$(CHECK_DIR)/bad_pin.def $(OPENROAD) checks/floorplan_check.tcl
 	@echo "floorplan-check-bad-pin: the moved pin was refused"
 
 # A west pin and a north pin 5 nm off the kit's track grid must be refused
 # by the grid rule alone.
 .PHONY: floorplan-check-bad-grid
-floorplan-check-bad-grid: $(PNR_DIR)/7_place.def
-	tclsh checks/floorplan_bad_pin.tcl $< $(PNR_DIR)/bad_grid_west.def job_valid 5
-	tclsh checks/floorplan_bad_pin.tcl $(PNR_DIR)/bad_grid_west.def $(PNR_DIR)/bad_grid.def 'fill_tdata[3]' -5
-	FLOORPLAN_DEF=$(PNR_DIR)/bad_grid.def $(OPENROAD) checks/floorplan_check.tcl > $(PNR_DIR)/bad_grid.log; \
-	  status=$$?; grep -E '^(FAIL|floorplan_check)' $(PNR_DIR)/bad_grid.log; test $$status -ne 0
-	test "$$(grep -c '^FAIL' $(PNR_DIR)/bad_grid.log)" = 1
-	grep -q "^FAIL  every pin on the kit's default track grid of its layer (2 off: " $(PNR_DIR)/bad_grid.log
+floorplan-check-bad-grid: $(FLOORPLAN_CHECK_DEF)
+	tclsh checks/floorplan_bad_pin.tcl $< $(CHECK_DIR)/bad_grid_west.def job_valid 5
+	tclsh checks/floorplan_bad_pin.tcl $(CHECK_DIR)/bad_grid_west.def $(CHECK_DIR)/bad_grid.def 'fill_tdata[3]' -5
+	FLOORPLAN_DEF=$(CHECK_DIR)/bad_grid.def $(OPENROAD) checks/floorplan_check.tcl > $(CHECK_DIR)/bad_grid.log; \
+	  status=$$?; grep -E '^(FAIL|floorplan_check)' $(CHECK_DIR)/bad_grid.log; test $$status -ne 0
+	test "$$(grep -c '^FAIL' $(CHECK_DIR)/bad_grid.log)" = 1
+	grep -q "^FAIL  every pin on the kit's default track grid of its layer (2 off: " $(CHECK_DIR)/bad_grid.log
 	@echo "floorplan-check-bad-grid: the two pins off the track grid were refused"
 
 # Layout checks on the routed DEF, each with a damaged input it must refuse
 CHECK_DEF := $(PNR_DIR)/final.def
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
-BAD_LAYOUT_DIR := $(PNR_DIR)/bad_layout
+BAD_LAYOUT_DIR := $(CHECK_DIR)/bad_layout
+CHECK_LOG_DIR := $(LOG_DIR)
 CLOCK_CHECK_CORNERS := SS_aged TT FF
 .PHONY: layout-checks layout-checks-bad-input clock-slew-check clock-layer-check \
   cell-share-check utilization-check scan-check
 
 clock-slew-check: $(CHECK_DEF)
-	@mkdir -p $(LOG_DIR)
+	@mkdir -p $(CHECK_LOG_DIR)
 	@status=0; for corner in $(CLOCK_CHECK_CORNERS); do \
 	  CHECK_DEF=$< CHECK_CORNER=$$corner $(OPENROAD) checks/clock_slew.tcl \
-	    > $(LOG_DIR)/clock_slew_$$corner.log 2>&1 || status=1; \
-	  grep -h "^ok\|^FAIL\|^      \|^clock_slew" $(LOG_DIR)/clock_slew_$$corner.log; \
+	    > $(CHECK_LOG_DIR)/clock_slew_$$corner.log 2>&1 || status=1; \
+	  grep -h "^ok\|^FAIL\|^      \|^clock_slew" $(CHECK_LOG_DIR)/clock_slew_$$corner.log; \
 	done; exit $$status
 
 clock-layer-check: $(CHECK_DEF)
@@ -276,12 +280,13 @@ signoff-early: views early-def
 # Routed layout gate: router markers, unrouted nets, unconnected supplies and
 # negative slack that signoff/pending does not list
 .PHONY: route-gate route-gate-bad
-route-gate: $(PNR_DIR)/final.def
-	ROUTE_DEF=$< ROUTE_LOG=$(LOG_DIR)/12_final.log $(OPENROAD) checks/route_gate.tcl
+ROUTE_CHECK_LOG := $(LOG_DIR)/12_final.log
+route-gate: $(CHECK_DEF)
+	ROUTE_DEF=$< ROUTE_LOG=$(ROUTE_CHECK_LOG) $(OPENROAD) checks/route_gate.tcl
 
-route-gate-bad: $(PNR_DIR)/final.def
-	tclsh checks/route_gate_bad.tcl $< $(LOG_DIR)/12_final.log $(PNR_DIR)/bad_route.def $(PNR_DIR)/bad_route.log
-	! ROUTE_DEF=$(PNR_DIR)/bad_route.def ROUTE_LOG=$(PNR_DIR)/bad_route.log $(OPENROAD) checks/route_gate.tcl
+route-gate-bad: $(CHECK_DEF)
+	tclsh checks/route_gate_bad.tcl $< $(ROUTE_CHECK_LOG) $(CHECK_DIR)/bad_route.def $(CHECK_DIR)/bad_route.log
+	! ROUTE_DEF=$(CHECK_DIR)/bad_route.def ROUTE_LOG=$(CHECK_DIR)/bad_route.log $(OPENROAD) checks/route_gate.tcl
 	@echo "route-gate-bad: the damaged layout was refused"
 
 # Equivalence of the routed, stitched netlist, with the scan outputs left out
@@ -294,6 +299,10 @@ equiv-final: views $(PNR_DIR)/final.v
 # The LEF abstract and the three models are also committed under handoff/,
 # where the sign-off command finds them equal to these.
 HANDOFF_DIR := build/handoff
+HANDOFF_ODB := $(PNR_DIR)/12_final.odb
+HANDOFF_GDS := $(GDS)
+HANDOFF_NETLIST := $(PNR_DIR)/final.v
+export HANDOFF_DIR HANDOFF_ODB
 HANDOFF_CORNERS := SS_aged TT FF
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/cervera_me.lef $(HANDOFF_DIR)/cervera_me_pg.v $(HANDOFF_DIR)/cervera_me.spef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(corner).lib)
@@ -303,15 +312,15 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/cervera_me.gds $(HANDOFF_DIR)/cervera_me.v $(HAN
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/cervera_me.gds: $(GDS)
+$(HANDOFF_DIR)/cervera_me.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/cervera_me.v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/cervera_me.v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(PNR_DIR)/12_final.odb flow/handoff_layout.tcl flow/settings.tcl
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) flow/handoff_layout.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(PNR) flow/handoff_layout.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
 	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/layout.log
@@ -331,15 +340,15 @@ $(HANDOFF_DIR)/cervera_me_%.sdc: $(HANDOFF_TIMING_INPUTS)
 
 # The models against flat timing of the routed block, at every corner
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
-MODEL_CHECK_ARGS = $(PNR_DIR)/final.v $(HANDOFF_DIR)/cervera_me.spef
-model-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final.v
+MODEL_CHECK_ARGS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/cervera_me.spef
+model-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIST)
 	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_DIR) $(MODEL_CHECK_ARGS) \
 	  SS_aged $(HANDOFF_DIR)/cervera_me_SS_aged.lib TT $(HANDOFF_DIR)/cervera_me_TT.lib FF $(HANDOFF_DIR)/cervera_me_FF.lib
 
 # The aged model with the clock-to-output delays of res_* made 20% longer
 # must fail, on exactly the two output figures of that group.
 MODEL_CHECK_BAD_DIR := $(HANDOFF_DIR)/model_check_bad
-model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final.v
+model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIST)
 	@mkdir -p $(MODEL_CHECK_BAD_DIR)
 	tclsh checks/model_damage.tcl $(HANDOFF_DIR)/cervera_me_SS_aged.lib $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib 1.2
 	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_BAD_DIR) $(MODEL_CHECK_ARGS) \
@@ -353,7 +362,7 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(PNR_DIR)/final
 # Top-level route trial of the abstract: the block at two origins on the
 # kit's grid in a top of its own, each port on its pin's track, routed by
 # the flow's router and by OpenROAD's
-TOP_ROUTE_DIR := build/top_route
+TOP_ROUTE_DIR := $(patsubst %/handoff,%,$(HANDOFF_DIR))/top_route
 TOP_ROUTE_LEF := $(HANDOFF_DIR)/cervera_me.lef
 TOP_ROUTE_ORIGINS := 17.28,21.6 39.744,15.12
 .PHONY: top-route top-route-bad
@@ -413,7 +422,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_CONFIG := signoff/cervera_me_eco1.toml
 $(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv))))
-.PHONY: eco-sources eco-bench eco-function
+.PHONY: eco-sources eco-synth eco-bench eco-function
 
 $(ECO_SRC)/patched: $(STAMP_DIR)/eco_sources.md5
 	rm -rf $(ECO_SRC)
@@ -423,6 +432,97 @@ $(ECO_SRC)/patched: $(STAMP_DIR)/eco_sources.md5
 	touch $@
 
 eco-sources: $(ECO_SRC)/patched
+
+# Resynthesis of the patched RTL: the reference of the ECO's equivalence
+# proof and of the sign-off command's logic checks
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/cervera_me.v
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(ECO_NETLIST): $(ECO_SRC)/patched $(STAMP_DIR)/synth.md5
+	@mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_TOP=cervera_me SYNTH_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(AGED_LIBS)" \
+	  SYNTH_SDC=constraints/cervera_me.sdc SYNTH_OUTPUT_DIR=$(ECO_SYNTH_DIR) \
+	  SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged \
+	  $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# The ECO stage on release 1.1's routed database, and its stream
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_LOG_DIR := $(ECO_PNR_DIR)/logs
+ECO_ODB := $(ECO_PNR_DIR)/eco1.odb
+ECO_DEF := $(ECO_PNR_DIR)/final.def
+ECO_GDS := $(ECO_PNR_DIR)/final.gds
+$(eval $(call content_stamp,eco1,flow/eco1.tcl $(FLOW_COMMON) $(PNR_DIR)/12_final.odb))
+$(ECO_ODB): $(STAMP_DIR)/eco1.md5
+	@mkdir -p $(ECO_LOG_DIR)
+	$(PNR) flow/eco1.tcl > $(ECO_LOG_DIR)/eco1.log 2>&1 || { tail -30 $(ECO_LOG_DIR)/eco1.log; exit 1; }
+	@grep -h "^eco1: \|^final: " $(ECO_LOG_DIR)/eco1.log
+$(ECO_DEF) $(ECO_PNR_DIR)/final.v: $(ECO_ODB) ;
+
+$(eval $(call content_stamp,eco1_gds,flow/gds_merge.py $(ECO_DEF) $(KIT_GDS)))
+$(ECO_GDS): $(STAMP_DIR)/eco1_gds.md5
+	klayout -zz -rd def=$(ECO_DEF) -rd gds="$(KIT_GDS)" -rd output=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd empty="fake.*" -r flow/gds_merge.py > $(ECO_LOG_DIR)/gds.log 2>&1 \
+	  || { tail -30 $(ECO_LOG_DIR)/gds.log; exit 1; }
+	@grep -h "^gds: " $(ECO_LOG_DIR)/gds.log
+
+.PHONY: eco eco-gds
+eco: $(ECO_ODB)
+eco-gds: $(ECO_GDS)
+
+# The ECO starts from release 1.1's routed database, rebuilt by make: its
+# DEF must equal that of run D16 byte for byte. A DEF with one line changed
+# must be refused.
+.PHONY: eco-start-check eco-start-check-bad
+eco-start-check: $(PNR_DIR)/final.def
+	md5sum -c eco/release_1.1_def.md5
+
+eco-start-check-bad: $(PNR_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/bad_start/$(PNR_DIR)
+	sed '2s/.*/# changed/' $< > $(ECO_DIR)/bad_start/$<
+	! (cd $(ECO_DIR)/bad_start && md5sum -c $(CURDIR)/eco/release_1.1_def.md5)
+	@echo "eco-start-check-bad: the changed DEF was refused"
+
+# Equivalence of the ECO's routed netlist with the patched RTL, and of the
+# same netlist with the patch's AND4 turned into an OR4, which must fail
+.PHONY: eco-equiv eco-equiv-bad
+eco-equiv: views $(ECO_PNR_DIR)/final.v $(ECO_NETLIST)
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_WORK=eco1/equiv $(EQUIV) $(ECO_PNR_DIR)/final.v
+
+eco-equiv-bad: views $(ECO_PNR_DIR)/final.v $(ECO_NETLIST)
+	@mkdir -p $(ECO_DIR)/equiv_bad
+	sed 's/^ AND4x1_ASAP7_75t_L eco1_centre_high / OR4x1_ASAP7_75t_L eco1_centre_high /' \
+	  $(ECO_PNR_DIR)/final.v > $(ECO_DIR)/equiv_bad/final.v
+	test "$$(grep -c '^ OR4x1_ASAP7_75t_L eco1_centre_high ' $(ECO_DIR)/equiv_bad/final.v)" = 1
+	! RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_WORK=eco1/equiv_bad_proof $(EQUIV) $(ECO_DIR)/equiv_bad/final.v
+	@echo "eco-equiv-bad: the damaged patch was refused"
+
+# The layout checks, hand-off views, model check and route trial on the
+# ECO's layout: the release's targets with the ECO's files
+ECO_LAYOUT_VARS := CHECK_DEF=$(ECO_DEF) CHECK_DIR=$(ECO_PNR_DIR) CHECK_LOG_DIR=$(ECO_LOG_DIR) \
+  FLOORPLAN_CHECK_DEF=$(ECO_DEF) ROUTE_CHECK_LOG=$(ECO_LOG_DIR)/eco1.log \
+  SCAN_SHIFT_NETLIST=$(ECO_PNR_DIR)/final.v SIM_DIR=$(ECO_DIR)/sim \
+  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO_ODB) HANDOFF_GDS=$(ECO_GDS) \
+  HANDOFF_NETLIST=$(ECO_PNR_DIR)/final.v
+ECO_LAYOUT_CHECKS := floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid \
+  route-gate route-gate-bad layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
+  xcheck-netlist xcheck-netlist-bad model-check model-check-bad top-route top-route-bad
+ECO_OWN_CHECKS := eco-start-check eco-start-check-bad eco-equiv eco-equiv-bad \
+  $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
+.PHONY: eco-handoff eco-own-checks $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
+
+eco-handoff: $(ECO_ODB) $(ECO_GDS)
+	$(MAKE) handoff $(ECO_LAYOUT_VARS)
+
+$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(ECO_ODB) $(ECO_GDS)
+	$(MAKE) $* $(ECO_LAYOUT_VARS)
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+	@echo "eco-own-checks: $(words $(ECO_OWN_CHECKS)) passed"
 
 eco-bench: views eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
@@ -468,6 +568,20 @@ bench-random-start-bad:
 xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
 
+# The same check on the routed netlist, with the kit's cell models
+XCHECK_NETLIST_DIR := $(SIM_DIR)/xcheck_netlist
+.PHONY: xcheck-netlist xcheck-netlist-bad
+xcheck-netlist:
+	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
+	XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
+	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run
+
+xcheck-netlist-bad:
+	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
+	! XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
+	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run_bad +bad=short_core_reset
+	@echo "xcheck-netlist-bad: the short core reset was refused on the netlist"
+
 # A core reset pulse that no core edge sees must leave the outputs unknown.
 xcheck-bad:
 	! tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck_bad +bad=short_core_reset
@@ -477,15 +591,16 @@ xcheck-bad:
 SCAN_SHIFT_DIR := $(SIM_DIR)/scan_shift
 SCAN_SHIFT_SEED ?= 1
 .PHONY: scan-shift scan-shift-bad
+SCAN_SHIFT_NETLIST := $(PNR_DIR)/final.v
 scan-shift:
-	tclsh scripts/scan_shift_inputs.tcl $(PNR_DIR)/final.v $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)
+	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)
 	tclsh tools/scan_shift.tcl $(SCAN_SHIFT_DIR) +seed=$(SCAN_SHIFT_SEED)
 
 # Chain 4 listed one flop short and two scan inputs of chain 9 swapped in
 # the netlist: the check must fail on exactly these two chains.
 SCAN_SHIFT_BAD_DIR := $(SIM_DIR)/scan_shift_bad
 scan-shift-bad:
-	tclsh scripts/scan_shift_damage.tcl $(PNR_DIR)/final.v $(SCAN_CHAINS) $(SCAN_SHIFT_BAD_DIR)/damaged 4 9
+	tclsh scripts/scan_shift_damage.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_BAD_DIR)/damaged 4 9
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_BAD_DIR)/damaged/final.v \
 	  $(SCAN_SHIFT_BAD_DIR)/damaged/scan_chains.txt $(SCAN_SHIFT_BAD_DIR)
 	tclsh tools/scan_shift.tcl $(SCAN_SHIFT_BAD_DIR) +seed=$(SCAN_SHIFT_SEED) > $(SCAN_SHIFT_BAD_DIR)/result.txt; \

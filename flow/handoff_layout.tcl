@@ -1,7 +1,15 @@
 # Hand-off views of the routed block: LEF abstract, netlist with supplies, SPEF
 
 source [file join [file dirname [info script]] settings.tcl]
+# The release's views, or another layout's with HANDOFF_DIR and HANDOFF_ODB
 set handoff_dir build/handoff
+set handoff_odb $pnr_dir/12_final.odb
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff_dir $::env(HANDOFF_DIR)
+}
+if {[info exists ::env(HANDOFF_ODB)]} {
+    set handoff_odb $::env(HANDOFF_ODB)
+}
 file mkdir $handoff_dir/raw
 
 # The extraction needs the cell libraries: without them it found 966,013
@@ -10,7 +18,7 @@ file mkdir $handoff_dir/raw
 foreach lib $::env(TT_LIBS) {
     read_liberty $lib
 }
-read_db $pnr_dir/12_final.odb
+read_db $handoff_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -37,7 +45,7 @@ set lef [read $channel]
 close $channel
 
 # The writer's first line names the tool, so it gives way to our own.
-if {![regsub {^#[^\n]*\n} $lef "# Written by make handoff from build/pnr/12_final.odb (flow/handoff_layout.tcl)\n" lef]} {
+if {![regsub {^#[^\n]*\n} $lef "# Written by make handoff from $handoff_odb (flow/handoff_layout.tcl)\n" lef]} {
     fail "no header line in the written abstract"
 }
 

@@ -2,7 +2,15 @@
 # as sign-off reads it (HANDOFF_VIEW=sdc) or the Liberty model (model)
 
 source [file join [file dirname [info script]] settings.tcl]
+# The release's views, or another layout's with HANDOFF_DIR and HANDOFF_ODB
 set handoff_dir build/handoff
+set handoff_odb $pnr_dir/12_final.odb
+if {[info exists ::env(HANDOFF_DIR)]} {
+    set handoff_dir $::env(HANDOFF_DIR)
+}
+if {[info exists ::env(HANDOFF_ODB)]} {
+    set handoff_odb $::env(HANDOFF_ODB)
+}
 foreach name {HANDOFF_VIEW HANDOFF_MODE HANDOFF_CORNER} {
     if {![info exists ::env($name)]} {
         error "handoff_timing.tcl: $name is not set"
@@ -20,7 +28,7 @@ if {$view ni {sdc model} || ($view eq "model" && $mode ne "func")} {
 foreach lib $::env([dict get $corner_libraries $corner]) {
     read_liberty $lib
 }
-read_db $pnr_dir/12_final.odb
+read_db $handoff_odb
 set block [ord::get_db_block]
 read_spef $handoff_dir/cervera_me.spef
 
@@ -106,7 +114,7 @@ if {[llength $missing] > 0} {
 
 set output $handoff_dir/cervera_me_$corner.lib
 set channel [open $output w]
-puts $channel "/* Written by make handoff: nominal timing of cervera_me at $corner, func mode, from the routed block and build/handoff/cervera_me.spef */"
+puts $channel "/* Written by make handoff: nominal timing of cervera_me at $corner, func mode, from the routed block and $handoff_dir/cervera_me.spef */"
 puts -nonewline $channel $text
 close $channel
 puts "handoff: Liberty $corner, area $die_area um2, [llength [$block getBTerms]] ports, [regexp -all {timing_type : setup_rising} $text] setup, [regexp -all {timing_type : hold_rising} $text] hold, [regexp -all {timing_type : rising_edge} $text] clock-to-output groups"

@@ -76,9 +76,10 @@ top = "cervera_me_tb"
 files = ["build/eco1/src/tb/cme_model.sv", "build/eco1/src/tb/cme_stimulus.sv", "build/eco1/src/tb/cervera_me_tb.sv"]
 plusargs = ["+test=early_stop +seed=13"]
 
-# release 1.1's routed database, rebuilt by make from the frozen scripts
+# release 1.1's routed layout, rebuilt by make from the frozen scripts (the
+# database itself is in a newer schema than the sign-off command reads)
 [frozen]
-start = "build/pnr/12_final.odb"
+start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 [[goal]]
