@@ -77,12 +77,13 @@ views-bad-input:
 # Content stamps
 # A stamp's date moves only when the content of its inputs does, so a stage
 # runs again only when what it reads has changed, whatever the file dates.
+# Each make writes its own temporary file, so that makes run side by side.
 STAMP_DIR := build/stamps
 define content_stamp
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+	@new=$$@.new.$$$$$$$$; md5sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv -f $$$$new $$@; echo "stamp: inputs of $(1) changed"; fi
 endef
 FORCE:
 
@@ -404,15 +405,19 @@ top-route-bad: $(TOP_ROUTE_LEF)
 OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid route-gate route-gate-bad \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
-  xcheck xcheck-bad bench-random-start bench-random-start-bad \
+  xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad bench-random-start bench-random-start-bad \
   equiv-final equiv-bad model-check model-check-bad top-route top-route-bad
 SIGNOFF_FLAGS ?= -j 6
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 	@echo "own-checks: $(words $(OWN_CHECKS)) passed"
 
-signoff: own-checks handoff $(GDS)
+# Both layouts: release 1.1 and, on it, ECO 1, each with its own
+# configuration. make -j 2 signoff runs the two side by side.
+.PHONY: signoff-release signoff-eco1
+signoff-release: own-checks handoff $(GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+
 
 # ECO 1: early stop of the bilateral search
 # Release 1.1's RTL and testbench stay as they are; the ECO's changes are
@@ -530,6 +535,12 @@ eco-bench: views eco-sources
 eco-function: views eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
 
+# Sign-off of ECO 1's layout
+signoff-eco1: eco-own-checks eco-handoff eco-sources $(ECO_NETLIST) $(ECO_GDS)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco1_full
+
+signoff: signoff-release signoff-eco1
+
 # Continuous integration: the README's test command
 ci:
 	$(MAKE) signoff-function
@@ -539,7 +550,11 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid
 	$(MAKE) equiv-final
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) eco-function
+	$(MAKE) eco-start-check eco
+	$(MAKE) eco-route-gate eco-route-gate-bad
+	$(MAKE) eco-equiv
+	@echo "ci: 19 passed, 0 failed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a

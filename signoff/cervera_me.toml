@@ -68,19 +68,19 @@ scheme = "qualified"
 from = ["u_fill.bad_q"]
 reason = "the bad-load bits are held stable while fill_loaded is high, and the core takes them only when its synchronized fill_loaded rises"
 
-# hand-off views, written by make handoff
+# release 1.1's hand-off views, written by make handoff
 [[rebuilt]]
-committed = "handoff/cervera_me.lef"
+committed = "handoff/release_1.1/cervera_me.lef"
 built = "build/handoff/cervera_me.lef"
 
 [[rebuilt]]
-committed = "handoff/cervera_me_SS_aged.lib"
+committed = "handoff/release_1.1/cervera_me_SS_aged.lib"
 built = "build/handoff/cervera_me_SS_aged.lib"
 
 [[rebuilt]]
-committed = "handoff/cervera_me_TT.lib"
+committed = "handoff/release_1.1/cervera_me_TT.lib"
 built = "build/handoff/cervera_me_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/cervera_me_FF.lib"
+committed = "handoff/release_1.1/cervera_me_FF.lib"
 built = "build/handoff/cervera_me_FF.lib"
