@@ -535,6 +535,18 @@ eco-bench: views eco-sources
 eco-function: views eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
 
+# Close-up of the ECO's patch for its run record
+ECO_PICTURE_CELLS := eco1_centre_high,eco1_centre_low,eco1_refine_go
+ECO_PICTURE_NETS := _007428_,_007429_,_007430_,_007431_,_007432_,_007433_,_007434_,_007687_,$\
+  eco1_centre_high_n,eco1_centre_low_n,eco1_refine_go_n
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO_LOG_DIR)
+	klayout -zz -rd def=$(ECO_DEF) -rd png=doc/images/eco1_patch.png -rd platform=$(PLATFORM_DIR) \
+	  -rd cells=$(ECO_PICTURE_CELLS) -rd nets=$(ECO_PICTURE_NETS) -rd half=8 \
+	  -r scripts/patch_picture.py > $(ECO_LOG_DIR)/picture.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/picture.log; exit 1; }
+	@grep -h "^picture: " $(ECO_LOG_DIR)/picture.log
+
 # Sign-off of ECO 1's layout
 signoff-eco1: eco-own-checks eco-handoff eco-sources $(ECO_NETLIST) $(ECO_GDS)
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco1_full
