@@ -499,9 +499,9 @@ eco-equiv: views $(ECO_PNR_DIR)/final.v $(ECO_NETLIST)
 
 eco-equiv-bad: views $(ECO_PNR_DIR)/final.v $(ECO_NETLIST)
 	@mkdir -p $(ECO_DIR)/equiv_bad
-	sed 's/^ AND4x1_ASAP7_75t_L eco1_centre_high / OR4x1_ASAP7_75t_L eco1_centre_high /' \
+	sed 's/^ AND4x1_ASAP7_75t_L eco1_high_and / OR4x1_ASAP7_75t_L eco1_high_and /' \
 	  $(ECO_PNR_DIR)/final.v > $(ECO_DIR)/equiv_bad/final.v
-	test "$$(grep -c '^ OR4x1_ASAP7_75t_L eco1_centre_high ' $(ECO_DIR)/equiv_bad/final.v)" = 1
+	test "$$(grep -c '^ OR4x1_ASAP7_75t_L eco1_high_and ' $(ECO_DIR)/equiv_bad/final.v)" = 1
 	! RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
 	  EQUIV_WORK=eco1/equiv_bad_proof $(EQUIV) $(ECO_DIR)/equiv_bad/final.v
 	@echo "eco-equiv-bad: the damaged patch was refused"
@@ -535,15 +535,15 @@ eco-bench: views eco-sources
 eco-function: views eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
 
-# Close-up of the ECO's patch for its run record
-ECO_PICTURE_CELLS := eco1_centre_high,eco1_centre_low,eco1_refine_go
+# The ECO's patch and its nets, for its run record
+ECO_PICTURE_CELLS := eco1_high_and,eco1_low_and,eco1_match_and,eco1_match_buf,eco1_refine_or
 ECO_PICTURE_NETS := _007428_,_007429_,_007430_,_007431_,_007432_,_007433_,_007434_,_007687_,$\
-  eco1_centre_high_n,eco1_centre_low_n,eco1_refine_go_n
+  eco1_high_zero,eco1_low_zero,eco1_centre_match,eco1_centre_match_west,eco1_refine_go_n
 .PHONY: eco-picture
 eco-picture:
 	@mkdir -p $(ECO_LOG_DIR)
 	klayout -zz -rd def=$(ECO_DEF) -rd png=doc/images/eco1_patch.png -rd platform=$(PLATFORM_DIR) \
-	  -rd cells=$(ECO_PICTURE_CELLS) -rd nets=$(ECO_PICTURE_NETS) -rd half=8 \
+	  -rd cells=$(ECO_PICTURE_CELLS) -rd nets=$(ECO_PICTURE_NETS) \
 	  -r scripts/patch_picture.py > $(ECO_LOG_DIR)/picture.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/picture.log; exit 1; }
 	@grep -h "^picture: " $(ECO_LOG_DIR)/picture.log
 

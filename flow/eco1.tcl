@@ -2,7 +2,8 @@
 #
 # refine_en of the minimum and the sub-pel step becomes refine_en and
 # E(0, 0) at 256 or more. E(0, 0) is held in the row store of dy = 0, so the
-# patch is three gates between those flops and the loads of refine_en_q.
+# patch is four gates and a repeater between those flops and the loads of
+# refine_en_q.
 
 set stage_input build/pnr/12_final.odb
 set stage_corners {SS_aged FF}
@@ -57,9 +58,12 @@ set refine_flop [eco_inst {u_engine.refine_en_q$_DFF_P_}]
 set refine_n [flop_output $refine_flop]
 set sum_width 15
 set centre_bits {}
+set store_insts {}
 foreach bit {8 9 10 11 12 13 14} {
     set index [expr {2 * $sum_width + $bit}]
-    lappend centre_bits [flop_output [eco_inst "u_engine.u_sad.g_store\[2\].stored\[$index\]\$_DFF_P_"]]
+    set flop [eco_inst "u_engine.u_sad.g_store\[2\].stored\[$index\]\$_DFF_P_"]
+    lappend store_insts $flop
+    lappend centre_bits [flop_output $flop]
 }
 
 set moved_loads {}
@@ -76,24 +80,37 @@ puts "eco1: refine_en_q QN net [$refine_n getName] has [llength $moved_loads] fu
 # Gates
 # The flops give ~E and ~refine_en, so centre_match is the AND of the seven
 # ~E bits and refine_go_n = centre_match | ~refine_en drives the old loads.
+# The row store sits about 80 um east of refine_en_q and its loads, so the
+# AND gates stay by the store, a repeater halves the way, and the OR stays
+# by the loads.
 global_route -start_incremental
 
 set patch_cells {
-    eco1_centre_high AND4x1_ASAP7_75t_L {A 3 B 4 C 5 D 6 Y eco1_centre_high_n}
-    eco1_centre_low  AND3x1_ASAP7_75t_L {A 0 B 1 C 2 Y eco1_centre_low_n}
-    eco1_refine_go   AO21x1_ASAP7_75t_L {A1 eco1_centre_high_n A2 eco1_centre_low_n B refine_n Y eco1_refine_go_n}
+    eco1_high_and  AND4x1_ASAP7_75t_L {A 3 B 4 C 5 D 6 Y eco1_high_zero} store
+    eco1_low_and   AND3x1_ASAP7_75t_L {A 0 B 1 C 2 Y eco1_low_zero} store
+    eco1_match_and AND2x4_ASAP7_75t_L {A eco1_high_zero B eco1_low_zero Y eco1_centre_match} store
+    eco1_match_buf BUFx4_ASAP7_75t_L  {A eco1_centre_match Y eco1_centre_match_west} middle
+    eco1_refine_or OR2x2_ASAP7_75t_L  {A eco1_centre_match_west B refine_n Y eco1_refine_go_n} loads
 }
 set new_nets {}
-foreach name {eco1_centre_high_n eco1_centre_low_n eco1_refine_go_n} {
-    set net [odb::dbNet_create $block $name]
-    dict set new_nets $name $net
+foreach {name master_name pins group} $patch_cells {
+    foreach {pin signal} $pins {
+        if {![string is integer $signal] && $signal ne "refine_n" && ![dict exists $new_nets $signal]} {
+            dict set new_nets $signal [odb::dbNet_create $block $signal]
+        }
+    }
 }
 set db [ord::get_db]
 set new_insts {}
-foreach {name master_name pins} $patch_cells {
+set group_of {}
+foreach {name master_name pins group} $patch_cells {
     set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco1: no master $master_name"
+    }
     set inst [odb::dbInst_create $block $master $name]
     lappend new_insts $inst
+    dict set group_of $name $group
     foreach {pin signal} $pins {
         if {[string is integer $signal]} {
             set net [lindex $centre_bits $signal]
@@ -107,50 +124,63 @@ foreach {name master_name pins} $patch_cells {
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
 }
+
+# The old loads move to refine_go_n, found before any pin changed.
 set refine_go_n [dict get $new_nets eco1_refine_go_n]
+set load_insts [lmap iterm $moved_loads {$iterm getInst}]
 foreach iterm $moved_loads {
     $iterm disconnect
     $iterm connect $refine_go_n
 }
 
 # Placement
-# Each gate goes to the middle of the pins that it reaches. The fillers in a
-# small window around them make room, and every other cell is locked while
-# the placer legalizes the new ones.
-set xs {}
-set ys {}
-foreach net [concat $centre_bits [list $refine_n $refine_go_n]] {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[lsearch -exact $new_insts $inst] >= 0} {
-            continue
-        }
+# Each group goes to the median of its cells' old neighbours: the store's
+# seven flops, and refine_en_q with its two loads. The repeater goes halfway.
+proc median_point {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
         set box [$inst getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
 }
-set xs [lsort -integer $xs]
-set ys [lsort -integer $ys]
-set centre_x [lindex $xs [expr {[llength $xs] / 2}]]
-set centre_y [lindex $ys [expr {[llength $ys] / 2}]]
-puts "eco1: patch centre ([expr {$centre_x / 1000.0}], [expr {$centre_y / 1000.0}]) um, the median of [llength $xs] pins"
+set targets [dict create \
+    store [median_point $store_insts] \
+    loads [median_point [concat [list $refine_flop] $load_insts]]]
+lassign [dict get $targets store] store_x store_y
+lassign [dict get $targets loads] loads_x loads_y
+dict set targets middle [list [expr {($store_x + $loads_x) / 2}] [expr {($store_y + $loads_y) / 2}]]
+dict for {group point} $targets {
+    lassign $point x y
+    puts "eco1: $group at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
 
+# The fillers in a small window around each target make room, and every
+# other cell is locked while the placer legalizes the new ones.
 set window_half_x 1500
 set window_half_y 700
-set removed_fillers {}
+set removed_fillers 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $filler_masters} {
         continue
     }
     set box [$inst getBBox]
-    if {[$box xMax] > $centre_x - $window_half_x && [$box xMin] < $centre_x + $window_half_x
-            && [$box yMax] > $centre_y - $window_half_y && [$box yMin] < $centre_y + $window_half_y} {
-        lappend removed_fillers [$inst getName]
-        odb::dbInst_destroy $inst
+    dict for {group point} $targets {
+        lassign $point x y
+        if {[$box xMax] > $x - $window_half_x && [$box xMin] < $x + $window_half_x
+                && [$box yMax] > $y - $window_half_y && [$box yMin] < $y + $window_half_y} {
+            incr removed_fillers
+            odb::dbInst_destroy $inst
+            break
+        }
     }
 }
-puts "eco1: [llength $removed_fillers] fillers removed around the patch"
+puts "eco1: $removed_fillers fillers removed around the targets"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -161,7 +191,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 foreach inst $new_insts {
-    $inst setLocation $centre_x $centre_y
+    lassign [dict get $targets [dict get $group_of [$inst getName]]] x y
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
 detailed_placement
@@ -220,10 +251,16 @@ report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
-report_checks -path_delay max -through [get_pins eco1_refine_go/Y] -digits 1 >> $report
-report_checks -path_delay min -through [get_pins eco1_refine_go/Y] -digits 1 >> $report
-set patch_setup [get_property [lindex [find_timing_paths -path_delay max -through [get_pins eco1_refine_go/Y]] 0] slack]
-set patch_hold [get_property [lindex [find_timing_paths -path_delay min -through [get_pins eco1_refine_go/Y]] 0] slack]
+report_checks -path_delay max -through [get_pins eco1_refine_or/Y] -digits 1 >> $report
+report_checks -path_delay min -through [get_pins eco1_refine_or/Y] -digits 1 >> $report
+set patch_setup [get_property [lindex [find_timing_paths -path_delay max -through [get_pins eco1_refine_or/Y]] 0] slack]
+set patch_hold [get_property [lindex [find_timing_paths -path_delay min -through [get_pins eco1_refine_or/Y]] 0] slack]
 puts "eco1: through the patch, setup [format %.1f $patch_setup] ps, hold [format %.1f $patch_hold] ps"
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "eco1: $slew_violations pins over the slew limit, $capacitance_violations over the capacitance limit"
 puts "final: setup [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 puts "report: $report"
+if {$slew_violations > 0 || $capacitance_violations > 0} {
+    error "eco1: slew or capacitance over its limit after the ECO"
+}

@@ -2,7 +2,7 @@
 # wires of the nets it touched
 #
 #   klayout -zz -rd def=LAYOUT.def -rd png=PICTURE.png -rd platform=PLATFORM_DIR \
-#       -rd cells=NAME,NAME -rd nets=NAME,NAME -rd half=8 -r scripts/patch_picture.py
+#       -rd cells=NAME,NAME -rd nets=NAME,NAME [-rd margin=6] -r scripts/patch_picture.py
 
 import os
 import sys
@@ -23,7 +23,7 @@ def_file = globals()["def"]
 png_file = globals()["png"]
 patch_cells = set(globals()["cells"].split(","))
 patch_nets = set(globals()["nets"].split(","))
-half = float(globals().get("half", "8"))
+margin = float(globals().get("margin", "6"))
 lef_dir = os.path.join(globals()["platform"], "lef")
 if not os.path.isfile(def_file):
     fail("no DEF " + def_file)
@@ -51,7 +51,6 @@ def microns(value):
     return int(round(value / dbu))
 
 
-# The window is centred on the patch's cells
 cells = pya.Region()
 patch = pya.Region()
 for instance in top.each_inst():
@@ -65,7 +64,10 @@ for instance in top.each_inst():
         cells.insert(instance.bbox())
 if patch.count() != len(patch_cells):
     fail("found %d of the %d patch cells" % (patch.count(), len(patch_cells)))
-centre = patch.bbox().center()
+# The window is a square around the patch's cells with a margin
+span = patch.bbox()
+centre = span.center()
+half = max(span.width(), span.height()) * dbu / 2 + margin
 window = pya.Box(centre, centre).enlarged(microns(half), microns(half))
 cells = cells & pya.Region(window)
 
@@ -88,6 +90,14 @@ for layer_name, _ in layer_colours:
         elif net not in ("VDD", "VSS"):
             others.insert(shape.polygon)
 others = others & pya.Region(window)
+
+# On a wide window the other wires would hide the patch, so they are left
+# out, and the patch's cells and wires are drawn larger.
+if half > 15:
+    others = pya.Region()
+    patch = patch.sized(microns(0.8))
+    for layer_name in touched:
+        touched[layer_name] = touched[layer_name].sized(microns(0.15))
 
 picture = pya.Layout()
 picture.dbu = dbu
