@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by readers who had no part in it and worked
-concrete cases through it. Each row gives the failing case they showed, its
+The plan was reviewed twice, and its ECO 1 section once more, by readers who
+had no part in it and worked concrete cases through it. Each row gives the
+failing case they showed, its
 severity, the fix now in the specification (or the reason for none) and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench.
@@ -178,3 +179,58 @@ Second review
      - The header names its slot, and a slot may be rewritten only after the
        result of its block's last candidate has been received.
      - ``+test=workload`` (slot use checked by the bench)
+
+Review of ECO 1
+---------------
+
+ECO 1 adds the early stop of the bilateral search to release 1.1's routed
+layout. The review worked through the function, the timing of the stop flag
+(``E(0, 0)`` is stored 16 issue slots before the last minimum), enable
+changes between candidates, resets, shift mode and invalid candidates, and
+found them sound. The three faults it showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The stop joins the force-to-centre condition, which changes the next
+       state of the 16 offset registers. Each of their cones holds the
+       25-way compare on 23-bit keys, so copying the cones from the
+       resynthesized netlist by register name would add several hundred
+       cells around the crowded centre and load the ``row_sums`` and
+       ``best_key_q`` nets twice on the critical path.
+     - serious
+     - The netlist change is a gate-level patch of four gates and a
+       repeater between the stored ``E(0, 0)`` bits, ``refine_en_q`` and the
+       two functional loads of ``refine_en_q``. No flop is added, and the
+       equivalence checker proves the patched netlist equal to the
+       resynthesized patched RTL.
+     - run EC2 (5 cells added, 15 nets rerouted, setup +25.0 ps at SS_aged
+       in sign-off), the frozen check and ``make eco-equiv``
+   * - E2
+     - Candidate 0 (not stopped) costs 1,000, and candidate 1, the last, is
+       refined to (1, 0) with a sub-pel step at cost 900, so its best index
+       is 1. Stopped, it is scored at its initial position at 1,100, and the
+       best index becomes 0. The plan said that only ``dx``, ``dy``, ``sx``,
+       ``sy`` and the cost change.
+     - minor
+     - The interface page says that the best index on the last result of a
+       block can change too, also when only an earlier candidate was
+       stopped.
+     - ``+test=early_stop`` (blocks of both shapes, every field against the
+       model)
+   * - E3
+     - An ECO target of "no worse than release 1.1" for the clock wire below
+       M6 would pass release 1.2 with 26.99 um of it, against the
+       requirement of none.
+     - minor
+     - The limit stays at zero, with the miss in the pending list at the
+       ECO's figure. No increase over release 1.1's 26.99 um is a separate
+       figure of the ECO.
+     - ``make eco-layout-checks`` (26.99 um in run EC2, no increase)

@@ -10,11 +10,15 @@ ports, packets and processing are in the interface specification.
 Views
 -----
 
-Every view is written from the routed database of the signed-off flow.
-``make handoff`` writes them under ``build/handoff/`` and, on a clean
-checkout, first runs synthesis and every layout stage. The LEF abstract and
-the three Liberty models are also committed under ``handoff/``, and each
-sign-off run holds the committed files to the ones just built.
+Every view of release 1.2 is written from the routed database of ECO 1,
+which is release 1.1's layout with the early stop added (see Changes in
+release 1.2 below). ``make eco-handoff`` writes them under
+``build/eco1/handoff/`` and, on a clean checkout, first rebuilds release
+1.1's layout and runs the ECO stage. The LEF abstract and the three Liberty
+models are also committed under ``handoff/``, and each sign-off run of
+``cervera_me-eco1`` holds the committed files to the ones just built.
+Release 1.1's own views (``make handoff``, ``build/handoff/``) stay
+committed under ``handoff/release_1.1/`` for its configuration.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +27,7 @@ sign-off run holds the committed files to the ones just built.
      - Path
      - Contents
    * - GDS
-     - ``build/handoff/cervera_me.gds``
+     - ``build/eco1/handoff/cervera_me.gds``
      - the layout with fill, as sign-off reads it; the two SRAM macros are
        black boxes with their LEF pins
    * - LEF abstract
@@ -37,18 +41,18 @@ sign-off run holds the committed files to the ones just built.
      - func mode, nominal delays at each corner with no OCV derate, the die
        area, every pin with its direction, both clocks marked as clocks
    * - netlist
-     - ``build/handoff/cervera_me.v``
+     - ``build/eco1/handoff/cervera_me.v``
      - the routed netlist with its 16 scan chains, fill and taps left out
    * - netlist with supplies
-     - ``build/handoff/cervera_me_pg.v``
+     - ``build/eco1/handoff/cervera_me_pg.v``
      - the same cells with ``VDD`` and ``VSS`` on every cell, for the SoC's
        LVS
    * - SPEF
-     - ``build/handoff/cervera_me.spef``
+     - ``build/eco1/handoff/cervera_me.spef``
      - the routed block with coupling capacitance, from the kit's one set of
        RC rules, so one file serves every corner
    * - SDC
-     - ``build/handoff/cervera_me_MODE_CORNER.sdc``
+     - ``build/eco1/handoff/cervera_me_MODE_CORNER.sdc``
      - the block's constraints for ``func`` and ``shift`` at each corner, as
        the sign-off command reads them
 
@@ -231,3 +235,23 @@ chain in order). The shift clock is at most 200 MHz on both clocks, and the
 block queue are neither written nor read, and the synchronized resets are
 held inactive. ``make scan-shift`` simulates a shift through every chain of
 the routed netlist.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is release 1.1's layout with ECO 1, the early stop of the
+bilateral search. A candidate with ``refine_en`` high whose centre cost
+``E(0, 0)`` is below 256 is no longer refined: its offset is (0, 0), its
+sub-pel offsets are 0, and it is scored at its initial list 1 position, as
+the decoder does. Mode decision sees different ``dx``, ``dy``, ``sx``,
+``sy`` and cost on such candidates, and can see another ``best_index`` on
+the last result of their blocks. The ports, packets, interval, latency and
+every rule above are unchanged.
+
+For the SoC top nothing else changes. The pins, the outline, the LEF
+abstract (but its header line), the scan chains and the clock trees are
+those of release 1.1, as the frozen check of the ECO's sign-off run shows.
+The Liberty models differ from release 1.1's by at most 0.02 ps in any
+table value, and the clock latencies above by at most 0.1 ps (run EC2). The model
+check and the route trial pass on the new views as on the old
+(``make eco-model-check``, ``make eco-top-route``).

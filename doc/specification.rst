@@ -245,3 +245,37 @@ and placed and routed to 73,922 (run SO2), so it stands at 87% of the plan
 once the tree, repair buffers, taps and fill are counted. The sign-off size
 check allows the synthesized netlist up to 1.5 times the plan (127,500
 cells).
+
+ECO 1: early stop
+-----------------
+
+Release 1.2 is release 1.1 with ECO 1, the early stop of the bilateral
+search that the interface page defines. Release 1.1 lacks the stop. With
+``refine_en`` high and ``E(0, 0)`` below 256, the candidate is scored at its
+initial position with no sub-pel step.
+
+``E(0, 0)`` is the middle cost of the ``dy = 0`` row group, the third of
+five, and the row store already keeps it for the sub-pel step. It is settled
+16 issue slots before the last minimum, so the stop is a few gates on the
+stored bits: ``E(0, 0)`` is below 256 when bits 14 to 8 are all zero. Their
+result gates ``refine_en``, which is all that the minimum (the force to the
+centre) and the error surface (the axis enables) read of it. The search
+keeps its 40 row steps, so the interval stays at 64 and the latency at the
+89 cycles measured (93 planned at worst, limit 96).
+
+The released RTL and testbench stay as they are. The RTL and testbench
+changes are patches in ``eco/``, which make applies to a copy in
+``build/eco1/src``. The layout change is the scripted stage
+``flow/eco1.tcl`` on release 1.1's routed database, which make rebuilds from
+the frozen scripts and holds to the DEF of run D16. The stage adds AND4,
+AND3 and AND2 gates by the seven flops of ``E(0, 0)``'s upper bits and an OR2
+by ``refine_en_q``, whose two functional loads it takes over. The row store
+lies 80 um east of ``refine_en_q``, so a repeater stands halfway. The new
+cells are placed with every other cell locked, and the touched nets are
+routed again. Copying
+the changed registers' cones from the resynthesized netlist would have
+duplicated the 25-way compare, since every offset register has it in its
+cone. The equivalence checker proves the routed netlist equal to the
+resynthesized patched RTL, and ECO 1 has its own sign-off configuration,
+``cervera_me-eco1``, whose frozen check keeps the ports, pins, outline,
+placement and clock tree of release 1.1.
