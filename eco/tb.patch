@@ -60,7 +60,31 @@
        // Bi-prediction against the original
 --- a/tb/cervera_me_tb.sv
 +++ b/tb/cervera_me_tb.sv
-@@ -763,8 +763,9 @@
+@@ -228,8 +228,13 @@
+   int short_seen = 0;
+   int no_block_seen = 0;
+   int bad_seen = 0;
++  int stopped_seen = 0;
+   int late_transfers[3] = '{0, 0, 0};
+ 
++  // Matched results by candidate serial, for tests that check their own cases
++  bit [63:0] result_log[int];
++  score_t score_log[int];
++
+   // Sub-pel classes that the subpel run must reach
+   localparam int CLASS_COUNT = 23;
+   bit class_hit[CLASS_COUNT] = '{default: 0};
+@@ -380,6 +385,9 @@
+             if (s.short_block) short_seen++;
+             if (s.no_block) no_block_seen++;
+             if (s.bad_l0 || s.bad_l1) bad_seen++;
++            if (s.stopped) stopped_seen++;
++            result_log[rec.serial] = result;
++            score_log[rec.serial] = s;
+             classes_of(rec.fields, s, hit);
+             foreach (hit[i]) if (hit[i]) class_hit[i] = 1;
+           end
+@@ -763,8 +771,9 @@
      join
    endtask
  
@@ -72,7 +96,7 @@
    task automatic model_self_test();
      int failures = 0;
      bit break_case = $test$plusargs("selftest_break");
-@@ -812,7 +813,8 @@
+@@ -812,7 +821,8 @@
        failures++;
      end
  
@@ -82,7 +106,7 @@
      for (int y = 0; y < rows.rows; y++)
        for (int x = 0; x < rows.columns; x++)
          rows.sample[y][x] = 4 * y;
-@@ -820,31 +822,60 @@
+@@ -820,31 +830,60 @@
      cfg = reset_config();
      c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16, p1y: 20 * 16 + 3, mvd_x: 0, mvd_y: 0};
      s = model.scorer.score(c, cfg, original, rows, rows, 0, 0);
@@ -150,7 +174,7 @@
      // Key rule: (0,-1) beats (-1,0) on raster order; sub-pel rounds toward zero
      foreach (e[i, j]) e[i][j] = 1000;
      e[1][2] = 500;
-@@ -865,6 +896,30 @@
+@@ -865,6 +904,30 @@
        failures++;
      end
  
@@ -181,3 +205,463 @@
      // Bounds
      c = '{last: 0, p0x: 111 * 16 + 15, p0y: 47 * 16 + 15, p1x: 48, p1y: 44 * 16 + 15, mvd_x: 0, mvd_y: 0};
      if (is_outside(c)) failures++;
+@@ -1049,6 +1112,11 @@
+     else $display("FIGURE latency_cycles %0d", max_latency);
+   endtask
+ 
++  function automatic void report_stops();
++    $display("early stop: %0d of %0d candidates stopped (%0.1f%%)", stopped_seen, results_received,
++             (results_received > 0) ? 100.0 * stopped_seen / results_received : 0.0);
++  endfunction
++
+   // Random traffic against long res_ready low periods
+   task automatic test_backpressure();
+     int generation = core_generation;
+@@ -1635,6 +1703,430 @@
+     end
+   endtask
+ 
++  // Early stop cases on windows built for them. A site is a 24 by 24 patch
++  // around one position that both lists take. E counts even rows only, so we
++  // fill list 1's odd rows (counted from the candidate's) with list 0 moved
++  // by the site's shift plus noise of one step, which keeps E(shift) small,
++  // and raise its even rows until E(0, 0) is the site's target. A twin copies
++  // its site's patches and takes E(0, 0) one higher. Columns 0 to 24 and rows
++  // 49 to 63 are equal in both windows. Sites of target 0 are placed there
++  // where the search without the stop would take a sub-pel step. To make that
++  // likely, list 1's column next to the block that E(0, 0) does not read
++  // (left for skew -1, right for 1) is taken to the end of the sample range.
++  typedef struct {
++    int x;
++    int y;
++    int fraction_x;
++    int fraction_y;
++    int shift_x;
++    int shift_y;
++    int target;
++    int twin_of;
++    int skew;
++  } stop_site_t;
++
++  stop_site_t stop_sites[$];
++  window_image stop_window[2];
++  int stop_serial = 0;
++
++  function automatic candidate_t site_candidate(int index, int mvd_x = 0);
++    return site_candidate_of(stop_sites[index], mvd_x);
++  endfunction
++
++  function automatic candidate_t site_candidate_of(stop_site_t site, int mvd_x = 0);
++    candidate_t c;
++    c.last = 0;
++    c.p0x = 16 * site.x + site.fraction_x;
++    c.p0y = 16 * site.y + site.fraction_y;
++    c.p1x = c.p0x;
++    c.p1y = c.p0y;
++    c.mvd_x = mvd_x;
++    c.mvd_y = 0;
++    return c;
++  endfunction
++
++  function automatic void copy_patch(window_image w, stop_site_t from, stop_site_t to);
++    for (int k = -3; k <= 20; k++)
++      for (int j = -3; j <= 20; j++)
++        w.sample[to.y + k][to.x + j] = w.sample[from.y + k][from.x + j];
++  endfunction
++
++  function automatic int centre_cost(window_image w0, window_image w1, candidate_t c);
++    int e = 0;
++    for (int r = 0; r < 16; r += 2)
++      for (int col = 0; col < 16; col++)
++        e += abs_int(model.scorer.predict(w0, c.p0x, c.p0y, r, col) - model.scorer.predict(w1, c.p1x, c.p1y, r, col));
++    return e;
++  endfunction
++
++  // Raise list 1's samples on the even rows one step at a time, undoing a
++  // step that overshoots. A fractional column weight moves E by 0 to 2 per
++  // step, and column 0's samples, read by one prediction only, settle it.
++  function automatic int tune_centre(window_image w0, window_image w1, stop_site_t site, candidate_t c);
++    int e = centre_cost(w0, w1, c);
++    for (int step = 0; step < 20000 && e < site.target; step++) begin
++      int k = step % 128;
++      int y = site.y + 2 * (k / 16);
++      int x = site.x + k % 16;
++      if (w1.sample[y][x] == 255) continue;
++      w1.sample[y][x]++;
++      e = centre_cost(w0, w1, c);
++      if (e > site.target) begin
++        w1.sample[y][x]--;
++        e = centre_cost(w0, w1, c);
++      end
++    end
++    return e;
++  endfunction
++
++  function automatic stop_site_t placed_site(window_image w0, window_image w1, stop_site_t site, int last_row);
++    cme_scorer no_stop = new();
++    byte unsigned original[16][16];
++    config_t cfg = reset_config();
++    no_stop.no_early_stop = 1;
++    for (int y = site.y; y <= last_row; y++)
++      for (int x = 3; x <= 5; x++) begin
++        int column = (site.skew < 0) ? x - 1 : x + 16 + ((site.fraction_x > 0) ? 1 : 0);
++        byte unsigned kept[17];
++        score_t s;
++        site.x = x;
++        site.y = y;
++        for (int k = 0; k <= 16; k++) begin
++          kept[k] = w1.sample[y + k][column];
++          if (site.skew != 0) w1.sample[y + k][column] = (w0.sample[y + k][column] < 128) ? 255 : 0;
++        end
++        s = no_stop.score(site_candidate_of(site), cfg, original, w0, w1, 0, 0);
++        if (s.search_cost[2][2] == 0 && (s.sx != 0 || s.sy != 0)) return site;
++        for (int k = 0; k <= 16; k++) w1.sample[y + k][column] = kept[k];
++      end
++    return site;
++  endfunction
++
++  function automatic void build_stop_windows();
++    window_image w0 = maker.smooth_image(4, 4, 30, 225);
++    window_image w1 = new();
++    load_plan plan0;
++    load_plan plan1;
++    stop_sites = '{
++      '{x: 28, y: 4, fraction_x: 0, fraction_y: 0, shift_x: 1, shift_y: 1, target: 255, twin_of: -1, skew: 0},
++      '{x: 52, y: 4, fraction_x: 0, fraction_y: 0, shift_x: 1, shift_y: 1, target: 256, twin_of: 0, skew: 0},
++      '{x: 76, y: 4, fraction_x: 5, fraction_y: 0, shift_x: -1, shift_y: 1, target: 255, twin_of: -1, skew: 0},
++      '{x: 100, y: 4, fraction_x: 5, fraction_y: 0, shift_x: -1, shift_y: 1, target: 256, twin_of: 2, skew: 0},
++      '{x: 28, y: 28, fraction_x: 0, fraction_y: 0, shift_x: 0, shift_y: -1, target: 255, twin_of: -1, skew: 0},
++      '{x: 52, y: 28, fraction_x: 0, fraction_y: 0, shift_x: 0, shift_y: -1, target: 256, twin_of: 4, skew: 0},
++      '{x: 76, y: 28, fraction_x: 11, fraction_y: 0, shift_x: 2, shift_y: 1, target: 255, twin_of: -1, skew: 0},
++      '{x: 100, y: 28, fraction_x: 11, fraction_y: 0, shift_x: 2, shift_y: 1, target: 256, twin_of: 6, skew: 0},
++      '{x: 3, y: 3, fraction_x: 0, fraction_y: 0, shift_x: 0, shift_y: 0, target: 0, twin_of: -1, skew: -1},
++      '{x: 3, y: 30, fraction_x: 9, fraction_y: 5, shift_x: 0, shift_y: 0, target: 0, twin_of: -1, skew: 1}};
++
++    foreach (stop_sites[i])
++      if (stop_sites[i].twin_of >= 0) copy_patch(w0, stop_sites[stop_sites[i].twin_of], stop_sites[i]);
++    w1.copy_from(w0);
++    foreach (stop_sites[i]) begin
++      stop_site_t site = stop_sites[i];
++      if (site.twin_of >= 0) begin
++        copy_patch(w1, stop_sites[site.twin_of], site);
++      end else if (site.shift_x != 0 || site.shift_y != 0) begin
++        for (int k = -3; k <= 20; k += 2)
++          for (int j = -3; j <= 20; j++)
++            w1.sample[site.y + k][site.x + j] =
++              maker.clamp8(int'(w0.sample[site.y + k - site.shift_y][site.x + j - site.shift_x]) + rng.range(-1, 1));
++      end
++      if (site.target > 0) void'(tune_centre(w0, w1, site, site_candidate(i)));
++    end
++
++    // Skewed columns stay clear of the outside candidates' rows
++    stop_sites[8] = placed_site(w0, w1, stop_sites[8], 10);
++    stop_sites[9] = placed_site(w0, w1, stop_sites[9], 44);
++
++    stop_window[0] = w0;
++    stop_window[1] = w1;
++    plan0 = new(w0);
++    plan1 = new(w1);
++    plans0.push_back(plan0);
++    plans1.push_back(plan1);
++  endfunction
++
++  // Every site must have E(0, 0) at its target, a lower E elsewhere where
++  // the target is above 0, and a stop exactly when the target is below 256.
++  task automatic check_stop_sites(cme_scorer no_stop);
++    byte unsigned original[16][16];
++    config_t cfg = reset_config();
++    maker.fill_original(original, 128);
++    foreach (stop_sites[i]) begin
++      candidate_t c = site_candidate(i);
++      score_t now = model.scorer.score(c, cfg, original, stop_window[0], stop_window[1], 0, 0);
++      score_t unstopped = no_stop.score(c, cfg, original, stop_window[0], stop_window[1], 0, 0);
++      int lowest = -1;
++      int lowest_x = 0;
++      int lowest_y = 0;
++      foreach (now.search_cost[dy, dx])
++        if (!(dx == 2 && dy == 2) && (lowest < 0 || now.search_cost[dy][dx] < lowest)) begin
++          lowest = now.search_cost[dy][dx];
++          lowest_x = dx - 2;
++          lowest_y = dy - 2;
++        end
++      $display("early_stop: site %0d E(0,0) %0d, lowest other E %0d at (%0d,%0d), %s, release 1.1 gives (%0d,%0d) (%0d,%0d), now (%0d,%0d) (%0d,%0d)",
++               i, now.search_cost[2][2], lowest, lowest_x, lowest_y, now.stopped ? "stopped" : "not stopped",
++               unstopped.dx, unstopped.dy, unstopped.sx, unstopped.sy, now.dx, now.dy, now.sx, now.sy);
++      if (now.search_cost[2][2] != stop_sites[i].target)
++        fail($sformatf("early_stop: site %0d has E(0,0) = %0d, not %0d", i, now.search_cost[2][2], stop_sites[i].target));
++      if (stop_sites[i].target > 0 && lowest >= now.search_cost[2][2])
++        fail($sformatf("early_stop: site %0d has no offset with E below E(0,0) = %0d", i, now.search_cost[2][2]));
++      if (now.stopped != (stop_sites[i].target < 256))
++        fail($sformatf("early_stop: site %0d stopped %0d at E(0,0) = %0d", i, now.stopped, now.search_cost[2][2]));
++      if (stop_sites[i].target > 0 && unstopped.dx == 0 && unstopped.dy == 0)
++        fail($sformatf("early_stop: site %0d refines to (0,0), so the stop changes no offset", i));
++      if (stop_sites[i].target == 0 && unstopped.sx == 0 && unstopped.sy == 0)
++        fail($sformatf("early_stop: site %0d takes no sub-pel step without the stop", i));
++    end
++  endtask
++
++  // Block header with a given original
++  task automatic stop_header(int generation, byte unsigned original[16][16], int beats, output bit sent);
++    int slot;
++    job_packet p;
++    sent = 0;
++    take_slot(generation, slot);
++    if (slot < 0) return;
++    p = maker.block_packet(next_tag, slot, 0, 0, null, 0, 0, 0, beats, 1);
++    for (int k = 1; k < beats && k <= 8; k++)
++      for (int m = 0; m < 2; m++)
++        for (int col = 0; col < 16; col++)
++          p.beat[k][8 * (16 * m + col) +: 8] = original[2 * (k - 1) + m][col];
++    next_tag = (next_tag + 1) % 256;
++    send(p, generation, sent);
++  endtask
++
++  // Expected stop of each candidate sent (-1 for an invalid one), by serial
++  int stop_expected[int];
++  string stop_case[int];
++
++  task automatic stop_candidate(int generation, candidate_t c, bit last, int expect_stop, string name,
++                                output int serial);
++    bit sent;
++    c.last = last;
++    serial = stop_serial++;
++    stop_expected[serial] = expect_stop;
++    stop_case[serial] = name;
++    send(maker.candidate_packet(c, 1, 1), generation, sent);
++  endtask
++
++  task automatic stop_config(int generation, config_t cfg);
++    bit sent;
++    send(maker.config_packet(cfg, 2, 1), generation, sent);
++  endtask
++
++  function automatic void original_near(candidate_t c, output byte unsigned original[16][16]);
++    maker.original_from(stop_window[0], c.p0x >> 4, c.p0y >> 4, 3, original);
++  endfunction
++
++  // The bi-prediction of a score, as an original it matches exactly
++  function automatic void original_of(candidate_t c, score_t s, output byte unsigned original[16][16]);
++    for (int r = 0; r < 16; r++)
++      for (int col = 0; col < 16; col++)
++        original[r][col] = (model.scorer.predict(stop_window[0], c.p0x, c.p0y, r, col)
++                            + model.scorer.predict(stop_window[1], s.p1x_refined, s.p1y_refined, r, col) + 1) >> 1;
++  endfunction
++
++  function automatic string numbers(int values[$]);
++    string text = "";
++    foreach (values[i]) text = {text, (i > 0) ? " " : "", $sformatf("%0d", values[i])};
++    return text;
++  endfunction
++
++  // Index of the strictly lowest cost, -1 on a tie
++  function automatic int lowest_of(int distortion[$], int rate[$]);
++    int best = 0;
++    bit tie = 0;
++    for (int i = 1; i < distortion.size(); i++) begin
++      if (distortion[i] + rate[i] < distortion[best] + rate[best]) begin
++        best = i;
++        tie = 0;
++      end else if (distortion[i] + rate[i] == distortion[best] + rate[best]) tie = 1;
++    end
++    return tie ? -1 : best;
++  endfunction
++
++  // Rate terms under which candidate want_now is the block's best, and
++  // want_before is under release 1.1's scoring, both without a tie
++  function automatic bit pick_rates(int now[$], int earlier[$], int want_now, int want_before, ref int rate[$]);
++    for (int attempt = 0; attempt < 20000; attempt++) begin
++      rate.delete();
++      foreach (now[i]) rate.push_back((attempt == 0) ? 0 : rng.range(0, 255));
++      if (lowest_of(now, rate) == want_now && lowest_of(earlier, rate) == want_before) return 1;
++    end
++    return 0;
++  endfunction
++
++  // A block whose best index the stop moves. The original is list 0 and
++  // list 1 averaged at the key candidate's refined position of release 1.1,
++  // or at its initial one (from_stop), and the rate table, with lambda 1,
++  // sets each candidate's rate term through mvd_x.
++  int best_checks_serial[$];
++  int best_checks_want[$];
++
++  task automatic stop_best_block(int generation, cme_scorer no_stop, int sites[$], int key, bit from_stop,
++                                 int want_now, int want_before, string name);
++    byte unsigned original[16][16];
++    config_t plain = reset_config();
++    config_t cfg = reset_config();
++    int now[$];
++    int earlier[$];
++    int rate[$];
++    int serial;
++    bit sent;
++    cme_scorer key_scorer = from_stop ? model.scorer : no_stop;
++    score_t key_score = key_scorer.score(site_candidate(sites[key]), plain, original,
++                                         stop_window[0], stop_window[1], 0, 0);
++    original_of(site_candidate(sites[key]), key_score, original);
++    foreach (sites[i]) begin
++      candidate_t c = site_candidate(sites[i]);
++      score_t s = model.scorer.score(c, plain, original, stop_window[0], stop_window[1], 0, 0);
++      now.push_back(s.distortion);
++      s = no_stop.score(c, plain, original, stop_window[0], stop_window[1], 0, 0);
++      earlier.push_back(s.distortion);
++    end
++    if (!pick_rates(now, earlier, want_now, want_before, rate)) begin
++      fail($sformatf("early_stop: %s: no rate table gives best %0d, and %0d without the stop (D %s, without %s)",
++                     name, want_now, want_before, numbers(now), numbers(earlier)));
++      return;
++    end
++    $display("early_stop: %s: D %s, without the stop %s, rate terms %s, best %0d, without the stop %0d",
++             name, numbers(now), numbers(earlier), numbers(rate), want_now, want_before);
++    cfg.lambda = 256;
++    foreach (rate[i]) cfg.rate[i + 1] = rate[i];
++    stop_config(generation, cfg);
++    stop_header(generation, original, 9, sent);
++    foreach (sites[i]) begin
++      int expect_stop = (stop_sites[sites[i]].target < 256) ? 1 : 0;
++      stop_candidate(generation, site_candidate(sites[i], i + 1), i == sites.size() - 1, expect_stop,
++                     $sformatf("%s candidate %0d", name, i), serial);
++    end
++    best_checks_serial.push_back(serial);
++    best_checks_want.push_back(want_now);
++  endtask
++
++  // Candidates that would stop if they were valid
++  function automatic bit would_stop(candidate_t c);
++    byte unsigned original[16][16];
++    score_t s;
++    if (is_outside(c)) return centre_cost(stop_window[0], stop_window[1], c) < 256;
++    maker.fill_original(original, 128);
++    s = model.scorer.score(c, reset_config(), original, stop_window[0], stop_window[1], 0, 0);
++    return s.stopped;
++  endfunction
++
++  task automatic test_early_stop();
++    int generation = core_generation;
++    cme_scorer no_stop = new();
++    byte unsigned original[16][16];
++    config_t plain = reset_config();
++    config_t cfg;
++    candidate_t outside[$];
++    candidate_t c;
++    int serial;
++    bit sent;
++    res_mode = 0;
++    no_stop.no_early_stop = 1;
++    wait_windows(4000);
++    check_stop_sites(no_stop);
++
++    // Each site once, stopped and not stopped in turn
++    stop_config(generation, plain);
++    original_near(site_candidate(0), original);
++    stop_header(generation, original, 9, sent);
++    foreach (stop_sites[i])
++      stop_candidate(generation, site_candidate(i, i), i == stop_sites.size() - 1,
++                     (stop_sites[i].target < 256) ? 1 : 0, $sformatf("site %0d", i), serial);
++
++    // Configuration packets between stopped and other candidates: sub-pel
++    // off, refinement off and back
++    original_near(site_candidate(2), original);
++    stop_header(generation, original, 9, sent);
++    stop_candidate(generation, site_candidate(2), 0, 1, "stop before a configuration", serial);
++    cfg = maker.random_config();
++    cfg.refine_en = 1;
++    cfg.subpel_en = 0;
++    stop_config(generation, cfg);
++    stop_candidate(generation, site_candidate(3, 3), 0, 0, "sub-pel off, E(0,0) 256", serial);
++    stop_candidate(generation, site_candidate(0, 1), 0, 1, "sub-pel off, E(0,0) 255", serial);
++    stop_candidate(generation, site_candidate(8, 2), 0, 1, "sub-pel off, E(0,0) 0", serial);
++    cfg.refine_en = 0;
++    cfg.subpel_en = 1;
++    stop_config(generation, cfg);
++    stop_candidate(generation, site_candidate(1, 4), 0, 0, "refinement off, E(0,0) 256", serial);
++    stop_candidate(generation, site_candidate(9, 5), 0, 0, "refinement off, E(0,0) 0", serial);
++    stop_candidate(generation, site_candidate(4, 6), 0, 0, "refinement off, E(0,0) 255", serial);
++    stop_config(generation, plain);
++    stop_candidate(generation, site_candidate(7), 0, 0, "after a configuration, E(0,0) 256", serial);
++    stop_candidate(generation, site_candidate(4), 1, 1, "after a configuration, E(0,0) 255", serial);
++
++    // Best index: the last candidate stopped and an earlier one best, then
++    // an earlier one stopped that release 1.1 would have chosen, then a
++    // stop that makes its candidate the best
++    stop_best_block(generation, no_stop, '{1, 0}, 1, 0, 0, 1, "last stopped");
++    stop_best_block(generation, no_stop, '{2, 3}, 0, 0, 1, 0, "first stopped");
++    stop_best_block(generation, no_stop, '{5, 4, 5}, 1, 0, 2, 1, "middle stopped");
++    stop_best_block(generation, no_stop, '{7, 6}, 1, 1, 1, 0, "stop the best");
++
++    // Outside candidates whose centre would stop, among valid ones and alone
++    outside.push_back('{last: 0, p0x: 2 * 16 + 4, p0y: 29 * 16 + 7, p1x: 2 * 16 + 4, p1y: 29 * 16 + 7, mvd_x: 0, mvd_y: 0});
++    outside.push_back('{last: 0, p0x: 3 * 16, p0y: 46 * 16 + 2, p1x: 3 * 16, p1y: 46 * 16 + 2, mvd_x: 0, mvd_y: 0});
++    outside.push_back('{last: 0, p0x: 109 * 16 + 3, p0y: 46 * 16, p1x: 109 * 16 + 3, p1y: 46 * 16, mvd_x: 0, mvd_y: 0});
++    foreach (outside[i])
++      if (!would_stop(outside[i])) fail($sformatf("early_stop: outside candidate %0d would not stop", i));
++    stop_config(generation, plain);
++    original_near(site_candidate(8), original);
++    stop_header(generation, original, 9, sent);
++    stop_candidate(generation, outside[0], 0, -1, "outside, left", serial);
++    stop_candidate(generation, site_candidate(8), 0, 1, "valid among outside", serial);
++    stop_candidate(generation, outside[1], 0, -1, "outside, bottom", serial);
++    c = '{last: 0, p0x: 112 * 16, p0y: 20 * 16, p1x: 108 * 16, p1y: 20 * 16, mvd_x: 0, mvd_y: 0};
++    stop_candidate(generation, c, 0, -1, "list 0 outside", serial);
++    stop_candidate(generation, site_candidate(1), 0, 0, "valid among outside", serial);
++    stop_candidate(generation, outside[2], 1, -1, "outside, last", serial);
++    stop_header(generation, original, 9, sent);
++    stop_candidate(generation, outside[0], 0, -1, "outside only", serial);
++    stop_candidate(generation, outside[2], 1, -1, "outside only, last", serial);
++
++    // A short block, then candidates with no block open
++    if (!would_stop(site_candidate(0)) || !would_stop(site_candidate(8))) fail("early_stop: short block cases would not stop");
++    stop_header(generation, original, 5, sent);
++    stop_candidate(generation, site_candidate(8), 0, -1, "short block, E(0,0) 0", serial);
++    stop_candidate(generation, site_candidate(0), 0, -1, "short block, E(0,0) 255", serial);
++    stop_candidate(generation, site_candidate(1), 1, -1, "short block, last", serial);
++    stop_candidate(generation, site_candidate(8), 0, -1, "no block, E(0,0) 0", serial);
++    stop_candidate(generation, site_candidate(2), 1, -1, "no block, E(0,0) 255, last", serial);
++    stop_candidate(generation, outside[0], 0, -1, "no block, outside", serial);
++    original_near(site_candidate(9), original);
++    stop_header(generation, original, 9, sent);
++    stop_candidate(generation, site_candidate(9), 1, 1, "after no block", serial);
++    wait_idle(20000);
++
++    // Each case as built, as seen at the result port
++    foreach (stop_expected[k]) begin
++      if (!result_log.exists(k)) begin
++        fail($sformatf("early_stop: no matching result for %s", stop_case[k]));
++        continue;
++      end
++      if (stop_expected[k] < 0 && score_log[k].valid)
++        fail($sformatf("early_stop: %s returned valid", stop_case[k]));
++      if (stop_expected[k] >= 0 && !score_log[k].valid)
++        fail($sformatf("early_stop: %s returned invalid", stop_case[k]));
++      if (stop_expected[k] >= 0 && score_log[k].stopped != stop_expected[k][0])
++        fail($sformatf("early_stop: %s stopped %0d", stop_case[k], score_log[k].stopped));
++    end
++    foreach (best_checks_serial[i]) begin
++      int k = best_checks_serial[i];
++      if (result_log.exists(k) && result_log[k][12:9] != best_checks_want[i])
++        fail($sformatf("early_stop: %s has best index %0d, not %0d", stop_case[k], result_log[k][12:9], best_checks_want[i]));
++    end
++    if (stop_serial != stop_expected.size() || results_received != stop_serial)
++      fail($sformatf("early_stop: %0d candidates sent, %0d results", stop_serial, results_received));
++    report_stops();
++  endtask
++
+   // Windows that the first loads after the power-on reset carry
+   window_image shared_image;
+   int shared_rect[$];
+@@ -1651,6 +2143,8 @@
+       plans0.push_back(plan0);
+       plans1.push_back(plan1);
+     end
++
++    if (test_name == "early_stop") build_stop_windows();
+   endtask
+ 
+   // Ports before the reset has acted, which show the start state
+@@ -1715,6 +2209,7 @@
+       "reset_fill": test_reset_alone(0);
+       "reset_both": test_reset_both();
+       "reset_handover": test_reset_handover();
++      "early_stop": test_early_stop();
+       default: fail({"unknown test ", test_name});
+     endcase
+ 
