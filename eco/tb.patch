@@ -58,6 +58,40 @@
        choose_offset(s.search_cost, cfg.refine_en, cfg.subpel_en, s.dx, s.dy, s.sx, s.sy);
  
        // Bi-prediction against the original
+--- a/tb/cme_stimulus.sv
++++ b/tb/cme_stimulus.sv
+@@ -111,6 +111,15 @@
+       return w;
+     endfunction
+ 
++    // The same picture with fresh noise, as the other list sees it
++    function window_image noisy_copy(window_image source, int noise);
++      window_image w = new();
++      for (int y = 0; y < w.rows; y++)
++        for (int x = 0; x < w.columns; x++)
++          w.sample[y][x] = clamp8(int'(source.sample[y][x]) + rng.range(-noise, noise));
++      return w;
++    endfunction
++
+     function window_image flat_image(int value);
+       window_image w = new();
+       for (int y = 0; y < w.rows; y++)
+@@ -285,6 +294,15 @@
+       c.mvd_y = rng.chance(5) ? rng.range(-32768, 32767) : rng.range(-40, 40);
+       return c;
+     endfunction
++
++    // Both lists at one position, which on windows of one picture makes
++    // E(0, 0) small enough for the early stop
++    function candidate_t matched_candidate(bit last);
++      candidate_t c = random_candidate(last);
++      c.p0x = c.p1x;
++      c.p0y = c.p1y;
++      return c;
++    endfunction
+   endclass
+ 
+ endpackage
 --- a/tb/cervera_me_tb.sv
 +++ b/tb/cervera_me_tb.sv
 @@ -228,8 +228,13 @@
@@ -205,8 +239,34 @@
      // Bounds
      c = '{last: 0, p0x: 111 * 16 + 15, p0y: 47 * 16 + 15, p1x: 48, p1y: 44 * 16 + 15, mvd_x: 0, mvd_y: 0};
      if (is_outside(c)) failures++;
-@@ -1049,6 +1112,11 @@
+@@ -989,7 +1052,10 @@
+ 
+   // Tests
+ 
+-  // Blocks of 1, 2 and 8 candidates back to back, configuration packets between some
++  // Blocks of 1, 2 and 8 candidates back to back, configuration packets
++  // between some. Every load carries one picture with its own noise, and a
++  // fifth of the candidates put both lists at one position, so that the early
++  // stop takes part.
+   task automatic test_workload();
+     int generation = core_generation;
+     bit sent;
+@@ -1007,7 +1073,8 @@
+       for (int b = 0; b < phase_blocks[phase]; b++) begin
+         candidate_t list[$];
+         bit [1:0] swap = (b == 0 && phase > 0) ? ((phase == 1) ? 2'b01 : 2'b10) : 2'b00;
+-        for (int i = 0; i < phase_sizes[phase]; i++) list.push_back(maker.random_candidate(0));
++        for (int i = 0; i < phase_sizes[phase]; i++)
++          list.push_back(rng.chance(20) ? maker.matched_candidate(0) : maker.random_candidate(0));
+         if (phase == 0 && b % 4 == 1) begin
+           send(maker.config_packet(maker.random_config(), 2, 1), generation, sent);
+         end
+@@ -1047,8 +1114,15 @@
+     end
+     if (latency_samples == 0) fail("workload measured no latency");
      else $display("FIGURE latency_cycles %0d", max_latency);
++    report_stops();
++    if (stopped_seen == 0) fail("workload stopped no candidate");
    endtask
  
 +  function automatic void report_stops();
@@ -217,7 +277,7 @@
    // Random traffic against long res_ready low periods
    task automatic test_backpressure();
      int generation = core_generation;
-@@ -1635,6 +1703,430 @@
+@@ -1635,6 +1709,430 @@
      end
    endtask
  
@@ -648,16 +708,26 @@
    // Windows that the first loads after the power-on reset carry
    window_image shared_image;
    int shared_rect[$];
-@@ -1651,6 +2143,8 @@
+@@ -1651,6 +2149,18 @@
        plans0.push_back(plan0);
        plans1.push_back(plan1);
      end
 +
++    // The workload's first loads and both of its swaps
++    if (test_name == "workload") begin
++      window_image scene = maker.smooth_image(rng.range(4, 12), rng.range(0, 6));
++      for (int k = 0; k < 2; k++) begin
++        load_plan plan0 = new(maker.noisy_copy(scene, 1));
++        load_plan plan1 = new(maker.noisy_copy(scene, 1));
++        plans0.push_back(plan0);
++        plans1.push_back(plan1);
++      end
++    end
 +    if (test_name == "early_stop") build_stop_windows();
    endtask
  
    // Ports before the reset has acted, which show the start state
-@@ -1715,6 +2209,7 @@
+@@ -1715,6 +2225,7 @@
        "reset_fill": test_reset_alone(0);
        "reset_both": test_reset_both();
        "reset_handover": test_reset_handover();
