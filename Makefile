@@ -263,7 +263,8 @@ equiv: views $(EQUIV_NETLIST)
 equiv-bad: views $(SYNTH_DIR)/cervera_me.v
 	@mkdir -p build/equiv_bad
 	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(SYNTH_DIR)/cervera_me.v > build/equiv_bad/cervera_me.v
-	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages $(EQUIV) build/equiv_bad/cervera_me.v
+	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_WORK=equiv_bad/proof \
+	  $(EQUIV) build/equiv_bad/cervera_me.v
 	@echo "equiv-bad: the damaged netlist was refused"
 
 # Sign-off command, by group
