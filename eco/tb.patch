@@ -1,14 +1,15 @@
 --- a/tb/cme_model.sv
 +++ b/tb/cme_model.sv
-@@ -90,6 +90,7 @@
+@@ -90,6 +90,8 @@
      bit no_block;
      bit short_block;
      bit valid;
 +    bit stopped;
++    bit stop_moved;
      int cost;
      int dx;
      int dy;
-@@ -158,6 +159,15 @@
+@@ -158,6 +160,15 @@
      int size = 16;
      int reach = 2;
  
@@ -24,40 +25,50 @@
      // Bilinear prediction of one sample; the caller keeps the reads inside the window
      function int predict(window_image w, int px, int py, int r, int c);
        return (exact_sum(w, px, py, r, c) + 128) >> 8;
-@@ -190,7 +200,7 @@
+@@ -190,9 +201,19 @@
        return sign_int(num) * (abs_int(num) / den);
      endfunction
  
 -    // Integer offset with the smallest key, then the sub-pel step
-+    // Integer offset with the smallest key, then the sub-pel step, unless the search stops at its start
++    // Offsets as chosen, unless the search stops at its start
      function void choose_offset(int search_cost[5][5], bit refine_en, bit subpel_en,
                                            output int dx, output int dy, output int sx, output int sy);
++      dx = 0;
++      dy = 0;
++      sx = 0;
++      sy = 0;
++      if (!early_stop(search_cost, refine_en)) search_offset(search_cost, refine_en, subpel_en, dx, dy, sx, sy);
++    endfunction
++
++    // Integer offset with the smallest key, then the sub-pel step, as release 1.1 chose them
++    function void search_offset(int search_cost[5][5], bit refine_en, bit subpel_en,
++                                          output int dx, output int dy, output int sx, output int sy);
        longint best_key = -1;
-@@ -198,7 +208,7 @@
+       dx = 0;
        dy = 0;
-       sx = 0;
-       sy = 0;
--      if (!refine_en) return;
-+      if (!refine_en || early_stop(search_cost, refine_en)) return;
-       for (int oy = -reach; oy <= reach; oy++) begin
-         for (int ox = -reach; ox <= reach; ox++) begin
-           longint key = longint'(search_cost[oy + 2][ox + 2]) * 256
-@@ -240,6 +250,7 @@
+@@ -240,6 +261,8 @@
        s.bad_l0 = (w0 == null) ? 1'b0 : w0.bad;
        s.bad_l1 = (w1 == null) ? 1'b0 : w1.bad;
        s.valid = !(s.no_block || s.short_block || s.outside || s.bad_l0 || s.bad_l1);
 +      s.stopped = 0;
++      s.stop_moved = 0;
        s.cost = 65535;
        s.dx = 0;
        s.dy = 0;
-@@ -265,6 +276,7 @@
+@@ -265,7 +288,13 @@
            s.search_cost[oy + 2][ox + 2] = e;
          end
        end
 +      s.stopped = early_stop(s.search_cost, cfg.refine_en);
        choose_offset(s.search_cost, cfg.refine_en, cfg.subpel_en, s.dx, s.dy, s.sx, s.sy);
++      if (s.stopped) begin
++        int dx, dy, sx, sy;
++        search_offset(s.search_cost, cfg.refine_en, cfg.subpel_en, dx, dy, sx, sy);
++        s.stop_moved = (dx != 0 || dy != 0 || sx != 0 || sy != 0);
++      end
  
        // Bi-prediction against the original
+       s.p1x_refined = c.p1x + 16 * s.dx + s.sx;
 --- a/tb/cme_stimulus.sv
 +++ b/tb/cme_stimulus.sv
 @@ -111,6 +111,15 @@
@@ -76,17 +87,18 @@
      function window_image flat_image(int value);
        window_image w = new();
        for (int y = 0; y < w.rows; y++)
-@@ -285,6 +294,15 @@
+@@ -285,6 +294,16 @@
        c.mvd_y = rng.chance(5) ? rng.range(-32768, 32767) : rng.range(-40, 40);
        return c;
      endfunction
 +
-+    // Both lists at one position, which on windows of one picture makes
-+    // E(0, 0) small enough for the early stop
++    // List 0 within a quarter sample of list 1, which on windows of one
++    // smooth picture often makes E(0, 0) small enough for the early stop,
++    // while the search without it would take a sub-pel step back
 +    function candidate_t matched_candidate(bit last);
 +      candidate_t c = random_candidate(last);
-+      c.p0x = c.p1x;
-+      c.p0y = c.p1y;
++      c.p0x = c.p1x + rng.range(-4, 4);
++      c.p0y = c.p1y + rng.range(-4, 4);
 +      return c;
 +    endfunction
    endclass
@@ -94,11 +106,12 @@
  endpackage
 --- a/tb/cervera_me_tb.sv
 +++ b/tb/cervera_me_tb.sv
-@@ -228,8 +228,13 @@
+@@ -228,8 +228,14 @@
    int short_seen = 0;
    int no_block_seen = 0;
    int bad_seen = 0;
 +  int stopped_seen = 0;
++  int stops_moved = 0;
    int late_transfers[3] = '{0, 0, 0};
  
 +  // Matched results by candidate serial, for tests that check their own cases
@@ -108,17 +121,18 @@
    // Sub-pel classes that the subpel run must reach
    localparam int CLASS_COUNT = 23;
    bit class_hit[CLASS_COUNT] = '{default: 0};
-@@ -380,6 +385,9 @@
+@@ -380,6 +386,10 @@
              if (s.short_block) short_seen++;
              if (s.no_block) no_block_seen++;
              if (s.bad_l0 || s.bad_l1) bad_seen++;
 +            if (s.stopped) stopped_seen++;
++            if (s.stop_moved) stops_moved++;
 +            result_log[rec.serial] = result;
 +            score_log[rec.serial] = s;
              classes_of(rec.fields, s, hit);
              foreach (hit[i]) if (hit[i]) class_hit[i] = 1;
            end
-@@ -763,8 +771,9 @@
+@@ -763,8 +773,9 @@
      join
    endtask
  
@@ -130,7 +144,7 @@
    task automatic model_self_test();
      int failures = 0;
      bit break_case = $test$plusargs("selftest_break");
-@@ -812,7 +821,8 @@
+@@ -812,7 +823,8 @@
        failures++;
      end
  
@@ -140,7 +154,7 @@
      for (int y = 0; y < rows.rows; y++)
        for (int x = 0; x < rows.columns; x++)
          rows.sample[y][x] = 4 * y;
-@@ -820,31 +830,60 @@
+@@ -820,31 +832,60 @@
      cfg = reset_config();
      c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16, p1y: 20 * 16 + 3, mvd_x: 0, mvd_y: 0};
      s = model.scorer.score(c, cfg, original, rows, rows, 0, 0);
@@ -208,7 +222,7 @@
      // Key rule: (0,-1) beats (-1,0) on raster order; sub-pel rounds toward zero
      foreach (e[i, j]) e[i][j] = 1000;
      e[1][2] = 500;
-@@ -865,6 +904,30 @@
+@@ -865,6 +906,30 @@
        failures++;
      end
  
@@ -239,19 +253,19 @@
      // Bounds
      c = '{last: 0, p0x: 111 * 16 + 15, p0y: 47 * 16 + 15, p1x: 48, p1y: 44 * 16 + 15, mvd_x: 0, mvd_y: 0};
      if (is_outside(c)) failures++;
-@@ -989,7 +1052,10 @@
+@@ -989,7 +1054,10 @@
  
    // Tests
  
 -  // Blocks of 1, 2 and 8 candidates back to back, configuration packets between some
 +  // Blocks of 1, 2 and 8 candidates back to back, configuration packets
 +  // between some. Every load carries one picture with its own noise, and a
-+  // fifth of the candidates put both lists at one position, so that the early
-+  // stop takes part.
++  // fifth of the candidates put list 0 within a quarter sample of list 1,
++  // so that the early stop takes part.
    task automatic test_workload();
      int generation = core_generation;
      bit sent;
-@@ -1007,7 +1073,8 @@
+@@ -1007,7 +1075,8 @@
        for (int b = 0; b < phase_blocks[phase]; b++) begin
          candidate_t list[$];
          bit [1:0] swap = (b == 0 && phase > 0) ? ((phase == 1) ? 2'b01 : 2'b10) : 2'b00;
@@ -261,23 +275,24 @@
          if (phase == 0 && b % 4 == 1) begin
            send(maker.config_packet(maker.random_config(), 2, 1), generation, sent);
          end
-@@ -1047,8 +1114,15 @@
+@@ -1047,8 +1116,16 @@
      end
      if (latency_samples == 0) fail("workload measured no latency");
      else $display("FIGURE latency_cycles %0d", max_latency);
 +    report_stops();
-+    if (stopped_seen == 0) fail("workload stopped no candidate");
++    if (stops_moved == 0) fail("workload: no early stop changed an offset");
    endtask
  
 +  function automatic void report_stops();
 +    $display("early stop: %0d of %0d candidates stopped (%0.1f%%)", stopped_seen, results_received,
 +             (results_received > 0) ? 100.0 * stopped_seen / results_received : 0.0);
++    $display("early stop: %0d of the stopped candidates would have moved without the stop", stops_moved);
 +  endfunction
 +
    // Random traffic against long res_ready low periods
    task automatic test_backpressure();
      int generation = core_generation;
-@@ -1635,6 +1709,430 @@
+@@ -1635,6 +1712,430 @@
      end
    endtask
  
@@ -708,14 +723,14 @@
    // Windows that the first loads after the power-on reset carry
    window_image shared_image;
    int shared_rect[$];
-@@ -1651,6 +2149,18 @@
+@@ -1651,6 +2152,18 @@
        plans0.push_back(plan0);
        plans1.push_back(plan1);
      end
 +
 +    // The workload's first loads and both of its swaps
 +    if (test_name == "workload") begin
-+      window_image scene = maker.smooth_image(rng.range(4, 12), rng.range(0, 6));
++      window_image scene = maker.smooth_image(rng.range(8, 16), 1);
 +      for (int k = 0; k < 2; k++) begin
 +        load_plan plan0 = new(maker.noisy_copy(scene, 1));
 +        load_plan plan1 = new(maker.noisy_copy(scene, 1));
@@ -727,7 +742,7 @@
    endtask
  
    // Ports before the reset has acted, which show the start state
-@@ -1715,6 +2225,7 @@
+@@ -1715,6 +2228,7 @@
        "reset_fill": test_reset_alone(0);
        "reset_both": test_reset_both();
        "reset_handover": test_reset_handover();
