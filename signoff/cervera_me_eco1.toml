@@ -96,6 +96,24 @@ name = "released_search_engine"
 build = "cp rtl/cme_search_engine.sv build/eco1/src/rtl/cme_search_engine.sv"
 fails = "bench"
 
+# The default mutant draw holds none of the early stop's logic, so its three
+# parts are broken here by hand: the threshold, the force to the centre and
+# the sub-pel gate.
+[[fault]]
+name = "stop_threshold_512"
+build = "sed -i 's/(256));/(512));/' build/eco1/src/rtl/cme_search_engine.sv"
+fails = "bench"
+
+[[fault]]
+name = "stop_without_centre_force"
+build = "sed -i 's/^    .refine_en (refine_go),/    .refine_en (refine_en_q),/' build/eco1/src/rtl/cme_search_engine.sv"
+fails = "bench"
+
+[[fault]]
+name = "stop_without_subpel_gate"
+build = "sed -i 's/^    .refine_en       (refine_go),/    .refine_en       (refine_en_q),/' build/eco1/src/rtl/cme_search_engine.sv"
+fails = "bench"
+
 # hand-off views of release 1.2, written by make eco-handoff
 [[rebuilt]]
 committed = "handoff/cervera_me.lef"

@@ -7,19 +7,25 @@ list 1 (a 25-point integer search on alternate rows and a parametric sub-pel
 step), scores the bi-prediction against the original block as SAD plus lambda
 times the MVD rate, and keeps the best candidate of each block. It is one flat
 block on ASAP7 with 16 window banks and a block queue, built for 1.35 GHz
-against an aged timing view for a fifteen-year mission.
+against an aged timing view for a fifteen-year mission. Release 1.2 adds the
+decoder's early stop: a candidate whose two lists already agree at the
+initial position (centre cost below 256) is not refined. It was made as an
+ECO, ECO 1, on release 1.1's routed layout.
 
-![Routed layout of run D16: the clock trunks on M6 and M7 over the standard cells, entering at the middle of the north edge, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
+![Routed layout of release 1.2 (run EC2): the clock trunks on M6 and M7 over the standard cells, entering at the middle of the north edge, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture shows the routed layout of run D16 (`build/pnr/final.def`). It is
-a generated file, drawn by KLayout with `scripts/layout_picture.py` when
-`make picture` is run (`PICTURE_DEF=` names another routed DEF). The 16
-window banks stand in a row under the north strip of cells, and the block
-queue sits on the south edge. Standard cells are drawn as a pale area with
-the registers darker, and each clock buffer or clock gate as a black square.
-Clock wire is shown on M6 (red) and M7 (blue) only, widened so that it can be
-seen at this scale. Both clocks enter at the middle of the north edge. Other signal wire, filler and tap cells are left out, and
-the M8/M9 power straps are dotted grey.
+The picture shows the routed layout of release 1.2, run EC2
+(`build/eco1/pnr/final.def`), which draws the same as release 1.1's D16
+because ECO 1 added five small cells and no clock wire. It is a generated
+file, drawn by KLayout with `scripts/layout_picture.py` when `make picture
+PICTURE_DEF=build/eco1/pnr/final.def` is run. The 16 window banks stand in a
+row under the north strip of cells, and the block queue sits on the south
+edge. Standard cells are drawn as a pale area with the registers darker, and
+each clock buffer or clock gate as a black square. Clock wire is shown on M6
+(red) and M7 (blue) only, widened so that it can be seen at this scale. Both
+clocks enter at the middle of the north edge. Other signal wire, filler and
+tap cells are left out, and the M8/M9 power straps are dotted grey. The
+ECO's patch is drawn in `doc/images/eco1_patch.png` (`make eco-picture`).
 
 ## Status
 
@@ -27,53 +33,73 @@ the M8/M9 power straps are dotted grey.
 |---|---|---|---|
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
+| 1.2 | the commit that first carries this row | run SO8, `make signoff` from a clean checkout of it, both configurations (recorded in the commit after it) | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
 
-Each release builds from its own commit with `make`. Release 1.1 is commit
-4a0f726, the commit that first carried its row here, and `make signoff` from
-a clean checkout of it gives **SIGNOFF PASS** with 30 checks and every own
-check passing (run SO6, run record *Release 1.1 (SO6)*), its figures held to
-`runs/signoff.csv`. Later commits change documents and run records only.
+Each release builds from its own commit with `make`. Release 1.2 ships
+release 1.1's layout with ECO 1. Its RTL and testbench changes are the
+patches in `eco/`, which make applies to a copy under `build/eco1/src`,
+while `rtl/` and `tb/` stay release 1.1's and are locked. `make` rebuilds
+release 1.1's routed database from the frozen scripts, holds its DEF to
+that of run D16, and runs the ECO stage on it. The ECO has its own sign-off
+configuration, `signoff/cervera_me_eco1.toml` (`cervera_me-eco1`), with
+the same locked limits, a frozen table that keeps the ports, pins, pin
+order, outline, placement and clock tree of release 1.1, and the ECO's own
+goals. `signoff/cervera_me.toml` stays the configuration of release 1.1's
+layout.
 
-`make signoff` from a clean checkout of commit 80cfa38, which has the
-release's design and scripts, gave **SIGNOFF PASS** (run SO5, run record
-*Whole sign-off with the pins on the kit's grid (SO5)*): the flow rebuilt everything to the GDS, all 22 own checks passed
-with their damaged inputs, the hand-off views were written, and the sign-off
-command passed in both modes and at all three corners, with the aged view as
-the slow corner. `runs/signoff.csv` holds its figures, and the table below
-gives them. SO5's clone stood where its lock group found no locked limits to
-compare, and SO6 compared them.
+The whole sign-off run of the ECO's layout, SO7, gave every check but one
+a pass (run record *Whole sign-off of ECO 1 (SO7)*): the record check had
+no recorded figures for `cervera_me-eco1` yet. SO8, on a clean checkout,
+records them.
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
 vias that come down to the tree cells' M1 pins, against a limit of zero.
-Release 1.0's layout had 18.09 um. The moved M5 and M6 tracks and the tree
-cells on aligned columns are kept, but the tree of release 1.1 has one level
-more, so it comes down from M6 837 times against 678. Figures marked as
-estimates rest on the SRAMs' typical-only timing and power views.
+ECO 1 leaves it at 26.99 um, equal to release 1.1's and not more, which is
+the ECO's own figure. Release 1.0's layout had 18.09 um. The moved M5 and M6
+tracks and the tree cells on aligned columns are kept, but the tree of
+release 1.1 has one level more, so it comes down from M6 837 times against
+678. Figures marked as estimates rest on the SRAMs' typical-only timing and
+power views.
 
-| Target | Limit | Measured | Run |
+The block's targets, measured on the ECO's layout in SO7, and release 1.1's
+in SO5:
+
+| Target | Limit | Release 1.2 (ECO 1) | Release 1.1 | Run |
+|---|---|---|---|---|
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | +25.0 ps | SO7, SO5 |
+| hold at FF, unaged | slack >= 0 | +6.7 ps | +6.7 ps | SO7, SO5 |
+| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | the same | SO7, SO5 |
+| window-fill clock | 1250 ps | met in every mode and corner | the same | SO7, SO5 |
+| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | SO7, SO5 |
+| clock slew at every clock pin | 60 ps | 38.1 ps worst (SS_aged) | 38.1 ps | EC2 and D16, `make eco-layout-checks` |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | SO7, SO5 |
+| clock wire below M6 above leaf buffers | 0 | 26.99 um in 244 nets (open) | 26.99 um (open) | EC2, D16, `make clock-layer-check` |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | SO7, SO5 |
+| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | the same | SO7 (frozen), `make floorplan-check` |
+| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% | the same | SO7, SO5 |
+| SLVT share | <= 28% of cells | 16.9% | 16.9% | EC2, D16, `make cell-share-check` |
+| static IR drop | 2% per rail | 1.64% VDD, 1.38% VSS (estimate) | 1.67% VDD, 1.38% VSS (estimate) | SO7, SO5 |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows a run and two more draws | SO7; SO5, DR6, DR7 |
+| candidate interval | <= 64 cycles | 63.77 | 63.77 | SO7, SO5, bench `+test=workload` |
+| candidate latency | <= 96 cycles | 89 | 89 | SO7, SO5, bench `+test=workload` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (draw of the patched RTL) | 28 of 30, 20 of 20 | SO7, SO5 |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | SO7, SO5 |
+| size | about 85,000 placed cells (estimate) | 49,256 synthesized (patched RTL), 67,912 placed | 49,461 synthesized, 67,907 placed | SO7, SO5 |
+| power | none set | 113.6 mW in the workload at TT (estimate) | 113.0 mW (estimate) | SO7, SO5 |
+
+ECO 1's own targets, from its configuration's goals and frozen table:
+
+| ECO target | Limit | Measured | Run |
 |---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | SO5 |
-| hold at FF, unaged | slack >= 0 | +6.7 ps | SO5 |
-| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | SO5 |
-| window-fill clock | 1250 ps | met in every mode and corner | SO5 |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | SO5 |
-| port skew at port registers | 37 ps core, 62.5 ps fill | 4.2 ps, 7.5 ps | SO5 |
-| clock slew at every clock pin | 60 ps | 38.1 ps worst (SS_aged) | SO5, `make layout-checks` |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | SO5 |
-| clock wire below M6 above leaf buffers | 0 | 26.99 um of jogs at the pins in 244 nets, 0 of 837 ways down a via stack alone (open) | SO5, `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | SO5 |
-| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | SO5, `make floorplan-check` |
-| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% after repair | SO5 |
-| SLVT share | <= 28% of cells | 16.9% | SO5, `make cell-share-check` |
-| static IR drop | 2% per rail | 1.67% VDD, 1.38% VSS (estimate) | SO5 |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows a run and two more draws | SO5, DR6, DR7 |
-| candidate interval | <= 64 cycles | 63.77 | SO5, bench `+test=workload` |
-| candidate latency | <= 96 cycles | 89 | SO5, bench `+test=workload` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | SO5 |
-| coverage | 90% lines and branches | 100%, 100% | SO5 |
-| size | about 85,000 placed cells (estimate) | 49,461 synthesized, 67,907 placed | SO5 |
-| power | none set | 113.0 mW in the workload at TT (estimate) | SO5 |
+| cells added | at most 200 | 5 (AND4, AND3, AND2, BUF, OR2) | EC2, SO7 |
+| nets rerouted | at most 1,000 | 15 (13 touched, 2 neighbours) | EC2, SO7 |
+| start cells moved, removed, resized | none | 0, 0, 0 | EC2, SO7 |
+| ports, pins, pin order, outline, clock tree | kept | kept, no `except` entry | SO7 (frozen) |
+| clock wire below M6, against release 1.1's 26.99 um | no increase | 26.99 um | EC2 |
+| equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`, in CI) | EC2 |
+| patched testbench on release 1.1's search engine | must fail | fails (a fault of the configuration) | SO7 |
+| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | three faults of the configuration | SO8 |
 
 Two results are specific to this job. Setup closes under the aged view with
 +25.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
@@ -86,20 +112,32 @@ and its output on the columns where the moved M5 tracks meet M3. Run records
 *Clock wire below M6 (D11 to D14)* and *Pins on the kit's track grid (D15,
 D16)* give the cause and the figures of each attempt.
 
-The hand-off views are written by `make handoff` from the routed database:
-GDS, LEF abstract, Liberty models at SS_aged, TT and FF, the netlist with its
-scan chains and one with supply pins, SPEF, and SDC per mode and corner. The
-LEF abstract and the three models are committed under `handoff/`, and the
-sign-off command's rebuilt group holds them to the ones just built. Every
+The hand-off views of release 1.2 are written by `make eco-handoff` from
+the ECO's routed database: GDS, LEF abstract, Liberty models at SS_aged, TT
+and FF, the netlist with its scan chains and one with supply pins, SPEF, and
+SDC per mode and corner. The LEF abstract and the three models are
+committed under `handoff/` (release 1.1's under `handoff/release_1.1/`),
+and each configuration's rebuilt group holds them to the ones just built.
+For the SoC top only the function changes: the models move by at most
+0.02 ps and the abstract not at all. Every
 pin lies on the kit's default track grid, and the abstract leaves a window
 in its obstructions at each pin. `make top-route` routes a test top to the
 abstract at two origins on the placement step of 1.728 by 2.16 um, with the
 flow's router and with OpenROAD's, with no open net, no pin without access
 and no router marker. `make model-check` compares the models with flat
-timing of the routed block at SS_aged, TT and FF, within 2 ps (0.5 ps seen).
+timing of the routed block at SS_aged, TT and FF, within 2 ps (0.5 ps seen);
+`make eco-top-route` and `make eco-model-check` do the same on the ECO's
+views.
 The *Integration notes* in `doc/` say how the SoC top uses them.
 
 The block is one level, so flat timing across a hierarchy does not apply.
+
+The default mutant draw on the patched RTL holds none of the early stop's
+logic, so three faults of the ECO's configuration break it by hand. Its
+survivors are mutants 18 and 90 (a window bank's write enable stuck at 1,
+the class that also survives on release 1.1), 33 (a constant bit of the
+divider's compare) and 95 (`fill_tlast` stuck at 0 in the fill port's
+loading state), and none has a better test yet.
 
 Not done: the route trial's top has ports only, so no SoC top with its own
 cells and power grid was routed to the abstract, and M8 and M9 were not
@@ -132,14 +170,21 @@ coverage, mutants), the aged-view checks, the flow at full size through
 detailed routing with a gate on router markers, unrouted nets, unconnected
 supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, and the equivalence proof of the routed netlist
-against the RTL. It takes about ten minutes on this machine.
+against the RTL. For ECO 1 it then runs the function groups on the patched
+copy, the check that the rebuilt DEF is D16's, the ECO stage with its route
+gate, and the equivalence proof of the ECO's routed netlist against the
+patched RTL. The ECO's own checks on its layout and its whole sign-off run
+only in `make signoff`, because together they take about 40 minutes.
 
 | Target | What it builds or checks |
 |---|---|
 | `make views` | the aged slow view `build/views/SS_aged/*.lib` from the kit's SS libraries |
 | `make synth` | the netlist, on the aged view |
 | `make place`, `make final`, `make gds` | the layout stages, one database each under `build/pnr/` |
-| `make signoff` | every own check with its damaged input, the hand-off views, then the whole sign-off command (38 minutes from a clean checkout, run SO5; `SIGNOFF_FLAGS` adds options such as `--record`) |
+| `make signoff` | every own check with its damaged input on both layouts, both sets of hand-off views, then the sign-off command on both configurations (`make -j 2 signoff` runs them side by side; `SIGNOFF_FLAGS` adds options such as `--record`) |
+| `make eco`, `make eco-gds` | the ECO stage on release 1.1's routed database, and its GDS, under `build/eco1/pnr/` |
+| `make eco-own-checks`, `make eco-handoff` | the own checks and the hand-off views on the ECO's layout |
+| `make eco-equiv`, `make eco-start-check` | the ECO's routed netlist against the patched RTL, and the rebuilt release DEF against D16's |
 | `make layout-checks` | clock slew, clock layers, SLVT share, utilization, scan chains |
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
@@ -167,15 +212,16 @@ folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of release 1.1, one module per file |
+| `eco/` | ECO 1's patches to the RTL and testbench, the patched copy's design file, and D16's DEF checksum |
 | `sim/models/` | own simulation models of the two SRAM macros and the clock gate cell |
 | `tb/` | the reference model, the top-level testbench and the benches of the own checks |
 | `constraints/` | the SDC, by clock and interface, for both modes |
 | `scripts/` | the aged view and its checks, scan shift inputs, the layout picture |
-| `flow/` | one Tcl script per layout stage |
+| `flow/` | one Tcl script per layout stage, and the ECO stage `flow/eco1.tcl` |
 | `checks/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | the locked limits, the sign-off configuration and the open items |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.1 and of ECO 1, and the open items |
 | `doc/` | the specification, the interface, the design review and integration notes |
-| `handoff/` | the LEF abstract and Liberty models of the block that `make handoff` writes, for the SoC top |
+| `handoff/` | the LEF abstract and Liberty models of release 1.2 that `make eco-handoff` writes, for the SoC top, and release 1.1's under `handoff/release_1.1/` |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
