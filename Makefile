@@ -206,6 +206,7 @@ floorplan-check-bad-grid: $(FLOORPLAN_CHECK_DEF)
 # Layout checks on the routed DEF, each with a damaged input it must refuse
 CHECK_DEF := $(PNR_DIR)/final.def
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+SCAN_SHIFT_NETLIST := $(PNR_DIR)/final.v
 BAD_LAYOUT_DIR := $(CHECK_DIR)/bad_layout
 CHECK_LOG_DIR := $(LOG_DIR)
 CLOCK_CHECK_CORNERS := SS_aged TT FF
@@ -599,12 +600,12 @@ xcheck:
 # The same check on the routed netlist, with the kit's cell models
 XCHECK_NETLIST_DIR := $(SIM_DIR)/xcheck_netlist
 .PHONY: xcheck-netlist xcheck-netlist-bad
-xcheck-netlist:
+xcheck-netlist: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
 	XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
 	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run
 
-xcheck-netlist-bad:
+xcheck-netlist-bad: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
 	! XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
 	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run_bad +bad=short_core_reset
@@ -619,15 +620,14 @@ xcheck-bad:
 SCAN_SHIFT_DIR := $(SIM_DIR)/scan_shift
 SCAN_SHIFT_SEED ?= 1
 .PHONY: scan-shift scan-shift-bad
-SCAN_SHIFT_NETLIST := $(PNR_DIR)/final.v
-scan-shift:
+scan-shift: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_DIR)
 	tclsh tools/scan_shift.tcl $(SCAN_SHIFT_DIR) +seed=$(SCAN_SHIFT_SEED)
 
 # Chain 4 listed one flop short and two scan inputs of chain 9 swapped in
 # the netlist: the check must fail on exactly these two chains.
 SCAN_SHIFT_BAD_DIR := $(SIM_DIR)/scan_shift_bad
-scan-shift-bad:
+scan-shift-bad: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_damage.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(SCAN_SHIFT_BAD_DIR)/damaged 4 9
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_BAD_DIR)/damaged/final.v \
 	  $(SCAN_SHIFT_BAD_DIR)/damaged/scan_chains.txt $(SCAN_SHIFT_BAD_DIR)
