@@ -33,7 +33,7 @@ ECO's patch is drawn in `doc/images/eco1_patch.png` (`make eco-picture`).
 |---|---|---|---|
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
-| 1.2 | the commit that first carries this row | run SO8, `make signoff` from a clean checkout of it, both configurations (recorded in the commit after it) | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
+| 1.2 | da1a518 | run SO8, `make -j 2 signoff` from a clean checkout of it with `--record`: SIGNOFF PASS for `cervera_me` (29 checks) and every own check on both layouts; the run of `cervera_me-eco1` had not ended when this was written (see below) | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
 
 Each release builds from its own commit with `make`. Release 1.2 ships
 release 1.1's layout with ECO 1. Its RTL and testbench changes are the
@@ -47,10 +47,16 @@ order, outline, placement and clock tree of release 1.1, and the ECO's own
 goals. `signoff/cervera_me.toml` stays the configuration of release 1.1's
 layout.
 
-The whole sign-off run of the ECO's layout, SO7, gave every check but one
-a pass (run record *Whole sign-off of ECO 1 (SO7)*): the record check had
-no recorded figures for `cervera_me-eco1` yet. SO8, on a clean checkout,
-records them.
+Release 1.2 is commit da1a518. `make -j 2 signoff SIGNOFF_FLAGS="-j 6
+--record"` from a clean checkout of it (run SO8, run record *Release 1.2
+(SO8)*) rebuilt both layouts, passed all 24 own checks of release 1.1's
+layout and all 19 of the ECO's with their damaged inputs, and gave
+**SIGNOFF PASS** for `cervera_me`. The run of `cervera_me-eco1` was still
+in its mutant and fault checks when this commit was made, and every check
+that it had finished had passed. So release 1.2 is **not yet signed off**,
+and `runs/signoff.csv` has no figures of `cervera_me-eco1` yet. The first
+whole run of the ECO's configuration, SO7, passed every check but the
+record, for want of those figures.
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
