@@ -105,7 +105,7 @@ ECO 1's own targets, from its configuration's goals and frozen table:
 | clock wire below M6, against release 1.1's 26.99 um | no increase | 26.99 um | EC2 |
 | equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`, in CI) | EC2 |
 | patched testbench on release 1.1's search engine | must fail | fails (a fault of the configuration) | SO7 |
-| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | three faults of the configuration | SO8 |
+| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | three faults of the configuration, not yet judged (SO8's run of them had not ended) | SO8 |
 
 Two results are specific to this job. Setup closes under the aged view with
 +25.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
