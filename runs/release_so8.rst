@@ -22,13 +22,30 @@ Release 1.1's configuration gave the figures of SO5 and SO6: setup
 (estimates), 28 of 30 and 20 of 20 mutants, full coverage. Its recorded
 figures did not change, so ``runs/signoff.csv`` kept its rows.
 
-The run of ``cervera_me-eco1`` had passed every check that it had finished
-when this record was written, the frozen check and the goals among them
-(``PASS  goals 5 of 5``, ``PASS  mutants 2 of 2`` at 2,452 s), and was in
-its fault check, building the planted copies. Its verdict is therefore not
-recorded here, and ``runs/signoff.csv`` has no figures of it yet. The
-release is not signed off until a run of that configuration gives SIGNOFF
-PASS with ``--record``.
+The run of ``cervera_me-eco1`` ended after the rest, 75 minutes from the
+start, and passed 31 checks. The frozen check kept ports, pins, pin order,
+outline, placement and clock tree with no ``except`` entry, and the goals
+held the ECO's 5 added cells and 15 rerouted nets. Each of the four planted
+faults failed the workload:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  faults       4 of 4 items passed
+   released_search_engine     BENCH FAIL: core cycle 1860: candidate 0 mismatch
+   stop_threshold_512         BENCH FAIL: core cycle 2436: candidate 9 mismatch
+   stop_without_subpel_gate   BENCH FAIL: core cycle 1860: candidate 0 mismatch
+   stop_without_centre_force  BENCH FAIL: core cycle 9530: candidate 92 mismatch
+   SIGNOFF PASS cervera_me-eco1: 31 passed; not applicable: antenna, levels, record
+
+Its figures equal SO7's apart from the power estimate (112.0 mW against
+113.6 mW) and the drop on VDD (1.63% against 1.64%). Mutants were 28 of 30
+and 18 of 20, with survivors 18 and 90 (a window bank's write enable stuck
+at 1), 30 (a constant bit of the vertical interpolation's rounding) and 95
+(``fill_tlast`` stuck at 0 in the first-beat branch of ``loading_q``).
+``--record`` wrote its 17 figures to ``runs/signoff.csv`` beside release
+1.1's.
 
 Not run in SO8: the release bars (``--release``), and DRC on windows beyond
 the 50 that each configuration's run drew.

@@ -33,7 +33,7 @@ ECO's patch is drawn in `doc/images/eco1_patch.png` (`make eco-picture`).
 |---|---|---|---|
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
-| 1.2 | da1a518 | run SO8, `make -j 2 signoff` from a clean checkout of it with `--record`: SIGNOFF PASS for `cervera_me` (29 checks) and every own check on both layouts; the run of `cervera_me-eco1` had not ended when this was written (see below) | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
+| 1.2 | da1a518 | run SO8, `make -j 2 signoff` from a clean checkout of it with `--record`: SIGNOFF PASS for `cervera_me` (29 checks) and for `cervera_me-eco1` (31 checks, frozen, goals and faults included), every own check on both layouts | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
 
 Each release builds from its own commit with `make`. Release 1.2 ships
 release 1.1's layout with ECO 1. Its RTL and testbench changes are the
@@ -51,12 +51,10 @@ Release 1.2 is commit da1a518. `make -j 2 signoff SIGNOFF_FLAGS="-j 6
 --record"` from a clean checkout of it (run SO8, run record *Release 1.2
 (SO8)*) rebuilt both layouts, passed all 24 own checks of release 1.1's
 layout and all 19 of the ECO's with their damaged inputs, and gave
-**SIGNOFF PASS** for `cervera_me`. The run of `cervera_me-eco1` was still
-in its mutant and fault checks when this commit was made, and every check
-that it had finished had passed. So release 1.2 is **not yet signed off**,
-and `runs/signoff.csv` has no figures of `cervera_me-eco1` yet. The first
-whole run of the ECO's configuration, SO7, passed every check but the
-record, for want of those figures.
+**SIGNOFF PASS** for both `cervera_me` and `cervera_me-eco1`. The ECO's run
+took 75 minutes, most of it in the mutants and in the four planted faults,
+each of which the bench caught. `runs/signoff.csv` holds the recorded
+figures of both configurations from that run.
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
@@ -68,44 +66,44 @@ release 1.1 has one level more, so it comes down from M6 837 times against
 678. Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views.
 
-The block's targets, measured on the ECO's layout in SO7, and release 1.1's
+The block's targets, measured on the ECO's layout in SO8, and release 1.1's
 in SO5:
 
 | Target | Limit | Release 1.2 (ECO 1) | Release 1.1 | Run |
 |---|---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | +25.0 ps | SO7, SO5 |
-| hold at FF, unaged | slack >= 0 | +6.7 ps | +6.7 ps | SO7, SO5 |
-| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | the same | SO7, SO5 |
-| window-fill clock | 1250 ps | met in every mode and corner | the same | SO7, SO5 |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | SO7, SO5 |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | +25.0 ps | SO8, SO5 |
+| hold at FF, unaged | slack >= 0 | +6.7 ps | +6.7 ps | SO8, SO5 |
+| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | the same | SO8, SO5 |
+| window-fill clock | 1250 ps | met in every mode and corner | the same | SO8, SO5 |
+| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | SO8, SO5 |
 | clock slew at every clock pin | 60 ps | 38.1 ps worst (SS_aged) | 38.1 ps | EC2 and D16, `make eco-layout-checks` |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | SO7, SO5 |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | SO8, SO5 |
 | clock wire below M6 above leaf buffers | 0 | 26.99 um in 244 nets (open) | 26.99 um (open) | EC2, D16, `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | SO7, SO5 |
-| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | the same | SO7 (frozen), `make floorplan-check` |
-| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% | the same | SO7, SO5 |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | SO8, SO5 |
+| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | the same | SO8 (frozen), `make floorplan-check` |
+| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% | the same | SO8, SO5 |
 | SLVT share | <= 28% of cells | 16.9% | 16.9% | EC2, D16, `make cell-share-check` |
-| static IR drop | 2% per rail | 1.64% VDD, 1.38% VSS (estimate) | 1.67% VDD, 1.38% VSS (estimate) | SO7, SO5 |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows a run and two more draws | SO7; SO5, DR6, DR7 |
-| candidate interval | <= 64 cycles | 63.77 | 63.77 | SO7, SO5, bench `+test=workload` |
-| candidate latency | <= 96 cycles | 89 | 89 | SO7, SO5, bench `+test=workload` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (draw of the patched RTL) | 28 of 30, 20 of 20 | SO7, SO5 |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | SO7, SO5 |
-| size | about 85,000 placed cells (estimate) | 49,256 synthesized (patched RTL), 67,912 placed | 49,461 synthesized, 67,907 placed | SO7, SO5 |
-| power | none set | 113.6 mW in the workload at TT (estimate) | 113.0 mW (estimate) | SO7, SO5 |
+| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.67% VDD, 1.38% VSS (estimate) | SO8, SO5 |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows a run and two more draws | SO8; SO5, DR6, DR7 |
+| candidate interval | <= 64 cycles | 63.77 | 63.77 | SO8, SO5, bench `+test=workload` |
+| candidate latency | <= 96 cycles | 89 | 89 | SO8, SO5, bench `+test=workload` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (draw of the patched RTL) | 28 of 30, 20 of 20 | SO8, SO5 |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | SO8, SO5 |
+| size | about 85,000 placed cells (estimate) | 49,256 synthesized (patched RTL), 67,912 placed | 49,461 synthesized, 67,907 placed | SO8, SO5 |
+| power | none set | 112.0 mW in the workload at TT (estimate) | 113.0 mW (estimate) | SO8, SO5 |
 
 ECO 1's own targets, from its configuration's goals and frozen table:
 
 | ECO target | Limit | Measured | Run |
 |---|---|---|---|
-| cells added | at most 200 | 5 (AND4, AND3, AND2, BUF, OR2) | EC2, SO7 |
-| nets rerouted | at most 1,000 | 15 (13 touched, 2 neighbours) | EC2, SO7 |
-| start cells moved, removed, resized | none | 0, 0, 0 | EC2, SO7 |
-| ports, pins, pin order, outline, clock tree | kept | kept, no `except` entry | SO7 (frozen) |
+| cells added | at most 200 | 5 (AND4, AND3, AND2, BUF, OR2) | EC2, SO8 |
+| nets rerouted | at most 1,000 | 15 (13 touched, 2 neighbours) | EC2, SO8 |
+| start cells moved, removed, resized | none | 0, 0, 0 | EC2, SO8 |
+| ports, pins, pin order, outline, clock tree | kept | kept, no `except` entry | SO8 (frozen) |
 | clock wire below M6, against release 1.1's 26.99 um | no increase | 26.99 um | EC2 |
 | equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`, in CI) | EC2 |
-| patched testbench on release 1.1's search engine | must fail | fails (a fault of the configuration) | SO7 |
-| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | three faults of the configuration, not yet judged (SO8's run of them had not ended) | SO8 |
+| patched testbench on release 1.1's search engine | must fail | fails (a fault of the configuration) | SO8 |
+| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | each of the three faults fails the bench | SO8 |
 
 Two results are specific to this job. Setup closes under the aged view with
 +25.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
