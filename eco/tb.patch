@@ -121,7 +121,15 @@
    // Sub-pel classes that the subpel run must reach
    localparam int CLASS_COUNT = 23;
    bit class_hit[CLASS_COUNT] = '{default: 0};
-@@ -380,6 +386,10 @@
+@@ -262,6 +268,7 @@
+     hit[20] = s.sy == -8;
+     hit[21] = fy + s.sy >= 16;
+     hit[22] = fy + s.sy < 0;
++
+   endfunction
+ 
+   function automatic void reset_release_queues();
+@@ -380,6 +387,10 @@
              if (s.short_block) short_seen++;
              if (s.no_block) no_block_seen++;
              if (s.bad_l0 || s.bad_l1) bad_seen++;
@@ -132,19 +140,28 @@
              classes_of(rec.fields, s, hit);
              foreach (hit[i]) if (hit[i]) class_hit[i] = 1;
            end
-@@ -763,8 +773,9 @@
+@@ -763,8 +774,18 @@
      join
    endtask
  
 -  // Model self-test on hand-computed cases. With +selftest_break the gradient
 -  // case expects sy = -3 instead of -2, and the run must end in BENCH FAIL.
++  // A window's block as an original. Unlike original_from it draws no random
++  // number, so the cases added for the early stop leave every test's
++  // stimulus as it was.
++  function automatic void block_of(window_image w, int x, int y, output byte unsigned original[16][16]);
++    for (int r = 0; r < 16; r++)
++      for (int c = 0; c < 16; c++)
++        original[r][c] = w.sample[y + r][x + c];
++  endfunction
++
 +  // Model self-test on hand-computed cases. With +selftest_break the vertical
 +  // gradient case at E(0, 0) = 256 expects sy = -3 instead of -2, and the run
 +  // must end in BENCH FAIL.
    task automatic model_self_test();
      int failures = 0;
      bit break_case = $test$plusargs("selftest_break");
-@@ -812,7 +823,8 @@
+@@ -812,7 +833,8 @@
        failures++;
      end
  
@@ -154,7 +171,7 @@
      for (int y = 0; y < rows.rows; y++)
        for (int x = 0; x < rows.columns; x++)
          rows.sample[y][x] = 4 * y;
-@@ -820,31 +832,60 @@
+@@ -820,31 +842,60 @@
      cfg = reset_config();
      c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16, p1y: 20 * 16 + 3, mvd_x: 0, mvd_y: 0};
      s = model.scorer.score(c, cfg, original, rows, rows, 0, 0);
@@ -170,7 +187,7 @@
 +    for (int y = 0; y < rows.rows; y++)
 +      for (int x = 0; x < rows.columns; x++)
 +        rows.sample[y][x] = (y < 32) ? 8 * y : 255;
-+    maker.original_from(rows, 40, 10, 0, original);
++    block_of(rows, 40, 10, original);
 +    c = '{last: 0, p0x: 40 * 16, p0y: 10 * 16, p1x: 40 * 16, p1y: 10 * 16 + 3, mvd_x: 0, mvd_y: 0};
 +    s = model.scorer.score(c, cfg, original, rows, rows, 0, 0);
 +    if (!(!s.stopped && s.dx == 0 && s.dy == 0 && s.sx == 0 && s.sy == (break_case ? -3 : -2) && s.cost == 256
@@ -185,9 +202,10 @@
      for (int y = 0; y < columns.rows; y++)
        for (int x = 0; x < columns.columns; x++)
 -        columns.sample[y][x] = 2 * x;
-+        columns.sample[y][x] = (x < 64) ? 4 * x : 255;
-     maker.original_from(columns, 40, 20, 0, original);
+-    maker.original_from(columns, 40, 20, 0, original);
 -    c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16 + 5, p1y: 20 * 16, mvd_x: 0, mvd_y: 0};
++        columns.sample[y][x] = (x < 64) ? 4 * x : 255;
++    block_of(columns, 40, 20, original);
 +    c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16 + 7, p1y: 20 * 16, mvd_x: 0, mvd_y: 0};
      s = model.scorer.score(c, cfg, original, columns, columns, 0, 0);
 -    if (!(s.dx == 0 && s.dy == 0 && s.sx == -8 && s.sy == 0 && s.distortion == 0
@@ -222,7 +240,7 @@
      // Key rule: (0,-1) beats (-1,0) on raster order; sub-pel rounds toward zero
      foreach (e[i, j]) e[i][j] = 1000;
      e[1][2] = 500;
-@@ -865,6 +906,30 @@
+@@ -865,6 +916,30 @@
        failures++;
      end
  
@@ -253,7 +271,7 @@
      // Bounds
      c = '{last: 0, p0x: 111 * 16 + 15, p0y: 47 * 16 + 15, p1x: 48, p1y: 44 * 16 + 15, mvd_x: 0, mvd_y: 0};
      if (is_outside(c)) failures++;
-@@ -989,7 +1054,10 @@
+@@ -989,7 +1064,10 @@
  
    // Tests
  
@@ -265,7 +283,7 @@
    task automatic test_workload();
      int generation = core_generation;
      bit sent;
-@@ -1007,7 +1075,8 @@
+@@ -1007,7 +1085,8 @@
        for (int b = 0; b < phase_blocks[phase]; b++) begin
          candidate_t list[$];
          bit [1:0] swap = (b == 0 && phase > 0) ? ((phase == 1) ? 2'b01 : 2'b10) : 2'b00;
@@ -275,7 +293,7 @@
          if (phase == 0 && b % 4 == 1) begin
            send(maker.config_packet(maker.random_config(), 2, 1), generation, sent);
          end
-@@ -1047,8 +1116,16 @@
+@@ -1047,8 +1126,16 @@
      end
      if (latency_samples == 0) fail("workload measured no latency");
      else $display("FIGURE latency_cycles %0d", max_latency);
@@ -292,7 +310,51 @@
    // Random traffic against long res_ready low periods
    task automatic test_backpressure();
      int generation = core_generation;
-@@ -1635,6 +1712,430 @@
+@@ -1238,9 +1325,11 @@
+     end
+     send_block(generation, list, 2'b00, 9, 1, 0, sent);
+ 
+-    // Random positions, kept when the model predicts a class not reached yet
++    // Random positions, kept when the model predicts a class not reached yet.
++    // Stopped candidates reach none, so the hunt may take twice as long as
++    // before the early stop.
+     list.delete();
+-    for (int attempt = 0; attempt < 4000; attempt++) begin
++    for (int attempt = 0; attempt < 8000 && predicted.sum() with (int'(item)) < CLASS_COUNT; attempt++) begin
+       candidate_t c = maker.random_candidate(0);
+       score_t s;
+       bit hit[CLASS_COUNT];
+@@ -1320,11 +1409,12 @@
+     int uncovered = 2 * SEARCH_LANES;
+     int attempts = 0;
+     int kept = 0;
++    int skipped = 0;
+     bit [1:0] swap = 2'b00;
+     bit sent;
+ 
+     foreach (covered[d, l]) covered[d][l] = 0;
+-    while (attempts < 2400 && uncovered > 0) begin
++    while (attempts < 4000 && uncovered > 0) begin
+       candidate_t c = maker.random_candidate(0);
+       score_t exact;
+       bit moves[2][SEARCH_LANES];
+@@ -1349,7 +1439,15 @@
+         c.p1y |= 1;
+       end
+ 
++      // The alternating windows' low contrast stops many draws. A stop below
++      // 248 hides every lane's rounding, which moves E(0, 0) by 8 at most,
++      // so such a draw does not count as an attempt.
+       exact = model.scorer.score(c, cfg, original, image, image, 0, 0);
++      if (attempts > 401 && exact.stopped && exact.search_cost[2][2] < 248 && skipped < 20000) begin
++        attempts--;
++        skipped++;
++        continue;
++      end
+       rounding_lanes(model.scorer, c, cfg, image, exact, moves);
+       foreach (moves[d, l]) if (moves[d][l] && covered[d][l] == 0) useful = 1;
+       foreach (moves[d, l]) if (moves[d][l] && useful) covered[d][l]++;
+@@ -1635,6 +1733,430 @@
      end
    endtask
  
@@ -723,7 +785,7 @@
    // Windows that the first loads after the power-on reset carry
    window_image shared_image;
    int shared_rect[$];
-@@ -1651,6 +2152,18 @@
+@@ -1651,6 +2173,18 @@
        plans0.push_back(plan0);
        plans1.push_back(plan1);
      end
@@ -742,7 +804,7 @@
    endtask
  
    // Ports before the reset has acted, which show the start state
-@@ -1715,6 +2228,7 @@
+@@ -1715,6 +2249,7 @@
        "reset_fill": test_reset_alone(0);
        "reset_both": test_reset_both();
        "reset_handover": test_reset_handover();
