@@ -106,7 +106,7 @@
  endpackage
 --- a/tb/cervera_me_tb.sv
 +++ b/tb/cervera_me_tb.sv
-@@ -228,8 +228,14 @@
+@@ -228,16 +228,23 @@
    int short_seen = 0;
    int no_block_seen = 0;
    int bad_seen = 0;
@@ -119,17 +119,43 @@
 +  score_t score_log[int];
 +
    // Sub-pel classes that the subpel run must reach
-   localparam int CLASS_COUNT = 23;
+-  localparam int CLASS_COUNT = 23;
++  localparam int CLASS_COUNT = 27;
    bit class_hit[CLASS_COUNT] = '{default: 0};
-@@ -262,6 +268,7 @@
+   string class_name[CLASS_COUNT] = '{
+     "x fraction 0", "x fraction 3", "x fraction 8", "x fraction 12", "x fraction 15",
+     "y fraction 0", "y fraction 3", "y fraction 8", "y fraction 12", "y fraction 15",
+     "sx positive", "sx negative", "sx +8", "sx -8", "x carry", "x borrow", "x borrow at a word edge",
+-    "sy positive", "sy negative", "sy +8", "sy -8", "y carry", "y borrow"};
++    "sy positive", "sy negative", "sy +8", "sy -8", "y carry", "y borrow",
++    "sx 0 short of 1", "sy 0 short of 1", "sx short of a step", "sy short of a step"};
+ 
+   function automatic void classes_of(candidate_t c, score_t s, ref bit hit[CLASS_COUNT]);
+     int fractions[5] = '{0, 3, 8, 12, 15};
+@@ -262,6 +269,22 @@
      hit[20] = s.sy == -8;
      hit[21] = fy + s.sy >= 16;
      hit[22] = fy + s.sy < 0;
 +
++    // |num| / den short of the next step by one or two, where a comparison
++    // of the divider that is off by a low bit shows; the subpel run, which
++    // checks the classes, keeps refine_en and subpel_en high
++    if (s.stopped) return;
++    for (int axis = 0; axis < 2; axis++) begin
++      int d = axis ? s.dy : s.dx;
++      int minus = axis ? s.search_cost[s.dy + 1][s.dx + 2] : s.search_cost[s.dy + 2][s.dx + 1];
++      int plus = axis ? s.search_cost[s.dy + 3][s.dx + 2] : s.search_cost[s.dy + 2][s.dx + 3];
++      int den;
++      int num;
++      if (abs_int(d) >= 2) continue;
++      den = minus + plus - 2 * s.search_cost[s.dy + 2][s.dx + 2];
++      num = 8 * abs_int(minus - plus);
++      if (den > 0 && num / den < 8 && (num / den + 1) * den - num <= 2) hit[(num / den == 0) ? 23 + axis : 25 + axis] = 1;
++    end
    endfunction
  
    function automatic void reset_release_queues();
-@@ -380,6 +387,10 @@
+@@ -380,6 +403,10 @@
              if (s.short_block) short_seen++;
              if (s.no_block) no_block_seen++;
              if (s.bad_l0 || s.bad_l1) bad_seen++;
@@ -140,7 +166,7 @@
              classes_of(rec.fields, s, hit);
              foreach (hit[i]) if (hit[i]) class_hit[i] = 1;
            end
-@@ -763,8 +774,18 @@
+@@ -763,8 +790,18 @@
      join
    endtask
  
@@ -161,7 +187,7 @@
    task automatic model_self_test();
      int failures = 0;
      bit break_case = $test$plusargs("selftest_break");
-@@ -812,7 +833,8 @@
+@@ -812,7 +849,8 @@
        failures++;
      end
  
@@ -171,7 +197,7 @@
      for (int y = 0; y < rows.rows; y++)
        for (int x = 0; x < rows.columns; x++)
          rows.sample[y][x] = 4 * y;
-@@ -820,31 +842,60 @@
+@@ -820,31 +858,60 @@
      cfg = reset_config();
      c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16, p1y: 20 * 16 + 3, mvd_x: 0, mvd_y: 0};
      s = model.scorer.score(c, cfg, original, rows, rows, 0, 0);
@@ -240,7 +266,7 @@
      // Key rule: (0,-1) beats (-1,0) on raster order; sub-pel rounds toward zero
      foreach (e[i, j]) e[i][j] = 1000;
      e[1][2] = 500;
-@@ -865,6 +916,30 @@
+@@ -865,6 +932,30 @@
        failures++;
      end
  
@@ -271,7 +297,7 @@
      // Bounds
      c = '{last: 0, p0x: 111 * 16 + 15, p0y: 47 * 16 + 15, p1x: 48, p1y: 44 * 16 + 15, mvd_x: 0, mvd_y: 0};
      if (is_outside(c)) failures++;
-@@ -989,7 +1064,10 @@
+@@ -989,7 +1080,10 @@
  
    // Tests
  
@@ -283,7 +309,7 @@
    task automatic test_workload();
      int generation = core_generation;
      bit sent;
-@@ -1007,7 +1085,8 @@
+@@ -1007,7 +1101,8 @@
        for (int b = 0; b < phase_blocks[phase]; b++) begin
          candidate_t list[$];
          bit [1:0] swap = (b == 0 && phase > 0) ? ((phase == 1) ? 2'b01 : 2'b10) : 2'b00;
@@ -293,7 +319,7 @@
          if (phase == 0 && b % 4 == 1) begin
            send(maker.config_packet(maker.random_config(), 2, 1), generation, sent);
          end
-@@ -1047,8 +1126,16 @@
+@@ -1047,8 +1142,16 @@
      end
      if (latency_samples == 0) fail("workload measured no latency");
      else $display("FIGURE latency_cycles %0d", max_latency);
@@ -310,7 +336,37 @@
    // Random traffic against long res_ready low periods
    task automatic test_backpressure();
      int generation = core_generation;
-@@ -1238,9 +1325,11 @@
+@@ -1067,7 +1170,7 @@
+ 
+   // Swaps of each window and of both, with good and bad loads
+   task automatic swap_round(int generation, bit [1:0] swap, load_kind_t kind0, load_kind_t kind1,
+-                            output int stall);
++                            output int stall, input bit one_beat = 0);
+     bit sent;
+     int count_before = candidate_cycles_log.size();
+     int before_swap = rng.range(2, 4);
+@@ -1076,6 +1179,7 @@
+         load_kind_t kind = (l == 0) ? kind0 : kind1;
+         load_plan plan = new(maker.smooth_image(rng.range(4, 10), 3), kind);
+         if (kind == LOAD_SHORT) plan.last_beat = rng.chance(30) ? 0 : rng.range(1, 510);
++        if (kind == LOAD_SHORT && one_beat) plan.last_beat = 0;
+         if (kind == LOAD_LONG) plan.last_beat = rng.range(1, 24);
+         if (kind == LOAD_DEST_CHANGE) plan.change_beat = rng.range(1, 511);
+         if (l == 0) plans0.push_back(plan);
+@@ -1120,6 +1224,12 @@
+     swap_round(generation, 2'b11, LOAD_LONG, LOAD_SHORT, stall);
+     fill_gap_percent = 20;
+     swap_round(generation, 2'b11, LOAD_GOOD, LOAD_DEST_CHANGE, stall);
++
++    // Loads with fill_tlast on their first beat, each followed by a good one
++    swap_round(generation, 2'b01, LOAD_SHORT, LOAD_GOOD, stall, 1);
++    swap_round(generation, 2'b01, LOAD_GOOD, LOAD_GOOD, stall);
++    swap_round(generation, 2'b10, LOAD_GOOD, LOAD_SHORT, stall, 1);
++    swap_round(generation, 2'b10, LOAD_GOOD, LOAD_GOOD, stall);
+     if (bad_seen == 0) fail("swap run saw no candidate on a bad window");
+   endtask
+ 
+@@ -1238,9 +1348,11 @@
      end
      send_block(generation, list, 2'b00, 9, 1, 0, sent);
  
@@ -324,7 +380,7 @@
        candidate_t c = maker.random_candidate(0);
        score_t s;
        bit hit[CLASS_COUNT];
-@@ -1320,11 +1409,12 @@
+@@ -1320,11 +1432,12 @@
      int uncovered = 2 * SEARCH_LANES;
      int attempts = 0;
      int kept = 0;
@@ -338,7 +394,7 @@
        candidate_t c = maker.random_candidate(0);
        score_t exact;
        bit moves[2][SEARCH_LANES];
-@@ -1349,7 +1439,15 @@
+@@ -1349,7 +1462,15 @@
          c.p1y |= 1;
        end
  
@@ -354,7 +410,7 @@
        rounding_lanes(model.scorer, c, cfg, image, exact, moves);
        foreach (moves[d, l]) if (moves[d][l] && covered[d][l] == 0) useful = 1;
        foreach (moves[d, l]) if (moves[d][l] && useful) covered[d][l]++;
-@@ -1635,6 +1733,430 @@
+@@ -1635,6 +1756,430 @@
      end
    endtask
  
@@ -785,7 +841,7 @@
    // Windows that the first loads after the power-on reset carry
    window_image shared_image;
    int shared_rect[$];
-@@ -1651,6 +2173,18 @@
+@@ -1651,6 +2196,18 @@
        plans0.push_back(plan0);
        plans1.push_back(plan1);
      end
@@ -804,7 +860,7 @@
    endtask
  
    // Ports before the reset has acted, which show the start state
-@@ -1715,6 +2249,7 @@
+@@ -1715,6 +2272,7 @@
        "reset_fill": test_reset_alone(0);
        "reset_both": test_reset_both();
        "reset_handover": test_reset_handover();
