@@ -410,7 +410,7 @@
        rounding_lanes(model.scorer, c, cfg, image, exact, moves);
        foreach (moves[d, l]) if (moves[d][l] && covered[d][l] == 0) useful = 1;
        foreach (moves[d, l]) if (moves[d][l] && useful) covered[d][l]++;
-@@ -1635,6 +1756,430 @@
+@@ -1635,6 +1756,433 @@
      end
    endtask
  
@@ -781,6 +781,9 @@
 +    stop_best_block(generation, no_stop, '{5, 4, 5}, 1, 0, 2, 1, "middle stopped");
 +    stop_best_block(generation, no_stop, '{7, 6}, 1, 1, 1, 0, "stop the best");
 +
++    // Twelve candidates, so that both best indices have bit 3 set
++    stop_best_block(generation, no_stop, '{1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0}, 11, 0, 10, 11, "twelve candidates");
++
 +    // Outside candidates whose centre would stop, among valid ones and alone
 +    outside.push_back('{last: 0, p0x: 2 * 16 + 4, p0y: 29 * 16 + 7, p1x: 2 * 16 + 4, p1y: 29 * 16 + 7, mvd_x: 0, mvd_y: 0});
 +    outside.push_back('{last: 0, p0x: 3 * 16, p0y: 46 * 16 + 2, p1x: 3 * 16, p1y: 46 * 16 + 2, mvd_x: 0, mvd_y: 0});
@@ -841,7 +844,7 @@
    // Windows that the first loads after the power-on reset carry
    window_image shared_image;
    int shared_rect[$];
-@@ -1651,6 +2196,18 @@
+@@ -1651,6 +2199,18 @@
        plans0.push_back(plan0);
        plans1.push_back(plan1);
      end
@@ -860,7 +863,7 @@
    endtask
  
    // Ports before the reset has acted, which show the start state
-@@ -1715,6 +2272,7 @@
+@@ -1715,6 +2275,7 @@
        "reset_fill": test_reset_alone(0);
        "reset_both": test_reset_both();
        "reset_handover": test_reset_handover();
