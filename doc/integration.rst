@@ -252,6 +252,8 @@ For the SoC top nothing else changes. The pins, the outline, the LEF
 abstract (but its header line), the scan chains and the clock trees are
 those of release 1.1, as the frozen check of the ECO's sign-off run shows.
 The Liberty models differ from release 1.1's by at most 0.02 ps in any
-table value, and the clock latencies above by at most 0.1 ps (run EC2). The model
+table value, and the clock latencies above by at most 0.1 ps (run EC2),
+because the ECO's new wires add a little coupling to the nets that they
+pass, 46 clock nets among them. The model
 check and the route trial pass on the new views as on the old
 (``make eco-model-check``, ``make eco-top-route``).

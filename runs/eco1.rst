@@ -118,8 +118,14 @@ SS_aged and +6.7 ps of hold at FF, the figures of SO5. The clock tree and
 its wires were not touched. The hand-off models of EC2 differ from release
 1.1's by at most 0.02 ps in any table value, although about 10,000 lines of
 each change in the last digit, and the largest ``core_clk`` latency, at the
-block queue's clock pin, by 0.1 ps. Why so many values move by so little was
-not traced.
+block queue's clock pin, by 0.1 ps. The two SPEF files written by ``make
+handoff`` and ``make eco-handoff`` explain it. Apart from the five new nets,
+1,040 nets have a different total capacitance, with a median change of
+0.0013 fF, because the new wires couple to the nets that they pass on the
+same and the adjacent layers. Among them are 46 clock nets (up to 0.1 fF on
+``clknet_leaf_3__009104_``), whose wires are unchanged but whose coupling
+moves every clock arrival, and so every clock-to-output and setup arc of
+the models, by a few femtoseconds.
 
 Equivalence
 -----------
