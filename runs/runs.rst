@@ -55,6 +55,7 @@ EC1    ECO           +19.9      0.0       +5.6  0         0     15264     ECO 1,
 EC2    ECO           +19.9      0.0       +5.6  0         0     15264     ECO 1, five cells in three groups, 15 nets rerouted
 SO7    sign-off      +25.0      0.0       +6.7  0         0     15206     ECO 1's configuration on EC2: all but record
 SO8    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at release 1.2: PASS, both
+EF1    function                                                            ECO testbench at 8c80941: 28/30, 20/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at

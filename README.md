@@ -137,11 +137,16 @@ The *Integration notes* in `doc/` say how the SoC top uses them.
 The block is one level, so flat timing across a hierarchy does not apply.
 
 The default mutant draw on the patched RTL holds none of the early stop's
-logic, so three faults of the ECO's configuration break it by hand. Its
-survivors are mutants 18 and 90 (a window bank's write enable stuck at 1,
-the class that also survives on release 1.1), 33 (a constant bit of the
-divider's compare) and 95 (`fill_tlast` stuck at 0 in the fill port's
-loading state), and none has a better test yet.
+logic, so three faults of the ECO's configuration break it by hand. In SO8
+(commit da1a518) its survivors were mutants 18 and 90 (a window bank's
+write enable stuck at 1, the class that also survives on release 1.1), 30
+(bit 0 of the vertical interpolation's rounding constant, argued
+unreachable at the ports on release 1.1) and 95 (`fill_tlast` stuck at 0 in
+the fill port's loading state). The testbench patch then gained loads that
+end on their first beat for each window, sub-pel quotients one or two short
+of a step, and a block of twelve candidates whose best index the stop
+moves from 11 to 10. With it, `make eco-function` at commit 8c80941 (run
+EF1) caught 28 of 30 and 20 of 20, and only 18 and 30 survive.
 
 Not done: the route trial's top has ports only, so no SoC top with its own
 cells and power grid was routed to the abstract, and M8 and M9 were not
