@@ -55,6 +55,7 @@ EC1    ECO           +19.9      0.0       +5.6  0         0     15264     ECO 1,
 EC2    ECO           +19.9      0.0       +5.6  0         0     15264     ECO 1, five cells in three groups, 15 nets rerouted
 SO7    sign-off      +25.0      0.0       +6.7  0         0     15206     ECO 1's configuration on EC2: all but record
 SO8    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at release 1.2: PASS, both
+SR2    release bars  +25.0      0.0       +6.7  0         0     15205     ECO configuration --release on SO8: PASS
 EF1    function                                                            ECO testbench at 8c80941: 28/30, 20/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -77,4 +78,4 @@ stock rules, *Release 1.0 (SO4)*, *Pins on the kit's track grid (D15,
 D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*, which
 also records the DRC runs DR6 and DR7, *Release 1.1 (SO6)*, and *ECO 1:
 early stop of the bilateral search (EC1, EC2)*, *Whole sign-off of ECO 1
-(SO7)* and *Release 1.2 (SO8)*.
+(SO7)* and *Release 1.2 (SO8)*, which also records the release run SR2.

@@ -54,7 +54,10 @@ layout and all 19 of the ECO's with their damaged inputs, and gave
 **SIGNOFF PASS** for both `cervera_me` and `cervera_me-eco1`. The ECO's run
 took 75 minutes, most of it in the mutants and in the four planted faults,
 each of which the bench caught. `runs/signoff.csv` holds the recorded
-figures of both configurations from that run.
+figures of both configurations from that run. The release bars
+(`signoff run --release`) on SO8's build of the ECO's configuration gave
+SIGNOFF PASS as well, with 32 checks and the record of those figures (run
+SR2).
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
