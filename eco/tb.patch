@@ -106,7 +106,18 @@
  endpackage
 --- a/tb/cervera_me_tb.sv
 +++ b/tb/cervera_me_tb.sv
-@@ -228,16 +228,23 @@
+@@ -54,6 +54,10 @@
+   real fill_phase_ns = 0.3;
+   real min_reset_ns = 12.0;
+   string kind_name = "both";
++  // +then=TEST runs TEST after the first test has finished and the block is
++  // idle, with its own random sequence (+then_seed, else the run's seed)
++  string then_name = "";
++  int then_seed = -1;
+ 
+   // Inputs change after each edge by these, so that zero-delay netlists
+   // with clock buffers never see an input move in the edge's own time step.
+@@ -228,16 +232,23 @@
    int short_seen = 0;
    int no_block_seen = 0;
    int bad_seen = 0;
@@ -132,7 +143,7 @@
  
    function automatic void classes_of(candidate_t c, score_t s, ref bit hit[CLASS_COUNT]);
      int fractions[5] = '{0, 3, 8, 12, 15};
-@@ -262,6 +269,22 @@
+@@ -262,6 +273,22 @@
      hit[20] = s.sy == -8;
      hit[21] = fy + s.sy >= 16;
      hit[22] = fy + s.sy < 0;
@@ -155,7 +166,7 @@
    endfunction
  
    function automatic void reset_release_queues();
-@@ -380,6 +403,10 @@
+@@ -380,6 +407,10 @@
              if (s.short_block) short_seen++;
              if (s.no_block) no_block_seen++;
              if (s.bad_l0 || s.bad_l1) bad_seen++;
@@ -166,7 +177,7 @@
              classes_of(rec.fields, s, hit);
              foreach (hit[i]) if (hit[i]) class_hit[i] = 1;
            end
-@@ -763,8 +790,18 @@
+@@ -763,8 +794,18 @@
      join
    endtask
  
@@ -187,7 +198,7 @@
    task automatic model_self_test();
      int failures = 0;
      bit break_case = $test$plusargs("selftest_break");
-@@ -812,7 +849,8 @@
+@@ -812,7 +853,8 @@
        failures++;
      end
  
@@ -197,7 +208,7 @@
      for (int y = 0; y < rows.rows; y++)
        for (int x = 0; x < rows.columns; x++)
          rows.sample[y][x] = 4 * y;
-@@ -820,31 +858,60 @@
+@@ -820,31 +862,60 @@
      cfg = reset_config();
      c = '{last: 0, p0x: 40 * 16, p0y: 20 * 16, p1x: 40 * 16, p1y: 20 * 16 + 3, mvd_x: 0, mvd_y: 0};
      s = model.scorer.score(c, cfg, original, rows, rows, 0, 0);
@@ -266,7 +277,7 @@
      // Key rule: (0,-1) beats (-1,0) on raster order; sub-pel rounds toward zero
      foreach (e[i, j]) e[i][j] = 1000;
      e[1][2] = 500;
-@@ -865,6 +932,30 @@
+@@ -865,6 +936,30 @@
        failures++;
      end
  
@@ -297,7 +308,7 @@
      // Bounds
      c = '{last: 0, p0x: 111 * 16 + 15, p0y: 47 * 16 + 15, p1x: 48, p1y: 44 * 16 + 15, mvd_x: 0, mvd_y: 0};
      if (is_outside(c)) failures++;
-@@ -989,7 +1080,10 @@
+@@ -989,7 +1084,10 @@
  
    // Tests
  
@@ -309,7 +320,7 @@
    task automatic test_workload();
      int generation = core_generation;
      bit sent;
-@@ -1007,7 +1101,8 @@
+@@ -1007,7 +1105,8 @@
        for (int b = 0; b < phase_blocks[phase]; b++) begin
          candidate_t list[$];
          bit [1:0] swap = (b == 0 && phase > 0) ? ((phase == 1) ? 2'b01 : 2'b10) : 2'b00;
@@ -319,7 +330,7 @@
          if (phase == 0 && b % 4 == 1) begin
            send(maker.config_packet(maker.random_config(), 2, 1), generation, sent);
          end
-@@ -1047,8 +1142,16 @@
+@@ -1047,8 +1146,16 @@
      end
      if (latency_samples == 0) fail("workload measured no latency");
      else $display("FIGURE latency_cycles %0d", max_latency);
@@ -336,7 +347,7 @@
    // Random traffic against long res_ready low periods
    task automatic test_backpressure();
      int generation = core_generation;
-@@ -1067,7 +1170,7 @@
+@@ -1067,7 +1174,7 @@
  
    // Swaps of each window and of both, with good and bad loads
    task automatic swap_round(int generation, bit [1:0] swap, load_kind_t kind0, load_kind_t kind1,
@@ -345,7 +356,7 @@
      bit sent;
      int count_before = candidate_cycles_log.size();
      int before_swap = rng.range(2, 4);
-@@ -1076,6 +1179,7 @@
+@@ -1076,6 +1183,7 @@
          load_kind_t kind = (l == 0) ? kind0 : kind1;
          load_plan plan = new(maker.smooth_image(rng.range(4, 10), 3), kind);
          if (kind == LOAD_SHORT) plan.last_beat = rng.chance(30) ? 0 : rng.range(1, 510);
@@ -353,7 +364,7 @@
          if (kind == LOAD_LONG) plan.last_beat = rng.range(1, 24);
          if (kind == LOAD_DEST_CHANGE) plan.change_beat = rng.range(1, 511);
          if (l == 0) plans0.push_back(plan);
-@@ -1120,6 +1224,12 @@
+@@ -1120,6 +1228,12 @@
      swap_round(generation, 2'b11, LOAD_LONG, LOAD_SHORT, stall);
      fill_gap_percent = 20;
      swap_round(generation, 2'b11, LOAD_GOOD, LOAD_DEST_CHANGE, stall);
@@ -366,7 +377,7 @@
      if (bad_seen == 0) fail("swap run saw no candidate on a bad window");
    endtask
  
-@@ -1238,9 +1348,11 @@
+@@ -1238,9 +1352,11 @@
      end
      send_block(generation, list, 2'b00, 9, 1, 0, sent);
  
@@ -380,7 +391,7 @@
        candidate_t c = maker.random_candidate(0);
        score_t s;
        bit hit[CLASS_COUNT];
-@@ -1320,11 +1432,12 @@
+@@ -1320,11 +1436,12 @@
      int uncovered = 2 * SEARCH_LANES;
      int attempts = 0;
      int kept = 0;
@@ -394,7 +405,7 @@
        candidate_t c = maker.random_candidate(0);
        score_t exact;
        bit moves[2][SEARCH_LANES];
-@@ -1349,7 +1462,15 @@
+@@ -1349,7 +1466,15 @@
          c.p1y |= 1;
        end
  
@@ -410,7 +421,7 @@
        rounding_lanes(model.scorer, c, cfg, image, exact, moves);
        foreach (moves[d, l]) if (moves[d][l] && covered[d][l] == 0) useful = 1;
        foreach (moves[d, l]) if (moves[d][l] && useful) covered[d][l]++;
-@@ -1635,6 +1756,433 @@
+@@ -1635,12 +1760,473 @@
      end
    endtask
  
@@ -730,6 +741,11 @@
 +
 +  task automatic test_early_stop();
 +    int generation = core_generation;
++    int first_serial = model.candidate_serial;
++    int results_before = results_received;
++    int stopped_before = stopped_seen;
++    int moved_before = stops_moved;
++    int stops_wanted = 0;
 +    cme_scorer no_stop = new();
 +    byte unsigned original[16][16];
 +    config_t plain = reset_config();
@@ -740,6 +756,7 @@
 +    bit sent;
 +    res_mode = 0;
 +    no_stop.no_early_stop = 1;
++    stop_serial = first_serial;
 +    wait_windows(4000);
 +    check_stop_sites(no_stop);
 +
@@ -830,27 +847,63 @@
 +        fail($sformatf("early_stop: %s returned invalid", stop_case[k]));
 +      if (stop_expected[k] >= 0 && score_log[k].stopped != stop_expected[k][0])
 +        fail($sformatf("early_stop: %s stopped %0d", stop_case[k], score_log[k].stopped));
++      if (stop_expected[k] == 1) stops_wanted++;
 +    end
 +    foreach (best_checks_serial[i]) begin
 +      int k = best_checks_serial[i];
 +      if (result_log.exists(k) && result_log[k][12:9] != best_checks_want[i])
 +        fail($sformatf("early_stop: %s has best index %0d, not %0d", stop_case[k], result_log[k][12:9], best_checks_want[i]));
 +    end
-+    if (stop_serial != stop_expected.size() || results_received != stop_serial)
-+      fail($sformatf("early_stop: %0d candidates sent, %0d results", stop_serial, results_received));
++    if (stop_serial - first_serial != stop_expected.size() || results_received - results_before != stop_serial - first_serial)
++      fail($sformatf("early_stop: %0d candidates sent, %0d results", stop_serial - first_serial,
++                     results_received - results_before));
++    $display("early_stop: %0d of this test's %0d candidates stopped, %0d built to stop; %0d would have moved without the stop",
++             stopped_seen - stopped_before, results_received - results_before, stops_wanted, stops_moved - moved_before);
++    if (stopped_seen - stopped_before != stops_wanted)
++      fail($sformatf("early_stop: %0d candidates stopped, %0d built to stop", stopped_seen - stopped_before, stops_wanted));
 +    report_stops();
++  endtask
++
++  // The second test of a run, once the first has finished and the block is
++  // idle. It starts as a run of its own does, so that its stimulus is that
++  // of +test=NAME +seed=N alone, but for the fill clock's phase.
++  task automatic then_test();
++    if (then_name != "early_stop") begin
++      fail({"unknown second test ", then_name});
++      return;
++    end
++    if (then_seed < 0) then_seed = seed;
++    $display("cervera_me_tb: then test %s seed %0d at core cycle %0d", then_name, then_seed, core_cycle);
++    if (plans0.size() > 0 || plans1.size() > 0)
++      fail($sformatf("%s left %0d and %0d window loads unused", test_name, plans0.size(), plans1.size()));
++    plans0.delete();
++    plans1.delete();
++    res_mode = 0;
++    job_gap_percent = 0;
++    fill_gap_percent = 0;
++    start_test(then_name, then_seed);
++    test_early_stop();
++    wait_idle(20000);
 +  endtask
 +
    // Windows that the first loads after the power-on reset carry
    window_image shared_image;
    int shared_rect[$];
-@@ -1651,6 +2199,18 @@
+ 
+-  task automatic prepare_test();
+-    case (test_name)
++  task automatic prepare_test(string name);
++    case (name)
+       "edges": shared_image = maker.smooth_image(5, 2);
+       "subpel": shared_image = maker.plateau_image(shared_rect);
+       default: shared_image = null;
+@@ -1651,6 +2237,45 @@
        plans0.push_back(plan0);
        plans1.push_back(plan1);
      end
 +
 +    // The workload's first loads and both of its swaps
-+    if (test_name == "workload") begin
++    if (name == "workload") begin
 +      window_image scene = maker.smooth_image(rng.range(8, 16), 1);
 +      for (int k = 0; k < 2; k++) begin
 +        load_plan plan0 = new(maker.noisy_copy(scene, 1));
@@ -859,11 +912,75 @@
 +        plans1.push_back(plan1);
 +      end
 +    end
-+    if (test_name == "early_stop") build_stop_windows();
++    if (name == "early_stop") build_stop_windows();
++  endtask
++
++  // The start of a test: its own random sequence, the model's self-test,
++  // its windows, and both resets from low (at once, clear of the clocks'
++  // edges, unless they are low from power-on), released in a random order.
++  // The windows are the first loads after the reset.
++  task automatic start_test(string name, int test_seed);
++    rng = new(longint'(test_seed) * 1000 + longint'(name.len()));
++    maker = new(rng);
++    model_self_test();
++    reset_release_queues();
++    prepare_test(name);
++
++    if (core_rst_n || fill_rst_n) #(clear_of_edges(0.0));
++    core_rst_n = 0;
++    fill_rst_n = 0;
++    #(clear_of_edges(24.0 * core_period_ns));
++    if (rng.chance(50)) begin
++      core_rst_n = 1;
++      #(clear_of_edges(rng.range(1, 7) * 0.31));
++      fill_rst_n = 1;
++    end else begin
++      fill_rst_n = 1;
++      #(clear_of_edges(rng.range(1, 7) * 0.31));
++      core_rst_n = 1;
++    end
++    core_wait(4);
    endtask
  
    // Ports before the reset has acted, which show the start state
-@@ -1715,6 +2275,7 @@
+@@ -1675,33 +2300,18 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("kind=%s", kind_name));
++    void'($value$plusargs("then=%s", then_name));
++    void'($value$plusargs("then_seed=%d", then_seed));
+     trace = $test$plusargs("trace");
+     void'($value$plusargs("period_ns=%f", core_period_ns));
+-    rng = new(longint'(seed) * 1000 + longint'(test_name.len()));
+     idle_rng = new(longint'(seed) * 1000 + 999);
+-    maker = new(rng);
+     model = new();
+     min_reset_ns = ((16.0 * core_period_ns > 8.0 * fill_period_ns) ? 16.0 * core_period_ns : 8.0 * fill_period_ns) + 0.05;
+     $display("cervera_me_tb: test %s seed %0d core period %0.4f ns fill period %0.3f ns fill phase %0.2f ns",
+              test_name, seed, core_period_ns, fill_period_ns, fill_phase_ns);
+-    model_self_test();
+-    reset_release_queues();
+-    prepare_test();
+ 
+     // Power-on reset from an unknown state
+-    core_rst_n = 0;
+-    fill_rst_n = 0;
+-    #(clear_of_edges(24.0 * core_period_ns));
+-    if (rng.chance(50)) begin
+-      core_rst_n = 1;
+-      #(clear_of_edges(rng.range(1, 7) * 0.31));
+-      fill_rst_n = 1;
+-    end else begin
+-      fill_rst_n = 1;
+-      #(clear_of_edges(rng.range(1, 7) * 0.31));
+-      core_rst_n = 1;
+-    end
+-    core_wait(4);
++    start_test(test_name, seed);
+ 
+     case (test_name)
+       "workload": test_workload();
+@@ -1715,10 +2325,12 @@
        "reset_fill": test_reset_alone(0);
        "reset_both": test_reset_both();
        "reset_handover": test_reset_handover();
@@ -871,3 +988,8 @@
        default: fail({"unknown test ", test_name});
      endcase
  
+     wait_idle(20000);
++    if (then_name != "") then_test();
+     $display("cervera_me_tb: %0d results checked, %0d candidates accepted, %0d loads, %0d resets, %0d cycles",
+              model.results_checked, candidate_cycles_log.size(), loads_completed, resets_seen, core_cycle);
+     if (resets_seen > 2)

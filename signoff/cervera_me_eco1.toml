@@ -70,12 +70,6 @@ scheme = "qualified"
 from = ["u_fill.bad_q"]
 reason = "the bad-load bits are held stable while fill_loaded is high, and the core takes them only when its synchronized fill_loaded rises"
 
-# directed cases of the early stop
-[[extra_bench]]
-top = "cervera_me_tb"
-files = ["build/eco1/src/tb/cme_model.sv", "build/eco1/src/tb/cme_stimulus.sv", "build/eco1/src/tb/cervera_me_tb.sv"]
-plusargs = ["+test=early_stop +seed=13"]
-
 # release 1.1's routed layout, rebuilt by make from the frozen scripts (the
 # database itself is in a newer schema than the sign-off command reads)
 [frozen]
