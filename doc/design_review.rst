@@ -223,8 +223,9 @@ found them sound. The three faults it showed are below.
      - The interface page says that the best index on the last result of a
        block can change too, also when only an earlier candidate was
        stopped.
-     - ``+test=early_stop`` (blocks of both shapes, every field against the
-       model)
+     - ``+test=config +seed=4 +then=early_stop +then_seed=13``, whose second
+       part is the early stop test (blocks of both shapes, every field
+       against the model)
    * - E3
      - An ECO target of "no worse than release 1.1" for the clock wire below
        M6 would pass release 1.2 with 26.99 um of it, against the
