@@ -56,7 +56,10 @@ EC2    ECO           +19.9      0.0       +5.6  0         0     15264     ECO 1,
 SO7    sign-off      +25.0      0.0       +6.7  0         0     15206     ECO 1's configuration on EC2: all but record
 SO8    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at release 1.2: PASS, both
 SR2    release bars  +25.0      0.0       +6.7  0         0     15205     ECO configuration --release on SO8: PASS
-EF1    function                                                            ECO testbench at 8c80941: 28/30, 20/20
+EF1    function                                                           ECO testbench at 8c80941: 28/30, 20/20
+MS2    mutants                                                            seed 2, ECO testbench at 8c80941: 28/30, 18/20
+MS3    mutants                                                            seed 3, ECO testbench at 8c80941: 27/30, 14/20
+MS4    mutants                                                            seed 4, ECO testbench at 8c80941: 24/30 (bar 26), 17/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at

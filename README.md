@@ -151,6 +151,28 @@ of a step, and a block of twelve candidates whose best index the stop
 moves from 11 to 10. With it, `make eco-function` at commit 8c80941 (run
 EF1) caught 28 of 30 and 20 of 20, and only 18 and 30 survive.
 
+The early stop's directed cases run as the second part of the bench run
+`+test=config +seed=4 +then=early_stop +then_seed=13`, after a reset, so
+that the bench, gate simulation and the release bars run them within the
+bench's twelve runs. They fail on release 1.1's search engine at the first
+stopped candidate, and with the threshold moved to 512 at the first
+candidate with `E(0, 0)` = 256.
+
+Other draws of the mutants on the patched RTL were run for review with
+`--seed` at commit 8c80941 (runs MS2 to MS4). Seed 2 caught 28 of 30 and
+18 of 20, seed 3 27 of 30 and 14 of 20, and seed 4 only 24 of 30, under the
+bar of 26, and 17 of 20. Most of their survivors are resets lost or stuck
+(the rate table, the clock gates' reset term, valid flags), read enables
+held high, and single data bits in the minimum and the error surface. None
+lies in the early stop's logic, since no draw reached it, and no better test
+has been written for them yet.
+
+The subpel run's own searches for candidate classes and lane roundings can
+run out of draws. Over seeds 1 to 30 the patched testbench fails on 3 (14,
+20, 26) and release 1.1's on 5, each time with a line of that search, such
+as "subpel run did not reach class 'sx 0 short of 1'", and never with a
+result mismatch. The committed seed 6 passes.
+
 Not done: the route trial's top has ports only, so no SoC top with its own
 cells and power grid was routed to the abstract, and M8 and M9 were not
 routed in it. LANES = 8 elaborates but is neither scheduled nor verified.
