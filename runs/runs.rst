@@ -60,6 +60,7 @@ EF1    function                                                           ECO te
 MS2    mutants                                                            seed 2, ECO testbench at 8c80941: 28/30, 18/20
 MS3    mutants                                                            seed 3, ECO testbench at 8c80941: 27/30, 14/20
 MS4    mutants                                                            seed 4, ECO testbench at 8c80941: 24/30 (bar 26), 17/20
+SO9    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at 2be528a: PASS, both, record
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -81,4 +82,5 @@ stock rules, *Release 1.0 (SO4)*, *Pins on the kit's track grid (D15,
 D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*, which
 also records the DRC runs DR6 and DR7, *Release 1.1 (SO6)*, and *ECO 1:
 early stop of the bilateral search (EC1, EC2)*, *Whole sign-off of ECO 1
-(SO7)* and *Release 1.2 (SO8)*, which also records the release run SR2.
+(SO7)* and *Release 1.2 (SO8)*, which also records the release run SR2, and
+*Release 1.2 (SO9)*.

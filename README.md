@@ -33,7 +33,7 @@ ECO's patch is drawn in `doc/images/eco1_patch.png` (`make eco-picture`).
 |---|---|---|---|
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
-| 1.2 | da1a518 | run SO8, `make -j 2 signoff` from a clean checkout of it with `--record`: SIGNOFF PASS for `cervera_me` (29 checks) and for `cervera_me-eco1` (31 checks, frozen, goals and faults included), every own check on both layouts | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
+| 1.2 | 2be528a | run SO9, `make -j 2 signoff` from a clean checkout of it: SIGNOFF PASS for `cervera_me` (30 checks) and for `cervera_me-eco1` (32 checks, frozen, goals, faults and record included), every own check on both layouts; the same layout passed SO8 (with `--record`) and the release bars (SR2) at da1a518 | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
 
 Each release builds from its own commit with `make`. Release 1.2 ships
 release 1.1's layout with ECO 1. Its RTL and testbench changes are the
@@ -47,17 +47,17 @@ order, outline, placement and clock tree of release 1.1, and the ECO's own
 goals. `signoff/cervera_me.toml` stays the configuration of release 1.1's
 layout.
 
-Release 1.2 is commit da1a518. `make -j 2 signoff SIGNOFF_FLAGS="-j 6
---record"` from a clean checkout of it (run SO8, run record *Release 1.2
-(SO8)*) rebuilt both layouts, passed all 24 own checks of release 1.1's
-layout and all 19 of the ECO's with their damaged inputs, and gave
-**SIGNOFF PASS** for both `cervera_me` and `cervera_me-eco1`. The ECO's run
-took 75 minutes, most of it in the mutants and in the four planted faults,
-each of which the bench caught. `runs/signoff.csv` holds the recorded
-figures of both configurations from that run. The release bars
-(`signoff run --release`) on SO8's build of the ECO's configuration gave
-SIGNOFF PASS as well, with 32 checks and the record of those figures (run
-SR2).
+Release 1.2 is commit 2be528a. `make -j 2 signoff SIGNOFF_FLAGS="-j 6"`
+from a clean checkout of it (run SO9, run record *Release 1.2 (SO9)*)
+rebuilt both layouts, passed all 24 own checks of release 1.1's layout and
+all 19 of the ECO's with their damaged inputs, and gave **SIGNOFF PASS**
+for both `cervera_me` and `cervera_me-eco1`, each with its record compared
+against `runs/signoff.csv`. The ECO's configuration caught all four planted
+faults. The layout, the flow and the hand-off views are those of commit
+da1a518, which had passed SO8 with `--record` (the run that wrote the ECO's
+rows in `runs/signoff.csv`) and the release bars, `signoff run --release`,
+with 32 checks (run SR2). Since then only the ECO's testbench patch
+changed.
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
@@ -69,44 +69,44 @@ release 1.1 has one level more, so it comes down from M6 837 times against
 678. Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views.
 
-The block's targets, measured on the ECO's layout in SO8, and release 1.1's
+The block's targets, measured on the ECO's layout in SO9, and release 1.1's
 in SO5:
 
 | Target | Limit | Release 1.2 (ECO 1) | Release 1.1 | Run |
 |---|---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | +25.0 ps | SO8, SO5 |
-| hold at FF, unaged | slack >= 0 | +6.7 ps | +6.7 ps | SO8, SO5 |
-| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | the same | SO8, SO5 |
-| window-fill clock | 1250 ps | met in every mode and corner | the same | SO8, SO5 |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | SO8, SO5 |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +25.0 ps | +25.0 ps | SO9, SO5 |
+| hold at FF, unaged | slack >= 0 | +6.7 ps | +6.7 ps | SO9, SO5 |
+| shift mode, 200 MHz | slack >= 0 | +566 ps setup, +6.7 ps hold | the same | SO9, SO5 |
+| window-fill clock | 1250 ps | met in every mode and corner | the same | SO9, SO5 |
+| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | SO9, SO5 |
 | clock slew at every clock pin | 60 ps | 38.1 ps worst (SS_aged) | 38.1 ps | EC2 and D16, `make eco-layout-checks` |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | SO8, SO5 |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | SO9, SO5 |
 | clock wire below M6 above leaf buffers | 0 | 26.99 um in 244 nets (open) | 26.99 um (open) | EC2, D16, `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | SO8, SO5 |
-| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | the same | SO8 (frozen), `make floorplan-check` |
-| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% | the same | SO8, SO5 |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | SO9, SO5 |
+| pins | on the block's edges | every pin on the kit's track grid, M4 west and M7 north | the same | SO9 (frozen), `make floorplan-check` |
+| outline | 3:2 at 66%, die at most 24,258 um2 | 189.54 x 127.98 um (24,257.3 um2), 66.6% | the same | SO9, SO5 |
 | SLVT share | <= 28% of cells | 16.9% | 16.9% | EC2, D16, `make cell-share-check` |
-| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.67% VDD, 1.38% VSS (estimate) | SO8, SO5 |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows a run and two more draws | SO8; SO5, DR6, DR7 |
-| candidate interval | <= 64 cycles | 63.77 | 63.77 | SO8, SO5, bench `+test=workload` |
-| candidate latency | <= 96 cycles | 89 | 89 | SO8, SO5, bench `+test=workload` |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (draw of the patched RTL) | 28 of 30, 20 of 20 | SO8, SO5 |
-| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | SO8, SO5 |
-| size | about 85,000 placed cells (estimate) | 49,256 synthesized (patched RTL), 67,912 placed | 49,461 synthesized, 67,907 placed | SO8, SO5 |
-| power | none set | 112.0 mW in the workload at TT (estimate) | 113.0 mW (estimate) | SO8, SO5 |
+| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.67% VDD, 1.38% VSS (estimate) | SO9, SO5 |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows a run and two more draws | SO9; SO5, DR6, DR7 |
+| candidate interval | <= 64 cycles | 63.77 | 63.77 | SO9, SO5, bench `+test=workload` |
+| candidate latency | <= 96 cycles | 89 | 89 | SO9, SO5, bench `+test=workload` |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (draw of the patched RTL) | 28 of 30, 20 of 20 | SO9, SO5 |
+| coverage | 90% lines and branches | 100%, 100% | 100%, 100% | SO9, SO5 |
+| size | about 85,000 placed cells (estimate) | 49,256 synthesized (patched RTL), 67,912 placed | 49,461 synthesized, 67,907 placed | SO9, SO5 |
+| power | none set | 111.6 mW in the workload at TT (estimate) | 113.0 mW (estimate) | SO9, SO5 |
 
 ECO 1's own targets, from its configuration's goals and frozen table:
 
 | ECO target | Limit | Measured | Run |
 |---|---|---|---|
-| cells added | at most 200 | 5 (AND4, AND3, AND2, BUF, OR2) | EC2, SO8 |
-| nets rerouted | at most 1,000 | 15 (13 touched, 2 neighbours) | EC2, SO8 |
-| start cells moved, removed, resized | none | 0, 0, 0 | EC2, SO8 |
-| ports, pins, pin order, outline, clock tree | kept | kept, no `except` entry | SO8 (frozen) |
+| cells added | at most 200 | 5 (AND4, AND3, AND2, BUF, OR2) | EC2, SO9 |
+| nets rerouted | at most 1,000 | 15 (13 touched, 2 neighbours) | EC2, SO9 |
+| start cells moved, removed, resized | none | 0, 0, 0 | EC2, SO9 |
+| ports, pins, pin order, outline, clock tree | kept | kept, no `except` entry | SO9 (frozen) |
 | clock wire below M6, against release 1.1's 26.99 um | no increase | 26.99 um | EC2 |
 | equivalence of the routed netlist with the patched RTL | proved | proved (`make eco-equiv`, in CI) | EC2 |
-| patched testbench on release 1.1's search engine | must fail | fails (a fault of the configuration) | SO8 |
-| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | each of the three faults fails the bench | SO8 |
+| patched testbench on release 1.1's search engine | must fail | fails (a fault of the configuration) | SO9 |
+| the early stop's logic broken by hand (threshold 512, no force to the centre, no sub-pel gate) | bench must fail | each of the three faults fails the bench | SO9 |
 
 Two results are specific to this job. Setup closes under the aged view with
 +25.0 ps of slack. Clock wire above the leaf buffers runs on M6 and M7, apart
@@ -149,7 +149,7 @@ the fill port's loading state). The testbench patch then gained loads that
 end on their first beat for each window, sub-pel quotients one or two short
 of a step, and a block of twelve candidates whose best index the stop
 moves from 11 to 10. With it, `make eco-function` at commit 8c80941 (run
-EF1) caught 28 of 30 and 20 of 20, and only 18 and 30 survive.
+EF1) caught 28 of 30 and 20 of 20, and only 18 and 30 survive, as in SO9.
 
 The early stop's directed cases run as the second part of the bench run
 `+test=config +seed=4 +then=early_stop +then_seed=13`, after a reset, so
