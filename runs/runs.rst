@@ -61,6 +61,8 @@ MS2    mutants                                                            seed 2
 MS3    mutants                                                            seed 3, ECO testbench at 8c80941: 27/30, 14/20
 MS4    mutants                                                            seed 4, ECO testbench at 8c80941: 24/30 (bar 26), 17/20
 SO9    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at 2be528a: PASS, both, record
+EF2    function                                                           ECO testbench at 6001435: 28/30, 20/20
+MS5    mutants                                                            seed 4, ECO testbench at 6001435: 26/30, 17/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at

@@ -161,11 +161,37 @@ candidate with `E(0, 0)` = 256.
 Other draws of the mutants on the patched RTL were run for review with
 `--seed` at commit 8c80941 (runs MS2 to MS4). Seed 2 caught 28 of 30 and
 18 of 20, seed 3 27 of 30 and 14 of 20, and seed 4 only 24 of 30, under the
-bar of 26, and 17 of 20. Most of their survivors are resets lost or stuck
-(the rate table, the clock gates' reset term, valid flags), read enables
-held high, and single data bits in the minimum and the error surface. None
-lies in the early stop's logic, since no draw reached it, and no better test
-has been written for them yet.
+bar of 26, and 17 of 20. None of them drew a mutant in the early stop's
+logic. The testbench patch then gained three parts: stripe windows whose
+search costs tie at dy = -1 and +1, candidates on which one unit less in a
+single cost moves the sub-pel step (both in the subpel run), and thirty
+blocks under a rarely ready result port (in the backpressure run). With
+them, seed 4 catches 26 of 30 and 17 of 20 (run MS5 at 6001435), exactly on
+the bar, and the default draw stays at 28 of 30 and 20 of 20 (run EF2).
+Seeds 2 and 3 were not run again through the sign-off command.
+
+Of the other survivors, we argue these unreachable at the ports or
+power-only, without a proof:
+
+- the rate table's reset value, which lambda, reset to 0 and written with
+  the table, always multiplies by 0 before the first configuration packet
+- lost resets of `read_valid1_q` and `average_valid_q`, whose sources are
+  reset, so that they are 0 two cycles into a reset of at least 16
+- `data_valid_q` of the window read reset to 1, which only loads `rows`
+  once more before any qualified use
+- the window RAMs' clock gates held open or closed in reset, and read
+  enables held high, which change only the RAMs' clocks and reads while
+  reset is asserted
+- the SAD store gate closed in reset, whose unreset registers rows 0 to 3
+  of each search rewrite before use
+
+Still open are the fill port's `free` and `loaded_q` shortly after a
+window-1 load (seed 4 mutant 99, seed 3 mutant 97), which a second load
+offered within about three fill cycles could reach and no test yet offers,
+the block queue's room at exactly three entries (seed 2 mutants 5 and 94),
+which moves `job_ready` by a cycle in a way that the interface allows and
+no cycle-exact model checks, and `sum_valid_q` held high (seed 4 mutant
+93), which changes only `res_data` while `res_valid` is low.
 
 The subpel run's own searches for candidate classes and lane roundings can
 run out of draws. Over seeds 1 to 30 the patched testbench fails on 3 (14,
