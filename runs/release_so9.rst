@@ -50,6 +50,22 @@ drop on VDD, VSS (estimate)        1.63%, 1.38%    1.63%, 1.38%
 power at TT (mW, estimate)         112.0           111.6
 =================================  ==============  ==============
 
+Release bars (SR3)
+------------------
+
+SR3 ran ``signoff run signoff/cervera_me_eco1.toml --release -j 8`` on
+SO9's build, with its own ``--out``, after SO9 had ended. It took 50
+minutes and gave SIGNOFF PASS with 32 checks. At a release the mutants and
+coverage count the design's own bench alone, which now holds the early
+stop's cases, and reached 28 of 30 and 20 of 20 and full coverage.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS cervera_me-eco1: 32 passed; not applicable: antenna, levels
+
 Release 1.1's configuration gave the figures of SO5 and SO8, and its record
 compared 19 of 19. Not run in SO9: DRC beyond the 50 windows that each run
 drew.

@@ -61,6 +61,7 @@ MS2    mutants                                                            seed 2
 MS3    mutants                                                            seed 3, ECO testbench at 8c80941: 27/30, 14/20
 MS4    mutants                                                            seed 4, ECO testbench at 8c80941: 24/30 (bar 26), 17/20
 SO9    sign-off      +25.0      0.0       +6.7  0         0     15205     make signoff at 2be528a: PASS, both, record
+SR3    release bars  +25.0      0.0       +6.7  0         0     15205     ECO configuration --release on SO9: PASS
 EF2    function                                                           ECO testbench at 6001435: 28/30, 20/20
 MS5    mutants                                                            seed 4, ECO testbench at 6001435: 26/30, 17/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
@@ -85,4 +86,4 @@ D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*, which
 also records the DRC runs DR6 and DR7, *Release 1.1 (SO6)*, and *ECO 1:
 early stop of the bilateral search (EC1, EC2)*, *Whole sign-off of ECO 1
 (SO7)* and *Release 1.2 (SO8)*, which also records the release run SR2, and
-*Release 1.2 (SO9)*.
+*Release 1.2 (SO9)*, which also records the release run SR3.

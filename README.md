@@ -33,7 +33,7 @@ ECO's patch is drawn in `doc/images/eco1_patch.png` (`make eco-picture`).
 |---|---|---|---|
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
-| 1.2 | 2be528a | run SO9, `make -j 2 signoff` from a clean checkout of it: SIGNOFF PASS for `cervera_me` (30 checks) and for `cervera_me-eco1` (32 checks, frozen, goals, faults and record included), every own check on both layouts; the same layout passed SO8 (with `--record`) and the release bars (SR2) at da1a518 | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
+| 1.2 | 2be528a | run SO9, `make -j 2 signoff` from a clean checkout of it: SIGNOFF PASS for `cervera_me` (30 checks) and for `cervera_me-eco1` (32 checks, frozen, goals, faults and record included), every own check on both layouts; release bars passed (SR3); the same layout passed SO8 (with `--record`) and SR2 at da1a518 | the early stop of the bilateral search (ECO 1), made by the scripted stage `flow/eco1.tcl` on release 1.1's routed layout; the shipped layout is release 1.1's with ECO 1 |
 
 Each release builds from its own commit with `make`. Release 1.2 ships
 release 1.1's layout with ECO 1. Its RTL and testbench changes are the
@@ -57,7 +57,8 @@ faults. The layout, the flow and the hand-off views are those of commit
 da1a518, which had passed SO8 with `--record` (the run that wrote the ECO's
 rows in `runs/signoff.csv`) and the release bars, `signoff run --release`,
 with 32 checks (run SR2). Since then only the ECO's testbench patch
-changed.
+changed, and the release bars on SO9's build passed again with 32 checks
+(run SR3).
 
 One item is open, in `signoff/pending`: 26.99 um of planar clock wire below
 M6 above the leaf buffers, all of it in jogs of a few nanometres between the
