@@ -64,6 +64,7 @@ SO9    sign-off      +25.0      0.0       +6.7  0         0     15205     make s
 SR3    release bars  +25.0      0.0       +6.7  0         0     15205     ECO configuration --release on SO9: PASS
 EF2    function                                                           ECO testbench at 6001435: 28/30, 20/20
 MS5    mutants                                                            seed 4, ECO testbench at 6001435: 26/30, 17/20
+GS1    gate sim                                                           ECO testbench at 6001435 on EC2's netlists: 24/24
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at

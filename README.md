@@ -169,7 +169,10 @@ single cost moves the sub-pel step (both in the subpel run), and thirty
 blocks under a rarely ready result port (in the backpressure run). With
 them, seed 4 catches 26 of 30 and 17 of 20 (run MS5 at 6001435), exactly on
 the bar, and the default draw stays at 28 of 30 and 20 of 20 (run EF2).
-Seeds 2 and 3 were not run again through the sign-off command.
+The sign-off command's gate simulation of that testbench on the ECO's
+synthesized and routed netlists passed 24 of 24 (run GS1). Seeds 2 and 3
+were not run again through the sign-off command, and no whole sign-off run
+has been made on this testbench yet.
 
 Of the other survivors, we argue these unreachable at the ports or
 power-only, without a proof:
