@@ -180,7 +180,7 @@ early: early-def
 # Floorplan targets on the placed design, and a DEF with a pin on the wrong
 # edge that the check must refuse
 .PHONY: floorplan-check floorplan-check-bad-pin
-# CHECK_DIR takes the damaged copies; both are set again for the ECO's layout.
+# CHECK_DIR takes the damaged copies.
 FLOORPLAN_CHECK_DEF := $(PNR_DIR)/7_place.def
 CHECK_DIR := $(PNR_DIR)
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
@@ -281,7 +281,7 @@ signoff-early: views early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
 
 # Routed layout gate: router markers, unrouted nets, unconnected supplies and
-# negative slack that signoff/pending does not list
+# negative slack that tb/pending does not list
 .PHONY: route-gate route-gate-bad
 ROUTE_CHECK_LOG := $(LOG_DIR)/12_final.log
 route-gate: $(CHECK_DEF)
@@ -414,146 +414,12 @@ SIGNOFF_FLAGS ?= -j 6
 own-checks: $(OWN_CHECKS)
 	@echo "own-checks: $(words $(OWN_CHECKS)) passed"
 
-# Both layouts: release 1.1 and, on it, ECO 1, each with its own
-# configuration. make -j 2 signoff runs the two side by side.
-.PHONY: signoff-release signoff-eco1
+# Full sign-off of the routed layout
+.PHONY: signoff-release signoff
 signoff-release: own-checks handoff $(GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
 
-
-# ECO 1: early stop of the bilateral search
-# Release 1.1's RTL and testbench stay as they are; the ECO's changes are
-# patches applied to a copy under build/eco1/src.
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_CONFIG := signoff/cervera_me_eco1.toml
-$(eval $(call content_stamp,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(sort $(wildcard tb/*.sv))))
-.PHONY: eco-sources eco-synth eco-bench eco-function
-
-$(ECO_SRC)/patched: $(STAMP_DIR)/eco_sources.md5
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-eco-sources: $(ECO_SRC)/patched
-
-# Resynthesis of the patched RTL: the reference of the ECO's equivalence
-# proof and of the sign-off command's logic checks
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/cervera_me.v
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-$(ECO_NETLIST): $(ECO_SRC)/patched $(STAMP_DIR)/synth.md5
-	@mkdir -p $(ECO_SYNTH_DIR)
-	SYNTH_TOP=cervera_me SYNTH_RTL_FILES="$(ECO_RTL_FILES)" SYNTH_LIBS="$(AGED_LIBS)" \
-	  SYNTH_SDC=constraints/cervera_me.sdc SYNTH_OUTPUT_DIR=$(ECO_SYNTH_DIR) \
-	  SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged \
-	  $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
-
-eco-synth: $(ECO_NETLIST)
-
-# The ECO stage on release 1.1's routed database, and its stream
-ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_LOG_DIR := $(ECO_PNR_DIR)/logs
-ECO_ODB := $(ECO_PNR_DIR)/eco1.odb
-ECO_DEF := $(ECO_PNR_DIR)/final.def
-ECO_GDS := $(ECO_PNR_DIR)/final.gds
-$(eval $(call content_stamp,eco1,flow/eco1.tcl $(FLOW_COMMON) $(PNR_DIR)/12_final.odb))
-$(ECO_ODB): $(STAMP_DIR)/eco1.md5
-	@mkdir -p $(ECO_LOG_DIR)
-	$(PNR) flow/eco1.tcl > $(ECO_LOG_DIR)/eco1.log 2>&1 || { tail -30 $(ECO_LOG_DIR)/eco1.log; exit 1; }
-	@grep -h "^eco1: \|^final: " $(ECO_LOG_DIR)/eco1.log
-$(ECO_DEF) $(ECO_PNR_DIR)/final.v: $(ECO_ODB) ;
-
-$(eval $(call content_stamp,eco1_gds,flow/gds_merge.py $(ECO_DEF) $(KIT_GDS)))
-$(ECO_GDS): $(STAMP_DIR)/eco1_gds.md5
-	klayout -zz -rd def=$(ECO_DEF) -rd gds="$(KIT_GDS)" -rd output=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd empty="fake.*" -r flow/gds_merge.py > $(ECO_LOG_DIR)/gds.log 2>&1 \
-	  || { tail -30 $(ECO_LOG_DIR)/gds.log; exit 1; }
-	@grep -h "^gds: " $(ECO_LOG_DIR)/gds.log
-
-.PHONY: eco eco-gds
-eco: $(ECO_ODB)
-eco-gds: $(ECO_GDS)
-
-# The ECO starts from release 1.1's routed database, rebuilt by make: its
-# DEF must equal that of run D16 byte for byte. A DEF with one line changed
-# must be refused.
-.PHONY: eco-start-check eco-start-check-bad
-eco-start-check: $(PNR_DIR)/final.def
-	md5sum -c eco/release_1.1_def.md5
-
-eco-start-check-bad: $(PNR_DIR)/final.def
-	@mkdir -p $(ECO_DIR)/bad_start/$(PNR_DIR)
-	sed '2s/.*/# changed/' $< > $(ECO_DIR)/bad_start/$<
-	! (cd $(ECO_DIR)/bad_start && md5sum -c $(CURDIR)/eco/release_1.1_def.md5)
-	@echo "eco-start-check-bad: the changed DEF was refused"
-
-# Equivalence of the ECO's routed netlist with the patched RTL, and of the
-# same netlist with the patch's AND4 turned into an OR4, which must fail
-.PHONY: eco-equiv eco-equiv-bad
-eco-equiv: views $(ECO_PNR_DIR)/final.v $(ECO_NETLIST)
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_WORK=eco1/equiv $(EQUIV) $(ECO_PNR_DIR)/final.v
-
-eco-equiv-bad: views $(ECO_PNR_DIR)/final.v $(ECO_NETLIST)
-	@mkdir -p $(ECO_DIR)/equiv_bad
-	sed 's/^ AND4x1_ASAP7_75t_L eco1_high_and / OR4x1_ASAP7_75t_L eco1_high_and /' \
-	  $(ECO_PNR_DIR)/final.v > $(ECO_DIR)/equiv_bad/final.v
-	test "$$(grep -c '^ OR4x1_ASAP7_75t_L eco1_high_and ' $(ECO_DIR)/equiv_bad/final.v)" = 1
-	! RTL_FILES="$(ECO_RTL_FILES)" SYNTH_STAGES=$(ECO_SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_WORK=eco1/equiv_bad_proof $(EQUIV) $(ECO_DIR)/equiv_bad/final.v
-	@echo "eco-equiv-bad: the damaged patch was refused"
-
-# The layout checks, hand-off views, model check and route trial on the
-# ECO's layout: the release's targets with the ECO's files
-ECO_LAYOUT_VARS := CHECK_DEF=$(ECO_DEF) CHECK_DIR=$(ECO_PNR_DIR) CHECK_LOG_DIR=$(ECO_LOG_DIR) \
-  FLOORPLAN_CHECK_DEF=$(ECO_DEF) ROUTE_CHECK_LOG=$(ECO_LOG_DIR)/eco1.log \
-  SCAN_SHIFT_NETLIST=$(ECO_PNR_DIR)/final.v SIM_DIR=$(ECO_DIR)/sim \
-  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_ODB=$(ECO_ODB) HANDOFF_GDS=$(ECO_GDS) \
-  HANDOFF_NETLIST=$(ECO_PNR_DIR)/final.v
-ECO_LAYOUT_CHECKS := floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid \
-  route-gate route-gate-bad layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
-  xcheck-netlist xcheck-netlist-bad model-check model-check-bad top-route top-route-bad
-ECO_OWN_CHECKS := eco-start-check eco-start-check-bad eco-equiv eco-equiv-bad \
-  $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
-.PHONY: eco-handoff eco-own-checks $(addprefix eco-,$(ECO_LAYOUT_CHECKS))
-
-eco-handoff: $(ECO_ODB) $(ECO_GDS)
-	$(MAKE) handoff $(ECO_LAYOUT_VARS)
-
-$(addprefix eco-,$(ECO_LAYOUT_CHECKS)): eco-%: $(ECO_ODB) $(ECO_GDS)
-	$(MAKE) $* $(ECO_LAYOUT_VARS)
-
-eco-own-checks: $(ECO_OWN_CHECKS)
-	@echo "eco-own-checks: $(words $(ECO_OWN_CHECKS)) passed"
-
-eco-bench: views eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_bench
-
-eco-function: views eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_function
-
-# The ECO's patch and its nets, for its run record
-ECO_PICTURE_CELLS := eco1_high_and,eco1_low_and,eco1_match_and,eco1_match_buf,eco1_refine_or
-ECO_PICTURE_NETS := _007428_,_007429_,_007430_,_007431_,_007432_,_007433_,_007434_,_007687_,$\
-  eco1_high_zero,eco1_low_zero,eco1_centre_match,eco1_centre_match_west,eco1_refine_go_n
-.PHONY: eco-picture
-eco-picture:
-	@mkdir -p $(ECO_LOG_DIR)
-	klayout -zz -rd def=$(ECO_DEF) -rd png=doc/images/eco1_patch.png -rd platform=$(PLATFORM_DIR) \
-	  -rd cells=$(ECO_PICTURE_CELLS) -rd nets=$(ECO_PICTURE_NETS) \
-	  -r scripts/patch_picture.py > $(ECO_LOG_DIR)/picture.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/picture.log; exit 1; }
-	@grep -h "^picture: " $(ECO_LOG_DIR)/picture.log
-
-# Sign-off of ECO 1's layout
-signoff-eco1: eco-own-checks eco-handoff eco-sources $(ECO_NETLIST) $(ECO_GDS)
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco1_full
-
-signoff: signoff-release signoff-eco1
+signoff: signoff-release
 
 # Continuous integration: the README's test command
 ci:
@@ -564,11 +430,7 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid
 	$(MAKE) equiv-final
-	$(MAKE) eco-function
-	$(MAKE) eco-start-check eco
-	$(MAKE) eco-route-gate eco-route-gate-bad
-	$(MAKE) eco-equiv
-	@echo "ci: 19 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a

@@ -66,7 +66,7 @@
       "+test=workload +seed=1",
       "+test=backpressure +seed=2",
       "+test=swap +seed=3",
-      "+test=config +seed=4",
+      "+test=config +seed=4 +then=early_stop +then_seed=13",
       "+test=edges +seed=5",
       "+test=subpel +seed=6",
       "+test=malformed +seed=7",

@@ -5,7 +5,7 @@
 #
 # Each way down from the tree layers to a pin is a via stack or has planar
 # wire below them. Planar wire within reach of a pin passes only while
-# signoff/pending lists clock_wire_below_m6, and planar wire away from the
+# tb/pending lists clock_wire_below_m6, and planar wire away from the
 # pins always fails.
 
 source flow/settings.tcl
@@ -13,7 +13,7 @@ source checks/clock_network.tcl
 
 set pending_key clock_wire_below_m6
 set pending_reason ""
-set pending_file [open signoff/pending r]
+set pending_file [open tb/pending r]
 foreach line [split [read $pending_file] "\n"] {
     if {[regexp "^$pending_key\\s+(.+)\$" $line -> reason]} {
         set pending_reason $reason
@@ -262,13 +262,13 @@ if {$away_wire > 0} {
     incr failures
 }
 if {$planar_wire == 0 && $pending_reason ne ""} {
-    puts "FAIL  signoff/pending lists $pending_key, but no planar clock wire is left below [lindex $clock_tree_layers 0]"
+    puts "FAIL  tb/pending lists $pending_key, but no planar clock wire is left below [lindex $clock_tree_layers 0]"
     incr failures
 } elseif {$access_wire > 0 && $pending_reason eq ""} {
     puts [format "FAIL  %.2f um of planar clock wire below %s at pins" [expr {$access_wire / 1000.0}] [lindex $clock_tree_layers 0]]
     incr failures
 } elseif {$access_wire > 0} {
-    puts [format "open  %.2f um of planar clock wire below %s at pins is an open item, listed in signoff/pending as %s" \
+    puts [format "open  %.2f um of planar clock wire below %s at pins is an open item, listed in tb/pending as %s" \
         [expr {$access_wire / 1000.0}] [lindex $clock_tree_layers 0] $pending_key]
 } elseif {$away_wire == 0} {
     puts "ok    clock wire below [lindex $clock_tree_layers 0] above the leaves is via stacks alone"

@@ -1,5 +1,5 @@
 # Routed layout gate for CI: router markers, unrouted nets, unconnected
-# supplies and negative slack, each allowed only where signoff/pending lists
+# supplies and negative slack, each allowed only where tb/pending lists
 # its key (route_drc, route_unrouted, route_supply, route_setup, route_hold)
 #
 #   ROUTE_DEF=build/pnr/final.def ROUTE_LOG=build/pnr/logs/12_final.log openroad -exit checks/route_gate.tcl
@@ -21,7 +21,7 @@ proc check {key condition message} {
 
 # Open items
 set pending [dict create]
-set pending_file [open signoff/pending r]
+set pending_file [open tb/pending r]
 foreach line [split [read $pending_file] "\n"] {
     if {[regexp {^(route_[a-z]+)\s+(.+)$} $line -> key reason]} {
         dict set pending $key $reason

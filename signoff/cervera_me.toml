@@ -68,19 +68,37 @@ scheme = "qualified"
 from = ["u_fill.bad_q"]
 reason = "the bad-load bits are held stable while fill_loaded is high, and the core takes them only when its synchronized fill_loaded rises"
 
-# release 1.1's hand-off views, written by make handoff
+# The default mutant draw holds none of the early stop's logic, so its three
+# parts are broken here by hand: the threshold, the force to the centre and
+# the sub-pel gate.
+[[fault]]
+name = "stop_threshold_512"
+build = "sed -i 's/(256));/(512));/' rtl/cme_search_engine.sv"
+fails = "bench"
+
+[[fault]]
+name = "stop_without_centre_force"
+build = "sed -i 's/^    .refine_en (refine_go),/    .refine_en (refine_en_q),/' rtl/cme_search_engine.sv"
+fails = "bench"
+
+[[fault]]
+name = "stop_without_subpel_gate"
+build = "sed -i 's/^    .refine_en       (refine_go),/    .refine_en       (refine_en_q),/' rtl/cme_search_engine.sv"
+fails = "bench"
+
+# hand-off views, written by make handoff
 [[rebuilt]]
-committed = "handoff/release_1.1/cervera_me.lef"
+committed = "handoff/cervera_me.lef"
 built = "build/handoff/cervera_me.lef"
 
 [[rebuilt]]
-committed = "handoff/release_1.1/cervera_me_SS_aged.lib"
+committed = "handoff/cervera_me_SS_aged.lib"
 built = "build/handoff/cervera_me_SS_aged.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.1/cervera_me_TT.lib"
+committed = "handoff/cervera_me_TT.lib"
 built = "build/handoff/cervera_me_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/release_1.1/cervera_me_FF.lib"
+committed = "handoff/cervera_me_FF.lib"
 built = "build/handoff/cervera_me_FF.lib"

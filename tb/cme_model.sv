@@ -90,6 +90,8 @@ package cme_model;
     bit no_block;
     bit short_block;
     bit valid;
+    bit stopped;
+    bit stop_moved;
     int cost;
     int dx;
     int dy;
@@ -158,6 +160,15 @@ package cme_model;
     int size = 16;
     int reach = 2;
 
+    // Early stop below this E(0, 0); no_early_stop scores as release 1.1 did,
+    // so that a test can show what the stop changes.
+    int stop_below = 256;
+    bit no_early_stop = 0;
+
+    function bit early_stop(int search_cost[5][5], bit refine_en);
+      return refine_en && !no_early_stop && search_cost[2][2] < stop_below;
+    endfunction
+
     // Bilinear prediction of one sample; the caller keeps the reads inside the window
     function int predict(window_image w, int px, int py, int r, int c);
       return (exact_sum(w, px, py, r, c) + 128) >> 8;
@@ -190,8 +201,18 @@ package cme_model;
       return sign_int(num) * (abs_int(num) / den);
     endfunction
 
-    // Integer offset with the smallest key, then the sub-pel step
+    // Offsets as chosen, unless the search stops at its start
     function void choose_offset(int search_cost[5][5], bit refine_en, bit subpel_en,
+                                          output int dx, output int dy, output int sx, output int sy);
+      dx = 0;
+      dy = 0;
+      sx = 0;
+      sy = 0;
+      if (!early_stop(search_cost, refine_en)) search_offset(search_cost, refine_en, subpel_en, dx, dy, sx, sy);
+    endfunction
+
+    // Integer offset with the smallest key, then the sub-pel step, as release 1.1 chose them
+    function void search_offset(int search_cost[5][5], bit refine_en, bit subpel_en,
                                           output int dx, output int dy, output int sx, output int sy);
       longint best_key = -1;
       dx = 0;
@@ -240,6 +261,8 @@ package cme_model;
       s.bad_l0 = (w0 == null) ? 1'b0 : w0.bad;
       s.bad_l1 = (w1 == null) ? 1'b0 : w1.bad;
       s.valid = !(s.no_block || s.short_block || s.outside || s.bad_l0 || s.bad_l1);
+      s.stopped = 0;
+      s.stop_moved = 0;
       s.cost = 65535;
       s.dx = 0;
       s.dy = 0;
@@ -265,7 +288,13 @@ package cme_model;
           s.search_cost[oy + 2][ox + 2] = e;
         end
       end
+      s.stopped = early_stop(s.search_cost, cfg.refine_en);
       choose_offset(s.search_cost, cfg.refine_en, cfg.subpel_en, s.dx, s.dy, s.sx, s.sy);
+      if (s.stopped) begin
+        int dx, dy, sx, sy;
+        search_offset(s.search_cost, cfg.refine_en, cfg.subpel_en, dx, dy, sx, sy);
+        s.stop_moved = (dx != 0 || dy != 0 || sx != 0 || sy != 0);
+      end
 
       // Bi-prediction against the original
       s.p1x_refined = c.p1x + 16 * s.dx + s.sx;

@@ -111,6 +111,15 @@ package cme_stimulus;
       return w;
     endfunction
 
+    // The same picture with fresh noise, as the other list sees it
+    function window_image noisy_copy(window_image source, int noise);
+      window_image w = new();
+      for (int y = 0; y < w.rows; y++)
+        for (int x = 0; x < w.columns; x++)
+          w.sample[y][x] = clamp8(int'(source.sample[y][x]) + rng.range(-noise, noise));
+      return w;
+    endfunction
+
     function window_image flat_image(int value);
       window_image w = new();
       for (int y = 0; y < w.rows; y++)
@@ -283,6 +292,16 @@ package cme_stimulus;
       if (c.p0y > 47 * 16 + 15) c.p0y = 47 * 16 + 15;
       c.mvd_x = rng.chance(5) ? rng.range(-32768, 32767) : rng.range(-40, 40);
       c.mvd_y = rng.chance(5) ? rng.range(-32768, 32767) : rng.range(-40, 40);
+      return c;
+    endfunction
+
+    // List 0 within a quarter sample of list 1, which on windows of one
+    // smooth picture often makes E(0, 0) small enough for the early stop,
+    // while the search without it would take a sub-pel step back
+    function candidate_t matched_candidate(bit last);
+      candidate_t c = random_candidate(last);
+      c.p0x = c.p1x + rng.range(-4, 4);
+      c.p0y = c.p1y + rng.range(-4, 4);
       return c;
     endfunction
   endclass
