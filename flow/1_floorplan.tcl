@@ -27,6 +27,8 @@ set placed_cells [expr {$cell_area + $scan_growth}]
 set core_area [expr {($placed_cells * (1 + $repair_allowance) + $macro_area) / $target_utilization}]
 
 # Outline, 3:2, in whole sites and rows
+# The outline was frozen with the RTL, so the measured figure is only
+# printed beside it.
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} {
@@ -35,8 +37,9 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / 1000.0}]
 set row_height [expr {[$site_master getHeight] / 1000.0}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set measured_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set measured_height [expr {ceil($measured_width / $aspect_ratio / $row_height) * $row_height}]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts "floorplan: synthesized cells       [format %9.1f $cell_area] um2"
@@ -44,6 +47,7 @@ puts "floorplan: scan swap growth        [format %9.1f $scan_growth] um2"
 puts "floorplan: repair allowance [format %4.1f%% [expr {100 * $repair_allowance}]] [format %9.1f [expr {$placed_cells * $repair_allowance}]] um2"
 puts "floorplan: macros                  [format %9.1f $macro_area] um2"
 puts "floorplan: core at [format %.0f%% [expr {100 * $target_utilization}]]              [format %9.1f $core_area] um2"
+puts "floorplan: measured core [format %.3f $measured_width] x [format %.3f $measured_height] um"
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
 
 # The window row must fit: per window four pairs of banks around a channel

@@ -47,6 +47,8 @@ set target_utilization 0.66
 set aspect_ratio 1.5
 set repair_allowance 0.20
 set core_margin 2.16
+# Outline frozen at RTL freeze (run P8's synthesis)
+set frozen_core {185.22 123.66}
 set utilization_band {0.63 0.69}
 
 # Tracks: the kit's, with M5 to M7 moved
