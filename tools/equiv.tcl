@@ -69,6 +69,77 @@ foreach port $removed_ports {
         fail "output port $port not found as the last port of [file tail $netlist]"
     }
 }
+# Gate copies folded back into their gates
+# The checker did not decide one copied clock gate in 25 minutes, where the
+# netlist without it took 20 s. Each copy of a clock gate shares the gate's
+# enable, test enable and clock, up to buffers and inverter pairs, so its
+# registers are moved onto the gate's own output and the copy is left out.
+# A copy that differs from its gate in any of them stops the run.
+if {[info exists ::env(EQUIV_FOLD_GATE_COPIES)] && $::env(EQUIV_FOLD_GATE_COPIES)} {
+    set statements [split [string map {";\n" "\x01"} $text] "\x01"]
+    set gates {}
+    array unset driver
+    set index -1
+    foreach statement $statements {
+        incr index
+        if {![regexp {^\s*([A-Za-z0-9_]+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$} $statement -> master name body]} {
+            continue
+        }
+        set pins [dict create]
+        foreach {all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+            dict set pins $pin [string trim $net]
+        }
+        if {[regexp {^(BUF|HB)} $master] && [dict exists $pins Y]} {
+            set driver([dict get $pins Y]) [list buffer [dict get $pins A]]
+        } elseif {[regexp {^INV} $master] && [dict exists $pins Y]} {
+            set driver([dict get $pins Y]) [list inverter [dict get $pins A]]
+        } elseif {[regexp {^ICG} $master]} {
+            lappend gates [list [string trim $name] $pins $index]
+        }
+    }
+    proc net_source {net} {
+        global driver
+        while {[info exists driver($net)]} {
+            lassign $driver($net) kind input
+            if {$kind eq "buffer"} {
+                set net $input
+            } elseif {[info exists driver($input)] && [lindex $driver($input) 0] eq "inverter"} {
+                set net [lindex $driver($input) 1]
+            } else {
+                break
+            }
+        }
+        return $net
+    }
+    # A copy is named after its gate, brackets turned into underscores.
+    array unset original
+    set copies {}
+    foreach gate $gates {
+        lassign $gate name pins index
+        set key [lmap pin {ENA SE CLK} {net_source [dict get $pins $pin]}]
+        if {[regexp {^(.*)_copy_[0-9]+$} $name -> base]} {
+            lappend copies [list $name $base $key [dict get $pins GCLK] $index]
+        } else {
+            set original([string map {[ _ ] _} $name]) [list $name $key [dict get $pins GCLK]]
+        }
+    }
+    set renames {}
+    foreach copy $copies {
+        lassign $copy name base key output index
+        if {![info exists original($base)]} {
+            fail "gate copy $name has no gate"
+        }
+        lassign $original($base) gate gate_key gate_output
+        if {$key ne $gate_key} {
+            fail "gate copy $name differs from $gate in enable, test enable or clock: $key against $gate_key"
+        }
+        lappend renames "($output)" "($gate_output)"
+        lset statements $index ""
+    }
+    set text [string map $renames [join [lsearch -all -inline -not -exact $statements ""] ";\n"]]
+    puts "equiv: [llength $copies] gate copies folded into their gates"
+}
+
 set target [open [file join $work in net.v] w]
 puts -nonewline $target $text
 close $target
