@@ -123,7 +123,7 @@ endef
 $(eval $(call pnr_stage,1_floorplan,$(NETLIST)))
 $(eval $(call pnr_stage,2_scan,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call pnr_stage,3_macros,$(PNR_DIR)/2_scan.odb))
-$(eval $(call pnr_stage,4_pins,$(PNR_DIR)/3_macros.odb))
+$(eval $(call pnr_stage,4_pins,$(PNR_DIR)/3_macros.odb flow/frozen_pins.txt))
 $(eval $(call pnr_stage,5_taps,$(PNR_DIR)/4_pins.odb))
 $(eval $(call pnr_stage,6_pdn,$(PNR_DIR)/5_taps.odb))
 $(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_pdn.odb))
@@ -133,7 +133,7 @@ floorplan: $(PNR_DIR)/6_pdn.odb
 
 # Scan chains, clock trees, routing and the final database
 $(eval $(call pnr_stage,8_scan,$(PNR_DIR)/7_place.odb))
-$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/8_scan.odb ;
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/9_cts.odb ;
 $(eval $(call pnr_stage,9_cts,$(PNR_DIR)/8_scan.odb))
 $(eval $(call pnr_stage,10_grt,$(PNR_DIR)/9_cts.odb))
 $(eval $(call pnr_stage,11_route,$(PNR_DIR)/10_grt.odb))
@@ -233,7 +233,8 @@ utilization-check: $(CHECK_DEF)
 scan-check: $(CHECK_DEF) $(SCAN_CHAINS)
 	CHECK_DEF=$< SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) checks/scan_check.tcl
 
-layout-checks: clock-slew-check clock-layer-check cell-share-check utilization-check scan-check
+layout-checks: clock-slew-check clock-layer-check cell-share-check utilization-check scan-check \
+  hold-insertion-check clock-level-check
 
 layout-checks-bad-input: $(CHECK_DEF) $(SCAN_CHAINS)
 	mkdir -p $(BAD_LAYOUT_DIR)
@@ -248,6 +249,35 @@ layout-checks-bad-input: $(CHECK_DEF) $(SCAN_CHAINS)
 	tclsh checks/bad_layout.tcl scan-order $(SCAN_CHAINS) $(BAD_LAYOUT_DIR)/scan_chains.txt
 	! CHECK_DEF=$(CHECK_DEF) SCAN_CHAINS=$(BAD_LAYOUT_DIR)/scan_chains.txt $(OPENROAD) checks/scan_check.tcl
 	@echo "layout-checks-bad-input: each damaged input was refused"
+
+# Hold insertions and clock tree levels on the routed DEF, each with a
+# damaged input it must refuse
+.PHONY: hold-insertion-check hold-insertion-check-bad clock-level-check clock-level-check-bad
+hold-insertion-check: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) checks/hold_insertions.tcl
+
+# One buffer more than the limit renamed hold_*
+hold-insertion-check-bad: $(CHECK_DEF)
+	mkdir -p $(BAD_LAYOUT_DIR)
+	tclsh checks/hold_insertions_bad.tcl $(CHECK_DEF) $(BAD_LAYOUT_DIR)/hold_insertions.def
+	CHECK_DEF=$(BAD_LAYOUT_DIR)/hold_insertions.def $(OPENROAD) checks/hold_insertions.tcl \
+	  > $(BAD_LAYOUT_DIR)/hold_insertions.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|hold_insertions)' $(BAD_LAYOUT_DIR)/hold_insertions.log; test $$status -ne 0
+	grep -q '^FAIL  [0-9]* hold insertions over the limit' $(BAD_LAYOUT_DIR)/hold_insertions.log
+	@echo "hold-insertion-check-bad: the renamed buffers were refused"
+
+clock-level-check: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) $(OPENROAD) checks/clock_levels.tcl
+
+# One register's CLK pin moved one stage up the tree
+clock-level-check-bad: $(CHECK_DEF)
+	mkdir -p $(BAD_LAYOUT_DIR)
+	tclsh checks/clock_levels_bad.tcl $(CHECK_DEF) $(BAD_LAYOUT_DIR)/clock_levels.def
+	CHECK_DEF=$(BAD_LAYOUT_DIR)/clock_levels.def $(OPENROAD) checks/clock_levels.tcl \
+	  > $(BAD_LAYOUT_DIR)/clock_levels.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|clock_levels)' $(BAD_LAYOUT_DIR)/clock_levels.log; test $$status -ne 0
+	grep -q '^FAIL  [a-z_]* registers at [0-9]*, [0-9]* stages' $(BAD_LAYOUT_DIR)/clock_levels.log
+	@echo "clock-level-check-bad: the moved register was refused"
 
 # Equivalence of the flow's last netlist with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/7_place.v
@@ -293,10 +323,21 @@ route-gate-bad: $(CHECK_DEF)
 	@echo "route-gate-bad: the damaged layout was refused"
 
 # Equivalence of the routed, stitched netlist, with the scan outputs left out
-.PHONY: equiv-final
+# and the clock gates' copies folded into their gates (tools/README.rst)
+.PHONY: equiv-final equiv-fold-bad
 equiv-final: views $(PNR_DIR)/final.v
 	RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
-	  $(EQUIV) $(PNR_DIR)/final.v
+	  EQUIV_FOLD_GATE_COPIES=1 $(EQUIV) $(PNR_DIR)/final.v
+
+# A gate copy whose enable is taken from another gate's must not be folded.
+equiv-fold-bad: views $(PNR_DIR)/final.v
+	@mkdir -p build/equiv_fold_bad
+	tclsh checks/gate_copy_bad.tcl $(PNR_DIR)/final.v build/equiv_fold_bad/final.v
+	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_FOLD_GATE_COPIES=1 EQUIV_WORK=equiv_fold_bad/proof $(EQUIV) build/equiv_fold_bad/final.v \
+	  > build/equiv_fold_bad/proof.log 2>&1
+	grep -q 'differs from .* in enable, test enable or clock' build/equiv_fold_bad/proof.log
+	@echo "equiv-fold-bad: the gate copy with a foreign enable was refused"
 
 # Hand-off views for the SoC top, from the routed database
 # The LEF abstract and the three models are also committed under handoff/,
@@ -364,7 +405,8 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIS
 
 # Top-level route trial of the abstract: the block at two origins on the
 # kit's grid in a top of its own, each port on its pin's track, routed by
-# the flow's router and by OpenROAD's
+# the flow's router and by OpenROAD's, under M8 and M9 supply straps that
+# continue the block's own and must land on every shape of its supply pins
 TOP_ROUTE_DIR := $(patsubst %/handoff,%,$(HANDOFF_DIR))/top_route
 TOP_ROUTE_LEF := $(HANDOFF_DIR)/cervera_me.lef
 TOP_ROUTE_ORIGINS := 17.28,21.6 39.744,15.12
@@ -376,19 +418,21 @@ top-route: $(TOP_ROUTE_LEF)
 	    run=$(TOP_ROUTE_DIR)/$$router-$$origin; mkdir -p $$run; \
 	    TOP_ROUTE_LEF=$< TOP_ROUTE_ORIGIN="$$(echo $$origin | tr , ' ')" TOP_ROUTE_DIR=$$run \
 	      $$tool checks/top_route.tcl > $$run/route.log 2>&1 && grep -q '^top_route: PASS$$' $$run/route.log || status=1; \
-	    grep -h '^FAIL\|^top_route: origin (\|^top_route: PASS$$\|^top_route: FAIL$$' $$run/route.log | sed "s/^/$$router /"; \
+	    grep -h '^FAIL\|^top_route: supply pin shapes joined\|^top_route: origin (\|^top_route: PASS$$\|^top_route: FAIL$$' \
+	      $$run/route.log | sed "s/^/$$router /"; \
 	  done; \
 	done; exit $$status
 
-# The abstract with M1 to M7 blocked whole, and with job_valid moved 5 nm
-# across its track: each route must fail, for that reason.
+# The abstract with M1 to M7 blocked whole, with job_valid moved 5 nm across
+# its track, and with the M9 shapes of VSS moved 6.4 um east, off the top's
+# straps: each route must fail, for that reason alone in the last case.
 TOP_ROUTE_BAD_DIR := $(TOP_ROUTE_DIR)/bad
 TOP_ROUTE_BAD_ORIGIN := 17.28 21.6
 top-route-bad: $(TOP_ROUTE_LEF)
 	tclsh checks/top_route_bad.tcl $< $(TOP_ROUTE_BAD_DIR) job_valid 0.005
 	@for router in pnr openroad; do \
 	  if [ $$router = pnr ]; then tool="$(PNR)"; else tool="$(OPENROAD)"; fi; \
-	  for damage in whole_obstruction moved_pin; do \
+	  for damage in whole_obstruction moved_pin ground_moved; do \
 	    run=$(TOP_ROUTE_BAD_DIR)/$$router-$$damage; mkdir -p $$run; \
 	    if TOP_ROUTE_LEF=$(TOP_ROUTE_BAD_DIR)/$$damage.lef TOP_ROUTE_ORIGIN="$(TOP_ROUTE_BAD_ORIGIN)" TOP_ROUTE_DIR=$$run \
 	      $$tool checks/top_route.tcl > $$run/route.log 2>&1; then echo "$$router $$damage: the route passed"; exit 1; fi; \
@@ -399,8 +443,38 @@ top-route-bad: $(TOP_ROUTE_LEF)
 	    $(TOP_ROUTE_BAD_DIR)/$$router-whole_obstruction/route.log || exit 1; \
 	  grep -q '^FAIL  pins off the top.s tracks: 1 job_valid$$' $(TOP_ROUTE_BAD_DIR)/$$router-moved_pin/route.log || exit 1; \
 	  grep -q '^FAIL  pins without access: 1 job_valid$$' $(TOP_ROUTE_BAD_DIR)/$$router-moved_pin/route.log || exit 1; \
+	  grep -q '^FAIL  supply pin shapes off the top.s straps of their net: 9 {VSS M9 ' \
+	    $(TOP_ROUTE_BAD_DIR)/$$router-ground_moved/route.log || exit 1; \
+	  test "$$(grep -c '^FAIL' $(TOP_ROUTE_BAD_DIR)/$$router-ground_moved/route.log)" = 1 || exit 1; \
 	done
-	@echo "top-route-bad: the whole-block obstructions and the moved pin were refused"
+	@echo "top-route-bad: the whole-block obstructions, the moved pin and the moved VSS straps were refused"
+
+# Footprint against release 1.2: the abstract's outline, pins and pin order,
+# and the placed macro row (reference and allowances in flow/settings.tcl)
+FOOTPRINT_LEF := $(HANDOFF_DIR)/cervera_me.lef
+FOOTPRINT_DEF := $(PNR_DIR)/7_place.def
+FOOTPRINT_BAD_DIR := $(CHECK_DIR)/footprint_bad
+.PHONY: footprint-check footprint-check-bad
+footprint-check: $(FOOTPRINT_LEF) $(FOOTPRINT_DEF)
+	FOOTPRINT_LEF=$(FOOTPRINT_LEF) FOOTPRINT_DEF=$(FOOTPRINT_DEF) tclsh checks/footprint_check.tcl
+
+# Release 1.2's abstract with job_valid a track north and fill_clk swapped
+# with fill_rst_n, and the placed DEF with one bank a site east: each must
+# fail on exactly those items.
+footprint-check-bad: $(FOOTPRINT_DEF)
+	tclsh checks/footprint_bad.tcl handoff/release_1.2/cervera_me.lef $(FOOTPRINT_DEF) $(FOOTPRINT_BAD_DIR) \
+	  job_valid fill_clk fill_rst_n 'u_win1.u_bank[3].u_sram.u_ram'
+	FOOTPRINT_LEF=$(FOOTPRINT_BAD_DIR)/moved_pin.lef FOOTPRINT_DEF=$(FOOTPRINT_DEF) tclsh checks/footprint_check.tcl \
+	  > $(FOOTPRINT_BAD_DIR)/moved_pin.log; status=$$?; grep '^DIFF\|^FAIL' $(FOOTPRINT_BAD_DIR)/moved_pin.log; test $$status -ne 0
+	test "$$(grep -c '^DIFF' $(FOOTPRINT_BAD_DIR)/moved_pin.log)" = 2
+	grep -q '^DIFF  PIN job_valid shapes: ' $(FOOTPRINT_BAD_DIR)/moved_pin.log
+	grep -q '^DIFF  PIN order: 2 places differ: fill_rst_n where release 1.2 has fill_clk; fill_clk where release 1.2 has fill_rst_n$$' \
+	  $(FOOTPRINT_BAD_DIR)/moved_pin.log
+	FOOTPRINT_LEF=handoff/release_1.2/cervera_me.lef FOOTPRINT_DEF=$(FOOTPRINT_BAD_DIR)/moved_bank.def tclsh checks/footprint_check.tcl \
+	  > $(FOOTPRINT_BAD_DIR)/moved_bank.log; status=$$?; grep '^DIFF\|^FAIL' $(FOOTPRINT_BAD_DIR)/moved_bank.log; test $$status -ne 0
+	test "$$(grep -c '^DIFF' $(FOOTPRINT_BAD_DIR)/moved_bank.log)" = 1
+	grep -q '^DIFF  MACRO u_win1.u_bank\[3\].u_sram.u_ram location: ' $(FOOTPRINT_BAD_DIR)/moved_bank.log
+	@echo "footprint-check-bad: the moved pin, the swapped pins and the moved bank were refused"
 
 # Full sign-off of the routed layout, after every own check and its damaged
 # input
@@ -408,7 +482,8 @@ OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid route-gate route-gate-bad \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad bench-random-start bench-random-start-bad \
-  equiv-final equiv-bad model-check model-check-bad top-route top-route-bad
+  hold-insertion-check-bad clock-level-check-bad \
+  equiv-final equiv-bad equiv-fold-bad model-check model-check-bad top-route top-route-bad footprint-check footprint-check-bad
 SIGNOFF_FLAGS ?= -j 6
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)

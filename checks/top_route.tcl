@@ -217,7 +217,141 @@ foreach {name box} $pins {
 puts [format "top_route: block at (%.3f, %.3f) um, R0, on a %.3f x %.3f um die" \
     $origin_x $origin_y $die_width $die_height]
 puts "top_route: ports [join [lmap {key count} $edges {string cat "$count $key"}] {, }]"
-puts "top_route: M8 and M9 carry the block's supply straps and are not routed here"
+
+# Supplies: the block's POWER and GROUND pins on top nets of their own names
+set supply_nets [dict create]
+set supply_shapes {}
+foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} {
+        continue
+    }
+    set name [$mterm getName]
+    if {[dict exists $supply_nets $type]} {
+        stop "the block has two $type pins, [dict get $supply_nets $type] and $name"
+    }
+    dict set supply_nets $type $name
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                stop "supply pin $name has a shape that is not a rectangle of metal"
+            }
+            lappend supply_shapes [list $name [list [$layer getName] [expr {[$box xMin] + $block_x}] \
+                [expr {[$box yMin] + $block_y}] [expr {[$box xMax] + $block_x}] [expr {[$box yMax] + $block_y}]]]
+        }
+    }
+}
+foreach type {POWER GROUND} {
+    if {![dict exists $supply_nets $type]} {
+        stop "the block has no $type pin"
+    }
+}
+set power_net [dict get $supply_nets POWER]
+set ground_net [dict get $supply_nets GROUND]
+add_global_connection -net $power_net -inst_pattern u_block -pin_pattern "^$power_net\$" -power
+add_global_connection -net $ground_net -inst_pattern u_block -pin_pattern "^$ground_net\$" -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# Supply straps across the die, as the SoC grid continues the block's mesh:
+# each strap on one of the block's own, at its width and pitch. pdngen put
+# the block's first strap (VSS) centred at the offset from the core's corner
+# and VDD one width and spacing above or east of it. The abstract is not
+# read here, so straps that miss its pins show up below.
+set swires [dict create]
+foreach net_name [list $ground_net $power_net] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        stop "no top net $net_name after the global connection"
+    }
+    $net setSpecial
+    dict set swires $net_name [odb::dbSWire_create $net ROUTED]
+}
+set strap_counts {}
+foreach {layer_name strap} [list M8 $m8_strap M9 $m9_strap] {
+    set layer [$tech findLayer $layer_name]
+    set width [expr {round([dict get $strap width] * $dbu)}]
+    set pitch [expr {round([dict get $strap pitch] * $dbu)}]
+    set first [expr {round(($core_margin + [dict get $strap offset]) * $dbu)}]
+    set second [expr {$first + $width + round([dict get $strap spacing] * $dbu)}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set start $block_y
+        set span $die_y
+    } else {
+        set start $block_x
+        set span $die_x
+    }
+    set count 0
+    foreach net_name [list $ground_net $power_net] centre [list $first $second] {
+        for {set low [expr {($start + $centre - $width / 2) % $pitch}]} {$low + $width <= $span} {incr low $pitch} {
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                odb::dbSBox_create [dict get $swires $net_name] $layer 0 $low $die_x [expr {$low + $width}] STRIPE
+            } else {
+                odb::dbSBox_create [dict get $swires $net_name] $layer $low 0 [expr {$low + $width}] $die_y STRIPE
+            }
+            incr count
+        }
+    }
+    lappend strap_counts "$count on $layer_name"
+}
+define_pdn_grid -name top -existing
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+pdngen
+
+# Overlaps with positive area
+proc overlap {a b} {
+    lassign $a layer_a ax0 ay0 ax1 ay1
+    lassign $b layer_b bx0 by0 bx1 by1
+    return [expr {$layer_a eq $layer_b && min($ax1, $bx1) > max($ax0, $bx0) && min($ay1, $by1) > max($ay0, $by0)}]
+}
+
+# Shapes of each via, on its metal layers
+proc via_metal {sbox} {
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+    }
+    lassign [$sbox getViaXY] x y
+    set shapes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING"} {
+            lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+    return $shapes
+}
+
+# Where a via of the top falls on a crossing of the block's own M8 and M9
+# pins of its net, it is taken out: the block holds its own cuts there, and
+# a second array over them would break the cut spacing.
+set vias_kept 0
+set vias_removed 0
+foreach net_name [list $ground_net $power_net] {
+    foreach sbox [concat {*}[lmap swire [[$block findNet $net_name] getSWires] {$swire getWires}]] {
+        if {![$sbox isVia]} {
+            continue
+        }
+        set landed {}
+        foreach shape [via_metal $sbox] {
+            foreach entry $supply_shapes {
+                lassign $entry pin pin_shape
+                if {$pin eq $net_name && [overlap $shape $pin_shape]} {
+                    lappend landed [lindex $shape 0]
+                }
+            }
+        }
+        if {[llength [lsort -unique $landed]] == 2} {
+            odb::dbSBox_destroy $sbox
+            incr vias_removed
+        } else {
+            incr vias_kept
+        }
+    }
+}
+puts "top_route: supply straps [join $strap_counts {, }], $vias_kept V8 arrays, $vias_removed taken out over the block's own crossings"
 
 # Route
 set_routing_layers -signal $signal_layers
@@ -457,6 +591,103 @@ proc join_pieces {pieces} {
     return [dict values $groups]
 }
 
+# Supply shapes of the top against the block's supply pins: each pin shape
+# must touch a strap or via of its own net, and none may touch or come
+# within a spacing of a pin of the other net or an obstruction.
+proc separation {a b} {
+    lassign $a layer_a ax0 ay0 ax1 ay1
+    lassign $b layer_b bx0 by0 bx1 by1
+    set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+    set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+    return [expr {sqrt($dx * $dx + $dy * $dy)}]
+}
+
+set top_supply {}
+foreach net_name [list $power_net $ground_net] {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                foreach shape [via_metal $sbox] {
+                    lappend top_supply [list $net_name $shape]
+                }
+            } else {
+                lappend top_supply [list $net_name [list [[$sbox getTechLayer] getName] \
+                    [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+            }
+        }
+    }
+}
+set unjoined {}
+set supply_shorts {}
+set supply_close {}
+set joins [dict create]
+foreach entry $supply_shapes {
+    lassign $entry pin pin_shape
+    lassign $pin_shape layer_name x0 y0
+    set spacing [[$tech findLayer $layer_name] getSpacing]
+    set count 0
+    foreach top_entry $top_supply {
+        lassign $top_entry net_name shape
+        if {[lindex $shape 0] ne $layer_name} {
+            continue
+        }
+        if {$net_name eq $pin} {
+            incr count [touching $shape $pin_shape]
+            continue
+        }
+        set gap [separation $shape $pin_shape]
+        set where [format "%s on %s %s at (%.3f, %.3f)" $net_name $pin $layer_name \
+            [expr {double([lindex $shape 1]) / $dbu}] [expr {double([lindex $shape 2]) / $dbu}]]
+        if {$gap == 0} {
+            lappend supply_shorts $where
+        } elseif {$gap < $spacing} {
+            lappend supply_close $where
+        }
+    }
+    if {$count == 0} {
+        lappend unjoined [format "%s %s (%.3f, %.3f)" $pin $layer_name \
+            [expr {double($x0 - $block_x) / $dbu}] [expr {double($y0 - $block_y) / $dbu}]]
+    } else {
+        dict incr joins "$pin $layer_name"
+        dict incr joins "$pin connections" $count
+    }
+}
+foreach top_entry $top_supply {
+    lassign $top_entry net_name shape
+    if {[obstruction_clash $shape]} {
+        lappend supply_close [format "%s at %s (%.3f, %.3f) by an obstruction" $net_name [lindex $shape 0] \
+            [expr {double([lindex $shape 1]) / $dbu}] [expr {double([lindex $shape 2]) / $dbu}]]
+    }
+}
+set supply_pin_nets {}
+set supply_misjoined 0
+foreach net_name [list $power_net $ground_net] {
+    set iterm [$inst findITerm $net_name]
+    set found none
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set found [[$iterm getNet] getName]
+    }
+    lappend supply_pin_nets "$net_name on $found"
+    if {$found ne $net_name} {
+        incr supply_misjoined
+    }
+}
+set join_terms {}
+foreach net_name [list $power_net $ground_net] {
+    set shape_count [llength [lsearch -all -index 0 $supply_shapes $net_name]]
+    set layer_terms {}
+    set joined 0
+    foreach layer_name {M8 M9} {
+        if {[dict exists $joins "$net_name $layer_name"]} {
+            set layer_count [dict get $joins "$net_name $layer_name"]
+            incr joined $layer_count
+            lappend layer_terms "$layer_count $layer_name"
+        }
+    }
+    set connections [expr {[dict exists $joins "$net_name connections"] ? [dict get $joins "$net_name connections"] : 0}]
+    lappend join_terms "$net_name $joined of $shape_count ([join $layer_terms {, }]) by $connections connections"
+}
+
 set channel [open $def_file r]
 set def_text [read $channel]
 close $channel
@@ -573,6 +804,11 @@ check {$routed == $pin_count && [llength $opens] == 0} "nets routed and joined t
 check {[llength $clashes] == 0} "nets with wire in or within a spacing of the block's obstructions: [llength $clashes] [lrange $clashes 0 4]"
 check {[llength $access_failed] == 0} "pins without access: [llength $access_failed] [lrange $access_failed 0 4]"
 check {$markers == 0} "router markers: [expr {$markers < 0 ? {not counted, no finished route or report} : $markers}]"
+check {$supply_misjoined == 0} "block supply pins on the top's nets: [join $supply_pin_nets {, }]"
+check {[llength $unjoined] == 0} "supply pin shapes off the top's straps of their net: [llength $unjoined] [lrange $unjoined 0 4]"
+check {[llength $supply_shorts] == 0} "supply straps and vias on a block pin of the other net: [llength $supply_shorts] [lrange $supply_shorts 0 4]"
+check {[llength $supply_close] == 0} "supply straps and vias within a spacing of a block pin of the other net or an obstruction: [llength $supply_close] [lrange $supply_close 0 4]"
+puts "top_route: supply pin shapes joined [join $join_terms {, }]"
 puts "top_route: $straight nets are one straight wire on their pins' track"
 puts [format "top_route: origin (%.3f, %.3f) um, nets %d, routed %d, wire %.3f um, access failures %d, markers %s, %.1f s" \
     $origin_x $origin_y $pin_count $routed $wire_length [llength $access_failed] \

@@ -1,5 +1,6 @@
 # Damaged abstracts for the top-level route trial: M1 to M7 blocked over the
-# whole block again, and one pin moved across its track
+# whole block again, one pin moved across its track, and the ground pin's M9
+# shapes moved off the top's straps
 #
 #   tclsh checks/top_route_bad.tcl ABSTRACT.lef OUT_DIR PIN MICRONS
 
@@ -53,3 +54,32 @@ if {$x0 == 0} {
 set moved "[string range $lef 0 [lindex $head 1]]$rect[string range $lef [expr {[lindex $y1_at 1] + 1}] end]"
 write_lef $out_dir/moved_pin.lef $moved
 puts "top_route_bad: $pin_name from $x0 $y0 $x1 $y1 to $rect"
+
+# Ground pin's M9 shapes 6.4 um east, clear of every strap of the top
+# (straps of 1.6 um every 3.2 um in pairs, 21.6 um apart) and still inside
+# the outline
+set shift 6.4
+if {![regexp -indices {\n  PIN (\S+)\n    DIRECTION \S+ ;\n    USE GROUND ;\n.*?\n  END \1\n} $lef ground_at ground_name_at]} {
+    puts stderr "top_route_bad: no ground pin in $lef_in"
+    exit 1
+}
+set ground_name [string range $lef {*}$ground_name_at]
+set body [string range $lef {*}$ground_at]
+set moved_body ""
+set layer ""
+set count 0
+foreach line [split $body "\n"] {
+    regexp {^      LAYER (\S+) ;$} $line -> layer
+    if {$layer eq "M9" && [regexp {^(        RECT  )([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)( ;)$} $line -> head x0 y0 x1 y1 tail]} {
+        set line [format "%s%.3f %s %.3f %s%s" $head [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 $tail]
+        incr count
+    }
+    lappend moved_body $line
+}
+if {$count == 0} {
+    puts stderr "top_route_bad: no M9 shape on $ground_name in $lef_in"
+    exit 1
+}
+set ground_moved "[string range $lef 0 [expr {[lindex $ground_at 0] - 1}]][join $moved_body "\n"][string range $lef [expr {[lindex $ground_at 1] + 1}] end]"
+write_lef $out_dir/ground_moved.lef $ground_moved
+puts "top_route_bad: $count M9 shapes of $ground_name moved $shift um east"

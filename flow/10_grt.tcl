@@ -3,6 +3,16 @@
 set stage_input build/pnr/9_cts.odb
 set stage_corners {SS_aged FF}
 source [file join [file dirname [info script]] common.tcl]
+
+# First entry of a {limit cell ...} list that covers the figure
+proc cell_for {table figure} {
+    foreach {limit cell} $table {
+        if {$figure <= $limit} {
+            return $cell
+        }
+    }
+    return [lindex $table end]
+}
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
@@ -88,20 +98,116 @@ repair_design
 read_sdc $sdc_file
 repair_timing -setup -skip_vt_swap
 
-# Hold repair in both modes, with the delay cells
-# Shift mode pads the paths that func mode leaves for want of setup slack,
-# mostly the bank inputs with their 50 ps hold time, so setup is repaired
-# once more in func mode afterwards and hold checked again.
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set ::SIGNOFF_MODE shift
-read_sdc $sdc_file
-repair_timing -hold -hold_margin $hold_margin
-set ::SIGNOFF_MODE $flow_mode
-read_sdc $sdc_file
-repair_timing -setup -skip_vt_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# Hold at the capture pins
+# The repair padded 36 failing ends with 794 cells, mostly on nets that they
+# share with ends that met. Every register and macro input that misses the
+# pad margin therefore first takes delay cells at its own pin, one at a
+# time, each chosen by what is still missing, so that no other path sees
+# them. Input ports need 40 to 75 ps there (minimum input delay 0 at the
+# mean clock arrival) and fill scan links about 20 ps (fill_clk's 40 ps of
+# hold uncertainty). Pins without the setup slack for it are left to the
+# repair.
+proc hold_slack {pin} {
+    set slack [get_property $pin slack_min]
+    expr {$slack eq "" ? 1e9 : $slack}
+}
+
+proc setup_slack {pin} {
+    set slack [get_property $pin slack_max]
+    expr {$slack eq "" ? 1e9 : $slack}
+}
+
+# Whether a net comes from an input port through buffers alone
+proc driven_by_port {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set capture_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"
+                && [[$iterm getMTerm] getName] ni [concat $macro_clock_pins CLK SE]} {
+            set margin [expr {[driven_by_port [$iterm getNet]] ? $hold_port_pad_margin : $hold_pad_margin}]
+            lappend capture_pins [list $iterm $margin]
+        }
+    }
+}
+proc pad_capture_pins {label} {
+    global capture_pins hold_pad_limit hold_pad_cells hold_pad_setup_reserve hold_pad_macro_buffer flow_mode sdc_file
+    set left 0
+    foreach mode [list $flow_mode shift] {
+        set ::SIGNOFF_MODE $mode
+        read_sdc $sdc_file
+        estimate_parasitics -global_routing
+        set padded 0
+        set added 0
+        foreach entry $capture_pins {
+            lassign $entry iterm hold_pad_margin
+            set pin [sta::db_to_sta_pin $iterm]
+            set slack [hold_slack $pin]
+            if {$slack >= $hold_pad_margin} {
+                continue
+            }
+            if {[setup_slack $pin] < $hold_pad_margin - $slack + $hold_pad_setup_reserve} {
+                incr left
+                continue
+            }
+            incr padded
+            # A macro input takes a buffer at the pin first, since a delay
+            # cell on a bank's data pin reached 145 ps of slew at SS_aged.
+            set load_pin [get_full_name $pin]
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set buffer [insert_buffer -buffer_cell $hold_pad_macro_buffer -load_pins [list $load_pin] \
+                    -buffer_name hold_pad -net_name hold_pad_net]
+                set load_pin [get_full_name [get_pins -of_objects [sta::db_to_sta_inst $buffer] -filter "direction == input"]]
+                incr added
+                set slack [hold_slack $pin]
+            }
+            for {set count 0} {$count < $hold_pad_limit && $slack < $hold_pad_margin} {incr count} {
+                insert_buffer -buffer_cell [cell_for $hold_pad_cells [expr {$hold_pad_margin - $slack}]] \
+                    -load_pins [list $load_pin] -buffer_name hold_pad -net_name hold_pad_net
+                incr added
+                set slack [hold_slack $pin]
+            }
+        }
+        puts "grt: $label, $mode mode: $added delay cells at $padded capture pins"
+    }
+    set ::SIGNOFF_MODE $flow_mode
+    read_sdc $sdc_file
+    return $left
+}
+
+# Pads, setup repair once more, and pads for what that undid. Only pins
+# that lack the setup slack for a pad go to the repair, whose own padding
+# against crosstalk, which no limit asks for, took 1,021 cells more.
+set left [pad_capture_pins "hold pads"]
 set_dont_use $hold_delay_cells
+repair_timing -setup -skip_vt_swap -skip_buffer_removal
+incr left [pad_capture_pins "hold pads after setup repair"]
+if {$left > 0} {
+    puts "grt: $left capture pins without the setup slack for a pad go to the repair"
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion.rpt

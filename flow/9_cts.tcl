@@ -1,148 +1,933 @@
-# Clock trees, then setup repair at SS_aged and hold repair at FF
+# Clock trees by plan, then setup repair at SS_aged
 
 set stage_input build/pnr/8_scan.odb
 set stage_corners {SS_aged FF}
 source [file join [file dirname [info script]] common.tcl]
 
-# Macro clock pins off the nets
-set held_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc dbu {microns} {
+    global dbu
+    return [expr {round($microns * $dbu)}]
+}
+
+proc add_cell {master name x y} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "cts: cannot create $name ($master)"
     }
-    foreach pin $macro_clock_pins {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] == 0} {
+    $inst setOrient R0
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc add_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A buffer from input_net to a new net, which it returns
+proc add_stage {master name x y input_net} {
+    set inst [add_cell $master $name $x $y]
+    [$inst findITerm A] connect $input_net
+    set net [add_net ${name}_clk]
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+proc is_register_clock {iterm} {
+    expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+proc is_gate_clock {iterm} {
+    expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# First entry of a {count cell ...} list that covers the count
+proc cell_for {table count} {
+    foreach {limit master} $table {
+        if {$count <= $limit} {
+            return $master
+        }
+    }
+    return [lindex $table end]
+}
+
+# Sinks sorted by x and cut into equal clusters of at most the cluster size
+proc clusters {sinks} {
+    global clock_cluster_size
+    set sorted [lsort -real -index 1 $sinks]
+    set count [llength $sorted]
+    set pieces [expr {int(ceil($count / double($clock_cluster_size)))}]
+    set result {}
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+        set first [expr {$piece * $count / $pieces}]
+        set last [expr {($piece + 1) * $count / $pieces - 1}]
+        lappend result [lrange $sorted $first $last]
+    }
+    return $result
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc centroid {cluster} {
+    set x 0.0
+    set y 0.0
+    foreach sink $cluster {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+    }
+    set count [llength $cluster]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Registers behind a gate: every load of its GCLK net must be one
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        lappend held_pins [list $iterm [$iterm getNet]]
+        if {![is_register_clock $iterm]} {
+            error "cts: [$gate getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register"
+        }
+        lappend sinks [concat [list $iterm] [location $iterm]]
+    }
+    return $sinks
+}
+
+# Leaf cells for one group of sinks on one driving net. Ungated sinks get a
+# leaf buffer each cluster; a gate's sinks get the gate itself for the first
+# cluster and a copy, sharing its enables, for each further one.
+set leaf_count 0
+array unset gate_copies
+set leaf_cells {}
+proc add_leaves {group sinks input_net prefix} {
+    global block db clock_leaf_buffers clock_leaf_gates leaf_count gate_copies leaf_cells
+    foreach cluster [clusters $sinks] {
+        lassign [centroid $cluster] x y
+        set count [llength $cluster]
+        if {$group eq ""} {
+            set name ${prefix}_leaf_$leaf_count
+            set net [add_stage [cell_for $clock_leaf_buffers $count] $name $x $y $input_net]
+            lappend leaf_cells [$block findInst $name]
+        } else {
+            set gate [$block findInst $group]
+            set master [$db findMaster [cell_for $clock_leaf_gates $count]]
+            if {![info exists gate_copies($group)]} {
+                set gate_copies($group) 0
+                $gate swapMaster $master
+                $gate setLocation [dbu $x] [dbu $y]
+                set leaf $gate
+                set net [[$gate findITerm GCLK] getNet]
+            } else {
+                set copy [incr gate_copies($group)]
+                set leaf [add_cell [$master getName] [string map {\\\[ _ \\\] _} $group]_copy_$copy $x $y]
+                foreach pin {ENA SE} {
+                    [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [add_net ${prefix}_gated_$leaf_count]
+                [$leaf findITerm GCLK] connect $net
+            }
+            [$leaf findITerm CLK] connect $input_net
+            lappend leaf_cells $leaf
+        }
+        foreach sink $cluster {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr leaf_count
+    }
+}
+
+# A bank's gate beside its clock pin, with a buffer for the pin's 25 fF
+proc add_macro_gate {gate input_net} {
+    global db clock_macro_gate clock_macro_buffer
+    set net [[$gate findITerm GCLK] getNet]
+    $net setSigType CLOCK
+    set pin NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin $iterm
+        }
+    }
+    lassign [location $pin] x y
+    set north [expr {$y + 2.2}]
+    $gate swapMaster [$db findMaster $clock_macro_gate]
+    $gate setLocation [dbu [expr {$x - 0.6}]] [dbu [expr {$north + 0.6}]]
+    [$gate findITerm CLK] connect $input_net
+    set buffer_net [add_stage $clock_macro_buffer [$gate getName]_pin_buffer [expr {$x - 0.6}] $north $net]
+    $pin disconnect
+    $pin connect $buffer_net
+}
+
+# Sinks of a clock port, by kind
+proc port_sinks {port} {
+    global block macro_clock_pins
+    set net [[$block findBTerm $port] getNet]
+    set registers {}
+    set gates {}
+    set macro_gates {}
+    set macros {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_register_clock $iterm]} {
+            lappend registers [concat [list $iterm] [location $iterm]]
+        } elseif {[is_gate_clock $iterm]} {
+            set loads {}
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [[$load getInst] getMaster]
+                }
+            }
+            if {[llength $loads] == 1 && [[lindex $loads 0] isBlock]} {
+                lappend macro_gates $inst
+            } else {
+                lappend gates $inst
+            }
+        } elseif {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] in $macro_clock_pins} {
+            lappend macros $iterm
+        } else {
+            error "cts: $port reaches [$inst getName]/[[$iterm getMTerm] getName], which the plan has no place for"
+        }
         $iterm disconnect
     }
+    return [list $net $registers $gates $macro_gates $macros]
 }
-puts "cts: [llength $held_pins] macro clock pins held off the tree"
 
-estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
+# core_clk
+lassign [port_sinks core_clk] port_net registers gates macro_gates macros
+set root_net [add_stage $clock_root_buffer core_clk_root $clock_spine_x $clock_root_y $port_net]
 
-# Macro clock pins back on
-# A pin whose net now has no driver of its own (the queue's, on core_clk)
-# takes the leaf net nearest to it.
-proc leaf_nets {} {
-    set leaves {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+# Upper levels: a trunk driver at the middle of the register field, a side
+# driver for each half of the field and one below the bank row for the
+# north strip, then the spine drivers. The signed-off extraction read 160 ps
+# of slew on a root net that reached 75 um to the west and along the north
+# strip, so no net of the tree spans more than about 50 um from its driver.
+# The side and spine drivers are placed once the segments are known.
+set trunk_net [add_stage $clock_spine_buffer core_clk_trunk $clock_spine_x $clock_spine_centre_y $root_net]
+set upper_cells {}
+foreach side {west east north} {
+    set side_net($side) [add_stage $clock_spine_buffer core_clk_side_$side $clock_spine_x $clock_spine_centre_y $trunk_net]
+    lappend upper_cells [$block findInst core_clk_side_$side]
+}
+set spine_cells {}
+foreach side {west east} {
+    foreach part {inner outer} {
+        foreach half {upper lower} {
+            set spine_net($side,$part,$half) [add_stage $clock_spine_buffer core_clk_spine_${side}_${part}_$half \
+                $clock_spine_x $clock_spine_centre_y $side_net($side)]
+            lappend spine_cells [$block findInst core_clk_spine_${side}_${part}_$half]
+        }
+    }
+}
+set spine_net(north) [add_stage $clock_spine_buffer core_clk_spine_north $clock_spine_x $clock_north_rib_y $side_net(north)]
+lappend spine_cells [$block findInst core_clk_spine_north]
+
+# Rib segments: each half rib of the register field in an inner and an
+# outer segment, the north strip's halves whole
+# A half rib driven from the spine end put its far leaves 50 ps behind its
+# near ones, and one driven from its middle still 15 ps at the west end,
+# where the job port, block queue and result registers crowd.
+set rib_rows [concat $clock_rib_rows [list $clock_north_rib_y]]
+set core_box [$block getCoreArea]
+set segment_split [expr {($clock_spine_x - [$core_box xMin] / double($dbu)) / 2}]
+proc rib_segment {x y} {
+    global rib_rows clock_spine_x clock_north_rib_y segment_split
+    set best 0
+    for {set rib 1} {$rib < [llength $rib_rows]} {incr rib} {
+        if {abs($y - [lindex $rib_rows $rib]) < abs($y - [lindex $rib_rows $best])} {
+            set best $rib
+        }
+    }
+    set side [expr {$x < $clock_spine_x ? "west" : "east"}]
+    set part [expr {abs($x - $clock_spine_x) < $segment_split || [lindex $rib_rows $best] == $clock_north_rib_y ? "inner" : "outer"}]
+    return "$best,$side,$part"
+}
+
+array unset segment_sinks
+foreach sink $registers {
+    lappend segment_sinks([rib_segment [lindex $sink 1] [lindex $sink 2]]) [list "" $sink]
+}
+
+# A gate's few registers in one segment join its group in the nearest
+# segment of the same side, so that no gate copy drives a handful of
+# registers much faster than its neighbours.
+proc segment_distance {first second} {
+    global rib_rows
+    lassign [split $first ,] first_rib first_side first_part
+    lassign [split $second ,] second_rib second_side second_part
+    if {$first_side ne $second_side} {
+        return 1e9
+    }
+    expr {abs([lindex $rib_rows $first_rib] - [lindex $rib_rows $second_rib]) + ($first_part eq $second_part ? 0 : 20)}
+}
+foreach gate $gates {
+    array unset by_segment
+    foreach sink [gate_sinks $gate] {
+        lappend by_segment([rib_segment [lindex $sink 1] [lindex $sink 2]]) $sink
+    }
+    foreach segment [array names by_segment] {
+        if {[llength $by_segment($segment)] >= $clock_cluster_minimum} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
-                    && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend leaves $net
-                break
+        set best ""
+        foreach other [array names by_segment] {
+            if {$other eq $segment || [llength $by_segment($other)] < $clock_cluster_minimum} {
+                continue
+            }
+            if {$best eq "" || [segment_distance $segment $other] < [segment_distance $segment $best]} {
+                set best $other
+            }
+        }
+        if {$best ne "" && [segment_distance $segment $best] < 1e9} {
+            set by_segment($best) [concat $by_segment($best) $by_segment($segment)]
+            unset by_segment($segment)
+        }
+    }
+    foreach segment [array names by_segment] {
+        foreach sink $by_segment($segment) {
+            lappend segment_sinks($segment) [list [$gate getName] $sink]
+        }
+    }
+}
+
+# A segment with more registers than clock_segment_limit is cut in two by
+# x, each part with a rib driver of its own: the west end's crowded outer
+# segments carried 40 leaf cells and 80 to 90 ps of slew.
+foreach segment [array names segment_sinks] {
+    set entries $segment_sinks($segment)
+    unset segment_sinks($segment)
+    if {[llength $entries] <= $clock_segment_limit} {
+        set segment_sinks($segment,0) $entries
+        continue
+    }
+    set sorted [lsort -real -index {1 1} $entries]
+    set middle [expr {[llength $sorted] / 2}]
+    set segment_sinks($segment,0) [lrange $sorted 0 [expr {$middle - 1}]]
+    set segment_sinks($segment,1) [lrange $sorted $middle end]
+}
+
+# Rib drivers where the registers of their segment are centred
+array unset rib_net
+array unset spine_place
+set rib_cells {}
+foreach segment [lsort [array names segment_sinks]] {
+    lassign [split $segment ,] rib side part piece
+    set y [lindex $rib_rows $rib]
+    set half [expr {$y >= $clock_spine_centre_y ? "upper" : "lower"}]
+    set x [lindex [centroid [lmap entry $segment_sinks($segment) {lindex $entry 1}]] 0]
+    if {$y == $clock_north_rib_y} {
+        set spine $spine_net(north)
+    } else {
+        set spine $spine_net($side,$part,$half)
+        lappend spine_place($side,$part,$half) [list $x $y]
+    }
+    set name core_clk_rib_${rib}_${side}_${part}_$piece
+    set rib_net($segment) [add_stage $clock_rib_buffer $name $x $y $spine]
+    lappend rib_cells [$block findInst $name]
+
+    array unset groups
+    foreach entry $segment_sinks($segment) {
+        lappend groups([lindex $entry 0]) [lindex $entry 1]
+    }
+    foreach group [lsort [array names groups]] {
+        add_leaves $group $groups($group) $rib_net($segment) core_clk_${rib}_${side}_${part}_$piece
+    }
+}
+
+# Each spine driver where its rib drivers are centred, each side driver
+# where its spine drivers are, and the north strip's side driver halfway up
+# to its spine driver, below the bank row
+foreach side {west east} {
+    set side_places {}
+    foreach part {inner outer} {
+        foreach half {upper lower} {
+            lassign [centroid [lmap place $spine_place($side,$part,$half) {concat [list ""] $place}]] x y
+            [$block findInst core_clk_spine_${side}_${part}_$half] setLocation [dbu $x] [dbu $y]
+            lappend side_places [list "" $x $y]
+        }
+    }
+    lassign [centroid $side_places] x y
+    [$block findInst core_clk_side_$side] setLocation [dbu $x] [dbu $y]
+}
+[$block findInst core_clk_side_north] setLocation [dbu $clock_spine_x] [dbu [expr {($clock_spine_centre_y + $clock_north_rib_y) / 2}]]
+
+# Early read clocks: each bank's read gate beside its pin, on one of two
+# early drivers by the root, each along half of the north strip
+proc add_early_gates {clock root_net gates} {
+    global block clock_spine_x clock_root_y clock_early_buffer
+    array unset side_gates
+    foreach gate $gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [location $iterm] x y
+            }
+        }
+        lappend side_gates([expr {$x < $clock_spine_x ? "west" : "east"}]) $gate
+    }
+    foreach side {west east} {
+        set net [add_stage $clock_early_buffer ${clock}_early_$side \
+            [expr {$clock_spine_x + ($side eq "west" ? -42.0 : 42.0)}] [expr {$clock_root_y - 1.0}] $root_net]
+        foreach gate $side_gates($side) {
+            add_macro_gate $gate $net
+        }
+    }
+}
+add_early_gates core_clk $root_net $macro_gates
+
+# The block queue on the west side driver, two stages ahead of the registers
+foreach pin $macros {
+    lassign [location $pin] x y
+    set net [add_stage $clock_macro_buffer core_clk_queue_buffer $x [expr {$y + 0.6}] $side_net(west)]
+    $pin connect $net
+}
+puts "cts: core_clk [llength $registers] ungated registers, [llength $gates] register gates, [llength $macro_gates] bank gates, [llength $macros] queue pin"
+
+# fill_clk: the write gates early, every register late
+lassign [port_sinks fill_clk] port_net registers gates macro_gates macros
+if {[llength $macros] > 0} {
+    error "cts: fill_clk reaches a macro clock pin without a gate"
+}
+set fill_x [expr {[[[$block findBTerm fill_clk] getBBox] xMin] / double($dbu)}]
+set fill_root [add_stage $clock_root_buffer fill_clk_root $fill_x $clock_root_y $port_net]
+add_early_gates fill_clk $fill_root $macro_gates
+
+# Late branch: a chain of small buffers beside the root, and a last one at
+# the middle of the fill registers, which it drives through their leaves
+set fill_sinks $registers
+foreach gate $gates {
+    set fill_sinks [concat $fill_sinks [gate_sinks $gate]]
+}
+lassign [centroid $fill_sinks] late_x late_y
+set late_net $fill_root
+set late_stage 0
+foreach master $fill_late_buffers {
+    incr late_stage
+    if {$late_stage == [llength $fill_late_buffers]} {
+        set x $late_x
+    } else {
+        set x [expr {$fill_x + 1.0 + 0.6 * $late_stage}]
+    }
+    set late_net [add_stage $master fill_clk_late_$late_stage $x [expr {$clock_root_y - 1.0}] $late_net]
+}
+add_leaves "" $registers $late_net fill_clk
+foreach gate $gates {
+    add_leaves [$gate getName] [gate_sinks $gate] $late_net fill_clk
+}
+puts "cts: fill_clk [llength $registers] ungated registers, [llength $gates] register gates, [llength $macro_gates] bank gates, $late_stage late stages"
+set copy_count 0
+foreach {gate copies} [array get gate_copies] {
+    incr copy_count $copies
+}
+puts "cts: $leaf_count leaf cells, [array size gate_copies] register gates with $copy_count copies"
+
+# Stages from a clock port to each of its sinks
+proc sink_stages {port} {
+    global block macro_clock_pins
+    set stages [dict create]
+    set frontier [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net depth
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {[is_register_clock $iterm] || ([[$inst getMaster] isBlock] && $pin in $macro_clock_pins)} {
+                    dict set stages "[$inst getName]/$pin" $depth
+                } elseif {[is_gate_clock $iterm]} {
+                    lappend next [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}]]
+                } elseif {$pin eq "A"} {
+                    lappend next [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+                } else {
+                    error "cts: $port reaches [$inst getName]/$pin"
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $stages
+}
+
+# Tree cells of a clock: gates, leaf buffers and buffers above the leaves
+proc tree_cells {port} {
+    global block
+    set counts [dict create above 0 leaves 0 gates 0]
+    set frontier [list [[$block findBTerm $port] getNet]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || [is_register_clock $iterm] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[is_gate_clock $iterm]} {
+                    dict incr counts gates
+                    lappend next [[$inst findITerm GCLK] getNet]
+                    continue
+                }
+                set out_net [[$inst findITerm Y] getNet]
+                set kind above
+                foreach load [$out_net getITerms] {
+                    if {[$load isInputSignal] && ([is_register_clock $load] || [[[$load getInst] getMaster] isBlock])} {
+                        set kind leaves
+                    }
+                }
+                dict incr counts $kind
+                lappend next $out_net
+            }
+        }
+        set frontier $next
+    }
+    return $counts
+}
+
+# Stage counts against the plan; returns the number of misses
+proc report_levels {} {
+    global clock_register_stages
+    set misses 0
+    set above 0
+    foreach port {core_clk fill_clk} {
+        array unset registers
+        array unset macros
+        dict for {sink depth} [sink_stages $port] {
+            if {[string match */CLK $sink]} {
+                incr registers($depth)
+            } else {
+                incr macros([lindex [split $sink /] end],$depth)
+            }
+        }
+        set cells [tree_cells $port]
+        incr above [dict get $cells above]
+        puts "cts: $port registers by stages {[array get registers]}, macro pins by stages {[array get macros]}, [dict get $cells above] buffers above the leaves, [dict get $cells leaves] leaf buffers, [dict get $cells gates] gates"
+        set planned [dict get $clock_register_stages $port]
+        if {[array names registers] ne [list $planned]} {
+            puts "cts: $port registers are not all $planned stages from the port"
+            incr misses
+        }
+    }
+    puts "cts: $above buffers above the leaves in both trees"
+    return $misses
+}
+
+# Clock arrival at SS_aged at every register, by clock and by leaf cell
+proc register_arrivals {} {
+    set by_clock [dict create]
+    set by_leaf [dict create]
+    set leaf_clock [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+            continue
+        }
+        set clock [get_full_name [get_property $pin clocks]]
+        dict lappend by_clock $clock $arrival
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set leaf [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+        dict lappend by_leaf $leaf $arrival
+        dict set leaf_clock $leaf $clock
+    }
+    return [list $by_clock $by_leaf $leaf_clock]
+}
+
+# Mean arrival at SS_aged (latest) and at FF (earliest) by clock and by
+# macro clock pin
+proc report_arrivals {} {
+    global block macro_clock_pins
+    array unset late
+    array unset early
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isBlock]} {
+            set group [get_full_name [get_property $pin clocks]]
+            lappend late($group) [get_property $pin arrival_max_rise]
+            lappend early($group) [get_property $pin arrival_min_rise]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach name $macro_clock_pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL"} {
+                set pin [sta::db_to_sta_pin $iterm]
+                lappend late(macro_$name) [get_property $pin arrival_max_rise]
+                lappend early(macro_$name) [get_property $pin arrival_min_rise]
             }
         }
     }
-    return $leaves
+    foreach group [lsort [array names late]] {
+        set sorted [lsort -real $late($group)]
+        puts [format "cts: %s %d pins, arrival at SS_aged %.1f to %.1f ps, mean %.1f; at FF mean %.1f" \
+            $group [llength $sorted] [lindex $sorted 0] [lindex $sorted end] [mean $sorted] [mean $early($group)]]
+    }
 }
-# The net a clock net starts from, through the tree's buffers. A clock gate
-# has more than one input, so a gated leaf never leads back to the root.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+
+# Sizing for balance
+# Every leaf cell takes, of its family's sizes, the one whose own delay, from
+# its input to its registers, comes closest to the median leaf delay; then
+# the spine and rib drivers take the sizes that bring the mean arrival at
+# their registers closest to the median of their stage. Aiming a leaf at a
+# delay, not at an arrival, keeps it from chasing the load that the other
+# leaves put on its rib. Each figure is a pair, at SS_aged and at FF, and a
+# size is judged on both, with the FF figure counted twice since its delays
+# are about half: a weak cell that matches at SS_aged alone left its
+# registers 30 ps apart at FF.
+proc output_pin {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+proc input_pin {inst} {
+    $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+# Arrival at SS_aged (latest) and at FF (earliest)
+proc arrivals {pin} {
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+
+proc mean_pair {pairs} {
+    list [mean [lmap pair $pairs {lindex $pair 0}]] [mean [lmap pair $pairs {lindex $pair 1}]]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc median_pair {pairs} {
+    list [median [lmap pair $pairs {lindex $pair 0}]] [median [lmap pair $pairs {lindex $pair 1}]]
+}
+
+proc leaf_delay {inst} {
+    set pairs {}
+    foreach iterm [[[output_pin $inst] getNet] getITerms] {
+        if {[is_register_clock $iterm]} {
+            lappend pairs [arrivals [sta::db_to_sta_pin $iterm]]
+        }
+    }
+    lassign [mean_pair $pairs] late early
+    lassign [arrivals [sta::db_to_sta_pin [input_pin $inst]]] input_late input_early
+    list [expr {$late - $input_late}] [expr {$early - $input_early}]
+}
+
+proc pair_error {pair goal} {
+    expr {abs([lindex $pair 0] - [lindex $goal 0]) + 2.0 * abs([lindex $pair 1] - [lindex $goal 1])}
+}
+
+# Worst slew at SS_aged on the pins that a tree cell drives
+proc output_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[output_pin $inst] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# The size of a family that brings a figure closest to a goal, among those
+# that keep the slew they drive within clock_balance_slew
+proc best_size {inst sizes measure goal} {
+    global db clock_balance_slew
+    set best [[$inst getMaster] getName]
+    set best_error [expr {[output_slew $inst] <= $clock_balance_slew ? [pair_error [$measure $inst] $goal] : 1e9}]
+    foreach size $sizes {
+        $inst swapMaster [$db findMaster $size]
+        if {[output_slew $inst] > $clock_balance_slew} {
+            continue
+        }
+        set error [pair_error [$measure $inst] $goal]
+        if {$error < $best_error} {
+            set best $size
+            set best_error $error
+        }
+    }
+    $inst swapMaster [$db findMaster $best]
+    return $best
+}
+
+proc size_leaves {cells} {
+    global clock_buffer_sizes clock_gate_sizes
+    set goal [median_pair [lmap inst $cells {leaf_delay $inst}]]
+    set resized 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        set sizes [expr {[string match ICG* $master] ? $clock_gate_sizes : $clock_buffer_sizes}]
+        if {[best_size $inst $sizes leaf_delay $goal] ne $master} {
+            incr resized
+        }
+    }
+    puts [format "cts: %d of %d leaf cells resized toward a leaf delay of %.1f ps at SS_aged, %.1f ps at FF" \
+        $resized [llength $cells] {*}$goal]
+}
+
+# Register clock pins below a tree cell
+proc registers_below {inst} {
+    set pins {}
+    set frontier [list [[output_pin $inst] getNet]]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[is_register_clock $iterm]} {
+                    lappend pins [sta::db_to_sta_pin $iterm]
+                } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+                    lappend next [[output_pin [$iterm getInst]] getNet]
+                }
             }
         }
-        if {$driver eq "NULL"} {
-            return $net
+        set frontier $next
+    }
+    return $pins
+}
+
+proc subtree_arrival {inst} {
+    global subtree_pins
+    mean_pair [lmap pin $subtree_pins([$inst getName]) {arrivals $pin}]
+}
+
+proc size_drivers {cells sizes label} {
+    global subtree_pins
+    foreach inst $cells {
+        set subtree_pins([$inst getName]) [registers_below $inst]
+    }
+    set goal [median_pair [lmap inst $cells {subtree_arrival $inst}]]
+    set resized 0
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {[best_size $inst $sizes subtree_arrival $goal] ne $master} {
+            incr resized
         }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return NULL
-        }
-        set net NULL
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
+    }
+    puts [format "cts: %d of %d %s resized toward a register arrival of %.1f ps at SS_aged, %.1f ps at FF" \
+        $resized [llength $cells] $label {*}$goal]
+}
+
+# Legal places for the new cells, then the tree's timing
+# Above the leaves the tree routes on M6 and M7, so clock wires are priced
+# on those layers rather than by the platform's average clock wire.
+detailed_placement
+set_wire_rc -clock -layer $clock_estimate_layer
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_arrivals
+set core_clk_leaves {}
+set fill_clk_leaves {}
+foreach inst $leaf_cells {
+    set clock [get_full_name [get_property [sta::db_to_sta_pin [input_pin $inst]] clocks]]
+    lappend ${clock}_leaves $inst
+}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    size_leaves $core_clk_leaves
+    size_leaves $fill_clk_leaves
+    size_drivers $upper_cells $clock_rib_sizes "side drivers"
+    size_drivers $spine_cells $clock_rib_sizes "spine drivers"
+    size_drivers $rib_cells $clock_rib_sizes "rib drivers"
+}
+
+# Scan chains in clock order
+# Two flops that share no clock path below the root see the full OCV of
+# their branches in a hold check, about 12 ps at FF, so a scan link between
+# rib segments needs its capturing flop clocked no later than its launching
+# one, where one within a segment does not. Each chain therefore takes its
+# flops segment by segment, from the segment with the latest mean clock to
+# the one with the earliest, and keeps its own course through its band
+# inside each segment.
+# The next flop of a chain: the SI pin that a net reaches, also through
+# buffers that repair put on the link
+proc scan_successor {net} {
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $inst
+                }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
             }
         }
-        if {$net eq "NULL"} {
-            return NULL
+        set frontier $next
+    }
+    return NULL
+}
+
+proc chain_order {chain} {
+    global block
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {[set next [scan_successor $net]] ne "NULL"} {
+        lappend flops $next
+        set net [[$next findITerm QN] getNet]
+    }
+    return $flops
+}
+
+# The buffer on a chain's last link that drives the scan_out port
+proc scan_out_buffer {chain} {
+    global block
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] findITerm A]
         }
     }
     return NULL
 }
 
-set leaves {}
-foreach held $held_pins {
-    lassign $held iterm net
-    set driver NULL
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver $other
-        }
-    }
-    set inst [$iterm getInst]
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne "" \
-            && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        $iterm connect $net
-        puts "cts: $name back on [$net getName]"
-        continue
-    }
-    if {[llength $leaves] == 0} {
-        set leaves [leaf_nets]
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest NULL
-    set nearest_distance 1e12
-    foreach leaf $leaves {
-        # Only a leaf of the pin's own ungated clock may take it.
-        set root [clock_root $leaf]
-        if {$root eq "NULL" || [$root getId] != [$net getId]} {
-            continue
-        }
-        foreach other [$leaf getITerms] {
-            if {[$other isOutputSignal]} {
-                lassign [$other getAvgXY] found x y
-                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-                if {$distance < $nearest_distance} {
-                    set nearest $leaf
-                    set nearest_distance $distance
-                }
+# Scan hold binds at FF, so the chains follow the earliest arrivals.
+proc flop_arrival {inst} {
+    get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_min_rise
+}
+
+# The tree cell two stages above a flop: its rib driver, or the fill tree's
+# last late buffer
+proc flop_segment {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        set net [[input_pin $driver] getNet]
     }
-    if {$nearest eq "NULL"} {
-        error "cts: no leaf net for $name"
-    }
-    $iterm connect $nearest
-    # The macro's clock pin alone took the leaf to 93 ps of slew at SS_aged,
-    # so it gets a buffer of its own on that leaf.
-    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list $name] \
-        -buffer_name macro_clkbuf -net_name macro_clknet
-    puts "cts: $name on leaf net [$nearest getName] through a $macro_clock_buffer, [format %.1f [expr {$nearest_distance / 1000.0}]] um from its driver"
+    return [$driver getName]
 }
 
-# The tree's wide-spacing rule on the tree layers only
-# Below M6 the tree nets only drop to their pins, where the doubled spacing
-# pushed stacks off their column beside a neighbour's wire.
-set tech [[ord::get_db] getTech]
-set tree_level [[$tech findLayer [lindex $clock_tree_layers 0]] getRoutingLevel]
-foreach ndr [$block getNonDefaultRules] {
-    foreach rule [$ndr getLayerRules] {
-        set layer [$rule getLayer]
-        if {[$layer getRoutingLevel] < $tree_level} {
-            $rule setSpacing [$layer getSpacing]
+set late_links 0
+set chain_file [open $scan_chain_file w]
+for {set chain 0} {$chain <= $core_chain_count} {incr chain} {
+    set flops [chain_order $chain]
+    set clock [expr {$chain < $core_chain_count ? "core_clk" : "fill_clk"}]
+
+    # A synchronizer's two stages stay together, first stage ahead.
+    set units {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set inst [lindex $flops $index]
+        if {[string match $sync_first_stage_pattern [$inst getName]]} {
+            lappend units [list [flop_arrival $inst] [list $inst [lindex $flops [incr index]]]]
+        } else {
+            lappend units [list [flop_arrival $inst] [list $inst]]
+        }
+    }
+    array unset segment_flops
+    array unset segment_arrivals
+    foreach unit $units {
+        set segment [flop_segment [lindex $unit 1 0]]
+        lappend segment_flops($segment) {*}[lindex $unit 1]
+        lappend segment_arrivals($segment) [lindex $unit 0]
+    }
+    set keyed {}
+    foreach segment [array names segment_flops] {
+        lappend keyed [list [mean $segment_arrivals($segment)] $segment]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 0 $keyed] {
+        lappend order {*}$segment_flops([lindex $entry 1])
+    }
+
+    # Stitching again: each SI takes the QN before it, scan_out's port
+    # buffer the last QN.
+    if {[llength $flops] == 0} {
+        error "cts: no flops found on chain $chain"
+    }
+    set out_buffer [scan_out_buffer $chain]
+    if {$out_buffer eq "NULL"} {
+        error "cts: chain $chain ends on no scan_out port buffer"
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_arrival ""
+    foreach inst $order {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set arrival [flop_arrival $inst]
+        if {$previous_arrival ne "" && $arrival > $previous_arrival} {
+            incr late_links
+        }
+        set previous_arrival $arrival
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $out_buffer disconnect
+    $out_buffer connect $previous
+
+    set length [llength $order]
+    puts $chain_file "chain $chain $clock $length [expr {$length % 2 ? "inverting" : "true"}]"
+    foreach inst $order {
+        puts $chain_file "  [$inst getName]"
+    }
+}
+close $chain_file
+
+# Buffers that only fed the old links drive nothing now.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
         }
     }
 }
+puts "cts: scan chains stitched again in clock order, $late_links links to a later clock, $removed link buffers removed"
 
-# Port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
+report_arrivals
 report_clock_skew
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+if {[report_levels] > 0} {
+    error "cts: the built tree is not the planned one"
+}
+set ::SIGNOFF_MODE shift
+read_sdc $sdc_file
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {slew cap}
+set ::SIGNOFF_MODE $flow_mode
+read_sdc $sdc_file
 puts "cts: after the tree, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # scan_en is held constant in both modes, and repair leaves a constant
@@ -152,20 +937,9 @@ repair_design
 read_sdc $sdc_file
 repair_timing -setup -skip_vt_swap
 
-# Hold repair in both modes, with the delay cells
-# Shift mode pads the paths that func mode leaves for want of setup slack,
-# mostly the bank inputs with their 50 ps hold time, so setup is repaired
-# once more in func mode afterwards and hold checked again.
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set ::SIGNOFF_MODE shift
-read_sdc $sdc_file
-repair_timing -hold -hold_margin $hold_margin
-set ::SIGNOFF_MODE $flow_mode
-read_sdc $sdc_file
-repair_timing -setup -skip_vt_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
+# Hold is repaired once, on the global routes, where the tree's wires are
+# known: repaired here on placement estimates as well, it took as many
+# cells again at global route.
 
 # Tree cells onto columns where M1, M3 and M5 tracks meet
 # A tree cell whose clock input strip lies on such a column reaches M6 with
@@ -173,6 +947,7 @@ set_dont_use $hold_delay_cells
 # sites that get it there clear of fixed cells, blockages, M5 straps and
 # other tree cells, and is fixed, so that detailed placement moves the others
 # instead.
+set tech [$db getTech]
 array unset column
 foreach x [[$block findTrackGrid [$tech findLayer M1]] getGridX] {
     set column($x) 1
@@ -343,6 +1118,11 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_clock_skew
+report_arrivals
+report_clock_skew
+if {[report_levels] > 0} {
+    error "cts: repair or placement changed the planned tree"
+}
 report_tns
 report_worst_slack -max
 report_worst_slack -min

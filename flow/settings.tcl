@@ -35,6 +35,7 @@ set signal_layers M2-M7
 # The clock range binds the tree's nets above its leaf buffers; leaf nets,
 # which drive register and macro clock pins, route as signals.
 set clock_layers M6-M7
+set clock_estimate_layer M6
 set lowest_signal_layer M1
 set highest_signal_layer M7
 set power_layers {M8 M9}
@@ -77,14 +78,10 @@ set pin_horizontal_layer M4
 set pin_vertical_layer M7
 set west_port_patterns {job_* res_* scan_* core_rst_n}
 set north_port_patterns {fill_* core_clk}
-# The clock ports sit on the tree layer that crosses their edge, so the root
-# nets need no vias below M6. Both enter near the middle of the north edge,
-# above the centre of their trees: each lies in a 2 um span whose centre is
-# given from the middle of the edge.
+# Places frozen with release 1.2's footprint. The clock ports sit on M7, a
+# tree layer, so the root nets need no vias below M6.
+set frozen_pin_file flow/frozen_pins.txt
 set clock_pin_layers {core_clk M7 fill_clk M7}
-set clock_pin_length 0.072
-set clock_pin_spans {core_clk 0.0 fill_clk -6.0}
-set clock_pin_span_width 2.0
 
 # Taps: the kit's rule is 30 um from every cell, both wells
 set tap_master TAPCELL_ASAP7_75t_L
@@ -131,23 +128,59 @@ set sync_second_stage_pattern {*_sync.sync_q*}
 set scan_chain_file build/pnr/scan_chains.txt
 
 # Clock tree
-# The macros' clock pins stay off the tree while it is built and then hang
-# on it (the queue on its nearest leaf net, each bank on its own gate).
+# Planned levels (specification, Clock schedule and tree). core_clk: a root
+# in the north strip, an M7 trunk to the spine drivers in the middle of the
+# register field, a rib driver at the spine for each half rib, then one leaf
+# cell for each cluster: a leaf buffer, or a copy of the cluster's clock gate.
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
-set clock_max_skew 25
-# The tree keeps to one threshold family. Left to choose, the builder took
-# LVT or SLVT on small changes of placement, so we name SLVT. Against LVT it
-# cuts the insertion delay at SS_aged by about 80 ps and the tree's cells by
-# a third, for about 10 uW more leakage at TT.
-set clock_buffers {
-    BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-    BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-    BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-}
+set clock_spine_x 94.77
+set clock_spine_centre_y 42.0
+set clock_root_y 122.5
+set clock_rib_rows {6.2 20.6 35.0 49.4 63.8 78.2}
+set clock_north_rib_y 120.9
+set clock_rib_driver_offset 1.5
+set clock_cluster_size 18
+set clock_cluster_minimum 6
+set clock_segment_limit 400
+
+# Tree cells, SLVT by name
+# Left to choose, the builder of earlier releases took LVT or SLVT on small
+# changes of placement. SLVT reaches the registers about 80 ps sooner at
+# SS_aged than LVT, for about 10 uW more leakage at TT.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_spine_buffer BUFx24_ASAP7_75t_SL
+set clock_rib_buffer BUFx24_ASAP7_75t_SL
+set clock_macro_buffer BUFx6f_ASAP7_75t_SL
+set clock_early_buffer BUFx24_ASAP7_75t_SL
+set clock_macro_gate ICGx3_ASAP7_75t_SL
+# Leaf cells by cluster size: up to the count, the cell
+set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 18 BUFx5_ASAP7_75t_SL 99 BUFx6f_ASAP7_75t_SL}
+set clock_leaf_gates {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 18 ICGx4_ASAP7_75t_SL 99 ICGx5_ASAP7_75t_SL}
+set clock_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+# fill_clk's late branch: the write gates lead the fill registers by these
+set fill_late_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_register_stages {core_clk 6 fill_clk 10}
+set clock_balance_rounds 2
+# Sizing for balance keeps the tree's slew at SS_aged under this, on
+# placement estimates, against the 60 ps limit after extraction.
+set clock_balance_slew 42
+set clock_rib_sizes {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
 set hold_margin 5
 # The platform bars every *xp* cell; hold repair may use its delay cells.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delay cells at the capture pins, by the hold slack still missing (ps at
+# the worse corner). The RVT HB4 gave more delay a cell but 142 ps of slew
+# at SS_aged, over the 120 ps limit.
+set hold_pad_cells {10 HB1xp67_ASAP7_75t_L 20 HB2xp67_ASAP7_75t_L 30 HB3xp67_ASAP7_75t_L 999 HB4xp67_ASAP7_75t_L}
+set hold_pad_limit 4
+# Pads aim a little past the repair's margin, the input ports' capture pins
+# further: they lost 5 ps from global route to the routed layout.
+set hold_pad_margin 6
+set hold_port_pad_margin 10
+set hold_pad_macro_buffer BUFx4f_ASAP7_75t_L
+set hold_pad_setup_reserve 20
 
 # Routing and fill
 set lowest_routed_layer M2
@@ -167,3 +200,13 @@ set clock_check_modes {func shift}
 set clock_tree_layers {M6 M7}
 set slvt_share_limit 0.28
 set clock_pin_access_reach 1.0
+set hold_insertion_limit 1500
+# Planned stages to the macro clock pins; the registers' are the tree
+# stage's clock_register_stages.
+set clock_macro_stages {core_clk {rclk 4 clk 4} fill_clk {wclk 4}}
+set clock_buffers_above_leaves_limit 60
+# Footprint of release 1.2: outline, pins and macro row. A difference is
+# allowed by the key that the check prints for it, such as {PIN job_valid shapes}.
+set footprint_reference handoff/release_1.2/cervera_me.lef
+set footprint_macro_reference checks/release_1.2_macros.txt
+set footprint_allowed_differences {}

@@ -68,6 +68,30 @@ scheme = "qualified"
 from = ["u_fill.bad_q"]
 reason = "the bad-load bits are held stable while fill_loaded is high, and the core takes them only when its synchronized fill_loaded rises"
 
+# Release 1.3's own targets, beside the locked limits: the planned clock
+# tree's skew and port registers, setup no worse than release 1.2's, and
+# power and cell area below release 1.2's (specification, Clock schedule and
+# tree)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.025
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "power_mw"
+max = 111.98
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9155
+
 # The default mutant draw holds none of the early stop's logic, so its three
 # parts are broken here by hand: the threshold, the force to the centre and
 # the sub-pel gate.
