@@ -4,7 +4,7 @@
 #
 #   tclsh checks/bad_layout.tcl KIND IN OUT
 #
-# clock-slew   every leaf buffer of the clock trees becomes a BUFx2
+# clock-slew   every buffer of the clock trees becomes a BUFx2
 # clock-layer  the wire of the core_clk root net moves from M6/M7 to M4
 # slvt         every LVT buffer, inverter, NAND2 and NOR2 becomes SLVT
 # utilization  the upper half of the rows is dropped, so the core shrinks
@@ -22,12 +22,12 @@ proc refuse {message} {
 
 switch -- $kind {
     clock-slew {
-        set count [regsub -all {(\n    - clkbuf_leaf_\S+ )\S+} $text {\1BUFx2_ASAP7_75t_L} text]
+        set count [regsub -all {(\n    - (?:core|fill)_clk_\S+ )BUF\S+} $text {\1BUFx2_ASAP7_75t_L} text]
     }
     clock-layer {
-        set start [string first "\n    - clknet_0_core_clk " $text]
+        set start [string first "\n    - core_clk_root_clk " $text]
         if {$start < 0} {
-            refuse "no net clknet_0_core_clk in $input"
+            refuse "no net core_clk_root_clk in $input"
         }
         set end [string first ";\n" $text $start]
         set net [string range $text $start $end]

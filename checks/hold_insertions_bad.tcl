@@ -33,7 +33,7 @@ foreach line $lines {
     if {$section eq "COMPONENTS" && [regexp {^    - (\S+) (\S+)} $line -> name master]} {
         dict set names $name 1
         if {[regexp {^BUFx\d+f?_ASAP7_75t_[A-Z]+$} $master] && [regexp {^[A-Za-z0-9_]+$} $name] \
-                && ![string match hold* $name] && ![string match *clkbuf* $name]} {
+                && ![string match hold* $name] && ![string match *clkbuf* $name] && ![regexp {^(core|fill)_clk_} $name]} {
             lappend candidates $name
         }
     }

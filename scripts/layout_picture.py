@@ -87,7 +87,7 @@ for instance in top.each_inst():
     name = str(instance.property(config.instance_property_name))
     if box.height() > microns(2.0):
         macros.insert(box)
-    elif master.startswith(("ICG", "CKINV")) or "clkbuf" in name:
+    elif master.startswith(("ICG", "CKINV")) or "clkbuf" in name or name.startswith(("core_clk_", "fill_clk_")):
         clock_cells.append(box)
     elif master.startswith(("DFF", "SDF", "DHL", "DLL", "ASYNC")):
         registers.insert(box)
