@@ -235,3 +235,85 @@ found them sound. The three faults it showed are below.
        ECO's figure. No increase over release 1.1's 26.99 um is a separate
        figure of the ECO.
      - ``make eco-layout-checks`` (26.99 um in run EC2, no increase)
+
+Review of the release 1.3 clock plan
+------------------------------------
+
+Release 1.3 builds its clock trees to a plan (specification, *Clock schedule
+and tree*). The plan was reviewed against release 1.2's layout and timing.
+The four faults it showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Ribs that drive leaf buffers and clock gates alike, with each gate
+       driving leaf buffers of its own, put every gated register one gate
+       (41 to 62 ps at SS_aged, 19 to 27 ps at FF) behind its ungated
+       neighbour. Paths from gated registers such as ``row_sums`` into the
+       25-key compare and the ungated ``best_key_q`` and ``dx_index`` lose
+       that setup against +25.0 ps, short paths from ungated to gated
+       registers need 19 to 27 ps more hold, and ``job_ready_q`` (ungated)
+       and ``beat_q`` (gated) lie 41 to 62 ps apart against 37 ps of port
+       skew. A single root buffer at the north end cannot drive a 120 um M7
+       spine with 20 rib drivers (about 130 ps of slew).
+     - serious
+     - A gate is a stage of its own: each leaf cluster of a gate's registers
+       takes a copy of the gate on the same rib as the leaf buffers, so every
+       register sees the same stages, six on ``core_clk`` as built (root,
+       trunk, side, spine and rib drivers, leaf cell). The tree is fed at
+       the middle of the register field over an M7 trunk, and no net of it
+       reaches more than about 50 um. Goals: skew at most 25 ps, port
+       registers within 30 ps of the mean arrival.
+     - sign-off groups clocks (skew, port skew) and slack (setup at SS_aged)
+       on the release 1.3 layout (run SO10);
+       ``make clock-level-check`` (the stages from each clock port)
+   * - H2
+     - The clock-wire goal of 18.09 um, release 1.0's figure, does not follow
+       from a shallower tree. Release 1.2's 837 descents at release 1.0's
+       26.7 nm come to 22.3 um only, and the rest of its 26.99 um is the
+       longer jog for each descent (32.2 nm) that came with release 1.1's
+       pins and tracks, which release 1.3 keeps. At 32.2 nm, 18.09 um allows
+       only 561 descents.
+     - serious
+     - The goal is at most release 1.2's 26.99 um and at the plan's own
+       figure, derived from the planned descents (690 at 32.2 nm, 22.2 um).
+       The limit stays zero, and the ``clock_wire_below_m6`` row stays in
+       the pending list.
+     - ``make clock-layer-check`` on the release 1.3 layout, run SO10
+       (22.46 um in 736 descents)
+   * - H3
+     - A late branch for the 139 registers that launch the bank writes alone
+       moves the rest of the fill port off the mean. With 139 of the 156
+       fill registers about 175 ps late at SS_aged, the mean moves by about
+       155 ps, and ``ready_q``, the registers that capture ``fill_tvalid``
+       and ``fill_tlast`` and the synchronizers sit about 155 ps before it,
+       against 62.5 ps of port skew. ``fill_tready`` needs about 78 ps more
+       output hold at FF.
+     - serious
+     - Every ``fill_clk`` register hangs on the late branch, and only the 16
+       bank write gates take the early one.
+     - sign-off group clocks (port skew) and the fill port budgets in both
+       modes at every corner (group slack), run SO10
+   * - H4
+     - The write offset left out the OCV on the two branches past the split.
+       Launch and capture now share only the root, so reconvergence
+       pessimism removal (5.9 ps on the bank write inputs in run D3) returns
+       nothing, and 5% of each branch, about 12 ps at FF, comes off the
+       5 ps margin. The 1,152 bank write pins then miss the margin, and one
+       delay cell for each pin brings back about 1,150 insertions.
+     - moderate
+     - The offset includes 5% of each branch past the split and the 5 ps
+       margin: 84 ps at FF for a path with no data delay. As built the
+       late branch gives 44 ps at FF (eight buffers, within the 60-buffer
+       goal), and the write paths' own buffers cover the rest: 7 of the
+       1,152 pins took a delay cell.
+     - hold at FF in both modes at the bank write pins (sign-off group
+       slack) and ``make hold-insertion-check`` (insertions by place),
+       run SO10

@@ -10,15 +10,12 @@ ports, packets and processing are in the interface specification.
 Views
 -----
 
-Every view of release 1.2 is written from the routed database of ECO 1,
-which is release 1.1's layout with the early stop added (see Changes in
-release 1.2 below). ``make eco-handoff`` writes them under
-``build/eco1/handoff/`` and, on a clean checkout, first rebuilds release
-1.1's layout and runs the ECO stage. The LEF abstract and the three Liberty
-models are also committed under ``handoff/``, and each sign-off run of
-``cervera_me-eco1`` holds the committed files to the ones just built.
-Release 1.1's own views (``make handoff``, ``build/handoff/``) stay
-committed under ``handoff/release_1.1/`` for its configuration.
+Every view of release 1.3 is written from the block's routed database by
+``make handoff``, under ``build/handoff/``. The LEF abstract and the three
+Liberty models are also committed under ``handoff/``, and each sign-off run
+holds the committed files to the ones just built. Release 1.2's abstract and
+models stay committed under ``handoff/release_1.2/``, since the footprint
+check compares the new abstract with release 1.2's.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +24,7 @@ committed under ``handoff/release_1.1/`` for its configuration.
      - Path
      - Contents
    * - GDS
-     - ``build/eco1/handoff/cervera_me.gds``
+     - ``build/handoff/cervera_me.gds``
      - the layout with fill, as sign-off reads it; the two SRAM macros are
        black boxes with their LEF pins
    * - LEF abstract
@@ -41,18 +38,18 @@ committed under ``handoff/release_1.1/`` for its configuration.
      - func mode, nominal delays at each corner with no OCV derate, the die
        area, every pin with its direction, both clocks marked as clocks
    * - netlist
-     - ``build/eco1/handoff/cervera_me.v``
+     - ``build/handoff/cervera_me.v``
      - the routed netlist with its 16 scan chains, fill and taps left out
    * - netlist with supplies
-     - ``build/eco1/handoff/cervera_me_pg.v``
+     - ``build/handoff/cervera_me_pg.v``
      - the same cells with ``VDD`` and ``VSS`` on every cell, for the SoC's
        LVS
    * - SPEF
-     - ``build/eco1/handoff/cervera_me.spef``
+     - ``build/handoff/cervera_me.spef``
      - the routed block with coupling capacitance, from the kit's one set of
        RC rules, so one file serves every corner
    * - SDC
-     - ``build/eco1/handoff/cervera_me_MODE_CORNER.sdc``
+     - ``build/handoff/cervera_me_MODE_CORNER.sdc``
      - the block's constraints for ``func`` and ``shift`` at each corner, as
        the sign-off command reads them
 
@@ -119,17 +116,20 @@ tree needs no allowance beyond what the models give.
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``core_clk``
-     - 196.2 / 251.4
-     - 142.7 / 183.0
-     - 117.2 / 150.6
+     - 112.3 / 212.8
+     - 83.7 / 163.4
+     - 70.6 / 141.9
    * - ``fill_clk``
-     - 116.7 / 128.8
-     - 84.8 / 97.7
-     - 70.2 / 83.5
+     - 192.2 / 207.6
+     - 140.4 / 151.4
+     - 116.2 / 125.4
 
-The minimum of ``core_clk`` is at a register of the horizontal filter and
-the maximum at the block queue's clock pin. Both ends of ``fill_clk`` are at
-registers of the fill port. The figures are those of run D16.
+The minimum of ``core_clk`` is at a window bank's ``rclk`` pin, which the
+tree clocks two stages ahead of the registers, and the maximum at a
+register of the block queue's address. Both ends of ``fill_clk`` are at
+registers of the fill port, which all hang on its late branch; the banks'
+``wclk`` pins lead them by about 44 ps at FF. The figures are those of the
+release 1.3 layout (run SO10).
 
 Either reset empties both windows, so the frame-store reader must reload
 both after any reset of the block. A load cut short by ``fill_rst_n`` must
@@ -235,6 +235,28 @@ chain in order). The shift clock is at most 200 MHz on both clocks, and the
 block queue are neither written nor read, and the synchronized resets are
 held inactive. ``make scan-shift`` simulates a shift through every chain of
 the routed netlist.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 has the function of release 1.2 in a layout built again from
+synthesis with planned clock trees (specification, *Clock schedule and
+tree*). For the SoC top the footprint is release 1.2's: the outline, every
+pin with its layer, shape and order, and the row of macros, which ``make
+footprint-check`` compares with release 1.2's abstract and placement with
+no difference. The scan chains hold the same flops in each chain, in another
+order. What changes are the timing models and the clock latencies above:
+``core_clk`` reaches its registers in six stages, by 212.8 ps at most at
+SS_aged against release 1.2's 251.4 ps, its window banks' read clocks and
+the block queue's clock two stages ahead of them, and ``fill_clk`` reaches
+its registers about 75 ps later than before, through a late branch, with
+the banks' write clocks ahead. The port arcs of the models carry all of it, so
+the top times the ports as before. The route trial (``make top-route``) now
+carries M8 and M9 supply straps across the block, continuing its own at the
+same pitch and joined to every shape of its supply pins, as the SoC grid
+will: the straps' pitch is 10.8 um on M8 and 21.6 um on M9, with the first
+VSS strap centred 6.16 um from the block's origin on each axis, and a grid
+that keeps them lands on the block's pins.
 
 Changes in release 1.2
 ----------------------

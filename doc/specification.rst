@@ -191,11 +191,12 @@ layer, so the root nets need no vias below M6. The
 engine's crossbars, lanes and SAD array fill the middle, where the row of
 banks feeds them from the north.
 
-The clock trees are built from SLVT buffers. Against LVT ones they reach
-the registers about 80 ps sooner at SS_aged with a third fewer cells, for
-about 10 uW more leakage at TT.
+The clock trees are built from SLVT cells. In the builder's trees of the
+earlier releases, SLVT buffers reached the registers about 80 ps sooner at
+SS_aged than LVT ones, with a third fewer cells, for about 10 uW more leakage
+at TT.
 
-Above their leaf buffers the clock trees run on M6 and M7, and their vias
+Above their leaf cells the clock trees run on M6 and M7, and their vias
 come down to the tree cells' pins on M1. The kit's tracks never line up for
 such a stack, so we moved M5 and M6. M5's tracks start at 21 nm and M6's
 at 28 nm instead of 12 and 16 nm. M5 then meets M3 every 144 nm in x and M6
@@ -206,6 +207,470 @@ M3 (run record *Clock wire below M6 (D11 to D14)*). The clock gates line up
 their GCLK output instead where it drives the tree. No pin is on M5 or M6,
 so the moved tracks stay inside the block (run record *Pins on the kit's
 track grid (D15, D16)*).
+
+Clock schedule and tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds both clock trees to a plan instead of leaving their depth
+to the tree builder. In release 1.2 the builder gave ``core_clk`` 8 levels
+with 112 buffers above its 394 leaf buffers, and hold repair added 4,302 of
+the 67,912 placed cells. The plan gives every register the same number of
+stages, so that gated and ungated registers line up, and it clocks the window
+banks ahead of the registers that feed them, so that the tree rather than
+delay cells meets the banks' 50 ps hold time.
+
+The figures marked as expected were derived before the first layout run of
+the plan. They come from the libraries, from release 1.2's layout and timing,
+and from a timing model of the planned trees. The model clusters release
+1.2's registers as planned and draws the tree wires as RC ladders with the M6
+and M7 values of the kit's RC table (M6: 11.9 ohm and 0.176 fF per um).
+Release 1.2's extracted trunks show more resistance and less capacitance (15
+to 19 ohm and 0.135 fF per um), for about the same product.
+
+Trees
+^^^^^
+
+Both clocks enter on M7 near the middle of the north edge (``core_clk`` at
+x = 93.84 um, ``fill_clk`` at x = 87.95 um), and each has its root buffer
+in the north strip under its pin. Every register of one clock sees the same
+number of stages from the port, with a clock gate counted as a stage, and
+every net of the tree reaches no more than about 50 um from its driver.
+
+``core_clk`` runs from the root over an M7 trunk of about 80 um to a trunk
+driver in the middle of the register field (x = 94.8, y = 42 um). The trunk
+driver feeds three side drivers, one for each half of the field and one
+below the bank row for the north strip. Each side driver feeds four spine
+drivers, for the inner and outer half of its side and the upper and lower
+half of the field, and the north strip has one. The ribs run on M6 in six
+rows over the field (y = 6.2 to 78.2 um, 14.4 um apart) and one in the
+north strip (y = 120.9 um). Each row is cut at the spine and again halfway
+to the core edge, so a rib segment is about 46 um long, and a segment with
+more than 400 registers is cut once more. Each segment has its rib driver
+where its registers are centred.
+
+Every register belongs to the nearest rib segment. Along a segment, the
+registers of one kind are cut by x into leaf clusters of at most 18. An
+ungated cluster gets a leaf buffer, and a cluster of one clock gate's
+registers gets a copy of that gate, which shares the gate's enable and test
+enable. A gate with fewer than six registers in a segment takes them into
+its group in the nearest segment of the same side. So every ``core_clk``
+register sees six stages: root, trunk driver, side driver, spine driver,
+rib driver and leaf cell.
+
+The copies are what make a gate a stage of its own. The 32 register gates
+drive 47 to 576 registers each, spread over 40 to 80 um, so one gate cannot
+drive its registers directly. Had each gate taken its clock at a rib and
+driven leaf buffers of its own, its registers would see one stage more and
+come one gate (41 to 62 ps at SS_aged) after their ungated neighbours
+(design review H1). With the copies on the same ribs as the leaf buffers,
+what is left is the gate's delay against a buffer's at the same load, which
+leaf sizing evens out.
+
+The sizes are chosen for balance after the cells are placed. Each leaf cell
+takes, of its family's sizes, the one whose own delay comes closest to the
+median leaf delay, and each driver above the leaves the one that brings the
+mean arrival at its registers closest to the median of its stage. Both are
+judged at SS_aged and at FF, FF counted twice, since a weak cell sized to
+match at SS_aged alone left registers 20 to 30 ps apart at FF. No size may
+take the slew that it drives over 42 ps at SS_aged on placement estimates.
+
+The 16 bank read gates hang on two early drivers beside the root, one for
+each half of the north strip, and each gate drives a buffer at its bank's
+``rclk`` pin: root, early driver, gate and buffer. The block queue's
+``clk`` pin takes a buffer on the west side driver: root, trunk driver,
+side driver and buffer. Both are two stages ahead of the registers.
+
+``fill_clk``'s root feeds two early drivers for the 16 bank write gates,
+which drive a buffer at their bank's ``wclk`` pin as on the read side, and
+a late branch of seven BUFx2 and a BUFx16f at the middle of the fill
+registers, which drives their leaf cells. All 156 fill registers hang on it
+and see ten stages: the 139 that launch the bank writes (``hold_q``,
+``beat_q``, ``write_q`` and ``dest_q``), ``ready_q``, the registers that
+capture ``fill_tvalid`` and ``fill_tlast``, and the synchronizers. Only the
+write gates are early (design review H3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree cells (SLVT), as built
+     - ``core_clk``
+     - ``fill_clk``
+   * - root buffer
+     - 1
+     - 1
+   * - trunk, side and spine drivers
+     - 1, 3 and 9
+     -
+   * - rib drivers
+     - 31
+     -
+   * - early drivers (read, write)
+     - 2
+     - 2
+   * - late buffers
+     -
+     - 8
+   * - buffers above the leaves
+     - 47
+     - 11
+   * - leaf buffers
+     - 83
+     - 18
+   * - gates (register gates and copies, bank gates)
+     - 456 and 16
+     - 8 and 16
+
+The trees have 58 buffers above the leaves (goal at most 60), against 122
+in release 1.2. The stage stops with an error when any register's stage
+count differs from the plan, and ``make clock-level-check`` holds the
+routed DEF to the same counts.
+
+The first plan was shallower: a root, two spine drivers in the middle and
+22 rib drivers at the spine, each driving a half rib of 92 um, with the gate
+copies and leaf buffers on the ribs, so four stages. Its derivation, from
+the libraries and release 1.2's layout and not from the runs of the tree
+stage, showed the faults that the tree above mends. A half rib's resistance,
+not its driver, sets the slew at its far end, and with 12 gate copies it
+reaches 73 ps at SS_aged, with the 22 to 38 copies that release 1.2's
+placement gives it 106 to 161 ps. Near and far leaves of a busy half rib
+were 40 to 75 ps apart, and the north rib, fed beside the root, came 60 ps
+before the mean. The tree stage's runs confirmed them and found one more:
+the signed-off extraction read 146 to 160 ps of slew on a root net that
+reached 75 um to the west and along the north strip (run record *Planned
+clock tree and hold at its cause (T1 to T12)*).
+
+Write side
+^^^^^^^^^^
+
+The banks' write inputs have a 50 ps hold time at every corner, because their
+views are typical only, and ``fill_clk`` has 40 ps of hold uncertainty. A
+bank write pin needs no delay cell when a path with no data delay at all, the
+launching register's output straight to the pin, holds at FF with a margin of
+5 ps. The write gates branch off at the root's output, so launch and capture
+share only the root and reconvergence pessimism removal returns nothing.
+Each branch past the split keeps its 5% of OCV in the check (design review
+H4). With L_early and L_late the latencies past the split to the bank clock
+pin and to the launching register, and t_cq the register's clock-to-output,
+the hold check at FF reads
+
+.. code-block:: text
+
+   0.95 (L_late + t_cq) - 1.05 L_early - 40 - 50 >= 5
+
+so the write offset, by which the bank clock pins must lead the fill
+registers, is
+
+.. code-block:: text
+
+   offset = L_late - L_early >= (50 + 40 + 5 - 0.95 t_cq + 0.10 L_early) / 0.95
+
+t_cq is the lowest clock-to-output at FF of a flop that may launch the
+writes, at the load it drives. In release 1.2, ``hold_q`` drove 1.2 to 2.0 fF
+and ``beat_q`` 1.5 to 6.0 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - t_cq at FF, 1.2 fF (ps)
+     - t_cq at FF, 2.0 fF (ps)
+   * - SDFHx1, LVT
+     - 27.6
+     - 30.4
+   * - SDFHx2, LVT
+     - 30.4
+     - 32.1
+   * - SDFHx1, SLVT
+     - 23.6
+     - 26.0
+   * - SDFHx2, SLVT
+     - 26.4
+     - 27.9
+
+We take 23.6 ps (falling QN, 1.5 to 2.5 ps faster than rising). The early
+branch, write driver, rib, gate and pin buffer into the 25 fF pin, is 55 to
+75 ps past the split at FF, the far banks last. With L_early = 75 ps:
+
+.. code-block:: text
+
+   offset >= (95 - 22.4 + 7.5) / 0.95 = 84 ps at FF
+
+The OCV on the two branches is 0.05 (75 + 159) = 12 ps of it. The earliest
+fill register must then be clocked 75 + 84 = 159 ps past the split. A
+BUFx16f driving the fill leaf cells gets the earliest register there in
+32 ps, and each BUFx2 ahead of it adds 9.5 ps at FF and 16.6 ps at SS_aged.
+So a late branch that covered a path with no data delay at all would take
+N = 15 buffers, 14 BUFx2 and the BUFx16f, and leave it 7.5 ps of hold slack
+(expected). We use SLVT BUFx2 because their delay grows least from FF to
+SS_aged, 1.75 times against 1.89 for the LVT BUFx2 and 1.93 for the HB4xp67
+delay cell, whose output also reached 62 ps of slew at SS_aged. The offset
+then costs the least setup.
+
+As built, the late branch has seven BUFx2 and the BUFx16f, since fifteen
+would have taken the trees past 60 buffers above the leaves. The write
+gates come earlier than in the first plan, on early drivers beside the root,
+and the fill registers lead the ``wclk`` pins by 44 ps at FF and 97 ps at
+SS_aged on placement estimates. No bank write path has no data delay: each
+write address, data and enable bit drives four banks through buffers of its
+own. On the routed layout 7 of the 1,152 bank write pins took a delay cell.
+
+At SS_aged the same branch clocks the earliest fill register 175 ps after
+the latest bank clock pin (expected), where release 1.2's write clocks came
+about with its fill registers. The bank write paths give that time up.
+Their present setup slack at SS_aged, fill port registers to bank pins at
+1250 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank pins
+     - Worst setup slack, release 1.2 (ps)
+     - Path
+   * - ``waddr_in``
+     - +266.4
+     - ``beat_q[8]`` to bank 7 of list 1
+   * - ``wdata_in``
+     - +487.5
+     - ``hold_q[2]`` to bank 0 of list 0
+   * - ``wen_in``
+     - +502.1
+     - ``beat_q[3]`` to bank 2 of list 0
+
+With the latest fill registers against the earliest bank clocks and OCV, the
+write paths lose about 210 ps (expected), which leaves the worst write
+address path about +55 ps. The delay cells that the offset makes unnecessary
+come off the same paths, and that path carries four of them in release 1.2,
+with 206 ps of delay.
+
+Read side
+^^^^^^^^^
+
+The same check with ``core_clk``'s 8 ps of hold uncertainty gives the read
+offset, by which a bank's ``rclk`` must lead the registers that drive its
+read address and enable. The read clocks are 59 to 74 ps past the root at
+FF (early driver, rib, gate and pin buffer), so with L_early = 74 ps:
+
+.. code-block:: text
+
+   offset >= (50 + 8 + 5 - 22.4 + 7.4) / 0.95 = 51 ps at FF
+
+The block queue's clock is 61 ps past the root, and 20 ps past the south
+spine driver, which the registers on the south half of the spine share with
+it. Its inputs need 49 ps from registers on the north half and 45 ps from
+those on the south half.
+
+The address paths have room for much more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths, release 1.2
+     - Worst setup slack at SS_aged (ps)
+   * - into the banks' ``raddr_in`` (``rd_addr[4]`` to bank 0 of list 0)
+     - +339.8
+   * - into the banks' ``ren_in``
+     - +360.8
+   * - into the queue's ``wd_in``, ``addr_in``, ``we_in``, ``ce_in``
+     - +310.7, +349.8, +429.3, +428.5
+   * - bank read data into core registers
+     - +228.1
+   * - queue read data into core registers
+     - +249.2
+
+So the address paths would allow about 300 ps more lead at SS_aged.
+Whatever lead the tree gives comes back on the read data, which start with
+the bank's 218 ps access (262 ps at SS_aged with the aging, the typical-only
+derate and OCV, 218 x 1.04 x 1.10 x 1.05) and then pass the read crossbar
+into the core registers.
+
+For the first plan we proposed a read offset of 40 ps at FF and SS_aged
+(expected), the lead that its four stages gave with no cell added, 11 ps
+short of the figure for a path with no data delay, which the read address
+nets cover themselves (each address bit drives the same pin of 8 banks,
+40 fF, through at least one buffer, about 10 ps at FF). That held only
+while the 128 read address and enable registers in the north strip were
+clocked at the mean, which the first plan's north rib, fed beside the
+root, did not do.
+
+As built, a read clock takes four stages against a register's six, and
+both the read address registers in the north strip and the rest are at the
+mean: the ``rclk`` pins lead the registers by 53 ps at FF and 93 ps at
+SS_aged on placement estimates, and the queue's ``clk`` by 39 ps at FF and
+70 ps at SS_aged. The address paths give that up against their 300 ps of
+room, and the read data gain as much. No bank read pin and no queue input
+took a delay cell on the routed layout.
+
+What the schedule changes
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets are given against the mean clock arrival at the port
+registers. Every fill register moves to the late branch, so the mean of
+``fill_clk`` moves with them, from 137 ps to about 330 ps at SS_aged
+(expected for the first plan, 241 ps as built), and the fill budgets keep
+their meaning. Had the 139 launching
+registers moved alone, the other 17 would sit about 155 ps before the mean
+(design review H3). On ``core_clk`` the port registers are held within 30 ps
+of the mean.
+
+A gate copy takes its clock at the rib, one stage before its registers, so an
+enable path has one leaf delay (35 to 45 ps at SS_aged) less than a path
+between registers. Release 1.2's gates were clocked two to three stages
+ahead of their registers. Its worst enable path (``res_ready`` into a result
+entry's gate, +32.6 ps) was captured about 85 ps before the mean, so enable
+setup gains about 45 ps and enable hold gives as much up, against +69.3 ps
+at FF in release 1.2. A gate's enable net now reaches its copies too, 5 to
+30 of them, and is buffered like any other net.
+
+The crossings are timed with ``-ignore_clock_latency``, so neither the
+offsets nor the late branch reach them.
+
+In the shift mode both clocks run at 200 MHz and only hold matters. A scan
+link between two leaf clusters sees the skew between them, as any short path
+does, and a link between rib segments also sees the OCV of every branch
+below the root, about 12 ps at FF. The tree stage therefore stitches the
+chains again once the tree is built: each chain takes its flops segment by
+segment, from the segment with the latest mean clock to the earliest, and
+keeps its course through its band inside each segment. Chains stay in one
+clock, and chain 15 holds only fill registers, all on the late branch, whose
+links need about 20 ps of delay for ``fill_clk``'s 40 ps of hold
+uncertainty. The banks are in no chain, so no link crosses between the early
+and the late fill branch.
+
+Hold that the schedule leaves is padded once, on the global routes, at the
+pin that misses it: each register or macro input short of its margin takes
+delay cells there, one at a time, chosen by what is still missing (6 ps,
+10 ps at the input ports' capture pins, which lost 5 ps from global route
+to the routed layout). The tool's own repair runs only for pins without the
+setup slack for a pad, because it also pads ends that meet hold narrowly
+against crosstalk, which no limit asks for (794 cells for 36 failing ends in
+one run).
+
+Expected figures
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3, expected
+   * - hold insertions
+     - 4,302
+     - about 2,600
+   * - buffers above the leaves
+     - 122
+     - 44
+   * - stages to a register
+     - 7 or 8 on ``core_clk``, 5 on ``fill_clk``
+     - 4 on ``core_clk``, 17 on ``fill_clk``
+   * - skew on ``core_clk`` (goal 25 ps)
+     - 19.3 ps
+     - 105 ps in the model before leaf sizing
+   * - port skew (goal 30 ps from the mean)
+     - 7.5 ps
+     - at most 30 ps
+   * - clock wire below M6
+     - 26.99 um (837 descents)
+     - 22.2 um (690 descents)
+   * - setup at SS_aged
+     - +25.0 ps
+     - +28 ps (+25 to +32)
+   * - clock tree power at TT
+     - 3.15 mW
+     - 5.4 mW
+   * - power at TT
+     - 111.6 mW
+     - 113.7 mW
+   * - cell area
+     - 9,155 um2
+     - 9,100 um2
+   * - placed cells
+     - 67,912
+     - 66,200
+   * - utilization
+     - 66.6%
+     - 66.4%
+
+Hold insertions by the pins they pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Release 1.2
+     - Expected
+     - Reason
+   * - bank write pins (1,152)
+     - 625
+     - 0
+     - the write offset covers a path with no data delay
+   * - bank read pins (128)
+     - 309
+     - 0
+     - read offset and the address nets' own buffers, about 300 while the
+       north rib is early
+   * - block queue inputs (264)
+     - 845
+     - under 50
+     - queue clocked one stage early
+   * - input ports
+     - 836
+     - 840
+     - minimum input delay 0 at the mean, as before
+   * - between registers
+     - 747
+     - 750
+     - short paths and local skew, the same skew goal
+   * - scan links
+     - 940
+     - 940
+     - links between clusters, chains ordered by gate as before
+
+A descent is a way down from M6 or M7 to a pin of a cell on a net above the
+leaves. The planned trees have one at the input and output of each of the 44
+buffers above the leaves (88), at the two clock pins of each of the 32 bank
+gates (64), at the input of each of the 505 leaf cells, and at the inputs of
+the 32 bank pin buffers and the queue's buffer (33). That is 690 descents,
+against 837 in release 1.2 and 678 in release 1.0. Release 1.0 left 26.7 nm
+of planar wire on each descent and release 1.1 left 32.2 nm. The run
+records tie the rise to release 1.1, which moved every pin onto the kit's
+grid (``core_clk`` from M6 at the west edge to M7 at the north edge) while
+the moved M5 and M6 tracks stayed inside the block, and whose rebuilt tree
+had 112 buffers above the leaves against 59. They show where the wire lies
+(in release 1.0, 18 nm on each aligned buffer input, most of it the M3 jog
+that the odd M2 and even M4 tracks force, and the rest at buffer outputs,
+whose strip cannot share the input's column, and at the gates), but they do
+not split the rise further. Release 1.3 keeps the pins and the tracks, so we
+take 32.2 nm, and 690 x 32.2 nm = 22.2 um. That is under release 1.2's
+26.99 um but over release 1.0's 18.09 um, which at 32.2 nm allows only 561
+descents (design review H2). Note that 436 of the 690 are clock pins of the
+gates at the leaves, a kind of descent whose jog no release has measured in
+such numbers.
+
+The deeper tree of release 1.1 cost about 9 ps of setup. On release 1.2's
+worst path (``u_job.beat_q[82]`` to ``u_job.rate_q[8]``), 128 ps of launch
+clock and 119 ps of capture clock lie below the last shared buffer, and OCV
+on them (5% late, 8.7% early at SS_aged) costs about 17 ps. In the planned
+tree, two registers on the same half of the spine share root, trunk and
+spine driver, and the 70 to 105 ps below that cost 10 to 14 ps. So we expect
++28 ps of setup at SS_aged, if the skew goal is met. A run repaired twice has
+varied by 5 to 9 ps (run record *Pins on the kit's track grid (D15, D16)*).
+
+Release 1.2's clock tree drew 3.15 mW at TT with the workload's activity,
+0.07 mW of it in its 65 gates. The planned trees draw about 5.4 mW in the
+model, with each gate's enable at release 1.2's activity: 2.6 mW in the 468
+gates, 1.6 mW in the buffers above the leaves and their nets, 1.0 mW in the
+leaf buffers and 0.2 mW in the pin buffers. The copies make the difference.
+Their clock pins (2.5 fF each, 1.1 pF in all) and their internal clock power
+toggle every cycle whatever the enable, where release 1.2's gated subtrees
+toggled only when enabled. Fewer hold cells save 0.1 mW of their 0.23 mW.
+
+Release 1.2's hold insertions take 313.9 um2, 0.073 um2 each on average, so
+2,600 of them take about 190 um2. The planned trees have 614 cells against
+618, but 167 um2 against 95 um2, since 403 of them are new gate copies of
+0.28 to 0.32 um2. The cell area is then 9,155 - 314 + 190 + 72 = 9,100 um2
+and the utilization 66.4%, close to the 66% of the outline, so the outline
+stays.
 
 Power
 -----

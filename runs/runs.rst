@@ -65,6 +65,16 @@ SR3    release bars  +25.0      0.0       +6.7  0         0     15205     ECO co
 EF2    function                                                           ECO testbench at 6001435: 28/30, 20/20
 MS5    mutants                                                            seed 4, ECO testbench at 6001435: 26/30, 17/20
 GS1    gate sim                                                           ECO testbench at 6001435 on EC2's netlists: 24/24
+T1     clock tree    -175                 -98                             planned tree, 4 stages: 121 to 242 ps
+T3     clock tree    -143                 -85                             rib segments: two peaks, west end late
+T6     clock tree    +20.9      0.0                                       sizing at both corners: 202 to 230 ps
+GR2    global rte    +21.8 gr   0.0       +7.0  0                         hold at global route only: 2,027 cells
+GR4    global rte    +18.2 gr   0.0       +5.0  0                         own pads at the capture pins: 1,026
+SL1    timing grp    +25.3      0.0       +6.3                            113.02 mW, 160 ps slew on the root net
+T9     final         +27.0      0.0       +3.0  0         0               short nets, 6 stages, 62.8 ps clock slew
+SL2    timing grp                                                         T9: 142 ps slew at an RVT delay cell
+T12    final         +24.4      0.0       +3.0  0         0     15081     1,160 hold cells, 58 buffers, pins frozen
+SL3    timing grp    +27.9      0.0       +6.0                            T12: skew 20.7 ps, 112.97 mW
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -87,4 +97,8 @@ D16)* and *Whole sign-off with the pins on the kit's grid (SO5)*, which
 also records the DRC runs DR6 and DR7, *Release 1.1 (SO6)*, and *ECO 1:
 early stop of the bilateral search (EC1, EC2)*, *Whole sign-off of ECO 1
 (SO7)* and *Release 1.2 (SO8)*, which also records the release run SR2, and
-*Release 1.2 (SO9)*, which also records the release run SR3.
+*Release 1.2 (SO9)*, which also records the release run SR3, and *Planned
+clock tree and hold at its cause (T1 to T12)*, which also records the global
+route runs GR1 to GR4 and the timing-group runs SL1 to SL3, the sign-off
+command's clocks, power, slack and electrical groups alone on a layout of
+the working copy.
