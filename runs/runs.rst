@@ -75,6 +75,7 @@ T9     final         +27.0      0.0       +3.0  0         0               short 
 SL2    timing grp                                                         T9: 142 ps slew at an RVT delay cell
 T12    final         +24.4      0.0       +3.0  0         0     15081     1,160 hold cells, 58 buffers, pins frozen
 SL3    timing grp    +27.9      0.0       +6.0                            T12: skew 20.7 ps, 112.97 mW
+SO10   sign-off      +27.9      0.0       +6.0  0         0     15023     make signoff at 1d4990c: goals (power) failed
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -101,4 +102,4 @@ early stop of the bilateral search (EC1, EC2)*, *Whole sign-off of ECO 1
 clock tree and hold at its cause (T1 to T12)*, which also records the global
 route runs GR1 to GR4 and the timing-group runs SL1 to SL3, the sign-off
 command's clocks, power, slack and electrical groups alone on a layout of
-the working copy.
+the working copy, and *Release 1.3 (SO10)*.
