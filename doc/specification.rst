@@ -548,48 +548,64 @@ one run).
 Expected figures
 ^^^^^^^^^^^^^^^^
 
+The expected figures are those of the first plan, and the as-built ones come
+from run SO10 on the tree above.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
      - Release 1.3, expected
+     - Release 1.3, as built (run SO10)
    * - hold insertions
      - 4,302
      - about 2,600
+     - 1,160 (6,642 in release 1.2 by the same count)
    * - buffers above the leaves
      - 122
      - 44
+     - 58
    * - stages to a register
      - 7 or 8 on ``core_clk``, 5 on ``fill_clk``
      - 4 on ``core_clk``, 17 on ``fill_clk``
+     - 6 on ``core_clk``, 10 on ``fill_clk``
    * - skew on ``core_clk`` (goal 25 ps)
      - 19.3 ps
      - 105 ps in the model before leaf sizing
+     - 20.7 ps
    * - port skew (goal 30 ps from the mean)
      - 7.5 ps
      - at most 30 ps
+     - 10.4 ps
    * - clock wire below M6
      - 26.99 um (837 descents)
      - 22.2 um (690 descents)
+     - 22.46 um (736 descents)
    * - setup at SS_aged
      - +25.0 ps
      - +28 ps (+25 to +32)
+     - +27.9 ps
    * - clock tree power at TT
      - 3.15 mW
      - 5.4 mW
+     - 4.80 mW
    * - power at TT
      - 111.6 mW
      - 113.7 mW
+     - 112.97 mW
    * - cell area
      - 9,155 um2
      - 9,100 um2
+     - 8,972.6 um2
    * - placed cells
      - 67,912
      - 66,200
+     - 64,497
    * - utilization
      - 66.6%
      - 66.4%
+     - 65.8%
 
 Hold insertions by the pins they pad:
 
