@@ -744,11 +744,14 @@ centre) and the error surface (the axis enables) read of it. The search
 keeps its 40 row steps, so the interval stays at 64 and the latency at the
 89 cycles measured (93 planned at worst, limit 96).
 
-The released RTL and testbench stay as they are. The RTL and testbench
-changes are patches in ``eco/``, which make applies to a copy in
-``build/eco1/src``. The layout change is the scripted stage
-``flow/eco1.tcl`` on release 1.1's routed database, which make rebuilds from
-the frozen scripts and holds to the DEF of run D16. The stage adds AND4,
+In release 1.2 the released RTL and testbench stayed as they were: the RTL
+and testbench changes were patches in ``eco/``, which make applied to a
+copy in ``build/eco1/src`` (commit 2be528a). Release 1.3 applies the two
+patches, unchanged, to ``rtl/`` and ``tb/``, builds its layout from them,
+and retires the ECO's patches, stage and configuration. In release 1.2 the
+layout change was the scripted stage
+``flow/eco1.tcl`` on release 1.1's routed database, which make rebuilt from
+the frozen scripts and held to the DEF of run D16. The stage added AND4,
 AND3 and AND2 gates by the seven flops of ``E(0, 0)``'s upper bits and an OR2
 by ``refine_en_q``, whose two functional loads it takes over. The row store
 lies 80 um east of ``refine_en_q``, so a repeater stands halfway. The new
