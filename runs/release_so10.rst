@@ -47,9 +47,18 @@ The sign-off command then passed 29 checks and failed one:
 The power goal was listed in ``tb/pending``, but under the project's own
 key (``goals:power_mw``) rather than the command's
 (``cervera_me:goals:power_mw``), so the command did not take it as open.
-Commit e88f0da mends the key. With it the goal is the only failing item and
-it is on the pending list, so a whole run gives SIGNOFF OPEN: release 1.3 is
-not signed off. The timing-group run on the same layout before SO10 (SL3)
+Commit e88f0da mends the key. A run of the power and goals groups alone
+on SO10's build with it (SO10c) marks the item as open:
+
+.. code-block:: text
+
+   fail power_mw: 112.97 (at most 111.98) [open: 112.97 mW against release 1.2's 111.98 mW ...]
+
+That partial run errs on the other four goals, whose figures come from
+groups it did not run, so it is no verdict. With the key mended the power
+goal is the only failing item of SO10 and it is on the pending list, so a
+whole run would give SIGNOFF OPEN: release 1.3 is not signed off. No whole
+run was made after e88f0da. The timing-group run on the same layout before SO10 (SL3)
 and SO10 agree on every figure below.
 
 =========================  ============  ============  =========================
