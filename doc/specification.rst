@@ -219,9 +219,10 @@ stages, so that gated and ungated registers line up, and it clocks the window
 banks ahead of the registers that feed them, so that the tree rather than
 delay cells meets the banks' 50 ps hold time.
 
-The figures marked as expected were derived before the first layout run of
-the plan. They come from the libraries, from release 1.2's layout and timing,
-and from a timing model of the planned trees. The model clusters release
+The figures marked as expected were derived for the first plan, beside the
+first runs of the tree stage and without their results. They come from the
+libraries, from release 1.2's layout and timing, and from a timing model of
+the planned trees. The model clusters release
 1.2's registers as planned and draws the tree wires as RC ladders with the M6
 and M7 values of the kit's RC table (M6: 11.9 ohm and 0.176 fF per um).
 Release 1.2's extracted trunks show more resistance and less capacitance (15
