@@ -64,11 +64,10 @@ proc cell_for {table count} {
 }
 
 # Sinks sorted by x and cut into equal clusters of at most the cluster size
-proc clusters {sinks} {
-    global clock_cluster_size
+proc clusters {sinks size} {
     set sorted [lsort -real -index 1 $sinks]
     set count [llength $sorted]
-    set pieces [expr {int(ceil($count / double($clock_cluster_size)))}]
+    set pieces [expr {int(ceil($count / double($size)))}]
     set result {}
     for {set piece 0} {$piece < $pieces} {incr piece} {
         set first [expr {$piece * $count / $pieces}]
@@ -116,7 +115,9 @@ array unset gate_copies
 set leaf_cells {}
 proc add_leaves {group sinks input_net prefix} {
     global block db clock_leaf_buffers clock_leaf_gates leaf_count gate_copies leaf_cells
-    foreach cluster [clusters $sinks] {
+    global clock_cluster_size clock_gate_cluster_size
+    set size [expr {$group eq "" ? $clock_cluster_size : $clock_gate_cluster_size}]
+    foreach cluster [clusters $sinks $size] {
         lassign [centroid $cluster] x y
         set count [llength $cluster]
         if {$group eq ""} {

@@ -140,6 +140,7 @@ set clock_rib_rows {6.2 20.6 35.0 49.4 63.8 78.2}
 set clock_north_rib_y 120.9
 set clock_rib_driver_offset 1.5
 set clock_cluster_size 18
+set clock_gate_cluster_size 18
 set clock_cluster_minimum 6
 set clock_segment_limit 400
 
