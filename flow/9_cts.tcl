@@ -322,7 +322,39 @@ foreach segment [array names segment_sinks] {
     set segment_sinks($segment,1) [lrange $sorted $middle end]
 }
 
-# Rib drivers where the registers of their segment are centred
+# A register gate's segment gate: the gate itself in its first segment and
+# a copy, sharing its enables, in each further one. It takes the place of
+# the rib driver for the gate's registers in the segment and drives leaf
+# buffers, which toggle only while the gate is enabled.
+set segment_gate_cells {}
+proc add_segment_gate {group sinks input_net x y prefix} {
+    global block db gate_copies clock_segment_gate segment_gate_cells
+    set gate [$block findInst $group]
+    if {![info exists gate_copies($group)]} {
+        set gate_copies($group) 0
+        $gate swapMaster [$db findMaster $clock_segment_gate]
+        $gate setLocation [dbu $x] [dbu $y]
+        set cell $gate
+        set net [[$gate findITerm GCLK] getNet]
+        $net setSigType CLOCK
+    } else {
+        set copy [incr gate_copies($group)]
+        set cell [add_cell $clock_segment_gate [string map {\\\[ _ \\\] _} $group]_copy_$copy $x $y]
+        foreach pin {ENA SE} {
+            [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [add_net ${prefix}_gate_[llength $segment_gate_cells]]
+        [$cell findITerm GCLK] connect $net
+    }
+    [$cell findITerm CLK] connect $input_net
+    lappend segment_gate_cells $cell
+    add_leaves "" $sinks $net ${prefix}_gated
+}
+
+# Rib drivers where the registers of their segment are centred. With the
+# gates at the ribs (clock_gate_level rib), a segment's rib driver drives
+# its ungated leaf buffers alone, and each gate's registers in the segment
+# hang on a segment gate beside it on the spine.
 array unset rib_net
 array unset spine_place
 set rib_cells {}
@@ -337,16 +369,26 @@ foreach segment [lsort [array names segment_sinks]] {
         set spine $spine_net($side,$part,$half)
         lappend spine_place($side,$part,$half) [list $x $y]
     }
-    set name core_clk_rib_${rib}_${side}_${part}_$piece
-    set rib_net($segment) [add_stage $clock_rib_buffer $name $x $y $spine]
-    lappend rib_cells [$block findInst $name]
+    set prefix core_clk_${rib}_${side}_${part}_$piece
 
     array unset groups
     foreach entry $segment_sinks($segment) {
         lappend groups([lindex $entry 0]) [lindex $entry 1]
     }
+    if {$clock_gate_level eq "leaf" || [info exists groups()]} {
+        if {$clock_gate_level eq "rib"} {
+            set x [lindex [centroid $groups()] 0]
+        }
+        set name core_clk_rib_${rib}_${side}_${part}_$piece
+        set rib_net($segment) [add_stage $clock_rib_buffer $name $x $y $spine]
+        lappend rib_cells [$block findInst $name]
+    }
     foreach group [lsort [array names groups]] {
-        add_leaves $group $groups($group) $rib_net($segment) core_clk_${rib}_${side}_${part}_$piece
+        if {$clock_gate_level eq "leaf" || $group eq ""} {
+            add_leaves $group $groups($group) $rib_net($segment) $prefix
+        } else {
+            add_segment_gate $group $groups($group) $spine [lindex [centroid $groups($group)] 0] $y $prefix
+        }
     }
 }
 
@@ -723,7 +765,8 @@ proc size_drivers {cells sizes label} {
     set resized 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
-        if {[best_size $inst $sizes subtree_arrival $goal] ne $master} {
+        set family [expr {[string match ICG* $master] ? $::clock_segment_gate_sizes : $sizes}]
+        if {[best_size $inst $family subtree_arrival $goal] ne $master} {
             incr resized
         }
     }
@@ -751,7 +794,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     size_leaves $fill_clk_leaves
     size_drivers $upper_cells $clock_rib_sizes "side drivers"
     size_drivers $spine_cells $clock_rib_sizes "spine drivers"
-    size_drivers $rib_cells $clock_rib_sizes "rib drivers"
+    size_drivers [concat $rib_cells $segment_gate_cells] $clock_rib_sizes "rib drivers and segment gates"
 }
 
 # Scan chains in clock order

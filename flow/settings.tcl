@@ -141,6 +141,9 @@ set clock_north_rib_y 120.9
 set clock_rib_driver_offset 1.5
 set clock_cluster_size 18
 set clock_gate_cluster_size 18
+# Where the register gates stand: at the leaves, a copy for each cluster, or
+# at the ribs, a copy for each segment above leaf buffers of its own
+set clock_gate_level leaf
 set clock_cluster_minimum 6
 set clock_segment_limit 400
 
@@ -159,6 +162,9 @@ set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 18 BUFx5_ASA
 set clock_leaf_gates {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 18 ICGx4_ASAP7_75t_SL 99 ICGx5_ASAP7_75t_SL}
 set clock_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+# Segment gates, with the gates at the ribs
+set clock_segment_gate ICGx5_ASAP7_75t_SL
+set clock_segment_gate_sizes {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 # fill_clk's late branch: the write gates lead the fill registers by these
 set fill_late_buffers {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_register_stages {core_clk 6 fill_clk 10}
