@@ -693,9 +693,33 @@ proc output_slew {inst} {
 }
 
 # The size of a family that brings a figure closest to a goal, among those
-# that keep the slew they drive within clock_balance_slew
+# that keep the slew they drive within clock_balance_slew. With a
+# clock_balance_tolerance above 0, the smallest size whose error comes
+# within that many ps of the least one, since a larger cell costs power on
+# every edge.
 proc best_size {inst sizes measure goal} {
-    global db clock_balance_slew
+    global db clock_balance_slew clock_balance_tolerance
+    if {$clock_balance_tolerance > 0} {
+        set current [[$inst getMaster] getName]
+        set errors {}
+        foreach size $sizes {
+            $inst swapMaster [$db findMaster $size]
+            if {[output_slew $inst] <= $clock_balance_slew} {
+                lappend errors $size [pair_error [$measure $inst] $goal]
+            }
+        }
+        if {[llength $errors] == 0} {
+            $inst swapMaster [$db findMaster $current]
+            return $current
+        }
+        set least [tcl::mathfunc::min {*}[dict values $errors]]
+        foreach {size error} $errors {
+            if {$error <= $least + $clock_balance_tolerance} {
+                $inst swapMaster [$db findMaster $size]
+                return $size
+            }
+        }
+    }
     set best [[$inst getMaster] getName]
     set best_error [expr {[output_slew $inst] <= $clock_balance_slew ? [pair_error [$measure $inst] $goal] : 1e9}]
     foreach size $sizes {

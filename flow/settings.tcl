@@ -172,6 +172,8 @@ set clock_balance_rounds 2
 # Sizing for balance keeps the tree's slew at SS_aged under this, on
 # placement estimates, against the 60 ps limit after extraction.
 set clock_balance_slew 42
+# Sizing takes the smallest size within this error of the best one (0: the best)
+set clock_balance_tolerance 0
 set clock_rib_sizes {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 set hold_margin 5
