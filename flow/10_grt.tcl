@@ -208,6 +208,55 @@ if {$left > 0} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_delay_cells
 }
+# Threshold voltage by slack
+# SLVT cells off the clock network whose output keeps at least
+# vt_recovery_margin of setup slack at SS_aged as LVT take the LVT twin,
+# the cells with most slack first, each kept only if its own output still
+# has the margin. The twins share the footprint, so nothing moves; they
+# switch with less internal power and leak less.
+if {$vt_recovery_margin > 0} {
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] || [string match ICG* $master]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        set output NULL
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial]} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+                if {[$net getSigType] eq "CLOCK"} {
+                    set on_clock 1
+                }
+            }
+        }
+        if {$twin eq "NULL" || $output eq "NULL" || $on_clock} {
+            continue
+        }
+        set slack [setup_slack [sta::db_to_sta_pin $output]]
+        if {$slack >= $vt_recovery_margin && $slack < 1e9} {
+            lappend candidates [list $inst $output $slack $twin [$inst getMaster]]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate inst output slack twin master
+        $inst swapMaster $twin
+        if {[setup_slack [sta::db_to_sta_pin $output]] < $vt_recovery_margin} {
+            $inst swapMaster $master
+        } else {
+            incr swapped
+        }
+    }
+    puts "grt: $swapped of [llength $candidates] SLVT cells with $vt_recovery_margin ps of setup slack or more now LVT"
+}
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/10_grt_congestion.rpt

@@ -191,6 +191,10 @@ set hold_port_pad_margin 10
 set hold_pad_macro_buffer BUFx4f_ASAP7_75t_L
 set hold_pad_setup_reserve 20
 
+# Threshold voltage by slack on the global routes: SLVT cells that keep this
+# much setup slack (ps at SS_aged) as LVT become LVT; 0 leaves them
+set vt_recovery_margin 0
+
 # Routing and fill
 set lowest_routed_layer M2
 set bank_pin_keepout {layer M5 inside 0.5 outside 0.05}
