@@ -709,8 +709,7 @@ proc best_size {inst sizes measure goal} {
             }
         }
         if {[llength $errors] == 0} {
-            $inst swapMaster [$db findMaster $current]
-            return $current
+            return [least_slew_size $inst $sizes]
         }
         set least [tcl::mathfunc::min {*}[dict values $errors]]
         foreach {size error} $errors {
@@ -731,6 +730,26 @@ proc best_size {inst sizes measure goal} {
         if {$error < $best_error} {
             set best $size
             set best_error $error
+        }
+    }
+    if {$best_error == 1e9} {
+        return [least_slew_size $inst $sizes]
+    }
+    $inst swapMaster [$db findMaster $best]
+    return $best
+}
+
+# Where no size keeps the slew within clock_balance_slew, the size that
+# drives the least slew
+proc least_slew_size {inst sizes} {
+    global db
+    set best ""
+    foreach size $sizes {
+        $inst swapMaster [$db findMaster $size]
+        set slew [output_slew $inst]
+        if {$best eq "" || $slew < $best_slew} {
+            set best $size
+            set best_slew $slew
         }
     }
     $inst swapMaster [$db findMaster $best]
