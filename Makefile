@@ -490,6 +490,19 @@ own-checks: $(OWN_CHECKS)
 	@echo "own-checks: $(words $(OWN_CHECKS)) passed"
 
 # Full sign-off of the routed layout
+# Power estimate of a layout between sign-off runs, with the workload
+# activity of an earlier run (scripts/power_estimate.tcl); no sign-off figure
+POWER_ODB ?= $(PNR_DIR)/12_final.odb
+POWER_PARASITICS ?= extract
+POWER_RUN ?= build/signoff/full
+.PHONY: power-estimate
+power-estimate:
+	@mkdir -p $(LOG_DIR)
+	POWER_ODB=$(POWER_ODB) POWER_PARASITICS=$(POWER_PARASITICS) POWER_RUN=$(POWER_RUN) \
+	  POWER_LIMITS=signoff/cervera_me.limits.toml $(PNR) scripts/power_estimate.tcl > $(LOG_DIR)/power_estimate.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/power_estimate.log; exit 1; }
+	@grep -h "^power-estimate: " $(LOG_DIR)/power_estimate.log
+
 .PHONY: signoff-release signoff
 signoff-release: own-checks handoff $(GDS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
