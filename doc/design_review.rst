@@ -270,7 +270,9 @@ The four faults it showed are below.
        trunk, side, spine and rib drivers, leaf cell). The tree is fed at
        the middle of the register field over an M7 trunk, and no net of it
        reaches more than about 50 um. Goals: skew at most 25 ps, port
-       registers within 30 ps of the mean arrival.
+       registers within 30 ps of the mean arrival. The copies' clock pins,
+       which switch on every edge, keep the power goal open (run record
+       *Power below release 1.2's (W1 to W15)*).
      - sign-off groups clocks (skew, port skew) and slack (setup at SS_aged)
        on the release 1.3 layout (run SO10);
        ``make clock-level-check`` (the stages from each clock port)

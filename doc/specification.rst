@@ -682,6 +682,20 @@ Their clock pins (2.5 fF each, 1.1 pF in all) and their internal clock power
 toggle every cycle whatever the enable, where release 1.2's gated subtrees
 toggled only when enabled. Fewer hold cells save 0.1 mW of their 0.23 mW.
 
+As built, the trees drew 4.80 mW and the block 112.97 mW (run SO10), 0.99 mW
+over the goal of 111.98 mW. Three other structures of the tree and two ways of
+spending slack on power were tried on the same placement (run record *Power
+below release 1.2's (W1 to W15)*). Every size of gate has the same 2.35 fF
+clock pin, and the largest single-row gate, ICGx5, drives no more than about
+20 registers within the slew limit, so larger clusters are out of reach. Gates
+at the ribs above leaf buffers of their own keep the six stages, but the leaf
+buffers cost about as much while enabled as the copies' clock pins had. An
+LVT tree with LVT logic cells where 40 ps of slack allowed it read 112.35 mW
+in the sign-off power check (run WP14), for 2.4 ps less setup and about 40 ps
+more latency. With the same stages to every register (design review H1), a
+gate at the leaves switches its clock pin on every edge, so the power goal
+stays open, and release 1.3 keeps the SLVT tree of run SO10.
+
 Release 1.2's hold insertions take 313.9 um2, 0.073 um2 each on average, so
 2,600 of them take about 190 um2. The planned trees have 614 cells against
 618, but 167 um2 against 95 um2, since 403 of them are new gate copies of

@@ -76,6 +76,14 @@ SL2    timing grp                                                         T9: 14
 T12    final         +24.4      0.0       +3.0  0         0     15081     1,160 hold cells, 58 buffers, pins frozen
 SL3    timing grp    +27.9      0.0       +6.0                            T12: skew 20.7 ps, 112.97 mW
 SO10   sign-off      +27.9      0.0       +6.0  0         0     15023     make signoff at 1d4990c: goals (power) failed
+W0     clock tree                                                         SO10's settings at 8b03948: SO10's database
+W1     clock tree    +19.4                                                36 a gate, LVT tree: -1.22 mW, 89 ps slew
+W3     clock tree    +20.7                                                36 a gate, SLVT tree: -0.80 mW, 78 ps slew
+W5     clock tree    +16.1                                                gates at the ribs: -0.15 mW, 70 ps spread
+W10    global rte    +13.2 gr   0.0       +5.1  0                         LVT tree, Vt by slack: -0.85 mW (est)
+W12    global rte    +14.9 gr   0.0       +5.1  0                         W10, 20 a gate, SLVT gates: -0.89 (est)
+W14    final         +22.0      0.0       +3.7  0         0               W12, least-slew sizes: -0.60 mW (est)
+WP14   power grp                                                          W14: 112.35 mW, clock 4.00 mW
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -102,4 +110,6 @@ early stop of the bilateral search (EC1, EC2)*, *Whole sign-off of ECO 1
 clock tree and hold at its cause (T1 to T12)*, which also records the global
 route runs GR1 to GR4 and the timing-group runs SL1 to SL3, the sign-off
 command's clocks, power, slack and electrical groups alone on a layout of
-the working copy, and *Release 1.3 (SO10)*.
+the working copy, *Release 1.3 (SO10)*, and *Power below release 1.2's (W1
+to W15)*, which also records the power-group run WP14 and W0; the W rows
+here are a selection, and the record has every run.
