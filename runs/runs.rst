@@ -84,6 +84,14 @@ W10    global rte    +13.2 gr   0.0       +5.1  0                         LVT tr
 W12    global rte    +14.9 gr   0.0       +5.1  0                         W10, 20 a gate, SLVT gates: -0.89 (est)
 W14    final         +22.0      0.0       +3.7  0         0               W12, least-slew sizes: -0.60 mW (est)
 WP14   power grp                                                          W14: 112.35 mW, clock 4.00 mW
+SO11   sign-off      +27.9      0.0       +6.0  0         0     15023     make signoff at f7a6906: OPEN (power)
+MS6    mutants                                                            seed 2 on release 1.3: 28/30, 18/20
+MS7    mutants                                                            seed 3 on release 1.3: 28/30, 15/20
+MS8    mutants                                                            seed 4 on release 1.3: 26/30 (bar 26), 17/20
+DR8    drc, seed 2                                        0               50 further windows of SO11's GDS
+DR9    drc, seed 3                                        0               50 further windows of SO11's GDS
+DR10   drc, seed 4                                        0               50 further windows of SO11's GDS
+DR11   drc, seed 5                                        0               50 further windows of SO11's GDS
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -112,4 +120,6 @@ route runs GR1 to GR4 and the timing-group runs SL1 to SL3, the sign-off
 command's clocks, power, slack and electrical groups alone on a layout of
 the working copy, *Release 1.3 (SO10)*, and *Power below release 1.2's (W1
 to W15)*, which also records the power-group run WP14 and W0; the W rows
-here are a selection, and the record has every run.
+here are a selection, and the record has every run. *Release 1.3, whole run
+with the power goal open (SO11)* also records the mutant runs MS6 to MS8 and
+the DRC runs DR8 to DR11.

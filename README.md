@@ -33,7 +33,7 @@ power straps are dotted grey.
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
 | 1.2 | 2be528a | run SO9, `make -j 2 signoff` from a clean checkout of it: SIGNOFF PASS for `cervera_me` (30 checks) and for `cervera_me-eco1` (32 checks); release bars passed (SR3) | the early stop of the bilateral search (ECO 1), made by a scripted stage on release 1.1's routed layout |
-| 1.3 | 1d4990c (layout), e88f0da | run SO10, `make signoff SIGNOFF_FLAGS="-j 6 --record"` from a clean checkout: 29 checks passed, goals failed on power alone (112.97 mW against 111.98 mW), which is now listed as open, so the release is not signed off | ECO 1 folded into `rtl/` and `tb/`; clock trees built to plan (six stages to every `core_clk` register, gate copies at the leaves, banks clocked ahead); hold padded at its cause; 1,160 hold insertions against 6,642; the footprint of release 1.2 |
+| 1.3 | f7a6906 (layout of 1d4990c) | run SO11, `make signoff SIGNOFF_FLAGS="-j 6 --record"` from a clean checkout: **SIGNOFF OPEN**, 29 checks passed, goals open on power alone (112.97 mW against 111.98 mW, in `tb/pending` after three other attempts), so the release is not signed off | ECO 1 folded into `rtl/` and `tb/`; clock trees built to plan (six stages to every `core_clk` register, gate copies at the leaves, banks clocked ahead); hold padded at its cause; 1,160 hold insertions against 6,642; the footprint of release 1.2 |
 
 Each release builds from its own commit with `make`, and `make signoff`
 rebuilds it from a clean checkout and runs the sign-off. Release 1.2 is
@@ -44,21 +44,18 @@ and `make -j 2 signoff` signs off both configurations, `cervera_me` and
 configuration are retired, since `rtl/` and `tb/` hold the patched RTL and
 testbench, unchanged, and equal the lock.
 
-Release 1.3's layout, flow and hand-off views are those of commit 1d4990c.
-Run SO10 (run record *Release 1.3 (SO10)*) cloned it, rebuilt it from
-synthesis, stopped in the own checks on two damaged-layout scripts that
-still named release 1.2's tree cells, and went on in the same clone and
-build at e2e71b7, which changed only those scripts and the picture: no
-layout stage ran again. Every own check then passed with its damaged input
-failing, and the sign-off command passed 29 checks, among them rebuilt,
-equiv, rtl, gatesim, slack, clocks, electrical, drc, lvs, ir, mutants and
-faults, and wrote its figures to `runs/signoff.csv`. Its verdict was
-**SIGNOFF FAIL** on one goal, power, because the pending row for it did not
-carry the command's key. With the key mended (e88f0da) that goal is the one
-open item that fails, so a whole run would end **SIGNOFF OPEN**: release
-1.3 meets every limit of the block and every other target of its own, but
-it is not signed off. `make ci` on a clean clone of a0b83ba passed in 21
-minutes.
+Release 1.3's layout and hand-off views are those of commit 1d4990c, run
+SO10's (run record *Release 1.3 (SO10)*). Run SO11 (run record *Release
+1.3, whole run with the power goal open (SO11)*) cloned commit f7a6906,
+rebuilt the design from synthesis with an empty build folder, and wrote a
+routed database byte for byte SO10's. Every own check passed with its
+damaged input failing, and the sign-off command passed 29 checks, among them
+rebuilt, equiv, rtl, gatesim, slack, clocks, electrical, drc, lvs, ir,
+mutants and faults, with the power goal open: **SIGNOFF OPEN**. Release 1.3
+meets every limit of the block and every other target of its own, but it is
+not signed off. The flow's settings for the power runs of the record *Power
+below release 1.2's (W1 to W15)* stay at SO10's values. `make ci` on a
+clean clone of a0b83ba passed in 21 minutes.
 
 Two items are open, in `tb/pending`:
 
@@ -68,22 +65,28 @@ Two items are open, in `tb/pending`:
   release 1.2's 26.99 um and near the plan's 22.2 um (design review H2).
   The kit's M2 tracks lie on odd nanometres and its M4 tracks on even ones,
   so a stack from an M1 pin always jogs at least 3 nm on M3.
-- Power: 112.97 mW in the workload at TT (estimate) against release 1.2's 111.98 mW, the goal. The 419
-  copies of the register gates that give every register the same six
-  stages toggle their clock pins every cycle whatever their enable, where
-  release 1.2's gated subtrees toggled only when enabled: clock power
-  4.80 mW against 3.15 mW. The plan expected 113.7 mW and set no
-  lower figure. Fewer, larger gate clusters and a gate above each rib
-  segment's gated leaves were not tried, so this target has not had three
-  attempts and stays the next work.
+- Power: 112.97 mW in the workload at TT (estimate) against release 1.2's
+  111.98 mW, the goal. Besides the planned tree, three structures were tried
+  on the same placement (run record *Power below release 1.2's (W1 to
+  W15)*): larger gate clusters, which one gate cell drives within the slew
+  limit only up to about 20 registers; gates at the ribs above leaf buffers
+  of their own, whose buffers cost about as much while enabled as the
+  copies' clock pins had; and an LVT tree with slack spent on LVT logic and
+  smaller tree cells, whose best layout (W14) read 112.35 mW in the sign-off
+  power check (run WP14), for 2.4 ps less setup and about 40 ps more clock
+  latency, and is not adopted. With six stages to every register (design
+  review H1) each of the 458 to 496 gates and copies at the leaves switches
+  its 2.3 fF clock pin on every edge, where release 1.2's deeper gated
+  subtrees switched only while enabled: clock power 4.80 mW against
+  3.15 mW. The plan expected 113.7 mW.
 
 Figures marked as estimates rest on the SRAMs' typical-only timing and
 power views.
 
 ## Targets
 
-The block's targets, measured on release 1.3's layout in SO10, and on
-release 1.2's in SO9:
+The block's targets, measured on release 1.3's layout in SO10 (SO11 gave
+the same figures), and on release 1.2's in SO9:
 
 | Target | Limit | Release 1.3 | Release 1.2 | Run |
 |---|---|---|---|---|
@@ -109,33 +112,25 @@ release 1.2's in SO9:
 Release 1.3's own targets (specification, *Clock schedule and tree*; goals
 in `signoff/cervera_me.toml` and own checks):
 
-OWN_| Target | Limit | Release 1.3 | Release 1.2 | Run |
+| Target | Limit | Release 1.3 | Release 1.2 | Run |
 |---|---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +27.9 ps | +25.0 ps | SO10, SO9 |
-| hold at FF, unaged | slack >= 0 | +6.0 ps | +6.7 ps | SO10, SO9 |
-| shift mode, 200 MHz | slack >= 0 | met (slack group) | +566 ps setup, +6.7 ps hold | SO10, SO9 |
-| window-fill clock | 1250 ps | met in every mode and corner | the same | SO10, SO9 |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | SO10, SO9 |
-| clock slew at every clock pin | 60 ps | passes at SS_aged, TT and FF (`make clock-slew-check`); 29.1 ps at TT in the clocks group | 38.1 ps worst (SS_aged) | SO10, SO9 |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | SO10, SO9 |
-| clock wire below M6 above the leaves | 0 | 22.46 um in 92 nets (open) | 26.99 um (open) | SO10, `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | SO10, SO9 |
-| pins, outline | on the block's edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 65.8% | 66.6% | SO10, `make footprint-check` |
-| SLVT share | <= 28% of cells | 16.7% | 16.9% | SO10, `make cell-share-check` |
-| static IR drop | 2% per rail | 1.63% (estimate) | 1.63% VDD, 1.38% VSS (estimate) | SO10, SO9 |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows | SO10, SO9 |
-| candidate interval | <= 64 cycles | 63.77 | 63.77 | SO10, SO9 |
-| candidate latency | <= 96 cycles | 89 | 89 | SO10, SO9 |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | SO10, SO9 |
-| coverage | 90% lines and branches | passed | 100%, 100% | SO10, SO9 |
-| size | about 85,000 placed cells (estimate) | 49,256 synthesized, 64,497 placed | 49,256 synthesized, 67,912 placed | SO10, SO9 |
+| hold insertions, counted on the final DEF | at most 1,500 | 1,160 | 6,642 by the same count | SO10, `make hold-insertion-check` |
+| buffers above the leaves | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | 122; 7 or 8, and 5 | SO10, `make clock-level-check` |
+| clock skew between registers of one clock | at most 25 ps at SS_aged | 20.7 ps | 19.3 ps | SO10 (goals) |
+| port registers against their clock's mean arrival | within 30 ps | 10.4 ps | 7.5 ps | SO10 (goals) |
+| clock wire below M6 above the leaves | limit 0 (open); at most 26.99 um and at the plan's 22.2 um | 22.46 um in 736 descents | 26.99 um in 837 | SO10, `make clock-layer-check` |
+| setup at SS_aged, aged view | at least +25.0 ps | +27.9 ps | +25.0 ps | SO10 (goals) |
+| power at TT | below 111.98 mW | 112.97 mW, **missed** (open); best other layout 112.35 mW (W14, run WP14) | 111.64 mW (SO9), 111.98 mW (SO8) | SO10 (goals), WP14 |
+| cell area | below 9,155 um2 | 8,972.6 um2 | 9,155 um2 | SO10 (goals) |
+| footprint | release 1.2's outline, pins, pin order, layers, macro row | no difference | | `make footprint-check` |
 
 Two results are specific to this job. Setup closes under the aged view with
 +27.9 ps of slack. Clock wire above the leaf cells runs on M6 and M7,
 apart from 22.46 um of jogs on M2 to M5 within 1 um of the pins, in 92
 nets. Run records *Clock wire below M6 (D11 to D14)*, *Pins on the kit's
-track grid (D15, D16)* and *Planned clock tree and hold at its cause (T1 to
-T12)* give the cause and the figures of each attempt.
+track grid (D15, D16)*, *Planned clock tree and hold at its cause (T1 to
+T12)* and *Power below release 1.2's (W1 to W15)* give the cause and the
+figures of each attempt.
 
 ## Hand-off
 
@@ -181,8 +176,11 @@ reset to 1, the window RAMs' clock gates and read enables in reset, and the
 SAD store gate closed in reset (record *Release 1.2 (SO9)*). The subpel
 run's own searches for candidate classes and lane roundings can run out of
 draws on some seeds (14, 20 and 26 of 1 to 30), never with a result
-mismatch; the committed seed passes. Review draws of the mutants with other
-seeds were not run on release 1.3.
+mismatch; the committed seed passes. On release 1.3 the review draws with
+seeds 2, 3 and 4 (runs MS6 to MS8) caught 28 of 30 and 18 of 20, 28 of 30
+and 15 of 20, and 26 of 30 and 17 of 20, and left survivors only of the
+kinds above (record *Release 1.3, whole run with the power goal open
+(SO11)*).
 
 The equivalence proof of the routed netlist (`make equiv-final`) folds each
 of the clock gates' copies into its gate after checking that both take the
@@ -192,7 +190,9 @@ checks take the copies as they are.
 
 Not done: no SoC top with its own cells was routed to the abstract.
 LANES = 8 elaborates but is neither scheduled nor verified. The DRC deck
-sees 50 of the die's 247 windows a run.
+sees 50 of the die's 247 windows a run; runs DR8 to DR11 drew four more sets
+of 50 on release 1.3's GDS and passed, and whether their draws overlap is
+not known.
 
 ## RTL freeze
 
@@ -236,6 +236,7 @@ and the whole sign-off run only in `make signoff`.
 | `make model-check` | the block's Liberty models against flat timing of the routed netlist with its SPEF, at SS_aged, TT and FF |
 | `make top-route` | a test top routed to the LEF abstract at two origins, by the flow's router and by OpenROAD's, under M8/M9 supply straps |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
+| `make power-estimate` | power of a layout database at TT with an earlier sign-off run's workload activity (`POWER_ODB`, `POWER_RUN`), for trials between sign-off runs; no sign-off figure |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
 damaged input and passes only if the check fails. Every stage runs at 8
