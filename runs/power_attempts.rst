@@ -19,9 +19,9 @@ and takes about 35 minutes. Between runs we judged power with
 libraries, the same port loads and the activity of SO10's workload by pin
 name, with each clock gate that SO10 did not have taking the activity of
 the gate that it copies, and the limits' fixed 54.0 mW for the macros. The
-script was committed at abbba90; the runs up to W13 used its first,
-uncommitted version, which read the same libraries and files and gave the
-same figure on SO10's layout. On SO10's routed database with extraction it
+script was committed at abbba90; the figures below were made with its
+first, uncommitted version, which read the same files and gave the same
+figures on SO10's and W14's routed databases. On SO10's routed database with extraction it
 reads 113.20 mW where SO10's power check read 112.97 mW. The tables give
 each run's estimate against SO10's layout at the same stage and with the
 same parasitics, so the difference is what the run changed:
@@ -105,13 +105,20 @@ W9      18 a cluster, SLVT gates, LVT          496      -0.28   257 to 291  63.6
         buffers, tolerance 2 ps
 ======  =====================================  =======  ======  ==========  ========
 
-The gates can't drive the larger clusters. ICGx5 is the largest single-row
-gate; in W1 it reached 64 to 90 ps at 28 to 36 registers, and in W7 and W8
-at 20 to 27 registers it reached up to 50 ps where its cluster spread over
-20 um or more, against 42 ps for the sizing and 60 ps as the limit. The
-clusters are cut by x inside a rib segment, so a gate with few registers in
-a segment gets clusters the height of the segment's band. A two-row gate has
-2.6 times the clock pin, so it costs as much as two copies.
+The gates can't drive the larger clusters within the slew that the sizing
+allows. ICGx5 is the largest single-row gate. In W1 (LVT) it reached 64 to
+90 ps at 28 to 36 registers. In W7 and W8 (SLVT) it reached up to 50 ps at
+20 to 27 registers where its cluster spread over 20 um or more, against
+42 ps for the sizing and 60 ps as the limit; their worst leaves, an ICGx3
+at 82 ps and an ICGx4 at 73 ps, were cells that the sizing left as they
+were because no size met 42 ps, a fault of the stage that commit 8b03948
+mended later (below). The clusters are cut by x inside a rib segment, so a
+gate with few registers in a segment gets clusters the height of the
+segment's band. A two-row gate has 2.6 times the clock pin, so it costs as
+much as two copies. W8's 24-register SLVT clusters also gained less than
+the 18-register LVT ones of W10 below (-0.69 against -0.78 mW after the tree
+stage, both with LVT buffers and a tolerance of 2 ps), so the LVT runs keep
+the clusters at 18 to 20.
 
 Gates at the ribs (W4 to W6)
 ----------------------------
@@ -156,8 +163,9 @@ Three settings spend slack for power:
 From W11 on the gates may take an SLVT ICGx4 or ICGx5 where no LVT size
 drives its cluster within the slew limit, and from W14 a cell for which no
 size keeps the slew within the limit takes the size with the least slew
-(commit 8b03948; before it, such a cell kept its size, and 29 LVT gates of
-W11 stayed at 55 to 66 ps).
+(commit 8b03948; before it, such a cell kept its size, and 29 gates of W11
+stayed over 42 ps on global routes, 4 of them at 55 to 66 ps, where the
+commit's message says all 29 were).
 
 ======  ===================================  =======  ==============  =========  =========  ==========
 Run     Change                               Gates    mW (stage)      Setup      Slew       Arrivals
