@@ -582,7 +582,7 @@ from run SO10 on the tree above.
    * - clock wire below M6
      - 26.99 um (837 descents)
      - 22.2 um (690 descents)
-     - 22.46 um (736 descents)
+     - 22.46 um (741 descents)
    * - setup at SS_aged
      - +25.0 ps
      - +28 ps (+25 to +32)

@@ -60,8 +60,8 @@ clean clone of a0b83ba passed in 21 minutes.
 Two items are open, in `tb/pending`:
 
 - 22.46 um of planar clock wire below M6 above the leaf cells, against a
-  limit of zero: 736 ways down from M6 to the tree cells' pins, each with
-  vias on every layer but a jog of 30.5 nm on average. That is below
+  limit of zero: 741 ways down from M6 to the tree cells' pins, each with
+  vias on every layer but a jog of 30.3 nm on average. That is below
   release 1.2's 26.99 um and near the plan's 22.2 um (design review H2).
   The kit's M2 tracks lie on odd nanometres and its M4 tracks on even ones,
   so a stack from an M1 pin always jogs at least 3 nm on M3.
@@ -118,7 +118,7 @@ in `signoff/cervera_me.toml` and own checks):
 | buffers above the leaves | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | 122; 7 or 8, and 5 | SO10, `make clock-level-check` |
 | clock skew between registers of one clock | at most 25 ps at SS_aged | 20.7 ps | 19.3 ps | SO10 (goals) |
 | port registers against their clock's mean arrival | within 30 ps | 10.4 ps | 7.5 ps | SO10 (goals) |
-| clock wire below M6 above the leaves | limit 0 (open); at most 26.99 um and at the plan's 22.2 um | 22.46 um in 736 descents | 26.99 um in 837 | SO10, `make clock-layer-check` |
+| clock wire below M6 above the leaves | limit 0 (open); at most 26.99 um and at the plan's 22.2 um | 22.46 um in 741 descents | 26.99 um in 837 | SO10, `make clock-layer-check` |
 | setup at SS_aged, aged view | at least +25.0 ps | +27.9 ps | +25.0 ps | SO10 (goals) |
 | power at TT | below 111.98 mW | 112.97 mW, **missed** (open); best other layout 112.35 mW (W14, run WP14) | 111.64 mW (SO9), 111.98 mW (SO8) | SO10 (goals), WP14 |
 | cell area | below 9,155 um2 | 8,972.6 um2 | 9,155 um2 | SO10 (goals) |
