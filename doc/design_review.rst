@@ -289,7 +289,8 @@ The four faults it showed are below.
        The limit stays zero, and the ``clock_wire_below_m6`` row stays in
        the pending list.
      - ``make clock-layer-check`` on the release 1.3 layout, run SO10
-       (22.46 um in 741 descents)
+       (22.46 um in 741 descents); the split of the rise by descent, run
+       record *Clock wire below M6 by descent (D14R, D16, SO11)*
    * - H3
      - A late branch for the 139 registers that launch the bank writes alone
        moves the rest of the fill port off the mean. With 139 of the 156

@@ -653,16 +653,21 @@ of planar wire on each descent and release 1.1 left 32.2 nm. The run
 records tie the rise to release 1.1, which moved every pin onto the kit's
 grid (``core_clk`` from M6 at the west edge to M7 at the north edge) while
 the moved M5 and M6 tracks stayed inside the block, and whose rebuilt tree
-had 112 buffers above the leaves against 59. They show where the wire lies
-(in release 1.0, 18 nm on each aligned buffer input, most of it the M3 jog
-that the odd M2 and even M4 tracks force, and the rest at buffer outputs,
-whose strip cannot share the input's column, and at the gates), but they do
-not split the rise further. Release 1.3 keeps the pins and the tracks, so we
+had 112 buffers above the leaves against 59. Counted by the pin that each
+descent reaches (run record *Clock wire below M6 by descent (D14R, D16,
+SO11)*), 2.9 nm of the 5.5 nm is the mix: release 1.1's deeper tree has
+twice the buffer inputs and outputs above the leaves, which carry 30 to
+54 nm each, against 16 to 18 nm at a leaf buffer's input. The other 2.6 nm
+is longer wire within the kinds, about half of it at the buffer inputs above
+the leaves. There the builder's larger share of small buffers, whose inputs
+jog further, explains 2.4 of the 6.0 nm, and the record leaves the rest
+unexplained. Release 1.3 keeps the pins and the tracks, so we
 take 32.2 nm, and 690 x 32.2 nm = 22.2 um. That is under release 1.2's
 26.99 um but over release 1.0's 18.09 um, which at 32.2 nm allows only 561
 descents (design review H2). Note that 436 of the 690 are clock pins of the
 gates at the leaves, a kind of descent whose jog no release has measured in
-such numbers.
+such numbers. As built, 496 gate clock inputs carry 31.6 nm each, 15.67 of
+the 22.46 um in 741 descents.
 
 The deeper tree of release 1.1 cost about 9 ps of setup. On release 1.2's
 worst path (``u_job.beat_q[82]`` to ``u_job.rate_q[8]``), 128 ps of launch
