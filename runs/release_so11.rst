@@ -86,3 +86,24 @@ DR11    5     PASS, 50 windows
 
 The command does not say which windows a seed draws, so these runs may
 overlap each other and SO11's 50; we did not count the distinct windows.
+
+Release bars (SR4)
+------------------
+
+SR4 ran ``signoff run signoff/cervera_me.toml --release -j 8`` on SO11's
+build, with its own ``--out``, after SO11 had ended. It took 31 minutes.
+At the release bars an item on the pending list fails rather than stays
+open, so the power goal failed the run:
+
+.. code-block:: text
+
+   FAIL  goals        7 of 8 items passed
+           fail power_mw: 112.97 (at most 111.98) [open: ...]
+   PASS  record       19 of 19 items passed
+   SIGNOFF FAIL cervera_me (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+Every other group passed, the record among them: each of the 19 recorded
+figures lay within its bar of ``runs/signoff.csv``. At a release the
+mutants and coverage count the design's own bench alone, which reached 28
+of 30 and 20 of 20 mutants, and 561 of 561 lines and 178 of 178 branches.
+

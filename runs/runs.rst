@@ -92,6 +92,7 @@ DR8    drc, seed 2                                        0               50 fur
 DR9    drc, seed 3                                        0               50 further windows of SO11's GDS
 DR10   drc, seed 4                                        0               50 further windows of SO11's GDS
 DR11   drc, seed 5                                        0               50 further windows of SO11's GDS
+SR4    release bars  +27.9      0.0       +6.0  0         0     15023     --release on SO11: goals (power) failed
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -122,6 +123,6 @@ command's clocks, power, slack and electrical groups alone on a layout of
 the working copy, *Release 1.3 (SO10)*, and *Power below release 1.2's (W1
 to W15)*, which also records the power-group run WP14 and W0; the W rows
 here are a selection, and the record has every run. *Release 1.3, whole run
-with the power goal open (SO11)* also records the mutant runs MS6 to MS8 and
-the DRC runs DR8 to DR11, and *Clock wire below M6 by descent (D14R, D16,
+with the power goal open (SO11)* also records the mutant runs MS6 to MS8,
+the DRC runs DR8 to DR11 and the release run SR4, and *Clock wire below M6 by descent (D14R, D16,
 SO11)* the rebuild D14R of release 1.0.

@@ -33,7 +33,7 @@ power straps are dotted grey.
 | 1.0 | 856c291 | run SO4, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
 | 1.2 | 2be528a | run SO9, `make -j 2 signoff` from a clean checkout of it: SIGNOFF PASS for `cervera_me` (30 checks) and for `cervera_me-eco1` (32 checks); release bars passed (SR3) | the early stop of the bilateral search (ECO 1), made by a scripted stage on release 1.1's routed layout |
-| 1.3 | f7a6906 (layout of 1d4990c) | run SO11, `make signoff SIGNOFF_FLAGS="-j 6 --record"` from a clean checkout: **SIGNOFF OPEN**, 29 checks passed, goals open on power alone (112.97 mW against 111.98 mW, in `tb/pending` after three other attempts), so the release is not signed off | ECO 1 folded into `rtl/` and `tb/`; clock trees built to plan (six stages to every `core_clk` register, gate copies at the leaves, banks clocked ahead); hold padded at its cause; 1,160 hold insertions against 6,642; the footprint of release 1.2 |
+| 1.3 | f7a6906 (layout of 1d4990c) | run SO11, `make signoff SIGNOFF_FLAGS="-j 6 --record"` from a clean checkout: **SIGNOFF OPEN**, 29 checks passed, goals open on power alone (112.97 mW against 111.98 mW, in `tb/pending` after three other attempts), so the release is not signed off; the release bars (SR4) passed 30 groups and failed the same goal | ECO 1 folded into `rtl/` and `tb/`; clock trees built to plan (six stages to every `core_clk` register, gate copies at the leaves, banks clocked ahead); hold padded at its cause; 1,160 hold insertions against 6,642; the footprint of release 1.2 |
 
 Each release builds from its own commit with `make`, and `make signoff`
 rebuilds it from a clean checkout and runs the sign-off. Release 1.2 is
@@ -51,7 +51,9 @@ rebuilt the design from synthesis with an empty build folder, and wrote a
 routed database byte for byte SO10's. Every own check passed with its
 damaged input failing, and the sign-off command passed 29 checks, among them
 rebuilt, equiv, rtl, gatesim, slack, clocks, electrical, drc, lvs, ir,
-mutants and faults, with the power goal open: **SIGNOFF OPEN**. Release 1.3
+mutants and faults, with the power goal open: **SIGNOFF OPEN**. The release
+bars on SO11's build (SR4) passed the other 30 groups, the record among
+them, and failed the power goal, since a release takes no open item. Release 1.3
 meets every limit of the block and every other target of its own, but it is
 not signed off. The flow's settings for the power runs of the record *Power
 below release 1.2's (W1 to W15)* stay at SO10's values. `make ci` on a
