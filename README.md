@@ -57,7 +57,7 @@ them, and failed the power goal, since a release takes no open item. Release 1.3
 meets every limit of the block and every other target of its own, but it is
 not signed off. The flow's settings for the power runs of the record *Power
 below release 1.2's (W1 to W15)* stay at SO10's values. `make ci` on a
-clean clone of dad4e0b passed in 15 minutes (13 passed).
+clean clone of 7242577 passed in 14 minutes (13 passed).
 
 Two items are open, in `tb/pending`:
 
@@ -219,7 +219,7 @@ coverage, mutants), the aged-view checks, the flow at full size through
 detailed routing with a gate on router markers, unrouted nets, unconnected
 supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, and the equivalence proof of the routed netlist
-against the RTL. It took 15 minutes on a clean clone of dad4e0b. The other own checks
+against the RTL. It took 14 minutes on a clean clone of 7242577. The other own checks
 and the whole sign-off run only in `make signoff`.
 
 | Target | What it builds or checks |
