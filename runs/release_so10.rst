@@ -115,3 +115,8 @@ close to 66% for a smaller 3:2 outline.
 
 Not run: no review draw of the mutants with other seeds on release 1.3, no
 release bars (``signoff run --release``), which need nothing open.
+
+Later: both kinds of tree were tried after SO10, with an LVT tree and
+slack spent on power (record *Power below release 1.2's (W1 to W15)*), and
+the mutant draws with seeds 2 to 4 and the release bars ran on SO11's build
+(record *Release 1.3, whole run with the power goal open (SO11)*).
