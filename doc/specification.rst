@@ -692,7 +692,8 @@ over the goal of 111.98 mW. Three other structures of the tree and two ways of
 spending slack on power were tried on the same placement (run record *Power
 below release 1.2's (W1 to W15)*). Every size of gate has the same 2.35 fF
 clock pin, and the largest single-row gate, ICGx5, drives no more than about
-20 registers within the slew limit, so larger clusters are out of reach. Gates
+20 registers within the 42 ps of slew that the sizing allows, so larger
+clusters are out of reach. Gates
 at the ribs above leaf buffers of their own keep the six stages, but the leaf
 buffers cost about as much while enabled as the copies' clock pins had. An
 LVT tree with LVT logic cells where 40 ps of slack allowed it read 112.35 mW

@@ -70,8 +70,8 @@ Two items are open, in `tb/pending`:
 - Power: 112.97 mW in the workload at TT (estimate) against release 1.2's
   111.98 mW, the goal. Besides the planned tree, three structures were tried
   on the same placement (run record *Power below release 1.2's (W1 to
-  W15)*): larger gate clusters, which one gate cell drives within the slew
-  limit only up to about 20 registers; gates at the ribs above leaf buffers
+  W15)*): larger gate clusters, which one gate cell drives within the 42 ps
+  of slew that the tree's sizing allows only up to about 20 registers; gates at the ribs above leaf buffers
   of their own, whose buffers cost about as much while enabled as the
   copies' clock pins had; and an LVT tree with slack spent on LVT logic and
   smaller tree cells, whose best layout (W14) read 112.35 mW in the sign-off
