@@ -261,10 +261,47 @@ Acceptance rule
 within 14 cycles, counting the block's own schedule, the credit rule below
 and the state of both windows. It is low in the cycle after a candidate beat
 is accepted, until that candidate has started. It is also low while the block
-queue's write buffer could not take another beat. Because the type of a beat
-is not known before it is accepted, the rule holds for every beat. A block
-header with a swap bit holds ``job_ready`` low until the released window has
-been loaded again (see Windows).
+queue's write buffer could not take another beat, as the next section gives
+exactly. Because the type of a beat is not known before it is accepted, the
+rule holds for every beat. A block header with a swap bit holds ``job_ready``
+low until the released window has been loaded again (see Windows).
+
+Block store writes
+~~~~~~~~~~~~~~~~~~
+
+Here a cycle of ``core_clk`` is named by the rising edge that ends it. The
+eight data beats of a block packet (beats 1 to 8) reach the block store
+through a write buffer of four beats. A data beat accepted at edge t arrives
+at the buffer in cycle t+1. The store is written once in every cycle in which
+the cost pass does not read it, with the oldest buffered beat or, when the
+buffer is empty, with the arriving one. Any other arriving beat is buffered.
+The cost pass of a candidate that starts in cycle s reads the store in the
+eight cycles s+53, s+55, ..., s+67. A candidate accepted at edge a starts in
+cycle a+1 or 64 cycles after the start of the candidate before it, whichever
+is later, unless a reset comes in between.
+
+Let n be the number of beats left in the buffer after cycle t, and let i be
+high when a data beat is accepted at edge t. The buffer has room for a beat
+accepted at edge t+1 when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle t
+     - Room
+   * - reads the store
+     - n < 4, or n = 4 with i low
+   * - does not read the store
+     - n < 3, or n = 3 with i low
+
+``job_ready`` is high in cycle t+1 only if the buffer has room. When it is
+high in cycle t, it is high in cycle t+1 exactly when the buffer has room,
+unless the beat accepted at edge t is a candidate beat or a block header with
+a swap bit, or a reset acts. Once it has fallen for lack of room alone, it
+rises in the cycle after the first one in which the buffer has room again.
+For example, with three beats buffered after a cycle without a read, the port
+stays open if no data beat was accepted at that cycle's edge, and closes for
+a cycle if one was.
 
 Reference windows
 -----------------
@@ -293,7 +330,13 @@ Ownership and swaps
 
 A window is either *loading* or *in use*. The fill port writes a window only
 while the core does not use it, so the first beat of a load for a window that
-is in use waits (``fill_tready`` low) until the window is released. Loads of a
+is in use waits (``fill_tready`` low) until the window is released. The first
+beat of every load is taken into a holding register, and ``fill_tready`` is
+then low until its window is free. A window is not free from the end of its
+load until the core releases it again, which includes the cycles in which
+the load is handed over. A load offered right after the previous load of the
+same window, before the header that releases the window, therefore waits at
+its first beat. Loads of a
 window are numbered from the last reset. Candidates that follow the k-th block
 header that sets the window's swap bit read the window's load k+1, and those
 before any such header read load 1. A swap bit releases the window once every
@@ -304,8 +347,10 @@ wait until the next load has been handed over. A swap stops scoring for about
 Loads share one stream, so they must arrive in the order in which the
 windows are released. After a reset both windows are released together, and
 when one header sets both swap bits, either order is allowed. A load for a
-window that will be released only by a later header would block the stream
-and stop the block for good.
+window that will be released only by a later header holds up the stream at
+its first beat until that header has been accepted and the window released.
+If the header cannot be accepted, because the other window waits for a load
+behind it, the block stops for good.
 
 Resets
 ------
@@ -515,6 +560,14 @@ never dropped. A result is *valid* when no status bit is set.
 An invalid candidate has ``dx``, ``dy``, ``sx`` and ``sy`` at 0. Its status
 bits are all that apply to it: a candidate with no block open or in a short
 block also has ``outside``, ``bad_l0`` and ``bad_l1`` set where they apply.
+
+While ``res_valid`` is low, ``res_data`` holds its value, so between results
+it shows the last result offered. During a core reset ``res_data`` is
+undefined. From the end of the reset until the next result it holds the beat
+of an invalid candidate with no block: tag 0, index 0, cost 65535,
+``no_block`` set and every other field 0, apart from ``outside``, which is set
+when ``job_data`` in the last cycles of the reset, read as a candidate, is
+outside.
 
 Throughput and latency
 ----------------------

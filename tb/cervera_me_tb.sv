@@ -236,6 +236,51 @@ module cervera_me_tb;
   int stops_moved = 0;
   int late_transfers[3] = '{0, 0, 0};
 
+  // Block queue write buffer, as the interface page's acceptance rule counts
+  // it. Starts are computed from acceptances, and the block store is read at
+  // 53, 55, ..., 67 cycles after each start. A fill reset can hold a candidate
+  // back by an unknown time, so the rule is left unchecked until the block
+  // has no result to come.
+  localparam int QUEUE_BUFFER = 4;
+  localparam int STORE_READ_FIRST = 53;
+  localparam int STORE_READ_LAST = 67;
+  int queue_count = 0;
+  bit queue_known = 1;
+  bit starts_known = 1;
+  int quiet_edges = 0;
+  longint start_log[$];
+  longint last_start = -1000;
+  bit data_before = 0;
+  bit packet_open = 0;
+  int packet_kind = 0;
+  int packet_words = 0;
+  bit port_tracked = 0;
+  bit room_judged = 0;
+  bit room_exact = 0;
+  bit room_expected = 0;
+  bit room_alone = 0;
+  int room_exact_checks = 0;
+  int room_boundary_checks[2] = '{0, 0};
+  int room_closures = 0;
+
+  // A load offered before the header that releases its window
+  int early_list = -1;
+  int early_delay = 0;
+  int early_countdown = -1;
+  load_plan early_plan = null;
+  bit early_on_bus = 0;
+  bit early_offered = 0;
+  bit early_released = 0;
+  int early_waits = 0;
+
+  // Result port while res_valid is low
+  localparam logic [63:0] NO_BLOCK_BEAT = (64'hffff << RES_COST) | (64'd1 << RES_NO_BLOCK);
+  bit idle_judged = 0;
+  bit idle_after_reset = 0;
+  logic [63:0] idle_data = '0;
+  int idle_checks = 0;
+  int idle_reset_checks = 0;
+
   // Matched results by candidate serial, for tests that check their own cases
   bit [63:0] result_log[int];
   score_t score_log[int];
@@ -291,6 +336,94 @@ module cervera_me_tb;
     end
   endfunction
 
+  function automatic bit store_read_at(longint cycle);
+    foreach (start_log[i]) begin
+      longint offset = cycle - start_log[i];
+      if (offset >= STORE_READ_FIRST && offset <= STORE_READ_LAST && offset % 2 == 1) return 1;
+    end
+    return 0;
+  endfunction
+
+  // One core edge of the acceptance rule's write-buffer term. ready_out is
+  // job_ready in the cycle before the edge, and the expectation formed here
+  // is for the cycle after it.
+  function automatic void queue_rule(bit accepted, bit last_in, logic [255:0] data_in, bit ready_out,
+                                     bit is_candidate, bit [1:0] swap, bit disturbed);
+    bit data_now = 0;
+    bit closing = is_candidate || swap != 2'b00;
+    bit tracked;
+    bit read_now;
+    bit write_now;
+    bit push;
+    bit pop;
+    int count_next;
+    bit room;
+
+    if (room_judged && !disturbed) begin
+      if (room_exact && ready_out != room_expected)
+        fail($sformatf("job_ready %b where the acceptance rule gives %b (write buffer %0d after the edge)",
+                       ready_out, room_expected, queue_count));
+      else if (!room_exact && ready_out && !room_alone)
+        fail("job_ready high although the write buffer could not take another beat");
+    end
+
+    if (accepted) begin
+      if (!packet_open) begin
+        packet_kind = int'(data_in[3:0]);
+        packet_words = 0;
+      end else begin
+        data_now = (packet_kind == TYPE_BLOCK) && (packet_words < 8);
+        packet_words++;
+      end
+      packet_open = !last_in;
+    end
+
+    // starts and store reads
+    if (is_candidate && starts_known) begin
+      longint start = core_cycle + 1;
+      if (last_start + 64 > start) start = last_start + 64;
+      start_log.push_back(start);
+      last_start = start;
+    end
+    while (start_log.size() > 0 && core_cycle - start_log[0] > STORE_READ_LAST) void'(start_log.pop_front());
+    if (!starts_known && model.pending_results() == 0) begin
+      starts_known = 1;
+      start_log.delete();
+    end
+    read_now = store_read_at(core_cycle);
+
+    // buffer
+    write_now = !read_now && (data_before || queue_count > 0);
+    push = data_before && !(write_now && queue_count == 0);
+    pop = write_now && queue_count > 0;
+    count_next = queue_count + int'(push) - int'(pop);
+    if (count_next > QUEUE_BUFFER && queue_known && starts_known && !disturbed)
+      fail("a block data beat reached the write buffer with no place free");
+    if (read_now) room = !(count_next == QUEUE_BUFFER && data_now);
+    else room = (count_next < QUEUE_BUFFER - 1) || (count_next == QUEUE_BUFFER - 1 && !data_now);
+    queue_count = count_next;
+    quiet_edges = data_before ? 0 : quiet_edges + 1;
+    if (!starts_known && data_before) queue_known = 0;
+    if (!queue_known && starts_known && quiet_edges > 2 * QUEUE_BUFFER) begin
+      queue_known = 1;
+      queue_count = 0;
+    end
+    data_before = data_now;
+
+    // expectation for the next edge
+    tracked = !disturbed && (ready_out || port_tracked);
+    room_judged = !disturbed && queue_known && starts_known;
+    room_exact = room_judged && tracked;
+    room_alone = room;
+    room_expected = room && !closing;
+    if (room_exact && !closing) begin
+      room_exact_checks++;
+      if (count_next == QUEUE_BUFFER - 1 && !read_now) room_boundary_checks[data_now]++;
+      if (!room) room_closures++;
+    end
+    port_tracked = tracked && !closing;
+  endfunction
+
   function automatic void reset_release_queues();
     release_queue.delete();
     if (rng.chance(50)) begin
@@ -319,6 +452,9 @@ module cervera_me_tb;
     automatic bit fill_effect;
     automatic bit fill_ended;
     automatic bit fill_refuse;
+    automatic bit is_candidate = 0;
+    automatic bit [1:0] swap = 2'b00;
+    automatic bit disturbed;
 
     core_cycle++;
     track(core_on_core, core_rst_n, core_effect, core_ended, core_refuse);
@@ -343,8 +479,6 @@ module cervera_me_tb;
       // Job transfer
       if (valid_in && ready_out) begin
         automatic string note;
-        automatic bit is_candidate;
-        automatic bit [1:0] swap;
         job_handshake = 1;
         last_progress_cycle = core_cycle;
         if (core_on_core.state == TRACK_FALL1 || core_effect) late_transfers[0]++;
@@ -363,7 +497,8 @@ module cervera_me_tb;
           if (core_cycle <= swap_forbidden_until) fail("stimulus: swap header next to a fill reset");
           last_swap_cycle = core_cycle;
           swap_cycles_log.push_back(core_cycle);
-          release_order.push_back(int'(swap));
+          if (early_offered && !early_released && swap == (2'b01 << early_list)) early_released = 1;
+          else release_order.push_back(int'(swap));
           for (int l = 0; l < 2; l++) begin
             if (swap[l]) begin
               hold_active[l] = 1;
@@ -376,11 +511,33 @@ module cervera_me_tb;
             automatic int first = rng.range(0, 1);
             release_queue.push_back(first);
             release_queue.push_back(1 - first);
-          end else begin
+          end else if (!early_released || swap != (2'b01 << early_list)) begin
             release_queue.push_back(swap[1] ? 1 : 0);
           end
         end
       end
+
+      // Acceptance rule, write-buffer term
+      disturbed = core_on_core.state != TRACK_IDLE || fill_on_core.state != TRACK_IDLE || !core_rst_n || !fill_rst_n
+                  || hold_active[0] || hold_active[1];
+      queue_rule(valid_in && ready_out, last_in, data_in, ready_out, is_candidate, swap, disturbed);
+
+      // res_data while res_valid is low: held, and after a core reset the
+      // beat of a candidate with no block, whose outside bit is not judged
+      if (idle_judged && !result_valid && core_on_core.state == TRACK_IDLE && core_rst_n) begin
+        idle_checks++;
+        if (result !== idle_data)
+          fail($sformatf("res_data changed while res_valid was low: %016x to %016x", idle_data, result));
+        if (idle_after_reset) begin
+          idle_after_reset = 0;
+          idle_reset_checks++;
+          if ((result & ~(64'd1 << RES_OUTSIDE)) !== NO_BLOCK_BEAT)
+            fail($sformatf("res_data after a core reset %016x, not the beat of a candidate with no block", result));
+        end
+      end
+      if (result_valid) idle_after_reset = 0;
+      idle_judged = core_on_core.state == TRACK_IDLE && core_rst_n && !core_ended;
+      idle_data = result;
 
       // Result transfer
       if (result_valid && result_ready) begin
@@ -435,6 +592,17 @@ module cervera_me_tb;
       job_abort = 1;
       after_candidate = 0;
       stalled = 0;
+      queue_count = 0;
+      queue_known = 1;
+      starts_known = 1;
+      start_log.delete();
+      last_start = -1000;
+      data_before = 0;
+      packet_open = 0;
+      port_tracked = 0;
+      room_judged = 0;
+      idle_judged = 0;
+      idle_after_reset = 1;
       foreach (slot_in_use[s]) slot_in_use[s] = 0;
       for (int l = 0; l < 2; l++) begin
         hold_active[l] = 1;
@@ -449,6 +617,7 @@ module cervera_me_tb;
       if (core_cycle - last_swap_cycle <= 3 && core_judged && core_rst_n && core_on_core.state == TRACK_IDLE)
         fail("stimulus: swap header next to a fill reset");
       swap_forbidden_until = (core_rst_n && core_on_core.state == TRACK_IDLE) ? core_cycle + 3 : -1;
+      if (last_start >= core_cycle - 6) starts_known = 0;
       model.fill_reset_core_side(core_cycle, 2);
       resets_seen++;
       last_reset_cycle = core_cycle;
@@ -482,6 +651,8 @@ module cervera_me_tb;
 
     if (fill_judged) begin
       if ((fill_refuse || core_refuse) && ready_out) fail("fill_tready high while the fill side is in reset");
+      if (early_offered && !early_released && ready_out)
+        fail($sformatf("fill_tready high for a load of list %0d before its window was released", early_list));
       if (tready_wait) begin
         if (ready_out) tready_wait = 0;
         else if ($realtime > tready_deadline) begin
@@ -498,7 +669,11 @@ module cervera_me_tb;
         if (fill_on_fill.state == TRACK_FALL1 || fill_effect || core_on_fill.state == TRACK_FALL1 || core_effect)
           late_transfers[2]++;
         if (trace && (starting || last_in)) $display("trace: %0d fill beat list %0d last %0d starting %0d", core_cycle, dest_in, last_in, starting);
-        if (starting) begin
+        if (starting && early_on_bus) begin
+          early_on_bus = 0;
+          early_offered = 1;
+          if (dest_in != early_list) fail("stimulus: early load on the wrong list");
+        end else if (starting) begin
           if (release_order.size() == 0 || !release_order[0][dest_in])
             fail($sformatf("stimulus: load for list %0d is not the next released window", dest_in));
           else begin
@@ -508,6 +683,11 @@ module cervera_me_tb;
         end
         if (model.fill_beat(data_in, last_in, dest_in, finished)) begin
           loads_completed++;
+          if (early_released && finished.list == early_list) begin
+            early_offered = 0;
+            early_released = 0;
+            early_waits++;
+          end
           latest_image[finished.list] = finished;
           for (int l = 0; l < 2; l++)
             if (hold_active[l] && finished.list == l && finished.epoch == hold_epoch[l]
@@ -529,7 +709,14 @@ module cervera_me_tb;
       fill_abort_unstarted = 1;
       fill_judged = 1;
     end
-    if (fill_effect || core_effect) reset_release_queues();
+    if (fill_effect || core_effect) begin
+      reset_release_queues();
+      early_plan = null;
+      early_countdown = -1;
+      early_on_bus = 0;
+      early_offered = 0;
+      early_released = 0;
+    end
     if ((fill_ended || core_ended) && fill_on_fill.state == TRACK_IDLE && core_on_fill.state == TRACK_IDLE) begin
       automatic realtime in_flight = last_candidate_time + 100.0 * core_period_ns;
       tready_wait = 1;
@@ -616,9 +803,22 @@ module cervera_me_tb;
           fill_tvalid = 0;
         end
       end
-      if (plan != null && accepted == total) plan = null;
+      if (plan != null && accepted == total) begin
+        plan = null;
+        if (early_plan != null && list == early_list) early_countdown = early_delay;
+      end
       if (!(fill_tvalid && !fill_handshake && plan != null)) begin
         automatic bit gap = fill_gap_percent > 0 && rng.chance(fill_gap_percent);
+        if (plan == null && early_countdown >= 0) begin
+          if (early_countdown == 0) begin
+            plan = early_plan;
+            early_plan = null;
+            early_on_bus = 1;
+            accepted = 0;
+            total = LOAD_BEATS;
+          end
+          early_countdown--;
+        end
         if (plan == null && release_queue.size() > 0 && fill_pick_allowed()) begin
           list = release_queue.pop_front();
           if (trace) $display("trace: %0d fill driver loads list %0d", core_cycle, list);
@@ -1180,6 +1380,15 @@ module cervera_me_tb;
     for (int b = 0; b < 30; b++) send_random_block(generation, rng.range(4, 8), 2'b00, 0, sent);
     wait_idle(40000);
     res_mode = 0;
+
+    // Blocks of one candidate, whose data beats arrive during the cost pass
+    // of the one before with idle cycles between them, so that the write
+    // buffer holds three beats in cycles without a beat arriving
+    job_gap_percent = 70;
+    for (int b = 0; b < 24; b++) send_random_block(generation, 1, 2'b00, 0, sent);
+    wait_idle(20000);
+    job_gap_percent = 0;
+    if (room_boundary_checks[0] == 0) fail("the write buffer never held three beats with none arriving");
   endtask
 
   // Swaps of each window and of both, with good and bad loads
@@ -1245,6 +1454,40 @@ module cervera_me_tb;
     swap_round(generation, 2'b10, LOAD_GOOD, LOAD_SHORT, stall, 1);
     swap_round(generation, 2'b10, LOAD_GOOD, LOAD_GOOD, stall);
     if (bad_seen == 0) fail("swap run saw no candidate on a bad window");
+    early_loads(generation);
+  endtask
+
+  // Loads offered 0 to 3 fill cycles after the end of the previous load of
+  // the same window, before the header that releases it. The first beat is
+  // taken into the holding register and must wait there, while candidates
+  // still read the load that has just ended.
+  task automatic early_loads(int generation);
+    fill_gap_percent = 0;
+    for (int round = 0; round < 8; round++) begin
+      int list = round % 2;
+      bit [1:0] swap = (list == 0) ? 2'b01 : 2'b10;
+      load_plan plan = new(maker.smooth_image(rng.range(4, 10), 3));
+      int waited = 0;
+      bit sent;
+      if (list == 0) plans0.push_back(plan);
+      else plans1.push_back(plan);
+      early_plan = new(maker.smooth_image(rng.range(4, 10), 3));
+      early_list = list;
+      early_delay = round / 2;
+      send_random_block(generation, rng.range(2, 3), swap, 0, sent);
+      while (!early_offered && waited < 6000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (!early_offered) fail($sformatf("early load of list %0d was not offered", list));
+      send_random_block(generation, rng.range(2, 3), 2'b00, 0, sent);
+      core_wait(rng.range(20, 200));
+      send_random_block(generation, rng.range(2, 3), swap, 0, sent);
+      wait_idle(6000);
+    end
+    early_list = -1;
+    $display("swap: %0d loads offered before their window was released", early_waits);
+    if (early_waits != 8) fail($sformatf("%0d of 8 early loads completed", early_waits));
   endtask
 
   // New lambda and rate table between every pair of candidates
@@ -2458,6 +2701,9 @@ module cervera_me_tb;
     if (resets_seen > 2)
       $display("cervera_me_tb: transfers at the two edges after a reset input fell: job %0d, result %0d, fill %0d",
                late_transfers[0], late_transfers[1], late_transfers[2]);
+    $display("cervera_me_tb: write buffer rule exact in %0d cycles, %0d at three beats buffered with none arriving, %0d with one arriving, %0d closures; res_data held in %0d idle cycles, %0d after a core reset",
+             room_exact_checks, room_boundary_checks[0], room_boundary_checks[1], room_closures, idle_checks,
+             idle_reset_checks);
     if (model.results_checked == 0) fail("no result was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
