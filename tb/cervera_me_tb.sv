@@ -1320,15 +1320,19 @@ module cervera_me_tb;
   endtask
 
   // Sub-pel cases: initial fractions 0, 3, 8, 12 and 15, both signs, both
-  // limits and both carries on each axis, chosen with the model.
+  // limits and both carries on each axis, and steps just short of the next,
+  // each built on ramp windows and checked with the model before it is sent.
   task automatic test_subpel();
     int generation = core_generation;
     int rect[$] = shared_rect;
     window_image image = shared_image;
+    window_image ramp0;
+    window_image ramp1;
+    load_plan plan0;
+    load_plan plan1;
     byte unsigned original[16][16];
     config_t cfg = reset_config();
     candidate_t list[$];
-    bit predicted[CLASS_COUNT] = '{default: 0};
     int fractions[5] = '{0, 3, 8, 12, 15};
     bit sent;
     res_mode = 0;
@@ -1362,15 +1366,11 @@ module cervera_me_tb;
     end
     send_block(generation, list, 2'b00, 9, 1, 0, sent);
 
-    // Random positions, kept when the model predicts a class not reached yet.
-    // Stopped candidates reach none, so the hunt may take twice as long as
-    // before the early stop.
+    // Random positions with a sub-pel step, as extra stimulus
     list.delete();
-    for (int attempt = 0; attempt < 8000 && predicted.sum() with (int'(item)) < CLASS_COUNT; attempt++) begin
+    for (int attempt = 0; attempt < 800 && list.size() < 24; attempt++) begin
       candidate_t c = maker.random_candidate(0);
       score_t s;
-      bit hit[CLASS_COUNT];
-      bit useful = 0;
       int d = rng.range(-28, 28);
       c.p1x = (c.p1x & ~15) | fractions[rng.range(0, 4)];
       c.p1y = (c.p1y & ~15) | fractions[rng.range(0, 4)];
@@ -1378,31 +1378,216 @@ module cervera_me_tb;
       c.p0y = c.p1y + rng.range(-28, 28);
       if (c.p0x < 0 || c.p0y < 0 || (c.p0x >> 4) > 111 || (c.p0y >> 4) > 47) continue;
       s = model.scorer.score(c, cfg, original, image, image, 0, 0);
-      classes_of(c, s, hit);
-      foreach (hit[i]) if (hit[i] && !predicted[i]) useful = 1;
-      if (!useful) continue;
-      foreach (hit[i]) if (hit[i]) predicted[i] = 1;
-      list.push_back(c);
-      if (list.size() == 6) begin
-        send_block(generation, list, 2'b00, 9, 1, 0, sent);
-        list.delete();
-      end
+      if (s.valid && !s.stopped && (s.sx != 0 || s.sy != 0)) list.push_back(c);
     end
-    if (list.size() > 0) send_block(generation, list, 2'b00, 9, 1, 0, sent);
+    if (list.size() > 0) send_blocks(generation, list, 2'b00);
+
+    // One candidate for each class. The patches of list 0 for the steps
+    // short of the next go in before any candidate is scored.
+    ramp1 = ramp_window(CLASS_X_FIRST, 3, 1);
+    ramp0 = new();
+    ramp0.copy_from(ramp1);
+    list.delete();
+    for (int i = 0; i < CLASS_COUNT; i++) list.push_back(class_candidate(i, ramp0));
+    foreach (list[i]) begin
+      score_t s = model.scorer.score(list[i], cfg, original, ramp0, ramp1, 0, 0);
+      bit hit[CLASS_COUNT];
+      classes_of(list[i], s, hit);
+      if (!hit[i]) fail($sformatf("candidate built for class '%s' misses it", class_name[i]));
+    end
+    plan0 = new(ramp0);
+    plan1 = new(ramp1);
+    plans0.push_back(plan0);
+    plans1.push_back(plan1);
+    send_blocks(generation, list, 2'b11);
     wait_idle(20000);
+    $display("subpel: %0d of %0d classes reached", class_hit.sum() with (int'(item)), CLASS_COUNT);
     foreach (class_hit[i]) if (!class_hit[i]) fail($sformatf("subpel run did not reach class '%s'", class_name[i]));
-    test_search_rounding(generation, image, cfg);
+    test_search_rounding(generation, ramp0, ramp1, cfg);
     test_row_ties(generation, cfg);
     test_step_bits(generation, cfg);
   endtask
+
+  // Blocks of up to six candidates, the first with the given swap
+  task automatic send_blocks(int generation, candidate_t candidates[$], bit [1:0] swap);
+    candidate_t block[$];
+    bit sent;
+    foreach (candidates[i]) begin
+      block.push_back(candidates[i]);
+      if (block.size() == 6 || i == candidates.size() - 1) begin
+        send_block(generation, block, swap, 9, 1, 0, sent);
+        swap = 2'b00;
+        block.delete();
+      end
+    end
+  endtask
+
+  // Ramp windows for the built cases. A tooth rises by 8 a sample over 24
+  // samples, along x (every row alike) and, with y teeth, along y from column
+  // 77 on (every column alike). With list 0 delta half samples past list 1 on
+  // the tooth's axis and both inside one tooth, E(d) = 128 |delta - 8d| on
+  // that axis, whatever the fractions, and E is the same for every offset
+  // across it.
+  localparam int TOOTH = 24;
+  localparam int CLASS_X_FIRST = 5;
+  localparam int LANE_X_FIRST = 1;
+  localparam int Y_FIRST = 1;
+  localparam int Y_TEETH_COLUMN = 77;
+
+  function automatic window_image ramp_window(int x_first, int x_teeth, bit y_teeth);
+    window_image w = new();
+    int x_base[$];
+    int y_base[2];
+    for (int k = 0; k < x_teeth; k++) x_base.push_back(rng.range(8, 60));
+    foreach (y_base[k]) y_base[k] = rng.range(8, 60);
+    for (int y = 0; y < w.rows; y++)
+      for (int x = 0; x < w.columns; x++) begin
+        bit along_y = y_teeth && x >= Y_TEETH_COLUMN;
+        int first = along_y ? Y_FIRST : x_first;
+        int teeth = along_y ? 2 : x_teeth;
+        int position = along_y ? y : x;
+        int tooth = (position < first) ? 0 : (position - first) / TOOTH;
+        int step;
+        if (tooth > teeth - 1) tooth = teeth - 1;
+        step = position - first - TOOTH * tooth;
+        if (step < 0) step = 0;
+        if (step > TOOTH - 1) step = TOOTH - 1;
+        w.sample[y][x] = (along_y ? y_base[tooth] : x_base[tooth]) + 8 * step;
+      end
+    return w;
+  endfunction
+
+  // List 0's position delta half samples past list 1's, on one axis
+  function automatic int ahead_of(int p1, int delta);
+    return 2 * ((p1 + 1) / 2) + 2 * delta;
+  endfunction
+
+  typedef enum int {STEP_ANY, STEP_POSITIVE, STEP_NEGATIVE, STEP_PLUS_8, STEP_MINUS_8, STEP_CARRY,
+                    STEP_BORROW, STEP_WORD_EDGE, STEP_SHORT_OF_1, STEP_SHORT_OF_STEP} step_kind_t;
+
+  // Candidate for class index on the class windows. With list 0 at 8d + e
+  // half samples past list 1 the search picks offset d, and the step is
+  // 0, 1, 2, 4 or 8 for |e| from 0 to 4, with the sign of e. The steps short
+  // of the next come from a patch of list 0 instead.
+  function automatic candidate_t class_candidate(int index, window_image image0);
+    candidate_t c = '{last: 0, p0x: 0, p0y: 0, p1x: 0, p1y: 0, mvd_x: 0, mvd_y: 0};
+    int fractions[5] = '{0, 3, 8, 12, 15};
+    int steps[5] = '{0, 1, 2, 4, 8};
+    step_kind_t kind = STEP_ANY;
+    int axis;
+    int fraction = rng.range(0, 15);
+    int e;
+    int d;
+    int step;
+    int along;
+    int across;
+    int p0;
+    int p1;
+
+    if (index < 10) begin
+      axis = index / 5;
+      fraction = fractions[index % 5];
+    end else if (index < 23) begin
+      axis = index >= 17;
+      kind = step_kind_t'(axis ? index - 16 : index - 9);
+    end else begin
+      axis = (index - 23) % 2;
+      kind = (index < 25) ? STEP_SHORT_OF_1 : STEP_SHORT_OF_STEP;
+    end
+
+    // Short of a step: list 0 on list 1's position, over a patch. The x
+    // patches take rows 40 to 58 and the y patches columns 108 to 123, where
+    // no other candidate reads list 0.
+    if (kind == STEP_SHORT_OF_1 || kind == STEP_SHORT_OF_STEP) begin
+      int tooth = (index < 25) ? 0 : 1 + (axis ? 0 : rng.range(0, 1));
+      int x = axis ? 108 : CLASS_X_FIRST + TOOTH * tooth + rng.range(2, 5);
+      int y = axis ? Y_FIRST + TOOTH * tooth + rng.range(2, 5) : rng.range(40, 44);
+      c.p1x = 16 * x;
+      c.p1y = 16 * y;
+      c.p0x = c.p1x;
+      c.p0y = c.p1y;
+      short_patch(image0, x, y, (kind == STEP_SHORT_OF_1) ? 0 : 2);
+      return c;
+    end
+
+    case (kind)
+      STEP_PLUS_8: e = 4;
+      STEP_MINUS_8: e = -4;
+      STEP_POSITIVE, STEP_CARRY: e = rng.range(1, 4);
+      STEP_NEGATIVE, STEP_BORROW, STEP_WORD_EDGE: e = -rng.range(1, 4);
+      default: e = rng.chance(50) ? rng.range(1, 4) : -rng.range(1, 4);
+    endcase
+
+    // d = 0 needs |e| of 2 or more against the early stop. At e = 4 past
+    // d = -1 (or -4 past 1) the cost ties with d = 0, which wins.
+    do d = rng.range(-1, 1);
+    while ((d == 0 && abs_int(e) < 2) || (e == 4 && d == -1) || (e == -4 && d == 1));
+    step = sign_int(e) * steps[abs_int(e)];
+    if (kind == STEP_CARRY) fraction = rng.range(16 - step, 15);
+    if (kind == STEP_BORROW || kind == STEP_WORD_EDGE) fraction = rng.range(0, -step - 1);
+
+    // Sample 3 of each x tooth is at a multiple of 8
+    along = (axis ? Y_FIRST + TOOTH * rng.range(0, 1) : CLASS_X_FIRST + TOOTH * rng.range(0, 2))
+            + ((kind == STEP_WORD_EDGE) ? 3 - d : rng.range(2, 5));
+    across = axis ? 16 * rng.range(79, 91) + rng.range(0, 15) : 16 * rng.range(3, 23) + rng.range(0, 15);
+    p1 = 16 * along + fraction;
+    p0 = ahead_of(p1, 8 * d + e);
+    if (axis) begin
+      c.p1x = across;
+      c.p0x = across;
+      c.p1y = p1;
+      c.p0y = p0;
+    end else begin
+      c.p1x = p1;
+      c.p0x = p0;
+      c.p1y = across;
+      c.p0y = across;
+    end
+    return c;
+  endfunction
+
+  // List 0 differs from the ramp by n on the even rows of the block at
+  // (x, y), with |n| up to 7, positives summing to P and negatives to -M.
+  // E(d) is then the sum of |n - 8d|: E(-1) = 1024 + P - M, E(0) = P + M and
+  // E(1) = 1024 - P + M. 9P - 7M = 1023 puts 8 |E(-1) - E(1)| two short of
+  // the denominator, and 11P - 5M = 3071 two short of three times it, while
+  // P + M stays at 256 or more against the early stop.
+  function automatic void short_patch(window_image w, int x, int y, int q);
+    int n[128];
+    int negative = (q == 0) ? 84 + 9 * rng.range(0, 3) : 4 + 11 * rng.range(0, 3);
+    int positive = (q == 0) ? (1023 + 7 * negative) / 9 : (3071 + 5 * negative) / 11;
+    int sign = rng.chance(50) ? 1 : -1;
+    foreach (n[i]) n[i] = 0;
+    while (positive > 0) begin
+      int i = rng.range(0, 63);
+      if (n[i] < 7) begin
+        n[i]++;
+        positive--;
+      end
+    end
+    while (negative > 0) begin
+      int i = rng.range(64, 127);
+      if (n[i] > -7) begin
+        n[i]--;
+        negative--;
+      end
+    end
+    for (int i = 127; i > 0; i--) begin
+      int j = rng.range(0, i);
+      int t = n[i];
+      n[i] = n[j];
+      n[j] = t;
+    end
+    foreach (n[i]) w.sample[y + 2 * (i / 16)][x + i % 16] = int'(w.sample[y + 2 * (i / 16)][x + i % 16]) + sign * n[i];
+  endfunction
 
   // Which of list 1's search lanes, each rounded with 127 or 129 instead of
   // 128, would move the chosen offset or the sub-pel step. Lane c of the
   // search holds column ix - 2 + c, so offset dx reads column c in lane c + dx + 2.
   localparam int SEARCH_LANES = 20;
 
-  function automatic void rounding_lanes(cme_scorer scorer, candidate_t c, config_t cfg, window_image image,
-                                         score_t exact, ref bit moves[2][SEARCH_LANES]);
+  function automatic void rounding_lanes(cme_scorer scorer, candidate_t c, config_t cfg, window_image image0,
+                                         window_image image1, score_t exact, ref bit moves[2][SEARCH_LANES]);
     int p0[16][16];
     int cost[2][SEARCH_LANES][5][5];
     bit touched[2][SEARCH_LANES];
@@ -1411,13 +1596,13 @@ module cervera_me_tb;
     foreach (cost[d, l, i, j]) cost[d][l][i][j] = exact.search_cost[i][j];
     for (int r = 0; r < 16; r++)
       for (int col = 0; col < 16; col++)
-        p0[r][col] = scorer.predict(image, c.p0x, c.p0y, r, col);
+        p0[r][col] = scorer.predict(image0, c.p0x, c.p0y, r, col);
 
     for (int oy = -2; oy <= 2; oy++)
       for (int ox = -2; ox <= 2; ox++)
         for (int r = 0; r < 16; r += 2)
           for (int col = 0; col < 16; col++) begin
-            int sum = scorer.exact_sum(image, c.p1x + 16 * ox, c.p1y + 16 * oy, r, col);
+            int sum = scorer.exact_sum(image1, c.p1x + 16 * ox, c.p1y + 16 * oy, r, col);
             int exact_sample = (sum + 128) >> 8;
             for (int d = 0; d < 2; d++) begin
               int sample = (sum + 127 + 2 * d) >> 8;
@@ -1437,76 +1622,121 @@ module cervera_me_tb;
         end
   endfunction
 
-  // Random fractions on the sub-pel run's window, then on alternating
-  // windows with mostly odd fractions, which the rounding of 128 + 1 needs.
-  // A candidate is kept when it moves for a lane and direction that no kept
-  // candidate covers yet, and one in eight is kept anyway.
-  task automatic test_search_rounding(int generation, window_image image, config_t cfg);
+  // Lane rounded with 129: list 1 on a tooth of the lane windows, with the
+  // lane's column raised by 1 at row y0 and by 2 at row y0 + 1. At fractions
+  // of 1/16 the exact sum at row y0 of that column is then 127 modulo 256 and
+  // the prediction a row below it is one higher, so E(d, -1) and E(d, 1) are
+  // one less than E(d, 0) and the search picks (d, -1). Rounding the lane with 129
+  // takes one off E(d, 0) as well, and the centre wins the tie. The four
+  // candidates of a tooth keep their raised samples out of each other's rows.
+  function automatic candidate_t lane_candidate(int lane, int place, window_image image1);
+    candidate_t c = '{last: 0, p0x: 0, p0y: 0, p1x: 0, p1y: 0, mvd_x: 0, mvd_y: 0};
+    int rows[4] = '{3, 9, 27, 33};
+    int x = LANE_X_FIRST + TOOTH * (place / 4) + rng.range(2, 5);
+    int y = rows[place % 4];
+    int raised = y + 12 * (place % 2);
+    int column = x - 2 + lane;
+    int d = rng.range((lane > 15) ? lane - 17 : -2, (lane < 4) ? lane - 2 : 2);
+    int past = (d == 0) ? 3 : rng.range(2, 3);
+    c.p1x = 16 * x + 1;
+    c.p1y = 16 * y + 1;
+    c.p0x = ahead_of(c.p1x, 8 * d + past);
+    c.p0y = c.p1y;
+    image1.sample[raised][column] = int'(image1.sample[raised][column]) + 1;
+    image1.sample[raised + 1][column] = int'(image1.sample[raised + 1][column]) + 2;
+    return c;
+  endfunction
+
+  // Lanes rounded with 127, on an x tooth of the class windows: with an odd
+  // x fraction every exact sum of list 1 there is 128 modulo 256, so the
+  // rounding takes one off each sample of the lane and moves every cost that
+  // reads it by 8. Delta 4 or -4 ties E(0) with E(1) or E(-1), which lanes 2
+  // to 17 break; -12 and 12 tie E(-1) with E(-2) and E(1) with E(2) for
+  // lanes 0 and 1, and 18 and 19. Then one candidate a lane rounded with
+  // 129, on windows of their own.
+  task automatic test_search_rounding(int generation, window_image ramp0, window_image ramp1, config_t cfg);
     byte unsigned original[16][16];
     candidate_t list[$];
     int covered[2][SEARCH_LANES];
-    int uncovered = 2 * SEARCH_LANES;
-    int attempts = 0;
-    int kept = 0;
-    int skipped = 0;
-    bit [1:0] swap = 2'b00;
-    bit sent;
+    int uncovered = 0;
+    int deltas[3] = '{4, -12, 12};
+    int first_lane[3] = '{2, 0, 18};
+    int last_lane[3] = '{17, 1, 19};
+    int lanes[SEARCH_LANES];
+    window_image lane0;
+    window_image lane1;
+    window_image alternating;
+    load_plan plan0;
+    load_plan plan1;
 
+    // Rounded with 127
     foreach (covered[d, l]) covered[d][l] = 0;
-    while (attempts < 4000 && uncovered > 0) begin
-      candidate_t c = maker.random_candidate(0);
+    if (rng.chance(50)) deltas[0] = -4;
+    foreach (deltas[k]) begin
+      candidate_t c = '{last: 0, p0x: 0, p0y: 0, p1x: 0, p1y: 0, mvd_x: 0, mvd_y: 0};
       score_t exact;
       bit moves[2][SEARCH_LANES];
-      bit useful = 0;
-      attempts++;
+      c.p1x = 16 * (CLASS_X_FIRST + TOOTH * rng.range(0, 2) + rng.range(2, 5)) + 2 * rng.range(0, 7) + 1;
+      c.p1y = 16 * rng.range(3, 23) + rng.range(0, 15);
+      c.p0x = ahead_of(c.p1x, deltas[k]);
+      c.p0y = c.p1y;
+      exact = model.scorer.score(c, cfg, original, ramp0, ramp1, 0, 0);
+      rounding_lanes(model.scorer, c, cfg, ramp0, ramp1, exact, moves);
+      for (int l = first_lane[k]; l <= last_lane[k]; l++)
+        if (!moves[0][l]) fail($sformatf("candidate built for list 1 search lane %0d rounded with 127 does not move", l));
+      foreach (moves[d, l]) covered[d][l] += moves[d][l];
+      list.push_back(c);
+    end
+    send_blocks(generation, list, 2'b00);
 
-      // Alternating windows from here on
-      if (attempts == 401) begin
-        load_plan plan0;
-        load_plan plan1;
-        if (list.size() > 0) send_block(generation, list, swap, 9, 1, 0, sent);
-        list.delete();
-        image = maker.alternating_image(100, 140);
-        plan0 = new(image);
-        plan1 = new(image);
-        plans0.push_back(plan0);
-        plans1.push_back(plan1);
-        swap = 2'b11;
-      end
-      if (attempts > 400 && rng.chance(75)) begin
+    // Rounded with 129, the lanes in a random order over the places
+    lane0 = ramp_window(LANE_X_FIRST, 5, 0);
+    lane1 = new();
+    lane1.copy_from(lane0);
+    foreach (lanes[l]) lanes[l] = l;
+    for (int l = SEARCH_LANES - 1; l > 0; l--) begin
+      int k = rng.range(0, l);
+      int t = lanes[l];
+      lanes[l] = lanes[k];
+      lanes[k] = t;
+    end
+    list.delete();
+    foreach (lanes[place]) list.push_back(lane_candidate(lanes[place], place, lane1));
+    foreach (list[place]) begin
+      score_t exact = model.scorer.score(list[place], cfg, original, lane0, lane1, 0, 0);
+      bit moves[2][SEARCH_LANES];
+      rounding_lanes(model.scorer, list[place], cfg, lane0, lane1, exact, moves);
+      if (!moves[1][lanes[place]])
+        fail($sformatf("candidate built for list 1 search lane %0d rounded with 129 does not move", lanes[place]));
+      foreach (moves[d, l]) covered[d][l] += moves[d][l];
+    end
+    plan0 = new(lane0);
+    plan1 = new(lane1);
+    plans0.push_back(plan0);
+    plans1.push_back(plan1);
+    send_blocks(generation, list, 2'b11);
+
+    // Random candidates, mostly at odd fractions, on alternating windows as
+    // extra stimulus. They count for no lane.
+    alternating = maker.alternating_image(100, 140);
+    plan0 = new(alternating);
+    plan1 = new(alternating);
+    plans0.push_back(plan0);
+    plans1.push_back(plan1);
+    list.delete();
+    for (int i = 0; i < 96; i++) begin
+      candidate_t c = maker.random_candidate(0);
+      if (rng.chance(75)) begin
         c.p1x |= 1;
         c.p1y |= 1;
       end
-
-      // The alternating windows' low contrast stops many draws. A stop below
-      // 248 hides every lane's rounding, which moves E(0, 0) by 8 at most,
-      // so such a draw does not count as an attempt.
-      exact = model.scorer.score(c, cfg, original, image, image, 0, 0);
-      if (attempts > 401 && exact.stopped && exact.search_cost[2][2] < 248 && skipped < 20000) begin
-        attempts--;
-        skipped++;
-        continue;
-      end
-      rounding_lanes(model.scorer, c, cfg, image, exact, moves);
-      foreach (moves[d, l]) if (moves[d][l] && covered[d][l] == 0) useful = 1;
-      foreach (moves[d, l]) if (moves[d][l] && useful) covered[d][l]++;
-      if (useful || attempts % 8 == 0) begin
-        kept++;
-        list.push_back(c);
-      end
-      if (list.size() == 6) begin
-        send_block(generation, list, swap, 9, 1, 0, sent);
-        swap = 2'b00;
-        list.delete();
-      end
-      uncovered = 0;
-      foreach (covered[d, l]) if (covered[d][l] == 0) uncovered++;
+      list.push_back(c);
     end
-    if (swap != 2'b00 && list.size() == 0) list.push_back(maker.random_candidate(0));
-    if (list.size() > 0) send_block(generation, list, swap, 9, 1, 0, sent);
+    send_blocks(generation, list, 2'b11);
     wait_idle(20000);
-    $display("subpel: %0d of %0d random candidates sent, %0d of %0d lane roundings covered",
-             kept, attempts, 2 * SEARCH_LANES - uncovered, 2 * SEARCH_LANES);
+    foreach (covered[d, l]) if (covered[d][l] == 0) uncovered++;
+    $display("subpel: %0d built candidates, %0d of %0d lane roundings covered",
+             $size(deltas) + SEARCH_LANES, 2 * SEARCH_LANES - uncovered, 2 * SEARCH_LANES);
     foreach (covered[d, l])
       if (covered[d][l] == 0) fail($sformatf("no candidate hangs on list 1 search lane %0d rounded with %0d", l, 127 + 2 * d));
   endtask
