@@ -482,6 +482,7 @@ OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid route-gate route-gate-bad \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad bench-random-start bench-random-start-bad \
+  bench-subpel-seeds bench-subpel-seeds-bad \
   hold-insertion-check-bad clock-level-check-bad \
   equiv-final equiv-bad equiv-fold-bad model-check model-check-bad top-route top-route-bad footprint-check footprint-check-bad
 SIGNOFF_FLAGS ?= -j 6
@@ -518,7 +519,8 @@ ci:
 	$(MAKE) signoff-early
 	$(MAKE) floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid
 	$(MAKE) equiv-final
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) bench-subpel-seeds bench-subpel-seeds-bad
+	@echo "ci: 15 passed, 0 failed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a
@@ -543,6 +545,16 @@ bench-random-start:
 bench-random-start-bad:
 	! tclsh tools/random_start.tcl $(SIM_DIR)/random_start_bad 1 +selftest_break
 	@echo "bench-random-start-bad: the broken runs failed"
+
+# The subpel run must reach every class and lane rounding on every seed
+# from 1 to 30, and a run with the model self-test broken must fail.
+.PHONY: bench-subpel-seeds bench-subpel-seeds-bad
+bench-subpel-seeds:
+	tclsh tools/bench_seeds.tcl $(SIM_DIR)/subpel_seeds subpel 1 30
+
+bench-subpel-seeds-bad:
+	! tclsh tools/bench_seeds.tcl $(SIM_DIR)/subpel_seeds_bad subpel 1 1 +selftest_break
+	@echo "bench-subpel-seeds-bad: the broken run failed"
 
 xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
