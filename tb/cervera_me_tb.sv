@@ -1563,8 +1563,9 @@ module cervera_me_tb;
   endtask
 
   // Sub-pel cases: initial fractions 0, 3, 8, 12 and 15, both signs, both
-  // limits and both carries on each axis, and steps just short of the next,
-  // each built on ramp windows and checked with the model before it is sent.
+  // limits and both carries on each axis, steps just short of the next and
+  // every comparison of the divider at its boundary, each built on ramp
+  // windows and checked with the model before it is sent.
   task automatic test_subpel();
     int generation = core_generation;
     int rect[$] = shared_rect;
@@ -1649,6 +1650,7 @@ module cervera_me_tb;
     test_search_rounding(generation, ramp0, ramp1, cfg);
     test_row_ties(generation, cfg);
     test_step_bits(generation, cfg);
+    test_divider_boundaries(generation, cfg);
   endtask
 
   // Blocks of up to six candidates, the first with the given swap
@@ -1823,6 +1825,275 @@ module cervera_me_tb;
     end
     foreach (n[i]) w.sample[y + 2 * (i / 16)][x + i % 16] = int'(w.sample[y + 2 * (i / 16)][x + i % 16]) + sign * n[i];
   endfunction
+
+  // Divider boundary cases. The divider compares 8 |Em - Ep| with k den for
+  // k from 1 to 8, and each case sits at one comparison with a gap of
+  // k den - 8 |Em - Ep| of 0, 1 or 2. The left side is a multiple of 8, so
+  // gap 2 needs k den = 2 modulo 8, which k = 4 and k = 8 never give, and
+  // gap 1 needs both k and den odd. Gap 1, and gap 2 at k = 2 and 6, can
+  // therefore only be built with an odd den, and k = 8 gets an odd den for
+  // one sign and an even den for the other.
+  localparam int DIVIDER_BLOCKS = 21;
+
+  typedef struct {
+    int axis;
+    int k;
+    int gap;
+    int sign;
+    int shift;   // change of E(-1) or E(1), 0 for an even den
+    bit plus;    // the change is on E(1)
+    int x;       // list 1 position in samples
+    int y;
+    int row;     // list 1 sample that makes the change
+    int column;
+  } divider_case_t;
+
+  // List 1 sites of one divider window, each with the list 1 sample that
+  // moves E(-1) or E(1) alone by 1 for an odd den. On x that is column x - 1
+  // or x + 16 at an even block row, on y row y - 1 (read only by dy = -1 at
+  // block row 0) or row y + 15 (only by dy = 1 at block row 14). The x sites
+  // of a tooth share columns, so their moved samples are kept out of the
+  // other sites' rows. The y sites of a tooth share rows and are kept apart
+  // by column. The sites with an even den go from row 24 down in the x
+  // tooth at column 53 and from column 101 on in the y tooth at row 25, clear
+  // of the moved samples there.
+  function automatic void divider_sites(int axis, ref divider_case_t sites[$]);
+    divider_case_t site = '{axis: axis, k: 0, gap: 0, sign: 0, shift: 0, plus: 0, x: 0, y: 0, row: 0, column: 0};
+    int rows[4] = '{3, 7, 25, 29};
+    int columns[4] = '{79, 83, 102, 106};
+    sites.delete();
+    if (axis == 0) begin
+      for (int t = 0; t < 3; t++) begin
+        site.x = CLASS_X_FIRST + TOOTH * t + rng.range(2, 5);
+        for (int i = 0; i < ((t < 2) ? 4 : 2); i++) begin
+          site.y = rows[i];
+          site.row = rows[i] + 14 * (i % 2);
+          sites.push_back(site);
+        end
+      end
+    end else begin
+      for (int t = 0; t < 2; t++)
+        for (int g = 0; g < ((t == 0) ? 4 : 2); g++)
+          for (int i = 0; i < 2; i++) begin
+            site.x = columns[g];
+            site.y = Y_FIRST + TOOTH * t + (i ? 6 : 2);
+            site.plus = i;
+            site.row = i ? site.y + 15 : site.y - 1;
+            site.column = columns[g] + 15 * (g % 2);
+            sites.push_back(site);
+          end
+    end
+    for (int i = sites.size() - 1; i > 0; i--) begin
+      int j = rng.range(0, i);
+      divider_case_t kept = sites[i];
+      sites[i] = sites[j];
+      sites[j] = kept;
+    end
+  endfunction
+
+  // Cases of one sign on both axes, placed on the sites
+  function automatic void divider_cases(int sign, int eight_odd, ref divider_case_t cases[$]);
+    cases.delete();
+    for (int axis = 0; axis < 2; axis++) begin
+      divider_case_t sites[$];
+      divider_sites(axis, sites);
+      for (int k = 8; k >= 1; k--)
+        for (int gap = 0; gap <= 2; gap++) begin
+          divider_case_t d;
+          bit odd = (gap == 1) || (gap == 2 && k % 2 == 0) || (k == 8 && sign == eight_odd);
+          int pick = 0;
+          if ((gap == 1 && k % 2 == 0) || (gap == 2 && k % 4 == 0)) continue;
+          if (odd) begin
+            // At k = 8 the smaller side ties with E(0), so the sample moves the larger one
+            while (k == 8 && axis == 1 && sites[pick].plus != (sign < 0)) pick++;
+            d = sites[pick];
+            sites.delete(pick);
+            if (axis == 0) begin
+              d.plus = (k == 8) ? sign < 0 : rng.chance(50);
+              d.column = d.plus ? d.x + 16 : d.x - 1;
+            end
+            d.shift = rng.chance(50) ? 1 : -1;
+          end else begin
+            d = '{axis: axis, k: 0, gap: 0, sign: 0, shift: 0, plus: 0, x: 0, y: 0, row: 0, column: 0};
+            d.x = axis ? rng.range(101, 108) : CLASS_X_FIRST + 2 * TOOTH + rng.range(2, 5);
+            d.y = axis ? Y_FIRST + TOOTH + rng.range(2, 6) : rng.range(24, 44);
+          end
+          d.k = k;
+          d.gap = gap;
+          d.sign = sign;
+          cases.push_back(d);
+        end
+    end
+  endfunction
+
+  // Sums of the list 0 patch for a case. With E(0) = 1024 - m, E(-1) =
+  // 1024 + u and E(1) = 1024 - u before the shift, den is 2m + shift. The m
+  // and u are drawn from those that give the case's gap and sign, keep E(0)
+  // the lowest of the three and at 256 or more, and fit in 128 samples of
+  // |n| up to 7.
+  function automatic bit divider_sums(divider_case_t d, output int positive, output int negative);
+    int minus = d.plus ? 0 : d.shift;
+    int plus = d.plus ? d.shift : 0;
+    int margins[$];
+    int differences[$];
+    int chosen;
+    positive = 0;
+    negative = 0;
+    for (int m = 128; m <= 768; m++) begin
+      int scaled = d.k * (2 * m + d.shift) - d.gap;
+      int twice;
+      int u;
+      if (scaled % 8 != 0) continue;
+      twice = d.sign * scaled / 8 - minus + plus;
+      if (twice % 2 != 0) continue;
+      u = twice / 2;
+      if (u < -m - minus || u > m + plus || abs_int(u) > 1024 - m || (1024 - m + u) % 2 != 0) continue;
+      if ((1024 - m + u + 13) / 14 + (1024 - m - u + 13) / 14 > 128) continue;
+      margins.push_back(m);
+      differences.push_back(u);
+    end
+    if (margins.size() == 0) return 0;
+    chosen = rng.range(0, margins.size() - 1);
+    positive = (1024 - margins[chosen] + differences[chosen]) / 2;
+    negative = (1024 - margins[chosen] - differences[chosen]) / 2;
+    return 1;
+  endfunction
+
+  // List 0 block of a case, the ramp under list 1 plus n on the even rows,
+  // then the list 1 sample for an odd den
+  function automatic void divider_patch(divider_case_t d, int block, window_image image0, window_image image1,
+                                        ref candidate_t c);
+    int n[128];
+    int positive;
+    int negative;
+    int split;
+    int x0 = 16 * (block % 7);
+    int y0 = 16 * (block / 7);
+    if (!divider_sums(d, positive, negative))
+      fail($sformatf("no list 0 patch for the %s divider case k %0d gap %0d", d.axis ? "y" : "x", d.k, d.gap));
+    foreach (n[i]) n[i] = 0;
+    split = rng.range((positive + 6) / 7, 128 - (negative + 6) / 7);
+    while (positive > 0) begin
+      int i = rng.range(0, split - 1);
+      if (n[i] < 7) begin
+        n[i]++;
+        positive--;
+      end
+    end
+    while (negative > 0) begin
+      int i = rng.range(split, 127);
+      if (n[i] > -7) begin
+        n[i]--;
+        negative--;
+      end
+    end
+    for (int i = 127; i > 0; i--) begin
+      int j = rng.range(0, i);
+      int t = n[i];
+      n[i] = n[j];
+      n[j] = t;
+    end
+    for (int r = 0; r < 16; r++)
+      for (int col = 0; col < 16; col++)
+        image0.sample[y0 + r][x0 + col] = int'(image1.sample[d.y + r][d.x + col]) + ((r % 2 == 0) ? n[8 * r + col] : 0);
+    if (d.shift != 0)
+      image1.sample[d.row][d.column] = int'(image1.sample[d.row][d.column]) + (d.plus ? d.shift : -d.shift);
+    c = '{last: 0, p0x: 256 * (block % 7), p0y: 256 * (block / 7), p1x: 16 * d.x, p1y: 16 * d.y, mvd_x: 0, mvd_y: 0};
+  endfunction
+
+  // What the model gives against what the case was built for
+  function automatic string divider_miss(divider_case_t d, score_t s);
+    int minus;
+    int plus;
+    int den;
+    int gap;
+    int step;
+    if (!s.valid || s.stopped || s.dx != 0 || s.dy != 0)
+      return $sformatf("valid %0d, stopped %0d, offset (%0d, %0d) instead of (0, 0)", s.valid, s.stopped, s.dx, s.dy);
+    minus = d.axis ? s.search_cost[1][2] : s.search_cost[2][1];
+    plus = d.axis ? s.search_cost[3][2] : s.search_cost[2][3];
+    den = minus + plus - 2 * s.search_cost[2][2];
+    gap = d.k * den - 8 * abs_int(minus - plus);
+    step = d.axis ? s.sy : s.sx;
+    if (gap != d.gap || step != d.sign * (d.gap ? d.k - 1 : d.k) || sign_int(minus - plus) != d.sign
+        || den % 2 != (d.shift != 0))
+      return $sformatf("costs %0d %0d %0d give den %0d, gap %0d and step %0d", minus, s.search_cost[2][2], plus, den,
+                       gap, step);
+    return "";
+  endfunction
+
+  // Each sign on windows of its own. Every case has a list 0 block of its
+  // own, DIVIDER_BLOCKS to a window, so list 1 is loaded once for each sign
+  // and list 0 twice.
+  task automatic test_divider_boundaries(int generation, config_t cfg);
+    byte unsigned original[16][16];
+    int eight_odd = rng.chance(50) ? 1 : -1;
+    int built = 0;
+    int sent_count = 0;
+    int odd = 0;
+    for (int sign = 1; sign >= -1; sign -= 2) begin
+      window_image image1 = ramp_window(CLASS_X_FIRST, 3, 1);
+      window_image image0[2];
+      divider_case_t cases[$];
+      candidate_t list[$];
+      load_plan plan0;
+      load_plan plan1;
+      bit sent;
+      foreach (image0[w]) image0[w] = new();
+      divider_cases(sign, eight_odd, cases);
+      foreach (cases[i]) begin
+        candidate_t c;
+        divider_patch(cases[i], i % DIVIDER_BLOCKS, image0[i / DIVIDER_BLOCKS], image1, c);
+        list.push_back(c);
+      end
+
+      // Moved samples read by another case
+      foreach (cases[i])
+        if (cases[i].shift != 0)
+          foreach (cases[j])
+            if (j != i && cases[i].row >= cases[j].y - 2 && cases[i].row <= cases[j].y + 17
+                && cases[i].column >= cases[j].x - 2 && cases[i].column <= cases[j].x + 18)
+              fail($sformatf("list 1 sample at row %0d column %0d of divider case %0d is read by case %0d",
+                             cases[i].row, cases[i].column, i, j));
+
+      // Confirmed with the model
+      foreach (cases[i]) begin
+        score_t s = model.scorer.score(list[i], cfg, original, image0[i / DIVIDER_BLOCKS], image1, 0, 0);
+        string miss = divider_miss(cases[i], s);
+        if (miss != "")
+          fail($sformatf("%s divider case k %0d gap %0d sign %0d misses: %s", cases[i].axis ? "y" : "x",
+                         cases[i].k, cases[i].gap, cases[i].sign, miss));
+        else begin
+          built++;
+          if (cases[i].shift != 0) odd++;
+        end
+      end
+
+      // Sent, list 0 swapped after DIVIDER_BLOCKS cases
+
+      for (int w = 0; w < 2; w++) begin
+        candidate_t block[$];
+        bit [1:0] swap = w ? 2'b01 : 2'b11;
+        plan0 = new(image0[w]);
+        plans0.push_back(plan0);
+        if (w == 0) begin
+          plan1 = new(image1);
+          plans1.push_back(plan1);
+        end
+        for (int i = DIVIDER_BLOCKS * w; i < list.size() && i < DIVIDER_BLOCKS * (w + 1); i++) begin
+          block.push_back(list[i]);
+          if (block.size() == 6 || i == list.size() - 1 || i == DIVIDER_BLOCKS * (w + 1) - 1) begin
+            send_block(generation, block, swap, 9, 1, 0, sent);
+            if (sent) sent_count += block.size();
+            swap = 2'b00;
+            block.delete();
+          end
+        end
+      end
+    end
+    wait_idle(20000);
+    $display("subpel: %0d divider boundary cases built, %0d sent, %0d with an odd den", built, sent_count, odd);
+  endtask
 
   // Which of list 1's search lanes, each rounded with 127 or 129 instead of
   // 128, would move the chosen offset or the sub-pel step. Lane c of the
