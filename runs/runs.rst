@@ -93,6 +93,11 @@ DR9    drc, seed 3                                        0               50 fur
 DR10   drc, seed 4                                        0               50 further windows of SO11's GDS
 DR11   drc, seed 5                                        0               50 further windows of SO11's GDS
 SR4    release bars  +27.9      0.0       +6.0  0         0     15023     --release on SO11: goals (power) failed
+MS9    mutants                                                            seeds 1 to 4 at 962d311, before the divider cases
+MS10   mutants                                                            seed 2 on release 1.4: 29/30, 19/20
+MS11   mutants                                                            seed 3 on release 1.4: 28/30, 16/20
+MS12   mutants                                                            seed 4 on release 1.4: 26/30 (bar 26), 18/20
+SO12   sign-off      +27.9      0.0       +6.0  0         0     15023     make signoff at d2df9fc: OPEN (power)
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -125,4 +130,5 @@ to W15)*, which also records the power-group run WP14 and W0; the W rows
 here are a selection, and the record has every run. *Release 1.3, whole run
 with the power goal open (SO11)* also records the mutant runs MS6 to MS8,
 the DRC runs DR8 to DR11 and the release run SR4, and *Clock wire below M6 by descent (D14R, D16,
-SO11)* the rebuild D14R of release 1.0.
+SO11)* the rebuild D14R of release 1.0. *Release 1.4, tests for the review
+draws' survivors (SO12)* also records the mutant runs MS9 to MS12.
