@@ -10,7 +10,9 @@ rate, and keeps the best candidate of each block. It is one flat block on
 ASAP7 with 16 window banks and a block queue, built for 1.35 GHz against an
 aged timing view for a fifteen-year mission. Release 1.3 has release 1.2's
 function and footprint in a layout built again from synthesis, with clock
-trees built to a plan and hold met at its cause.
+trees built to a plan and hold met at its cause. Release 1.4 is release
+1.3's design with a testbench that answers the survivors of its review
+draws.
 
 ![Routed layout of release 1.3 (run SO10): the planned clock tree on M6 and M7, a trunk from the north edge to the middle of the register field, side and spine drivers, and ribs on M6 east and west, over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
@@ -34,6 +36,7 @@ power straps are dotted grey.
 | 1.1 | 4a0f726 | run SO6, `make signoff` from a clean checkout of it: SIGNOFF PASS, 30 checks, lock and record included | every pin on the kit's track grid, a window at each pin in the LEF abstract, a top routed to the abstract at two origins, the TT model compared with flat timing, the clock trees built from SLVT buffers by name |
 | 1.2 | 2be528a | run SO9, `make -j 2 signoff` from a clean checkout of it: SIGNOFF PASS for `cervera_me` (30 checks) and for `cervera_me-eco1` (32 checks); release bars passed (SR3) | the early stop of the bilateral search (ECO 1), made by a scripted stage on release 1.1's routed layout |
 | 1.3 | f7a6906 (layout of 1d4990c) | run SO11, `make signoff SIGNOFF_FLAGS="-j 6 --record"` from a clean checkout: **SIGNOFF OPEN**, 29 checks passed, goals open on power alone (112.97 mW against 111.98 mW, in `tb/pending` after three other attempts), so the release is not signed off; the release bars (SR4) passed 30 groups and failed the same goal | ECO 1 folded into `rtl/` and `tb/`; clock trees built to plan (six stages to every `core_clk` register, gate copies at the leaves, banks clocked ahead); hold padded at its cause; 1,160 hold insertions against 6,642; the footprint of release 1.2 |
+| 1.4 | d2df9fc (layout and views of release 1.3) | run SO12, `make signoff SIGNOFF_FLAGS="-j 6 --record"` from a clean checkout: **SIGNOFF OPEN**, 29 checks passed, goals open on release 1.3's power (112.97 mW against 111.98 mW), so the release is not signed off; 31 own checks passed | release 1.3's design with a testbench that checks the write-buffer term of `job_ready`, `res_data` while `res_valid` is low and loads offered before their window's release, and a subpel run that builds its cases; four of the five named survivors caught, seed 4 mutant 93 not |
 
 Each release builds from its own commit with `make`, and `make signoff`
 rebuilds it from a clean checkout and runs the sign-off. Release 1.2 is
@@ -43,6 +46,16 @@ and `make -j 2 signoff` signs off both configurations, `cervera_me` and
 `cervera_me-eco1`. At release 1.3 the ECO's patches, stage and
 configuration are retired, since `rtl/` and `tb/` hold the patched RTL and
 testbench, unchanged, and equal the lock.
+
+Release 1.4 changes only the testbench, the interface page and the
+documents. Its RTL, constraints, flow, layout and hand-off views are
+release 1.3's, and run SO12 (run record *Release 1.4, tests for the review
+draws' survivors (SO12)*), on a clean clone of commit d2df9fc with an empty
+build folder, rebuilt a routed database byte for byte SO11's. Every own
+check passed with its damaged input failing, and the sign-off command passed
+29 checks, bench, coverage, gatesim and mutants among them, with release
+1.3's power goal open: **SIGNOFF OPEN**. Its 17 recorded figures equal
+SO11's, so `runs/signoff.csv` is unchanged.
 
 Release 1.3's layout and hand-off views are those of commit 1d4990c, run
 SO10's (run record *Release 1.3 (SO10)*). Run SO11 (run record *Release
@@ -126,6 +139,13 @@ in `signoff/cervera_me.toml` and own checks):
 | cell area | below 9,155 um2 | 8,972.6 um2 | 9,155 um2 | SO10 (goals) |
 | footprint | release 1.2's outline, pins, pin order, layers, macro row | no difference | | `make footprint-check` |
 
+The sign-off power table's macro figure, 90.04 mW in runs SO11 and SO12,
+counts the Liberty power of the 17 macros at TT with the workload's
+activity (36.04 mW, of which 32.27 mW is the 16 window banks and 3.77 mW
+the block queue) plus the limits' 54.0 mW, which the command adds to each
+instance (3.0 mW a window bank and 6.0 mW for the block queue). The total
+of 112.97 mW counts both, as release 1.2's 111.98 mW did.
+
 Two results are specific to this job. Setup closes under the aged view with
 +27.9 ps of slack. Clock wire above the leaf cells runs on M6 and M7,
 apart from 22.46 um of jogs on M2 to M5 within 1 um of the pins, in 92
@@ -159,30 +179,69 @@ The bench runs twelve runs, the early stop's directed cases among them as
 the second part of `+test=config +seed=4 +then=early_stop +then_seed=13`.
 The three hand faults of the early stop (threshold 512, no force to the
 centre, no sub-pel gate) are faults of the configuration, since the default
-mutant draw holds none of its logic. RTL and testbench are locked for this
-release, so the tests that the review draws of release 1.2 asked for wait:
+mutant draw holds none of its logic. Release 1.4 changed the testbench and
+the interface page for the survivors of release 1.3's review draws (run
+record *Release 1.4, tests for the review draws' survivors (SO12)*). Every
+run now checks in every cycle:
 
-- the fill port's `free` and `loaded_q` shortly after a window-1 load (seed
-  4 mutant 99, seed 3 mutant 97), which a second load offered within about
-  three fill cycles could reach;
-- the block queue's room at exactly three entries (seed 2 mutants 5 and
-  94), which moves `job_ready` by a cycle in a way that the interface
-  allows and no cycle-exact model checks;
-- `sum_valid_q` held high (seed 4 mutant 93), which changes only
-  `res_data` while `res_valid` is low.
+- the write-buffer term of `job_ready`, counted from the data beats sent,
+  the start rule and the cost pass's store reads (interface page, *Block
+  store writes*), exactly while the port is open or closed for lack of room
+  alone;
+- `res_data` while `res_valid` is low, which must hold outside a core reset
+  and be the beat of a candidate with no block after one;
+- `fill_tready` after the first beat of a load offered before its window's
+  release, which must stay low until the releasing header has been
+  accepted.
 
-Of the other survivors, we argue these unreachable at the ports or
-power-only, without a proof: the rate table's reset value, the lost resets
-of `read_valid1_q` and `average_valid_q`, `data_valid_q` of the window read
-reset to 1, the window RAMs' clock gates and read enables in reset, and the
-SAD store gate closed in reset (record *Release 1.2 (SO9)*). The subpel
-run's own searches for candidate classes and lane roundings can run out of
-draws on some seeds (14, 20 and 26 of 1 to 30), never with a result
-mismatch; the committed seed passes. On release 1.3 the review draws with
-seeds 2, 3 and 4 (runs MS6 to MS8) caught 28 of 30 and 18 of 20, 28 of 30
-and 15 of 20, and 26 of 30 and 17 of 20, and left survivors only of the
-kinds above (record *Release 1.3, whole run with the power goal open
-(SO11)*).
+The swap run offers eight loads 0 to 3 fill cycles after the end of the
+previous load of their window, and the backpressure run makes the write
+buffer hold three beats with none arriving. The subpel run builds its 27
+classes, 40 lane roundings and 72 divider boundary cases instead of drawing
+for them, and `make bench-subpel-seeds` shows every seed from 1 to 30
+reaching every class and rounding.
+
+Run SO12 reached 100% of the RTL's lines (561 of 561) and branches (178 of
+178), and passed every run on the synthesized and the routed netlist from
+three random starts and from all ones. The mutant draws, on release 1.3's
+testbench (runs SO11 and MS6 to MS8) and on release 1.4's (SO12 and MS10 to
+MS12):
+
+| Draw | Release 1.3, all / control | Release 1.4, all / control | Survivors on release 1.4 |
+|---|---|---|---|
+| default (seed 1) | 28/30, 20/20 (SO11) | 28/30, 20/20 (SO12) | 18, 30 |
+| seed 2 | 28/30, 18/20 (MS6) | 29/30, 19/20 (MS10) | 16, 103 |
+| seed 3 | 28/30, 15/20 (MS7) | 28/30, 16/20 (MS11) | 2, 9, 90, 92, 94, 107 |
+| seed 4 | 26/30, 17/20 (MS8) | 26/30, 18/20 (MS12) | 6, 14, 17, 28, 93, 95 |
+
+Four of the five mutants named for release 1.4 are caught: seed 2 mutants
+5 and 94 by the write-buffer term, seed 3 mutant 97 and seed 4 mutant 99 by
+the early loads. Seed 4 mutant 93 (`sum_valid_q` held high) survives. It
+changes `res_data` only while the core reset acts, where the result
+register is loaded from the result stage's own registers and the interface
+leaves `res_data` undefined, so no defined port value shows it. Seed 2
+mutant 1 (a low bit of one divider comparison), which the built subpel run
+had lost, is caught by its divider boundary cases. For the other survivors
+we argue, without a proof, that no port shows them:
+
+| Survivors (draw/number) | Change | Why no port shows it |
+|---|---|---|
+| 1/18 | window 1 bank 2 write enable stuck at 1 | the extra writes come only while the fill reset acts, to the last beat's address and then to address 0. They leave the data as it was, or land in rows 0 and 63 of list 1, which list 1 reads only with weight 0, or in a window that is loaded again before any candidate reads it |
+| 1/30 | bit 0 of a partial sum of list 1's vertical interpolation inverted | bit 0 is that sum's lowest bit and carries nothing into bits 8 to 15 |
+| 2/16, 3/9 | a window bank's write clock gate always open, or open outside reset and shut in it | the bank's write enable still selects every write |
+| 3/92, 3/107 | a window bank's read clock gate open outside reset and shut in it | the read enable still selects every read |
+| 4/14, 4/95 | a window bank's read enable stuck at 1 | its clock gate opens only for a read or in reset, so the extra reads come in reset, and no stage takes their data |
+| 2/103, 3/94 | lost reset of `read_valid1_q` or `average_valid_q` | each takes the 0 of the stage before it at the second edge of a reset that lasts at least 16 cycles |
+| 3/2 | `data_valid_q` of the window read reset to 1 | one more load of the row register after the reset, which is loaded again before any candidate uses it |
+| 3/90, 4/6, 4/28 | the rate table's reset value | lambda resets to 0, so the rate term is 0, and beat 1 of a configuration packet sets lambda and the table together |
+| 4/17 | the SAD store's clock gate shut in reset | the store has no reset, and each of its rows is written before it is read |
+
+The RTL's assertions in the sequencer are disabled by the synchronized core
+reset. From a random start that reset can be drawn inactive before the
+reset input reaches it, and in the simulator a subpel run from random start
+9 failed one of them (`free_entry`) at the first core edge, before the
+reset had acted. `make bench-subpel-seeds` therefore starts from zeros, as
+the sign-off command's bench does.
 
 The equivalence proof of the routed netlist (`make equiv-final`) folds each
 of the clock gates' copies into its gate after checking that both take the
@@ -218,9 +277,10 @@ It runs the sign-off command's function groups (lock, design, bench,
 coverage, mutants), the aged-view checks, the flow at full size through
 detailed routing with a gate on router markers, unrouted nets, unconnected
 supplies and negative slack, the sign-off command's early run on the placed
-DEF, the floorplan check, and the equivalence proof of the routed netlist
-against the RTL. It took 14 minutes on a clean clone of 7242577. The other own checks
-and the whole sign-off run only in `make signoff`.
+DEF, the floorplan check, the equivalence proof of the routed netlist
+against the RTL, and the subpel run over seeds 1 to 30 with its damaged
+input. It took 18 minutes on a clean clone of d2df9fc (15 passed). The other own
+checks and the whole sign-off run only in `make signoff`.
 
 | Target | What it builds or checks |
 |---|---|
@@ -232,6 +292,7 @@ and the whole sign-off run only in `make signoff`.
 | `make footprint-check` | the LEF abstract and the macro row against release 1.2's |
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
+| `make bench-subpel-seeds` | the subpel run for seeds 1 to 30, each reaching every class and lane rounding |
 | `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL (with the clock gates' copies folded, `make equiv-fold-bad`) |
 | `make floorplan-check`, `make route-gate` | floorplan targets with every pin on the kit's track grid, and the routed layout gate |
 | `make handoff` | GDS, LEF abstract, netlists, SPEF, Liberty models and SDC of the routed block, under `build/handoff/` |
