@@ -70,7 +70,8 @@ them, and failed the power goal, since a release takes no open item. Release 1.3
 meets every limit of the block and every other target of its own, but it is
 not signed off. The flow's settings for the power runs of the record *Power
 below release 1.2's (W1 to W15)* stay at SO10's values. `make ci` on a
-clean clone of 7242577 passed in 14 minutes (13 passed).
+clean clone of d2df9fc, release 1.4's commit, passed in 18 minutes (15
+passed).
 
 Two items are open, in `tb/pending`:
 
