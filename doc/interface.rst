@@ -299,9 +299,9 @@ high in cycle t, it is high in cycle t+1 exactly when the buffer has room,
 unless the beat accepted at edge t is a candidate beat or a block header with
 a swap bit, or a reset acts. Once it has fallen for lack of room alone, it
 rises in the cycle after the first one in which the buffer has room again.
-For example, with three beats buffered after a cycle without a read, the port
-stays open if no data beat was accepted at that cycle's edge, and closes for
-a cycle if one was.
+For example, with three beats left after a cycle without a read, the port
+stays open if no data beat was accepted at that cycle's edge, and closes if
+one was.
 
 Reference windows
 -----------------
