@@ -482,7 +482,7 @@ OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid route-gate route-gate-bad \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad bench-random-start bench-random-start-bad \
-  bench-subpel-seeds bench-subpel-seeds-bad \
+  bench-subpel-seeds bench-subpel-seeds-bad proof-sad-enable proof-sad-enable-bad \
   hold-insertion-check-bad clock-level-check-bad \
   equiv-final equiv-bad equiv-fold-bad model-check model-check-bad top-route top-route-bad footprint-check footprint-check-bad
 SIGNOFF_FLAGS ?= -j 6
@@ -520,7 +520,8 @@ ci:
 	$(MAKE) floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid
 	$(MAKE) equiv-final
 	$(MAKE) bench-subpel-seeds bench-subpel-seeds-bad
-	@echo "ci: 15 passed, 0 failed"
+	$(MAKE) proof-sad-enable proof-sad-enable-bad
+	@echo "ci: 17 passed, 0 failed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a
@@ -555,6 +556,20 @@ bench-subpel-seeds:
 bench-subpel-seeds-bad:
 	! tclsh tools/bench_seeds.tcl $(SIM_DIR)/subpel_seeds_bad subpel 1 1 +selftest_break
 	@echo "bench-subpel-seeds-bad: the broken run failed"
+
+# Proof that the SAD register's enable (seed 4 mutant 93 of the review
+# draws) changes no port outside the core reset, and a result that reaches
+# the port after the two registers differed; its damaged inputs are the
+# reset rule dropped (a counterexample) and a sum that never restarts (no
+# proof). checks/sad_enable_proof.tcl says what each task must end in.
+PROOF_DIR := build/proof
+.PHONY: proof-sad-enable proof-sad-enable-bad
+proof-sad-enable:
+	RTL_FILES="$(RTL_FILES)" tclsh checks/sad_enable_proof.tcl $(PROOF_DIR)/sad_enable proof cover
+
+proof-sad-enable-bad:
+	RTL_FILES="$(RTL_FILES)" tclsh checks/sad_enable_proof.tcl $(PROOF_DIR)/sad_enable_bad bad_reset bad_restart
+	@echo "proof-sad-enable-bad: both damaged inputs were refused"
 
 xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
