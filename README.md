@@ -57,6 +57,12 @@ check passed with its damaged input failing, and the sign-off command passed
 1.3's power goal open: **SIGNOFF OPEN**. Its 17 recorded figures equal
 SO11's, so `runs/signoff.csv` is unchanged.
 
+After release 1.4, `make proof-sad-enable` adds a proof for the one named
+survivor that its bench does not catch, seed 4 mutant 93 (see
+*Verification*). The RTL, testbench, constraints, flow and layout stay
+release 1.4's, so no new release was made; the proof and its damaged inputs
+are in the own checks and in `make ci`.
+
 Release 1.3's layout and hand-off views are those of commit 1d4990c, run
 SO10's (run record *Release 1.3 (SO10)*). Run SO11 (run record *Release
 1.3, whole run with the power goal open (SO11)*) cloned commit f7a6906,
@@ -217,13 +223,28 @@ MS12):
 
 Four of the five mutants named for release 1.4 are caught: seed 2 mutants
 5 and 94 by the write-buffer term, seed 3 mutant 97 and seed 4 mutant 99 by
-the early loads. Seed 4 mutant 93 (`sum_valid_q` held high) survives. It
-changes `res_data` only while the core reset acts, where the result
-register is loaded from the result stage's own registers and the interface
-leaves `res_data` undefined, so no defined port value shows it. Seed 2
-mutant 1 (a low bit of one divider comparison), which the built subpel run
-had lost, is caught by its divider boundary cases. For the other survivors
-we argue, without a proof, that no port shows them:
+the early loads. Seed 4 mutant 93 (`sum_valid_q` held at 1 as the SAD
+register's enable) survives the bench and is not caught. It changes
+`res_data` only while the core reset acts, where the result register is
+loaded from the result stage's own registers and the interface leaves
+`res_data` undefined. `make proof-sad-enable` proves that (runs PF1 and
+PF2, record *Proof of the SAD register's enable (PF1, PF2)*): from any
+start, once the core reset has acted for four cycles, and for every input
+that keeps the interface's reset rule, the mutant's credits equal the
+design's in every cycle, and its `res_valid` and `res_data` equal the
+design's in every cycle outside a core reset. The proof is by k-induction
+in SymbiYosys, on the mutant built as the design with a second SAD register
+and a second result stage (`tb/proof/`), with the data that the claim does
+not depend on (cost lanes, offsets, rate term, macro read data, the fill
+side's window levels) cut into free inputs. A cover reaches a result after
+the two registers have differed. Dropping the reset rule gives a
+counterexample, a one-cycle reset while a candidate heads the queue, and a
+sum that never restarts is not proved. The sign-off command still counts
+the mutant as a survivor, since it judges `res_data` inside the reset too.
+Seed 2 mutant 1 (a low bit of one divider comparison), which the built
+subpel run had lost, is caught by its divider boundary cases. For the other
+survivors the table gives the reason, argued and not proved, that no port
+shows them:
 
 | Survivors (draw/number) | Change | Why no port shows it |
 |---|---|---|
@@ -280,8 +301,10 @@ detailed routing with a gate on router markers, unrouted nets, unconnected
 supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, the equivalence proof of the routed netlist
 against the RTL, and the subpel run over seeds 1 to 30 with its damaged
-input. It took 18 minutes on a clean clone of d2df9fc (15 passed). The other own
-checks and the whole sign-off run only in `make signoff`.
+input, and the proof of the SAD register's enable with its damaged inputs.
+It took 18 minutes on a clean clone of d2df9fc (15 passed), before the
+proof was added. The other own checks and the whole sign-off run only in
+`make signoff`.
 
 | Target | What it builds or checks |
 |---|---|
@@ -294,6 +317,7 @@ checks and the whole sign-off run only in `make signoff`.
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
 | `make bench-subpel-seeds` | the subpel run for seeds 1 to 30, each reaching every class and lane rounding |
+| `make proof-sad-enable` | the proof that seed 4 mutant 93 changes no port outside the core reset, and its cover (`checks/sad_enable_proof.tcl`) |
 | `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL (with the clock gates' copies folded, `make equiv-fold-bad`) |
 | `make floorplan-check`, `make route-gate` | floorplan targets with every pin on the kit's track grid, and the routed layout gate |
 | `make handoff` | GDS, LEF abstract, netlists, SPEF, Liberty models and SDC of the routed block, under `build/handoff/` |
@@ -310,7 +334,9 @@ threads and runs again only when the content of its inputs changes.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
-and OpenSTA, Verilator, KLayout, Tcl 8.6, GNU make, and the four tools named
+and OpenSTA, Verilator, KLayout, Yosys with its SystemVerilog frontend,
+SymbiYosys and Yices (the proof in `tb/proof/`), Tcl 8.6, GNU make, and the
+four tools named
 in the tools README (`tools/`) for synthesis, place and route, simulation and
 equivalence. The kit is ASAP7 from the OpenROAD flow scripts' platform
 folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
@@ -321,7 +347,7 @@ folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
 |---|---|
 | `rtl/` | the RTL of release 1.3 (release 1.2's, with ECO 1), one module per file |
 | `sim/models/` | own simulation models of the two SRAM macros and the clock gate cell |
-| `tb/` | the reference model, the top-level testbench, the benches of the own checks, and the open items (`tb/pending`) |
+| `tb/` | the reference model, the top-level testbench, the benches of the own checks, the proof harness of the SAD register's enable (`tb/proof/`), and the open items (`tb/pending`) |
 | `constraints/` | the SDC, by clock and interface, for both modes |
 | `scripts/` | the aged view and its checks, scan shift inputs, the frozen pin table, the layout picture |
 | `flow/` | one Tcl script per layout stage, and the frozen pin table |
