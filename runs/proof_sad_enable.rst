@@ -83,6 +83,17 @@ PF2, ``make proof-sad-enable-bad``, the damaged inputs:
   0: the base case passes and the induction step fails, so no proof (sby
   ends UNKNOWN), as required.
 
+QP1, a probe of the equivalence checker (``tools/README.rst``) on a netlist
+synthesized from a copy of the RTL with the mutant's line changed, against
+the RTL, in the mode that ``make equiv`` uses. That checker takes no rule
+on an input over time and judges every output in every frame, so it could
+not state this claim; run anyway, it gave no answer within its 30-minute
+budget (33,872 compare points undecided). The copy was not kept.
+
+CI17, ``.ci/run`` on a clean clone of commit 35d2b87 with an empty HOME:
+17 targets passed in 21 minutes (1,280 s), the proof and its damaged inputs
+among them.
+
 What this does not do
 ---------------------
 

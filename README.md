@@ -302,9 +302,9 @@ supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, the equivalence proof of the routed netlist
 against the RTL, and the subpel run over seeds 1 to 30 with its damaged
 input, and the proof of the SAD register's enable with its damaged inputs.
-It took 18 minutes on a clean clone of d2df9fc (15 passed), before the
-proof was added. The other own checks and the whole sign-off run only in
-`make signoff`.
+`.ci/run` took 21 minutes on a clean clone of 35d2b87 with an empty HOME
+(run CI17, 17 passed). The other own checks and the whole sign-off run only
+in `make signoff`.
 
 | Target | What it builds or checks |
 |---|---|
