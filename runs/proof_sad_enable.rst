@@ -94,6 +94,19 @@ CI17, ``.ci/run`` on a clean clone of commit 35d2b87 with an empty HOME:
 17 targets passed in 21 minutes (1,280 s), the proof and its damaged inputs
 among them.
 
+SO13, ``make signoff SIGNOFF_FLAGS="-j 6 --record"`` on a clean clone of
+commit d4592a2 with an empty build folder, 65 minutes: all 33 own checks
+passed, the proof and its damaged inputs among them (proof 2 s, cover 144 s,
+``bad_reset`` 88 s, ``bad_restart`` 6 s). The routed DEF and database are
+byte for byte those of SO12. The sign-off command passed 28 checks, with
+bench, coverage (561 of 561 lines, 178 of 178 branches), gatesim (24 of 24)
+and mutants (28 of 30 and 20 of 20 on the default draw, survivors 18 and
+30), and ended **SIGNOFF OPEN** on release 1.3's power goal (112.97 mW
+against 111.98 mW). Its lock check was not applicable: the clone stood
+outside the folder that holds the lock, so there was nothing to compare.
+``signoff lock`` in the working copy at the same commit gives LOCK PASS. The
+17 recorded figures equal SO12's, and ``runs/signoff.csv`` is unchanged.
+
 What this does not do
 ---------------------
 

@@ -102,6 +102,7 @@ PF1    proof                                                              SAD en
 PF2    proof, bad                                                         reset rule dropped: cex at step 29; no restart: no proof
 QP1    equiv probe                                                        mutant 93's netlist against the RTL: no answer in 30 min
 CI17   ci                                                                 .ci/run, clean clone of 35d2b87: 17 passed, 21 min
+SO13   sign-off      +27.9      0.0       +6.0  0         0     15023     make signoff at d4592a2: OPEN (power), 33 own checks
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -137,4 +138,4 @@ the DRC runs DR8 to DR11 and the release run SR4, and *Clock wire below M6 by de
 SO11)* the rebuild D14R of release 1.0. *Release 1.4, tests for the review
 draws' survivors (SO12)* also records the mutant runs MS9 to MS12, and
 *Proof of the SAD register's enable (PF1, PF2)* the proof runs, the
-equivalence probe QP1 and the CI run CI17.
+equivalence probe QP1, the CI run CI17 and the whole run SO13.

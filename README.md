@@ -61,7 +61,13 @@ After release 1.4, `make proof-sad-enable` adds a proof for the one named
 survivor that its bench does not catch, seed 4 mutant 93 (see
 *Verification*). The RTL, testbench, constraints, flow and layout stay
 release 1.4's, so no new release was made; the proof and its damaged inputs
-are in the own checks and in `make ci`.
+are in the own checks and in `make ci`. Run SO13, `make signoff
+SIGNOFF_FLAGS="-j 6 --record"` on a clean clone of d4592a2, passed all 33
+own checks and rebuilt SO12's routed layout byte for byte. The sign-off
+command passed 28 checks and gave **SIGNOFF OPEN** on the same power goal,
+with figures equal to SO12's. Its lock check had nothing to compare, since
+the clone stood outside the folder that holds the lock; `signoff lock` in
+the working copy passes.
 
 Release 1.3's layout and hand-off views are those of commit 1d4990c, run
 SO10's (run record *Release 1.3 (SO10)*). Run SO11 (run record *Release
