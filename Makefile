@@ -483,6 +483,7 @@ OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad bench-random-start bench-random-start-bad \
   bench-subpel-seeds bench-subpel-seeds-bad proof-sad-enable proof-sad-enable-bad \
+  proof-lost-reset proof-lost-reset-bad \
   hold-insertion-check-bad clock-level-check-bad \
   equiv-final equiv-bad equiv-fold-bad model-check model-check-bad top-route top-route-bad footprint-check footprint-check-bad
 SIGNOFF_FLAGS ?= -j 6
@@ -521,7 +522,8 @@ ci:
 	$(MAKE) equiv-final
 	$(MAKE) bench-subpel-seeds bench-subpel-seeds-bad
 	$(MAKE) proof-sad-enable proof-sad-enable-bad
-	@echo "ci: 17 passed, 0 failed"
+	$(MAKE) proof-lost-reset proof-lost-reset-bad
+	@echo "ci: 19 passed, 0 failed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a
@@ -557,19 +559,30 @@ bench-subpel-seeds-bad:
 	! tclsh tools/bench_seeds.tcl $(SIM_DIR)/subpel_seeds_bad subpel 1 1 +selftest_break
 	@echo "bench-subpel-seeds-bad: the broken run failed"
 
-# Proof that the SAD register's enable (seed 4 mutant 93 of the review
-# draws) changes no port outside the core reset, and a result that reaches
-# the port after the two registers differed; its damaged inputs are the
-# reset rule dropped (a counterexample) and a sum that never restarts (no
-# proof). checks/sad_enable_proof.tcl says what each task must end in.
+# Proofs that survivors of the review draws change no port where the
+# interface defines it (checks/survivor_proof.tcl says what each task must
+# end in). The SAD register's enable (seed 4 mutant 93) changes no port
+# outside the core reset; the lost resets of average_valid_q and
+# read_valid1_q (seed 3 mutant 94, seed 2 mutant 103) change their register
+# only inside it. Each has covers, and damaged inputs: the reset rule
+# dropped (a counterexample), a sum that never restarts (no proof), and
+# registers that hold in the reset (a counterexample).
 PROOF_DIR := build/proof
-.PHONY: proof-sad-enable proof-sad-enable-bad
+SURVIVOR_PROOF = RTL_FILES="$(RTL_FILES)" tclsh checks/survivor_proof.tcl
+.PHONY: proof-sad-enable proof-sad-enable-bad proof-lost-reset proof-lost-reset-bad
 proof-sad-enable:
-	RTL_FILES="$(RTL_FILES)" tclsh checks/sad_enable_proof.tcl $(PROOF_DIR)/sad_enable proof cover
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/sad_enable sad_enable proof cover
 
 proof-sad-enable-bad:
-	RTL_FILES="$(RTL_FILES)" tclsh checks/sad_enable_proof.tcl $(PROOF_DIR)/sad_enable_bad bad_reset bad_restart
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/sad_enable_bad sad_enable bad_reset bad_restart
 	@echo "proof-sad-enable-bad: both damaged inputs were refused"
+
+proof-lost-reset:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/lost_reset lost_reset proof cover
+
+proof-lost-reset-bad:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/lost_reset_bad lost_reset bad_reset bad_hold
+	@echo "proof-lost-reset-bad: both damaged inputs were refused"
 
 xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
