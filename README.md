@@ -58,16 +58,17 @@ check passed with its damaged input failing, and the sign-off command passed
 SO11's, so `runs/signoff.csv` is unchanged.
 
 After release 1.4, `make proof-sad-enable` adds a proof for the one named
-survivor that its bench does not catch, seed 4 mutant 93 (see
-*Verification*). The RTL, testbench, constraints, flow and layout stay
-release 1.4's, so no new release was made; the proof and its damaged inputs
-are in the own checks and in `make ci`. Run SO13, `make signoff
-SIGNOFF_FLAGS="-j 6 --record"` on a clean clone of d4592a2, passed all 33
-own checks and rebuilt SO12's routed layout byte for byte. The sign-off
-command passed 28 checks and gave **SIGNOFF OPEN** on the same power goal,
-with figures equal to SO12's. Its lock check had nothing to compare, since
-the clone stood outside the folder that holds the lock; `signoff lock` in
-the working copy passes.
+survivor that its bench does not catch, seed 4 mutant 93, and `make
+proof-lost-reset` proofs for two lost resets (see *Verification*). The RTL,
+testbench, constraints, flow and layout stay release 1.4's, so no new
+release was made; the proofs and their damaged inputs are in the own checks
+and in `make ci`. Run SO13, `make signoff SIGNOFF_FLAGS="-j 6 --record"` on
+a clean clone of d4592a2, before the lost-reset proof, passed all 33 own
+checks and rebuilt SO12's routed layout byte for byte. The sign-off command
+passed 28 checks and gave **SIGNOFF OPEN** on the same power goal, with
+figures equal to SO12's. Its lock check had nothing to compare, since the
+clone stood outside the folder that holds the lock; `signoff lock` in the
+working copy passes.
 
 Release 1.3's layout and hand-off views are those of commit 1d4990c, run
 SO10's (run record *Release 1.3 (SO10)*). Run SO11 (run record *Release
@@ -247,6 +248,18 @@ the two registers have differed. Dropping the reset rule gives a
 counterexample, a one-cycle reset while a candidate heads the queue, and a
 sum that never restarts is not proved. The sign-off command still counts
 the mutant as a survivor, since it judges `res_data` inside the reset too.
+The lost resets of `average_valid_q` (seed 3 mutant 94) and
+`read_valid1_q` (seed 2 mutant 103) are proved in the same way by `make
+proof-lost-reset` (runs PF3 and PF4, record *Proofs of the lost resets (PF3,
+PF4)*): from any start, once the core reset has acted for two cycles, and
+for every input that keeps the reset rule, each mutant's register equals
+the design's in every cycle outside the core reset. Their only readers
+(`sum_valid_q` and the difference stage's clock gate, and `align_valid1_q`)
+take them only outside the reset, so every other register and every port
+of these mutants equals the design's in every cycle, the reset's included.
+That step rests on reading the RTL for the readers, not on the proof. A
+one-cycle reset, which the reset rule forbids, shows mutant 103.
+
 Seed 2 mutant 1 (a low bit of one divider comparison), which the built
 subpel run had lost, is caught by its divider boundary cases. For the other
 survivors the table gives the reason, argued and not proved, that no port
@@ -259,7 +272,6 @@ shows them:
 | 2/16, 3/9 | a window bank's write clock gate always open, or open outside reset and shut in it | the bank's write enable still selects every write |
 | 3/92, 3/107 | a window bank's read clock gate open outside reset and shut in it | the read enable still selects every read |
 | 4/14, 4/95 | a window bank's read enable stuck at 1 | its clock gate opens only for a read or in reset, so the extra reads come in reset, and no stage takes their data |
-| 2/103, 3/94 | lost reset of `read_valid1_q` or `average_valid_q` | each takes the 0 of the stage before it at the second edge of a reset that lasts at least 16 cycles |
 | 3/2 | `data_valid_q` of the window read reset to 1 | one more load of the row register after the reset, which is loaded again before any candidate uses it |
 | 3/90, 4/6, 4/28 | the rate table's reset value | lambda resets to 0, so the rate term is 0, and beat 1 of a configuration packet sets lambda and the table together |
 | 4/17 | the SAD store's clock gate shut in reset | the store has no reset, and each of its rows is written before it is read |
@@ -307,7 +319,7 @@ detailed routing with a gate on router markers, unrouted nets, unconnected
 supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, the equivalence proof of the routed netlist
 against the RTL, and the subpel run over seeds 1 to 30 with its damaged
-input, and the proof of the SAD register's enable with its damaged inputs.
+input, and the proofs of three survivors with their damaged inputs.
 `.ci/run` took 21 minutes on a clean clone of 35d2b87 with an empty HOME
 (run CI17, 17 passed). The other own checks and the whole sign-off run only
 in `make signoff`.
@@ -323,7 +335,8 @@ in `make signoff`.
 | `make scan-shift` | shift simulation through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | the four-state reset check, and the reset runs from random starts |
 | `make bench-subpel-seeds` | the subpel run for seeds 1 to 30, each reaching every class and lane rounding |
-| `make proof-sad-enable` | the proof that seed 4 mutant 93 changes no port outside the core reset, and its cover (`checks/sad_enable_proof.tcl`) |
+| `make proof-sad-enable` | the proof that seed 4 mutant 93 changes no port outside the core reset, and its cover (`checks/survivor_proof.tcl`) |
+| `make proof-lost-reset` | the proof that the lost resets of seed 3 mutant 94 and seed 2 mutant 103 change their register only inside the core reset, and its covers |
 | `make equiv`, `make equiv-final` | equivalence of the placed or routed netlist with the RTL (with the clock gates' copies folded, `make equiv-fold-bad`) |
 | `make floorplan-check`, `make route-gate` | floorplan targets with every pin on the kit's track grid, and the routed layout gate |
 | `make handoff` | GDS, LEF abstract, netlists, SPEF, Liberty models and SDC of the routed block, under `build/handoff/` |
@@ -341,7 +354,7 @@ threads and runs again only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD
 and OpenSTA, Verilator, KLayout, Yosys with its SystemVerilog frontend,
-SymbiYosys and Yices (the proof in `tb/proof/`), Tcl 8.6, GNU make, and the
+SymbiYosys and Yices (the proofs in `tb/proof/`), Tcl 8.6, GNU make, and the
 four tools named
 in the tools README (`tools/`) for synthesis, place and route, simulation and
 equivalence. The kit is ASAP7 from the OpenROAD flow scripts' platform
@@ -353,7 +366,7 @@ folder (`$FLOW_HOME/platforms/asap7`), used where it is installed.
 |---|---|
 | `rtl/` | the RTL of release 1.3 (release 1.2's, with ECO 1), one module per file |
 | `sim/models/` | own simulation models of the two SRAM macros and the clock gate cell |
-| `tb/` | the reference model, the top-level testbench, the benches of the own checks, the proof harness of the SAD register's enable (`tb/proof/`), and the open items (`tb/pending`) |
+| `tb/` | the reference model, the top-level testbench, the benches of the own checks, the proof harnesses of three survivors (`tb/proof/`), and the open items (`tb/pending`) |
 | `constraints/` | the SDC, by clock and interface, for both modes |
 | `scripts/` | the aged view and its checks, scan shift inputs, the frozen pin table, the layout picture |
 | `flow/` | one Tcl script per layout stage, and the frozen pin table |
