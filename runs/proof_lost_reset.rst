@@ -66,6 +66,10 @@ PF4, ``make proof-lost-reset-bad``, the damaged inputs:
   acts: the reset's lemma that both are 0 after two cycles of it fails
   (step 5), FAIL as required, 2 s.
 
+CI18, ``.ci/run`` on a clean clone of commit fb35f24 with an empty HOME:
+19 targets passed in 21 minutes (1,248 s), both proofs and their damaged
+inputs among them.
+
 What this does not do
 ---------------------
 

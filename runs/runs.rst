@@ -105,6 +105,7 @@ CI17   ci                                                                 .ci/ru
 SO13   sign-off      +27.9      0.0       +6.0  0         0     15023     make signoff at d4592a2: OPEN (power), 33 own checks
 PF3    proof                                                              lost resets 3/94, 2/103: proved, covers at steps 23 and 129
 PF4    proof, bad                                                         reset rule dropped: cex at step 23; held in reset: cex at step 5
+CI18   ci                                                                 .ci/run, clean clone of fb35f24: 19 passed, 21 min
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -142,4 +143,4 @@ draws' survivors (SO12)* also records the mutant runs MS9 to MS12, and
 *Proof of the SAD register's enable (PF1, PF2)* the proof runs, the
 equivalence probe QP1, the CI run CI17 and the whole run SO13, and
 *Proofs of the lost resets (PF3, PF4)* the proofs of seed 3 mutant 94 and
-seed 2 mutant 103.
+seed 2 mutant 103 and the CI run CI18.

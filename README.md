@@ -320,8 +320,8 @@ supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, the equivalence proof of the routed netlist
 against the RTL, and the subpel run over seeds 1 to 30 with its damaged
 input, and the proofs of three survivors with their damaged inputs.
-`.ci/run` took 21 minutes on a clean clone of 35d2b87 with an empty HOME
-(run CI17, 17 passed). The other own checks and the whole sign-off run only
+`.ci/run` took 21 minutes on a clean clone of fb35f24 with an empty HOME
+(run CI18, 19 passed). The other own checks and the whole sign-off run only
 in `make signoff`.
 
 | Target | What it builds or checks |
