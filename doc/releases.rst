@@ -1,0 +1,157 @@
+Releases
+========
+
+Each release of Cervera-ME is one commit of this repository. It builds from
+that commit with ``make``, and ``make signoff`` rebuilds it from a clean
+checkout and runs the sign-off command, which gives SIGNOFF PASS, OPEN or
+FAIL. The release bars (``signoff run --release``) take no open item, so an
+item on the pending list fails them. The release table of the README gives
+the commit, the run and the verdict of each release.
+
+Releases 1.0 and 1.1
+--------------------
+
+Release 1.0 (commit 856c291) was the first sign-off on the revised locked
+limits, with the hand-off views (record *Release 1.0 (SO4)*). Release 1.1
+(commit 4a0f726) put every pin on the kit's track grid, opened a window at
+each pin in the LEF abstract, routed a test top to the abstract at two
+origins, compared the TT model with flat timing and built the clock trees
+from SLVT buffers by name (records *Pins on the kit's track grid (D15,
+D16)* and *Release 1.1 (SO6)*). Both passed the sign-off with 30 checks.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, the early stop of the bilateral
+search, made by a scripted stage on release 1.1's routed layout
+(specification, *ECO 1: early stop*). It is rebuilt from commit 2be528a.
+There ``make`` rebuilds release 1.1's routed database, holds its DEF to
+that of run D16 and runs the ECO stage on it, and ``make -j 2 signoff``
+signs off both configurations, ``cervera_me`` and ``cervera_me-eco1``. Run
+SO9 passed both, and the release bars on its build (SR3) passed (record
+*Release 1.2 (SO9)*).
+
+At release 1.3 the ECO's patches, stage and configuration are retired,
+since ``rtl/`` and ``tb/`` hold the patched RTL and testbench, unchanged,
+and equal the lock.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function and footprint in a layout built
+again from synthesis. ECO 1 is folded into ``rtl/`` and ``tb/``. The clock
+trees are built to the plan (specification, *Clock schedule and tree*),
+with six stages to every ``core_clk`` register, gate copies at the leaves
+and the banks clocked ahead. Hold is padded at its cause, with 1,160
+insertions against release 1.2's 6,642. The outline stays the frozen one,
+and the floorplan stage prints beside it the outline that the folded RTL
+would give (185.00 by 123.39 um).
+
+The layout and hand-off views are those of commit 1d4990c, run SO10's
+(record *Release 1.3 (SO10)*). Run SO11 (record *Release 1.3, whole run
+with the power goal open (SO11)*) cloned commit f7a6906, rebuilt the design
+from synthesis with an empty build folder, and wrote a routed database byte
+for byte SO10's. Every own check passed with its damaged input failing. The
+sign-off command passed 29 checks, among them rebuilt, equiv, rtl, gatesim,
+slack, clocks, electrical, drc, lvs, ir, mutants and faults, and left the
+power goal open (112.97 mW against 111.98 mW), which gives **SIGNOFF
+OPEN**. The goal stands in ``tb/pending``, open after three other
+attempts (section *Open items*). The release bars on SO11's build (SR4) passed
+the other 30 groups, the record among them, and failed the power goal.
+Release 1.3 meets every limit of the block and every other target of its
+own, but it is not signed off.
+
+Two results are particular to this block. Setup closes under the aged view
+with +27.9 ps of slack. Clock wire above the leaf cells runs on M6 and M7,
+apart from 22.46 um of jogs on M2 to M5 within 1 um of the pins, in 92
+nets. The records *Clock wire below M6 (D11 to D14)*, *Pins on the kit's
+track grid (D15, D16)*, *Planned clock tree and hold at its cause (T1 to
+T12)* and *Power below release 1.2's (W1 to W15)* give the cause and the
+figures of each attempt. The flow's settings for the power runs of the last
+record stay at SO10's values.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's design with a testbench that answers the
+survivors of release 1.3's review draws. It changes only the testbench, the
+interface page and the documents, and its RTL, constraints, flow, layout
+and hand-off views are release 1.3's. The testbench checks the write-buffer
+term of ``job_ready``, ``res_data`` while ``res_valid`` is low and loads
+offered before their window's release, and the subpel run builds its cases
+(page *Verification*). Four of the five named survivors are caught, and
+seed 4 mutant 93 is not.
+
+Run SO12 (record *Release 1.4, tests for the review draws' survivors
+(SO12)*), on a clean clone of commit d2df9fc with an empty build folder,
+rebuilt a routed database byte for byte SO11's. All 31 own checks passed
+with their damaged inputs failing. The sign-off command passed 29 checks,
+bench, coverage, gatesim and mutants among them, with release 1.3's power
+goal open, which gives **SIGNOFF OPEN**. Its 17 recorded figures equal
+SO11's, so ``runs/signoff.csv`` is unchanged. ``make ci`` on a clean clone
+of d2df9fc passed in 18 minutes (15 passed).
+
+After release 1.4
+-----------------
+
+``make proof-sad-enable`` adds a proof for the one named survivor that the
+bench does not catch, seed 4 mutant 93, and ``make proof-lost-reset``
+proofs for two lost resets (page *Verification*, section *Proofs*). The
+RTL, testbench, constraints, flow and layout stay release 1.4's, so no new
+release was made. The proofs and their damaged inputs are in the own checks
+and in ``make ci``.
+
+Run SO13, ``make signoff SIGNOFF_FLAGS="-j 6 --record"`` on a clean clone
+of d4592a2, before the lost-reset proof, passed all 33 own checks and
+rebuilt SO12's routed layout byte for byte (record *Proof of the SAD
+register's enable (PF1, PF2)*). The sign-off command passed 28 checks and
+gave **SIGNOFF OPEN** on the same power goal, with figures equal to
+SO12's. Its lock check had nothing to compare, since the clone stood
+outside the folder that holds the lock. ``signoff lock`` in the working
+copy passes.
+
+Open items
+----------
+
+Two items are open, one row each in ``tb/pending``.
+
+Clock wire below M6. Above the leaf cells, 22.46 um of planar clock wire
+lies below M6 (run SO10), against a limit of zero. It lies in the 741 ways
+down from M6 to the tree cells' pins, each with vias on every layer but a
+jog of 30.3 nm on average. That is below release 1.2's 26.99 um and near
+the plan's 22.2 um (design review H2). The kit's M2 tracks lie on odd
+nanometres and its M4 tracks on even ones, so a stack from an M1 pin always
+jogs at least 3 nm on M3 (records *Clock wire below M6 (D11 to D14)* and
+*Clock wire below M6 by descent (D14R, D16, SO11)*).
+
+Power. In the workload at TT, release 1.3's layout draws 112.97 mW
+(estimate, run SO10) against release 1.2's 111.98 mW, which is the goal.
+The plan expected 113.7 mW. Clock power is 4.80 mW against release 1.2's
+3.15 mW. With six stages to every register (design review H1), each of the
+458 to 496 gates and copies at the leaves switches its 2.3 fF clock pin on
+every edge, where release 1.2's deeper gated subtrees switched only while
+enabled.
+
+Besides the planned tree, three structures were tried on the same
+placement (record *Power below release 1.2's (W1 to W15)*):
+
+* Larger gate clusters. One gate cell drives a cluster within the 42 ps of
+  slew that the tree's sizing allows only up to about 20 registers.
+* Gates at the ribs, above leaf buffers of their own. Those buffers cost
+  about as much while enabled as the copies' clock pins had.
+* An LVT tree, with slack spent on LVT logic and smaller tree cells. Its
+  best layout (W14) read 112.35 mW in the sign-off power check (run WP14),
+  for 2.4 ps less setup and about 40 ps more clock latency, and is not
+  adopted.
+
+What the power figure counts
+----------------------------
+
+The sign-off power table's macro figure, 90.04 mW in runs SO11 and SO12,
+counts the Liberty power of the 17 macros at TT with the workload's
+activity (36.04 mW, of which 32.27 mW is the 16 window banks and 3.77 mW
+the block queue) plus the limits' 54.0 mW, which the command adds to each
+instance (3.0 mW for a window bank and 6.0 mW for the block queue). The
+total of 112.97 mW counts both, as release 1.2's 111.98 mW did (record
+*Release 1.4, tests for the review draws' survivors (SO12)*, section *Power
+figure*).
