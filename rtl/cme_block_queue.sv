@@ -47,6 +47,7 @@ module cme_block_queue (
   logic [QUEUE_ADDR_W-1:0] ram_addr_q;
   logic [QUEUE_DATA_W-1:0] ram_wdata_q;
   logic ram_wdata_clk;
+  logic ram_clk;
 
   // write scheduling
   assign buffer_empty = (count_q == 3'd0);
@@ -130,8 +131,18 @@ module cme_block_queue (
     ram_wdata_q <= head_data;
   end
 
-  cme_sram_block_queue u_sram (
+  // The macro draws its clock power on every edge, with or without an
+  // access, so its clock runs only in the cycles in which ce is high.
+  cme_clock_gate u_ram_gate (
     .clk(clk),
+    .enable(ram_ce_q),
+    .rst_n(rst_n),
+    .test_enable(scan_en),
+    .gated_clk(ram_clk)
+  );
+
+  cme_sram_block_queue u_sram (
+    .clk(ram_clk),
     .scan_en(scan_en),
     .ce(ram_ce_q),
     .we(ram_we_q),
