@@ -430,15 +430,42 @@ proc add_early_gates {clock root_net gates} {
         }
     }
 }
-add_early_gates core_clk $root_net $macro_gates
+proc macro_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+}
 
-# The block queue on the west side driver, two stages ahead of the registers
+set bank_gates {}
+set queue_gates {}
+foreach gate $macro_gates {
+    if {[[[[macro_pin $gate] getInst] getMaster] getName] eq $queue_master} {
+        lappend queue_gates $gate
+    } else {
+        lappend bank_gates $gate
+    }
+}
+add_early_gates core_clk $root_net $bank_gates
+
+# The block queue on the west side driver, two stages ahead of the registers.
+# Its gate stands at the pin and drives it directly, as the pin buffer did,
+# so that the pin keeps its stage and about its arrival.
+foreach gate $queue_gates {
+    set pin [macro_pin $gate]
+    lassign [location $pin] x y
+    $gate swapMaster [$db findMaster $clock_queue_gate]
+    $gate setLocation [dbu $x] [dbu [expr {$y + 0.6}]]
+    [$gate findITerm CLK] connect $side_net(west)
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
 foreach pin $macros {
     lassign [location $pin] x y
     set net [add_stage $clock_macro_buffer core_clk_queue_buffer $x [expr {$y + 0.6}] $side_net(west)]
     $pin connect $net
 }
-puts "cts: core_clk [llength $registers] ungated registers, [llength $gates] register gates, [llength $macro_gates] bank gates, [llength $macros] queue pin"
+puts "cts: core_clk [llength $registers] ungated registers, [llength $gates] register gates, [llength $bank_gates] bank gates, [llength $queue_gates] queue gate, [llength $macros] ungated queue pin"
 
 # fill_clk: the write gates early, every register late
 lassign [port_sinks fill_clk] port_net registers gates macro_gates macros

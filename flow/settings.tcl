@@ -157,6 +157,7 @@ set clock_rib_buffer BUFx24_ASAP7_75t_SL
 set clock_macro_buffer BUFx6f_ASAP7_75t_SL
 set clock_early_buffer BUFx24_ASAP7_75t_SL
 set clock_macro_gate ICGx3_ASAP7_75t_SL
+set clock_queue_gate ICGx8DC_ASAP7_75t_SL
 # Leaf cells by cluster size: up to the count, the cell
 set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 18 BUFx5_ASAP7_75t_SL 99 BUFx6f_ASAP7_75t_SL}
 set clock_leaf_gates {6 ICGx2_ASAP7_75t_SL 12 ICGx3_ASAP7_75t_SL 18 ICGx4_ASAP7_75t_SL 99 ICGx5_ASAP7_75t_SL}
