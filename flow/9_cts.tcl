@@ -1148,28 +1148,30 @@ foreach inst [$block getInsts] {
     if {$pin eq ""} {
         continue
     }
-    # A clock gate can reach its CLK pin anywhere along an M2 bar, so it
-    # lines up its GCLK strip instead where GCLK drives more of the tree.
     set output [$inst findITerm GCLK]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        set trunk 1
-        foreach load [[$output getNet] getITerms] {
-            if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
-                set trunk 0
-            }
-        }
-        if {$trunk} {
-            set pin [$output getMTerm]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Y]
+    }
+    set trunk 1
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+            set trunk 0
         }
     }
-    lappend tree_cells [list $inst $pin]
+    # A clock gate can reach its CLK pin anywhere along an M2 bar, so it
+    # lines up its GCLK strip instead where GCLK drives more of the tree.
+    if {$trunk && [string match ICG* [$master getName]]} {
+        set pin [$output getMTerm]
+    }
+    # A buffer whose output climbs back to the tree layers keeps that
+    # output's strip clear of the M5 straps too: under a strap the router
+    # reached M5 by 250 nm of M4 (runs SO13 and TP15).
+    set output_pin [expr {$trunk && [$output getMTerm] ne $pin ? [$output getMTerm] : ""}]
+    lappend tree_cells [list $inst $pin $output_pin]
 }
-set aligned 0
-set moved 0
-set stuck {}
-set shift_total 0
-foreach entry $tree_cells {
-    lassign $entry inst mterm
+
+# Centre of the tallest M1 strip of a pin, from the cell's origin
+proc pin_strip {inst mterm} {
     set strip ""
     set height 0
     foreach mpin [$mterm getMPins] {
@@ -1180,10 +1182,20 @@ foreach entry $tree_cells {
             }
         }
     }
-    set width [[$inst getMaster] getWidth]
     if {[$inst getOrient] in {MY R180}} {
-        set strip [expr {$width - $strip}]
+        set strip [expr {[[$inst getMaster] getWidth] - $strip}]
     }
+    return $strip
+}
+set aligned 0
+set moved 0
+set stuck {}
+set shift_total 0
+foreach entry $tree_cells {
+    lassign $entry inst mterm output_mterm
+    set strip [pin_strip $inst $mterm]
+    set output_strip [expr {$output_mterm ne "" ? [pin_strip $inst $output_mterm] : ""}]
+    set width [[$inst getMaster] getWidth]
     set box [$inst getBBox]
     set x [$box xMin]
     set y [$box yMin]
@@ -1194,6 +1206,9 @@ foreach entry $tree_cells {
             set new_x [expr {$x + $shift * $site_width}]
             if {![in_row $new_x [expr {$new_x + $width}] $y] || ![info exists column([expr {$new_x + $strip}])] \
                     || [under_strap [expr {$new_x + $strip}] $y [expr {$y + $row_height}]]} {
+                continue
+            }
+            if {$output_strip ne "" && [under_strap [expr {$new_x + $output_strip}] $y [expr {$y + $row_height}]]} {
                 continue
             }
             set clear 1
