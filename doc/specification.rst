@@ -278,8 +278,13 @@ take the slew that it drives over 42 ps at SS_aged on placement estimates.
 The 16 bank read gates hang on two early drivers beside the root, one for
 each half of the north strip, and each gate drives a buffer at its bank's
 ``rclk`` pin: root, early driver, gate and buffer. The block queue's
-``clk`` pin takes a buffer on the west side driver: root, trunk driver,
-side driver and buffer. Both are two stages ahead of the registers.
+``clk`` pin hangs on the west side driver: root, trunk driver, side driver
+and a last cell at the pin. Both are two stages ahead of the registers.
+Up to release 1.4 that last cell was a BUFx6f. From release 1.5 it is the
+queue's own clock gate, an ICGx8DC enabled by the registered access
+(``ram_ce_q``), which drives the 25 fF pin in 16 ps at FF and 29 ps at
+SS_aged against the buffer's 20 and 37 ps, so the pin keeps its stage and
+about its arrival (see *Power at its cause*).
 
 ``fill_clk``'s root feeds two early drivers for the 16 bank write gates,
 which drive a buffer at their bank's ``wclk`` pin as on the read side, and
@@ -293,7 +298,7 @@ write gates are early (design review H3).
 .. list-table::
    :header-rows: 1
 
-   * - Tree cells (SLVT), as built
+   * - Tree cells (SLVT), release 1.3 as built (run SO10)
      - ``core_clk``
      - ``fill_clk``
    * - root buffer
@@ -322,7 +327,11 @@ write gates are early (design review H3).
      - 8 and 16
 
 The trees have 58 buffers above the leaves (goal at most 60), against 122
-in release 1.2. The stage stops with an error when any register's stage
+in release 1.2. Release 1.5's trees (trial TP15) have the same buffers
+above the leaves. On ``core_clk`` the queue's gate replaces the queue's pin
+buffer, and the clustering of the new placement gives 81 leaf buffers and
+443 register gates and copies (460 gates with the bank gates and the
+queue's). The stage stops with an error when any register's stage
 count differs from the plan, and ``make clock-level-check`` holds the
 routed DEF to the same counts.
 
@@ -500,6 +509,19 @@ SS_aged on placement estimates, and the queue's ``clk`` by 39 ps at FF and
 70 ps at SS_aged. The address paths give that up against their 300 ps of
 room, and the read data gain as much. No bank read pin and no queue input
 took a delay cell on the routed layout.
+
+Release 1.5 derives the queue's offsets again with its gate in the pin
+buffer's place (trial TP15). The ``clk`` pin leads the registers by 42 ps
+at FF and 77 ps at SS_aged on placement estimates, 3 and 7 ps more than
+before, because the gate is faster than the buffer at the pin's load. A
+path with no data delay would need 45 to 49 ps, but every queue input comes
+through the address multiplexer or a wire of several micrometres from its
+register, and on the routed layout the worst hold at a queue input is
++26.5 ps at FF (``wd_in[109]``), with no delay cell there. The gate's
+enable comes from ``ram_ce_q``, a register six stages down, so the enable
+gives up the gate's lead in setup and gains it in hold: +348 ps at SS_aged
+(from the reset synchronizer through the wrapper's OR) and +112 ps at FF.
+The read data keep their room, +331 ps at SS_aged into ``original_q``.
 
 What the schedule changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -708,6 +730,187 @@ Release 1.2's hold insertions take 313.9 um2, 0.073 um2 each on average, so
 0.28 to 0.32 um2. The cell area is then 9,155 - 314 + 190 + 72 = 9,100 um2
 and the utilization 66.4%, close to the 66% of the outline, so the outline
 stays.
+
+Power at its cause
+------------------
+
+Release 1.4 draws 112.97 mW at TT in the workload (run SO13), 0.99 mW over
+the goal. Most of it is energy charged at clock pins. The macros' views
+charge 1.345 pJ on every edge that reaches a clock pin, access or not, and
+a register's clock pin costs about 0.59 fJ an edge whether its value
+changes or not. So the power follows the edges that reach each pin more
+than the work done, and the changes below remove edges that carry no work.
+The run record *Power diagnosis of release 1.4 (PD1)* has the tables by
+unit, gate and macro that the figures come from. Its savings are derived
+from those tables and from the workload's counts (run PD2), and were not
+built.
+
+Where it goes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Paid on
+   * - macros, fixed by the limits
+     - 54.00
+     - nothing, a fixed figure
+   * - window banks, ``rclk``
+     - 28.32
+     - both edges of every cycle in which the bank is read
+   * - window banks, ``wclk``
+     - 1.41
+     - both edges of every write cycle
+   * - block queue, ``clk``
+     - 3.63
+     - both edges of every cycle, 12.65% of them with an access
+   * - macros, leakage and data pins
+     - 2.69
+     -
+   * - register clock pins behind the 33 register gates (6,835 registers)
+     - 3.05
+     - every edge that the gate lets through
+   * - register clock pins on the plain tree (928 registers)
+     - 1.48
+     - every edge
+   * - register gate cells (33 gates, 431 copies)
+     - 1.69
+     - 0.56 mW at every edge, the rest at enabled edges
+   * - tree cells
+     - 2.87
+     - every edge (0.73 mW of it is the gate copies' clock pins on the ribs)
+   * - bank gates and pin buffers
+     - 0.23
+     - enabled edges
+   * - register data
+     - 2.75
+     - data toggles
+   * - combinational logic (9.88 mW in the search engine)
+     - 10.84
+     - data toggles
+   * - total
+     - 112.97
+     -
+
+Every register gate is enabled by its stage's valid bit or by the event
+that brings its data, and each passes the edges that the schedule asks for: the list 0 lanes 56 of a
+candidate's 64 cycles, list 1's 49, the SAD array's 40 and the cost pass's
+9 or 16. No gate loads in more steps than its registers are read in. A
+gate cell costs about 2.8 uW whether it is enabled or not (1.2 uW in the
+cell and 1.6 uW for its 2.35 fF clock pin on the rib), and an enabled edge
+costs 46 to 463 fJ, most of it in the registers' clock pins.
+
+Three kinds of edge carry work that nothing takes. The block queue's clock
+pin sees every edge, although ``ce_in`` is high in 1,424 of the workload's
+11,258 cycles. A candidate with ``refine_en`` low keeps its 40 search steps,
+although its offset is (0, 0) whatever they find (21 of the workload's 120
+candidates), and so does a stopped candidate from the moment its stop is
+known (18 candidates). The stop is known from slot 31, because the
+``dy = 0`` row group's costs are stored at the end of slot 30, so a stopped
+candidate can skip the reads of steps 32 to 39 and the later stages of
+steps 25 to 31. Finally, list 1 reads four words of both rows in every
+step, although a column offset below 4 leaves the fourth word unread in the
+search, and one below 6 in the cost pass (2,240 of 4,800 search steps and
+819 of 1,080 cost steps). The workload has no invalid candidate, so holding
+those saves nothing in it.
+
+Changes
+~~~~~~~
+
+A saving is the edges that a change removes times the energy of an edge,
+less the power of any new gate cell (2.8 uW a copy). A window bank read
+costs 2 x (1.345 + 0.009) pJ = 2.708 pJ, the second term being its gate and
+pin buffer. Areas are Liberty cell areas, with new logic counted in
+two-input cells of 0.087 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 14 16
+
+   * - Change
+     - Derivation
+     - Saving (mW)
+     - Area (um2)
+   * - a, the queue's clock through an ICGx8DC enabled by ``ram_ce_q``, in
+       place of its BUFx6f pin buffer (four stages kept)
+     - 2 x (11,258 - 1,424) edges x 1.345 pJ over 8,338.48 ns = 3.172 mW,
+       and 0.013 mW in the tree (the buffer's 21.5 uW, less 8.8 uW for the
+       gate, its gated pin net and its 6.39 fF clock pin on the side driver)
+     - 3.185
+     - 0.64
+   * - c3, hold the search of a candidate with ``refine_en`` low (the bank
+       enables at the request, the lane, tree and accumulator gates at each
+       stage, the valid bits running on)
+     - 21 candidates x (560 bank reads x 2.708 pJ + 204 pJ of register
+       loads), less a gate for the tree's control registers
+     - 4.331
+     - 2.41
+   * - c4, read list 1's fourth word only where the column offset needs it
+     - (2,240 + 819) steps x 2 bank reads x 2.708 pJ
+     - 1.987
+     - 1.49
+   * - c2, hold a stopped candidate's steps of ``dy`` 1 and 2 from slot 31,
+       on c3's logic and one flag register
+     - 18 candidates x (112 bank reads x 2.708 pJ + 60 pJ of register loads)
+     - 0.782
+     - 1.76
+   * - b, narrower enables for the parts of four gates that go unread
+       (the row buffer's oldest row, list 1's lanes 16 to 19 and their
+       samples in the cost pass, the job beat's upper half in headers)
+     - 624, 1,080 and 238 loads of 32 to 192 registers, less 7 copies
+     - 0.052
+     - 2.68
+
+The holds of c2 and c3 also quiet the logic behind the held registers,
+which is not counted. Taken together, c2, c3 and c4 overlap in 640 bank
+reads (0.208 mW).
+
+Change a alone gives 109.78 mW, 1.72 mW under 111.5 mW and 2.20 mW under
+the goal, for 0.64 um2. Trial TP15, which built it, read 109.86 mW in the
+sign-off power check. c4 would add 1.99 mW for about 1.5 um2 and touches
+only list 1's bank enables. c3 and c2 save more but reach into seven stages
+of the engine's control, and c3's saving follows the share of candidates
+with ``refine_en`` low, which the configuration sets, not the design. The
+b changes cost more in copies and risk than their 0.05 mW.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 takes change a alone, with the block queue's gate in the
+clock gate wrapper as the banks' read gates are, its test enable on
+``scan_en`` and its reset term opening it in reset. The queue's offsets
+with the gate are derived in *Read side*. The decision rests on a measured
+figure, not on the derivation. The changed RTL was taken in a scratch copy
+through synthesis, the tree and routing (trial TP15), and the sign-off
+power check simulated the workload on that netlist. It read 109.86 mW,
+under the 111.5 mW that the change had to reach, with none of the tree
+settings of run W14. On the same layout setup at SS_aged was +27.1 ps,
+hold +5.9 ps, the skew 20.4 ps and the port registers within 10.7 ps of
+their clock's mean arrival, with 1,163 hold insertions and 58 buffers above
+the leaves. Changes b to c4 are left for a later release. Each reaches into
+the engine's read or stage control and would need its own trial, mutant
+draws and proofs, while a alone holds the goal with 2.1 mW to spare.
+
+The gate adds an ICGx8DC (0.700 um2) and frees the BUFx6f (0.146 um2), so
+the change itself costs 0.55 um2 of cells. Synthesis and repair of the new
+netlist move the cell area by more than that either way, so the cell area
+goal (below 9,155 um2) and the floorplan check's utilization band are
+judged on the release layout.
+
+Release 1.5 keeps release 1.3's goal for the clock wire below M6, 22.46 um,
+plus 30.3 nm for each descent that new gates add. The queue's gate stands
+where the pin buffer stood, and its clock input takes the place of the
+buffer's input as the one descent on the west side driver's net. Its output
+drives the pin on a leaf net, which the count leaves out. No other gate is
+added, so the goal stays at 22.46 um. TP15 read 22.59 um in 723 descents.
+Four buffer outputs above the leaves carried 165 to 279 nm each, because
+the router had reached M5 over 250 nm of M4 beside an M5 strap: the tree
+stage kept each buffer's input strip clear of the straps, but not its
+output. With the output strip of every buffer above the leaves kept clear
+too, the same placement read 21.55 um in 724 descents (trial TP16), with
+setup at +28.4 ps and hold at +5.5 ps. The limit of zero stays open.
 
 Power
 -----

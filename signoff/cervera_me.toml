@@ -68,10 +68,10 @@ scheme = "qualified"
 from = ["u_fill.bad_q"]
 reason = "the bad-load bits are held stable while fill_loaded is high, and the core takes them only when its synchronized fill_loaded rises"
 
-# Release 1.3's own targets, beside the locked limits: the planned clock
-# tree's skew and port registers, setup no worse than release 1.2's, and
-# power and cell area below release 1.2's (specification, Clock schedule and
-# tree)
+# Release 1.3's own targets, kept by release 1.5, beside the locked limits:
+# the planned clock tree's skew and port registers, setup no worse than
+# release 1.2's, and power and cell area below release 1.2's (specification,
+# Clock schedule and tree, and Power at its cause)
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.025
