@@ -511,7 +511,7 @@ room, and the read data gain as much. No bank read pin and no queue input
 took a delay cell on the routed layout.
 
 Release 1.5 derives the queue's offsets again with its gate in the pin
-buffer's place (trial TP15). The ``clk`` pin leads the registers by 42 ps
+buffer's place (trial TP16, the release layout's flow). The ``clk`` pin leads the registers by 42 ps
 at FF and 77 ps at SS_aged on placement estimates, 3 and 7 ps more than
 before, because the gate is faster than the buffer at the pin's load. A
 path with no data delay would need 45 to 49 ps, but every queue input comes
@@ -519,9 +519,9 @@ through the address multiplexer or a wire of several micrometres from its
 register, and on the routed layout the worst hold at a queue input is
 +26.5 ps at FF (``wd_in[109]``), with no delay cell there. The gate's
 enable comes from ``ram_ce_q``, a register six stages down, so the enable
-gives up the gate's lead in setup and gains it in hold: +348 ps at SS_aged
-(from the reset synchronizer through the wrapper's OR) and +112 ps at FF.
-The read data keep their room, +331 ps at SS_aged into ``original_q``.
+gives up the gate's lead in setup and gains it in hold: +351 ps at SS_aged
+(from the reset synchronizer through the wrapper's OR) and +111 ps at FF.
+The read data keep their room, +336 ps at SS_aged into ``original_q``.
 
 What the schedule changes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -910,7 +910,8 @@ the router had reached M5 over 250 nm of M4 beside an M5 strap: the tree
 stage kept each buffer's input strip clear of the straps, but not its
 output. With the output strip of every buffer above the leaves kept clear
 too, the same placement read 21.55 um in 724 descents (trial TP16), with
-setup at +28.4 ps and hold at +5.5 ps. The limit of zero stays open.
+setup at +28.4 ps, hold at +5.5 ps and 109.90 mW in the sign-off power
+check. The limit of zero stays open.
 
 Power
 -----
