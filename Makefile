@@ -386,7 +386,7 @@ $(HANDOFF_DIR)/cervera_me_%.sdc: $(HANDOFF_TIMING_INPUTS)
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
 MODEL_CHECK_ARGS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/cervera_me.spef
 model-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIST)
-	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_DIR) $(MODEL_CHECK_ARGS) \
+	STA="$(MODEL_TIMER)" tclsh checks/model_check.tcl $(MODEL_CHECK_DIR) $(MODEL_CHECK_ARGS) \
 	  SS_aged $(HANDOFF_DIR)/cervera_me_SS_aged.lib TT $(HANDOFF_DIR)/cervera_me_TT.lib FF $(HANDOFF_DIR)/cervera_me_FF.lib
 
 # The aged model with the clock-to-output delays of res_* made 20% longer
@@ -395,7 +395,7 @@ MODEL_CHECK_BAD_DIR := $(HANDOFF_DIR)/model_check_bad
 model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIST)
 	@mkdir -p $(MODEL_CHECK_BAD_DIR)
 	tclsh checks/model_damage.tcl $(HANDOFF_DIR)/cervera_me_SS_aged.lib $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib 1.2
-	STA="$(STA)" tclsh checks/model_check.tcl $(MODEL_CHECK_BAD_DIR) $(MODEL_CHECK_ARGS) \
+	STA="$(MODEL_TIMER)" tclsh checks/model_check.tcl $(MODEL_CHECK_BAD_DIR) $(MODEL_CHECK_ARGS) \
 	  SS_aged $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib > $(MODEL_CHECK_BAD_DIR)/result.txt; \
 	  status=$$?; cat $(MODEL_CHECK_BAD_DIR)/result.txt; test $$status -ne 0
 	test "$$(grep -c ' FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt)" = 2

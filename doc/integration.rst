@@ -82,7 +82,11 @@ netlist and its SPEF, at SS_aged, TT and FF, on the same constraints. For
 every port group (job inputs, result outputs, fill inputs, ``fill_tready``,
 the core and fill scan ports) the input setup and hold and the output setup
 and hold of the model agree with flat timing within 2 ps, and on D16 within
-0.5 ps.
+0.5 ps. The flat block is timed by the same timer that writes the models
+(``tools/README.rst``). That timer takes two inputs of a cell on one net as
+switching together, and a top timed in OpenSTA, which does not, reads the
+hold of ``res_ready`` from the models up to 10.4 ps more pessimistic than
+from the flat block (92.2 against 86.4 ps at FF on release 1.5's layout).
 
 Clocks and resets
 -----------------
