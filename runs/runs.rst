@@ -106,6 +106,17 @@ SO13   sign-off      +27.9      0.0       +6.0  0         0     15023     make s
 PF3    proof                                                              lost resets 3/94, 2/103: proved, covers at steps 23 and 129
 PF4    proof, bad                                                         reset rule dropped: cex at step 23; held in reset: cex at step 5
 CI18   ci                                                                 .ci/run, clean clone of fb35f24: 19 passed, 21 min
+PD1    power split                                                        SO13's power check by class, unit, gate, macro
+PD2    bench probe                                                        workload counts on release 1.4's RTL
+TP15   final         +25.5      0.0       +3.8  0         0               queue clock gate: 109.86 mW, 22.59 um
+TP16   final         +23.9      0.0       +3.5  0         0               TP15, output strips clear: 109.90 mW, 21.55 um
+MS13   mutants                                                            seed 2 on release 1.5's RTL: 29/30, 19/20
+MS14   mutants                                                            seed 3 on release 1.5's RTL: 28/30, 16/20
+MS15   mutants                                                            seed 4 on release 1.5's RTL: 26/30 (bar 26), 18/20
+PF5    proof                                                              PF1 to PF4 on release 1.5's RTL: proved, refused
+CI19   ci                                                                 .ci/run, clean clone of fd3af08: 19 passed, 21 min
+RB14   final         +24.4      0.0       +3.0  0         0               d2df9fc rebuilt: DEF and database equal to SO13's
+SO14   sign-off      +28.4      0.0       +5.5  0         0     15108     make signoff at fd3af08: PASS, lock compared
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -143,4 +154,8 @@ draws' survivors (SO12)* also records the mutant runs MS9 to MS12, and
 *Proof of the SAD register's enable (PF1, PF2)* the proof runs, the
 equivalence probe QP1, the CI run CI17 and the whole run SO13, and
 *Proofs of the lost resets (PF3, PF4)* the proofs of seed 3 mutant 94 and
-seed 2 mutant 103 and the CI run CI18.
+seed 2 mutant 103 and the CI run CI18. *Power diagnosis of release 1.4
+(PD1)* also records PD2, and *Release 1.5, power at its cause (TP15, TP16,
+SO14)* the trials TP15 and TP16, the mutant runs MS13 to MS15, the proofs
+PF5, the CI run CI19, the rebuild RB14 and the whole run SO14. The final
+rows' slack and hold are the flow's, the sign-off rows' the command's.

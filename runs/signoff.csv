@@ -3,19 +3,19 @@ cervera_me,bench_candidate_cycles,63.77
 cervera_me,bench_latency_cycles,89
 cervera_me,bench_swap_both_stall_cycles,1834
 cervera_me,bench_swap_stall_cycles,969
-cervera_me,cell_area_um2,8972.56
+cervera_me,cell_area_um2,9058.07
 cervera_me,core_area_um2,22904.3
 cervera_me,die_area_um2,24257.3
 cervera_me,excepted_endpoints,40
 cervera_me,exceptions,8
-cervera_me,hold_slack_ns,0.006039
+cervera_me,hold_slack_ns,0.005474
 cervera_me,max_delays_ns,0.74
 cervera_me,period_ns,0.74
-cervera_me,power_mw,112.965
-cervera_me,setup_slack_ns,0.027905
-cervera_me,synth_cells,49256
-cervera_me,timed_endpoints,35200
-cervera_me,wire_length_um,388875
+cervera_me,power_mw,109.9
+cervera_me,setup_slack_ns,0.028363
+cervera_me,synth_cells,49339
+cervera_me,timed_endpoints,35176
+cervera_me,wire_length_um,383057
 cervera_me-eco1,bench_candidate_cycles,63.77
 cervera_me-eco1,bench_latency_cycles,89
 cervera_me-eco1,bench_swap_both_stall_cycles,1834
