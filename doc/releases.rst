@@ -110,30 +110,65 @@ SO12's. Its lock check had nothing to compare, since the clone stood
 outside the folder that holds the lock. ``signoff lock`` in the working
 copy passes.
 
+Release 1.5
+-----------
+
+Release 1.5 takes the power of releases 1.3 and 1.4 below release 1.2's at
+its cause (specification, *Power at its cause*, and record *Power diagnosis
+of release 1.4 (PD1)*). The block queue's macro drew its clock power on
+every edge, 3.63 mW, while it is accessed in one cycle of eight in the
+workload. Its clock now runs through a clock gate enabled by the registered
+access, and in the tree that gate takes the place of the queue's pin
+buffer, so the pin keeps its four stages. The tree stage also keeps the
+output strip of every buffer above the leaves clear of the M5 straps, which
+took the clock wire below M6 from 22.59 to 21.55 um. The model check now
+times the flat block with the timer that writes the models (*Tools*,
+section *Notes on the tools*). The testbench and the limits are locked and
+unchanged, and the outline, pins, macro row and LEF abstract are release
+1.2's.
+
+The RTL change landed on a measured figure. Trial TP15 took it through
+synthesis, the tree and routing in a scratch clone, and the sign-off power
+check read 109.86 mW there, under the 111.5 mW that the change had to reach
+(record *Release 1.5, power at its cause (TP15, TP16, SO14)*). The other
+changes that the diagnosis derived were not built.
+
+Run SO14, ``make signoff SIGNOFF_FLAGS="-j 6 --record"`` on a clean clone
+of commit fd3af08 beside the working copy, with an empty build folder,
+rebuilt TP16's routed layout byte for byte and passed all 35 own checks
+with their damaged inputs failing. The sign-off command passed 30 checks,
+the lock among them, and gave **SIGNOFF PASS** with 109.90 mW in the
+workload, setup at +28.4 ps and hold at +5.5 ps. ``make ci`` on a clean
+clone of the same commit passed all 19 targets in 21 minutes (CI19).
+Release 1.4's commit d2df9fc, rebuilt with ``make final`` after release
+1.5, gave a routed database byte for byte SO13's (run RB14). Release 1.3's
+commit f7a6906 has the same RTL, constraints and flow files, so it builds
+the same layout.
+
 Open items
 ----------
 
-Two items are open, one row each in ``tb/pending``.
+One item is open, a row in ``tb/pending``.
 
-Clock wire below M6. Above the leaf cells, 22.46 um of planar clock wire
-lies below M6 (run SO10), against a limit of zero. It lies in the 741 ways
-down from M6 to the tree cells' pins, each with vias on every layer but a
-jog of 30.3 nm on average. That is below release 1.2's 26.99 um and near
-the plan's 22.2 um (design review H2). The kit's M2 tracks lie on odd
-nanometres and its M4 tracks on even ones, so a stack from an M1 pin always
-jogs at least 3 nm on M3 (records *Clock wire below M6 (D11 to D14)* and
-*Clock wire below M6 by descent (D14R, D16, SO11)*).
+Clock wire below M6. Above the leaf cells, 21.55 um of planar clock wire
+lies below M6 (release 1.5, run SO14), against a limit of zero. It lies in
+the 724 ways down from M6 to the tree cells' pins, each with vias on every
+layer but a jog of 29.8 nm on average. That is below release 1.3's
+22.46 um in 741 descents, which is release 1.5's own goal, and below
+release 1.2's 26.99 um. The kit's M2 tracks lie on odd nanometres and its
+M4 tracks on even ones, so a stack from an M1 pin always jogs at least
+3 nm on M3 (records *Clock wire below M6 (D11 to D14)* and *Clock wire
+below M6 by descent (D14R, D16, SO11)*).
 
-Power. In the workload at TT, release 1.3's layout draws 112.97 mW
-(estimate, run SO10) against release 1.2's 111.98 mW, which is the goal.
-The plan expected 113.7 mW. Clock power is 4.80 mW against release 1.2's
-3.15 mW. With six stages to every register (design review H1), each of the
-458 to 496 gates and copies at the leaves switches its 2.3 fF clock pin on
-every edge, where release 1.2's deeper gated subtrees switched only while
-enabled.
-
-Besides the planned tree, three structures were tried on the same
-placement (record *Power below release 1.2's (W1 to W15)*):
+Power, closed in release 1.5. In the workload at TT, release 1.3's layout
+drew 112.97 mW (estimate, run SO10) against release 1.2's 111.98 mW, which
+is the goal. The plan expected 113.7 mW. Clock power was 4.80 mW against
+release 1.2's 3.15 mW. With six stages to every register (design review
+H1), each of the 458 to 496 gates and copies at the leaves switches its
+2.3 fF clock pin on every edge, where release 1.2's deeper gated subtrees
+switched only while enabled. Besides the planned tree, three structures
+were tried on the same placement (record *Power below release 1.2's (W1 to
+W15)*):
 
 * Larger gate clusters. One gate cell drives a cluster within the 42 ps of
   slew that the tree's sizing allows only up to about 20 registers.
@@ -143,6 +178,9 @@ placement (record *Power below release 1.2's (W1 to W15)*):
   best layout (W14) read 112.35 mW in the sign-off power check (run WP14),
   for 2.4 ps less setup and about 40 ps more clock latency, and is not
   adopted.
+
+The fourth attempt, release 1.5's block queue gate, reached 109.90 mW (run
+SO14), which closes the goal.
 
 What the power figure counts
 ----------------------------
@@ -154,4 +192,5 @@ the block queue) plus the limits' 54.0 mW, which the command adds to each
 instance (3.0 mW for a window bank and 6.0 mW for the block queue). The
 total of 112.97 mW counts both, as release 1.2's 111.98 mW did (record
 *Release 1.4, tests for the review draws' survivors (SO12)*, section *Power
-figure*).
+figure*). In release 1.5 the macro figure is 86.88 mW (run SO14), with the
+block queue at 0.60 mW.

@@ -39,7 +39,9 @@ reaching every class and rounding.
 
 Run SO12 reached 100% of the RTL's lines (561 of 561) and branches (178 of
 178). Gate-level simulation passed every run on the synthesized and the
-routed netlist, from three random starts and from all ones.
+routed netlist, from three random starts and from all ones. Release 1.5's
+RTL adds no line or branch that the coverage counts, and CI19 reached the
+same 561 and 178.
 
 The RTL's assertions in the sequencer are disabled by the synchronized core
 reset. From a random start that reset can be drawn inactive before the
@@ -54,9 +56,10 @@ Mutant draws
 The sign-off command's mutants group runs the default draw (seed 1), and
 the review draws use seeds 2 to 4. Each draw gives two counts, the mutants
 caught of all 30 and of the 20 control mutants. The table gives them on
-release 1.3's testbench (runs SO11 and MS6 to MS8) and on release 1.4's
-(SO12 and MS10 to MS12). A mutant is named by its draw's seed and its
-number, so 4/93 is seed 4 mutant 93.
+release 1.3's testbench (runs SO11 and MS6 to MS8), on release 1.4's (SO12
+and MS10 to MS12) and on release 1.5's RTL with release 1.4's testbench,
+which the lock holds (CI19 and MS13 to MS15). A mutant is named by its
+draw's seed and its number, so 4/93 is seed 4 mutant 93.
 
 .. list-table::
    :header-rows: 1
@@ -64,23 +67,37 @@ number, so 4/93 is seed 4 mutant 93.
    * - Draw
      - Release 1.3, all / control
      - Release 1.4, all / control
-     - Survivors on release 1.4
+     - Release 1.5, all / control
+     - Survivors on releases 1.4 and 1.5
    * - default (seed 1)
      - 28/30, 20/20 (SO11)
      - 28/30, 20/20 (SO12)
-     - 18, 30
+     - 29/30, 20/20 (SO14), 28/30, 20/20 (CI19)
+     - 18, 30 (18 alone in SO14)
    * - seed 2
      - 28/30, 18/20 (MS6)
      - 29/30, 19/20 (MS10)
+     - 29/30, 19/20 (MS13)
      - 16, 103
    * - seed 3
      - 28/30, 15/20 (MS7)
      - 28/30, 16/20 (MS11)
+     - 28/30, 16/20 (MS14)
      - 2, 9, 90, 92, 94, 107
    * - seed 4
      - 26/30, 17/20 (MS8)
      - 26/30, 18/20 (MS12)
+     - 26/30, 18/20 (MS15)
      - 6, 14, 17, 28, 93, 95
+
+Release 1.5's block queue gate changed no draw. The sign-off command draws
+each mutant from its expression's own text, and none of the four draws
+took an expression of the new gate, so they hold release 1.4's mutants and
+the same ones survive. In SO14 the command's own proof decided default
+mutant 30 (a low bit of list 1's vertical interpolation) equivalent and
+drew another in its place, which was caught, so that draw read 29/30. In
+CI19 the same proof was still undecided after its time, and the mutant
+counted as a survivor. The argument for it below stands either way.
 
 Survivors
 ---------
@@ -149,7 +166,8 @@ page leaves ``res_data`` undefined. ``make proof-sad-enable`` proves that
 PF2)*). From any start, once the core reset has acted for four cycles, and
 for every input that keeps the interface's reset rule, the mutant's credits
 equal the design's in every cycle, and its ``res_valid`` and ``res_data``
-equal the design's in every cycle outside a core reset.
+equal the design's in every cycle outside a core reset. Both proofs and
+their damaged inputs passed again on release 1.5's RTL (run PF5).
 
 The proof is by k-induction in SymbiYosys, on the mutant built as the
 design with a second SAD register and a second result stage
