@@ -10,10 +10,10 @@ rate, and keeps the best candidate of each block. It is one flat block on
 ASAP7 with 16 window banks and a block queue, built for 1.35 GHz against an
 aged timing view for a fifteen-year mission.
 
-![Routed layout of release 1.3 (run SO10): the planned clock tree on M6 and M7, a trunk from the north edge to the middle of the register field, side and spine drivers, and ribs on M6 east and west, over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
+![Routed layout of release 1.5 (run SO14): the planned clock tree on M6 and M7, a trunk from the north edge to the middle of the register field, side and spine drivers, and ribs on M6 east and west, over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture is release 1.3's routed layout (`build/pnr/final.def` of run
-T12, which SO10 rebuilt byte for byte), drawn by KLayout with
+The picture is release 1.5's routed layout (`build/pnr/final.def` of trial
+TP16, which SO14 rebuilt byte for byte), drawn by KLayout with
 `scripts/layout_picture.py` when `make picture` is run. Cells are pale,
 registers darker, and each clock buffer or gate is a black square. Clock
 wire is drawn widened on M6 (red) and M7 (blue) only, with the ribs in six
@@ -25,7 +25,9 @@ straps are dotted grey.
 Each release builds from its own commit with `make`, and each run below is
 `make signoff` from a clean checkout of it, with the flags shown.
 [Releases](doc/releases.rst) tells what each release holds and how it was
-rebuilt. Releases 1.3 and 1.4 are not signed off while the power goal is
+rebuilt. Release 1.5 puts the block queue's clock behind a gate, which
+takes the power below release 1.2's, and is signed off by run SO14 (SIGNOFF
+PASS, 30 checks). Releases 1.3 and 1.4 were not, while the power goal was
 open.
 
 | Release | Commit | Backed by | What changed |
@@ -35,61 +37,55 @@ open.
 | 1.2 | 2be528a | SO9, `make -j 2 signoff`: SIGNOFF PASS for `cervera_me` (30 checks) and `cervera_me-eco1` (32); release bars passed (SR3) | the early stop of the bilateral search (ECO 1), a scripted stage on release 1.1's routed layout |
 | 1.3 | f7a6906 (layout of 1d4990c) | SO11, `SIGNOFF_FLAGS="-j 6 --record"`: **SIGNOFF OPEN**, 29 checks passed, power open; release bars failed on it (SR4) | ECO 1 in `rtl/` and `tb/`, clock trees built to plan, hold padded at its cause, release 1.2's footprint |
 | 1.4 | d2df9fc (layout and views of 1.3) | SO12, as SO11: **SIGNOFF OPEN**, 29 checks passed, release 1.3's power open; 31 own checks passed | testbench checks for the review draws' survivors, four of the five named ones caught |
+| 1.5 | fd3af08 | SO14, as SO11, from a clone beside the working copy: SIGNOFF PASS, 30 checks, lock compared; 35 own checks passed | the block queue's clock behind a gate enabled by its access (109.90 mW against 112.97 mW), tree cells' outputs clear of the M5 straps, the model check on the models' own timer |
 
-After release 1.4, proofs for three survivors were added without a new
-release, and run SO13 gave SO12's verdict and figures. Two items are open,
-in `tb/pending`, and [Releases, *Open items*](doc/releases.rst#open-items)
-explains them:
-
-- Clock wire below M6 above the leaves is 22.46 um in 741 descents,
-  against a limit of 0 (SO10, `make clock-layer-check`).
-- Power at TT is 112.97 mW (estimate) against release 1.2's 111.98 mW
-  (SO10, SO11, SO12). The best other tree read 112.35 mW (W14, run WP14)
-  and is not adopted.
-
-Figures marked as estimates rest on the SRAMs' typical-only timing and
-power views.
+One item is open, in `tb/pending`: clock wire below M6 above the leaves is
+21.55 um in 724 descents, against a limit of 0 and under release 1.3's
+22.46 um (SO14, `make clock-layer-check`; [Releases, *Open
+items*](doc/releases.rst#open-items)). Figures marked as estimates rest on
+the SRAMs' typical-only timing and power views.
 
 ## Targets
 
-Release 1.3's figures are from SO10 (SO11 gave the same), release 1.2's
-from SO9.
+Release 1.5's figures are from SO14, release 1.3's from SO10 (SO11 and
+SO12 gave the same). Release 1.2's are in its run records.
 
-| Target | Limit | Release 1.3 (SO10) | Release 1.2 (SO9) | Check |
+| Target | Limit | Release 1.5 (SO14) | Release 1.3 (SO10) | Check |
 |---|---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +27.9 ps | +25.0 ps | |
-| hold at FF, unaged | slack >= 0 | +6.0 ps | +6.7 ps | |
-| shift mode, 200 MHz | slack >= 0 | met (slack group) | +566 ps setup, +6.7 ps hold | |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.4 ps | +27.9 ps | |
+| hold at FF, unaged | slack >= 0 | +5.5 ps | +6.0 ps | |
+| shift mode, 200 MHz | slack >= 0 | met (slack group) | met | |
 | window-fill clock | 1250 ps | met in every mode and corner | the same | |
 | port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | |
-| clock slew at every clock pin | 60 ps | passes at SS_aged, TT, FF; 29.1 ps at TT (clocks group) | 38.1 ps worst (SS_aged) | `make clock-slew-check` |
+| clock slew at every clock pin | 60 ps | passes at SS_aged, TT, FF; 29.7 ps at TT (clocks group) | 29.1 ps at TT | `make clock-slew-check` |
 | data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | |
-| clock wire below M6 above the leaves | 0 | 22.46 um in 92 nets (open) | 26.99 um (open) | `make clock-layer-check` |
+| clock wire below M6 above the leaves | 0 | 21.55 um in 92 nets (open) | 22.46 um (open) | `make clock-layer-check` |
 | signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | |
-| pins, outline | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 65.8% | 66.6% | `make footprint-check` |
-| SLVT share | <= 28% of cells | 16.7% | 16.9% | `make cell-share-check` |
-| static IR drop | 2% per rail | 1.63% (estimate) | 1.63% VDD, 1.38% VSS (estimate) | |
+| pins, outline | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 66.2% | 65.8% | `make footprint-check` |
+| SLVT share | <= 28% of cells | 17.7% | 16.7% | `make cell-share-check` |
+| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.63% (estimate) | |
 | DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows | |
 | candidate interval | <= 64 cycles | 63.77 | 63.77 | |
 | candidate latency | <= 96 cycles | 89 | 89 | |
-| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | |
-| coverage | 90% lines and branches | passed | 100%, 100% | |
-| size | about 85,000 placed cells (estimate) | 49,256 synthesized, 64,497 placed | 49,256 synthesized, 67,912 placed | |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | |
+| coverage | 90% lines and branches | 100%, 100% | passed | |
+| size | about 85,000 placed cells (estimate) | 49,339 synthesized, 64,779 placed | 49,256 synthesized, 64,497 placed | |
 
-Release 1.3's own targets (specification, *Clock schedule and tree*), as
-goals in `signoff/cervera_me.toml` or own checks:
+Release 1.3's own targets, kept by release 1.5 (specification, *Clock
+schedule and tree* and *Power at its cause*), as goals in
+`signoff/cervera_me.toml` or own checks:
 
-| Target | Limit | Release 1.3 | Release 1.2 | Run |
+| Target | Limit | Release 1.5 | Release 1.3 | Run |
 |---|---|---|---|---|
-| hold insertions on the final DEF | at most 1,500 | 1,160 | 6,642 by the same count | SO10, `make hold-insertion-check` |
-| buffers above the leaves | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | 122; 7 or 8, and 5 | SO10, `make clock-level-check` |
-| clock skew within one clock | at most 25 ps at SS_aged | 20.7 ps | 19.3 ps | SO10 (goals) |
-| port registers against their clock's mean arrival | within 30 ps | 10.4 ps | 7.5 ps | SO10 (goals) |
-| clock wire below M6 above the leaves | 0 (open); at most 26.99 um, at the plan's 22.2 um | 22.46 um in 741 descents | 26.99 um in 837 | SO10, `make clock-layer-check` |
-| setup at SS_aged, aged view | at least +25.0 ps | +27.9 ps | +25.0 ps | SO10 (goals) |
-| power at TT | below 111.98 mW | 112.97 mW, **missed** (open); best other layout 112.35 mW (W14, run WP14) | 111.64 mW (SO9), 111.98 mW (SO8) | SO10 (goals), WP14 |
-| cell area | below 9,155 um2 | 8,972.6 um2 | 9,155 um2 | SO10 (goals) |
-| footprint | release 1.2's outline, pins, pin order, layers, macro row | no difference | | `make footprint-check` |
+| hold insertions on the final DEF | at most 1,500 | 1,177 | 1,160 | SO14, SO10, `make hold-insertion-check` |
+| buffers above the leaves | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | the same | SO14, SO10, `make clock-level-check` |
+| clock skew within one clock | at most 25 ps at SS_aged | 20.3 ps | 20.7 ps | SO14, SO10 (goals) |
+| port registers against their clock's mean arrival | within 30 ps | 11.4 ps | 10.4 ps | SO14, SO10 (goals) |
+| clock wire below M6 above the leaves | 0 (open); release 1.5 at most 22.46 um, release 1.3 at most 26.99 um | 21.55 um in 724 descents | 22.46 um in 741 descents | SO14, SO10, `make clock-layer-check` |
+| setup at SS_aged, aged view | at least +25.0 ps | +28.4 ps | +27.9 ps | SO14, SO10 (goals) |
+| power at TT | below 111.98 mW; release 1.5's change at most 111.5 mW in its trial | 109.90 mW (TP15: 109.86 mW) | 112.97 mW, missed; best other layout 112.35 mW (WP14) | SO14, TP15, SO10 (goals) |
+| cell area | below 9,155 um2, utilization 63% to 69% | 9,058.1 um2, 66.2% | 8,972.6 um2 | SO14, SO10 (goals), `make utilization-check` |
+| footprint | release 1.2's outline, pins, pin order, layers, macro row | no difference | no difference | SO14, `make footprint-check` |
 
 ## Hand-off
 
@@ -106,12 +102,13 @@ route trial (`make top-route`) and the model check (`make model-check`).
 ## Verification
 
 The testbench checks the block against its reference model in twelve runs,
-which reached every line and branch of the RTL in SO12 and pass on the
-synthesized and routed netlists. The mutant draws on release 1.4 caught 26
-to 29 of 30 (SO12, MS10 to MS12). Three survivors have proofs that confine
-them to the core reset (PF1 to PF4), and the others are argued.
-[Verification](doc/verification.rst) gives the runs, the draws, every
-survivor with its reason, the proofs and what was not done.
+which reached every line and branch of the RTL in SO12 and SO14 and pass
+on the synthesized and routed netlists. The mutant draws on releases 1.4
+and 1.5 caught 26 to 29 of 30 (SO12, MS10 to MS15, SO14). Three survivors
+have proofs that confine them to the core reset (PF1 to PF5), and the
+others are argued. [Verification](doc/verification.rst) gives the runs,
+the draws, every survivor with its reason, the proofs and what was not
+done.
 
 ## RTL freeze
 
@@ -122,10 +119,11 @@ from a report, a review or a failing test. Release 1.3 took ECO 1's patch
 into `rtl/` and `tb/` and kept the frozen outline.
 
 The RTL is no longer frozen for the work on the power goal, and it may
-change for that work with the sign-off power report as the reason. The
-testbench (`tb/cervera_me_tb.sv`, `tb/cme_model.sv`, `tb/cme_stimulus.sv`)
-and the limits stay locked. The outline, pins, macro row and everything
-else that the SoC top sees stay release 1.2's.
+change for that work with the sign-off power report as the reason. Release
+1.5 changed `rtl/cme_block_queue.sv` alone for it, with the block queue's
+clock gate. The testbench (`tb/cervera_me_tb.sv`, `tb/cme_model.sv`,
+`tb/cme_stimulus.sv`) and the limits stay locked. The outline, pins, macro
+row and everything else that the SoC top sees stay release 1.2's.
 
 ## Building
 
@@ -139,8 +137,8 @@ detailed routing with a gate on router markers, unrouted nets, unconnected
 supplies and negative slack, the sign-off command's early run on the placed
 DEF, the floorplan check, the equivalence proof of the routed netlist, the
 subpel seeds and the three survivors' proofs, each with its damaged input.
-`.ci/run` took 21 minutes on a clean clone of fb35f24 with an empty HOME
-(run CI18, 19 passed). The other own checks and the whole sign-off run only
+`.ci/run` took 21 minutes on a clean clone of fd3af08 with an empty HOME
+(run CI19, 19 passed). The other own checks and the whole sign-off run only
 in `make signoff`.
 
 | Target | What it builds or checks |
@@ -183,15 +181,15 @@ installed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.3 (release 1.2's, with ECO 1), one module per file |
+| `rtl/` | the RTL of release 1.5 (release 1.2's, with ECO 1 and the block queue's clock gate), one module per file |
 | `sim/models/` | own simulation models of the two SRAM macros and the clock gate cell |
 | `tb/` | the reference model, the top-level testbench, the benches of the own checks, the proof harnesses of three survivors (`tb/proof/`), and the open items (`tb/pending`) |
 | `constraints/` | the SDC, by clock and interface, for both modes |
-| `scripts/` | the aged view and its checks, scan shift inputs, the frozen pin table, the layout picture |
+| `scripts/` | the aged view and its checks, scan shift inputs, the frozen pin table, the layout picture, the power diagnosis |
 | `flow/` | one Tcl script per layout stage, and the frozen pin table |
 | `checks/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | the locked limits and the sign-off configuration with release 1.3's goals |
+| `signoff/` | the locked limits and the sign-off configuration with release 1.3's goals, which release 1.5 keeps |
 | `doc/` | the specification, the interface, the design review, the integration notes, verification (`doc/verification.rst`) and releases (`doc/releases.rst`) |
-| `handoff/` | the LEF abstract and Liberty models of release 1.3 that `make handoff` writes, for the SoC top, and release 1.2's under `handoff/release_1.2/` |
+| `handoff/` | the LEF abstract and Liberty models of release 1.5 that `make handoff` writes, for the SoC top, and release 1.2's under `handoff/release_1.2/` |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
