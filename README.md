@@ -131,36 +131,32 @@ The test command is
 
     make ci
 
-It runs the sign-off command's function groups (lock, design, bench,
-coverage, mutants), the aged-view checks, the flow at full size through
-detailed routing with a gate on router markers, unrouted nets, unconnected
-supplies and negative slack, the sign-off command's early run on the placed
-DEF, the floorplan check, the equivalence proof of the routed netlist, the
-subpel seeds and the three survivors' proofs, each with its damaged input.
-`.ci/run` took 21 minutes on a clean clone of fd3af08 with an empty HOME
-(run CI19, 19 passed). The other own checks and the whole sign-off run only
-in `make signoff`.
+It runs the sign-off command's function groups, the aged-view checks, the
+flow at full size through routing with the routed layout gate, the early
+sign-off run, the floorplan check, the equivalence proof of the routed
+netlist, the subpel seeds and the survivors' proofs, each check with its
+damaged input. `.ci/run` took 21 minutes on a clean clone of fd3af08 with
+an empty HOME (run CI19, 19 passed). The other own checks and the whole
+sign-off run only in `make signoff`.
 
 | Target | What it builds or checks |
 |---|---|
-| `make views` | the aged view `build/views/SS_aged/*.lib` from the kit's SS libraries |
-| `make synth` | the netlist, on the aged view |
+| `make views`, `make synth` | the aged view from the kit's SS libraries, and the netlist on it |
 | `make place`, `make final`, `make gds` | the layout stages, one database each under `build/pnr/` |
-| `make signoff` | every own check with its damaged input, the hand-off views, then the sign-off command (`SIGNOFF_FLAGS` adds options such as `--record`) |
+| `make signoff` | every own check with its damaged input, the hand-off views, then the sign-off command (`SIGNOFF_FLAGS`) |
 | `make layout-checks` | clock slew, clock layers, SLVT share, utilization, scan chains, hold insertions, clock tree levels |
 | `make footprint-check` | the abstract and macro row against release 1.2's |
 | `make scan-shift` | shift through every chain of the routed netlist |
 | `make xcheck`, `make bench-random-start` | four-state reset check, resets from random starts |
-| `make bench-subpel-seeds` | the subpel run for seeds 1 to 30, each reaching every class and lane rounding |
-| `make proof-sad-enable` | proof and cover for seed 4 mutant 93 (`checks/survivor_proof.tcl`) |
-| `make proof-lost-reset` | proof and covers for seed 3 mutant 94 and seed 2 mutant 103 |
+| `make bench-subpel-seeds` | the subpel run for seeds 1 to 30 |
+| `make proof-sad-enable`, `make proof-lost-reset` | the survivors' proofs and covers (`checks/survivor_proof.tcl`) |
 | `make equiv`, `make equiv-final` | the placed or routed netlist against the RTL (gate copies folded, `make equiv-fold-bad`) |
 | `make floorplan-check`, `make route-gate` | the floorplan with every pin on the track grid, and the routed layout gate |
 | `make handoff` | the hand-off views, under `build/handoff/` |
 | `make model-check` | the Liberty models against flat timing with SPEF, at SS_aged, TT and FF |
-| `make top-route` | a test top routed to the abstract at two origins, by the flow's router and OpenROAD's, under M8/M9 straps |
+| `make top-route` | a test top routed to the abstract at two origins |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
-| `make power-estimate` | power of a layout database at TT with an earlier sign-off run's activity (`POWER_ODB`, `POWER_RUN`), for trials, not sign-off |
+| `make power-estimate` | power of a layout at TT with an earlier sign-off run's activity, for trials only |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
 damaged input and passes only if the check fails. Every stage runs at 8
@@ -182,13 +178,13 @@ installed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL of release 1.5 (release 1.2's, with ECO 1 and the block queue's clock gate), one module per file |
-| `sim/models/` | own simulation models of the two SRAM macros and the clock gate cell |
-| `tb/` | the reference model, the top-level testbench, the benches of the own checks, the proof harnesses of three survivors (`tb/proof/`), and the open items (`tb/pending`) |
+| `sim/models/` | simulation models of the two SRAM macros and the clock gate cell |
+| `tb/` | the reference model, the testbench, the own checks' benches, the proof harnesses (`tb/proof/`), the open items (`tb/pending`) |
 | `constraints/` | the SDC, by clock and interface, for both modes |
-| `scripts/` | the aged view and its checks, scan shift inputs, the frozen pin table, the layout picture, the power diagnosis |
+| `scripts/` | the aged view, scan shift inputs, the frozen pin table, the layout picture, the power diagnosis |
 | `flow/` | one Tcl script per layout stage, and the frozen pin table |
 | `checks/` | the project's own checks |
-| `tools/` | everything specific to the synthesis, place-and-route, simulation and equivalence tools |
+| `tools/` | all that is specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | the locked limits and the sign-off configuration with release 1.3's goals, which release 1.5 keeps |
 | `doc/` | the specification, the interface, the design review, the integration notes, verification (`doc/verification.rst`) and releases (`doc/releases.rst`) |
 | `handoff/` | the LEF abstract and Liberty models of release 1.5 that `make handoff` writes, for the SoC top, and release 1.2's under `handoff/release_1.2/` |
