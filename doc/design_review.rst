@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice, and its ECO 1 section once more, by readers who
-had no part in it and worked concrete cases through it. Each row gives the
-failing case they showed, its
+The plan was reviewed twice, and its ECO 1, release 1.3 and release 1.5
+sections once each, by readers who had no part in it and worked concrete
+cases through it. Each row gives the failing case they showed, its
 severity, the fix now in the specification (or the reason for none) and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) in the top-level testbench.
@@ -320,3 +320,80 @@ The four faults it showed are below.
      - hold at FF in both modes at the bank write pins (sign-off group
        slack) and ``make hold-insertion-check`` (insertions by place),
        run SO10
+
+Review of the release 1.5 power plan
+------------------------------------
+
+Release 1.5 takes power below release 1.2's at its cause (specification,
+*Power at its cause*). The plan was reviewed against the requirements, the
+measured power split of releases 1.2 and 1.3 and the W14 trial. The review
+matched the block queue's 3.77 mW to the macro's view (0.129 mW of
+leakage and 1.345 pJ on both clock edges of every cycle). The six faults it
+showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The go rule let W14's tree settings (-0.62 mW) count toward
+       111.5 mW. W14 cost 2.4 ps of setup and left 0.5 ps above the
+       +25.0 ps goal, and every new enable ends at a gate clocked a stage
+       early, so the settings could be dropped after the RTL had changed.
+     - serious
+     - The RTL changes alone must reach 111.5 mW, and W14's settings count
+       only as margin. Release 1.5 uses none of them.
+     - sign-off power check of trial TP15 without W14's settings
+       (109.86 mW)
+   * - P2
+     - The 0.24 mW margin was the estimate script's error on an unchanged
+       netlist, which takes activity by pin name from an earlier run. New
+       gates have no activity there and a narrowed gate keeps its old rate,
+       so a derivation that erred as release 1.3's did would pass.
+     - serious
+     - The decision rests on the sign-off power check, which simulates the
+       workload on the trial's own netlist, of a layout routed with the
+       changed RTL.
+     - trial TP15 with its setup, hold and tree figures (record *Release
+       1.5, power at its cause (TP15, TP16, SO14)*)
+   * - P3
+     - A stopped candidate is known only when the ``dy = 0`` row group has
+       been summed, from the 31st cycle of its search, so it can save at
+       most 10 of 49 window reads, and a held read saves power only where
+       the bank's read gate closes.
+     - moderate
+     - The saving of a stop is derived from the 31st cycle on with the
+       workload's share of stops, counting a held read only where its gate
+       closes.
+     - run record *Power diagnosis of release 1.4 (PD1)*, change c2
+   * - P4
+     - New cells were charged power but not area. At 65.8% the fixed core
+       leaves about 46 um2 before 66%.
+     - moderate
+     - Each change is charged its area. The goal stays below 9,155 um2 with
+       the floorplan check's band of 63% to 69%.
+     - goals group (cell area 9,058.1 um2) and ``make utilization-check``
+       (66.2%), run SO14
+   * - P5
+     - An enable narrowed by slot number would drop steps 41 to 80 at
+       LANES = 8, where the search has 80 steps in 128 cycles.
+     - moderate
+     - Enables come from the schedule's step and phase signals. Release 1.5
+       narrows no enable, and its one new enable is the queue's registered
+       access.
+     - reading ``rtl/cme_block_queue.sv``; LANES = 8 stays unverified
+   * - P6
+     - The block queue's clock runs in every cycle, while its port is used
+       in at most 16 of the 64 cycles of an interval: about 2.7 mW of its
+       3.77 mW are clock edges with ``ce`` low.
+     - serious
+     - The queue's clock goes through a gate in the clock gate wrapper,
+       enabled by its access, on the queue's branch of the tree, and its
+       offsets are derived again.
+     - sign-off power check (0.60 mW for the queue), hold and setup at the
+       queue's pins in both modes (group slack), run SO14
