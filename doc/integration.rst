@@ -250,7 +250,7 @@ interval, latency and footprint are release 1.3's, and ``make
 footprint-check`` finds no difference from release 1.2's abstract and
 placement. The LEF abstract is the same file as release 1.3's. The timing
 models and the clock latencies above change with the new synthesis and
-tree, by at most 0.8 ps in the latencies.
+tree, by at most 0.9 ps in the latencies.
 
 Changes in release 1.3
 ----------------------
