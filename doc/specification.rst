@@ -911,7 +911,8 @@ stage kept each buffer's input strip clear of the straps, but not its
 output. With the output strip of every buffer above the leaves kept clear
 too, the same placement read 21.55 um in 724 descents (trial TP16), with
 setup at +28.4 ps, hold at +5.5 ps and 109.90 mW in the sign-off power
-check. The limit of zero stays open.
+check. The limit of zero stays open. Run SO14 rebuilt TP16's layout byte
+for byte from a clean checkout and signed it off with these figures.
 
 Power
 -----
@@ -943,7 +944,9 @@ the measured synthesis had 6,964.9 um2 of cells (49,461 cells), the macros
 127.98 um (24,257 um2). The routed layout of run SO2 holds 9,547.8 um2 of
 cells, 73,922 in all, at 68.4% utilization of the core, which routes with no
 overflow and no router marker. After freeze, an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Release 1.5 changes
+``rtl/cme_block_queue.sv`` for the power goal, with the sign-off power
+report as the reason (section *Power at its cause*).
 
 The planned size of about 85,000 placed cells at 16 lanes was an estimate
 made before the RTL existed. At freeze the block synthesized to 49,461 cells
