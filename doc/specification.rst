@@ -802,6 +802,270 @@ gate cell costs about 2.8 uW whether it is enabled or not (1.2 uW in the
 cell and 1.6 uW for its 2.35 fF clock pin on the rib), and an enabled edge
 costs 46 to 463 fJ, most of it in the registers' clock pins.
 
+The register gates, their registers, the share of its clock's edges that each lets
+through, and the slots in which its registers load and are read are in the
+table below. The slot of search step t (0 to 39) is t, that of cost step k
+(0 to 15) is 48 + k, and the nine list 1 pairs of the cost pass issue in
+slots p = 48, 49, 51, 53, ..., 63.
+
+.. list-table:: Register clock gates in the workload (release 1.4, runs PD1 and PD2)
+   :header-rows: 1
+   :widths: 30 12 10 24 24
+
+   * - Gate
+     - Registers
+     - Enabled share
+     - Loads (slots of the interval)
+     - Read
+   * - ``u_engine.u_align0.u_gate``
+     - 272
+     - 0.599
+     - 56: slot t + 2, 50 + k
+     - by the horizontal stage, 56
+   * - ``u_engine.u_align1.u_gate``
+     - 336
+     - 0.525
+     - 49: slot t + 2, p + 2
+     - by the horizontal stage, 49
+   * - ``u_engine.u_cost.u_buffer.u_gate``
+     - 576
+     - 0.098
+     - 9: slot p + 4 (52, 53, 55, ..., 67)
+     - by the cost pass's vertical stage in slots 53 + k, 16
+   * - ``u_engine.u_cost.u_difference_gate``
+     - 146
+     - 0.173
+     - 16: slot 54 + k
+     - by the sum in slot 55 + k
+   * - ``u_engine.u_cost.u_hold_gate``
+     - 132
+     - 0.173
+     - 16: slot 53 + k
+     - in slot 54 + k
+   * - ``u_engine.u_cost.u_original_gate``
+     - 128
+     - 0.173
+     - 16: slot 53 + k
+     - in slot 54 + k
+   * - ``u_engine.u_cost.u_second_gate``
+     - 128
+     - 0.088
+     - 8: slot 53 + k, k even
+     - in slot 54 + k
+   * - ``u_engine.u_cost.u_vertical.u_gate``
+     - 128
+     - 0.173
+     - 16: slot 53 + k
+     - by the difference stage in slot 54 + k
+   * - ``u_engine.u_descriptor_gate``
+     - 47
+     - 0.013
+     - once, at the start
+     - in every slot of the candidate
+   * - ``u_engine.u_horizontal0.u_gate``
+     - 384
+     - 0.599
+     - 56: slot t + 3, 51 + k
+     - by list 0's vertical stage, 56
+   * - ``u_engine.u_horizontal1.u_gate``
+     - 480
+     - 0.525
+     - 49: slot t + 3, p + 3
+     - by list 1's vertical stage (40), the row buffer and the cost pass's
+       vertical stage (9 pairs)
+   * - ``u_engine.u_read0.u_rows_gate``
+     - 384
+     - 0.599
+     - 56: slot t + 1, 49 + k
+     - by list 0's alignment in the next slot, 56
+   * - ``u_engine.u_read1.u_rows_gate``
+     - 448
+     - 0.525
+     - 49: slot t + 1, p + 1
+     - by list 1's alignment in the next slot, 49
+   * - ``u_engine.u_sad.g_store[0].u_store_gate``
+     - 75
+     - 0.013
+     - once, in slot 8d + 14
+     - by the early stop (row 2) and the error surface in slots 46 and 47
+   * - ``u_engine.u_sad.g_store[1].u_store_gate``
+     - 75
+     - 0.013
+     - once, in slot 8d + 14
+     - by the early stop (row 2) and the error surface in slots 46 and 47
+   * - ``u_engine.u_sad.g_store[2].u_store_gate``
+     - 75
+     - 0.013
+     - once, in slot 8d + 14
+     - by the early stop (row 2) and the error surface in slots 46 and 47
+   * - ``u_engine.u_sad.g_store[3].u_store_gate``
+     - 75
+     - 0.013
+     - once, in slot 8d + 14
+     - by the early stop (row 2) and the error surface in slots 46 and 47
+   * - ``u_engine.u_sad.u_accumulate_gate``
+     - 75
+     - 0.429
+     - 40: slot t + 6
+     - by the next accumulation, the minimum, the stores and the error
+       surface
+   * - ``u_engine.u_sad.u_tree_gate``
+     - 365
+     - 0.429
+     - 40: slot t + 5
+     - by the accumulation, 40
+   * - ``u_engine.u_vertical0.u_gate``
+     - 128
+     - 0.599
+     - 56: slot t + 4, 52 + k
+     - by the SAD tree (40) and the cost pass's list 0 hold (16)
+   * - ``u_engine.u_vertical1.u_gate``
+     - 160
+     - 0.429
+     - 40: slot t + 4
+     - by the SAD tree, 40
+   * - ``u_fill.u_hold_gate``
+     - 128
+     - 0.310
+     - every accepted fill beat (2,048)
+     - by the bank write one fill cycle later
+   * - ``u_job.u_beat_gate``
+     - 256
+     - 0.070
+     - every accepted beat (762 in the workload)
+     - by the decode in the next cycle, the queue's write and the held
+       candidate
+   * - ``u_job.u_config_gate``
+     - 274
+     - 0.008
+     - configuration beat 1 (60 in the workload)
+     - by the rate term in every cycle and at every start
+   * - ``u_queue.g_entry[0].u_gate``
+     - 262
+     - 0.011
+     - each beat parked in entry i
+     - when the entry is written into the macro
+   * - ``u_queue.g_entry[1].u_gate``
+     - 262
+     - 0.011
+     - each beat parked in entry i
+     - when the entry is written into the macro
+   * - ``u_queue.g_entry[2].u_gate``
+     - 262
+     - 0.011
+     - each beat parked in entry i
+     - when the entry is written into the macro
+   * - ``u_queue.g_entry[3].u_gate``
+     - 262
+     - 0.011
+     - each beat parked in entry i
+     - when the entry is written into the macro
+   * - ``u_queue.u_wdata_gate``
+     - 256
+     - 0.043
+     - each macro write
+     - by the macro at the next edge
+   * - ``u_result.g_entry[0].u_gate``
+     - 64
+     - 0.002
+     - each result parked in place i
+     - when it moves to the port register
+   * - ``u_result.g_entry[1].u_gate``
+     - 64
+     - 0.002
+     - each result parked in place i
+     - when it moves to the port register
+   * - ``u_result.g_entry[2].u_gate``
+     - 64
+     - 0.002
+     - each result parked in place i
+     - when it moves to the port register
+   * - ``u_result.u_res_gate``
+     - 64
+     - 0.013
+     - each result that enters the port register
+     - at the port while ``res_valid`` is high
+
+Each macro's clock edges, the share of cycles with its enables high and its
+power are:
+
+.. list-table:: Macro clocks and accesses in the workload (release 1.4, run PD1)
+   :header-rows: 1
+   :widths: 28 30 30 12
+
+   * - Macro
+     - Clock edges
+     - Enable high (share of cycles)
+     - Power (mW)
+   * - ``u_queue.u_sram.u_ram``
+     - clk 2.000 a core cycle
+     - ce_in 0.1265 (1424 cycles), we_in 0.0412 (464 cycles)
+     - 3.769
+   * - ``u_win0.u_bank[0].u_sram.u_ram``
+     - rclk 0.950 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4726 (5320 cycles), wen_in 0.0384 (256 cycles)
+     - 1.975
+   * - ``u_win0.u_bank[1].u_sram.u_ram``
+     - rclk 0.920 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4576 (5152 cycles), wen_in 0.0384 (256 cycles)
+     - 1.918
+   * - ``u_win0.u_bank[2].u_sram.u_ram``
+     - rclk 0.870 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4328 (4872 cycles), wen_in 0.0384 (256 cycles)
+     - 1.815
+   * - ``u_win0.u_bank[3].u_sram.u_ram``
+     - rclk 0.860 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4278 (4816 cycles), wen_in 0.0384 (256 cycles)
+     - 1.795
+   * - ``u_win0.u_bank[4].u_sram.u_ram``
+     - rclk 0.950 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4726 (5320 cycles), wen_in 0.0384 (256 cycles)
+     - 1.962
+   * - ``u_win0.u_bank[5].u_sram.u_ram``
+     - rclk 0.920 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4576 (5152 cycles), wen_in 0.0384 (256 cycles)
+     - 1.909
+   * - ``u_win0.u_bank[6].u_sram.u_ram``
+     - rclk 0.870 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4328 (4872 cycles), wen_in 0.0384 (256 cycles)
+     - 1.828
+   * - ``u_win0.u_bank[7].u_sram.u_ram``
+     - rclk 0.860 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.4278 (4816 cycles), wen_in 0.0384 (256 cycles)
+     - 1.810
+   * - ``u_win1.u_bank[0].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.179
+   * - ``u_win1.u_bank[1].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.176
+   * - ``u_win1.u_bank[2].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.161
+   * - ``u_win1.u_bank[3].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.158
+   * - ``u_win1.u_bank[4].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.144
+   * - ``u_win1.u_bank[5].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.145
+   * - ``u_win1.u_bank[6].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.149
+   * - ``u_win1.u_bank[7].u_sram.u_ram``
+     - rclk 1.049 a core cycle, wclk 0.082 a fill cycle
+     - ren_in 0.5223 (5880 cycles), wen_in 0.0384 (256 cycles)
+     - 2.152
+
 Three kinds of edge carry work that nothing takes. The block queue's clock
 pin sees every edge, although ``ce_in`` is high in 1,424 of the workload's
 11,258 cycles. A candidate with ``refine_en`` low keeps its 40 search steps,
