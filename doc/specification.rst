@@ -802,11 +802,11 @@ gate cell costs about 2.8 uW whether it is enabled or not (1.2 uW in the
 cell and 1.6 uW for its 2.35 fF clock pin on the rib), and an enabled edge
 costs 46 to 463 fJ, most of it in the registers' clock pins.
 
-The register gates, their registers, the share of its clock's edges that each lets
-through, and the slots in which its registers load and are read are in the
-table below. The slot of search step t (0 to 39) is t, that of cost step k
-(0 to 15) is 48 + k, and the nine list 1 pairs of the cost pass issue in
-slots p = 48, 49, 51, 53, ..., 63.
+The register gates, their registers, the share of its clock's edges that
+each lets through, and the slots in which its registers load and are read
+are in the table below. The slot of search step t (0 to 39) is t, that of
+cost step k (0 to 15) is 48 + k, and the nine list 1 pairs of the cost pass
+issue in slots p = 48, 49, 51, 53, ..., 63.
 
 .. list-table:: Register clock gates in the workload (release 1.4, runs PD1 and PD2)
    :header-rows: 1
