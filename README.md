@@ -10,34 +10,29 @@ rate, and keeps the best candidate of each block. It is one flat block on
 ASAP7 with 16 window banks and a block queue, built for 1.35 GHz against an
 aged timing view for a fifteen-year mission.
 
-![Routed layout of release 1.5 (run SO14): the planned clock tree on M6 and M7, a trunk from the north edge to the middle of the register field, side and spine drivers, and ribs on M6 east and west, over the standard cells, the row of 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
+![Routed layout of release 1.5 (run SO14): the planned clock tree on M6 and M7 over the standard cells, the 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture is release 1.5's routed layout (`build/pnr/final.def` of trial
-TP16, which SO14 rebuilt byte for byte), drawn by KLayout with
-`scripts/layout_picture.py` when `make picture` is run. Cells are pale,
-registers darker, and each clock buffer or gate is a black square. Clock
-wire is drawn widened on M6 (red) and M7 (blue) only, with the ribs in six
-rows. Other signal wire, filler and taps are left out, and the M8/M9 power
-straps are dotted grey.
+The picture is release 1.5's routed layout (trial TP16, which SO14 rebuilt
+byte for byte), drawn by `make picture`. Registers are darker than other
+cells, clock buffers and gates are black squares, clock wire is drawn on M6
+(red) and M7 (blue), and the M8/M9 straps are grey.
 
 ## Status
 
-Each release builds from its own commit with `make`, and each run below is
-`make signoff` from a clean checkout of it, with the flags shown.
-[Releases](doc/releases.rst) tells what each release holds and how it was
+Each release builds from its own commit with `make`, and
+[Releases](doc/releases.rst) tells what each one holds and how it was
 rebuilt. Release 1.5 puts the block queue's clock behind a gate, which
-takes the power below release 1.2's, and is signed off by run SO14 (SIGNOFF
-PASS, 30 checks). Releases 1.3 and 1.4 were not, while the power goal was
-open.
+takes the power below release 1.2's, and is signed off by run SO14.
+Releases 1.3 and 1.4 were not, while the power goal was open.
 
-| Release | Commit | Backed by | What changed |
+| Release | Commit | Backed by (`make signoff` on a clean checkout) | What changed |
 |---|---|---|---|
 | 1.0 | 856c291 | SO4: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
-| 1.1 | 4a0f726 | SO6: SIGNOFF PASS, 30 checks, lock and record included | pins on the kit's track grid and windowed in the abstract, a top routed to it at two origins, the TT model against flat timing, SLVT clock buffers by name |
-| 1.2 | 2be528a | SO9, `make -j 2 signoff`: SIGNOFF PASS for `cervera_me` (30 checks) and `cervera_me-eco1` (32); release bars passed (SR3) | the early stop of the bilateral search (ECO 1), a scripted stage on release 1.1's routed layout |
-| 1.3 | f7a6906 (layout of 1d4990c) | SO11, `SIGNOFF_FLAGS="-j 6 --record"`: **SIGNOFF OPEN**, 29 checks passed, power open; release bars failed on it (SR4) | ECO 1 in `rtl/` and `tb/`, clock trees built to plan, hold padded at its cause, release 1.2's footprint |
-| 1.4 | d2df9fc (layout and views of 1.3) | SO12, as SO11: **SIGNOFF OPEN**, 29 checks passed, release 1.3's power open; 31 own checks passed | testbench checks for the review draws' survivors, four of the five named ones caught |
-| 1.5 | fd3af08 | SO14, as SO11, from a clone beside the working copy: SIGNOFF PASS, 30 checks, lock compared; 35 own checks passed | the block queue's clock behind a gate enabled by its access (109.90 mW against 112.97 mW), tree cells' outputs clear of the M5 straps, the model check on the models' own timer |
+| 1.1 | 4a0f726 | SO6: SIGNOFF PASS, 30 checks | pins on the kit's track grid, SLVT clock buffers by name, the top route and model checks |
+| 1.2 | 2be528a | SO9 (`-j 2`): SIGNOFF PASS for `cervera_me` and `cervera_me-eco1`; release bars passed (SR3) | the early stop of the bilateral search (ECO 1), by a scripted stage |
+| 1.3 | f7a6906 (layout of 1d4990c) | SO11: **SIGNOFF OPEN** on power; release bars failed on it (SR4) | ECO 1 in `rtl/`, clock trees built to plan, hold padded at its cause |
+| 1.4 | d2df9fc (layout of 1.3) | SO12: **SIGNOFF OPEN** on power | testbench checks for the review draws' survivors |
+| 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
 
 One item is open, in `tb/pending`: clock wire below M6 above the leaves is
 21.55 um in 724 descents, against a limit of 0 and under release 1.3's
