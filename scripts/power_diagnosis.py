@@ -192,7 +192,7 @@ def fit(samples, minimum):
     return solution, residual, sum(values) / len(values)
 
 
-# helpers
+# activity and pin lookups
 
 def rate(activity, name):
     if name not in activity:
