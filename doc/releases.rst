@@ -138,7 +138,8 @@ of commit fd3af08 beside the working copy, with an empty build folder,
 rebuilt TP16's routed layout byte for byte and passed all 35 own checks
 with their damaged inputs failing. The sign-off command passed 30 checks,
 the lock among them, and gave **SIGNOFF PASS** with 109.90 mW in the
-workload, setup at +28.4 ps and hold at +5.5 ps. ``make ci`` on a clean
+workload, setup at +28.4 ps and hold at +5.5 ps. The release bars on its
+build (run SR5) passed 31 groups, the record among them. ``make ci`` on a clean
 clone of the same commit passed all 19 targets in 21 minutes (CI19).
 Release 1.4's commit d2df9fc, rebuilt with ``make final`` after release
 1.5, gave a routed database byte for byte SO13's (run RB14). Release 1.3's

@@ -218,8 +218,24 @@ synthesized netlist has 83 more cells and the routed one 282 more, since
 synthesis and repair start again from the changed RTL. It stays under the
 goal of 9,155 um2 and inside the floorplan check's utilization band.
 
-The release bars on SO14's build (``signoff run --release``, run SR5) are
-in the section below.
+Release bars (SR5)
+------------------
+
+Run SR5, ``signoff run signoff/cervera_me.toml --release -j 6`` on SO14's
+build in ``/work/so14`` (46 minutes), applied the release bars, which take
+no open item, and compared the figures with the ones that SO14 had written
+to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 446 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cervera_me: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal SO14's. ``make ci`` on a clean clone of 2f1c468, whose
+build inputs are fd3af08's, passed all 19 targets in 20 minutes (CI20).
 
 What was not done
 -----------------

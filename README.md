@@ -32,7 +32,7 @@ Releases 1.3 and 1.4 were not, while the power goal was open.
 | 1.2 | 2be528a | SO9 (`-j 2`): SIGNOFF PASS for `cervera_me` and `cervera_me-eco1`; release bars passed (SR3) | the early stop of the bilateral search (ECO 1), by a scripted stage |
 | 1.3 | f7a6906 (layout of 1d4990c) | SO11: **SIGNOFF OPEN** on power; release bars failed on it (SR4) | ECO 1 in `rtl/`, clock trees built to plan, hold padded at its cause |
 | 1.4 | d2df9fc (layout of 1.3) | SO12: **SIGNOFF OPEN** on power | testbench checks for the review draws' survivors |
-| 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
+| 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared; release bars passed (SR5) | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
 
 One item is open, in `tb/pending`: clock wire below M6 above the leaves is
 21.55 um in 724 descents, against a limit of 0 and under release 1.3's
