@@ -18,11 +18,11 @@ Trials
 
 The decision rested on the sign-off power check of a layout built from the
 changed RTL, not on the derivation. TP15 took the RTL and tree change in a
-scratch clone through synthesis, the tree and routing (``make final``, about
-five minutes), and ran ``signoff run signoff/cervera_me.toml --only
-power,slack,clocks,goals -j 4`` on it. The goals group failed only on the
-figures that the groups left out (candidate cycles, latency, die and cell
-area), which is what a partial run gives.
+scratch clone of cb26802 through synthesis, the tree and routing (``make
+final``, about five minutes), and ran ``signoff run signoff/cervera_me.toml
+--only power,slack,clocks,goals -j 4`` on it. The goals group failed only
+on the figures that the groups left out (candidate cycles, latency, die and
+cell area), which is what a partial run gives.
 
 TP15 read 22.59 um of clock wire below M6, over release 1.3's 22.46 um and
 the release's goal. Counted by descent (``scripts/clock_descents.tcl``),
@@ -118,7 +118,7 @@ The testbench is locked for this release and was not changed.
 The draws are the same mutants as on release 1.4, since the sign-off
 command draws from each expression's own text and the new gate's
 expressions were not drawn. No new survivor appeared. MS13 to MS15 and PF5
-ran on a clone of 8d33b88 with the RTL and tree change of 7bcdf2a and
+ran on a clone of cb26802 with the RTL and tree change of 7bcdf2a and
 141a6e3, whose RTL is release 1.5's. The default draw, coverage, gate-level
 simulation and the rest run in SO14.
 
