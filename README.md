@@ -45,42 +45,41 @@ the SRAMs' typical-only timing and power views.
 Release 1.5's figures are from SO14, release 1.3's from SO10 (SO11 and
 SO12 gave the same). Release 1.2's are in its run records.
 
-| Target | Limit | Release 1.5 (SO14) | Release 1.3 (SO10) | Check |
-|---|---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.4 ps | +27.9 ps | |
-| hold at FF, unaged | slack >= 0 | +5.5 ps | +6.0 ps | |
-| shift mode, 200 MHz | slack >= 0 | met (slack group) | met | |
-| window-fill clock | 1250 ps | met in every mode and corner | the same | |
-| port budgets | job/result 300 in, 330 out; fill 680 | met (sdc, constrained, slack) | the same | |
-| clock slew at every clock pin | 60 ps | passes at SS_aged, TT, FF; 29.7 ps at TT (clocks group) | 29.1 ps at TT | `make clock-slew-check` |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over | |
-| clock wire below M6 above the leaves | 0 | 21.55 um in 92 nets (open) | 22.46 um (open) | `make clock-layer-check` |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 carry all signal wire | the same | |
-| pins, outline | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 66.2% | 65.8% | `make footprint-check` |
-| SLVT share | <= 28% of cells | 17.7% | 16.7% | `make cell-share-check` |
-| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.63% (estimate) | |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows | |
-| candidate interval | <= 64 cycles | 63.77 | 63.77 | |
-| candidate latency | <= 96 cycles | 89 | 89 | |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | |
-| coverage | 90% lines and branches | 100%, 100% | passed | |
-| size | about 85,000 placed cells (estimate) | 49,339 synthesized, 64,779 placed | 49,256 synthesized, 64,497 placed | |
+| Target | Limit | Release 1.5 (SO14) | Release 1.3 (SO10) |
+|---|---|---|---|
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.4 ps | +27.9 ps |
+| hold at FF, unaged | slack >= 0 | +5.5 ps | +6.0 ps |
+| shift mode, 200 MHz | slack >= 0 | met | met |
+| window-fill clock | 1250 ps | met in every mode and corner | the same |
+| port budgets | job/result 300 in, 330 out; fill 680 | met | met |
+| clock slew at every clock pin (`make clock-slew-check`) | 60 ps | 29.7 ps at TT, passes at all three corners | 29.1 ps at TT |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over |
+| clock wire below M6 above the leaves (`make clock-layer-check`) | 0 | 21.55 um in 92 nets (open) | 22.46 um (open) |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 | M2 to M7 |
+| pins, outline (`make footprint-check`) | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 66.2% | 65.8% |
+| SLVT share (`make cell-share-check`) | <= 28% of cells | 17.7% | 16.7% |
+| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.63% (estimate) |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows |
+| candidate interval, latency | <= 64 and <= 96 cycles | 63.77, 89 | 63.77, 89 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 100%, 100% | passed |
+| size | about 85,000 placed cells (estimate) | 49,339 synthesized, 64,779 placed | 49,256, 64,497 |
 
 Release 1.3's own targets, kept by release 1.5 (specification, *Clock
 schedule and tree* and *Power at its cause*), as goals in
-`signoff/cervera_me.toml` or own checks:
+`signoff/cervera_me.toml` or own checks, on the same runs:
 
-| Target | Limit | Release 1.5 | Release 1.3 | Run |
-|---|---|---|---|---|
-| hold insertions on the final DEF | at most 1,500 | 1,177 | 1,160 | SO14, SO10, `make hold-insertion-check` |
-| buffers above the leaves | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | the same | SO14, SO10, `make clock-level-check` |
-| clock skew within one clock | at most 25 ps at SS_aged | 20.3 ps | 20.7 ps | SO14, SO10 (goals) |
-| port registers against their clock's mean arrival | within 30 ps | 11.4 ps | 10.4 ps | SO14, SO10 (goals) |
-| clock wire below M6 above the leaves | 0 (open); release 1.5 at most 22.46 um, release 1.3 at most 26.99 um | 21.55 um in 724 descents | 22.46 um in 741 descents | SO14, SO10, `make clock-layer-check` |
-| setup at SS_aged, aged view | at least +25.0 ps | +28.4 ps | +27.9 ps | SO14, SO10 (goals) |
-| power at TT | below 111.98 mW; release 1.5's change at most 111.5 mW in its trial | 109.90 mW (TP15: 109.86 mW) | 112.97 mW, missed; best other layout 112.35 mW (WP14) | SO14, TP15, SO10 (goals) |
-| cell area | below 9,155 um2, utilization 63% to 69% | 9,058.1 um2, 66.2% | 8,972.6 um2 | SO14, SO10 (goals), `make utilization-check` |
-| footprint | release 1.2's outline, pins, pin order, layers, macro row | no difference | no difference | SO14, `make footprint-check` |
+| Target | Limit | Release 1.5 | Release 1.3 |
+|---|---|---|---|
+| hold insertions (`make hold-insertion-check`) | at most 1,500 | 1,177 | 1,160 |
+| buffers above the leaves (`make clock-level-check`) | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | the same |
+| clock skew within one clock | at most 25 ps at SS_aged | 20.3 ps | 20.7 ps |
+| port registers against their clock's mean arrival | within 30 ps | 11.4 ps | 10.4 ps |
+| clock wire below M6 above the leaves | 0 (open); release 1.5 at most 22.46 um, release 1.3 at most 26.99 um | 21.55 um in 724 descents | 22.46 um in 741 |
+| setup at SS_aged, aged view | at least +25.0 ps | +28.4 ps | +27.9 ps |
+| power at TT | below 111.98 mW; the change at most 111.5 mW in its trial | 109.90 mW (trial TP15 109.86 mW) | 112.97 mW, missed (best other 112.35 mW, WP14) |
+| cell area (`make utilization-check`) | below 9,155 um2, utilization 63% to 69% | 9,058.1 um2, 66.2% | 8,972.6 um2 |
+| footprint (`make footprint-check`) | release 1.2's outline, pins, order, layers, macro row | no difference | no difference |
 
 ## Hand-off
 
