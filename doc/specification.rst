@@ -1255,3 +1255,144 @@ cone. The equivalence checker proves the routed netlist equal to the
 resynthesized patched RTL, and ECO 1 has its own sign-off configuration,
 ``cervera_me-eco1``, whose frozen check keeps the ports, pins, outline,
 placement and clock tree of release 1.1.
+
+Eight-lane derivative
+---------------------
+
+``cervera_me_l8`` is the same block at ``LANES`` = 8: the same function,
+ports, clocks, modes, corners and limits, built from the same RTL and
+testbench, on an outline of its own. Its top is a wrapper in
+``rtl/cervera_me_l8.sv`` that sets the parameter, so its netlist, layout and
+views carry its own cell name. It takes one candidate every 120 cycles
+(limit 128) and returns each result within 145 cycles of acceptance
+(planned 149 at worst, limit 160). The 16-lane block stays as it was
+released in 1.5.
+
+Schedule at 8 lanes
+~~~~~~~~~~~~~~~~~~~
+
+A row step at 8 lanes covers half a block row, columns 0 to 7 (half 0) or 8
+to 15 (half 1). The half is a control bit that travels with the row step
+beside its step number, and the window reads of half 1 are the reads of
+half 0 eight columns further on, which is one bank word. List 0 needs 9
+samples a row and list 1 needs 13, so one two-row read of two or three
+consecutive words serves each half, as four words do at 16 lanes.
+
+The engine counts its steps in three fields and a phase, and every stage
+takes its control from these, never from a slot number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Search phase
+     - Cost phase
+   * - row
+     - even block row 0 to 14 (``2 * row``)
+     - block row 0 to 15
+   * - half
+     - columns 0 to 7, then 8 to 15 (8 lanes only)
+     - columns 0 to 7, then 8 to 15 (8 lanes only)
+   * - vertical offset
+     - ``dy`` from -2 to 2
+     - none
+
+Within one vertical offset the search steps through the eight even rows of
+half 0 and then of half 1, so a vertical offset takes 16 steps at 8 lanes
+and 8 at 16. The five SAD trees each take 8 absolute differences at 8 lanes
+and accumulate both halves into the same 25 sums, so the sums, their widths
+and the minimum are those of 16 lanes. The minimum of a vertical offset is
+taken after its last step, the 16th at 8 lanes. The early stop of ECO 1 is
+decided once the ``dy = 0`` group has been summed, after step 47 at 8 lanes
+(step 23 at 16).
+
+The cost pass runs half by half: all 16 rows of half 0, then all 16 rows of
+half 1 (design review D2). Each half repeats the 16-lane pattern: nine list 1
+row-pair reads into the three-row buffer, at the half's steps 0, 1, 3, 5,
+..., 15, and one block queue word, two rows of the original, every second
+step. The buffer, its row-pair choice and the queue's port schedule are
+those of 16 lanes, and each queue word is read once for each half. The
+cost of the candidate accumulates over both halves.
+
+.. list-table:: Engine slots, from the start (slot ``s`` is cycle start + 2 + ``s``)
+   :header-rows: 1
+
+   * - Operation
+     - 16 lanes
+     - 8 lanes
+   * - search steps
+     - 0 to 39
+     - 0 to 79
+   * - minimum of a vertical offset
+     - 14, 22, 30, 38, 46
+     - 22, 38, 54, 70, 86
+   * - early stop known (``E(0, 0)`` stored)
+     - 30
+     - 54
+   * - neighbour costs, divider, sub-pel offsets
+     - 47, 48, 49
+     - 87, 88, 89
+   * - cost steps
+     - 48 to 63
+     - 88 to 119
+   * - list 1 row-pair issues
+     - 48, 49, 51 to 63 (odd)
+     - 88, 89, 91 to 103 (odd); 104, 105, 107 to 119 (odd)
+   * - block queue reads
+     - 51, 53, ..., 65
+     - 91, 93, ..., 121
+   * - done
+     - 71
+     - 127
+   * - start to done (``DONE_LATENCY``)
+     - 73 cycles
+     - 129 cycles
+   * - interval (``CAND_INTERVAL``)
+     - 64
+     - 120
+
+The gap between the last search step and the first cost step is 8 slots at
+both lane counts, because the minimum, the error surface and the divider
+take the same stages after the last search step. The done pulse comes 9
+cycles into the next candidate's interval at both lane counts, so the two
+engine entries and four credits of the sequencer serve both.
+
+.. list-table:: Latency budget at 8 lanes, from the candidate beat's handshake to ``res_valid``
+   :header-rows: 1
+
+   * - Part
+     - Planned (cycles)
+     - Design (cycles)
+   * - acceptance to start (acceptance window)
+     - 16
+     - 1 to 14
+   * - start to the first issue
+     - 2
+     - included below
+   * - search steps
+     - 80
+     - included below
+   * - decision gap
+     - 8
+     - included below
+   * - cost steps
+     - 32
+     - included below
+   * - last cost issue to the result, with the row buffer
+     - 11
+     - included below
+   * - start to the engine's result
+     -
+     - 129
+   * - cost, best and result FIFO
+     -
+     - 2
+   * - total (limit 160)
+     - 149
+     - at most 145
+
+The acceptance window (14 cycles), the write buffer of four beats and the
+four credits keep their sizes. The acceptance window falls in the previous
+candidate's cost pass at both lane counts, where the block queue gives
+every other cycle to the writes, so a header, eight data beats and the next
+candidate still fit in it.
