@@ -397,3 +397,52 @@ showed are below.
        offsets are derived again.
      - sign-off power check (0.60 mW for the queue), hold and setup at the
        queue's pins in both modes (group slack), run SO14
+
+Review of the eight-lane derivative plan
+----------------------------------------
+
+Release 1.6 adds ``cervera_me_l8`` (specification, *Eight-lane
+derivative*). The plan was reviewed against the requirements, the 16-lane
+specification, the engine's slot table and the run records. The review
+recomputed the latency of 149 cycles planned at worst and the interval of
+120, the decision gap of 8 slots, the early stop after step 47, the two
+engine entries and four credits (the done pulse comes 9 cycles into the
+next interval), the outline estimate, the south row of list 1 with the
+block queue (122.1 um), the fill port's input budget (530 ps, unchanged)
+and the bench time at 16 lanes, and worked swaps, backpressure, invalid
+candidates, resets and scan shift through the eight-lane schedule with no
+failing case. The two faults it showed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Continuous integration of the 16-lane block took 20 to 21 minutes
+       (CI17 to CI20), about 16 of them work that the derivative repeats
+       with a bench of 120 cycles a candidate, so both blocks one after the
+       other come to about 33 to 37 minutes against the 30-minute aim.
+     - moderate
+     - The two blocks' chains run side by side with pinned thread counts,
+       and a clean clone's CI time is measured and kept within 30 minutes.
+     - the release's clean-clone CI run, with its time (open)
+   * - D2
+     - A cost pass in the order (row 0, half 0), (row 0, half 1), (row 1,
+       half 0) issues first in slot 88, and pair 1 of half 0 takes slot 89,
+       so pair 0 of half 1, which the vertical stage of step 1 needs in slot
+       94, cannot issue in time. Half 0's pairs must be read again (about
+       32 pair reads against 18) and the last spills into the next
+       candidate's slot 0, where its search reads window 1.
+     - moderate
+     - The cost pass runs half by half, all 16 rows of half 0 and then of
+       half 1. The 16-lane pattern repeats at slots 88, 89, 91 to 103 and
+       104, 105, 107 to 119, the buffer and its row-pair choice stay, and
+       each queue word is read once for each half.
+     - the engine's slot table for both lane counts, and the eight-lane
+       bench's interval and latency figures with the cost pass checked
+       against the model (open)

@@ -9,6 +9,11 @@ the fill port, and every candidate comes back as one 64-bit result beat. This
 page defines everything that can be seen at the ports, exactly enough to build
 a reference model and a testbench from it.
 
+The page serves both products of the design: ``cervera_me`` with 16 pixel
+lanes and ``cervera_me_l8`` with 8. They have the same ports, packets, result
+format and rules. Where a cycle figure depends on the lane count, both values
+are given, 16 lanes first.
+
 All numbers are decimal unless written with a ``0x`` prefix. Bit fields are
 written ``[msb:lsb]``. A two's-complement field is marked *signed*.
 
@@ -276,9 +281,11 @@ at the buffer in cycle t+1. The store is written once in every cycle in which
 the cost pass does not read it, with the oldest buffered beat or, when the
 buffer is empty, with the arriving one. Any other arriving beat is buffered.
 The cost pass of a candidate that starts in cycle s reads the store in the
-eight cycles s+53, s+55, ..., s+67. A candidate accepted at edge a starts in
-cycle a+1 or 64 cycles after the start of the candidate before it, whichever
-is later, unless a reset comes in between.
+eight cycles s+53, s+55, ..., s+67 at 16 lanes, and in the sixteen cycles
+s+93, s+95, ..., s+123 at 8 lanes. A candidate accepted at edge a starts in
+cycle a+1 or one interval (64 cycles at 16 lanes, 120 at 8) after the start
+of the candidate before it, whichever is later, unless a reset comes in
+between.
 
 Let n be the number of beats left in the buffer after cycle t, and let i be
 high when a data beat is accepted at edge t. The buffer has room for a beat
@@ -342,7 +349,9 @@ header that sets the window's swap bit read the window's load k+1, and those
 before any such header read load 1. A swap bit releases the window once every
 earlier candidate has finished reading it, and candidates after the header
 wait until the next load has been handed over. A swap stops scoring for about
-880 core cycles (the 640 ns load and the hand-over).
+880 core cycles (the 640 ns load and the hand-over) at either lane count,
+because the last candidate before the swap finishes its reads at the end of
+its interval.
 
 Loads share one stream, so they must arrive in the order in which the
 windows are released. After a reset both windows are released together, and
@@ -573,11 +582,12 @@ Throughput and latency
 ----------------------
 
 With both windows loaded and ``res_ready`` high, the block takes one
-candidate every 64 core cycles, whatever the number of candidates per block
-and with a configuration packet between any two candidates. This steady-state
-interval is measured between window swaps. The result of a candidate leaves
-(``res_valid`` high with it) at most 96 core cycles after the candidate beat
-was accepted, while ``res_ready`` stays high. Backpressure on ``res_ready``
+candidate every 64 core cycles at 16 lanes and every 120 at 8 (limit 128),
+whatever the number of candidates per block and with a configuration packet
+between any two candidates. This steady-state interval is measured between
+window swaps. The result of a candidate leaves (``res_valid`` high with it)
+at most 96 core cycles after the candidate beat was accepted at 16 lanes,
+and at most 160 at 8, while ``res_ready`` stays high. Backpressure on ``res_ready``
 delays new candidates, never a candidate that has started.
 
 Where requests meet
