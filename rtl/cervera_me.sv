@@ -182,7 +182,9 @@ module cervera_me #(
     .swap_req       (swap_req)
   );
 
-  cme_sequencer u_seq (
+  cme_sequencer #(
+    .LANES (LANES)
+  ) u_seq (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .cand_valid      (cand_valid),

@@ -5,7 +5,9 @@
 // our own count of the interval, so that the acceptance rule can look ahead.
 // Swaps wait until no earlier candidate reads the windows, and the metadata of
 // the started candidates waits in order for the engine's done.
-module cme_sequencer (
+module cme_sequencer #(
+  parameter int LANES = 16
+) (
   input  logic clk,
   input  logic rst_n,
 
@@ -61,6 +63,9 @@ module cme_sequencer (
   // one credit for each place of the result FIFO
   localparam int CREDITS = 4;
 
+  localparam int INTERVAL = cand_interval(LANES);
+  localparam int BUSY_W = $clog2(INTERVAL);
+
   // Integer positions that keep a candidate inside both windows: 17 samples
   // for list 0, and for list 1 the 17 plus 2 of search and 1 of sub-pel
   // carry on each side.
@@ -70,7 +75,7 @@ module cme_sequencer (
   localparam int L1_X_MAX = WIN_COLS - 20;
   localparam int L1_Y_MAX = WIN_ROWS - 20;
 
-  logic [5:0] busy_q;
+  logic [BUSY_W-1:0] busy_q;
   logic [2:0] credits_q;
   logic credit_free;
   logic [1:0] release_q;
@@ -92,15 +97,15 @@ module cme_sequencer (
   // than the acceptance window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= 6'd0;
+      busy_q <= BUSY_W'(0);
     end else if (start) begin
-      busy_q <= 6'(CAND_INTERVAL - 1);
-    end else if (busy_q != 6'd0) begin
-      busy_q <= busy_q - 6'd1;
+      busy_q <= BUSY_W'(INTERVAL - 1);
+    end else if (busy_q != BUSY_W'(0)) begin
+      busy_q <= busy_q - BUSY_W'(1);
     end
   end
 
-  assign accept_ok = !start && (busy_q <= 6'(ACCEPT_WINDOW + 1)) && (credit_free || credit_return)
+  assign accept_ok = !start && (busy_q <= BUSY_W'(ACCEPT_WINDOW + 1)) && (credit_free || credit_return)
                      && (win_ready == 2'b11) && (swap_req == 2'b00) && (release_q == 2'b00);
 
   // credits
@@ -185,7 +190,7 @@ module cme_sequencer (
 
   // our interval count must never run ahead of the engine's, and a start
   // always finds a free entry
-  engine_interval: assert property (@(posedge clk) disable iff (!rst_n) (cand_valid && (busy_q == 6'd0)) |-> start_ready);
+  engine_interval: assert property (@(posedge clk) disable iff (!rst_n) (cand_valid && (busy_q == BUSY_W'(0))) |-> start_ready);
   free_entry: assert property (@(posedge clk) disable iff (!rst_n) start |-> (in_use_q != 2'd2));
 
 endmodule
