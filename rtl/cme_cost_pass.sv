@@ -1,10 +1,10 @@
 // Cost pass: list 1 at the refined position, the bi-average and its SAD against the original
 //
 // List 1 arrives as horizontally interpolated row pairs, nine of them over
-// the 16 steps, and goes through the three-row buffer. The vertical stage
-// takes the row pair that the sub-pel carry selects, so the reads never wait
-// for the divider. List 0 comes from the shared lanes one cycle earlier and
-// is held for a cycle to meet it.
+// the 16 rows of each half (one half at 16 lanes), and goes through the
+// three-row buffer. The vertical stage takes the row pair that the sub-pel
+// carry selects, so the reads never wait for the divider. List 0 comes from
+// the shared lanes one cycle earlier and is held for a cycle to meet it.
 module cme_cost_pass #(
   parameter int LANES = 16
 ) (
@@ -19,14 +19,14 @@ module cme_cost_pass #(
   // one cost step, with list 0 of that row
   input  logic next_step_odd,
   input  logic step_valid,
-  input  logic [3:0] step,
+  input  logic [$clog2(cme_pkg::cost_steps(LANES))-1:0] step,
   input  logic row_shift,
   input  logic [3:0] fraction,
   input  logic [LANES-1:0][7:0] list0,
 
   // two original rows, valid in the cycle of original_capture
   input  logic original_capture,
-  input  logic [1:0][LANES-1:0][7:0] original,
+  input  logic [1:0][cme_pkg::row_halves(LANES)*LANES-1:0][7:0] original,
 
   output logic done,
   output logic [cme_pkg::COST_SUM_W-1:0] sad
@@ -36,6 +36,9 @@ module cme_cost_pass #(
 
   localparam int GROUP = 4;
   localparam int COPIES = (LANES + GROUP - 1) / GROUP;
+  localparam int HALVES = row_halves(LANES);
+  localparam int STEPS = cost_steps(LANES);
+  localparam int STEP_W = $clog2(STEPS);
 
   // row pair for the vertical stage
   logic [2:0][LANES-1:0][11:0] buffered;
@@ -100,7 +103,7 @@ module cme_cost_pass #(
   logic hold_clk;
   logic [LANES-1:0][7:0] list0_q;
   logic average_valid_q;
-  logic [3:0] average_step_q;
+  logic [STEP_W-1:0] average_step_q;
 
   cme_clock_gate u_hold_gate (
     .clk         (clk),
@@ -123,6 +126,17 @@ module cme_cost_pass #(
   logic second_due_q;
   logic [LANES-1:0][7:0] second_q;
   logic [LANES-1:0][7:0] original_q;
+  logic [1:0][LANES-1:0][7:0] original_rows;
+
+  // At 8 lanes a queue word holds both halves of its rows, and the half of
+  // the step in this stage picks the columns.
+  if (HALVES == 1) begin : g_whole_rows
+    assign original_rows = original;
+  end else begin : g_half_rows
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      assign original_rows[r] = step[STEP_W-1] ? original[r][2*LANES-1:LANES] : original[r][LANES-1:0];
+    end
+  end
 
   cme_clock_gate u_original_gate (
     .clk         (clk),
@@ -141,11 +155,11 @@ module cme_cost_pass #(
   );
 
   always_ff @(posedge original_clk) begin
-    original_q <= original_capture ? original[0] : second_q;
+    original_q <= original_capture ? original_rows[0] : second_q;
   end
 
   always_ff @(posedge second_clk) begin
-    second_q <= original[1];
+    second_q <= original_rows[1];
   end
 
   // Bi-average and absolute difference. With t = 2 * O - (P0 + Q1 + 1) we
@@ -181,8 +195,8 @@ module cme_cost_pass #(
   always_ff @(posedge difference_clk) begin
     half_q <= half;
     odd_q <= odd;
-    sum_first_q <= (average_step_q == 4'd0);
-    sum_last_q <= (average_step_q == 4'(COST_STEPS - 1));
+    sum_first_q <= (average_step_q == STEP_W'(0));
+    sum_last_q <= (average_step_q == STEP_W'(STEPS - 1));
   end
 
   // sum and accumulation

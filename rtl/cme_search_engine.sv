@@ -1,48 +1,55 @@
 // Search engine of Cervera-ME
 //
-// A candidate takes 64 issue slots. The search reads two rows of both windows
-// in each of slots 0 to 39 and scores the five horizontal offsets of one
+// A candidate takes 64 issue slots at 16 lanes and 120 at 8. The search steps
+// read two rows of both windows and score the five horizontal offsets of one
 // vertical offset, the minimum and the error-surface step fill the gap, and
-// the cost pass reads all 16 rows in slots 48 to 63. Each stage works from
-// control that travels with its row, so the tail of one candidate overlaps the
-// search of the next.
+// the cost pass reads all 16 rows. Each stage works from control that travels
+// with its row, so the tail of one candidate overlaps the search of the next.
 //
-// Slot s is cycle start + 2 + s. Search step t (slot t, 0 to 39) has
-// dy = t / 8 - 2 and block row r = 2 * (t mod 8); cost step k (slot 48 + k)
-// is block row k.
+// At 8 lanes a row step covers half a block row, columns 0 to 7 (half 0) or 8
+// to 15 (half 1), and half 1 reads one bank word further on than half 0. A
+// vertical offset takes the eight even rows of half 0 and then those of half
+// 1, and the cost pass takes all 16 rows of half 0 and then of half 1, each
+// half with the row pairs and queue words of 16 lanes. Sums and cost
+// accumulate over both halves.
+//
+// Slot s is cycle start + 2 + s. Search step t has dy = t / 8 - 2 at 16 lanes
+// and t / 16 - 2 at 8, half (t / 8) mod 2 at 8 lanes, and block row
+// r = 2 * (t mod 8). Cost step k issues in slot C + k (C = 48 at 16 lanes, 88
+// at 8) and is block row k mod 16 of half k / 16.
 //
 //   stage                               search step t   cost step k
-//   issue (bank addresses)              t               48 + k
-//   read and bank rotation              t + 1           49 + k
-//   sample alignment                    t + 2           50 + k
-//   horizontal interpolation            t + 3           51 + k
-//   vertical interpolation, list 0      t + 4           52 + k
-//   vertical interpolation, list 1      t + 4           53 + k
+//   issue (bank addresses)              t               C + k
+//   read and bank rotation              t + 1           C + 1 + k
+//   sample alignment                    t + 2           C + 2 + k
+//   horizontal interpolation            t + 3           C + 3 + k
+//   vertical interpolation, list 0      t + 4           C + 4 + k
+//   vertical interpolation, list 1      t + 4           C + 5 + k
 //   absolute differences, tree 16 to 8  t + 5
 //   tree and accumulation               t + 6
-//   store and six-way minimum           t + 7 (t = 7, 15, ..., 39)
-//   bi-average and |O - B|                              54 + k
-//   sum and accumulation of D                           55 + k
+//   store and six-way minimum           t + 7 (last step of each dy)
+//   bi-average and |O - B|                              C + 6 + k
+//   sum and accumulation of D                           C + 7 + k
 //
-//   slot                 operation
-//   46                   minimum over the last vertical offset (dx, dy)
-//   47                   neighbour costs, |num| and den, first cost addresses
-//   48                   divider comparisons
-//   49                   sx, sy, carry and fraction of the refined position
-//   p = 48, 49, 51 .. 63 issue of list 1 row pair 0 to 8 of the cost pass,
-//                        read p + 1, alignment p + 2, horizontal p + 3,
-//                        into the row buffer p + 4
-//   51, 53 .. 65         original reads, words 0 to 7 (data 2 slots later)
-//   71                   done, 73 cycles after start (DONE_LATENCY)
+//   operation                           16 lanes         8 lanes
+//   minimum of each dy                  14, 22 .. 46     22, 38 .. 86
+//   E(0, 0) stored, early stop known    30               54
+//   neighbour costs, |num| and den      47               87
+//   divider comparisons                 48               88
+//   sx, sy, carry and fraction          49               89
+//   list 1 row-pair issues              48, 49, 51 .. 63 88, 89, 91 .. 103,
+//                                                        104, 105, 107 .. 119
+//   original reads (data 2 slots later) 51, 53 .. 65     91, 93 .. 121
+//   done                                71               127
+//   start to done (DONE_LATENCY)        73 cycles        129 cycles
 //
-// The schedule is that of 16 lanes, one row step for each block row.
-//
-// The cost pass reads list 1 as nine row pairs that cover both possible
-// vertical carries, starting one column left of the integer position. Pair 0
-// is aligned in slot 50 and interpolated in slot 51, after the carry and
-// fraction are registered in slot 49, so the search's list 1 lanes serve the
-// cost reads too. Only the vertical stage differs: it runs a cycle late from
-// the row buffer, and list 0 is held a cycle to meet it.
+// A row pair is read in slot p, aligned in p + 2, interpolated in p + 3 and
+// written into the row buffer in p + 4. The pairs cover both possible
+// vertical carries, starting one column left of the integer position. The
+// first pair is aligned in slot C + 2, after the carry and fraction are
+// registered in C + 1, so the search's list 1 lanes serve the cost reads too.
+// Only the vertical stage differs: it runs a cycle late from the row buffer,
+// and list 0 is held a cycle to meet it.
 module cme_search_engine #(
   parameter int LANES = 16
 ) (
@@ -89,7 +96,46 @@ module cme_search_engine #(
   localparam int LIST1_LANES = LANES + 4;
   localparam int LIST0_READ = LANES + 8;
   localparam int LIST1_READ = LANES + 12;
-  localparam logic [5:0] LAST_STEP = 6'(CAND_INTERVAL - 1);
+
+  // Step fields. A search step is the vertical offset, the half (8 lanes
+  // only) and the row, from the top bit down. A cost step counts the rows of
+  // each half in turn from COST_FIRST.
+  localparam int HALVES = row_halves(LANES);
+  localparam int INTERVAL = cand_interval(LANES);
+  localparam int SEARCH_END = search_steps(LANES);
+  localparam int COST_FIRST = INTERVAL - cost_steps(LANES);
+  localparam int STEP_W = $clog2(INTERVAL);
+  localparam int COST_W = $clog2(cost_steps(LANES));
+  localparam int OFFSET_LOW = 2 + HALVES;
+  localparam logic [STEP_W-1:0] LAST_STEP = STEP_W'(INTERVAL - 1);
+
+  // Only 16 and 8 lanes have a schedule.
+  if ((LANES != 16) && (LANES != 8)) begin : g_lanes_check
+    $error("cme_search_engine: LANES is %0d, and only 8 and 16 have a schedule", LANES);
+  end
+
+  function automatic logic [2:0] vertical_offset(input logic [STEP_W-1:0] step);
+    return step[OFFSET_LOW+:3];
+  endfunction
+
+  function automatic logic search_half(input logic [STEP_W-1:0] step);
+    return (HALVES == 2) && step[OFFSET_LOW-1];
+  endfunction
+
+  function automatic logic [COST_W-1:0] cost_index(input logic [STEP_W-1:0] step);
+    return step[COST_W-1:0] - COST_W'(COST_FIRST);
+  endfunction
+
+  function automatic logic cost_half(input logic [STEP_W-1:0] step);
+    logic [COST_W-1:0] index;
+
+    index = cost_index(step);
+    return (HALVES == 2) && index[COST_W-1];
+  endfunction
+
+  function automatic logic step_half(input logic [STEP_W-1:0] step);
+    return (step < STEP_W'(SEARCH_END)) ? search_half(step) : cost_half(step);
+  endfunction
 
   // descriptor
   logic descriptor_clk;
@@ -122,21 +168,21 @@ module cme_search_engine #(
   // Step counter. step_q is the step whose addresses are formed, one cycle
   // before its issue slot.
   logic active_q;
-  logic [5:0] step_q;
+  logic [STEP_W-1:0] step_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-      step_q <= 6'd0;
+      step_q <= STEP_W'(0);
       start_ready <= 1'b1;
     end else begin
-      start_ready <= !start && (!active_q || (step_q[5:1] == LAST_STEP[5:1]));
+      start_ready <= !start && (!active_q || (step_q[STEP_W-1:1] == LAST_STEP[STEP_W-1:1]));
       if (start) begin
         active_q <= 1'b1;
-        step_q <= 6'd0;
+        step_q <= STEP_W'(0);
       end else if (active_q) begin
         active_q <= (step_q != LAST_STEP);
-        step_q <= step_q + 6'd1;
+        step_q <= step_q + STEP_W'(1);
       end
     end
   end
@@ -150,16 +196,41 @@ module cme_search_engine #(
   // read requests
   logic searching;
   logic costing;
+  logic [COST_W-1:0] cost_count;
   logic [3:0] cost_step;
+  logic request_half;
   logic request0;
   logic request1;
   logic [5:0] row0;
+  logic [3:0] word0;
   logic [5:0] row1;
   logic [6:0] column1;
 
-  assign searching = active_q && (step_q < 6'(SEARCH_STEPS));
-  assign costing = active_q && (step_q >= 6'(CAND_INTERVAL - COST_STEPS));
-  assign cost_step = step_q[3:0];
+  assign searching = active_q && (step_q < STEP_W'(SEARCH_END));
+  assign costing = active_q && (step_q >= STEP_W'(COST_FIRST));
+  assign cost_count = cost_index(step_q);
+  assign cost_step = cost_count[3:0];
+
+  // The half of the step in step_q is registered beside it at 8 lanes, so
+  // that the bank addresses of half 1 do not wait for the phase decode.
+  if (HALVES == 1) begin : g_whole_rows
+    assign request_half = 1'b0;
+  end else begin : g_half_rows
+    logic half_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        half_q <= 1'b0;
+      end else if (start) begin
+        half_q <= 1'b0;
+      end else if (active_q) begin
+        half_q <= step_half(step_q + STEP_W'(1));
+      end
+    end
+
+    assign request_half = half_q;
+  end
+
   assign request0 = searching | costing;
   assign request1 = searching | (costing & ((cost_step == 4'd0) | cost_step[0]));
 
@@ -167,24 +238,28 @@ module cme_search_engine #(
   // in the cost pass.
   assign row0 = p0y_q[9:4] + (searching ? {2'b00, step_q[2:0], 1'b0} : {2'b00, cost_step});
 
+  // Half 1 reads eight columns, one bank word, further on than half 0.
+  assign word0 = p0x_q[10:7] + {3'b000, request_half};
+
   // List 1 reads rows iy1 + dy + r and r + 1 from column ix1 - 2 in the
   // search. The cost pass reads pairs from row iy1 + dy, or one row higher
-  // for an upward carry, and from column ix1 + dx - 1.
+  // for an upward carry, and from column ix1 + dx - 1. Half 1 reads from
+  // eight columns further on, and dx_index never reaches bit 3.
   always_comb begin
     if (searching) begin
-      row1 = p1y_q[9:4] + {3'b000, step_q[5:3]} + {2'b00, step_q[2:0], 1'b0} - 6'd2;
-      column1 = p1x_q[10:4] - 7'd2;
+      row1 = p1y_q[9:4] + {3'b000, vertical_offset(step_q)} + {2'b00, step_q[2:0], 1'b0} - 6'd2;
+      column1 = p1x_q[10:4] - 7'd2 + {3'b000, request_half, 3'b000};
     end else begin
       row1 = p1y_q[9:4] + {3'b000, dy_index} + {2'b00, cost_step} + {5'b00000, cost_step[0]}
              - 6'd2 - {5'b00000, !p1y_q[3]};
-      column1 = p1x_q[10:4] + {4'b0000, dx_index} - 7'd3;
+      column1 = p1x_q[10:4] + {3'b000, request_half, dx_index} - 7'd3;
     end
   end
 
   // control that travels with each row step, named by the stage it serves
   logic issue_valid0_q;
   logic issue_valid1_q;
-  logic [5:0] issue_step_q;
+  logic [STEP_W-1:0] issue_step_q;
   logic [2:0] issue_offset0_q;
   logic [2:0] issue_offset1_q;
   logic [3:0] issue_fraction_x0_q;
@@ -192,7 +267,7 @@ module cme_search_engine #(
 
   logic read_valid0_q;
   logic read_valid1_q;
-  logic [5:0] read_step_q;
+  logic [STEP_W-1:0] read_step_q;
   logic [2:0] read_offset0_q;
   logic [2:0] read_offset1_q;
   logic [3:0] read_fraction_x0_q;
@@ -200,7 +275,7 @@ module cme_search_engine #(
 
   logic align_valid0_q;
   logic align_valid1_q;
-  logic [5:0] align_step_q;
+  logic [STEP_W-1:0] align_step_q;
   logic [2:0] align_offset0_q;
   logic [2:0] align_offset1_q;
   logic [3:0] align_fraction_x0_q;
@@ -208,15 +283,15 @@ module cme_search_engine #(
 
   logic horizontal_valid0_q;
   logic horizontal_valid1_q;
-  logic [5:0] horizontal_step_q;
+  logic [STEP_W-1:0] horizontal_step_q;
   logic [3:0] horizontal_fraction_y0_q;
 
   logic vertical_valid0_q;
   logic vertical_valid1_q;
-  logic [5:0] vertical_step_q;
+  logic [STEP_W-1:0] vertical_step_q;
 
   logic predicted_valid_q;
-  logic [5:0] predicted_step_q;
+  logic [STEP_W-1:0] predicted_step_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -277,8 +352,8 @@ module cme_search_engine #(
   // reads only in steps in which list 0 reads.
   assign reading = start | active_q | issue_valid0_q | read_valid0_q;
 
-  function automatic logic is_search(input logic [5:0] step);
-    return step < 6'(SEARCH_STEPS);
+  function automatic logic is_search(input logic [STEP_W-1:0] step);
+    return step < STEP_W'(SEARCH_END);
   endfunction
 
   // list 0 lanes, shared by the search and the cost pass
@@ -295,7 +370,7 @@ module cme_search_engine #(
     .scan_en (scan_en),
     .request (request0),
     .row     (row0),
-    .word    (p0x_q[10:7]),
+    .word    (word0),
     .rd_en   (w0_rd_en),
     .rd_addr (w0_rd_addr),
     .rd_data (w0_rd_data),
@@ -420,9 +495,9 @@ module cme_search_engine #(
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .valid      (predicted_valid_q && is_search(predicted_step_q)),
-    .first      (predicted_step_q[2:0] == 3'd0),
-    .last       (predicted_step_q[2:0] == 3'd7),
-    .offset_row (predicted_step_q[5:3]),
+    .first      (predicted_step_q[OFFSET_LOW-1:0] == '0),
+    .last       (predicted_step_q[OFFSET_LOW-1:0] == '1),
+    .offset_row (vertical_offset(predicted_step_q)),
     .list0      (list0),
     .list1      (list1),
     .row_done   (row_done),
@@ -481,6 +556,9 @@ module cme_search_engine #(
   // step 2k is aligned and arrives for the bi-average of step 2k.
   logic [2:0] cost_slot_q;
   logic [1:0] original_wait_q;
+  logic [COST_W-1:0] align_cost_step;
+
+  assign align_cost_step = cost_index(align_step_q);
 
   always_ff @(posedge clk) begin
     if (costing && (cost_step == 4'd0)) begin
@@ -493,13 +571,13 @@ module cme_search_engine #(
       orig_rd <= 1'b0;
       original_wait_q <= 2'b00;
     end else begin
-      orig_rd <= align_valid0_q && !is_search(align_step_q) && !align_step_q[0];
+      orig_rd <= align_valid0_q && !is_search(align_step_q) && !align_cost_step[0];
       original_wait_q <= {original_wait_q[0], orig_rd};
     end
   end
 
   always_ff @(posedge clk) begin
-    orig_addr <= {cost_slot_q, align_step_q[3:1]};
+    orig_addr <= {cost_slot_q, align_cost_step[3:1]};
   end
 
   // cost pass
@@ -518,7 +596,7 @@ module cme_search_engine #(
     .pair             (cost_pair),
     .next_step_odd    (vertical_step_q[0]),
     .step_valid       (predicted_valid_q && !is_search(predicted_step_q)),
-    .step             (predicted_step_q[3:0]),
+    .step             (cost_index(predicted_step_q)),
     .row_shift        (row_shift),
     .fraction         (cost_fraction_y),
     .list0            (list0),
