@@ -553,7 +553,8 @@ module cme_search_engine #(
   );
 
   // Originals. Word k holds block rows 2k and 2k + 1. It is read while cost
-  // step 2k is aligned and arrives for the bi-average of step 2k.
+  // step 2k is aligned and arrives for the bi-average of step 2k, once for
+  // each half at 8 lanes.
   logic [2:0] cost_slot_q;
   logic [1:0] original_wait_q;
   logic [COST_W-1:0] align_cost_step;
