@@ -24,7 +24,12 @@ module cervera_me_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
+  // The derivative's top sets LANES itself, so the bench picks the top
+`ifdef CME_LANES
+  cervera_me_l8 dut (
+`else
   cervera_me dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .job_valid(job_valid),
@@ -238,12 +243,10 @@ module cervera_me_tb;
 
   // Block queue write buffer, as the interface page's acceptance rule counts
   // it. Starts are computed from acceptances, and the block store is read at
-  // 53, 55, ..., 67 cycles after each start. A fill reset can hold a candidate
-  // back by an unknown time, so the rule is left unchecked until the block
-  // has no result to come.
+  // 53, 55, ..., 67 cycles after each start (93, 95, ..., 123 at 8 lanes). A
+  // fill reset can hold a candidate back by an unknown time, so the rule is
+  // left unchecked until the block has no result to come.
   localparam int QUEUE_BUFFER = 4;
-  localparam int STORE_READ_FIRST = 53;
-  localparam int STORE_READ_LAST = 67;
   int queue_count = 0;
   bit queue_known = 1;
   bit starts_known = 1;
@@ -381,7 +384,7 @@ module cervera_me_tb;
     // starts and store reads
     if (is_candidate && starts_known) begin
       longint start = core_cycle + 1;
-      if (last_start + 64 > start) start = last_start + 64;
+      if (last_start + CANDIDATE_INTERVAL > start) start = last_start + CANDIDATE_INTERVAL;
       start_log.push_back(start);
       last_start = start;
     end
@@ -554,7 +557,7 @@ module cervera_me_tb;
               && rec.choices.size() == 1) begin
             latency_samples++;
             if (latency > max_latency) max_latency = latency;
-            if (latency > 96) fail($sformatf("latency %0d cycles for candidate %0d", latency, rec.serial));
+            if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d cycles for candidate %0d", latency, rec.serial));
           end
           if (rec.block_serial >= 0 && rec.fields.last) slot_in_use[rec.slot] = 0;
           if (s != null) begin
@@ -629,6 +632,10 @@ module cervera_me_tb;
       end
     end
   end
+
+  // A candidate accepted at a fill reset has finished reading its windows
+  // this many cycles later: its start, the engine and a margin of 13 cycles
+  localparam int READ_DONE_CYCLES = ACCEPT_WINDOW + DONE_LATENCY + 13;
 
   // Fill side monitor and checks
   always @(posedge fill_clk) begin : fill_monitor
@@ -718,7 +725,7 @@ module cervera_me_tb;
       early_released = 0;
     end
     if ((fill_ended || core_ended) && fill_on_fill.state == TRACK_IDLE && core_on_fill.state == TRACK_IDLE) begin
-      automatic realtime in_flight = last_candidate_time + 100.0 * core_period_ns;
+      automatic realtime in_flight = last_candidate_time + real'(READ_DONE_CYCLES) * core_period_ns;
       tready_wait = 1;
       tready_deadline = $realtime + 3.0 * fill_period_ns + 0.1;
       if (fill_ended && in_flight + 3.0 * fill_period_ns > tready_deadline)
@@ -1336,14 +1343,16 @@ module cervera_me_tb;
       total_count += count;
       $display("workload: blocks of %0d candidates, mean interval %0.2f cycles over %0d intervals",
                phase_sizes[phase], phase_mean[phase], count);
-      if (phase_mean[phase] > 64.0)
-        fail($sformatf("interval %0.2f cycles with blocks of %0d, over 64", phase_mean[phase], phase_sizes[phase]));
+      if (phase_mean[phase] > real'(CANDIDATE_INTERVAL))
+        fail($sformatf("interval %0.2f cycles with blocks of %0d, over %0d", phase_mean[phase], phase_sizes[phase],
+                       CANDIDATE_INTERVAL));
       first = phase_end[phase];
     end
     if (total_count == 0) fail("workload measured no interval");
     else begin
       $display("FIGURE candidate_cycles %0.2f", total_sum / total_count);
-      if (total_sum / total_count > 64.0) fail("mean candidate interval over 64 cycles");
+      if (total_sum / total_count > real'(CANDIDATE_INTERVAL))
+        fail($sformatf("mean candidate interval over %0d cycles", CANDIDATE_INTERVAL));
     end
     if (latency_samples == 0) fail("workload measured no latency");
     else $display("FIGURE latency_cycles %0d", max_latency);
@@ -1891,8 +1900,12 @@ module cervera_me_tb;
     end
   endfunction
 
-  // Cases of one sign on both axes, placed on the sites
+  // Cases of one sign on both axes, placed on the sites. At 8 lanes the x
+  // cases with an odd den take column x - 1 and x + 16 in turn, so that both
+  // halves of the block read a moved sample; the y sites have both halves
+  // already.
   function automatic void divider_cases(int sign, int eight_odd, ref divider_case_t cases[$]);
+    bit plus_next = EIGHT_LANES ? rng.chance(50) : 1'b0;
     cases.delete();
     for (int axis = 0; axis < 2; axis++) begin
       divider_case_t sites[$];
@@ -1909,7 +1922,11 @@ module cervera_me_tb;
             d = sites[pick];
             sites.delete(pick);
             if (axis == 0) begin
-              d.plus = (k == 8) ? sign < 0 : rng.chance(50);
+              if (k == 8) d.plus = sign < 0;
+              else if (EIGHT_LANES) begin
+                d.plus = plus_next;
+                plus_next = !plus_next;
+              end else d.plus = rng.chance(50);
               d.column = d.plus ? d.x + 16 : d.x - 1;
             end
             d.shift = rng.chance(50) ? 1 : -1;
@@ -2031,6 +2048,7 @@ module cervera_me_tb;
     int built = 0;
     int sent_count = 0;
     int odd = 0;
+    int odd_in_half[2][2] = '{'{0, 0}, '{0, 0}};
     for (int sign = 1; sign >= -1; sign -= 2) begin
       window_image image1 = ramp_window(CLASS_X_FIRST, 3, 1);
       window_image image0[2];
@@ -2065,7 +2083,11 @@ module cervera_me_tb;
                          cases[i].k, cases[i].gap, cases[i].sign, miss));
         else begin
           built++;
-          if (cases[i].shift != 0) odd++;
+          if (cases[i].shift != 0) begin
+            odd++;
+            odd_in_half[cases[i].axis][column_half(cases[i].axis ? cases[i].column - cases[i].x
+                                                                 : (cases[i].plus ? 15 : 0))]++;
+          end
         end
       end
 
@@ -2093,21 +2115,39 @@ module cervera_me_tb;
     end
     wait_idle(20000);
     $display("subpel: %0d divider boundary cases built, %0d sent, %0d with an odd den", built, sent_count, odd);
+    if (HALVES > 1) begin
+      $display("subpel: odd den cases by half of the block: x %0d and %0d, y %0d and %0d",
+               odd_in_half[0][0], odd_in_half[0][1], odd_in_half[1][0], odd_in_half[1][1]);
+      foreach (odd_in_half[axis, half])
+        if (odd_in_half[axis][half] == 0)
+          fail($sformatf("no %s divider case with an odd den moves a sample of half %0d", axis ? "y" : "x", half));
+    end
   endtask
 
   // Which of list 1's search lanes, each rounded with 127 or 129 instead of
   // 128, would move the chosen offset or the sub-pel step. Lane c of the
   // search holds column ix - 2 + c, so offset dx reads column c in lane c + dx + 2.
-  localparam int SEARCH_LANES = 20;
+  // At 8 lanes each lane serves both halves of the block, columns c and
+  // c + 8. A slot is one lane in one half (lane + SEARCH_LANES half), and
+  // moves gives the slot rounded alone, lane_moves the lane in both halves.
+  localparam int SEARCH_SLOTS = SEARCH_LANES * HALVES;
+  localparam int LANE_PLACES = 20;
+
+  function automatic string slot_name(int slot);
+    if (HALVES == 1) return $sformatf("list 1 search lane %0d", slot);
+    return $sformatf("list 1 search lane %0d in half %0d", slot % SEARCH_LANES, slot / SEARCH_LANES);
+  endfunction
 
   function automatic void rounding_lanes(cme_scorer scorer, candidate_t c, config_t cfg, window_image image0,
-                                         window_image image1, score_t exact, ref bit moves[2][SEARCH_LANES]);
+                                         window_image image1, score_t exact, ref bit moves[2][SEARCH_SLOTS],
+                                         ref bit lane_moves[2][SEARCH_LANES]);
     int p0[16][16];
-    int cost[2][SEARCH_LANES][5][5];
-    bit touched[2][SEARCH_LANES];
+    int change[2][SEARCH_SLOTS][5][5];
+    bit touched[2][SEARCH_SLOTS];
     foreach (moves[d, l]) moves[d][l] = 0;
+    foreach (lane_moves[d, l]) lane_moves[d][l] = 0;
     foreach (touched[d, l]) touched[d][l] = 0;
-    foreach (cost[d, l, i, j]) cost[d][l][i][j] = exact.search_cost[i][j];
+    foreach (change[d, l, i, j]) change[d][l][i][j] = 0;
     for (int r = 0; r < 16; r++)
       for (int col = 0; col < 16; col++)
         p0[r][col] = scorer.predict(image0, c.p0x, c.p0y, r, col);
@@ -2118,22 +2158,38 @@ module cervera_me_tb;
           for (int col = 0; col < 16; col++) begin
             int sum = scorer.exact_sum(image1, c.p1x + 16 * ox, c.p1y + 16 * oy, r, col);
             int exact_sample = (sum + 128) >> 8;
+            int slot = search_lane(col, ox) + SEARCH_LANES * column_half(col);
             for (int d = 0; d < 2; d++) begin
               int sample = (sum + 127 + 2 * d) >> 8;
               if (sample != exact_sample) begin
-                cost[d][col + ox + 2][oy + 2][ox + 2] += abs_int(p0[r][col] - sample) - abs_int(p0[r][col] - exact_sample);
-                touched[d][col + ox + 2] = 1;
+                change[d][slot][oy + 2][ox + 2] += abs_int(p0[r][col] - sample) - abs_int(p0[r][col] - exact_sample);
+                touched[d][slot] = 1;
               end
             end
           end
 
-    for (int d = 0; d < 2; d++)
-      for (int l = 0; l < SEARCH_LANES; l++)
+    for (int d = 0; d < 2; d++) begin
+      for (int l = 0; l < SEARCH_SLOTS; l++)
         if (touched[d][l]) begin
+          int cost[5][5] = exact.search_cost;
           int dx, dy, sx, sy;
-          scorer.choose_offset(cost[d][l], cfg.refine_en, cfg.subpel_en, dx, dy, sx, sy);
+          foreach (cost[i, j]) cost[i][j] += change[d][l][i][j];
+          scorer.choose_offset(cost, cfg.refine_en, cfg.subpel_en, dx, dy, sx, sy);
           moves[d][l] = (dx != exact.dx || dy != exact.dy || sx != exact.sx || sy != exact.sy);
         end
+      for (int l = 0; l < SEARCH_LANES; l++) begin
+        int cost[5][5] = exact.search_cost;
+        bit any = 0;
+        int dx, dy, sx, sy;
+        for (int h = 0; h < HALVES; h++) begin
+          any |= touched[d][l + SEARCH_LANES * h];
+          foreach (cost[i, j]) cost[i][j] += change[d][l + SEARCH_LANES * h][i][j];
+        end
+        if (!any) continue;
+        scorer.choose_offset(cost, cfg.refine_en, cfg.subpel_en, dx, dy, sx, sy);
+        lane_moves[d][l] = (dx != exact.dx || dy != exact.dy || sx != exact.sx || sy != exact.sy);
+      end
+    end
   endfunction
 
   // Lane rounded with 129: list 1 on a tooth of the lane windows, with the
@@ -2143,14 +2199,17 @@ module cervera_me_tb;
   // one less than E(d, 0) and the search picks (d, -1). Rounding the lane with 129
   // takes one off E(d, 0) as well, and the centre wins the tie. The four
   // candidates of a tooth keep their raised samples out of each other's rows.
-  function automatic candidate_t lane_candidate(int lane, int place, window_image image1);
+  // Offset d is drawn so that the slot's half reads the raised column.
+  function automatic candidate_t lane_candidate(int slot, int place, window_image image1);
     candidate_t c = '{last: 0, p0x: 0, p0y: 0, p1x: 0, p1y: 0, mvd_x: 0, mvd_y: 0};
     int rows[4] = '{3, 9, 27, 33};
+    int lane = slot % SEARCH_LANES;
+    int half = slot / SEARCH_LANES;
     int x = LANE_X_FIRST + TOOTH * (place / 4) + rng.range(2, 5);
     int y = rows[place % 4];
     int raised = y + 12 * (place % 2);
-    int column = x - 2 + lane;
-    int d = rng.range((lane > 15) ? lane - 17 : -2, (lane < 4) ? lane - 2 : 2);
+    int column = x - 2 + lane + LANES * half;
+    int d = rng.range((lane - LANES - 1 > -2) ? lane - LANES - 1 : -2, (lane - 2 < 2) ? lane - 2 : 2);
     int past = (d == 0) ? 3 : rng.range(2, 3);
     c.p1x = 16 * x + 1;
     c.p1y = 16 * y + 1;
@@ -2166,17 +2225,20 @@ module cervera_me_tb;
   // rounding takes one off each sample of the lane and moves every cost that
   // reads it by 8. Delta 4 or -4 ties E(0) with E(1) or E(-1), which lanes 2
   // to 17 break; -12 and 12 tie E(-1) with E(-2) and E(1) with E(2) for
-  // lanes 0 and 1, and 18 and 19. Then one candidate a lane rounded with
-  // 129, on windows of their own.
+  // lanes 0 and 1, and 18 and 19. At 8 lanes the same holds in each half,
+  // for lanes 2 to 9, 0 and 1, and 10 and 11. Then one candidate a slot
+  // rounded with 129, on windows of their own, twenty to a pair of windows.
   task automatic test_search_rounding(int generation, window_image ramp0, window_image ramp1, config_t cfg);
     byte unsigned original[16][16];
     candidate_t list[$];
-    int covered[2][SEARCH_LANES];
+    int covered[2][SEARCH_SLOTS];
+    int lane_covered[2][SEARCH_LANES];
     int uncovered = 0;
+    int lanes_uncovered = 0;
     int deltas[3] = '{4, -12, 12};
-    int first_lane[3] = '{2, 0, 18};
-    int last_lane[3] = '{17, 1, 19};
-    int lanes[SEARCH_LANES];
+    int first_lane[3] = '{2, 0, LANES + 2};
+    int last_lane[3] = '{LANES + 1, 1, LANES + 3};
+    int lanes[SEARCH_SLOTS];
     window_image lane0;
     window_image lane1;
     window_image alternating;
@@ -2185,50 +2247,61 @@ module cervera_me_tb;
 
     // Rounded with 127
     foreach (covered[d, l]) covered[d][l] = 0;
+    foreach (lane_covered[d, l]) lane_covered[d][l] = 0;
     if (rng.chance(50)) deltas[0] = -4;
     foreach (deltas[k]) begin
       candidate_t c = '{last: 0, p0x: 0, p0y: 0, p1x: 0, p1y: 0, mvd_x: 0, mvd_y: 0};
       score_t exact;
-      bit moves[2][SEARCH_LANES];
+      bit moves[2][SEARCH_SLOTS];
+      bit lane_moves[2][SEARCH_LANES];
       c.p1x = 16 * (CLASS_X_FIRST + TOOTH * rng.range(0, 2) + rng.range(2, 5)) + 2 * rng.range(0, 7) + 1;
       c.p1y = 16 * rng.range(3, 23) + rng.range(0, 15);
       c.p0x = ahead_of(c.p1x, deltas[k]);
       c.p0y = c.p1y;
       exact = model.scorer.score(c, cfg, original, ramp0, ramp1, 0, 0);
-      rounding_lanes(model.scorer, c, cfg, ramp0, ramp1, exact, moves);
-      for (int l = first_lane[k]; l <= last_lane[k]; l++)
-        if (!moves[0][l]) fail($sformatf("candidate built for list 1 search lane %0d rounded with 127 does not move", l));
+      rounding_lanes(model.scorer, c, cfg, ramp0, ramp1, exact, moves, lane_moves);
+      for (int h = 0; h < HALVES; h++)
+        for (int l = first_lane[k]; l <= last_lane[k]; l++)
+          if (!moves[0][l + SEARCH_LANES * h])
+            fail($sformatf("candidate built for %s rounded with 127 does not move", slot_name(l + SEARCH_LANES * h)));
       foreach (moves[d, l]) covered[d][l] += moves[d][l];
+      foreach (lane_moves[d, l]) lane_covered[d][l] += lane_moves[d][l];
       list.push_back(c);
     end
     send_blocks(generation, list, 2'b00);
 
-    // Rounded with 129, the lanes in a random order over the places
-    lane0 = ramp_window(LANE_X_FIRST, 5, 0);
-    lane1 = new();
-    lane1.copy_from(lane0);
+    // Rounded with 129, the slots in a random order over the places
     foreach (lanes[l]) lanes[l] = l;
-    for (int l = SEARCH_LANES - 1; l > 0; l--) begin
-      int k = rng.range(0, l);
-      int t = lanes[l];
-      lanes[l] = lanes[k];
-      lanes[k] = t;
+    for (int first = 0; first < SEARCH_SLOTS; first += LANE_PLACES) begin
+      lane0 = ramp_window(LANE_X_FIRST, 5, 0);
+      lane1 = new();
+      lane1.copy_from(lane0);
+      if (first == 0)
+        for (int l = SEARCH_SLOTS - 1; l > 0; l--) begin
+          int k = rng.range(0, l);
+          int t = lanes[l];
+          lanes[l] = lanes[k];
+          lanes[k] = t;
+        end
+      list.delete();
+      for (int place = 0; place < LANE_PLACES && first + place < SEARCH_SLOTS; place++)
+        list.push_back(lane_candidate(lanes[first + place], place, lane1));
+      foreach (list[place]) begin
+        score_t exact = model.scorer.score(list[place], cfg, original, lane0, lane1, 0, 0);
+        bit moves[2][SEARCH_SLOTS];
+        bit lane_moves[2][SEARCH_LANES];
+        rounding_lanes(model.scorer, list[place], cfg, lane0, lane1, exact, moves, lane_moves);
+        if (!moves[1][lanes[first + place]])
+          fail($sformatf("candidate built for %s rounded with 129 does not move", slot_name(lanes[first + place])));
+        foreach (moves[d, l]) covered[d][l] += moves[d][l];
+        foreach (lane_moves[d, l]) lane_covered[d][l] += lane_moves[d][l];
+      end
+      plan0 = new(lane0);
+      plan1 = new(lane1);
+      plans0.push_back(plan0);
+      plans1.push_back(plan1);
+      send_blocks(generation, list, 2'b11);
     end
-    list.delete();
-    foreach (lanes[place]) list.push_back(lane_candidate(lanes[place], place, lane1));
-    foreach (list[place]) begin
-      score_t exact = model.scorer.score(list[place], cfg, original, lane0, lane1, 0, 0);
-      bit moves[2][SEARCH_LANES];
-      rounding_lanes(model.scorer, list[place], cfg, lane0, lane1, exact, moves);
-      if (!moves[1][lanes[place]])
-        fail($sformatf("candidate built for list 1 search lane %0d rounded with 129 does not move", lanes[place]));
-      foreach (moves[d, l]) covered[d][l] += moves[d][l];
-    end
-    plan0 = new(lane0);
-    plan1 = new(lane1);
-    plans0.push_back(plan0);
-    plans1.push_back(plan1);
-    send_blocks(generation, list, 2'b11);
 
     // Random candidates, mostly at odd fractions, on alternating windows as
     // extra stimulus. They count for no lane.
@@ -2249,10 +2322,18 @@ module cervera_me_tb;
     send_blocks(generation, list, 2'b11);
     wait_idle(20000);
     foreach (covered[d, l]) if (covered[d][l] == 0) uncovered++;
+    foreach (lane_covered[d, l]) if (lane_covered[d][l] == 0) lanes_uncovered++;
     $display("subpel: %0d built candidates, %0d of %0d lane roundings covered",
-             $size(deltas) + SEARCH_LANES, 2 * SEARCH_LANES - uncovered, 2 * SEARCH_LANES);
+             $size(deltas) + SEARCH_SLOTS, 2 * SEARCH_SLOTS - uncovered, 2 * SEARCH_SLOTS);
     foreach (covered[d, l])
-      if (covered[d][l] == 0) fail($sformatf("no candidate hangs on list 1 search lane %0d rounded with %0d", l, 127 + 2 * d));
+      if (covered[d][l] == 0) fail($sformatf("no candidate hangs on %s rounded with %0d", slot_name(l), 127 + 2 * d));
+    if (HALVES > 1) begin
+      $display("subpel: %0d of %0d roundings of a lane in both halves covered", 2 * SEARCH_LANES - lanes_uncovered,
+               2 * SEARCH_LANES);
+      foreach (lane_covered[d, l])
+        if (lane_covered[d][l] == 0)
+          fail($sformatf("no candidate hangs on list 1 search lane %0d rounded with %0d in both halves", l, 127 + 2 * d));
+    end
   endtask
 
   // Windows of horizontal stripes, rows of two values in turn. List 1 then
@@ -2555,13 +2636,14 @@ module cervera_me_tb;
         end
       join_none
 
-      // The reset falls 0 to 42 cycles after the sixth candidate was taken.
+      // The reset falls 0 to 42 cycles after the sixth candidate was taken
+      // (0 to 78 at 8 lanes, the same share of the longer interval).
       while (candidate_cycles_log.size() < accepted + 6 && waited < 6000) begin
         core_wait(1);
         waited++;
       end
       if (waited >= 6000) fail("edge-row round took no candidates");
-      core_wait(6 * round);
+      core_wait(6 * round * CANDIDATE_INTERVAL / 64);
       reset_in_traffic(0, 1, 0.0, 0.0, 0.0);
       wait_windows(6000);
       while (edge_sender_busy) core_wait(1);
@@ -3175,6 +3257,12 @@ module cervera_me_tb;
     min_reset_ns = ((16.0 * core_period_ns > 8.0 * fill_period_ns) ? 16.0 * core_period_ns : 8.0 * fill_period_ns) + 0.05;
     $display("cervera_me_tb: test %s seed %0d core period %0.4f ns fill period %0.3f ns fill phase %0.2f ns",
              test_name, seed, core_period_ns, fill_period_ns, fill_phase_ns);
+    $display("cervera_me_tb: %0d lanes, candidate interval %0d cycles, latency limit %0d cycles, block store read %0d to %0d cycles after a start",
+             LANES, CANDIDATE_INTERVAL, LATENCY_LIMIT, STORE_READ_FIRST, STORE_READ_LAST);
+`ifdef CME_LANES
+    if (LANES != 8) fail($sformatf("CME_LANES is %0d, but only the eight-lane derivative has a top of its own", LANES));
+`endif
+    if (!SCHEDULE_KNOWN) fail($sformatf("no schedule is specified for %0d lanes", LANES));
 
     // Power-on reset from an unknown state
     start_test(test_name, seed);

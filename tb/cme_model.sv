@@ -27,6 +27,34 @@ package cme_model;
   localparam int TYPE_BLOCK = 2;
   localparam int TYPE_CANDIDATE = 3;
 
+  // Lane count and the cycle figures that follow from it. CME_LANES is set
+  // only for the eight-lane derivative, whose top is cervera_me_l8.
+`ifdef CME_LANES
+  localparam int LANES = `CME_LANES;
+`else
+  localparam int LANES = 16;
+`endif
+  localparam bit EIGHT_LANES = LANES == 8;
+  localparam bit SCHEDULE_KNOWN = LANES == 8 || LANES == 16;
+  localparam int HALVES = EIGHT_LANES ? 2 : 1;
+  localparam int CANDIDATE_INTERVAL = EIGHT_LANES ? 120 : 64;
+  localparam int LATENCY_LIMIT = EIGHT_LANES ? 160 : 96;
+  localparam int DONE_LATENCY = EIGHT_LANES ? 129 : 73;
+  localparam int STORE_READ_FIRST = EIGHT_LANES ? 93 : 53;
+  localparam int STORE_READ_LAST = EIGHT_LANES ? 123 : 67;
+  localparam int ACCEPT_WINDOW = 14;
+
+  // List 1 search lanes: lane l of half h holds column ix - 2 + l + LANES h
+  localparam int SEARCH_LANES = LANES + 4;
+
+  function automatic int search_lane(int column, int dx);
+    return column % LANES + dx + 2;
+  endfunction
+
+  function automatic int column_half(int column);
+    return column / LANES;
+  endfunction
+
   // One window's contents after a load, or a load plan
   class window_image;
     byte unsigned sample[WINDOW_ROWS][WINDOW_COLUMNS];
