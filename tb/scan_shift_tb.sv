@@ -28,7 +28,11 @@ module scan_shift_tb;
   always #(PERIOD_NS / 2) core_clk = ~core_clk;
   always #(PERIOD_NS / 2) fill_clk = ~fill_clk;
 
+`ifdef CME_LANES
+  cervera_me_l8 dut (
+`else
   cervera_me dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (1'b1),
     .fill_clk    (fill_clk),

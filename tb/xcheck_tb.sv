@@ -22,7 +22,11 @@ module xcheck_tb;
   logic [15:0] scan_in = 'x;
   wire [15:0] scan_out;
 
+`ifdef CME_LANES
+  cervera_me_l8 dut (
+`else
   cervera_me dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .job_valid(job_valid),
