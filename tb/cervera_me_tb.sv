@@ -2128,7 +2128,7 @@ module cervera_me_tb;
   // 128, would move the chosen offset or the sub-pel step. Lane c of the
   // search holds column ix - 2 + c, so offset dx reads column c in lane c + dx + 2.
   // At 8 lanes each lane serves both halves of the block, columns c and
-  // c + 8. A slot is one lane in one half (lane + SEARCH_LANES half), and
+  // c + 8. A slot is one lane in one half (lane + SEARCH_LANES * half), and
   // moves gives the slot rounded alone, lane_moves the lane in both halves.
   localparam int SEARCH_SLOTS = SEARCH_LANES * HALVES;
   localparam int LANE_PLACES = 20;

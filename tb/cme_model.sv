@@ -44,7 +44,7 @@ package cme_model;
   localparam int STORE_READ_LAST = EIGHT_LANES ? 123 : 67;
   localparam int ACCEPT_WINDOW = 14;
 
-  // List 1 search lanes: lane l of half h holds column ix - 2 + l + LANES h
+  // List 1 search lanes: lane l of half h holds column ix - 2 + l + LANES * h
   localparam int SEARCH_LANES = LANES + 4;
 
   function automatic int search_lane(int column, int dx);
