@@ -6,6 +6,22 @@ export THREADS
 
 include tools/tools.mk
 
+# Design and build folder
+# cervera_me, the 16-lane block, builds in build/ and cervera_me_l8, the
+# eight-lane derivative, in build/l8; both share the aged views in
+# build/views. Any target runs for the derivative as l8-TARGET.
+DESIGN ?= cervera_me
+BUILD_DIR_cervera_me := build
+BUILD_DIR_cervera_me_l8 := build/l8
+BUILD_DIR := $(BUILD_DIR_$(DESIGN))
+ifeq ($(BUILD_DIR),)
+$(error DESIGN $(DESIGN) has no build folder)
+endif
+export DESIGN BUILD_DIR
+
+l8-%:
+	$(MAKE) DESIGN=cervera_me_l8 $*
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export PLATFORM_DIR
@@ -78,7 +94,7 @@ views-bad-input:
 # A stamp's date moves only when the content of its inputs does, so a stage
 # runs again only when what it reads has changed, whatever the file dates.
 # Each make writes its own temporary file, so that makes run side by side.
-STAMP_DIR := build/stamps
+STAMP_DIR := $(BUILD_DIR)/stamps
 define content_stamp
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
@@ -90,9 +106,12 @@ FORCE:
 $(eval $(call content_stamp,views,$(AGED_LIBS)))
 
 # Synthesis
-SYNTH_DIR := build/synth
-NETLIST := $(SYNTH_DIR)/cervera_me.v
-RTL_FILES := rtl/cme_pkg.sv $(filter-out rtl/cme_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+# A derivative's top is a wrapper of cervera_me that only its own build reads.
+WRAPPER_FILES := rtl/cervera_me_l8.sv
+RTL_FILES := rtl/cme_pkg.sv $(filter-out rtl/cme_pkg.sv $(WRAPPER_FILES),$(sort $(wildcard rtl/*.sv))) \
+  $(filter rtl/$(DESIGN).sv,$(WRAPPER_FILES))
 SDC_FILES := constraints/cervera_me.sdc constraints/ocv_derates.sdc
 $(eval $(call content_stamp,synth,tools/synth.tcl $(SDC_FILES) $(RTL_FILES) $(STAMP_DIR)/views.md5))
 
@@ -100,16 +119,16 @@ synth: $(NETLIST)
 
 $(NETLIST): $(STAMP_DIR)/synth.md5
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=cervera_me SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(AGED_LIBS)" \
+	SYNTH_TOP=$(DESIGN) SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(AGED_LIBS)" \
 	  SYNTH_SDC=constraints/cervera_me.sdc SYNTH_OUTPUT_DIR=$(SYNTH_DIR) \
 	  SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged \
 	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # Place and route, one database per stage
-PNR_DIR := build/pnr
+PNR_DIR := $(BUILD_DIR)/pnr
 LOG_DIR := $(PNR_DIR)/logs
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES) $(STAMP_DIR)/views.md5
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl) $(SDC_FILES) $(STAMP_DIR)/views.md5
 FLOOR_STAGES := 1_floorplan 2_scan 3_macros 4_pins 5_taps 6_pdn
 
 define pnr_stage
@@ -175,7 +194,7 @@ early-def: $(PNR_DIR)/7_place.def
 	@echo "placed DEF for the early run: $<"
 
 early: early-def
-	signoff run signoff/cervera_me.toml --early $(PNR_DIR)/7_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def
 
 # Floorplan targets on the placed design, and a DEF with a pin on the wrong
 # edge that the check must refuse
@@ -299,16 +318,16 @@ equiv-bad: views $(SYNTH_DIR)/cervera_me.v
 	@echo "equiv-bad: the damaged netlist was refused"
 
 # Sign-off command, by group
-SIGNOFF_CONFIG := signoff/cervera_me.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 .PHONY: bench signoff-function signoff-early signoff ci
 bench: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 signoff-function: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 signoff-early: views early-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out $(BUILD_DIR)/signoff/early
 
 # Routed layout gate: router markers, unrouted nets, unconnected supplies and
 # negative slack that tb/pending does not list
@@ -496,7 +515,7 @@ own-checks: $(OWN_CHECKS)
 # activity of an earlier run (scripts/power_estimate.tcl); no sign-off figure
 POWER_ODB ?= $(PNR_DIR)/12_final.odb
 POWER_PARASITICS ?= extract
-POWER_RUN ?= build/signoff/full
+POWER_RUN ?= $(BUILD_DIR)/signoff/full
 .PHONY: power-estimate
 power-estimate:
 	@mkdir -p $(LOG_DIR)
@@ -507,7 +526,7 @@ power-estimate:
 
 .PHONY: signoff-release signoff
 signoff-release: own-checks handoff $(GDS)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full
 
 signoff: signoff-release
 
@@ -529,7 +548,7 @@ ci:
 # The picture is drawn from the DEF as it stands, so that it never starts a
 # layout run.
 PICTURE_DEF ?= $(PNR_DIR)/final.def
-PICTURE_PNG := doc/images/layout.png
+PICTURE_PNG ?= doc/images/layout.png
 .PHONY: picture
 picture:
 	@mkdir -p $(LOG_DIR)

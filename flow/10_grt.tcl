@@ -1,6 +1,6 @@
 # Global route, then setup and hold repair on the global routes
 
-set stage_input build/pnr/9_cts.odb
+set previous_stage 9_cts
 set stage_corners {SS_aged FF}
 source [file join [file dirname [info script]] common.tcl]
 

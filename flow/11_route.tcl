@@ -1,6 +1,6 @@
 # Detailed route and antenna check
 
-set stage_input build/pnr/10_grt.odb
+set previous_stage 10_grt
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_sdc $sdc_file

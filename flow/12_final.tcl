@@ -1,6 +1,6 @@
 # Fillers, final database, DEF and netlist, timing on extracted parasitics
 
-set stage_input build/pnr/11_route.odb
+set previous_stage 11_route
 set stage_corners {SS_aged FF}
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # Floorplan: outline from the synthesized area, rows and tracks
 
-set stage_input build/synth/cervera_me.v
+set previous_stage synth
 source [file join [file dirname [info script]] common.tcl]
 
 # Measured area

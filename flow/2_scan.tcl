@@ -1,7 +1,7 @@
 # Scan swap: each flop takes its scan twin, with SE on scan_en and SI on its
 # own D until the chains are stitched after global placement
 
-set stage_input build/pnr/1_floorplan.odb
+set previous_stage 1_floorplan
 source [file join [file dirname [info script]] common.tcl]
 
 set db [ord::get_db]

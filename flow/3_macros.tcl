@@ -1,7 +1,7 @@
 # Macro placement: the window banks in one row under the north strip, the
 # block queue on the south edge
 
-set stage_input build/pnr/2_scan.odb
+set previous_stage 2_scan
 source [file join [file dirname [info script]] common.tcl]
 
 set core [$block getCoreArea]

@@ -1,7 +1,7 @@
 # Pin placement: job, result and scan pins on the west edge, the fill port
 # and both clock pins on the north edge, where release 1.2 has them
 
-set stage_input build/pnr/3_macros.odb
+set previous_stage 3_macros
 source [file join [file dirname [info script]] common.tcl]
 
 set west_ports {}

@@ -1,6 +1,6 @@
 # Tap cells; row pieces too short for a tap, as in the channels, are dropped
 
-set stage_input build/pnr/4_pins.odb
+set previous_stage 4_pins
 source [file join [file dirname [info script]] common.tcl]
 
 set rows_before [llength [$block getRows]]

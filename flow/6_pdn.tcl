@@ -1,7 +1,7 @@
 # Power grid: rails on M1 and M2, M5 straps over cells and macros, the M8/M9
 # mesh on top; M6 and M7 carry only the vias of the stack
 
-set stage_input build/pnr/5_taps.odb
+set previous_stage 5_taps
 source [file join [file dirname [info script]] common.tcl]
 
 # Supplies

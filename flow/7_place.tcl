@@ -1,7 +1,7 @@
 # Placement: port buffers, timing-driven global placement, repair and
 # legalization
 
-set stage_input build/pnr/6_pdn.odb
+set previous_stage 6_pdn
 source [file join [file dirname [info script]] common.tcl]
 
 buffer_ports

@@ -1,6 +1,6 @@
 # Scan stitching by location on the placed design
 
-set stage_input build/pnr/7_place.odb
+set previous_stage 7_place
 source [file join [file dirname [info script]] common.tcl]
 
 # Clock port behind a clock pin, through clock gates, buffers and inverters

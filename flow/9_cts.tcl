@@ -1,6 +1,6 @@
 # Clock trees by plan, then setup repair at SS_aged
 
-set stage_input build/pnr/8_scan.odb
+set previous_stage 8_scan
 set stage_corners {SS_aged FF}
 source [file join [file dirname [info script]] common.tcl]
 

@@ -21,6 +21,11 @@ if {[info exists stage_corners]} {
 }
 
 # Design: the netlist for the first stage, else the previous stage's database
+if {$previous_stage eq "synth"} {
+    set stage_input $netlist
+} else {
+    set stage_input $pnr_dir/$previous_stage.odb
+}
 if {$stage_input eq $netlist} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {

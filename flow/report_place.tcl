@@ -1,6 +1,6 @@
 # Placed-stage timing at SS_aged: scan flops, clock gates, OCV and uncertainty in
 
-set stage_input build/pnr/7_place.odb
+set previous_stage 7_place
 source [file join [file dirname [info script]] common.tcl]
 
 estimate_parasitics -placement

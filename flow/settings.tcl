@@ -15,14 +15,18 @@ set bank_master fakeregfile_128x64
 set queue_master fakeram7_64x256
 
 # Design and corner
-set top cervera_me
-set netlist build/synth/cervera_me.v
+# The Makefile names the design and its build folder. The 16-lane block is
+# the default, and a derivative's own values come from its settings file at
+# the end.
+set top [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "cervera_me"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set netlist $build_dir/synth/$top.v
 set sdc_file constraints/cervera_me.sdc
 set flow_mode func
 set flow_corner SS_aged
 set corner_libraries {SS_aged AGED_LIBS TT TT_LIBS FF FF_LIBS}
-set pnr_dir build/pnr
-set report_dir build/pnr/reports
+set pnr_dir $build_dir/pnr
+set report_dir $pnr_dir/reports
 
 # Cells kept out of repair; RVT serves only the instantiated clock gates and
 # DFFHQx4/DFFLQx4 have no scan twin.
@@ -125,7 +129,7 @@ set scan_flop_pattern SDF*
 set core_chain_count 15
 set sync_first_stage_pattern {*_sync.stage_q*}
 set sync_second_stage_pattern {*_sync.sync_q*}
-set scan_chain_file build/pnr/scan_chains.txt
+set scan_chain_file $pnr_dir/scan_chains.txt
 
 # Clock tree
 # Planned levels (specification, Clock schedule and tree). core_clk: a root
@@ -224,3 +228,9 @@ set clock_buffers_above_leaves_limit 60
 set footprint_reference handoff/release_1.2/cervera_me.lef
 set footprint_macro_reference checks/release_1.2_macros.txt
 set footprint_allowed_differences {}
+
+# Derivative
+set design_settings [file join [file dirname [info script]] settings_$top.tcl]
+if {[file exists $design_settings]} {
+    source $design_settings
+}
