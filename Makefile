@@ -188,6 +188,13 @@ $(PLACE_REPORT): $(STAMP_DIR)/report_place.md5
 
 place: $(PLACE_REPORT)
 
+# Trial global route of the placed design, and its fill write paths
+.PHONY: place-congestion
+place-congestion: $(PNR_DIR)/7_place.odb
+	$(PNR) flow/report_place_congestion.tcl > $(LOG_DIR)/report_place_congestion.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/report_place_congestion.log; exit 1; }
+	@grep -h "GRT-9038\|GRT-9011\|^report: " $(LOG_DIR)/report_place_congestion.log
+
 # Placed DEF for sign-off's early run
 .PHONY: early
 early-def: $(PNR_DIR)/7_place.def

@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         set x1 [expr {[$box xMax] - $inside}]
         set x2 [expr {[$box xMax] + $outside}]
     } else {

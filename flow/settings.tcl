@@ -68,10 +68,19 @@ set moved_tracks {
 }
 
 # Macros
+# Each window is a row of four mirrored pairs against a west or east core
+# edge and a north or south strip of rows. A south row is flipped, so that
+# its read pins face the engine and its clock pins the strip.
+set window_rows {0 {west north} 1 {east north}}
 set north_strip_rows 36
+set south_strip_rows 0
 set channel_width 5.0
 set bank_pin_layer M4
+# The queue stands at the south edge, either this far from the west edge of
+# the core or west of a window's row with a gap
 set queue_west_offset 40.0
+set queue_beside_window ""
+set queue_gap 2.0
 set macro_halo_x 1.0
 set macro_halo_y 0.54
 

@@ -1,0 +1,30 @@
+# Settings of the eight-lane derivative, over those of the 16-lane block
+
+# Floorplan
+# Outline from the derivative's synthesis with the 16-lane block's measured
+# growth to the routed layout (run record, Eight-lane floorplan)
+set layout_growth 0.304
+set frozen_core {165.51 110.43}
+
+# Macros
+# The 16-bank row is longer than this core is wide. List 0's row stays under
+# the north strip at the west, list 1's stands flipped on a strip along the
+# south edge at the east, and the block queue stands west of it.
+set window_rows {0 {west north} 1 {east south}}
+set south_strip_rows 36
+set queue_beside_window 1
+
+# Pins, with no frozen footprint: each group over a stretch of its edge (um
+# from the die's south or west edge), both clock pins near the middle of
+# the north edge
+set frozen_pin_file ""
+set clock_pin_places {core_clk 84.9 fill_clk 79.0}
+set clock_pin_clearance 0.5
+set pin_stretches {
+    {res_*} west 8.0 46.0
+    {job_*} west 47.0 76.0
+    {scan_* core_rst_n} west 77.0 90.0
+    {fill_*} north 45.0 120.0
+}
+set west_pin_size {0.084 0.024}
+set north_pin_size {0.032 0.072}

@@ -1,0 +1,200 @@
+Eight-lane floorplan (L1 to L3)
+===============================
+
+These runs give ``cervera_me_l8`` its outline, floorplan and first
+placement. The RTL is that of commit aae7810, in which ``LANES`` = 8
+elaborates but the engine still runs the 16-lane schedule. The eight-lane
+schedule adds little logic, so the outline is sized from this netlist, and
+it is preliminary until synthesis of the eight-lane schedule confirms it.
+
+Synthesis (L1)
+--------------
+
+``make l8-synth`` synthesizes ``rtl/cervera_me_l8.sv`` and the block's RTL
+into ``build/l8/synth/``. Beside it is the 16-lane block's netlist of the
+same flow, as rebuilt from commit 26c6b04 (the reference build).
+
+.. code-block:: text
+
+   [FLOW-040] 31770 cells, 5881 of them registers, area 10523.5; the clock
+   of 740 ps is met with 3 ps to spare, by an estimate of the layout
+
+===================================  ==============  ==============
+Figure                               cervera_me_l8   cervera_me
+===================================  ==============  ==============
+cells, macros included               31,770          49,356
+registers                            5,881           7,763
+area by Liberty, macros included     10,523.5 um2    12,867.2 um2
+macros by Liberty                    5,920.4 um2     5,920.4 um2
+cells by LEF (floorplan stage)       4,603.1 um2     6,946.8 um2
+scan swap growth (floorplan stage)   428.7 um2       565.9 um2
+===================================  ==============  ==============
+
+Outline (L1)
+------------
+
+The 16-lane outline carried a guessed 20% for repair and the tree. We take
+the growth measured on the reference build instead, from the synthesized
+cells to the routed cells with fill and taps left out, so the scan swap,
+the tree and every repair are in it. The routed figure is release 1.5's
+cell area, and the rebuilt ``final.def`` reproduces it (64,779 cells).
+
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+16-lane synthesized cells                   6,946.8
+16-lane routed cells (fill, taps left out)  9,058.1
+growth                                      30.4%
+8-lane synthesized cells                    4,603.1
+growth at 30.4%                             1,399.3
+16 window banks and the block queue (LEF)   6,050.4
+core at 66%                                 18,261.9
+==========================================  ============
+
+A 3:2 core of that area is 165.50 um wide, which rounds up to 3,065 sites
+of 0.054 um (165.51 um), and 110.34 um tall, which rounds up to 409 rows of
+0.27 um (110.43 um). With the 16-lane margin of 2.16 um the die is 169.83
+by 114.75 um (19,488 um2, against 24,257 um2 at 16 lanes). The floorplan
+stage computes the same outline from the netlist and prints it beside the
+one in ``flow/settings_cervera_me_l8.tcl``.
+
+.. code-block:: text
+
+   grep -h '^floorplan: ' build/pnr/logs/1_floorplan.log build/l8/pnr/logs/1_floorplan.log
+   grep -h '^\(cells\|area\|registers\)' build/synth/results.txt build/l8/synth/results.txt
+   CHECK_DEF=build/pnr/final.def openroad -exit checks/utilization.tcl
+
+The last command prints 9,116.3 um2 of cells and taps for the 16-lane
+block, of which the 1,996 taps are 58.2 um2.
+
+Floorplan (L2)
+--------------
+
+The 16-bank row is 173.76 um long and the core is 165.51 um wide, so the
+windows take a row each. The floorplan stage checks every row and column
+against the core before the macros are placed:
+
+.. code-block:: text
+
+   floorplan: north macro row 86.88 um in a core 165.51 um wide
+   floorplan: south macro row 122.13 um in a core 165.51 um wide
+   floorplan: queue under the north row 90.12 um, 20.31 um between
+   floorplan: north row over the south row 86.64 um, 23.79 um between
+
+The places are written by query, as at 16 lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place (um, die)
+     - Orientation
+   * - list 0, banks 0 to 7
+     - x 2.16 to 89.04, y 69.12 to 102.72, under the 36-row north strip
+     - ``MY`` and ``R0`` pairs, pins facing the channels, clock pins north
+   * - list 1, banks 0 to 7
+     - x 80.79 to 167.67, y 11.88 to 45.48, on a 36-row south strip
+     - ``R180`` and ``MX`` pairs, read pins north toward the engine, clock
+       pins south toward the strip
+   * - block queue
+     - x 45.54 to 78.79, y 2.16 to 48.96, 2 um west of list 1's row
+     - ``R0``, pins facing west
+
+The eight 5 um channels are placement blockages. A flipped row moves up
+onto the M4 track grid, where a north row moves down, so the banks' M4 pins
+of both rows lie on tracks. The bank pin keep-out of the global route
+stage takes the pin edge on the east for ``MY`` and ``R180``. The taps
+stage keeps 456 row pieces of the 409 rows. The power grid is the 16-lane
+one over the new macro places, with the denser M5 over every bank and the
+queue. Both nets are connected (PSM-0040), and the static drop has not been
+measured yet.
+
+The west edge takes the job, result, scan and core reset pins on M4, and
+the north edge the fill port and both clock pins on M7, all on the kit's
+tracks. With no frozen footprint, each group is spread over a stretch of
+its edge in name order:
+
+=====================  ==========  =================  ======
+Pins                   Edge        Stretch (um)       Pitch
+=====================  ==========  =================  ======
+``res_*``              west, M4    8.0 to 46.0        12 tracks
+``job_*``              west, M4    47.0 to 76.0       2 tracks
+``scan_*``, reset      west, M4    77.0 to 90.0       7 tracks
+``fill_*``             north, M7   45.0 to 120.0      8 tracks
+``core_clk``           north, M7   x = 84.880
+``fill_clk``           north, M7   x = 78.992
+=====================  ==========  =================  ======
+
+Placement (L3)
+--------------
+
+``make l8-place`` at 6 threads, then ``make l8-place-congestion``, a trial
+global route of the placed design that saves nothing. Timing is at SS_aged
+in the func mode with the scan flops, clock gates, OCV and uncertainty,
+on ideal clocks. The 16-lane rows are the reference build's placement
+through the same trial.
+
+=================================  ==============  ==============
+Figure                             cervera_me_l8   cervera_me
+=================================  ==============  ==============
+worst setup slack                  +53.5 ps        +45.2 ps
+total negative slack               0.0 ps          0.0 ps
+placed cells (taps left out)       5,920.6 um2     8,700.2 um2
+growth from synthesis              28.6%           25.2%
+utilization (cells, taps, macros)  65.8%           64.7%
+first-route overflow (tracks)      7,246           11,597
+overflow after the last iteration  0               0
+tightest global cell               119%            122%
+die above 100%                     2.0%            3.2%
+=================================  ==============  ==============
+
+The worst path runs from a horizontal sum of list 1's interpolation
+(``u_horizontal1.sums[168]``) through 23 cells of adders to the vertical
+stage (``u_vertical1.samples[23]``), inside the engine. The next ones are
+list 1's read address (``u_read1.rd_addr[26]``) and list 0's vertical
+stage, within 1 ps of it. The one slew violation is on ``u_engine.step_q[1]``'s D and SI pins, 0.8
+ps over the 120 ps limit, for the later repair stages to take up. The tightest global cell lies over list 0's bank 7, where routes
+from the north strip and the west cross on M5 to M7 toward the east.
+
+Placement grew the cells 3.4 points more than at 16 lanes, so the routed
+layout will likely stand a little over 66%, still inside the 63% to 69%
+band. The picture of the placement by unit (``scripts/unit_picture.py`` on
+``build/l8/pnr/7_place.def``) shows the flow that the floorplan was drawn
+for. The job port and the queue's write buffer fill the west of the
+queue, the result port lies under them by its pins, list 0's read logic
+sits under its row and list 1's over its row, and the interpolation lanes,
+the SAD array and the cost pass take the north-east between the windows.
+The fill port's data registers (``hold_q``) lie in the north strip by the
+fill pins.
+
+List 1's write data
+-------------------
+
+List 1's banks are about 95 um from the fill pins, so its write data cross
+the die on ``fill_clk``. The fill port's own registers serve: the placer
+put the 128 ``hold_q`` in the north strip and the nine ``beat_q`` address
+registers in the middle between both windows (y = 50 um), and the worst
+write paths to list 1 keep over 700 ps at 1250 ps.
+
+======================  ==========================  ==========================
+Bank pins, worst        list 0 (slack, path)        list 1 (slack, path)
+======================  ==========================  ==========================
+``wdata_in``            +790.7 ps                   +712.8 ps, arrival 447 ps
+``waddr_in``            +784.3 ps                   +727.7 ps, ``beat_q[8]``
+``wen_in``              +774.4 ps                   +734.8 ps
+======================  ==========================  ==========================
+
+The reference build's placement reads +569.8 ps on its worst write address
+path, to bank 7 of list 1 at the east end of its row, so the longer way to
+the south costs less than the 16-lane row's far end. The planned tree takes
+about 210 ps from these paths (the fill registers late and OCV on both
+branches), which leaves about 500 ps. An RTL register stage beside list 1's
+banks is therefore not needed for timing. The input budget stays 530 ps up
+to the port registers.
+
+Not checked yet
+---------------
+
+The static IR drop of the new grid, the floorplan check (its pin and
+footprint rules are the 16-lane block's), equivalence of the placed netlist,
+and the eight-lane schedule's netlist.

@@ -151,6 +151,7 @@ sign-off run only in `make signoff`.
 | `make top-route` | a test top routed to the abstract at two origins |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
 | `make power-estimate` | power of a layout at TT with an earlier sign-off run's activity, for trials only |
+| `make l8-synth`, `make l8-place`, `make l8-final` | the same stages for the eight-lane derivative `cervera_me_l8`, under `build/l8/` (`l8-TARGET` is `make DESIGN=cervera_me_l8 TARGET`) |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
 damaged input and passes only if the check fails. Every stage runs at 8
