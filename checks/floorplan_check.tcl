@@ -75,38 +75,72 @@ set ratio [expr {($core_x2 - $core_x1) / ($core_y2 - $core_y1)}]
 check {abs($ratio - $aspect_ratio) < 0.02} [format "core %.2f x %.2f um, aspect %.3f against %.3f" \
     [expr {$core_x2 - $core_x1}] [expr {$core_y2 - $core_y1}] $ratio $aspect_ratio]
 
-# Window row: 16 banks in one row below the north strip, list 0 west, list 1 east
+# Window rows: 16 banks, each window's eight in one row against its core
+# edge and its strip (flow/settings.tcl, window_rows)
 check {[llength $banks] == 16} "16 window banks ([llength $banks] found)"
-set bank_rows {}
-set bank_tops {}
-set middle [expr {($core_x1 + $core_x2) / 2}]
-foreach inst $banks {
-    set box [$inst getBBox]
-    dict set bank_rows [$box yMin] 1
-    lappend bank_tops [um [$box yMax]]
-    set name [$inst getName]
-    if {[string match *win0* $name]} {
-        check {[um [$box xMax]] <= $middle} "$name in the west half"
-    } elseif {[string match *win1* $name]} {
-        check {[um [$box xMin]] >= $middle} "$name in the east half"
-    } else {
-        check 0 "$name belongs to a window"
+set window_x(west) $core_x1
+set window_x(east) $core_x2
+foreach {window place} $window_rows {
+    lassign $place edge strip
+    set members {}
+    foreach inst $banks {
+        if {[string match *win$window* [$inst getName]]} {
+            lappend members $inst
+        }
     }
+    check {[llength $members] == 8} "window $window holds 8 banks ([llength $members] found)"
+    if {[llength $members] == 0} {
+        continue
+    }
+    set rows {}
+    set x1s {}
+    set x2s {}
+    set y1s {}
+    set y2s {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        dict set rows [$box yMin] 1
+        lappend x1s [um [$box xMin]]
+        lappend x2s [um [$box xMax]]
+        lappend y1s [um [$box yMin]]
+        lappend y2s [um [$box yMax]]
+    }
+    check {[dict size $rows] == 1} "window $window banks in one row ([dict size $rows] rows)"
+    if {$edge eq "west"} {
+        set offset [expr {[tcl::mathfunc::min {*}$x1s] - $core_x1}]
+    } else {
+        set offset [expr {$core_x2 - [tcl::mathfunc::max {*}$x2s]}]
+    }
+    check {abs($offset) < 0.01} [format "window %s against the %s edge of the core (%.3f um off)" $window $edge $offset]
+    if {$strip eq "north"} {
+        set height [expr {$core_y2 - [tcl::mathfunc::max {*}$y2s]}]
+        set strip_target [expr {$north_strip_rows * $row_height}]
+        set orientations {MY R0}
+    } else {
+        set height [expr {[tcl::mathfunc::min {*}$y1s] - $core_y1}]
+        set strip_target [expr {$south_strip_rows * $row_height}]
+        set orientations {R180 MX}
+    }
+    check {$height >= $strip_target - $row_height && $height <= $strip_target + 2 * $row_height} \
+        [format "window %s: %s strip %.2f um beside the banks (%.2f planned)" $window $strip $height $strip_target]
+    set window_orientations($window) $orientations
 }
-check {[dict size $bank_rows] == 1} "banks in one row ([dict size $bank_rows] rows)"
-set strip [expr {$core_y2 - [tcl::mathfunc::max {*}$bank_tops]}]
-set strip_target [expr {$north_strip_rows * $row_height}]
-check {$strip >= $strip_target - $row_height && $strip <= $strip_target + 2 * $row_height} \
-    [format "north strip %.2f um above the banks (%.2f planned)" $strip $strip_target]
 
-# Pairs: sorted west to east, each a mirrored bank and a plain one whose pin
-# edges face a channel that a placement blockage keeps free
-set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+# Pairs: sorted west to east, each a mirrored bank and a plain one (both
+# flipped in a south row) whose pin edges face a channel that a placement
+# blockage keeps free
+set sorted [lsort -command {apply {{a b} {
+    set ya [[$a getBBox] yMin]
+    set yb [[$b getBBox] yMin]
+    expr {$ya != $yb ? $ya - $yb : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
+}}} $banks]
 set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
 foreach {west east} $sorted {
     set west_box [$west getBBox]
     set east_box [$east getBBox]
-    check {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"} \
+    set window [expr {[string match *win0* [$west getName]] ? 0 : 1}]
+    lassign $window_orientations($window) west_orientation east_orientation
+    check {[$west getOrient] eq $west_orientation && [$east getOrient] eq $east_orientation} \
         "pair [$west getName] [$west getOrient] / [$east getName] [$east getOrient] faces its channel"
     set channel_x1 [$west_box xMax]
     set channel_x2 [$east_box xMin]
@@ -132,14 +166,23 @@ foreach {west east} $sorted {
     check {$intruders == 0} [format "channel at x %.2f holds no cell (%d found)" [um $channel_x1] $intruders]
 }
 
-# Block queue: on the south edge, about 40 um from the west edge, pins west
+# Block queue: on the south edge, pins west, about 40 um from the west edge
+# or beside a window's row
 check {[llength $queues] == 1} "one block queue ([llength $queues] found)"
 foreach inst $queues {
     set box [$inst getBBox]
     check {[$inst getOrient] eq "R0"} "block queue orientation [$inst getOrient], pins facing west"
     check {abs([um [$box yMin]] - $core_y1) < 0.01} [format "block queue flush with the south edge (y %.3f)" [um [$box yMin]]]
-    set offset [expr {[um [$box xMin]] - $core_x1}]
-    check {abs($offset - $queue_west_offset) <= 2.0} [format "block queue %.2f um from the west edge" $offset]
+    if {$queue_beside_window eq ""} {
+        set offset [expr {[um [$box xMin]] - $core_x1}]
+        check {abs($offset - $queue_west_offset) <= 2.0} [format "block queue %.2f um from the west edge" $offset]
+    } else {
+        set row_x1 [tcl::mathfunc::min {*}[lmap bank $banks {
+            expr {[string match *win$queue_beside_window* [$bank getName]] ? [um [[$bank getBBox] xMin]] : 1e9}
+        }]]
+        set gap [expr {$row_x1 - [um [$box xMax]]}]
+        check {abs($gap - $queue_gap) <= 0.1} [format "block queue %.2f um west of window %s's row" $gap $queue_beside_window]
+    }
 }
 
 # Pin sides and layers: M4 on the west edge, M7 on the north edge, the clock
