@@ -1,8 +1,6 @@
 #!/usr/bin/env tclsh
 # One test of the testbench in poppy over a range of seeds
 # Usage: tclsh tools/bench_seeds.tcl OUT_DIR TEST FIRST LAST [+PLUSARG ...]
-package require json
-
 lassign $argv out_dir test first last
 if {$last eq "" || ![string is integer -strict $first] || ![string is integer -strict $last]} {
     puts stderr "usage: tclsh tools/bench_seeds.tcl OUT_DIR TEST FIRST LAST \[+PLUSARG ...\]"
@@ -10,11 +8,7 @@ if {$last eq "" || ![string is integer -strict $first] || ![string is integer -s
 }
 set extra [lrange $argv 4 end]
 
-set handle [open design.json]
-set design [json::json2dict [read $handle]]
-close $handle
-set bench [dict get $design bench]
-set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
+source [file join [file dirname [info script]] sim_design.tcl]
 
 # Sources: the RTL, the simulation models of the SRAMs and the clock gate, the bench
 file mkdir $out_dir
@@ -31,7 +25,7 @@ for {set seed $first} {$seed <= $last} {incr seed} {
     set name "test=$test,seed=$seed"
     set log [file join $out_dir $name.log]
     set command [list poppy sim -f $list_file --top [dict get $bench top] \
-        --timescale [dict get $bench timescale] \
+        --timescale [dict get $bench timescale] {*}$define_args \
         --two-state=0 --two-state-module [dict get $design top] \
         +test=$test +seed=$seed {*}$extra +period_ns=$period_ns]
     set handle [open $log.cmd w]

@@ -1,8 +1,6 @@
 #!/usr/bin/env tclsh
 # The testbench's reset runs in poppy, each from several random two-state starts of the design
 # Usage: tclsh tools/random_start.tcl OUT_DIR [START ...] [+PLUSARG ...]
-package require json
-
 set out_dir [lindex $argv 0]
 if {$out_dir eq ""} {
     puts stderr "usage: tclsh tools/random_start.tcl OUT_DIR \[START ...\] \[+PLUSARG ...\]"
@@ -21,11 +19,7 @@ if {[llength $starts] == 0} {
     set starts {1 2 3 4}
 }
 
-set handle [open design.json]
-set design [json::json2dict [read $handle]]
-close $handle
-set bench [dict get $design bench]
-set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
+source [file join [file dirname [info script]] sim_design.tcl]
 
 # Sources: the RTL, the simulation models of the SRAMs and the clock gate, the bench
 file mkdir $out_dir
@@ -43,7 +37,7 @@ foreach plusargs [dict get $bench plusargs] {
     }
 }
 if {[llength $runs] == 0} {
-    puts stderr "random_start: design.json lists no reset run"
+    puts stderr "random_start: $design_file lists no reset run"
     exit 1
 }
 
@@ -54,7 +48,7 @@ foreach plusargs $runs {
         set name "[string map {"+" "" " " ","} $plusargs],start=$start"
         set log [file join $out_dir $name.log]
         set command [list poppy sim -f $list_file --top [dict get $bench top] \
-            --timescale [dict get $bench timescale] \
+            --timescale [dict get $bench timescale] {*}$define_args \
             --two-state=random:$start --two-state-module [dict get $design top] \
             {*}$plusargs {*}$extra +period_ns=$period_ns]
         set handle [open $log.cmd w]

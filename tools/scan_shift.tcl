@@ -8,6 +8,7 @@ if {$run_dir eq ""} {
     puts stderr "usage: tclsh tools/scan_shift.tcl RUN_DIR \[+PLUSARG ...\]"
     exit 2
 }
+source [file join [file dirname [info script]] sim_design.tcl]
 foreach input {final.v scan_chains.svh cells.f} {
     if {![file readable [file join $run_dir $input]]} {
         puts "scan_shift: FAIL (no $input in $run_dir)"
@@ -28,7 +29,7 @@ close $handle
 # Four states, no delays: the cells' specify blocks are left out.
 set log [file join $run_dir scan_shift.log]
 set command [list poppy sim -f $list_file --top scan_shift_tb --timescale 1ns/1ps -nospecify \
-    +incdir+$run_dir {*}$plusargs]
+    {*}$define_args +incdir+$run_dir {*}$plusargs]
 set handle [open $log.cmd w]
 puts $handle [join $command]
 close $handle

@@ -1,8 +1,6 @@
 #!/usr/bin/env tclsh
 # Four-state reset check in poppy: tb/xcheck_tb.sv on the RTL or a netlist, with the simulation models
 # Usage: tclsh tools/xcheck.tcl OUT_DIR [+PLUSARG ...]
-package require json
-
 set out_dir [lindex $argv 0]
 set plusargs [lrange $argv 1 end]
 if {$out_dir eq ""} {
@@ -10,19 +8,12 @@ if {$out_dir eq ""} {
     exit 2
 }
 
-set design_file design.json
-if {[info exists ::env(DESIGN_JSON)]} {
-    set design_file $::env(DESIGN_JSON)
-}
-set handle [open $design_file]
-set design [json::json2dict [read $handle]]
-close $handle
-set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
+source [file join [file dirname [info script]] sim_design.tcl]
 
 file mkdir $out_dir
 set list_file [file join $out_dir files.f]
 set handle [open $list_file w]
-# The design: the RTL of design.json (or DESIGN_JSON), or with XCHECK_NETLIST
+# The design: the RTL of the design file, or with XCHECK_NETLIST
 # a netlist and the cell models listed in XCHECK_CELLS
 set design_sources [dict get $design files]
 set netlist_args {}
@@ -46,7 +37,7 @@ close $handle
 # Four states throughout: no two-state part and no initial register values
 set log [file join $out_dir xcheck.log]
 set command [list poppy sim -f $list_file --top xcheck_tb --timescale 1ns/1ps \
-    {*}$netlist_args +period_ns=$period_ns {*}$plusargs]
+    {*}$define_args {*}$netlist_args +period_ns=$period_ns {*}$plusargs]
 set handle [open $log.cmd w]
 puts $handle [join $command]
 close $handle
