@@ -565,7 +565,10 @@ picture:
 
 # Simulator runs outside the sign-off command: the reset runs from random
 # starts of the design, and the four-state reset check
-SIM_DIR := build/sim
+SIM_DIR := $(BUILD_DIR)/sim
+DESIGN_JSON_cervera_me := design.json
+DESIGN_JSON_cervera_me_l8 := designs/cervera_me_l8.json
+export DESIGN_JSON := $(DESIGN_JSON_$(DESIGN))
 .PHONY: bench-random-start bench-random-start-bad xcheck xcheck-bad
 bench-random-start:
 	tclsh tools/random_start.tcl $(SIM_DIR)/random_start 1 2 3 4
