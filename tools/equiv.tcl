@@ -3,8 +3,9 @@
 #
 #   tclsh tools/equiv.tcl NETLIST.v
 #
-# Reads RTL_FILES, AGED_LIBS, SYNTH_STAGES and, optionally, EQUIV_WORK (a
-# folder name under build/) from the environment. eqcheck refuses paths
+# Reads RTL_FILES, AGED_LIBS, SYNTH_STAGES and, optionally, DESIGN (the top,
+# cervera_me unless set), BUILD_DIR (build unless set) and EQUIV_WORK (a
+# folder name under BUILD_DIR) from the environment. eqcheck refuses paths
 # through a symbolic link and inputs in its working folder, so the job runs
 # in the real build folder with its inputs one folder below.
 
@@ -26,13 +27,22 @@ if {![file readable $netlist]} {
     fail "cannot read $netlist"
 }
 
-# Working folder: EQUIV_WORK, else build/equiv
+set top cervera_me
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne ""} {
+    set top $::env(DESIGN)
+}
+
+# Working folder: EQUIV_WORK, else equiv, under the design's build folder
+set build_dir build
+if {[info exists ::env(BUILD_DIR)] && $::env(BUILD_DIR) ne ""} {
+    set build_dir $::env(BUILD_DIR)
+}
 set work_name equiv
 if {[info exists ::env(EQUIV_WORK)] && $::env(EQUIV_WORK) ne ""} {
     set work_name $::env(EQUIV_WORK)
 }
-file mkdir build
-set work [file join [exec realpath build] $work_name]
+file mkdir $build_dir
+set work [file join [exec realpath $build_dir] $work_name]
 file delete -force $work
 file mkdir [file join $work in]
 set libs [lmap lib $::env(AGED_LIBS) {exec realpath $lib}]
@@ -45,7 +55,7 @@ if {[info exists ::env(EQUIV_REMOVE_PORTS)]} {
 }
 
 # Reference from the RTL, as word-level cells with no optimisation
-set ref_args [list ref --top cervera_me -o [file join $work in ref.v] \
+set ref_args [list ref --top $top -o [file join $work in ref.v] \
     --findings [file join $work in findings.txt]]
 foreach port $removed_ports {
     lappend ref_args --remove-port $port
@@ -155,8 +165,8 @@ set job [open [file join $work job.yaml] w]
 puts $job "input_paths:"
 puts $job "  - \['in/ref.v', 'in/ref.v.boxes'\]"
 puts $job "  - \['in/net.v', 'in/ref.v.boxes'\]"
-puts $job "verilog_design1_top: 'cervera_me'"
-puts $job "verilog_design2_top: 'cervera_me'"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[$quoted_libs\]"
 puts $job "mode: replace"
 puts $job "golden_x: dont_care"
