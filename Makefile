@@ -325,16 +325,19 @@ equiv-bad: views $(SYNTH_DIR)/cervera_me.v
 	@echo "equiv-bad: the damaged netlist was refused"
 
 # Sign-off command, by group
+# SIGNOFF_CORES caps the cores of a run (all of the machine's unless set).
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 .PHONY: bench signoff-function signoff-early signoff ci
 bench: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 signoff-function: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
 signoff-early: views early-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/7_place.def --out $(BUILD_DIR)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(PNR_DIR)/7_place.def --out $(BUILD_DIR)/signoff/early
 
 # Routed layout gate: router markers, unrouted nets, unconnected supplies and
 # negative slack that tb/pending does not list
@@ -538,18 +541,44 @@ signoff-release: own-checks handoff $(GDS)
 signoff: signoff-release
 
 # Continuous integration: the README's test command
+# The shared aged views are built first, then the two designs' chains run
+# side by side, each on a fixed share of the machine's 15 cores. The 16-lane
+# block must stay at 8 layout threads, because its layout is reproduced byte
+# for byte only at that count.
+CI_STEPS_cervera_me := signoff-function views-check views-check-unscaled views-bad-input \
+  place final route-gate route-gate-bad signoff-early \
+  floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid equiv-final \
+  bench-subpel-seeds bench-subpel-seeds-bad proof-sad-enable proof-sad-enable-bad \
+  proof-lost-reset proof-lost-reset-bad
+CI_THREADS_cervera_me := 8
+CI_CORES_cervera_me := 9
+
+# The derivative's routed steps (final route-gate route-gate-bad
+# equiv-final) go into CI_ROUTED_STEPS_cervera_me_l8 once its flow routes.
+CI_ROUTED_STEPS_cervera_me_l8 :=
+CI_STEPS_cervera_me_l8 := signoff-function place signoff-early \
+  floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid equiv \
+  bench-subpel-seeds bench-subpel-seeds-bad $(CI_ROUTED_STEPS_cervera_me_l8)
+CI_THREADS_cervera_me_l8 := 6
+CI_CORES_cervera_me_l8 := 6
+
+CI_DESIGNS := cervera_me cervera_me_l8
+CI_STEP_COUNT := $(words $(foreach design,$(CI_DESIGNS),$(CI_STEPS_$(design))))
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_DESIGNS))
 ci:
-	$(MAKE) signoff-function
-	$(MAKE) views-check views-check-unscaled views-bad-input
-	$(MAKE) place final
-	$(MAKE) route-gate route-gate-bad
-	$(MAKE) signoff-early
-	$(MAKE) floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid
-	$(MAKE) equiv-final
-	$(MAKE) bench-subpel-seeds bench-subpel-seeds-bad
-	$(MAKE) proof-sad-enable proof-sad-enable-bad
-	$(MAKE) proof-lost-reset proof-lost-reset-bad
-	@echo "ci: 19 passed, 0 failed"
+	$(MAKE) views
+	$(MAKE) -j$(words $(CI_DESIGNS)) --output-sync=target $(addprefix ci-,$(CI_DESIGNS))
+	@echo "ci: $(CI_STEP_COUNT) passed, 0 failed"
+
+$(addprefix ci-,$(CI_DESIGNS)): ci-%:
+	$(MAKE) DESIGN=$* THREADS=$(CI_THREADS_$*) SIGNOFF_CORES=$(CI_CORES_$*) ci-steps
+
+# One make a step, in order, so that a chain never runs two steps at once.
+ci-steps:
+	@for step in $(CI_STEPS_$(DESIGN)); do \
+	  echo "ci-$(DESIGN): $$step"; $(MAKE) $$step || exit 1; \
+	done
+	@echo "ci-$(DESIGN): $(words $(CI_STEPS_$(DESIGN))) passed"
 
 # Layout picture for the README
 # The picture is drawn from the DEF as it stands, so that it never starts a
