@@ -204,10 +204,79 @@ equiv-fold-bad`` feeds it a copy with another gate's enable, which must be
 refused. The sign-off command's ``equiv`` and ``rtl`` checks take the
 copies as they are.
 
+Eight-lane derivative
+---------------------
+
+``cervera_me_l8`` runs the same testbench and own benches, built with the
+bench define of its design file (``CME_LANES=8``), which makes the bench,
+the model and the reset and scan benches instantiate the eight-lane top.
+Every simulator target runs for it as ``make l8-TARGET``, in
+``build/l8/sim``. The table gives both lane counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 16 lanes
+     - 8 lanes
+   * - ``xcheck``
+     - pass, 0 unknown
+     - pass, 0 unknown
+   * - ``xcheck-bad``
+     - refused (800 unknown)
+     - refused (800 unknown)
+   * - ``bench-subpel-seeds``
+     - 30 of 30, 27 classes and 40 roundings each
+     - 30 of 30, 27 classes and 48 roundings each
+   * - ``bench-subpel-seeds-bad``
+     - refused
+     - refused
+   * - ``bench-random-start``
+     - 20 of 20
+     - 15 of 20, start 2 fails in all five reset runs
+   * - ``bench-random-start-bad``
+     - refused (5 of 5 fail)
+     - refused (5 of 5 fail)
+   * - ``equiv-final``, ``equiv``
+     - routed netlist equivalent (CI21)
+     - placed netlist equivalent
+   * - sign-off function groups
+     - design, bench, coverage and mutants pass (CI21)
+     - design, bench, coverage and mutants pass (CI21)
+
+At 8 lanes random start 2 fails on the block queue's assertion
+``read_spacing`` at the first core edge (370 ps), while the bench's own
+checks pass (the last line is ``BENCH PASS``). The cause is the same as
+for start 9 at 16 lanes (section *Bench runs*). The assertion is disabled
+by the synchronized core reset, which takes two core edges to follow the
+reset input, and this start draws it inactive, so the assertion judges
+register values that no reset has set yet. The miss stays in the target,
+and the starts are not changed to hide it.
+
+The fix belongs in the testbench, not the RTL. Every RTL assertion is in
+the core domain, so the bench can turn them off at time 0
+(``$assertoff``) and on again once the synchronized core reset
+(``u_core_rst_sync.rst_n``) has been low (``$asserton``). Every cycle
+after that is checked as now. A start from zeros has that reset low from
+time 0, so it runs exactly as before. We tried this on a copy outside the
+project. All 20 runs at 8 lanes passed, as did the five reset runs at 16
+lanes from starts 1 to 4 and 9 and the subpel run from start 9, and the
+subpel seeds from zeros still passed at both lane counts. An assertion
+that is always false, added to the copy's block queue, still fired once
+the reset had ended. The change is the testbench's, and until the
+testbench takes it the miss stays open.
+
+The scan shift and the four-state check of the routed netlist wait for
+the derivative's committed flow to route. They passed on a trial layout
+of the flow's work in progress (16 of 16 chains, with chains 4 and 9
+refused in the damaged copy, and 0 unknown on the netlist with the short
+core reset refused), which is not part of the project.
+
 What was not done
 -----------------
 
-No SoC top with its own cells was routed to the abstract. LANES = 8
-elaborates but is neither scheduled nor verified. The DRC deck sees 50 of
+No SoC top with its own cells was routed to the abstract. The committed
+flow does not route the derivative yet, so none of its routed checks has
+run on a layout of the project. The DRC deck sees 50 of
 the die's 247 windows a run. Runs DR8 to DR11 drew four more sets of 50 on
 release 1.3's GDS and passed, and whether their draws overlap is not known.
