@@ -119,6 +119,7 @@ RB14   final         +24.4      0.0       +3.0  0         0               d2df9f
 SO14   sign-off      +28.4      0.0       +5.5  0         0     15108     make signoff at fd3af08: PASS, lock compared
 SR5    release bars  +28.4      0.0       +5.5  0         0     15108     --release on SO14: PASS, record compared
 CI20   ci                                                                 .ci/run, clean clone of 2f1c468: 19 passed, 20 min
+CI21   ci                                                                 .ci/run, clean clone of ad4a960, both designs: 28 passed, 21 min
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
@@ -160,5 +161,6 @@ seed 2 mutant 103 and the CI run CI18. *Power diagnosis of release 1.4
 (PD1)* also records PD2, and *Release 1.5, power at its cause (TP15, TP16,
 SO14)* the trials TP15 and TP16, the mutant runs MS13 to MS15, the proofs
 PF5, the CI runs CI19 and CI20, the rebuild RB14, the whole run SO14 and
-the release run SR5. The final
+the release run SR5, and *Both designs in CI (CI21)* the first CI run of
+both chains. The final
 rows' slack and hold are the flow's, the sign-off rows' the command's.

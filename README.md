@@ -125,12 +125,16 @@ The test command is
 
     make ci
 
-It runs the sign-off command's function groups, the aged-view checks, the
-flow at full size through routing with the routed layout gate, the early
-sign-off run, the floorplan check, the equivalence proof of the routed
-netlist, the subpel seeds and the survivors' proofs, each check with its
-damaged input. `.ci/run` took 21 minutes on a clean clone of fd3af08 with
-an empty HOME (run CI19, 19 passed). The other own checks and the whole
+It builds the aged views and then runs one chain for each design, side by
+side. The 16-lane chain runs the sign-off command's function groups, the
+aged-view checks, the flow at full size through routing with the routed
+layout gate, the early sign-off run, the floorplan check, the equivalence
+proof of the routed netlist, the subpel seeds and the survivors' proofs,
+each check with its damaged input. The derivative's chain runs its
+function groups, placement, the early run, the floorplan check, the proof
+of the placed netlist and the subpel seeds, and its routed steps join once
+its flow routes. `.ci/run` took 21 minutes on a clean clone of ad4a960
+with HOME unset (run CI21, 28 passed). The other own checks and the whole
 sign-off run only in `make signoff`.
 
 | Target | What it builds or checks |
