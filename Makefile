@@ -646,7 +646,10 @@ xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
 
 # The same check on the routed netlist, with the kit's cell models
+# Each target copies its inputs into a folder of its own, so that both can
+# run side by side in make -j.
 XCHECK_NETLIST_DIR := $(SIM_DIR)/xcheck_netlist
+XCHECK_NETLIST_BAD_DIR := $(SIM_DIR)/xcheck_netlist_bad
 .PHONY: xcheck-netlist xcheck-netlist-bad
 xcheck-netlist: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
@@ -654,9 +657,9 @@ xcheck-netlist: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run
 
 xcheck-netlist-bad: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
-	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
-	! XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
-	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run_bad +bad=short_core_reset
+	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_BAD_DIR)
+	! XCHECK_NETLIST=$(XCHECK_NETLIST_BAD_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_BAD_DIR)/cells.f \
+	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_BAD_DIR)/run +bad=short_core_reset
 	@echo "xcheck-netlist-bad: the short core reset was refused on the netlist"
 
 # A core reset pulse that no core edge sees must leave the outputs unknown.
