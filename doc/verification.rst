@@ -241,8 +241,8 @@ Every simulator target runs for it as ``make l8-TARGET``, in
      - routed netlist equivalent (CI21)
      - placed netlist equivalent
    * - sign-off function groups
-     - design, bench, coverage and mutants pass (CI21)
-     - design, bench, coverage and mutants pass (CI21)
+     - pass, mutants 29/30 and 20/20 (CI21)
+     - pass, mutants 30/30 and 20/20 (CI21)
 
 At 8 lanes random start 2 fails on the block queue's assertion
 ``read_spacing`` at the first core edge (370 ps), while the bench's own

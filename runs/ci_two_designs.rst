@@ -30,7 +30,9 @@ other work for the run.
    ci: 28 passed, 0 failed
 
 The 16-lane block's placed DEF, routed DEF and routed netlist are byte for
-byte those of the reference build of release 1.5.
+byte those of the reference build of release 1.5. The default mutant draw
+caught 29 of 30 and 20 of 20 control mutants on the 16-lane block, with
+survivor 18 as in SO14, and 30 of 30 and 20 of 20 on the derivative.
 
 =====================================  ===============  ===============  ===============
 Time                                   CI20, 16 lanes   CI21, 16 lanes   CI21, 8 lanes
