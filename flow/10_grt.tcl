@@ -28,7 +28,7 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire getTechLayer] eq $keepout_layer} {
-                lappend straps [list [$wire xMin] [$wire xMax]]
+                lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
             }
         }
     }
@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
         set x2 [expr {[$box xMin] + $inside}]
     }
     foreach strap $straps {
-        lassign $strap strap_x1 strap_x2
-        if {$strap_x1 < $x2 && $strap_x2 > $x1} {
+        lassign $strap strap_x1 strap_x2 strap_y1 strap_y2
+        if {$strap_x1 < $x2 && $strap_x2 > $x1 && $strap_y1 < [$box yMax] && $strap_y2 > [$box yMin]} {
             error "grt: an M5 strap crosses the pin edge of [$inst getName]"
         }
     }

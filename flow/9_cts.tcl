@@ -154,7 +154,9 @@ proc add_leaves {group sinks input_net prefix} {
     }
 }
 
-# A bank's gate beside its clock pin, with a buffer for the pin's 25 fF
+# A bank's gate beside its clock pin, with a buffer for the pin's 25 fF, on
+# the strip side of the bank: north of a bank in a north row, south of a
+# flipped one
 proc add_macro_gate {gate input_net} {
     global db clock_macro_gate clock_macro_buffer
     set net [[$gate findITerm GCLK] getNet]
@@ -166,11 +168,17 @@ proc add_macro_gate {gate input_net} {
         }
     }
     lassign [location $pin] x y
-    set north [expr {$y + 2.2}]
+    if {[[$pin getInst] getOrient] in {R180 MX}} {
+        set strip [expr {$y - 2.2}]
+        set gate_y [expr {$strip - 0.6}]
+    } else {
+        set strip [expr {$y + 2.2}]
+        set gate_y [expr {$strip + 0.6}]
+    }
     $gate swapMaster [$db findMaster $clock_macro_gate]
-    $gate setLocation [dbu [expr {$x - 0.6}]] [dbu [expr {$north + 0.6}]]
+    $gate setLocation [dbu [expr {$x - 0.6}]] [dbu $gate_y]
     [$gate findITerm CLK] connect $input_net
-    set buffer_net [add_stage $clock_macro_buffer [$gate getName]_pin_buffer [expr {$x - 0.6}] $north $net]
+    set buffer_net [add_stage $clock_macro_buffer [$gate getName]_pin_buffer [expr {$x - 0.6}] $strip $net]
     $pin disconnect
     $pin connect $buffer_net
 }
@@ -410,21 +418,34 @@ foreach side {west east} {
 [$block findInst core_clk_side_north] setLocation [dbu $clock_spine_x] [dbu [expr {($clock_spine_centre_y + $clock_north_rib_y) / 2}]]
 
 # Early read clocks: each bank's read gate beside its pin, on one of two
-# early drivers by the root, each along half of the north strip
+# early drivers by the root, each along half of the north strip, or with
+# the windows in rows of their own, one early driver for each window at the
+# place that the settings give
 proc add_early_gates {clock root_net gates} {
-    global block clock_spine_x clock_root_y clock_early_buffer
+    global block clock_spine_x clock_root_y clock_early_buffer clock_early_places
     array unset side_gates
     foreach gate $gates {
         foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal]} {
                 lassign [location $iterm] x y
+                set bank [[$iterm getInst] getName]
             }
         }
-        lappend side_gates([expr {$x < $clock_spine_x ? "west" : "east"}]) $gate
+        if {[llength $clock_early_places] > 0} {
+            set side [expr {[string match *win0* $bank] ? "win0" : "win1"}]
+        } else {
+            set side [expr {$x < $clock_spine_x ? "west" : "east"}]
+        }
+        lappend side_gates($side) $gate
     }
-    foreach side {west east} {
-        set net [add_stage $clock_early_buffer ${clock}_early_$side \
-            [expr {$clock_spine_x + ($side eq "west" ? -42.0 : 42.0)}] [expr {$clock_root_y - 1.0}] $root_net]
+    if {[llength $clock_early_places] > 0} {
+        set places $clock_early_places
+    } else {
+        set places [list west [list [expr {$clock_spine_x - 42.0}] [expr {$clock_root_y - 1.0}]] \
+            east [list [expr {$clock_spine_x + 42.0}] [expr {$clock_root_y - 1.0}]]]
+    }
+    foreach {side place} $places {
+        set net [add_stage $clock_early_buffer ${clock}_early_$side {*}$place $root_net]
         foreach gate $side_gates($side) {
             add_macro_gate $gate $net
         }

@@ -157,6 +157,9 @@ set clock_gate_cluster_size 18
 # Where the register gates stand: at the leaves, a copy for each cluster, or
 # at the ribs, a copy for each segment above leaf buffers of its own
 set clock_gate_level leaf
+# Early drivers of the bank gates, by window and place; with none, two by
+# the root, one for each half of the north strip
+set clock_early_places {}
 set clock_cluster_minimum 6
 set clock_segment_limit 400
 

@@ -28,3 +28,15 @@ set pin_stretches {
 }
 set west_pin_size {0.084 0.024}
 set north_pin_size {0.032 0.072}
+
+# Clock tree
+# The spine stands under the clock pins at the middle of the die and the
+# ribs run 14.4 um apart as in the 16-lane block, the last in the north
+# strip. List 1's banks are clocked from an early driver of their own in the
+# south strip, so each bank pin keeps its four stages.
+set clock_spine_x 84.9
+set clock_spine_centre_y 55.0
+set clock_root_y 109.3
+set clock_rib_rows {6.2 20.6 35.0 49.4 63.8 78.2 92.6}
+set clock_north_rib_y 107.6
+set clock_early_places {win0 {45.0 108.3} win1 {124.5 8.0}}

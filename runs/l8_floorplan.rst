@@ -1,8 +1,8 @@
-Eight-lane floorplan (L1 to L3)
+Eight-lane floorplan (L1 to L7)
 ===============================
 
-These runs give ``cervera_me_l8`` its outline, floorplan and first
-placement. The RTL is that of commit aae7810, in which ``LANES`` = 8
+These runs give ``cervera_me_l8`` its outline, floorplan, first placement
+and a first routed layout. The RTL is that of commit aae7810, in which ``LANES`` = 8
 elaborates but the engine still runs the 16-lane schedule. The eight-lane
 schedule adds little logic, so the outline is sized from this netlist, and
 it is preliminary until synthesis of the eight-lane schedule confirms it.
@@ -192,9 +192,80 @@ branches), which leaves about 500 ps. An RTL register stage beside list 1's
 banks is therefore not needed for timing. The input budget stays 530 ps up
 to the port registers.
 
+Clock trees and routing (L4)
+----------------------------
+
+``make l8-final`` at 6 threads builds the planned trees on the derivative's
+settings. The spine stands at x = 84.9 um under ``core_clk``, with its trunk
+driver at y = 55 um by the registers' centroid, seven ribs 14.4 um apart
+from y = 6.2 um and the north rib at y = 107.6 um. List 1's banks have
+clock pins at their south ends, so their gates and pin buffers stand in
+the south strip. Each window's bank gates hang on an early driver of their
+own, list 0's in the north strip (45.0, 108.3) and list 1's in the south
+strip (124.5, 8.0), so every bank pin keeps its four stages. The root net
+to list 1's early driver is about 100 um of M7.
+
+=====================================  ==============  ==============
+Figure                                 cervera_me_l8   cervera_me
+=====================================  ==============  ==============
+stages, ``core_clk`` / ``fill_clk``    6 / 10          6 / 10
+bank and queue clock pins              4 stages        4 stages
+buffers above the leaves               50              58
+leaf buffers, gates and copies         90, 378         99, 484
+setup after the tree and repair        +28.6 ps        +20.7 ps
+hold pads at global route              1,137           1,176
+first-route overflow, last             10,114, 0       14,335, 0
+tightest global cell                   119%            121%
+setup, hold (final, extracted)         +30.9, +4.1 ps  +23.9, +3.5 ps
+router markers                         0               0
+routed cells (fill, taps left out)     6,175.4 um2     9,058.1 um2
+utilization                            67.1%           66.2%
+SLVT share                             20.0%           17.7%
+=====================================  ==============  ==============
+
+The cells grew 34.2% from synthesis to the routed layout, against 30.4%
+at 16 lanes, so the outline's growth figure was short by about 175 um2,
+and the layout stands at 67.1% instead of 66%. ``make l8-layout-checks``
+and ``make l8-route-gate`` pass on the routed DEF: clock slew 46.5 ps at
+SS_aged (limit 60), 1,147 hold insertions, 16 scan chains, every register
+at its planned stage count, and 16.53 um of planar clock wire below M6, the
+open item of the 16-lane block (21.55 um there).
+
+On extracted parasitics at SS_aged the ``core_clk`` registers are clocked
+218.8 to 249.5 ps after the port (1% to 99%: 224.5 to 247.4 ps), against
+218.2 to 243.7 ps at 16 lanes. List 1's read clocks come 161.7 to 165.8
+ps after the port, about 20 ps after list 0's (142.6 to 145.9 ps), because
+of the long root net. They still lead the registers by over 70 ps, and
+hold at the bank pins is met. The latest registers are the crowded west
+outer segments of ribs 1 to 3 (690 to 740 registers each, cut in two), and
+the earliest two segments of 18 and 22 registers beside the macros.
+
+The derivative's own goal for the clock skew is 25 ps. Three trials on
+the tree, each through the routed layout, did not narrow the spread, so
+L4's settings stay:
+
+=====  ==============================================  ==============  ============
+Run    Change                                          Setup, hold     Registers
+=====  ==============================================  ==============  ============
+L4     as above                                        +30.9, +4.1 ps  218.8 to 249.5
+L5     segment limit 200 (one cut at most)             +24.3, +3.6 ps  215.4 to 248.0
+L6     segments cut in parts of 250 at most, those     +21.4, +1.8 ps  215.1 to 247.7
+       under 40 registers merged
+L7     spine and ``core_clk`` at x = 69.0 um, by the   +25.1, +4.5 ps  217.1 to 247.2
+       registers' centroid
+=====  ==============================================  ==============  ============
+
+In L6 the west outer segments of 221 to 246 registers still came at 239 to
+245 ps on average, while segments of like size elsewhere came at 222 to 229
+ps, so the size of a segment is not what makes it late. The west outer
+segments lie 40 to 80 um from the spine, under the densest register field
+(the job port and the queue's write buffer), and the next step is their
+drivers and wires, not their cut.
+
 Not checked yet
 ---------------
 
-The static IR drop of the new grid, the floorplan check (its pin and
-footprint rules are the 16-lane block's), equivalence of the placed netlist,
-and the eight-lane schedule's netlist.
+The static IR drop of the new grid, the sign-off command's clock, slack,
+power, DRC and LVS groups on the routed layout, equivalence of the routed
+netlist, and the eight-lane schedule's netlist. ``make l8-floorplan-check``
+passes on the placed DEF.
