@@ -1,11 +1,12 @@
-Eight-lane floorplan (L1 to L7)
-===============================
+Eight-lane floorplan (L1 to L10)
+================================
 
 These runs give ``cervera_me_l8`` its outline, floorplan, first placement
 and a first routed layout. The RTL is that of commit aae7810, in which ``LANES`` = 8
 elaborates but the engine still runs the 16-lane schedule. The eight-lane
 schedule adds little logic, so the outline is sized from this netlist, and
 it is preliminary until synthesis of the eight-lane schedule confirms it.
+Run L10 takes the eight-lane schedule's RTL through the same layout.
 
 Synthesis (L1)
 --------------
@@ -240,9 +241,20 @@ hold at the bank pins is met. The latest registers are the crowded west
 outer segments of ribs 1 to 3 (690 to 740 registers each, cut in two), and
 the earliest two segments of 18 and 22 registers beside the macros.
 
-The derivative's own goal for the clock skew is 25 ps. Three trials on
-the tree, each through the routed layout, did not narrow the spread, so
-L4's settings stay:
+The sign-off command's clocks group alone (``signoff run
+signoff/cervera_me_l8.toml --only clocks``) passes its 16 items on L4's
+routed layout and reads:
+
+.. code-block:: text
+
+   clock_skew_ns 0.0256   port_skew_ns 0.0133   clock_slew_ps 28.0
+   clock_latency_ns 0.228 (fill_clk), core_clk 0.218 at SS_aged
+
+The derivative's own goal for the clock skew is 25 ps, so L4 misses it by
+0.6 ps (the goals group did not run). Its port skew goal of 30 ps is met.
+Five trials on the tree, each through the routed layout and read by the
+same arrivals on extracted parasitics, did not narrow the spread, so L4's
+settings stay:
 
 =====  ==============================================  ==============  ============
 Run    Change                                          Setup, hold     Registers
@@ -253,6 +265,9 @@ L6     segments cut in parts of 250 at most, those     +21.4, +1.8 ps  215.1 to 
        under 40 registers merged
 L7     spine and ``core_clk`` at x = 69.0 um, by the   +25.1, +4.5 ps  217.1 to 247.2
        registers' centroid
+L8     spine centre at y = 48 um, rib 3 in the upper   +29.1, +5.2 ps  218.2 to 251.9
+       half
+L9     segments under 40 registers merged alone        +26.4, +4.6 ps  215.6 to 247.4
 =====  ==============================================  ==============  ============
 
 In L6 the west outer segments of 221 to 246 registers still came at 239 to
@@ -260,12 +275,48 @@ In L6 the west outer segments of 221 to 246 registers still came at 239 to
 ps, so the size of a segment is not what makes it late. The west outer
 segments lie 40 to 80 um from the spine, under the densest register field
 (the job port and the queue's write buffer), and the next step is their
-drivers and wires, not their cut.
+drivers and wires, not their cut. In L8 and L9 the earliest segment moved
+elsewhere (rib 0 or rib 6, east outer) as the sizing settled on new medians,
+so a change to one segment's cut is not a fix either. The trials' layouts
+are kept beside ``build/l8/pnr`` as ``pnr_L6`` to ``pnr_L9``, and L4 was
+rebuilt byte for byte from the committed settings.
+
+Eight-lane schedule (L10)
+-------------------------
+
+The RTL of the eight-lane schedule (commit 01c0571 of the RTL work, not in
+this branch) was copied into the working tree for one run, built with
+``make DESIGN=cervera_me_l8 BUILD_DIR=build/l8_sched final``, and then
+restored.
+
+=====================================  ==============  ==============
+Figure                                 L1 to L4        L10
+=====================================  ==============  ==============
+cells, registers                       31,770, 5,881   31,952, 5,891
+cells by LEF                           4,603.1 um2     4,628.4 um2
+outline by the derivation              165.51 x 110.43 165.78 x 110.70
+placed setup, TNS                      +53.5, 0.0 ps   +45.3, 0.0 ps
+trial global route, tightest, above    119%, 2.0%      116%, 1.9%
+setup, hold (final, extracted)         +30.9, +4.1 ps  +23.1, +3.1 ps
+router markers                         0               0
+routed cells, growth                   6,175.4, 34.2%  6,204.6, 34.1%
+utilization                            67.1%           67.3%
+worst write path to list 1             +712.8 ps       +684.6 ps
+=====================================  ==============  ==============
+
+The schedule adds 25 um2 of cells, and the derivation would take the core
+5 sites wider and a row taller. L10 ran on L4's outline, and the layout
+checks and the routed layout gate pass on it. Both lane counts grew more
+than the 30.4% measured at 16 lanes, by about 34%, so the outline for the
+release should use the derivative's own measured growth once its RTL is
+final (about 166.9 by 111.5 um at 34.1%).
+
 
 Not checked yet
 ---------------
 
-The static IR drop of the new grid, the sign-off command's clock, slack,
-power, DRC and LVS groups on the routed layout, equivalence of the routed
-netlist, and the eight-lane schedule's netlist. ``make l8-floorplan-check``
-passes on the placed DEF.
+The static IR drop of the new grid, and the sign-off command's slack,
+electrical, power, DRC, LVS and goals groups on the routed layout.
+``make l8-floorplan-check`` passes on the placed DEF and ``make
+l8-equiv-final`` proves L4's routed netlist equal to the RTL. L10's netlist
+was not proved, since its RTL is not in this branch.
