@@ -187,11 +187,22 @@ Bank pins, worst        list 0 (slack, path)        list 1 (slack, path)
 
 The reference build's placement reads +569.8 ps on its worst write address
 path, to bank 7 of list 1 at the east end of its row, so the longer way to
-the south costs less than the 16-lane row's far end. The planned tree takes
-about 210 ps from these paths (the fill registers late and OCV on both
-branches), which leaves about 500 ps. An RTL register stage beside list 1's
-banks is therefore not needed for timing. The input budget stays 530 ps up
-to the port registers.
+the south costs less than the 16-lane row's far end.
+
+On L4's routed layout, with extracted parasitics and the planned tree at
+SS_aged, the write clocks reach the banks at about 136 ps and the fill
+registers at about 250 ps, and the write paths keep:
+
+======================  ===============  ===============  ===============
+Bank pins, worst        list 0 (L4)      list 1 (L4)      16-lane, list 1
+======================  ===============  ===============  ===============
+``wdata_in``            +630.9 ps        +567.9 ps        +588.0 ps
+``waddr_in``            +637.1 ps        +617.9 ps        +409.6 ps
+``wen_in``              +610.0 ps        +602.3 ps        +656.2 ps
+======================  ===============  ===============  ===============
+
+An RTL register stage beside list 1's banks is therefore not needed for
+timing. The input budget stays 530 ps up to the port registers.
 
 Clock trees and routing (L4)
 ----------------------------
