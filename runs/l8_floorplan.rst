@@ -323,11 +323,35 @@ release should use the derivative's own measured growth once its RTL is
 final (about 166.9 by 111.5 um at 34.1%).
 
 
+Static drop
+-----------
+
+The sign-off command's ir check (``--only ir``) could not judge the
+derivative. Its workload run passed on the RTL, but the bench instantiates
+``cervera_me`` and not ``cervera_me_l8``, so the run on the routed netlist
+stopped:
+
+.. code-block:: text
+
+   ERROR ir  0 of 1 items passed, 462 s
+     error run: the workload test=workload,seed=1 fails on the final
+     netlist: it is not in the bench
+
+The bench must instantiate the derivative's top before its drop can be
+signed off. As a comparison only, both routed layouts went through the
+place-and-route tool's own grid analysis with one crude load, every input
+toggling at 0.2 at SS_aged and the sources on the M9 pins. It read 6.3% on
+VDD and 6.3% on VSS for the derivative (162 mW) and 11.7% and 8.0% for the
+16-lane block (232 mW), whose sign-off drop at the workload's power is
+within 2%. The derivative's grid is the same scheme over less current, so
+we expect it to hold 2%, but that figure is not measured.
+
 Not checked yet
 ---------------
 
-The static IR drop of the new grid, and the sign-off command's slack,
-electrical, power, DRC, LVS and goals groups on the routed layout.
+The static drop at the workload's power (see above), and the sign-off
+command's slack, electrical, power, DRC, LVS and goals groups on the routed
+layout.
 ``make l8-floorplan-check`` passes on the placed DEF and ``make
 l8-equiv-final`` proves L4's routed netlist equal to the RTL. L10's netlist
 was not proved, since its RTL is not in this branch.
