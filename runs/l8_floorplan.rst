@@ -2,11 +2,12 @@ Eight-lane floorplan (L1 to L10)
 ================================
 
 These runs give ``cervera_me_l8`` its outline, floorplan, first placement
-and a first routed layout. The RTL is that of commit aae7810, in which ``LANES`` = 8
-elaborates but the engine still runs the 16-lane schedule. The eight-lane
-schedule adds little logic, so the outline is sized from this netlist, and
-it is preliminary until synthesis of the eight-lane schedule confirms it.
-Run L10 takes the eight-lane schedule's RTL through the same layout.
+and a first routed layout. The RTL is that of commit aae7810, in which
+``LANES`` = 8 elaborates but the engine still runs the 16-lane schedule.
+The eight-lane schedule adds little logic, so the outline is sized from
+this netlist, and it is preliminary until synthesis of the eight-lane
+schedule confirms it. Run L10 takes the eight-lane schedule's RTL through
+the same layout.
 
 Synthesis (L1)
 --------------
@@ -107,8 +108,8 @@ of both rows lie on tracks. The bank pin keep-out of the global route
 stage takes the pin edge on the east for ``MY`` and ``R180``. The taps
 stage keeps 456 row pieces of the 409 rows. The power grid is the 16-lane
 one over the new macro places, with the denser M5 over every bank and the
-queue. Both nets are connected (PSM-0040), and the static drop has not been
-measured yet.
+queue. Both nets are connected (PSM-0040). The static drop is in *Static
+drop* below.
 
 The west edge takes the job, result, scan and core reset pins on M4, and
 the north edge the fill port and both clock pins on M7, all on the kit's
@@ -153,9 +154,11 @@ The worst path runs from a horizontal sum of list 1's interpolation
 (``u_horizontal1.sums[168]``) through 23 cells of adders to the vertical
 stage (``u_vertical1.samples[23]``), inside the engine. The next ones are
 list 1's read address (``u_read1.rd_addr[26]``) and list 0's vertical
-stage, within 1 ps of it. The one slew violation is on ``u_engine.step_q[1]``'s D and SI pins, 0.8
-ps over the 120 ps limit, for the later repair stages to take up. The tightest global cell lies over list 0's bank 7, where routes
-from the north strip and the west cross on M5 to M7 toward the east.
+stage, within 1 ps of it. The one slew violation is on
+``u_engine.step_q[1]``'s D and SI pins, 0.8 ps over the 120 ps limit, for
+the later repair stages to take up. The tightest global cell lies over list
+0's bank 7, where routes from the north strip and the west cross on M5 to
+M7 toward the east.
 
 Placement grew the cells 3.4 points more than at 16 lanes, so the routed
 layout will likely stand a little over 66%, still inside the 63% to 69%
@@ -267,9 +270,9 @@ Five trials on the tree, each through the routed layout and read by the
 same arrivals on extracted parasitics, did not narrow the spread, so L4's
 settings stay:
 
-=====  ==============================================  ==============  ============
-Run    Change                                          Setup, hold     Registers
-=====  ==============================================  ==============  ============
+=====  ==============================================  ==============  ==============
+Run    Change                                          Setup, hold     Registers (ps)
+=====  ==============================================  ==============  ==============
 L4     as above                                        +30.9, +4.1 ps  218.8 to 249.5
 L5     segment limit 200 (one cut at most)             +24.3, +3.6 ps  215.4 to 248.0
 L6     segments cut in parts of 250 at most, those     +21.4, +1.8 ps  215.1 to 247.7
@@ -279,7 +282,7 @@ L7     spine and ``core_clk`` at x = 69.0 um, by the   +25.1, +4.5 ps  217.1 to 
 L8     spine centre at y = 48 um, rib 3 in the upper   +29.1, +5.2 ps  218.2 to 251.9
        half
 L9     segments under 40 registers merged alone        +26.4, +4.6 ps  215.6 to 247.4
-=====  ==============================================  ==============  ============
+=====  ==============================================  ==============  ==============
 
 In L6 the west outer segments of 221 to 246 registers still came at 239 to
 245 ps on average, while segments of like size elsewhere came at 222 to 229
@@ -300,20 +303,20 @@ this branch) was copied into the working tree for one run, built with
 ``make DESIGN=cervera_me_l8 BUILD_DIR=build/l8_sched final``, and then
 restored.
 
-=====================================  ==============  ==============
-Figure                                 L1 to L4        L10
-=====================================  ==============  ==============
-cells, registers                       31,770, 5,881   31,952, 5,891
-cells by LEF                           4,603.1 um2     4,628.4 um2
-outline by the derivation              165.51 x 110.43 165.78 x 110.70
-placed setup, TNS                      +53.5, 0.0 ps   +45.3, 0.0 ps
-trial global route, tightest, above    119%, 2.0%      116%, 1.9%
-setup, hold (final, extracted)         +30.9, +4.1 ps  +23.1, +3.1 ps
-router markers                         0               0
-routed cells, growth                   6,175.4, 34.2%  6,204.6, 34.1%
-utilization                            67.1%           67.3%
-worst write path to list 1             +712.8 ps       +684.6 ps
-=====================================  ==============  ==============
+=====================================  ================  ================
+Figure                                 L1 to L4          L10
+=====================================  ================  ================
+cells, registers                       31,770, 5,881     31,952, 5,891
+cells by LEF                           4,603.1 um2       4,628.4 um2
+outline by the derivation (um)         165.51 x 110.43   165.78 x 110.70
+placed setup, TNS                      +53.5, 0.0 ps     +45.3, 0.0 ps
+trial global route, tightest, above    119%, 2.0%        116%, 1.9%
+setup, hold (final, extracted)         +30.9, +4.1 ps    +23.1, +3.1 ps
+router markers                         0                 0
+routed cells, growth                   6,175.4, 34.2%    6,204.6, 34.1%
+utilization                            67.1%             67.3%
+worst placed write path to list 1      +712.8 ps         +684.6 ps
+=====================================  ================  ================
 
 The schedule adds 25 um2 of cells, and the derivation would take the core
 5 sites wider and a row taller. L10 ran on L4's outline, and the layout
@@ -321,7 +324,6 @@ checks and the routed layout gate pass on it. Both lane counts grew more
 than the 30.4% measured at 16 lanes, by about 34%, so the outline for the
 release should use the derivative's own measured growth once its RTL is
 final (about 166.9 by 111.5 um at 34.1%).
-
 
 Static drop
 -----------
@@ -351,7 +353,6 @@ Not checked yet
 
 The static drop at the workload's power (see above), and the sign-off
 command's slack, electrical, power, DRC, LVS and goals groups on the routed
-layout.
-``make l8-floorplan-check`` passes on the placed DEF and ``make
+layout. ``make l8-floorplan-check`` passes on the placed DEF, and ``make
 l8-equiv-final`` proves L4's routed netlist equal to the RTL. L10's netlist
 was not proved, since its RTL is not in this branch.
