@@ -121,6 +121,10 @@ SR5    release bars  +28.4      0.0       +5.5  0         0     15108     --rele
 CI20   ci                                                                 .ci/run, clean clone of 2f1c468: 19 passed, 20 min
 CI21   ci                                                                 .ci/run, clean clone of ad4a960, both designs: 28 passed, 21 min
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
+L1     synthesis     +3 (est)                                   10523.5   cervera_me_l8, 31,770 cells, 16-lane schedule
+L3     placement     +53.5      0.0                             12018     cervera_me_l8 on 165.51 x 110.43 um, util 65.8%
+L4     final         +30.9      0.0       +4.1  0         0     12272     cervera_me_l8 routed, skew 25.6 ps (goal 25)
+L10    final         +23.1      0.0       +3.1  0         0     12301     L4 with the eight-lane schedule's RTL, 67.3%
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -161,6 +165,8 @@ seed 2 mutant 103 and the CI run CI18. *Power diagnosis of release 1.4
 (PD1)* also records PD2, and *Release 1.5, power at its cause (TP15, TP16,
 SO14)* the trials TP15 and TP16, the mutant runs MS13 to MS15, the proofs
 PF5, the CI runs CI19 and CI20, the rebuild RB14, the whole run SO14 and
-the release run SR5, and *Both designs in CI (CI21)* the first CI run of
-both chains. The final
+the release run SR5, *Both designs in CI (CI21)* the first CI run of
+both chains, and *Eight-lane floorplan (L1 to L10)* the derivative's
+outline, floorplan, placement, the tree trials L5 to L9 and its first
+routed layouts. The final
 rows' slack and hold are the flow's, the sign-off rows' the command's.
