@@ -1396,3 +1396,42 @@ four credits keep their sizes. The acceptance window falls in the previous
 candidate's cost pass at both lane counts, where the block queue gives
 every other cycle to the writes, so a header, eight data beats and the next
 candidate still fit in it.
+
+Size and outline at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL was frozen at commit a53da39, the last change to
+``rtl/`` for the eight-lane schedule. Its synthesis at freeze (run L11) has
+31,952 cells, 5,891 of them registers, and 4,628.4 um2 of cells beside
+6,050.4 um2 of macros. The outline follows as at 16 lanes, but the
+allowance for the scan swap, the tree and repair is the growth measured on
+the 16-lane block instead of a guess: release 1.5's 6,946.8 um2 of
+synthesized cells routed to 9,058.1 um2 (run SO14), 30.4% more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells
+     - 4,628.4
+   * - growth to the routed layout (30.4%)
+     - 1,407.0
+   * - 16 window banks and the block queue (by LEF)
+     - 6,050.4
+   * - core at 66%
+     - 18,312.0
+
+A 3:2 core of that area, rounded up to whole sites of 0.054 um and rows of
+0.27 um, is 165.78 by 110.70 um, and the 2.16 um margin gives a die of
+170.10 by 115.02 um (19,565 um2, against 24,257 um2 at 16 lanes). The goal
+``die_area_um2`` in the derivative's sign-off configuration holds it. The
+derivative's own layouts grew 34% rather than 30.4% (runs L4 and L10 of
+the record *Eight-lane floorplan (L1 to L10)*), so its routed layout stands
+at about 67% utilization, inside the floorplan check's band of 63% to 69%.
+
+The plan expected about 50,000 cells at 8 lanes. The same ratio of routed
+to synthesized cells as at 16 lanes (64,779 to 49,356) puts the derivative
+at about 42,000 routed cells, so the planned size is corrected to about
+32,000 synthesized and 42,000 routed cells. Nothing was added or cut for
+it.

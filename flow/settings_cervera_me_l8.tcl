@@ -4,7 +4,7 @@
 # Outline from the derivative's synthesis with the 16-lane block's measured
 # growth to the routed layout (run record, Eight-lane floorplan)
 set layout_growth 0.304
-set frozen_core {165.51 110.43}
+set frozen_core {165.78 110.70}
 
 # Macros
 # The 16-bank row is longer than this core is wide. List 0's row stays under

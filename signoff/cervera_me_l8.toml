@@ -78,6 +78,12 @@ max = 0.025
 figure = "port_skew_ns"
 max = 0.030
 
+# Outline fixed at the derivative's RTL freeze: a 165.78 by 110.70 um core
+# and a die of 170.10 by 115.02 um (specification, Eight-lane derivative)
+[[goal]]
+figure = "die_area_um2"
+max = 19565
+
 # The default mutant draw holds none of the early stop's logic, so its three
 # parts are broken here by hand: the threshold, the force to the centre and
 # the sub-pel gate.
