@@ -1430,8 +1430,8 @@ derivative's own layouts grew 34% rather than 30.4% (runs L4 and L10 of
 the record *Eight-lane floorplan (L1 to L10)*), so its routed layout stands
 at about 67% utilization, inside the floorplan check's band of 63% to 69%.
 
-The plan expected about 50,000 cells at 8 lanes. The same ratio of routed
-to synthesized cells as at 16 lanes (64,779 to 49,356) puts the derivative
-at about 42,000 routed cells, so the planned size is corrected to about
-32,000 synthesized and 42,000 routed cells. Nothing was added or cut for
-it.
+The plan expected about 50,000 cells at 8 lanes. The derivative's first
+layout of the frozen RTL and outline (run L11) holds 44,931 cells besides
+the macros, with fill and taps left out, against 64,779 at 16 lanes, so the
+planned size is corrected to about 32,000 synthesized and 45,000 routed
+cells. Nothing was added or cut for it.
