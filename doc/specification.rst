@@ -1435,3 +1435,44 @@ layout of the frozen RTL and outline (run L11) holds 44,931 cells besides
 the macros, with fill and taps left out, against 64,779 at 16 lanes, so the
 planned size is corrected to about 32,000 synthesized and 45,000 routed
 cells. Nothing was added or cut for it.
+
+Floorplan at 8 lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The 16-bank row is 173.76 um long and the derivative's core is 165.78 um
+wide, so each window takes a row of its own. List 0's four mirrored pairs
+(``MY`` and ``R0``, 86.88 um) stand under a 36-row north strip at the west,
+as at 16 lanes. List 1's pairs stand on a 36-row south strip at the east,
+flipped north to south (``R180`` and ``MX``), so their read pins face the
+engine and their clock and enable pins face the strip, which holds list 1's
+write side and its banks' clock cells. The block queue stands flush with the
+south edge, 2 um west of list 1's row, its pins facing west toward the job
+port and the cost stage. The south row with the queue is 122.13 um long,
+and 43 um of the core's width stays west of the queue for the job port,
+sequencer and result port.
+
+The floorplan stage checks the rows against the core before it places the
+macros. The queue's top is 20.58 um below list 0's row, and where the two
+window rows overlap in x, 24.06 um of rows lie between them (89 rows) for
+the alignment crossbars, the interpolation lanes, the SAD array and the
+cost pass. A trial global route of the first placement (run L3) left no
+overflow, with the tightest cell at 119% over list 0's east bank, against
+122% at 16 lanes.
+
+The job, result, scan and core reset pins are on the west edge on M4, and
+the fill port and both clock pins on the north edge on M7, on the kit's
+tracks. The derivative has no earlier footprint, so each group is spread by
+query over a stretch of its edge chosen from the data flow (record
+*Eight-lane floorplan (L1 to L10)*).
+
+The plan proposed a register stage beside list 1's banks for the write
+data that cross the die on ``fill_clk``. The fill port's own registers
+serve instead: on the routed layout with the planned tree (run L4) the
+worst write paths to list 1's banks keep +567.9 ps of the 1250 ps period,
+more than the 16-lane block's +409.6 ps to its far bank. So the RTL keeps
+one design for both lane counts, and the 530 ps input budget is still
+spent only up to the port registers.
+
+The power grid is the 16-lane scheme over the new macro places: M5 straps
+every 5.4 um over the cells and every 2.4 um over the banks and the queue,
+M8 every 10.8 um and M9 every 21.6 um.
