@@ -315,6 +315,18 @@ $(PNR_DIR)/7_place.v: $(PNR_DIR)/7_place.odb flow/write_netlist.tcl
 equiv: views $(EQUIV_NETLIST)
 	RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages $(EQUIV) $(EQUIV_NETLIST)
 
+# The 16-lane netlist of this commit against release 1.5's RTL, taken from
+# its commit, so that the lane-count generalization is seen to leave the
+# released logic as it was
+RELEASE_RTL_COMMIT := fd3af08
+RELEASE_RTL_DIR := $(BUILD_DIR)/release_rtl
+.PHONY: equiv-release
+equiv-release: views $(NETLIST)
+	rm -rf $(RELEASE_RTL_DIR) && mkdir -p $(RELEASE_RTL_DIR)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL_DIR)
+	RTL_FILES="$(RELEASE_RTL_DIR)/rtl/cme_pkg.sv $$(ls $(RELEASE_RTL_DIR)/rtl/*.sv | grep -v /cme_pkg.sv | LC_ALL=C sort | tr '\n' ' ')" \
+	  SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_WORK=equiv_release $(EQUIV) $(NETLIST)
+
 # The same proof on a netlist with one AND gate turned into an OR must fail.
 .PHONY: equiv-bad
 equiv-bad: views $(SYNTH_DIR)/cervera_me.v
