@@ -381,44 +381,49 @@ equiv-fold-bad: views $(PNR_DIR)/final.v
 	@echo "equiv-fold-bad: the gate copy with a foreign enable was refused"
 
 # Hand-off views for the SoC top, from the routed database
-# The LEF abstract and the three models are also committed under handoff/,
-# where the sign-off command finds them equal to these.
-HANDOFF_DIR := build/handoff
+# Every view is named after the design (cervera_me.lef, cervera_me_l8.lef).
+# The LEF abstract and the three models are also committed, the 16-lane
+# block's under handoff/ and the derivative's under handoff/cervera_me_l8/
+# once its layout is final, and the sign-off command finds them equal to
+# these.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_ODB := $(PNR_DIR)/12_final.odb
 HANDOFF_GDS := $(GDS)
 HANDOFF_NETLIST := $(PNR_DIR)/final.v
 export HANDOFF_DIR HANDOFF_ODB
+HANDOFF_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(DESIGN).tcl)
+HANDOFF_VIEW_NAME := $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_CORNERS := SS_aged TT FF
-HANDOFF_LAYOUT_VIEWS := $(HANDOFF_DIR)/cervera_me.lef $(HANDOFF_DIR)/cervera_me_pg.v $(HANDOFF_DIR)/cervera_me.spef
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(corner).lib)
-HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cervera_me_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF_DIR)/cervera_me.gds $(HANDOFF_DIR)/cervera_me.v $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_VIEW_NAME).lef $(HANDOFF_VIEW_NAME)_pg.v $(HANDOFF_VIEW_NAME).spef
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW_NAME)_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW_NAME)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(HANDOFF_VIEW_NAME).gds $(HANDOFF_VIEW_NAME).v $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 .PHONY: handoff model-check model-check-bad
 
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/cervera_me.gds: $(HANDOFF_GDS)
+$(HANDOFF_VIEW_NAME).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/cervera_me.v: $(HANDOFF_NETLIST)
+$(HANDOFF_VIEW_NAME).v: $(HANDOFF_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) flow/handoff_layout.tcl flow/settings.tcl
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_ODB) flow/handoff_layout.tcl $(HANDOFF_SETTINGS)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(PNR) flow/handoff_layout.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
 	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/layout.log
 
-HANDOFF_TIMING_INPUTS := $(HANDOFF_DIR)/cervera_me.spef flow/handoff_timing.tcl flow/settings.tcl $(SDC_FILES) $(AGED_LIBS)
+HANDOFF_TIMING_INPUTS := $(HANDOFF_VIEW_NAME).spef flow/handoff_timing.tcl $(HANDOFF_SETTINGS) $(SDC_FILES) $(AGED_LIBS)
 
-$(HANDOFF_DIR)/cervera_me_%.lib: $(HANDOFF_TIMING_INPUTS)
+$(HANDOFF_VIEW_NAME)_%.lib: $(HANDOFF_TIMING_INPUTS)
 	HANDOFF_VIEW=model HANDOFF_MODE=func HANDOFF_CORNER=$* $(PNR) flow/handoff_timing.tcl \
 	  > $(HANDOFF_DIR)/logs/model_$*.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/model_$*.log; exit 1; }
 	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/model_$*.log
 
-# cervera_me_MODE_CORNER.sdc
-$(HANDOFF_DIR)/cervera_me_%.sdc: $(HANDOFF_TIMING_INPUTS)
+# DESIGN_MODE_CORNER.sdc
+$(HANDOFF_VIEW_NAME)_%.sdc: $(HANDOFF_TIMING_INPUTS)
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$(firstword $(subst _, ,$*)) HANDOFF_CORNER=$(patsubst func_%,%,$(patsubst shift_%,%,$*)) \
 	  $(PNR) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 || { tail -30 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 	@grep -h "^handoff: " $(HANDOFF_DIR)/logs/sdc_$*.log

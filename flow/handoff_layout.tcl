@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 # The release's views, or another layout's with HANDOFF_DIR and HANDOFF_ODB
-set handoff_dir build/handoff
+set handoff_dir $build_dir/handoff
 set handoff_odb $pnr_dir/12_final.odb
 if {[info exists ::env(HANDOFF_DIR)]} {
     set handoff_dir $::env(HANDOFF_DIR)
@@ -36,11 +36,11 @@ proc fail {message} {
 
 # Netlist with supply pins for the SoC's LVS, the cells as in final.v
 write_verilog -include_pwr_gnd -remove_cells [concat $filler_masters $tap_master] \
-    $handoff_dir/cervera_me_pg.v
+    $handoff_dir/${top}_pg.v
 
 # LEF abstract
-write_abstract_lef -bloat_occupied_layers $handoff_dir/raw/cervera_me.lef
-set channel [open $handoff_dir/raw/cervera_me.lef r]
+write_abstract_lef -bloat_occupied_layers $handoff_dir/raw/$top.lef
+set channel [open $handoff_dir/raw/$top.lef r]
 set lef [read $channel]
 close $channel
 
@@ -247,7 +247,7 @@ append obstruction "  END\n"
 if {![regsub {\n  OBS\n.*?\n  END\n} $lef "\n$obstruction" lef]} {
     fail "no obstructions in the written abstract"
 }
-set channel [open $handoff_dir/cervera_me.lef w]
+set channel [open $handoff_dir/$top.lef w]
 puts -nonewline $channel $lef
 close $channel
 
@@ -482,5 +482,5 @@ puts "handoff: LEF $die_width x $die_height um, site $site, $signal_pins signal 
 # Parasitics, one SPEF for every corner
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/cervera_me.spef
+write_spef $handoff_dir/$top.spef
 puts "handoff: SPEF of [llength [$block getNets]] nets from $platform_dir/rcx_patterns.rules"

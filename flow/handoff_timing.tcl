@@ -3,7 +3,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 # The release's views, or another layout's with HANDOFF_DIR and HANDOFF_ODB
-set handoff_dir build/handoff
+set handoff_dir $build_dir/handoff
 set handoff_odb $pnr_dir/12_final.odb
 if {[info exists ::env(HANDOFF_DIR)]} {
     set handoff_dir $::env(HANDOFF_DIR)
@@ -30,7 +30,7 @@ foreach lib $::env([dict get $corner_libraries $corner]) {
 }
 read_db $handoff_odb
 set block [ord::get_db_block]
-read_spef $handoff_dir/cervera_me.spef
+read_spef $handoff_dir/$top.spef
 
 # Constraints
 # The model is written without the driving cell on the clock ports, which
@@ -54,14 +54,14 @@ if {$view eq "model"} {
 read_sdc $sdc_file
 
 if {$view eq "sdc"} {
-    set output $handoff_dir/cervera_me_${mode}_$corner.sdc
+    set output $handoff_dir/${top}_${mode}_$corner.sdc
     write_sdc -digits 4 $output
     set channel [open $output r]
     set text [read $channel]
     close $channel
     regsub {^# generated-by[^\n]*\n} $text "" text
     set channel [open $output w]
-    puts $channel "# Written by make handoff: constraints/cervera_me.sdc with SIGNOFF_MODE=$mode and SIGNOFF_CORNER=$corner on the routed block"
+    puts $channel "# Written by make handoff: $sdc_file with SIGNOFF_MODE=$mode and SIGNOFF_CORNER=$corner on the routed block"
     puts -nonewline $channel $text
     close $channel
     puts "handoff: SDC $mode at $corner, [regexp -all -line {^set_(input|output)_delay} $text] port delays, [regexp -all -line {^set_(false_path|max_delay|multicycle_path)} $text] exceptions"
@@ -74,8 +74,8 @@ if {$view eq "sdc"} {
 unset_timing_derate
 file mkdir $handoff_dir/raw $handoff_dir/reports
 report_clock_latency -digits 1 > $handoff_dir/reports/clock_latency_$corner.rpt
-set raw $handoff_dir/raw/cervera_me_$corner.lib
-write_timing_model -library_name cervera_me_$corner -cell_name $top $raw
+set raw $handoff_dir/raw/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $raw
 set channel [open $raw r]
 set text [read $channel]
 close $channel
@@ -112,9 +112,9 @@ if {[llength $missing] > 0} {
     error "handoff_timing.tcl: [llength $missing] ports missing or wrong in the model: [lrange $missing 0 9]"
 }
 
-set output $handoff_dir/cervera_me_$corner.lib
+set output $handoff_dir/${top}_$corner.lib
 set channel [open $output w]
-puts $channel "/* Written by make handoff: nominal timing of cervera_me at $corner, func mode, from the routed block and $handoff_dir/cervera_me.spef */"
+puts $channel "/* Written by make handoff: nominal timing of $top at $corner, func mode, from the routed block and $handoff_dir/$top.spef */"
 puts -nonewline $channel $text
 close $channel
 puts "handoff: Liberty $corner, area $die_area um2, [llength [$block getBTerms]] ports, [regexp -all {timing_type : setup_rising} $text] setup, [regexp -all {timing_type : hold_rising} $text] hold, [regexp -all {timing_type : rising_edge} $text] clock-to-output groups"
