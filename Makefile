@@ -430,19 +430,19 @@ $(HANDOFF_VIEW_NAME)_%.sdc: $(HANDOFF_TIMING_INPUTS)
 
 # The models against flat timing of the routed block, at every corner
 MODEL_CHECK_DIR := $(HANDOFF_DIR)/model_check
-MODEL_CHECK_ARGS = $(HANDOFF_NETLIST) $(HANDOFF_DIR)/cervera_me.spef
-model-check: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIST)
+MODEL_CHECK_ARGS = $(HANDOFF_NETLIST) $(HANDOFF_VIEW_NAME).spef
+model-check: $(HANDOFF_LIBS) $(HANDOFF_VIEW_NAME).spef $(HANDOFF_NETLIST)
 	STA="$(MODEL_TIMER)" tclsh checks/model_check.tcl $(MODEL_CHECK_DIR) $(MODEL_CHECK_ARGS) \
-	  SS_aged $(HANDOFF_DIR)/cervera_me_SS_aged.lib TT $(HANDOFF_DIR)/cervera_me_TT.lib FF $(HANDOFF_DIR)/cervera_me_FF.lib
+	  SS_aged $(HANDOFF_VIEW_NAME)_SS_aged.lib TT $(HANDOFF_VIEW_NAME)_TT.lib FF $(HANDOFF_VIEW_NAME)_FF.lib
 
 # The aged model with the clock-to-output delays of res_* made 20% longer
 # must fail, on exactly the two output figures of that group.
 MODEL_CHECK_BAD_DIR := $(HANDOFF_DIR)/model_check_bad
-model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_DIR)/cervera_me.spef $(HANDOFF_NETLIST)
+model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_VIEW_NAME).spef $(HANDOFF_NETLIST)
 	@mkdir -p $(MODEL_CHECK_BAD_DIR)
-	tclsh checks/model_damage.tcl $(HANDOFF_DIR)/cervera_me_SS_aged.lib $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib 1.2
+	tclsh checks/model_damage.tcl $(HANDOFF_VIEW_NAME)_SS_aged.lib $(MODEL_CHECK_BAD_DIR)/$(DESIGN)_SS_aged.lib 1.2
 	STA="$(MODEL_TIMER)" tclsh checks/model_check.tcl $(MODEL_CHECK_BAD_DIR) $(MODEL_CHECK_ARGS) \
-	  SS_aged $(MODEL_CHECK_BAD_DIR)/cervera_me_SS_aged.lib > $(MODEL_CHECK_BAD_DIR)/result.txt; \
+	  SS_aged $(MODEL_CHECK_BAD_DIR)/$(DESIGN)_SS_aged.lib > $(MODEL_CHECK_BAD_DIR)/result.txt; \
 	  status=$$?; cat $(MODEL_CHECK_BAD_DIR)/result.txt; test $$status -ne 0
 	test "$$(grep -c ' FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt)" = 2
 	grep -q '^SS_aged  res  *output_setup .* FAIL$$' $(MODEL_CHECK_BAD_DIR)/result.txt

@@ -49,9 +49,9 @@ if {![regexp "(?:^|\n)module $top \\((\[^;\]*)\\);\n" $text -> port_list]} {
     fail "no module $top in $routed_netlist"
 }
 set ports [lmap port [split $port_list ,] {string trim $port}]
-set wrapper [file join $work cervera_me_wrap.v]
+set wrapper [file join $work ${top}_wrap.v]
 set channel [open $wrapper w]
-puts $channel "module cervera_me_wrap ([join $ports {, }]);"
+puts $channel "module ${top}_wrap ([join $ports {, }]);"
 set declared 0
 foreach line [split $text \n] {
     if {[regexp {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s*)?([A-Za-z_][A-Za-z0-9_]*);$} $line -> direction range name]} {
@@ -68,8 +68,9 @@ if {$declared != [llength $ports] || $declared == 0} {
 
 # Timer runs, all four at once
 proc start_timer {corner view block} {
-    global timer script wrapper spef work corner_libraries
+    global timer script wrapper spef work corner_libraries top
     set ::env(MODEL_CHECK_VIEW) $view
+    set ::env(MODEL_CHECK_TOP) $top
     set ::env(MODEL_CHECK_LIBS) $::env([dict get $corner_libraries $corner])
     set ::env(MODEL_CHECK_WRAPPER) $wrapper
     set ::env(MODEL_CHECK_BLOCK) $block

@@ -1,13 +1,14 @@
 # Port timing of the block, as its Liberty model in a one-instance wrapper or
 # as its routed netlist with SPEF; run by checks/model_check.tcl
 
-foreach name {MODEL_CHECK_VIEW MODEL_CHECK_LIBS MODEL_CHECK_WRAPPER MODEL_CHECK_BLOCK} {
+foreach name {MODEL_CHECK_VIEW MODEL_CHECK_TOP MODEL_CHECK_LIBS MODEL_CHECK_WRAPPER MODEL_CHECK_BLOCK} {
     if {![info exists ::env($name)]} {
         puts "FAIL  $name is not set"
         exit 1
     }
 }
 set view $::env(MODEL_CHECK_VIEW)
+set top $::env(MODEL_CHECK_TOP)
 
 foreach lib $::env(MODEL_CHECK_LIBS) {
     read_liberty $lib
@@ -15,10 +16,10 @@ foreach lib $::env(MODEL_CHECK_LIBS) {
 if {$view eq "model"} {
     read_liberty $::env(MODEL_CHECK_BLOCK)
     read_verilog $::env(MODEL_CHECK_WRAPPER)
-    link_design cervera_me_wrap
+    link_design ${top}_wrap
 } elseif {$view eq "flat"} {
     read_verilog $::env(MODEL_CHECK_BLOCK)
-    link_design cervera_me
+    link_design $top
     read_spef $::env(MODEL_CHECK_SPEF)
 } else {
     puts "FAIL  unknown view $view"
