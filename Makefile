@@ -454,7 +454,11 @@ model-check-bad: $(HANDOFF_LIBS) $(HANDOFF_VIEW_NAME).spef $(HANDOFF_NETLIST)
 # the flow's router and by OpenROAD's, under M8 and M9 supply straps that
 # continue the block's own and must land on every shape of its supply pins
 TOP_ROUTE_DIR := $(patsubst %/handoff,%,$(HANDOFF_DIR))/top_route
-TOP_ROUTE_LEF := $(HANDOFF_DIR)/cervera_me.lef
+TOP_ROUTE_LEF := $(HANDOFF_VIEW_NAME).lef
+# The origins are 10 by 10 and 23 by 7 placement steps of 1.728 by 2.16 um,
+# the step that the trial derives from the abstract's site and pin layers.
+# Both designs have the same site and pin layers, and the test top leaves
+# 40 um on every side of either, so the same two origins serve both.
 TOP_ROUTE_ORIGINS := 17.28,21.6 39.744,15.12
 .PHONY: top-route top-route-bad
 top-route: $(TOP_ROUTE_LEF)
@@ -472,8 +476,15 @@ top-route: $(TOP_ROUTE_LEF)
 # The abstract with M1 to M7 blocked whole, with job_valid moved 5 nm across
 # its track, and with the M9 shapes of VSS moved 6.4 um east, off the top's
 # straps: each route must fail, for that reason alone in the last case.
+# The counts are each design's own, read off its abstract: every signal pin
+# (the PIN count less VDD and VSS) clashes with the whole-block obstruction,
+# and every M9 shape of VSS is moved.
 TOP_ROUTE_BAD_DIR := $(TOP_ROUTE_DIR)/bad
 TOP_ROUTE_BAD_ORIGIN := 17.28 21.6
+TOP_ROUTE_BAD_SIGNAL_PINS_cervera_me := 494
+TOP_ROUTE_BAD_GROUND_M9_cervera_me := 9
+TOP_ROUTE_BAD_SIGNAL_PINS_cervera_me_l8 := 494
+TOP_ROUTE_BAD_GROUND_M9_cervera_me_l8 := 8
 top-route-bad: $(TOP_ROUTE_LEF)
 	tclsh checks/top_route_bad.tcl $< $(TOP_ROUTE_BAD_DIR) job_valid 0.005
 	@for router in pnr openroad; do \
@@ -485,11 +496,11 @@ top-route-bad: $(TOP_ROUTE_LEF)
 	    grep -q '^top_route: FAIL$$' $$run/route.log || { tail -5 $$run/route.log; exit 1; }; \
 	    grep -h '^FAIL' $$run/route.log | sed "s/^/$$router $$damage: /"; \
 	  done; \
-	  grep -q "^FAIL  nets with wire in or within a spacing of the block's obstructions: 494 " \
+	  grep -q "^FAIL  nets with wire in or within a spacing of the block's obstructions: $(TOP_ROUTE_BAD_SIGNAL_PINS_$(DESIGN)) " \
 	    $(TOP_ROUTE_BAD_DIR)/$$router-whole_obstruction/route.log || exit 1; \
 	  grep -q '^FAIL  pins off the top.s tracks: 1 job_valid$$' $(TOP_ROUTE_BAD_DIR)/$$router-moved_pin/route.log || exit 1; \
 	  grep -q '^FAIL  pins without access: 1 job_valid$$' $(TOP_ROUTE_BAD_DIR)/$$router-moved_pin/route.log || exit 1; \
-	  grep -q '^FAIL  supply pin shapes off the top.s straps of their net: 9 {VSS M9 ' \
+	  grep -q '^FAIL  supply pin shapes off the top.s straps of their net: $(TOP_ROUTE_BAD_GROUND_M9_$(DESIGN)) {VSS M9 ' \
 	    $(TOP_ROUTE_BAD_DIR)/$$router-ground_moved/route.log || exit 1; \
 	  test "$$(grep -c '^FAIL' $(TOP_ROUTE_BAD_DIR)/$$router-ground_moved/route.log)" = 1 || exit 1; \
 	done

@@ -28,11 +28,11 @@ proc gcd {a b} {
 }
 
 # Inputs
-set block_lef build/handoff/cervera_me.lef
+set block_lef $build_dir/handoff/$top.lef
 if {[info exists ::env(TOP_ROUTE_LEF)]} {
     set block_lef $::env(TOP_ROUTE_LEF)
 }
-set out_dir build/top_route
+set out_dir $build_dir/top_route
 if {[info exists ::env(TOP_ROUTE_DIR)]} {
     set out_dir $::env(TOP_ROUTE_DIR)
 }

@@ -71,6 +71,10 @@ set count 0
 foreach line [split $body "\n"] {
     regexp {^      LAYER (\S+) ;$} $line -> layer
     if {$layer eq "M9" && [regexp {^(        RECT  )([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)( ;)$} $line -> head x0 y0 x1 y1 tail]} {
+        if {$x1 + $shift > $width} {
+            puts stderr "top_route_bad: $ground_name's M9 shape at x = $x0 would leave the $width um outline"
+            exit 1
+        }
         set line [format "%s%.3f %s %.3f %s%s" $head [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1 $tail]
         incr count
     }
