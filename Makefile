@@ -508,10 +508,16 @@ top-route-bad: $(TOP_ROUTE_LEF)
 
 # Footprint against release 1.2: the abstract's outline, pins and pin order,
 # and the placed macro row (reference and allowances in flow/settings.tcl)
-FOOTPRINT_LEF := $(HANDOFF_DIR)/cervera_me.lef
+# Release 1.2 is a 16-lane footprint, so the derivative has none to keep yet,
+# and both targets stop for it.
+FOOTPRINT_LEF := $(HANDOFF_VIEW_NAME).lef
 FOOTPRINT_DEF := $(PNR_DIR)/7_place.def
 FOOTPRINT_BAD_DIR := $(CHECK_DIR)/footprint_bad
 .PHONY: footprint-check footprint-check-bad
+ifneq ($(DESIGN),cervera_me)
+footprint-check footprint-check-bad:
+	@echo "$@: release 1.2's footprint is the 16-lane block's, and $(DESIGN) has no released footprint to keep"; exit 1
+else
 footprint-check: $(FOOTPRINT_LEF) $(FOOTPRINT_DEF)
 	FOOTPRINT_LEF=$(FOOTPRINT_LEF) FOOTPRINT_DEF=$(FOOTPRINT_DEF) tclsh checks/footprint_check.tcl
 
@@ -532,6 +538,7 @@ footprint-check-bad: $(FOOTPRINT_DEF)
 	test "$$(grep -c '^DIFF' $(FOOTPRINT_BAD_DIR)/moved_bank.log)" = 1
 	grep -q '^DIFF  MACRO u_win1.u_bank\[3\].u_sram.u_ram location: ' $(FOOTPRINT_BAD_DIR)/moved_bank.log
 	@echo "footprint-check-bad: the moved pin, the swapped pins and the moved bank were refused"
+endif
 
 # Full sign-off of the routed layout, after every own check and its damaged
 # input
