@@ -101,3 +101,21 @@ fails = "bench"
 name = "stop_without_subpel_gate"
 build = "sed -i 's/^    .refine_en       (refine_go),/    .refine_en       (refine_en_q),/' rtl/cme_search_engine.sv"
 fails = "bench"
+
+# hand-off views, written by make l8-handoff and committed from the final
+# layout
+[[rebuilt]]
+committed = "handoff/cervera_me_l8/cervera_me_l8.lef"
+built = "build/l8/handoff/cervera_me_l8.lef"
+
+[[rebuilt]]
+committed = "handoff/cervera_me_l8/cervera_me_l8_SS_aged.lib"
+built = "build/l8/handoff/cervera_me_l8_SS_aged.lib"
+
+[[rebuilt]]
+committed = "handoff/cervera_me_l8/cervera_me_l8_TT.lib"
+built = "build/l8/handoff/cervera_me_l8_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/cervera_me_l8/cervera_me_l8_FF.lib"
+built = "build/l8/handoff/cervera_me_l8_FF.lib"
