@@ -240,6 +240,34 @@ block queue are neither written nor read, and the synchronized resets are
 held inactive. ``make scan-shift`` simulates a shift through every chain of
 the routed netlist.
 
+Eight-lane derivative
+---------------------
+
+The eight-lane derivative, ``cervera_me_l8``, keeps the block's ports,
+clocks, port budgets, pin layers and supply straps on a die of 170.10 by
+115.02 um. ``make l8-handoff`` writes the views of the table above from its
+routed database under ``build/l8/handoff/``, and every file and view is
+named ``cervera_me_l8`` where the block's say ``cervera_me`` (for example
+``cervera_me_l8.lef``, ``cervera_me_l8_SS_aged.lib`` and
+``cervera_me_l8_func_FF.sdc``). The abstract and the three models will be
+committed under ``handoff/cervera_me_l8/`` from the closed layout, and the
+derivative's sign-off run holds them to the built ones. Until then its
+rebuilt group fails on the missing files.
+
+``make l8-model-check`` and ``make l8-top-route``, with their damaged
+inputs, check the derivative's views as the 16-lane targets check the
+block's. The route trial places the abstract at the same two origins,
+because the placement step comes from the site and the pin layers, which the
+two designs share, and the test top leaves 40 um around either block. The
+damaged abstracts must fail on counts read off the derivative's own
+abstract: all 494 signal nets against the whole-block obstruction, and 8 M9
+shapes of ``VSS`` off the top's straps, where the 16-lane abstract has 9,
+because the narrower die holds one strap pair fewer at the 21.6 um pitch.
+
+``make footprint-check`` compares an abstract with release 1.2's, which is
+a 16-lane footprint. The derivative has no released footprint yet, so
+``make l8-footprint-check`` stops with a failure.
+
 Changes in release 1.5
 ----------------------
 

@@ -93,6 +93,13 @@ trees. The block is one level, so flat timing across a hierarchy does not
 apply. The [Integration notes](doc/integration.rst) give the latencies, the
 route trial (`make top-route`) and the model check (`make model-check`).
 
+`make l8-handoff` writes the same views for the eight-lane derivative,
+named `cervera_me_l8`, under `build/l8/handoff/`, and `make l8-model-check`
+and `make l8-top-route` check them. Its abstract and models will be
+committed under `handoff/cervera_me_l8/` from its closed layout. The
+footprint check compares with release 1.2's 16-lane footprint, so it stops
+with a failure for the derivative.
+
 ## Verification
 
 The testbench checks the block against its reference model in twelve runs,
@@ -155,7 +162,7 @@ sign-off run only in `make signoff`.
 | `make top-route` | a test top routed to the abstract at two origins |
 | `make picture` | `doc/images/layout.png` from the routed DEF |
 | `make power-estimate` | power of a layout at TT with an earlier sign-off run's activity, for trials only |
-| `make l8-synth`, `make l8-place`, `make l8-final` | the same stages for the eight-lane derivative `cervera_me_l8`, under `build/l8/` (`l8-TARGET` is `make DESIGN=cervera_me_l8 TARGET`) |
+| `make l8-synth`, `make l8-place`, `make l8-final`, `make l8-handoff` | the same stages and views for the eight-lane derivative `cervera_me_l8`, under `build/l8/` (`l8-TARGET` is `make DESIGN=cervera_me_l8 TARGET`) |
 
 Each own check has a target ending in `-bad` or `-bad-input` that feeds it a
 damaged input and passes only if the check fails. Every stage runs at 8
