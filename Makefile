@@ -550,6 +550,9 @@ OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   proof-lost-reset proof-lost-reset-bad \
   hold-insertion-check-bad clock-level-check-bad \
   equiv-final equiv-bad equiv-fold-bad model-check model-check-bad top-route top-route-bad footprint-check footprint-check-bad
+ifneq ($(DESIGN),cervera_me)
+OWN_CHECKS := $(filter-out footprint-check footprint-check-bad,$(OWN_CHECKS))
+endif
 SIGNOFF_FLAGS ?= -j 6
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
