@@ -182,6 +182,12 @@ module cervera_me_tb;
   bit fill_judged = 0;
   int core_generation = 0;
   int resets_seen = 0;
+
+  // A candidate whose start, as computed from the acceptances, lies this many
+  // cycles or more after the edge at which the core sees a fill reset has not
+  // started, and must score on the reloaded windows.
+  localparam int HELD_MARGIN = 3;
+  int held_at_fill_reset = 0;
   longint last_reset_cycle = -1;
   longint last_progress_cycle = 0;
 
@@ -617,11 +623,14 @@ module cervera_me_tb;
       core_judged = 1;
     end
     if (fill_effect) begin
+      automatic bit held = starts_known && core_judged && core_rst_n && core_on_core.state == TRACK_IDLE
+                           && last_start > core_cycle + HELD_MARGIN;
       if (core_cycle - last_swap_cycle <= 3 && core_judged && core_rst_n && core_on_core.state == TRACK_IDLE)
         fail("stimulus: swap header next to a fill reset");
       swap_forbidden_until = (core_rst_n && core_on_core.state == TRACK_IDLE) ? core_cycle + 3 : -1;
       if (last_start >= core_cycle - 6) starts_known = 0;
       model.fill_reset_core_side(core_cycle, 2);
+      if (held && model.fresh_windows_only()) held_at_fill_reset++;
       resets_seen++;
       last_reset_cycle = core_cycle;
       for (int l = 0; l < 2; l++) begin
@@ -2578,6 +2587,43 @@ module cervera_me_tb;
     wait_idle(20000);
     if (resets_seen < 5) fail("reset run saw fewer resets than it made");
     if (!core) fill_resets_over_edge_rows();
+    if (!core) fill_resets_while_held();
+  endtask
+
+  // Fill resets that the core sees while the second candidate of a block
+  // waits for the engine's interval. It has not started, so it must score on
+  // the reloaded windows, and the bench no longer accepts the old ones.
+  localparam int HELD_ROUNDS = 4;
+
+  task automatic fill_resets_while_held();
+    int held_before = held_at_fill_reset;
+    res_mode = 0;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      int generation;
+      int accepted;
+      int waited = 0;
+      wait_windows(6000);
+      wait_idle(20000);
+      generation = core_generation;
+      accepted = candidate_cycles_log.size();
+      fork
+        begin
+          bit sent;
+          send_random_block(generation, 3, 2'b00, 0, sent);
+        end
+      join_none
+      while (candidate_cycles_log.size() < accepted + 2 && waited < 6000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 6000) fail("held-candidate round took no second candidate");
+      reset_in_traffic(0, 1, 0.0, 0.0, 0.0, 0);
+      wait_windows(6000);
+      wait_idle(20000);
+    end
+    if (held_at_fill_reset - held_before < HELD_ROUNDS)
+      fail($sformatf("%0d of %0d fill resets came while a candidate waited for its start",
+                     held_at_fill_reset - held_before, HELD_ROUNDS));
   endtask
 
   // Candidates that read row 0 or row 63 of both windows, where the fill
@@ -3293,6 +3339,8 @@ module cervera_me_tb;
     $display("cervera_me_tb: write buffer rule exact in %0d cycles, %0d at three beats buffered with none arriving, %0d with one arriving, %0d closures; res_data held in %0d idle cycles, %0d after a core reset",
              room_exact_checks, room_boundary_checks[0], room_boundary_checks[1], room_closures, idle_checks,
              idle_reset_checks);
+    if (held_at_fill_reset > 0)
+      $display("cervera_me_tb: %0d fill resets while a candidate waited for its start", held_at_fill_reset);
     if (model.results_checked == 0) fail("no result was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

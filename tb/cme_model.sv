@@ -524,6 +524,15 @@ package cme_model;
       ambiguous_until = cycle + margin;
     endfunction
 
+    // A fill reset seen while the last candidate still waits for its start
+    // leaves it the reloaded windows alone; returns 1 when it did so.
+    function bit fresh_windows_only();
+      candidate_record rec = last_expected();
+      if (rec == null || rec.started || rec.choices.size() < 2) return 0;
+      while (rec.choices.size() > 1) void'(rec.choices.pop_front());
+      return 1;
+    endfunction
+
     // job_ready seen high: every candidate accepted before has started
     function void mark_started();
       foreach (expected[i]) expected[i].started = 1;
