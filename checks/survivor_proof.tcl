@@ -8,6 +8,13 @@
 #                every cycle (tb/proof/sad_enable_check.sv)
 #   lost_reset   seed 3 mutant 94 and seed 2 mutant 103, average_valid_q and
 #                read_valid1_q without their reset (tb/proof/lost_reset_check.sv)
+#   rate_reset   eight-lane seed 2 mutant 108, entry 3 of the rate table
+#                without its reset (tb/proof/rate_reset_check.sv)
+#   tie_break    eight-lane seed 3 mutant 10, one search key's tie-break one
+#                lower in odd rows (tb/proof/tie_break_check.sv)
+#   bad_wait     eight-lane seed 2 mutant 14, list 1's bad bit inverted in
+#                every cycle in which its window waits for its load
+#                (tb/proof/bad_wait_check.sv)
 # Tasks and what each must end in:
 #   proof        a proof by k-induction of the claims and their lemmas
 #   cover        every cover reached, so that the claims are not empty
@@ -16,6 +23,13 @@
 #                sum: an induction step that fails, so no proof
 #   bad_hold     (lost_reset) second registers that hold their value in the
 #                reset: a counterexample to the reset's lemmas
+#   bad_load     (rate_reset) a second entry that the configuration never
+#                loads: a counterexample to the table's lemma
+#   bad_drop     (tie_break) a key that falls by 2, which ties it with
+#                another: a counterexample to the claim
+#   bad_owned    (bad_wait) a second register that also inverts itself while
+#                its window is owned but not ready: a counterexample to the
+#                owner's lemmas
 # A task that ends otherwise, errs or runs out of time fails the check.
 
 if {[llength $argv] < 3 || ![info exists ::env(RTL_FILES)]} {
@@ -70,6 +84,46 @@ dict set proofs lost_reset [dict create \
         bad_hold {mode bmc depth 40 slang {-G FOLLOW=0} chparam {}
                   expect {{DONE (FAIL, rc=2)} {failed assertion cme_lost_reset_formal.reset_lemmas_hold}}}
     }]
+dict set proofs rate_reset [dict create \
+    harness tb/proof/rate_reset_check.sv top cme_rate_reset_check \
+    properties tb/proof/rate_reset_formal.sv formal_top cme_rate_reset_formal \
+    cut $cut_data memories yes \
+    tasks {
+        proof {mode prove depth 12 slang {} chparam {}
+               expect {{DONE (PASS, rc=0)} {successful proof by k-induction}}}
+        cover {mode cover depth 120 slang {} chparam {}
+               expect {{DONE (PASS, rc=0)} {reached cover statement cme_rate_reset_formal.taken_while_differ}
+                       {reached cover statement cme_rate_reset_formal.lambda_after_differ}}}
+        bad_load {mode bmc depth 100 slang {-G LOAD=0} chparam {}
+                  expect {{DONE (FAIL, rc=2)} {failed assertion cme_rate_reset_formal.table_lemma_holds}}}
+    }]
+dict set proofs bad_wait [dict create \
+    harness tb/proof/bad_wait_check.sv top cme_bad_wait_check \
+    properties tb/proof/bad_wait_formal.sv formal_top cme_bad_wait_formal memories yes \
+    cut {u_engine.u_cost.half_q u_engine.u_cost.odd_q done_dx done_dy done_sx done_sy meta_rate_term
+         fill_loaded fill_bad} \
+    tasks {
+        proof {mode prove depth 12 slang {} chparam {}
+               expect {{DONE (PASS, rc=0)} {successful proof by k-induction}}}
+        cover {mode cover depth 340 slang {} chparam {}
+               expect {{DONE (PASS, rc=0)} {reached cover statement cme_bad_wait_formal.differ_while_waiting}
+                       {reached cover statement cme_bad_wait_formal.scored_after_differ}}}
+        bad_owned {mode bmc depth 40 slang {-G HOLD=0} chparam {}
+                   expect {{DONE (FAIL, rc=2)} {failed assertion cme_bad_wait_formal.owner_lemmas_hold}}}
+    }]
+dict set proofs tie_break [dict create \
+    harness tb/proof/tie_break_check.sv top cme_tie_break_check \
+    properties tb/proof/tie_break_formal.sv formal_top cme_tie_break_formal \
+    cut {} \
+    tasks {
+        proof {mode prove depth 8 slang {} chparam {}
+               expect {{DONE (PASS, rc=0)} {successful proof by k-induction}}}
+        cover {mode cover depth 40 slang {} chparam {}
+               expect {{DONE (PASS, rc=0)} {reached cover statement cme_tie_break_formal.mutated_best}
+                       {reached cover statement cme_tie_break_formal.mutated_best_kept}}}
+        bad_drop {mode bmc depth 40 slang {-G DROP=2} chparam {}
+                  expect {{DONE (FAIL, rc=2)} {failed assertion cme_tie_break_formal.claim_holds}}}
+    }]
 if {![dict exists $proofs $proof]} {
     puts "survivor-proof: FAIL  no proof $proof"
     exit 1
@@ -102,7 +156,12 @@ proc sby_text {setup_proof setup} {
     if {[dict get $setup chparam] ne ""} {
         append text "[dict get $setup chparam]\n"
     }
-    append text "hierarchy -top [dict get $setup_proof formal_top]\nproc\nflatten\ncutpoint -blackbox\n"
+    append text "hierarchy -top [dict get $setup_proof formal_top]\nproc\nflatten\n"
+    # Memories as registers, where the solver is slow on them as arrays
+    if {[dict exists $setup_proof memories]} {
+        append text "memory\n"
+    }
+    append text "cutpoint -blackbox\n"
     foreach net [dict get $setup_proof cut] {
         append text "cutpoint w:check.dut.$net %ci1 c:* %i\n"
     }
