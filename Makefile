@@ -547,7 +547,8 @@ OWN_CHECKS := views-check views-check-unscaled views-bad-input \
   layout-checks layout-checks-bad-input scan-shift scan-shift-bad \
   xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad bench-random-start bench-random-start-bad \
   bench-subpel-seeds bench-subpel-seeds-bad proof-sad-enable proof-sad-enable-bad \
-  proof-lost-reset proof-lost-reset-bad \
+  proof-lost-reset proof-lost-reset-bad proof-rate-reset proof-rate-reset-bad \
+  proof-bad-wait proof-bad-wait-bad proof-tie-break proof-tie-break-bad \
   hold-insertion-check-bad clock-level-check-bad \
   equiv-final equiv-bad equiv-fold-bad model-check model-check-bad top-route top-route-bad footprint-check footprint-check-bad
 ifneq ($(DESIGN),cervera_me)
@@ -679,6 +680,34 @@ proof-lost-reset:
 proof-lost-reset-bad:
 	$(SURVIVOR_PROOF) $(PROOF_DIR)/lost_reset_bad lost_reset bad_reset bad_hold
 	@echo "proof-lost-reset-bad: both damaged inputs were refused"
+
+# Proofs for survivors of the eight-lane draws: entry 3 of the rate table
+# without its reset (seed 2 mutant 108), list 1's bad bit inverted while its
+# window waits for its load (seed 2 mutant 14), and one search key's
+# tie-break one lower in odd rows (seed 3 mutant 10). Each damaged input is a
+# nearby fault that the ports show, and must be refused.
+.PHONY: proof-rate-reset proof-rate-reset-bad proof-bad-wait proof-bad-wait-bad
+.PHONY: proof-tie-break proof-tie-break-bad
+proof-rate-reset:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/rate_reset rate_reset proof cover
+
+proof-rate-reset-bad:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/rate_reset_bad rate_reset bad_load
+	@echo "proof-rate-reset-bad: the damaged input was refused"
+
+proof-bad-wait:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/bad_wait bad_wait proof cover
+
+proof-bad-wait-bad:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/bad_wait_bad bad_wait bad_owned
+	@echo "proof-bad-wait-bad: the damaged input was refused"
+
+proof-tie-break:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/tie_break tie_break proof cover
+
+proof-tie-break-bad:
+	$(SURVIVOR_PROOF) $(PROOF_DIR)/tie_break_bad tie_break bad_drop
+	@echo "proof-tie-break-bad: the damaged input was refused"
 
 xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
