@@ -4,8 +4,8 @@ Verification
 Cervera-ME is verified by its top-level testbench (``tb/cervera_me_tb.sv``),
 which drives the ports and checks every result against the reference model
 (``tb/cme_model.sv``), by the mutants that the sign-off command draws, and
-by proofs for three of the mutants that survive. Bench runs are named by
-their plusargs (``+test=NAME``).
+by proofs for six of the mutants that survive, three at each lane count.
+Bench runs are named by their plusargs (``+test=NAME``).
 
 Bench runs
 ----------
@@ -192,6 +192,141 @@ cycle, the reset's included. That step rests on reading the RTL for the
 readers, not on the proof. A one-cycle reset, which the reset rule forbids,
 shows mutant 103.
 
+Three eight-lane survivors are proved at 8 lanes in the same way (runs PF6
+to PF8), with harnesses that take the lane count as a parameter. Each
+damaged input is a nearby fault that the ports show, and is refused.
+
+* ``make proof-rate-reset`` (L8 2/108). Lambda and the rate table reset at
+  the same edge and load together, so the mutant's entry 3 differs from
+  the design's only while lambda is 0, and the sequencer never takes a rate
+  term from a pipeline stage in which the two can differ. The proof needs
+  no reset rule. A second entry that the configuration never loads gives a
+  counterexample.
+* ``make proof-bad-wait`` (L8 2/14). The mutant's bad bit equals the
+  design's while the window is owned, the entries of the candidates in
+  flight hold the same bit, and the result stage scores every candidate
+  with it. The lemmas count the candidates in flight from the engine's
+  stages that carry a candidate's last cost step, so a done comes only
+  while a started candidate heads the queue. A bit that also inverts
+  itself between the load and the ready gives a counterexample.
+* ``make proof-tie-break`` (L8 3/10), on the minimum select alone. The
+  mutated key moves its tie-break from 72 to 71 and from 82 to 81, both
+  between the same neighbours, so both pick the same winner in every row.
+  A key that falls by 2 ties with column 1 and gives a counterexample.
+
+For the first two the step from the claim to the ports is read from the
+RTL. The rate term's only reader is the sequencer's entry, written only
+when the claim is checked, and the status register reaches ``res_data``
+only in the cycle after a done, or in a core reset, whose last cycles load
+the same 0 bits in both. The whole-design harnesses map the RTL's memories
+to registers, because the solver stalled on the rate table as an array.
+
+Eight-lane derivative
+---------------------
+
+``cervera_me_l8`` runs the same twelve runs with ``CME_LANES`` set to 8.
+The sign-off command draws its mutants from the eight-lane top, so the
+derivative has draws of its own, and we name its mutants with the prefix
+L8 (L8 4/100 is seed 4 mutant 100 of the eight-lane draws). Runs LM1 to LM4
+took the four draws on the testbench of commit 8cb64ae, and LM5 and LM7 to
+LM9 repeated them on the testbench that answers their survivors (record
+*Eight-lane mutant draws and their survivors (LM1 to LM9)*). LM6 is the
+16-lane default draw on that testbench, 29/30 and 20/20 with 1/18 as its
+one survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All / control (LM1 to LM4)
+     - After the answers
+     - Survivors
+   * - default (seed 1)
+     - 30/30, 20/20
+     - 30/30, 20/20 (LM9)
+     - none
+   * - seed 2
+     - 28/30, 17/20
+     - 28/30, 17/20 (LM7)
+     - 14, 17, 90, 93, 108
+   * - seed 3
+     - 28/30, 18/20
+     - 28/30, 18/20 (LM8)
+     - 8, 10, 96, 103
+   * - seed 4
+     - 29/30, 16/20
+     - 29/30, 17/20 (LM5)
+     - 8, 92, 98, 99, 100
+
+One survivor changes the ports. L8 4/100 starts a candidate without
+waiting for both windows to be ready, so a candidate that waits for the
+engine's interval when the core sees a fill reset scores on the old windows
+instead of the reloaded ones (interface page, section *Resets*). The bench
+used to accept either window for any candidate not yet seen to start. It
+now computes the start from the acceptances, and where that start lies at
+least three cycles after the edge at which the core sees the fill reset,
+it accepts only the reloaded windows. The reset_fill run adds four fill
+resets just after the second candidate of a block has been accepted, and
+fails unless all four find that candidate waiting. The 16-lane run met six
+such resets and the eight-lane run five.
+
+Three survivors are proved to change no port (section *Proofs*), and the
+others are clock gates, for which the table gives an argument, not a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Survivors (L8 draw/number)
+     - Change
+     - Answer
+   * - 4/100
+     - start without ``win_ready == 2'b11``
+     - caught by ``+test=reset_fill +seed=9``
+   * - 2/108
+     - entry 3 of the rate table keeps no reset
+     - proved, ``make proof-rate-reset``
+   * - 2/14
+     - ``bad_q[1]`` inverts itself while list 1's window waits for its load
+     - proved, ``make proof-bad-wait``
+   * - 3/10
+     - bit 0 of ``(dy + 2) * 5`` stuck at 0 in the key of column 3
+     - proved, ``make proof-tie-break``
+   * - 2/17
+     - the row buffer's clock gate open in every cycle outside reset, and
+       in reset only for a capture
+     - Argued. Between captures the buffer takes the held pair of the
+       horizontal stage again, so rows 1 and 2 keep their values and row 0
+       takes row 2 early. Only odd cost steps read row 0, and the capture a
+       cycle before each of those reads gives row 0 the same row 2 in both.
+       Every cost pass starts with two captures, so what the buffer took in
+       the reset or from the next candidate's search is overwritten before
+       any read.
+   * - 2/90
+     - write-buffer entry 1's clock gate shut in reset
+     - Argued. The entries have no reset, and each is written by its push
+       before it is read.
+   * - 2/93
+     - write-buffer entry 2's clock gate open whenever the write pointer is
+       2, push or not
+     - Argued. The place at the write pointer is free unless the buffer
+       holds four beats. It holds four only in a cycle after a store read,
+       and the next cycle never reads the store, so that place is written
+       to the store at the same edge at which the mutant loads it again.
+   * - 3/8
+     - the clock gate of list 1's search vertical lanes always open
+     - Argued. The SAD trees take these lanes only in the cycle after a
+       valid search step, when they hold that step's samples in both.
+   * - 3/96
+     - the engine's descriptor gate shut in reset
+     - Argued. The descriptor has no reset and is loaded by every start
+       before the steps of that candidate read it.
+   * - 3/103, 4/8, 4/92, 4/98, 4/99
+     - a window bank's read or write clock gate always open, open outside
+       reset and shut in it, or shut in reset
+     - Argued, as for 2/16 and 3/92 at 16 lanes. The bank's read and write
+       enables still select every access, whatever edges the gate passes.
+
 Equivalence
 -----------
 
@@ -275,8 +410,7 @@ core reset refused), which is not part of the project.
 What was not done
 -----------------
 
-No SoC top with its own cells was routed to the abstract. The committed
-flow does not route the derivative yet, so none of its routed checks has
-run on a layout of the project. The DRC deck sees 50 of
+No SoC top with its own cells was routed to the abstract. The eight-lane
+survivors in the clock gates are argued, not proved. The DRC deck sees 50 of
 the die's 247 windows a run. Runs DR8 to DR11 drew four more sets of 50 on
 release 1.3's GDS and passed, and whether their draws overlap is not known.
