@@ -107,7 +107,9 @@ which reached every line and branch of the RTL in SO12 and SO14 and pass
 on the synthesized and routed netlists. The mutant draws on releases 1.4
 and 1.5 caught 26 to 29 of 30 (SO12, MS10 to MS15, SO14). Three survivors
 have proofs that confine them to the core reset (PF1 to PF5), and the
-others are argued. [Verification](doc/verification.rst) gives the runs,
+others are argued. The eight-lane derivative has draws of its own, whose
+one port-visible survivor is now caught and three others proved (LM1 to
+LM9, PF6 to PF8). [Verification](doc/verification.rst) gives the runs,
 the draws, every survivor with its reason, the proofs and what was not
 done.
 
@@ -155,6 +157,7 @@ sign-off run only in `make signoff`.
 | `make xcheck`, `make bench-random-start` | four-state reset check, resets from random starts |
 | `make bench-subpel-seeds` | the subpel run for seeds 1 to 30 |
 | `make proof-sad-enable`, `make proof-lost-reset` | the survivors' proofs and covers (`checks/survivor_proof.tcl`) |
+| `make proof-rate-reset`, `make proof-bad-wait`, `make proof-tie-break` | the same for survivors of the eight-lane draws |
 | `make equiv`, `make equiv-final` | the placed or routed netlist against the RTL (gate copies folded, `make equiv-fold-bad`) |
 | `make floorplan-check`, `make route-gate` | the floorplan with every pin on the track grid, and the routed layout gate |
 | `make handoff` | the hand-off views, under `build/handoff/` |
