@@ -88,6 +88,17 @@ module cervera_me_tb;
     end
   endfunction
 
+  // RTL assertions after the core reset
+  // The design's assertions are disabled by its synchronized core reset,
+  // which a random start can draw inactive for the first two core edges,
+  // before the reset input has reached it. They are switched on from the
+  // third edge, when that reset is low in every start.
+  initial begin : assertion_start
+    $assertoff(0, dut);
+    repeat (3) @(posedge core_clk);
+    $asserton(0, dut);
+  end
+
   // Clocks
   initial begin : core_clock
     longint half = 0;
