@@ -43,12 +43,14 @@ routed netlist, from three random starts and from all ones. Release 1.5's
 RTL adds no line or branch that the coverage counts, and CI19 reached the
 same 561 and 178.
 
-The RTL's assertions in the sequencer are disabled by the synchronized core
-reset. From a random start that reset can be drawn inactive before the
-reset input reaches it, and in the simulator a subpel run from random start
-9 failed one of them (``free_entry``) at the first core edge, before the
-reset had acted. ``make bench-subpel-seeds`` therefore starts from zeros, as
-the sign-off command's bench does.
+The RTL's assertions are disabled by the synchronized core reset. From a
+random start that reset can be drawn inactive before the reset input
+reaches it, and in the simulator a subpel run from random start 9 failed
+one of them (``free_entry``) at the first core edge, before the reset had
+acted. ``make bench-subpel-seeds`` starts from zeros, as the sign-off
+command's bench does. Since release 1.6 the testbench judges the RTL's
+assertions only from the third core edge, when that reset is low from any
+start (section *Eight-lane own benches*).
 
 Mutant draws
 ------------
@@ -221,8 +223,8 @@ only in the cycle after a done, or in a core reset, whose last cycles load
 the same 0 bits in both. The whole-design harnesses map the RTL's memories
 to registers, because the solver stalled on the rate table as an array.
 
-Eight-lane derivative
----------------------
+Eight-lane mutant draws
+-----------------------
 
 ``cervera_me_l8`` runs the same twelve runs with ``CME_LANES`` set to 8.
 The sign-off command draws its mutants from the eight-lane top, so the
@@ -339,8 +341,8 @@ equiv-fold-bad`` feeds it a copy with another gate's enable, which must be
 refused. The sign-off command's ``equiv`` and ``rtl`` checks take the
 copies as they are.
 
-Eight-lane derivative
----------------------
+Eight-lane own benches
+----------------------
 
 ``cervera_me_l8`` runs the same testbench and own benches, built with the
 bench define of its design file (``CME_LANES=8``), which makes the bench,
@@ -368,7 +370,7 @@ Every simulator target runs for it as ``make l8-TARGET``, in
      - refused
    * - ``bench-random-start``
      - 20 of 20
-     - 15 of 20, start 2 fails in all five reset runs
+     - 20 of 20 (15 of 20 before the assertions waited for the reset)
    * - ``bench-random-start-bad``
      - refused (5 of 5 fail)
      - refused (5 of 5 fail)
@@ -379,27 +381,20 @@ Every simulator target runs for it as ``make l8-TARGET``, in
      - pass, mutants 29/30 and 20/20 (CI21)
      - pass, mutants 30/30 and 20/20 (CI21)
 
-At 8 lanes random start 2 fails on the block queue's assertion
+At first, random start 2 at 8 lanes failed on the block queue's assertion
 ``read_spacing`` at the first core edge (370 ps), while the bench's own
-checks pass (the last line is ``BENCH PASS``). The cause is the same as
-for start 9 at 16 lanes (section *Bench runs*). The assertion is disabled
-by the synchronized core reset, which takes two core edges to follow the
-reset input, and this start draws it inactive, so the assertion judges
-register values that no reset has set yet. The miss stays in the target,
-and the starts are not changed to hide it.
-
-The fix belongs in the testbench, not the RTL. Every RTL assertion is in
-the core domain, so the bench can turn them off at time 0
-(``$assertoff``) and on again once the synchronized core reset
-(``u_core_rst_sync.rst_n``) has been low (``$asserton``). Every cycle
-after that is checked as now. A start from zeros has that reset low from
-time 0, so it runs exactly as before. We tried this on a copy outside the
-project. All 20 runs at 8 lanes passed, as did the five reset runs at 16
-lanes from starts 1 to 4 and 9 and the subpel run from start 9, and the
-subpel seeds from zeros still passed at both lane counts. An assertion
-that is always false, added to the copy's block queue, still fired once
-the reset had ended. The change is the testbench's, and until the
-testbench takes it the miss stays open.
+checks passed. The cause was the one of start 9 at 16 lanes (section *Bench
+runs*). The RTL's assertions are disabled by the synchronized core reset,
+which takes two core edges to follow the reset input, and a random start
+can draw it inactive, so the assertion judged register values that no
+reset had set yet. The testbench now turns the RTL's assertions off at time
+0 and on again from the third core edge, when that reset is low from any
+start (all of them are in the core domain). A start from zeros has the
+reset low from time 0, so it runs exactly as before. With that change all
+20 runs passed at 8 lanes and at 16, the five reset runs from start 9
+passed at both lane counts, and an assertion made always false in the
+block queue failed all five runs from start 1 (runs RS1 to RS3, record
+*Release 1.6, the 16-lane block kept*).
 
 The scan shift and the four-state check of the routed netlist wait for
 the derivative's committed flow to route. They passed on a trial layout

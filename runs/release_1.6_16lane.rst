@@ -1,5 +1,5 @@
-Release 1.6, the 16-lane block kept (RB15, EQ16, MS16 to MS19)
-==============================================================
+Release 1.6, the 16-lane block kept (RB15, EQ16, MS16 to MS19, RS1 to RS3)
+=========================================================================
 
 Release 1.6 generalizes the RTL to both lane counts and the flow to both
 designs. The 16-lane block must keep release 1.5's logic and layout. These
@@ -89,3 +89,36 @@ proof-sad-enable proof-lost-reset``, all four tasks).
 The eight-lane bench's later additions (the waiting candidate across a
 fill reset, and the assertions switched on from the third core edge) were
 not in MS16 to MS19. CI runs the default draw on each landing.
+
+Assertions from a random start (RS1 to RS3)
+-------------------------------------------
+
+At 8 lanes random start 2 failed the block queue's assertion
+``read_spacing`` at the first core edge, before the synchronized core reset
+had acted, in all five reset runs of ``make l8-bench-random-start``. From
+commit 73226dc on, the testbench turns the RTL's assertions off at time 0
+and on from the third core edge, by which the synchronized reset is low
+from any start. The runs below are on a clean clone of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - 16 lanes
+     - 8 lanes
+   * - RS1
+     - ``make bench-random-start`` (starts 1 to 4, five reset runs each)
+     - 20 runs, 0 failed
+     - 20 runs, 0 failed (15 of 20 before)
+   * - RS2
+     - ``tclsh tools/random_start.tcl DIR 9`` (``DESIGN_JSON`` for 8 lanes)
+     - 5 runs, 0 failed
+     - 5 runs, 0 failed
+   * - RS3
+     - as RS2 from start 1, with ``read_spacing`` made always false
+     - 5 runs, 5 failed
+     - 5 runs, 5 failed
+
+``make bench-random-start-bad``, ``bench-subpel-seeds`` (30 of 30 at each
+lane count) and ``xcheck`` passed on the same clone at both lane counts.
