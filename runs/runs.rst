@@ -125,6 +125,20 @@ L1     synthesis     +3 (est)                                   10523.5   cerver
 L3     placement     +53.5      0.0                             12018     cervera_me_l8 on 165.51 x 110.43 um, util 65.8%
 L4     final         +30.9      0.0       +4.1  0         0     12272     cervera_me_l8 routed, skew 25.6 ps (goal 25)
 L10    final         +23.1      0.0       +3.1  0         0     12301     L4 with the eight-lane schedule's RTL, 67.3%
+L11    final         +23.8      0.0       -0.6  0         1     12402     cervera_me_l8 at freeze, 165.78 x 110.70 um core, 67.4%
+RB15   final         +24.4      0.0       +3.0  0         0               8cb64ae, both lane counts: 16-lane database equal to SO14's
+EQ16   equivalence                                                        16-lane netlist against release 1.5's RTL: equivalent
+MS16   mutants                                                            default, 16 lanes, two-lane-count testbench: 29/30, 20/20
+MS17   mutants                                                            seed 2, 16 lanes: 29/30, 19/20
+MS18   mutants                                                            seed 3, 16 lanes: 28/30, 16/20
+MS19   mutants                                                            seed 4, 16 lanes: 27/30, 18/20
+LM1    mutants                                                            cervera_me_l8 default on 8cb64ae's testbench: 30/30, 20/20
+LM2    mutants                                                            cervera_me_l8 seed 2: 28/30, 17/20
+LM3    mutants                                                            cervera_me_l8 seed 3: 28/30, 18/20
+LM4    mutants                                                            cervera_me_l8 seed 4: 29/30, 16/20
+LM5    mutants                                                            LM4 on the answering testbench: 29/30, 17/20
+PF6    proof                                                              L8 2/108, 2/14, 3/10: proved, covers reached
+RS1    simulation                                                         random starts 1 to 4 at both lane counts: 40 runs, 0 failed
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -168,5 +182,8 @@ PF5, the CI runs CI19 and CI20, the rebuild RB14, the whole run SO14 and
 the release run SR5, *Both designs in CI (CI21)* the first CI run of
 both chains, and *Eight-lane floorplan (L1 to L10)* the derivative's
 outline, floorplan, placement, the tree trials L5 to L9 and its first
-routed layouts. The final
+routed layouts. *Release 1.6, the 16-lane block kept (RB15, EQ16, MS16 to
+MS19, RS1 to RS3)* holds those runs, and *Eight-lane mutant draws and their
+survivors (LM1 to LM9)* the derivative's draws and the proofs PF6 to PF8.
+The final
 rows' slack and hold are the flow's, the sign-off rows' the command's.
