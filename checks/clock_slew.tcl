@@ -28,6 +28,15 @@ set block [read_layout $::env(CHECK_DEF)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# OpenROAD keeps the extracted parasitics in the database, and the timer
+# sees no wire until they are read back as SPEF. Without this the check
+# read 16 ps on the input of list 1's early driver, where the extracted
+# root net gives 78 ps (run record, Eight-lane closure).
+close [file tempfile spef_file .spef]
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+
 set network [clock_network $block $clock_ports $macro_clock_pins]
 set pins {}
 foreach iterm [concat [dict get $network passes] [dict get $network sinks]] {
