@@ -34,6 +34,7 @@ foreach net {VDD VSS} {
     }
 }
 set keepouts 0
+set shortened 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $bank_master} {
         continue
@@ -48,14 +49,28 @@ foreach inst [$block getInsts] {
     }
     foreach strap $straps {
         lassign $strap strap_x1 strap_x2 strap_y1 strap_y2
-        if {$strap_x1 < $x2 && $strap_x2 > $x1 && $strap_y1 < [$box yMax] && $strap_y2 > [$box yMin]} {
+        if {$strap_y1 >= [$box yMax] || $strap_y2 <= [$box yMin]} {
+            continue
+        }
+        if {$strap_x1 < $x2 && $strap_x2 > $x1} {
             error "grt: an M5 strap crosses the pin edge of [$inst getName]"
+        }
+        # The router and the final check hold an obstruction to the wide
+        # spacing from a strap, so a strap just outside the edge cuts the
+        # keep-out short instead of leaving a marker.
+        set spacing [$keepout_layer getSpacing [expr {max($strap_x2 - $strap_x1, $x2 - $x1)}] [expr {[$box yMax] - [$box yMin]}]]
+        if {$strap_x1 >= $x2 && $strap_x1 - $x2 < $spacing} {
+            set x2 [expr {$strap_x1 - $spacing}]
+            incr shortened
+        } elseif {$strap_x2 <= $x1 && $x1 - $strap_x2 < $spacing} {
+            set x1 [expr {$strap_x2 + $spacing}]
+            incr shortened
         }
     }
     odb::dbObstruction_create $block $keepout_layer $x1 [$box yMin] $x2 [$box yMax]
     incr keepouts
 }
-puts "grt: $keepouts bank pin edges kept free of [$keepout_layer getName]"
+puts "grt: $keepouts bank pin edges kept free of [$keepout_layer getName], $shortened cut short beside a strap"
 
 # Tree layers for every clock net that drives no register or macro
 # The router counts a clock gate's CLK pin as a register's, so the nets
