@@ -156,9 +156,10 @@ proc add_leaves {group sinks input_net prefix} {
 
 # A bank's gate beside its clock pin, with a buffer for the pin's 25 fF, on
 # the strip side of the bank: north of a bank in a north row, south of a
-# flipped one
-proc add_macro_gate {gate input_net} {
-    global db clock_macro_gate clock_macro_buffer
+# flipped one. Behind a repeater the gate stands where the buffer would and
+# drives the pin itself, so that the pin keeps its stage count.
+proc add_macro_gate {gate input_net {direct 0}} {
+    global db clock_macro_gate clock_macro_buffer clock_bank_pin_gate
     set net [[$gate findITerm GCLK] getNet]
     $net setSigType CLOCK
     set pin NULL
@@ -174,6 +175,12 @@ proc add_macro_gate {gate input_net} {
     } else {
         set strip [expr {$y + 2.2}]
         set gate_y [expr {$strip + 0.6}]
+    }
+    if {$direct} {
+        $gate swapMaster [$db findMaster $clock_bank_pin_gate]
+        $gate setLocation [dbu [expr {$x - 0.6}]] [dbu $strip]
+        [$gate findITerm CLK] connect $input_net
+        return
     }
     $gate swapMaster [$db findMaster $clock_macro_gate]
     $gate setLocation [dbu [expr {$x - 0.6}]] [dbu $gate_y]
@@ -314,6 +321,29 @@ foreach gate $gates {
     }
 }
 
+# A segment with fewer registers than clock_segment_minimum joins the
+# nearest segment of its side. Alone it had a rib driver for one leaf cell,
+# and its registers came 10 ps before any other (run record, Eight-lane
+# closure).
+foreach segment [lsort [array names segment_sinks]] {
+    if {[llength $segment_sinks($segment)] >= $clock_segment_minimum} {
+        continue
+    }
+    set best ""
+    foreach other [lsort [array names segment_sinks]] {
+        if {$other eq $segment || [llength $segment_sinks($other)] < $clock_segment_minimum} {
+            continue
+        }
+        if {$best eq "" || [segment_distance $segment $other] < [segment_distance $segment $best]} {
+            set best $other
+        }
+    }
+    if {$best ne "" && [segment_distance $segment $best] < 1e9} {
+        set segment_sinks($best) [concat $segment_sinks($best) $segment_sinks($segment)]
+        unset segment_sinks($segment)
+    }
+}
+
 # A segment with more registers than clock_segment_limit is cut in two by
 # x, each part with a rib driver of its own: the west end's crowded outer
 # segments carried 40 leaf cells and 80 to 90 ps of slew.
@@ -422,7 +452,7 @@ foreach side {west east} {
 # the windows in rows of their own, one early driver for each window at the
 # place that the settings give
 proc add_early_gates {clock root_net gates} {
-    global block clock_spine_x clock_root_y clock_early_buffer clock_early_places
+    global block clock_spine_x clock_root_y clock_early_buffer clock_early_places clock_early_repeaters
     array unset side_gates
     foreach gate $gates {
         foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -436,7 +466,7 @@ proc add_early_gates {clock root_net gates} {
         } else {
             set side [expr {$x < $clock_spine_x ? "west" : "east"}]
         }
-        lappend side_gates($side) $gate
+        lappend side_gates($side) [list $gate $x]
     }
     if {[llength $clock_early_places] > 0} {
         set places $clock_early_places
@@ -445,9 +475,29 @@ proc add_early_gates {clock root_net gates} {
             east [list [expr {$clock_spine_x + 42.0}] [expr {$clock_root_y - 1.0}]]]
     }
     foreach {side place} $places {
-        set net [add_stage $clock_early_buffer ${clock}_early_$side {*}$place $root_net]
-        foreach gate $side_gates($side) {
-            add_macro_gate $gate $net
+        set input_net $root_net
+        set repeated [dict exists $clock_early_repeaters $side]
+        if {$repeated} {
+            set input_net [add_stage $clock_early_buffer ${clock}_repeater_$side \
+                {*}[dict get $clock_early_repeaters $side] $root_net]
+        }
+        # A place may also be a list of places along the row, each driver
+        # taking the gates nearest to it.
+        set points [expr {[llength [lindex $place 0]] > 1 ? $place : [list $place]}]
+        set nets {}
+        foreach point $points {
+            set name ${clock}_early_$side[expr {[llength $points] > 1 ? "_[llength $nets]" : ""}]
+            lappend nets [add_stage $clock_early_buffer $name {*}$point $input_net]
+        }
+        foreach entry $side_gates($side) {
+            lassign $entry gate x
+            set nearest 0
+            for {set index 1} {$index < [llength $points]} {incr index} {
+                if {abs($x - [lindex $points $index 0]) < abs($x - [lindex $points $nearest 0])} {
+                    set nearest $index
+                }
+            }
+            add_macro_gate $gate [lindex $nets $nearest] $repeated
         }
     }
 }

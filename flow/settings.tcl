@@ -160,7 +160,11 @@ set clock_gate_level leaf
 # Early drivers of the bank gates, by window and place; with none, two by
 # the root, one for each half of the north strip
 set clock_early_places {}
+# Repeaters between the root and a window's early driver, by window and
+# place. That window's bank gates then drive their pins themselves.
+set clock_early_repeaters {}
 set clock_cluster_minimum 6
+set clock_segment_minimum 0
 set clock_segment_limit 400
 
 # Tree cells, SLVT by name
@@ -173,6 +177,7 @@ set clock_rib_buffer BUFx24_ASAP7_75t_SL
 set clock_macro_buffer BUFx6f_ASAP7_75t_SL
 set clock_early_buffer BUFx24_ASAP7_75t_SL
 set clock_macro_gate ICGx3_ASAP7_75t_SL
+set clock_bank_pin_gate ICGx8DC_ASAP7_75t_SL
 set clock_queue_gate ICGx8DC_ASAP7_75t_SL
 # Leaf cells by cluster size: up to the count, the cell
 set clock_leaf_buffers {6 BUFx3_ASAP7_75t_SL 12 BUFx4f_ASAP7_75t_SL 18 BUFx5_ASAP7_75t_SL 99 BUFx6f_ASAP7_75t_SL}

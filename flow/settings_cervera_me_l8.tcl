@@ -32,11 +32,22 @@ set north_pin_size {0.032 0.072}
 # Clock tree
 # The spine stands under the clock pins at the middle of the die and the
 # ribs run 14.4 um apart as in the 16-lane block, the last in the north
-# strip. List 1's banks are clocked from an early driver of their own in the
-# south strip, so each bank pin keeps its four stages.
+# strip. List 1's banks are clocked from early drivers of their own in the
+# south strip.
 set clock_spine_x 84.9
 set clock_spine_centre_y 55.0
 set clock_root_y 109.3
 set clock_rib_rows {6.2 20.6 35.0 49.4 63.8 78.2 92.6}
 set clock_north_rib_y 107.6
-set clock_early_places {win0 {45.0 108.3} win1 {124.5 8.0}}
+
+# The root net reached 140 um to list 1's early drivers in the south strip,
+# whose inputs saw 70 ps of slew at SS_aged (run record, Eight-lane
+# closure). A repeater by the trunk driver takes that branch, and list 1's
+# bank gates drive their pins without the pin buffer, so every bank pin
+# keeps four stages. The gates' 6 fF clock inputs then need two early
+# drivers along the row.
+set clock_early_places {win0 {45.0 108.3} win1 {{102.5 8.0} {146.5 8.0}}}
+set clock_early_repeaters {win1 {98.0 52.0}}
+
+# A segment of less than one leaf cluster joins its nearest neighbour
+set clock_segment_minimum 18
