@@ -51,3 +51,9 @@ set clock_early_repeaters {win1 {98.0 52.0}}
 
 # A segment of less than one leaf cluster joins its nearest neighbour
 set clock_segment_minimum 18
+
+# Hold
+# The scan ports' first links cross up to 85 um of the die and lost up to
+# 10.6 ps from global route to the routed layout (run record, Eight-lane
+# closure).
+set hold_port_pad_margin 15
