@@ -125,7 +125,11 @@ L1     synthesis     +3 (est)                                   10523.5   cerver
 L3     placement     +53.5      0.0                             12018     cervera_me_l8 on 165.51 x 110.43 um, util 65.8%
 L4     final         +30.9      0.0       +4.1  0         0     12272     cervera_me_l8 routed, skew 25.6 ps (goal 25)
 L10    final         +23.1      0.0       +3.1  0         0     12301     L4 with the eight-lane schedule's RTL, 67.3%
-L11    final         +23.8      0.0       -0.6  0         1     12402     cervera_me_l8 at freeze, 165.78 x 110.70 um core, 67.4%
+L11    final         +23.8      0.0       -0.6  0         1     12402     frozen RTL and outline, skew 34.2 ps, slew 70 ps
+L12    final         +26.4      0.0       +4.2  0         0     12475     list 1 behind a repeater, gates at the pins
+L13    final         +29.8      0.0       +4.7  0         0     12427     L12 with ICGx5 bank gates, 63.9 ps at the pins
+L14    final         +28.8      0.0       +4.4  0         0     12430     two early drivers for list 1, skew 36.9 ps
+LS1    sign-off      +35.8      0.0       +6.9  0         0     12430     layout groups on L14: all but goals pass
 RB15   final         +24.4      0.0       +3.0  0         0               8cb64ae, both lane counts: 16-lane database equal to SO14's
 EQ16   equivalence                                                        16-lane netlist against release 1.5's RTL: equivalent
 MS16   mutants                                                            default, 16 lanes, two-lane-count testbench: 29/30, 20/20
@@ -182,8 +186,9 @@ PF5, the CI runs CI19 and CI20, the rebuild RB14, the whole run SO14 and
 the release run SR5, *Both designs in CI (CI21)* the first CI run of
 both chains, and *Eight-lane floorplan (L1 to L10)* the derivative's
 outline, floorplan, placement, the tree trials L5 to L9 and its first
-routed layouts. *Release 1.6, the 16-lane block kept (RB15, EQ16, MS16 to
-MS19, RS1 to RS3)* holds those runs, and *Eight-lane mutant draws and their
-survivors (LM1 to LM9)* the derivative's draws and the proofs PF6 to PF8.
-The final
+routed layouts, and *Eight-lane closure (L11 to L14)* the layouts of the
+frozen RTL and the layout groups' run LS1 on L14. *Release 1.6, the 16-lane
+block kept (RB15, EQ16, MS16 to MS19, RS1 to RS3)* holds those runs, and
+*Eight-lane mutant draws and their survivors (LM1 to LM9)* the derivative's
+draws and the proofs PF6 to PF8. The final
 rows' slack and hold are the flow's, the sign-off rows' the command's.
