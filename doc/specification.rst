@@ -1476,3 +1476,28 @@ spent only up to the port registers.
 The power grid is the 16-lane scheme over the new macro places: M5 straps
 every 5.4 um over the cells and every 2.4 um over the banks and the queue,
 M8 every 10.8 um and M9 every 21.6 um.
+
+Clock trees at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trees follow the plan of *Clock schedule and tree* on the derivative's
+outline, with the spine under the clock pins at x = 84.9 um. List 0's bank
+gates hang on an early driver in the north strip, as at 16 lanes. List 1's
+banks stand flipped on the south strip, about 100 um from the roots, so
+each clock reaches them over a repeater by the trunk driver and two early
+drivers in the south strip, each serving its four nearest banks. A bank
+pin there is driven by its own gate, an ICGx8DC, with no pin buffer, so it
+keeps four stages: root, repeater, early driver and gate.
+
+=====================================  ==============  ==============
+Tree net (SS_aged, extracted)          Wire (um)       Worst slew (ps)
+=====================================  ==============  ==============
+root net, ``core_clk``                 113             35.4
+repeater net                           92              40.8
+early net, list 1                      29 to 34        35.2
+=====================================  ==============  ==============
+
+Without the repeater the root net reached list 1's early driver over 184
+um and its input saw 70 ps. The derivative's clock skew goal of 25 ps is
+not yet met (36.9 ps on the layout of run L14), and the run record
+*Eight-lane closure (L11 to L14)* gives the reasons.
