@@ -592,12 +592,11 @@ CI_STEPS_cervera_me := signoff-function views-check views-check-unscaled views-b
 CI_THREADS_cervera_me := 8
 CI_CORES_cervera_me := 9
 
-# The derivative's routed steps (final route-gate route-gate-bad
-# equiv-final) go into CI_ROUTED_STEPS_cervera_me_l8 once its flow routes.
-CI_ROUTED_STEPS_cervera_me_l8 :=
-CI_STEPS_cervera_me_l8 := signoff-function place signoff-early \
-  floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid equiv \
-  bench-subpel-seeds bench-subpel-seeds-bad $(CI_ROUTED_STEPS_cervera_me_l8)
+CI_STEPS_cervera_me_l8 := signoff-function \
+  place final route-gate route-gate-bad signoff-early \
+  floorplan-check floorplan-check-bad-pin floorplan-check-bad-grid equiv-final \
+  bench-subpel-seeds bench-subpel-seeds-bad proof-rate-reset proof-rate-reset-bad \
+  proof-bad-wait proof-bad-wait-bad proof-tie-break proof-tie-break-bad
 CI_THREADS_cervera_me_l8 := 6
 CI_CORES_cervera_me_l8 := 6
 
