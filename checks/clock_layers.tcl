@@ -5,13 +5,13 @@
 #
 # Each way down from the tree layers to a pin is a via stack or has planar
 # wire below them. Planar wire within reach of a pin passes only while
-# tb/pending lists clock_wire_below_m6, and planar wire away from the
-# pins always fails.
+# tb/pending lists the design's key (clock_wire_pending_key in the
+# settings), and planar wire away from the pins always fails.
 
 source flow/settings.tcl
 source checks/clock_network.tcl
 
-set pending_key clock_wire_below_m6
+set pending_key $clock_wire_pending_key
 set pending_reason ""
 set pending_file [open tb/pending r]
 foreach line [split [read $pending_file] "\n"] {

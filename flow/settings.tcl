@@ -240,6 +240,8 @@ set hold_insertion_limit 1500
 # stage's clock_register_stages.
 set clock_macro_stages {core_clk {rclk 4 clk 4} fill_clk {wclk 4}}
 set clock_buffers_above_leaves_limit 60
+# The clock layer check's open item in tb/pending
+set clock_wire_pending_key clock_wire_below_m6
 # Footprint of release 1.2: outline, pins and macro row. A difference is
 # allowed by the key that the check prints for it, such as {PIN job_valid shapes}.
 set footprint_reference handoff/release_1.2/cervera_me.lef

@@ -57,3 +57,7 @@ set clock_segment_minimum 18
 # 10.6 ps from global route to the routed layout (run record, Eight-lane
 # closure).
 set hold_port_pad_margin 15
+
+# Own checks
+# The derivative's clock wire below M6 is an open item of its own.
+set clock_wire_pending_key clock_wire_below_m6_l8
