@@ -146,10 +146,26 @@ Release 1.4's commit d2df9fc, rebuilt with ``make final`` after release
 commit f7a6906 has the same RTL, constraints and flow files, so it builds
 the same layout.
 
+Release 1.6, in progress
+------------------------
+
+Release 1.6 adds the eight-lane derivative ``cervera_me_l8`` beside the
+16-lane block (specification, *Eight-lane derivative*). The RTL, testbench
+and flow serve both lane counts, and the 16-lane block built from the
+release's commits is release 1.5's. Its netlist and every layout database
+are byte for byte release 1.5's (run RB15, and again after the flow's
+later changes), and ``make equiv-release`` proves its netlist equal to
+release 1.5's RTL (EQ16). The four 16-lane mutant draws caught at least
+release 1.5's counts (MS16 to MS19). The derivative is routed with positive
+setup and hold (L14), its sign-off layout groups pass but the goals, on
+its clock skew (LS1), and no whole sign-off run of either design has been
+made for release 1.6.
+
 Open items
 ----------
 
-One item is open, a row in ``tb/pending``.
+Three items are open, rows in ``tb/pending``: the 16-lane block's clock
+wire below M6, the derivative's, and the derivative's clock skew.
 
 Clock wire below M6. Above the leaf cells, 21.55 um of planar clock wire
 lies below M6 (release 1.5, run SO14), against a limit of zero. It lies in
@@ -160,6 +176,17 @@ release 1.2's 26.99 um. The kit's M2 tracks lie on odd nanometres and its
 M4 tracks on even ones, so a stack from an M1 pin always jogs at least
 3 nm on M3 (records *Clock wire below M6 (D11 to D14)* and *Clock wire
 below M6 by descent (D14R, D16, SO11)*).
+
+The derivative's clock wire below M6. On its layout L14, 16.92 um of
+planar clock wire lies below M6 above the leaf cells, in 582 descents of
+29.1 nm each, for the same track offsets of the kit.
+
+The derivative's clock skew. Its goal is 25 ps within one clock, and the
+sign-off clocks group read 36.9 ps on L14 (25.6 ps on L4, before list 1's
+root branch got its repeater). The late registers are the crowded west
+outer rib segments, under the job port and the block queue's write buffer,
+and the early ones a few small segments beside the macros (records
+*Eight-lane floorplan (L1 to L10)* and *Eight-lane closure (L11 to L14)*).
 
 Power, closed in release 1.5. In the workload at TT, release 1.3's layout
 drew 112.97 mW (estimate, run SO10) against release 1.2's 111.98 mW, which

@@ -10,6 +10,11 @@ rate, and keeps the best candidate of each block. It is one flat block on
 ASAP7 with 16 window banks and a block queue, built for 1.35 GHz against an
 aged timing view for a fifteen-year mission.
 
+The repository builds two products from one RTL and one testbench:
+`cervera_me`, with 16 pixel lanes, which takes a candidate every 64 cycles,
+and the eight-lane derivative `cervera_me_l8`, which takes one every 120
+cycles at about half the logic, on an outline of its own.
+
 ![Routed layout of release 1.5 (run SO14): the planned clock tree on M6 and M7 over the standard cells, the 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
 The picture is release 1.5's routed layout (trial TP16, which SO14 rebuilt
@@ -25,6 +30,13 @@ rebuilt. Release 1.5 puts the block queue's clock behind a gate, which
 takes the power below release 1.2's, and is signed off by run SO14.
 Releases 1.3 and 1.4 were not, while the power goal was open.
 
+Release 1.6, which adds the eight-lane derivative, is in progress and not
+signed off. The RTL now serves both lane counts, and the 16-lane block
+built from the current commit is release 1.5's byte for byte, from the
+netlist to the routed database (RB15), with its netlist proved equal to
+release 1.5's RTL (EQ16). The derivative is routed and its layout groups
+pass but one, its clock skew goal (section *Eight-lane derivative* below).
+
 | Release | Commit | Backed by (`make signoff` on a clean checkout) | What changed |
 |---|---|---|---|
 | 1.0 | 856c291 | SO4: SIGNOFF PASS, 30 checks | first sign-off on the revised locked limits, with the hand-off views |
@@ -34,52 +46,89 @@ Releases 1.3 and 1.4 were not, while the power goal was open.
 | 1.4 | d2df9fc (layout of 1.3) | SO12: **SIGNOFF OPEN** on power | testbench checks for the review draws' survivors |
 | 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared; release bars passed (SR5) | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
 
-One item is open, in `tb/pending`: clock wire below M6 above the leaves is
-21.55 um in 724 descents, against a limit of 0 and under release 1.3's
-22.46 um (SO14, `make clock-layer-check`; [Releases, *Open
-items*](doc/releases.rst#open-items)). Figures marked as estimates rest on
-the SRAMs' typical-only timing and power views.
+Open items are rows of `tb/pending`. For the 16-lane block, clock wire
+below M6 above the leaves is 21.55 um in 724 descents, against a limit of 0
+and under release 1.3's 22.46 um (SO14, `make clock-layer-check`). For the
+derivative it is 16.92 um in 582 descents (L14), and its clock skew goal is
+missed ([Releases, *Open items*](doc/releases.rst#open-items)). Figures
+marked as estimates rest on the SRAMs' typical-only timing and power views.
 
 ## Targets
 
-Release 1.5's figures are from SO14, release 1.3's from SO10 (SO11 and
-SO12 gave the same). Release 1.2's are in its run records.
+Release 1.5's figures are from SO14. Earlier releases' are in
+[Releases](doc/releases.rst) and their run records.
 
-| Target | Limit | Release 1.5 (SO14) | Release 1.3 (SO10) |
-|---|---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.4 ps | +27.9 ps |
-| hold at FF, unaged | slack >= 0 | +5.5 ps | +6.0 ps |
-| shift mode, 200 MHz | slack >= 0 | met | met |
-| window-fill clock | 1250 ps | met in every mode and corner | the same |
-| port budgets | job/result 300 in, 330 out; fill 680 | met | met |
-| clock slew at every clock pin (`make clock-slew-check`) | 60 ps | 29.7 ps at TT, passes at all three corners | 29.1 ps at TT |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over | no pin over |
-| clock wire below M6 above the leaves (`make clock-layer-check`) | 0 | 21.55 um in 92 nets (open) | 22.46 um (open) |
-| signal layers | M1 to M7, M8/M9 power | M2 to M7 | M2 to M7 |
-| pins, outline (`make footprint-check`) | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 66.2% | 65.8% |
-| SLVT share (`make cell-share-check`) | <= 28% of cells | 17.7% | 16.7% |
-| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) | 1.63% (estimate) |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows | none, on 50 windows |
-| candidate interval, latency | <= 64 and <= 96 cycles | 63.77, 89 | 63.77, 89 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| coverage | 90% lines and branches | 100%, 100% | passed |
-| size | about 85,000 placed cells (estimate) | 49,339 synthesized, 64,779 placed | 49,256, 64,497 |
+| Target | Limit | Release 1.5 (SO14) |
+|---|---|---|
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.4 ps |
+| hold at FF, unaged | slack >= 0 | +5.5 ps |
+| shift mode, 200 MHz | slack >= 0 | met |
+| window-fill clock | 1250 ps | met in every mode and corner |
+| port budgets | job/result 300 in, 330 out; fill 680 | met |
+| clock slew at every clock pin (`make clock-slew-check`) | 60 ps | 59.0 ps at SS_aged, by the check as mended in release 1.6 (SO14's read no wire: 29.7 ps) |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over |
+| clock wire below M6 above the leaves (`make clock-layer-check`) | 0 | 21.55 um in 92 nets (open) |
+| signal layers | M1 to M7, M8/M9 power | M2 to M7 |
+| pins, outline (`make footprint-check`) | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 66.2% |
+| SLVT share (`make cell-share-check`) | <= 28% of cells | 17.7% |
+| static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows |
+| candidate interval, latency | <= 64 and <= 96 cycles | 63.77, 89 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 100%, 100% |
+| size | about 85,000 placed cells (estimate) | 49,339 synthesized, 64,779 placed |
 
 Release 1.3's own targets, kept by release 1.5 (specification, *Clock
 schedule and tree* and *Power at its cause*), as goals in
 `signoff/cervera_me.toml` or own checks, on the same runs:
 
-| Target | Limit | Release 1.5 | Release 1.3 |
-|---|---|---|---|
-| hold insertions (`make hold-insertion-check`) | at most 1,500 | 1,177 | 1,160 |
-| buffers above the leaves (`make clock-level-check`) | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register | the same |
-| clock skew within one clock | at most 25 ps at SS_aged | 20.3 ps | 20.7 ps |
-| port registers against their clock's mean arrival | within 30 ps | 11.4 ps | 10.4 ps |
-| clock wire below M6 above the leaves | 0 (open); release 1.5 at most 22.46 um, release 1.3 at most 26.99 um | 21.55 um in 724 descents | 22.46 um in 741 |
-| setup at SS_aged, aged view | at least +25.0 ps | +28.4 ps | +27.9 ps |
-| power at TT | below 111.98 mW; the change at most 111.5 mW in its trial | 109.90 mW (trial TP15 109.86 mW) | 112.97 mW, missed (best other 112.35 mW, WP14) |
-| cell area (`make utilization-check`) | below 9,155 um2, utilization 63% to 69% | 9,058.1 um2, 66.2% | 8,972.6 um2 |
-| footprint (`make footprint-check`) | release 1.2's outline, pins, order, layers, macro row | no difference | no difference |
+| Target | Limit | Release 1.5 |
+|---|---|---|
+| hold insertions (`make hold-insertion-check`) | at most 1,500 | 1,177 |
+| buffers above the leaves (`make clock-level-check`) | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register |
+| clock skew within one clock | at most 25 ps at SS_aged | 20.3 ps |
+| port registers against their clock's mean arrival | within 30 ps | 11.4 ps |
+| clock wire below M6 above the leaves | 0 (open); release 1.5 at most 22.46 um, release 1.3 at most 26.99 um | 21.55 um in 724 descents |
+| setup at SS_aged, aged view | at least +25.0 ps | +28.4 ps |
+| power at TT | below 111.98 mW; the change at most 111.5 mW in its trial | 109.90 mW (trial TP15 109.86 mW) |
+| cell area (`make utilization-check`) | below 9,155 um2, utilization 63% to 69% | 9,058.1 um2, 66.2% |
+| footprint (`make footprint-check`) | release 1.2's outline, pins, order, layers, macro row | no difference |
+
+## Eight-lane derivative
+
+`cervera_me_l8` has the block's ports, clocks, modes, corners and locked
+limits at `LANES` = 8, with its own limits file for size and throughput.
+Its RTL was frozen at a53da39 and its outline derived from that synthesis
+(specification, *Eight-lane derivative*). Its layout figures are from the
+routed layout L14 and the sign-off command's layout groups on it (LS1),
+its function figures from the bench and the draws (LM1 to LM9). It is not
+signed off: a whole sign-off run has not been made, and two items are open.
+
+| Target | Limit | `cervera_me_l8` |
+|---|---|---|
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +35.8 ps (LS1) |
+| hold at FF, unaged | slack >= 0 | +6.9 ps (LS1) |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over (LS1) |
+| clock slew at every clock pin (`make l8-clock-slew-check`) | 60 ps | 59.3 ps at SS_aged (L14) |
+| clock skew within one clock | at most 25 ps | **36.9 ps, open** (LS1) |
+| port registers against their clock's mean arrival | within 30 ps | 13.5 ps (LS1) |
+| clock wire below M6 above the leaves | 0 | 16.92 um in 582 descents (open, `tb/pending`) |
+| outline | 3:2 at 66%, die at most 19,565 um2 | 170.10 x 115.02 um, 67.7% (L14) |
+| SLVT share | at most 28% of cells | 19.1% (L14) |
+| static IR drop | 2% per rail | 1.64% VDD, 1.66% VSS (estimate, LS1) |
+| power in the workload at TT | none | 100.5 mW (estimate, LS1) |
+| DRC, LVS | no class beyond a stock block's | not run |
+| candidate interval, latency | at most 128 and 160 cycles | 119.77, 145 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (LM9) |
+| coverage | 90% lines and branches | 100%, 100% (582 lines, 186 branches) |
+| size | about 50,000 cells (plan) | 31,952 synthesized, 44,931 routed (L11) |
+
+Its own tree targets hold on L14: six stages to every `core_clk` register
+and ten to every `fill_clk` register, 54 buffers above the leaves (at most
+60) and 1,246 hold insertions (at most 1,500). The clock skew goal is open
+after the tree trials L5 to L9 and L12 to L14, and the record *Eight-lane
+closure (L11 to L14)* gives the cause: the crowded west rib segments come
+late and a few small segments early.
 
 ## Hand-off
 
@@ -93,12 +142,10 @@ trees. The block is one level, so flat timing across a hierarchy does not
 apply. The [Integration notes](doc/integration.rst) give the latencies, the
 route trial (`make top-route`) and the model check (`make model-check`).
 
-`make l8-handoff` writes the same views for the eight-lane derivative,
-named `cervera_me_l8`, under `build/l8/handoff/`, and `make l8-model-check`
-and `make l8-top-route` check them. Its abstract and models will be
-committed under `handoff/cervera_me_l8/` from its closed layout. The
-footprint check compares with release 1.2's 16-lane footprint, so it stops
-with a failure for the derivative.
+`make l8-handoff` writes the derivative's views, named `cervera_me_l8`, and
+its abstract and models are committed under `handoff/cervera_me_l8/` from
+its layout L14. The footprint check holds release 1.2's 16-lane footprint
+and does not apply to it.
 
 ## Verification
 
@@ -115,18 +162,15 @@ done.
 
 ## RTL freeze
 
-The RTL was frozen at commit b2b7abc, and the outline (a die of 189.54 by
-127.98 um) follows from the synthesis measured then (specification,
-*Floorplan* and *RTL freeze*). After freeze an RTL change needs a reason
-from a report, a review or a failing test. Release 1.3 took ECO 1's patch
-into `rtl/` and `tb/` and kept the frozen outline.
-
-The RTL is no longer frozen for the work on the power goal, and it may
-change for that work with the sign-off power report as the reason. Release
-1.5 changed `rtl/cme_block_queue.sv` alone for it, with the block queue's
-clock gate. The testbench (`tb/cervera_me_tb.sv`, `tb/cme_model.sv`,
-`tb/cme_stimulus.sv`) and the limits stay locked. The outline, pins, macro
-row and everything else that the SoC top sees stay release 1.2's.
+The 16-lane RTL was frozen at commit b2b7abc and the derivative's at
+a53da39, and each outline follows from the synthesis measured then
+(specification, *RTL freeze* and *Eight-lane derivative*). An RTL change
+after freeze needs a reason from a report, a review or a failing test.
+Release 1.5 changed the block queue for the power goal. Release 1.6
+generalizes the engine and sequencer to both lane counts and leaves the
+16-lane netlist byte for byte as it was. The lock holds the two limits
+files. The 16-lane outline, pins, macro row and everything else that the
+SoC top sees stay release 1.2's.
 
 ## Building
 
@@ -135,16 +179,12 @@ The test command is
     make ci
 
 It builds the aged views and then runs one chain for each design, side by
-side. The 16-lane chain runs the sign-off command's function groups, the
-aged-view checks, the flow at full size through routing with the routed
-layout gate, the early sign-off run, the floorplan check, the equivalence
-proof of the routed netlist, the subpel seeds and the survivors' proofs,
-each check with its damaged input. The derivative's chain runs its
-function groups, placement, the early run, the floorplan check, the proof
-of the placed netlist and the subpel seeds, and its routed steps join once
-its flow routes. `.ci/run` took 21 minutes on a clean clone of ad4a960
-with HOME unset (run CI21, 28 passed). The other own checks and the whole
-sign-off run only in `make signoff`.
+side with pinned thread counts: the sign-off command's function groups, the
+flow at full size through routing with the routed layout gate, the early
+sign-off run, the floorplan checks, the equivalence proof of the routed
+netlist, the subpel seeds and the survivors' proofs, each check with its
+damaged input, and the aged-view checks once. The whole sign-off runs only
+in `make signoff`. CI times are in the runs table (CI21 took 21 minutes).
 
 | Target | What it builds or checks |
 |---|---|
