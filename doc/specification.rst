@@ -1477,6 +1477,14 @@ The power grid is the 16-lane scheme over the new macro places: M5 straps
 every 5.4 um over the cells and every 2.4 um over the banks and the queue,
 M8 every 10.8 um and M9 every 21.6 um.
 
+.. figure:: images/layout_l8.png
+   :alt: Routed layout of the eight-lane derivative
+
+   The derivative's routed layout L14, drawn by ``make l8-picture``: list
+   0's row under the north strip at the west, list 1's flipped row on the
+   south strip at the east, the block queue west of it, and the clock trees
+   on M6 (red) and M7 (blue).
+
 Clock trees at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
