@@ -622,7 +622,9 @@ ci-steps:
 # The picture is drawn from the DEF as it stands, so that it never starts a
 # layout run.
 PICTURE_DEF ?= $(PNR_DIR)/final.def
-PICTURE_PNG ?= doc/images/layout.png
+PICTURE_PNG_cervera_me := doc/images/layout.png
+PICTURE_PNG_cervera_me_l8 := doc/images/layout_l8.png
+PICTURE_PNG ?= $(PICTURE_PNG_$(DESIGN))
 .PHONY: picture
 picture:
 	@mkdir -p $(LOG_DIR)
