@@ -264,6 +264,44 @@ abstract: all 494 signal nets against the whole-block obstruction, and 8 M9
 shapes of ``VSS`` off the top's straps, where the 16-lane abstract has 9,
 because the narrower die holds one strap pair fewer at the 21.6 um pitch.
 
+The derivative's cycle figures differ where the lane count sets them. A
+candidate starts at most 14 cycles after its acceptance, as in the block,
+and its result leaves at most 145 cycles after the acceptance (limit 160),
+against 89 for the block. It takes one candidate every 120 cycles, against
+64, and a window swap stops scoring for about 880 cycles in both. Its die
+is 170.10 by 115.02 um, with the job, result, scan and core reset pins on
+the west edge on M4 and the fill port and both clock pins on the north
+edge on M7, each group spread over a stretch of its edge (record
+*Eight-lane floorplan (L1 to L10)*).
+
+The hold of ``res_ready`` read from the models and from the flat block
+agrees within 0.2 ps on the derivative's layout L14, by either timer. On
+the 16-lane block it does not (section *Timing with the models*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_ready`` hold (ps), model against flat
+     - SS_aged
+     - TT
+     - FF
+   * - ``cervera_me``, models' own timer (SO14)
+     - within 2
+     - within 2
+     - within 2
+   * - ``cervera_me``, OpenSTA (SO14)
+     - -118.1 / -107.7
+     - -98.6 / -91.3
+     - -92.2 / -86.4
+   * - ``cervera_me_l8``, models' own timer (L14)
+     - -101.3 / -101.3
+     - -89.5 / -89.5
+     - -85.8 / -85.8
+   * - ``cervera_me_l8``, OpenSTA (L14)
+     - -101.3 / -101.4
+     - -89.5 / -89.6
+     - -85.8 / -85.9
+
 ``make footprint-check`` compares an abstract with release 1.2's, which is
 a 16-lane footprint. The derivative has no released footprint yet, so
 ``make l8-footprint-check`` stops with a failure.
