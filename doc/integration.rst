@@ -281,7 +281,7 @@ the 16-lane block it does not (section *Timing with the models*).
 .. list-table::
    :header-rows: 1
 
-   * - ``res_ready`` hold (ps), model against flat
+   * - ``res_ready`` input hold (ps) as the model check prints it, model / flat
      - SS_aged
      - TT
      - FF
