@@ -130,6 +130,7 @@ L12    final         +26.4      0.0       +4.2  0         0     12475     list 1
 L13    final         +29.8      0.0       +4.7  0         0     12427     L12 with ICGx5 bank gates, 63.9 ps at the pins
 L14    final         +28.8      0.0       +4.4  0         0     12430     two early drivers for list 1, skew 36.9 ps
 LS1    sign-off      +35.8      0.0       +6.9  0         0     12430     layout groups on L14: all but goals pass
+OC1    own checks                                                         L14: scan shift 16 of 16, netlist reset check, model check, top route
 RB15   final         +24.4      0.0       +3.0  0         0               8cb64ae, both lane counts: 16-lane database equal to SO14's
 EQ16   equivalence                                                        16-lane netlist against release 1.5's RTL: equivalent
 MS16   mutants                                                            default, 16 lanes, two-lane-count testbench: 29/30, 20/20
@@ -190,5 +191,6 @@ routed layouts, and *Eight-lane closure (L11 to L14)* the layouts of the
 frozen RTL and the layout groups' run LS1 on L14. *Release 1.6, the 16-lane
 block kept (RB15, EQ16, MS16 to MS19, RS1 to RS3)* holds those runs, and
 *Eight-lane mutant draws and their survivors (LM1 to LM9)* the derivative's
-draws and the proofs PF6 to PF8. The final
+draws and the proofs PF6 to PF8, and *Eight-lane own checks and hand-off
+on L14 (OC1)* the derivative's netlist and view checks. The final
 rows' slack and hold are the flow's, the sign-off rows' the command's.

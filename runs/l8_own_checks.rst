@@ -1,0 +1,49 @@
+Eight-lane own checks and hand-off on L14 (OC1)
+===============================================
+
+OC1 ran the derivative's own checks that need its routed netlist or views
+on layout L14, rebuilt byte for byte from commit 4f51f5e in a clean clone
+(``build/l8/pnr/12_final.odb`` md5 f0281c01..., as in the record
+*Eight-lane closure (L11 to L14)*), with ``make l8-TARGET THREADS=6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on L14
+   * - ``l8-scan-shift``
+     - 16 of 16 chains passed, 5,883 flops (15 chains of 382 or 383 on
+       ``core_clk``, one of 152 on ``fill_clk``), no unknown
+   * - ``l8-scan-shift-bad``
+     - chains 4 and 9 refused, the others passed
+   * - ``l8-xcheck-netlist``
+     - 401 core and 235 fill samples, 0 unknown
+   * - ``l8-xcheck-netlist-bad``
+     - the short core reset refused, 800 unknown
+   * - ``l8-handoff``
+     - 15 views named ``cervera_me_l8``, the abstract and three models
+       committed under ``handoff/cervera_me_l8/``
+   * - ``l8-model-check``
+     - pass, every figure within 2 ps, and within 0.3 ps for the result
+       group at each corner
+   * - ``l8-model-check-bad``
+     - refused on exactly the two output figures of the result group
+   * - ``l8-top-route``
+     - pass at both origins with both routers, 494 of 494 nets routed, no
+       marker, 18 of 18 supply shapes joined for each net
+   * - ``l8-top-route-bad``
+     - the whole-block obstructions (494 nets), the moved pin and the eight
+       moved ``VSS`` shapes on M9 refused
+   * - ``l8-clock-layer-check``
+     - 16.92 um of planar clock wire below M6 at pins in 582 descents, the
+       open item ``clock_wire_below_m6_l8``
+
+The layout checks, the route gate and the floorplan check passed on L14
+in the record *Eight-lane closure (L11 to L14)*. The model check timed the
+flat block with the models' own timer, and again with OpenSTA for the
+integration notes (``MODEL_TIMER`` set to OpenSTA's ``sta``), which also
+passed, within 0.2 ps on ``res_ready``'s hold.
+
+Not run on L14: the sign-off command's gatesim, equiv, rtl, structure,
+crossings, DRC, LVS and the other groups of a whole run, and the
+footprint check, which holds release 1.2's 16-lane footprint.
