@@ -430,7 +430,9 @@ failing case. The two faults it showed are below.
      - moderate
      - The two blocks' chains run side by side with pinned thread counts,
        and a clean clone's CI time is measured and kept within 30 minutes.
-     - the release's clean-clone CI run, with its time (open)
+     - ``make ci`` with both chains side by side on clean clones: 21
+       minutes in CI21 and 18 minutes in CI22, the derivative's chain
+       ending first
    * - D2
      - A cost pass in the order (row 0, half 0), (row 0, half 1), (row 1,
        half 0) issues first in slot 88, and pair 1 of half 0 takes slot 89,
@@ -444,5 +446,5 @@ failing case. The two faults it showed are below.
        104, 105, 107 to 119, the buffer and its row-pair choice stay, and
        each queue word is read once for each half.
      - the engine's slot table for both lane counts, and the eight-lane
-       bench's interval and latency figures with the cost pass checked
-       against the model (open)
+       bench, whose twelve runs check every cost against the model, at
+       119.77 cycles of interval and 145 of latency (CI22)
