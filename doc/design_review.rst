@@ -386,7 +386,9 @@ showed are below.
      - Enables come from the schedule's step and phase signals. Release 1.5
        narrows no enable, and its one new enable is the queue's registered
        access.
-     - reading ``rtl/cme_block_queue.sv``; LANES = 8 stays unverified
+     - reading ``rtl/cme_block_queue.sv``; in release 1.6 the engine's
+       stage control comes from its step, half and phase fields, and the
+       eight-lane bench passes (CI22)
    * - P6
      - The block queue's clock runs in every cycle, while its port is used
        in at most 16 of the 64 cycles of an interval: about 2.7 mW of its
