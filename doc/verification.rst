@@ -396,11 +396,10 @@ passed at both lane counts, and an assertion made always false in the
 block queue failed all five runs from start 1 (runs RS1 to RS3, record
 *Release 1.6, the 16-lane block kept*).
 
-The scan shift and the four-state check of the routed netlist wait for
-the derivative's committed flow to route. They passed on a trial layout
-of the flow's work in progress (16 of 16 chains, with chains 4 and 9
-refused in the damaged copy, and 0 unknown on the netlist with the short
-core reset refused), which is not part of the project.
+On the derivative's routed layout L14 the scan shift passed all 16 chains
+(5,883 flops) and the four-state reset check of the netlist found no
+unknown output, and each refused its damaged input (run OC1, record
+*Eight-lane own checks and hand-off on L14 (OC1)*).
 
 What was not done
 -----------------
