@@ -1509,3 +1509,41 @@ Without the repeater the root net reached list 1's early driver over 184
 um and its input saw 70 ps. The derivative's clock skew goal of 25 ps is
 not yet met (36.9 ps on the layout of run L14), and the run record
 *Eight-lane closure (L11 to L14)* gives the reasons.
+
+Own goals at 8 lanes
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the 16-lane block's tree rules, so its own goals are
+the block's, held by the same checks on its layout. The skew goals were in
+its sign-off configuration before its first routed run. The others were
+written down here after the first routed runs (L4 and L11), from the tree
+plan above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Held by
+   * - clock skew within one clock
+     - at most 25 ps
+     - ``clock_skew_ns`` in the sign-off configuration (open, 36.9 ps on L14)
+   * - port registers against their clock's mean arrival
+     - within 30 ps
+     - ``port_skew_ns`` in the sign-off configuration
+   * - stages from the port
+     - 6 to every ``core_clk`` register, 10 to every ``fill_clk``
+       register, 4 to every bank and queue clock pin
+     - the tree stage and ``make l8-clock-level-check``
+   * - buffers above the leaves
+     - at most 60 (the plan gives 54, with list 1's repeater and two early
+       drivers a clock)
+     - ``make l8-clock-level-check``
+   * - hold insertions
+     - at most 1,500, since the pads sit at the same bank pins and ports as
+       at 16 lanes
+     - ``make l8-hold-insertion-check``
+   * - clock wire below M6 above the leaves
+     - 0 (open); at most the 16-lane block's 29.8 nm for each descent
+     - ``make l8-clock-layer-check`` (16.92 um in 582 descents on L14, 29.1
+       nm each)
