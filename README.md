@@ -45,6 +45,7 @@ pass but one, its clock skew goal (section *Eight-lane derivative* below).
 | 1.3 | f7a6906 (layout of 1d4990c) | SO11: **SIGNOFF OPEN** on power; release bars failed on it (SR4) | ECO 1 in `rtl/`, clock trees built to plan, hold padded at its cause |
 | 1.4 | d2df9fc (layout of 1.3) | SO12: **SIGNOFF OPEN** on power | testbench checks for the review draws' survivors |
 | 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared; release bars passed (SR5) | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
+| 1.6 | in progress | not signed off; no whole run yet | the eight-lane derivative `cervera_me_l8`, the RTL, testbench and flow for both lane counts |
 
 Open items are rows of `tb/pending`. For the 16-lane block, clock wire
 below M6 above the leaves is 21.55 um in 724 descents, against a limit of 0
@@ -226,7 +227,7 @@ installed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.5 (release 1.2's, with ECO 1 and the block queue's clock gate), one module per file |
+| `rtl/` | the RTL for both lane counts, one module per file, and the derivative's top `cervera_me_l8` |
 | `sim/models/` | simulation models of the two SRAM macros and the clock gate cell |
 | `tb/` | the reference model, the testbench, the own checks' benches, the proof harnesses (`tb/proof/`), the open items (`tb/pending`) |
 | `constraints/` | the SDC, by clock and interface, for both modes |
@@ -234,7 +235,7 @@ installed.
 | `flow/` | one Tcl script per layout stage, and the frozen pin table |
 | `checks/` | the project's own checks |
 | `tools/` | all that is specific to the synthesis, place-and-route, simulation and equivalence tools |
-| `signoff/` | the locked limits and the sign-off configuration with release 1.3's goals, which release 1.5 keeps |
+| `signoff/`, `designs/` | the locked limits and sign-off configuration of each design, and the derivative's design file |
 | `doc/` | the specification, the interface, the design review, the integration notes, verification (`doc/verification.rst`) and releases (`doc/releases.rst`) |
-| `handoff/` | the LEF abstract and Liberty models of release 1.5 that `make handoff` writes, for the SoC top, and release 1.2's under `handoff/release_1.2/` |
+| `handoff/` | the LEF abstract and Liberty models that `make handoff` writes, for the SoC top: release 1.5's, release 1.2's under `handoff/release_1.2/` and the derivative's under `handoff/cervera_me_l8/` |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
