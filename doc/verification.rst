@@ -375,11 +375,11 @@ Every simulator target runs for it as ``make l8-TARGET``, in
      - refused (5 of 5 fail)
      - refused (5 of 5 fail)
    * - ``equiv-final``, ``equiv``
-     - routed netlist equivalent (CI21)
-     - placed netlist equivalent
+     - routed netlist equivalent (CI23)
+     - routed netlist equivalent (CI23)
    * - sign-off function groups
-     - pass, mutants 29/30 and 20/20 (CI21)
-     - pass, mutants 30/30 and 20/20 (CI21)
+     - pass, mutants 29/30 and 20/20 (CI21 to CI23)
+     - pass, mutants 30/30 and 20/20 (CI21 to CI23)
 
 At first, random start 2 at 8 lanes failed on the block queue's assertion
 ``read_spacing`` at the first core edge (370 ps), while the bench's own
