@@ -32,6 +32,10 @@ trial TP16, which SO14 rebuilt byte for byte.
 The GDS differs only in the date records that the stream writer puts in
 each library and structure.
 
+The flow's later changes for the derivative (its tree, keep-outs, port
+buffers and checks) left the 16-lane stages alone: CI23, on a clean clone
+of 4f51f5e, rebuilt the same netlist and routed database (md5 e3c4d45f...).
+
 Equivalence with release 1.5's RTL (EQ16)
 -----------------------------------------
 
