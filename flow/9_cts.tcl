@@ -321,17 +321,33 @@ foreach gate $gates {
     }
 }
 
-# A segment with fewer registers than clock_segment_minimum joins the
-# nearest segment of its side. Alone it had a rib driver for one leaf cell,
-# and its registers came 10 ps before any other (run record, Eight-lane
-# closure).
+# A segment with fewer registers than clock_segment_minimum, or fewer leaf
+# cells than clock_segment_leaf_minimum, joins the nearest segment of its
+# side. Alone it had a rib driver for one or two leaf cells, and its
+# registers came 10 ps before any other (run record, Eight-lane closure).
+proc small_segment {entries} {
+    global clock_segment_minimum clock_segment_leaf_minimum clock_cluster_size clock_gate_cluster_size
+    if {[llength $entries] < $clock_segment_minimum} {
+        return 1
+    }
+    array set group_counts {}
+    foreach entry $entries {
+        incr group_counts([lindex $entry 0])
+    }
+    set leaves 0
+    foreach {group count} [array get group_counts] {
+        set size [expr {$group eq "" ? $clock_cluster_size : $clock_gate_cluster_size}]
+        incr leaves [expr {int(ceil($count / double($size)))}]
+    }
+    expr {$leaves < $clock_segment_leaf_minimum}
+}
 foreach segment [lsort [array names segment_sinks]] {
-    if {[llength $segment_sinks($segment)] >= $clock_segment_minimum} {
+    if {![small_segment $segment_sinks($segment)]} {
         continue
     }
     set best ""
     foreach other [lsort [array names segment_sinks]] {
-        if {$other eq $segment || [llength $segment_sinks($other)] < $clock_segment_minimum} {
+        if {$other eq $segment || [small_segment $segment_sinks($other)]} {
             continue
         }
         if {$best eq "" || [segment_distance $segment $other] < [segment_distance $segment $best]} {
@@ -344,20 +360,63 @@ foreach segment [lsort [array names segment_sinks]] {
     }
 }
 
-# A segment with more registers than clock_segment_limit is cut in two by
-# x, each part with a rib driver of its own: the west end's crowded outer
-# segments carried 40 leaf cells and 80 to 90 ps of slew.
+# A segment with more registers than clock_segment_limit is cut by x, each
+# part with a rib driver of its own: the west end's crowded outer segments
+# carried 40 leaf cells and 80 to 90 ps of slew. It is cut in two, or with a
+# clock_segment_part_size in parts of at most that many registers.
 foreach segment [array names segment_sinks] {
     set entries $segment_sinks($segment)
     unset segment_sinks($segment)
-    if {[llength $entries] <= $clock_segment_limit} {
+    set count [llength $entries]
+    if {$count <= $clock_segment_limit} {
         set segment_sinks($segment,0) $entries
         continue
     }
+    set parts 2
+    if {$clock_segment_part_size > 0} {
+        set parts [expr {max(2, int(ceil($count / double($clock_segment_part_size))))}]
+    }
     set sorted [lsort -real -index {1 1} $entries]
-    set middle [expr {[llength $sorted] / 2}]
-    set segment_sinks($segment,0) [lrange $sorted 0 [expr {$middle - 1}]]
-    set segment_sinks($segment,1) [lrange $sorted $middle end]
+    for {set piece 0} {$piece < $parts} {incr piece} {
+        set first [expr {$piece * $count / $parts}]
+        set last [expr {($piece + 1) * $count / $parts - 1}]
+        set segment_sinks($segment,$piece) [lrange $sorted $first $last]
+    }
+}
+
+# Spine bands
+# A spine driver takes the ribs of its half from the south. With a
+# clock_spine_rib_limit, a rib whose drivers would take it over that many
+# starts a band on a further spine driver, since seven rib drivers on one
+# spine driver added 5 ps to its stage (run record, Eight-lane closure).
+array unset spine_band
+array unset band_ribs
+foreach segment [array names segment_sinks] {
+    lassign [split $segment ,] rib side part piece
+    if {[lindex $rib_rows $rib] == $clock_north_rib_y} {
+        continue
+    }
+    set half [expr {[lindex $rib_rows $rib] >= $clock_spine_centre_y ? "upper" : "lower"}]
+    dict incr band_ribs($side,$part,$half) $rib
+}
+foreach key [lsort [array names band_ribs]] {
+    set band 0
+    set drivers 0
+    foreach rib [lsort -integer [dict keys $band_ribs($key)]] {
+        set count [dict get $band_ribs($key) $rib]
+        if {$clock_spine_rib_limit > 0 && $drivers > 0 && $drivers + $count > $clock_spine_rib_limit} {
+            incr band
+            set drivers 0
+        }
+        incr drivers $count
+        set spine_band($key,$rib) $band
+        if {$band > 0 && ![info exists spine_net($key,$band)]} {
+            lassign [split $key ,] side part half
+            set name core_clk_spine_${side}_${part}_${half}_$band
+            set spine_net($key,$band) [add_stage $clock_spine_buffer $name $clock_spine_x $clock_spine_centre_y $side_net($side)]
+            lappend spine_cells [$block findInst $name]
+        }
+    }
 }
 
 # A register gate's segment gate: the gate itself in its first segment and
@@ -404,8 +463,12 @@ foreach segment [lsort [array names segment_sinks]] {
     if {$y == $clock_north_rib_y} {
         set spine $spine_net(north)
     } else {
-        set spine $spine_net($side,$part,$half)
-        lappend spine_place($side,$part,$half) [list $x $y]
+        set spine_key $side,$part,$half
+        if {$spine_band($spine_key,$rib) > 0} {
+            append spine_key ,$spine_band($spine_key,$rib)
+        }
+        set spine $spine_net($spine_key)
+        lappend spine_place($spine_key) [list $x $y]
     }
     set prefix core_clk_${rib}_${side}_${part}_$piece
 
@@ -430,16 +493,23 @@ foreach segment [lsort [array names segment_sinks]] {
     }
 }
 
-# Each spine driver where its rib drivers are centred, each side driver
-# where its spine drivers are, and the north strip's side driver halfway up
-# to its spine driver, below the bank row
+# Each spine driver where its rib drivers are centred, or where
+# clock_spine_places puts it, each side driver where its spine drivers are,
+# and the north strip's side driver halfway up to its spine driver, below
+# the bank row
 foreach side {west east} {
     set side_places {}
     foreach part {inner outer} {
         foreach half {upper lower} {
-            lassign [centroid [lmap place $spine_place($side,$part,$half) {concat [list ""] $place}]] x y
-            [$block findInst core_clk_spine_${side}_${part}_$half] setLocation [dbu $x] [dbu $y]
-            lappend side_places [list "" $x $y]
+            foreach key [lsort [array names spine_place $side,$part,$half*]] {
+                lassign [centroid [lmap place $spine_place($key) {concat [list ""] $place}]] x y
+                if {[dict exists $clock_spine_places $key]} {
+                    lassign [dict get $clock_spine_places $key] x y
+                }
+                set name core_clk_spine_[string map {, _} $key]
+                [$block findInst $name] setLocation [dbu $x] [dbu $y]
+                lappend side_places [list "" $x $y]
+            }
         }
     }
     lassign [centroid $side_places] x y

@@ -165,7 +165,16 @@ set clock_early_places {}
 set clock_early_repeaters {}
 set clock_cluster_minimum 6
 set clock_segment_minimum 0
+set clock_segment_leaf_minimum 0
 set clock_segment_limit 400
+# Parts of a cut segment, at most this many registers each (0: in two)
+set clock_segment_part_size 0
+# Rib drivers on one spine driver before a further one takes the next ribs
+# of its half (0: no limit)
+set clock_spine_rib_limit 0
+# Spine drivers placed by hand, by side, part and half (west,inner,lower),
+# where the centroid of their rib drivers falls on a macro
+set clock_spine_places {}
 
 # Tree cells, SLVT by name
 # Left to choose, the builder of earlier releases took LVT or SLVT on small

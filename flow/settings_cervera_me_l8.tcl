@@ -49,8 +49,32 @@ set clock_north_rib_y 107.6
 set clock_early_places {win0 {45.0 108.3} win1 {{102.5 8.0} {146.5 8.0}}}
 set clock_early_repeaters {win1 {98.0 52.0}}
 
-# A segment of less than one leaf cluster joins its nearest neighbour
+# A segment of less than one leaf cluster joins its nearest neighbour, and
+# so does one of fewer than three leaf cells: rib 0's east outer segment
+# (26 registers on two leaf buffers) came 6 to 12 ps before the next one,
+# since its rib driver had almost no load.
 set clock_segment_minimum 18
+set clock_segment_leaf_minimum 3
+
+# The west outer segments of ribs 1 to 3 hold 690 to 740 registers, mostly
+# gated, and came 12 to 15 ps after the median segment: 5 ps in the spine
+# stage, with seven rib drivers on one spine driver, and 7 ps in the rib
+# stage, with 23 to 28 leaf cells on each half. They are cut in three, and
+# the west outer spine takes its ribs in bands of at most four drivers.
+# Rib 4's east inner segment (354 registers, 24 leaf cells) is cut in two,
+# since its far gates saw 60 to 61 ps of slew.
+set clock_segment_limit 350
+set clock_segment_part_size 250
+set clock_spine_rib_limit 4
+
+# The inner lower spines' ribs are centred on the block queue (west) or on
+# list 1's row (east), and legalization put each driver beside rib 0's.
+# Rib 0's registers then came up to 13 ps early and rib 3's 4 ps late on
+# the east. Each stands north of the macros instead, by rib 3's driver.
+set clock_spine_places {
+    west,inner,lower {71.0 49.7}
+    east,inner,lower {105.4 49.7}
+}
 
 # Hold
 # The scan ports' first links cross up to 85 um of the die and lost up to
