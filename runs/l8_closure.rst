@@ -250,3 +250,153 @@ placement estimates, not extracted wires. The corrected slew check passes
 L14 and the 16-lane layout with less than 1 ps to spare, so a small change
 to either tree may fail it. The 16-lane layout was rebuilt from the final
 scripts and is unchanged, but its other checks were not run again.
+
+Clock skew goal (L15 to L17)
+----------------------------
+
+These runs take the derivative's clock skew from 36.9 to 21.0 ps at SS_aged
+against its goal of 25 ps. Each is ``make l8-gds THREADS=6`` from the
+working copy, and L17 is the committed state. We read every layout by the
+``core_clk`` register arrivals on extracted parasitics of the routed DEF,
+grouped by rib driver, at each corner. The sign-off figure is the spread of
+the arrivals without OCV, and we take each pin's arrival halfway between
+its late and early one. Read that way, L14 gives 36.9, 29.3 and 26.2 ps, as
+LS1 did, and L15 and L17 give what LS2 and LS3 read to 0.1 ps. The segment
+figures below are mean late arrivals at SS_aged, the tree stage's own
+measure, and on L14 its placement estimates came within 3 ps of them.
+
+On L14 the six halves of the west outer segments of ribs 1 to 3 came at
+246.9 to 251.1 ps, where the median segment came at about 236 ps. Their
+spine driver, a BUFx12f, fed seven rib drivers and took 34 to 37 ps to
+their inputs, against 29 to 33 ps on the upper spines. Each rib driver
+then fed 23 to 28 leaf cells and took 46 to 49 ps to them, against 35 to 43
+ps for segments of 12 to 21 leaf cells. L12's cut in three gained little,
+we think because it hung ten rib drivers on that same spine driver. The early end
+was rib 0's two small segments: the west inner one (28 registers), whose
+spine driver legalization had put beside its rib driver, and the east outer
+one (26 registers on two leaf buffers), whose rib driver had almost no
+load.
+
+==================================  ==========  ==========  ==========  ==========
+Figure                              L14         L15         L16         L17
+==================================  ==========  ==========  ==========  ==========
+clock skew, SS_aged                 36.9 ps     25.4 ps     25.7 ps     21.0 ps
+clock skew, TT                      29.3 ps     21.6 ps     20.4 ps     15.1 ps
+clock skew, FF                      26.2 ps     19.8 ps     19.4 ps     14.5 ps
+earliest, latest (SS_aged)          194.3,      199.1,      193.8,      195.0,
+                                    231.1 ps    224.5 ps    219.4 ps    216.0 ps
+setup, hold (final)                 +28.8,      +30.6,      +23.3,      +21.8,
+                                    +4.4 ps     +5.2 ps     +3.6 ps     +4.1 ps
+clock slew check, SS_aged           59.3 ps     61.3 ps     61.2 ps     59.8 ps
+buffers above the leaves            54          59          59          59
+router markers                      0           0           0           0
+==================================  ==========  ==========  ==========  ==========
+
+L15 cut the west outer segments of ribs 1 to 3 in parts of at most 250
+registers, which makes three of each, and split their spine into bands of
+at most four rib drivers (ribs 0 and 1, rib 2, rib 3), each band on a
+spine driver of its own. It also placed the west inner lower spine driver
+north of the queue by rib 3's driver. The crowded segments came at 230.6
+to 235.8 ps and rib 0's west inner segment 7 ps later, but the spread
+stayed at 25.4 ps (LS2, ``--only clocks,goals``, read 0.025391 against
+0.025). Its late end had become rib 3's east inner segment, whose spine
+driver stood beside rib 0's under list 1's row, 38 um from its own rib
+driver. L15 also failed the clock slew check:
+
+.. code-block:: text
+
+   FAIL  SS_aged func: 6982 clock pins (5924 sinks), worst slew 61.3 ps at
+   u_block.u_engine.u_sad.g_store_0_.u_store_gate.u_icg_copy_3/CLK, limit 60 ps
+         over the limit: 11, first {core_clk_4_east_inner_0_leaf_238/A 60.2} ...
+
+All 11 pins hang on rib 4's east inner segment (354 registers on 24 leaf
+cells). L14 had that segment too, so its margin there had been under 1 ps.
+
+L16 also moved both east lower spine drivers north of list 1's row. Rib 3's
+east inner segment came 5 ps earlier, but the east outer driver left rib 0's
+east outer segment on a long wire from a driver that the sizing could not
+slow, and with the east side driver now nearer the trunk that segment came
+6 ps earlier (212.3 ps). The spread rose to 25.7 ps and the slew check
+still failed (61.2 ps).
+
+L17 keeps the east inner spine driver north of the row and leaves the east
+outer one to legalization. A segment of fewer than three leaf cells now
+joins its nearest neighbour, as one of fewer than 18 registers already
+did, so rib 0's east outer registers hang on the east inner segment. A
+segment above 350 registers is cut, which halves rib 4's east inner
+segment. The trees keep six stages to every ``core_clk`` register and 59
+buffers above the leaves.
+
+===========================================  ================  ================
+Segment, mean arrival (SS_aged)              L14               L17
+===========================================  ================  ================
+ribs 1 to 3, west outer                      246.9 to 251.1    227.7 to 233.0
+rib 3, east inner                            241.1             231.9
+rib 4, east inner                            239.7             225.0, 224.2
+rib 0, west inner (28 registers)             218.6             222.5
+rib 0, east outer (26 registers)             216.7             joined to rib 0
+                                                               east inner,
+                                                               230.2
+rib 3, east outer                            236.4             219.3
+rib 7, east and west inner (north strip)     222.1, 224.7      221.9, 224.3
+===========================================  ================  ================
+
+The early end of L17 is rib 3's east outer segment, which its spine driver
+now feeds alone from beside it, and the north rib. The north side driver
+drives one spine driver, and a probe of the tree stage on L15 put its
+registers 8 ps or more ahead of the median at every size of that driver.
+The late end is rib 3's west outer and east inner segments. Setup at the
+final stage fell from +28.8 to +21.8 ps, and we did not trace which paths
+lost it.
+
+Sign-off on L17
+---------------
+
+``signoff run signoff/cervera_me_l8.toml --only clocks,slack,electrical -j 6``
+(LS3) and ``--only clocks,goals`` (LS4) on L17:
+
+=============  ======  ==================================================
+Group          Result  Figures
+=============  ======  ==================================================
+clocks         pass    16 of 16, clock skew 21.0 ps (SS_aged), port skew
+                       12.5 ps, clock slew 34.8 ps at TT
+slack          pass    36 of 36, setup +28.6 ps (SS_aged), hold +6.7 ps
+                       (FF)
+electrical     pass    13 of 13, worst slew 90.6 ps at SS_aged (limit 120)
+goals          error   2 of 5, clock skew and port skew pass
+=============  ======  ==================================================
+
+.. code-block:: text
+
+   pass clock_skew_ns: 0.021006 (at most 0.025)
+   pass port_skew_ns: 0.012528 (at most 0.03)
+   error bench_candidate_cycles: this run measured no figure bench_candidate_cycles
+   error bench_latency_cycles: this run measured no figure bench_latency_cycles
+   error die_area_um2: this run measured no figure die_area_um2
+
+The three errors are figures of groups that LS4 did not run, so those
+goals are unjudged rather than missed.
+
+``make l8-layout-checks l8-route-gate`` passes on L17: clock slew 59.8 ps at
+SS_aged on ``fill_clk_leaf_413/A`` (52.3 at TT, 50.6 at FF), every register
+and bank pin at its planned stage count, 59 buffers above the leaves (limit
+60), 1,156 hold insertions, 16.7% SLVT and 67.2% utilization, and the routed
+layout gate reads no marker, no unrouted net, +21.8 ps setup and +4.1 ps
+hold. ``make l8-equiv-final`` proves L17's routed netlist equal to the RTL.
+The committed scripts rebuild L17 byte for byte (``12_final.odb`` md5
+f2b816d026bced0f334fb34ec8b2165b). The tree stage's new settings default
+to the old behaviour, and ``make gds THREADS=8`` on a clone still gives
+``build/pnr/12_final.odb`` with md5 e3c4d45f9e0c23fd9dab3b40f290e457.
+
+Not checked on L17
+------------------
+
+The placement, grid, routing, macros, power, ir, DRC, LVS, function, logic
+and bench groups did not run, so the bench goals stay unjudged. Of the
+layout checks only the clock slew check ran on L15 and L16, and of the two
+only L15 went through the sign-off command (LS2). L14's slew figure is that
+of its own record, not of the rebuild. The clock slew check holds by 0.2 ps on a
+``fill_clk`` leaf that these runs did not change, and the tree has one
+buffer above the leaves to spare, so any further segment cut needs a
+buffer taken elsewhere. The 16-lane layout's own checks were not run
+again.

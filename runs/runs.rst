@@ -132,6 +132,12 @@ L12    final         +26.4      0.0       +4.2  0         0     12475     list 1
 L13    final         +29.8      0.0       +4.7  0         0     12427     L12 with ICGx5 bank gates, 63.9 ps at the pins
 L14    final         +28.8      0.0       +4.4  0         0     12430     two early drivers for list 1, skew 36.9 ps
 LS1    sign-off      +35.8      0.0       +6.9  0         0     12430     layout groups on L14: all but goals pass
+L15    final         +30.6      0.0       +5.2  0         0     12341     west outer cut in three, skew 25.4 ps
+L16    final         +23.3      0.0       +3.6  0         0     12438     east lower spines moved, skew 25.7 ps
+L17    final         +21.8      0.0       +4.1  0         0     12340     small segment joined, skew 21.0 ps
+LS2    sign-off                                                           clocks and goals on L15: skew 25.4 ps
+LS3    sign-off      +28.6      0.0       +6.7                  12340     clocks, slack, electrical on L17: pass
+LS4    sign-off                                                           clocks and goals on L17: skew 21.0 ps
 OC1    own checks                                                         L14: scan shift 16 of 16, netlist reset check, model check, top route
 RB15   final         +24.4      0.0       +3.0  0         0               8cb64ae, both lane counts: 16-lane database equal to SO14's
 EQ16   equivalence                                                        16-lane netlist against release 1.5's RTL: equivalent
@@ -190,8 +196,10 @@ the release run SR5, *Both designs in CI (CI21)* the first CI run of
 both chains, and *Eight-lane floorplan (L1 to L10)* the derivative's
 outline, floorplan, placement, the tree trials L5 to L9 and its first
 routed layouts, and *Eight-lane closure (L11 to L14)* the layouts of the
-frozen RTL and the layout groups' run LS1 on L14. *Release 1.6, the 16-lane
-block kept (RB15, EQ16, MS16 to MS19, RS1 to RS3)* holds those runs, and
+frozen RTL, the layout groups' run LS1 on L14 and, in its section on the
+clock skew goal, the trees L15 to L17 and their sign-off runs LS2 to LS4.
+*Release 1.6, the 16-lane block kept (RB15, EQ16, MS16 to MS19, RS1 to
+RS3)* holds those runs, and
 *Eight-lane mutant draws and their survivors (LM1 to LM9)* the derivative's
 draws and the proofs PF6 to PF8, and *Eight-lane own checks and hand-off
 on L14 (OC1)* the derivative's netlist and view checks. The final
