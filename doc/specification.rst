@@ -1480,7 +1480,7 @@ M8 every 10.8 um and M9 every 21.6 um.
 .. figure:: images/layout_l8.png
    :alt: Routed layout of the eight-lane derivative
 
-   The derivative's routed layout L14, drawn by ``make l8-picture``: list
+   The derivative's routed layout L17, drawn by ``make l8-picture``: list
    0's row under the north strip at the west, list 1's flipped row on the
    south strip at the east, the block queue west of it, and the clock trees
    on M6 (red) and M7 (blue).
