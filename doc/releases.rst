@@ -157,15 +157,15 @@ are byte for byte release 1.5's (run RB15, and again after the flow's
 later changes), and ``make equiv-release`` proves its netlist equal to
 release 1.5's RTL (EQ16). The four 16-lane mutant draws caught at least
 release 1.5's counts (MS16 to MS19). The derivative is routed with positive
-setup and hold (L14), its sign-off layout groups pass but the goals, on
-its clock skew (LS1), and no whole sign-off run of either design has been
-made for release 1.6.
+setup and hold and meets its clock skew goal on layout L17 (runs LS3 and
+LS4), and no whole sign-off run of either design has passed for release
+1.6.
 
 Open items
 ----------
 
-Three items are open, rows in ``tb/pending``: the 16-lane block's clock
-wire below M6, the derivative's, and the derivative's clock skew.
+Two items are open, rows in ``tb/pending``: the 16-lane block's clock
+wire below M6 and the derivative's.
 
 Clock wire below M6. Above the leaf cells, 21.55 um of planar clock wire
 lies below M6 (release 1.5, run SO14), against a limit of zero. It lies in
@@ -177,16 +177,16 @@ M4 tracks on even ones, so a stack from an M1 pin always jogs at least
 3 nm on M3 (records *Clock wire below M6 (D11 to D14)* and *Clock wire
 below M6 by descent (D14R, D16, SO11)*).
 
-The derivative's clock wire below M6. On its layout L14, 16.92 um of
-planar clock wire lies below M6 above the leaf cells, in 582 descents of
-29.1 nm each, for the same track offsets of the kit.
+The derivative's clock wire below M6. On its layout L17, 17.33 um of
+planar clock wire lies below M6 above the leaf cells, in 604 descents of
+28.7 nm each, for the same track offsets of the kit.
 
-The derivative's clock skew. Its goal is 25 ps within one clock, and the
-sign-off clocks group read 36.9 ps on L14 (25.6 ps on L4, before list 1's
-root branch got its repeater). The late registers are the crowded west
-outer rib segments, under the job port and the block queue's write buffer,
-and the early ones a few small segments beside the macros (records
-*Eight-lane floorplan (L1 to L10)* and *Eight-lane closure (L11 to L14)*).
+The derivative's clock skew, closed in release 1.6. Its goal is 25 ps
+within one clock. The sign-off clocks group read 36.9 ps on L14, after
+list 1's root branch got its repeater, and 21.0 ps on L17, whose tree cuts
+the crowded west outer rib segments in three and gives no spine driver
+more than four rib drivers (record *Eight-lane closure (L11 to L14)*,
+section on the clock skew goal).
 
 Power, closed in release 1.5. In the workload at TT, release 1.3's layout
 drew 112.97 mW (estimate, run SO10) against release 1.2's 111.98 mW, which

@@ -1506,9 +1506,16 @@ early net, list 1                      29 to 34        35.2
 =====================================  ==============  ==============
 
 Without the repeater the root net reached list 1's early driver over 184
-um and its input saw 70 ps. The derivative's clock skew goal of 25 ps is
-not yet met (36.9 ps on the layout of run L14), and the run record
-*Eight-lane closure (L11 to L14)* gives the reasons.
+um and its input saw 70 ps. That tree (L14) met every stage count but
+missed the skew goal of 25 ps at 36.9 ps. The west outer rib segments of
+ribs 1 to 3 lie under the densest register field, the job port and the
+queue's write buffer, and came late: their one spine driver carried seven
+rib drivers, and each rib driver fed 23 to 28 leaf cells. The tree of L17
+cuts those segments in three, gives no spine driver more than four rib
+drivers, places the inner lower spine drivers north of the queue and list
+1's row, and joins a segment of two leaf cells to its neighbour. It reads
+21.0 ps at SS_aged (15.1 at TT, 14.5 at FF) with 59 buffers above the
+leaves, and the record *Eight-lane closure (L11 to L14)* gives the runs.
 
 Own goals at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1527,7 +1534,7 @@ plan above.
      - Held by
    * - clock skew within one clock
      - at most 25 ps
-     - ``clock_skew_ns`` in the sign-off configuration (open, 36.9 ps on L14)
+     - ``clock_skew_ns`` in the sign-off configuration (21.0 ps on L17)
    * - port registers against their clock's mean arrival
      - within 30 ps
      - ``port_skew_ns`` in the sign-off configuration
@@ -1536,8 +1543,8 @@ plan above.
        register, 4 to every bank and queue clock pin
      - the tree stage and ``make l8-clock-level-check``
    * - buffers above the leaves
-     - at most 60 (the plan gives 54, with list 1's repeater and two early
-       drivers a clock)
+     - at most 60 (59 on L17, with list 1's repeater and two early drivers
+       a clock)
      - ``make l8-clock-level-check``
    * - hold insertions
      - at most 1,500, since the pads sit at the same bank pins and ports as
@@ -1545,5 +1552,5 @@ plan above.
      - ``make l8-hold-insertion-check``
    * - clock wire below M6 above the leaves
      - 0 (open); at most the 16-lane block's 29.8 nm for each descent
-     - ``make l8-clock-layer-check`` (16.92 um in 582 descents on L14, 29.1
+     - ``make l8-clock-layer-check`` (17.33 um in 604 descents on L17, 28.7
        nm each)
