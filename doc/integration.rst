@@ -274,9 +274,11 @@ the west edge on M4 and the fill port and both clock pins on the north
 edge on M7, each group spread over a stretch of its edge (record
 *Eight-lane floorplan (L1 to L10)*).
 
-The hold of ``res_ready`` read from the models and from the flat block
-agrees within 0.2 ps on the derivative's layout L14, by either timer. On
-the 16-lane block it does not (section *Timing with the models*).
+The hold of ``res_ready`` read from the models agrees with the flat block
+by the models' own timer on the derivative's layout L17. A top timed in
+OpenSTA reads it from the models 5.7 to 13.7 ps more pessimistic than from
+the flat block, as on the 16-lane block (section *Timing with the models*).
+The derivative's earlier layout L14 showed no such difference.
 
 .. list-table::
    :header-rows: 1
@@ -293,14 +295,14 @@ the 16-lane block it does not (section *Timing with the models*).
      - -118.1 / -107.7
      - -98.6 / -91.3
      - -92.2 / -86.4
-   * - ``cervera_me_l8``, models' own timer (L14)
-     - -101.3 / -101.3
-     - -89.5 / -89.5
-     - -85.8 / -85.8
-   * - ``cervera_me_l8``, OpenSTA (L14)
-     - -101.3 / -101.4
-     - -89.5 / -89.6
-     - -85.8 / -85.9
+   * - ``cervera_me_l8``, models' own timer (L17)
+     - -95.1 / -95.1
+     - -82.6 / -82.6
+     - -77.5 / -77.5
+   * - ``cervera_me_l8``, OpenSTA (L17)
+     - -95.1 / -81.4
+     - -82.6 / -72.9
+     - -77.5 / -71.8
 
 ``make footprint-check`` compares an abstract with release 1.2's, which is
 a 16-lane footprint. The derivative has no released footprint yet, so
