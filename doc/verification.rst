@@ -396,10 +396,10 @@ passed at both lane counts, and an assertion made always false in the
 block queue failed all five runs from start 1 (runs RS1 to RS3, record
 *Release 1.6, the 16-lane block kept*).
 
-On the derivative's routed layout L14 the scan shift passed all 16 chains
-(5,883 flops) and the four-state reset check of the netlist found no
-unknown output, and each refused its damaged input (run OC1, record
-*Eight-lane own checks and hand-off on L14 (OC1)*).
+On the derivative's routed layouts L14 and L17 the scan shift passed all
+16 chains (5,883 flops) and the four-state reset check of the netlist found
+no unknown output, and each refused its damaged input (runs OC1 and OC2,
+record *Eight-lane own checks and hand-off (OC1, OC2)*).
 
 What was not done
 -----------------

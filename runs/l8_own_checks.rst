@@ -1,5 +1,5 @@
-Eight-lane own checks and hand-off on L14 (OC1)
-===============================================
+Eight-lane own checks and hand-off (OC1, OC2)
+=============================================
 
 OC1 ran the derivative's own checks that need its routed netlist or views
 on layout L14, rebuilt byte for byte from commit 4f51f5e in a clean clone
@@ -47,3 +47,24 @@ passed, within 0.2 ps on ``res_ready``'s hold.
 Not run on L14: the sign-off command's gatesim, equiv, rtl, structure,
 crossings, DRC, LVS and the other groups of a whole run, and the
 footprint check, which holds release 1.2's 16-lane footprint.
+
+OC2 on L17
+----------
+
+The tree of L17 (record *Eight-lane closure (L11 to L14)*, section on the
+clock skew goal) changes the netlist's clock cells, so OC2 ran the same
+targets on L17, rebuilt byte for byte from commit 0564171 (md5
+f2b816d0...). Every target gave OC1's result: 16 of 16 chains shifted,
+chains 4 and 9 refused in the damaged copy, no unknown output of the
+netlist after reset and the short reset refused, the model check passed
+and its damaged model refused on the two result output figures, and the
+top route passed at both origins with both routers while the three damaged
+abstracts were refused. The views committed under ``handoff/cervera_me_l8/``
+are L17's.
+
+On L17 the model check's flat timing by OpenSTA, which the integration
+notes quote, no longer agrees on ``res_ready``'s hold: the models read
+-95.1, -82.6 and -77.5 ps at SS_aged, TT and FF against -81.4, -72.9 and
+-71.8 ps flat, as on the 16-lane block, where the place-and-route timer
+takes two inputs of one cell on one net as switching together. By the
+models' own timer, which ``make l8-model-check`` uses, they agree.
