@@ -34,7 +34,8 @@ each library and structure.
 
 The flow's later changes for the derivative (its tree, keep-outs, port
 buffers and checks) left the 16-lane stages alone: CI23, on a clean clone
-of 4f51f5e, rebuilt the same netlist and routed database (md5 e3c4d45f...).
+of 4f51f5e, and CI24, on one of 0564171, rebuilt the same netlist and
+routed database (md5 e3c4d45f...).
 
 Equivalence with release 1.5's RTL (EQ16)
 -----------------------------------------

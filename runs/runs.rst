@@ -122,6 +122,7 @@ CI20   ci                                                                 .ci/ru
 CI21   ci                                                                 .ci/run, clean clone of ad4a960, both designs: 28 passed, 21 min
 CI22   ci                                                                 .ci/run, clean clone of d5c1ac2, both designs: 28 passed, 18 min
 CI23   ci                                                                 .ci/run, clean clone of 4f51f5e, the derivative routed too: 37 passed, 18 min
+CI24   ci                                                                 .ci/run, clean clone of 0564171, L17 routed: 37 passed, 18 min
 D14R   final         +30.1      0.0       +5.9  0         0               release 1.0 rebuilt: 18.09 um in 678 descents
 L1     synthesis     +3 (est)                                   10523.5   cervera_me_l8, 31,770 cells, 16-lane schedule
 L3     placement     +53.5      0.0                             12018     cervera_me_l8 on 165.51 x 110.43 um, util 65.8%

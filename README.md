@@ -185,8 +185,8 @@ flow at full size through routing with the routed layout gate, the early
 sign-off run, the floorplan checks, the equivalence proof of the routed
 netlist, the subpel seeds and the survivors' proofs, each check with its
 damaged input, and the aged-view checks once. The whole sign-off runs only
-in `make signoff`. `.ci/run` took 18 minutes on a clean clone of 4f51f5e with
-HOME unset (run CI23, 37 passed).
+in `make signoff`. `.ci/run` took 18 minutes on a clean clone of 0564171 with
+HOME unset (run CI24, 37 passed).
 
 | Target | What it builds or checks |
 |---|---|
