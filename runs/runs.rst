@@ -141,6 +141,7 @@ LS3    sign-off      +28.6      0.0       +6.7                  12340     clocks
 LS4    sign-off                                                           clocks and goals on L17: skew 21.0 ps
 OC1    own checks                                                         L14: scan shift 16 of 16, netlist reset check, model check, top route
 OC2    own checks                                                         OC1's targets on L17: the same results
+LF1    sign-off      +28.6      0.0       +6.7  0         0     12294     cervera_me_l8 whole run on L17: 30 groups pass, record fails (no row)
 RB15   final         +24.4      0.0       +3.0  0         0               8cb64ae, both lane counts: 16-lane database equal to SO14's
 EQ16   equivalence                                                        16-lane netlist against release 1.5's RTL: equivalent
 MS16   mutants                                                            default, 16 lanes, two-lane-count testbench: 29/30, 20/20
@@ -204,5 +205,6 @@ clock skew goal, the trees L15 to L17 and their sign-off runs LS2 to LS4.
 RS3)* holds those runs, and
 *Eight-lane mutant draws and their survivors (LM1 to LM9)* the derivative's
 draws and the proofs PF6 to PF8, and *Eight-lane own checks and hand-off
-(OC1, OC2)* the derivative's netlist and view checks. The final
+(OC1, OC2)* the derivative's netlist and view checks, and *Eight-lane
+whole sign-off run on L17 (LF1)* its first whole run. The final
 rows' slack and hold are the flow's, the sign-off rows' the command's.

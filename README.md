@@ -101,10 +101,10 @@ schedule and tree* and *Power at its cause*), as goals in
 limits at `LANES` = 8, with its own limits file for size and throughput.
 Its RTL was frozen at a53da39 and its outline derived from that synthesis
 (specification, *Eight-lane derivative*). Its layout figures are from the
-routed layout L17 and the sign-off command's groups on it (LS3, LS4) or on
-L14 (LS1) where marked, its function figures from the bench and the draws
-(CI23, LM1 to LM9). It is not signed off: no whole sign-off run of it has
-passed yet.
+routed layout L17 and the sign-off command's runs on it (LS3, LS4, and
+the whole run LF1), its function figures from the bench and the draws
+(CI24, LM1 to LM9). It is not signed off: LF1 passed every group but the
+record, which needs the release's run with `--record`, not yet made.
 
 | Target | Limit | `cervera_me_l8` |
 |---|---|---|
@@ -117,9 +117,9 @@ passed yet.
 | clock wire below M6 above the leaves | 0 | 17.33 um in 604 descents (open, `tb/pending`) |
 | outline | 3:2 at 66%, die at most 19,565 um2 | 170.10 x 115.02 um, 67.2% (L17) |
 | SLVT share | at most 28% of cells | 16.7% (L17) |
-| static IR drop | 2% per rail | 1.64% VDD, 1.66% VSS on L14 (estimate, LS1) |
-| power in the workload at TT | none | 100.5 mW on L14 (estimate, LS1) |
-| DRC, LVS | no class beyond a stock block's | not run |
+| static IR drop | 2% per rail | 1.66% (estimate, LF1) |
+| power in the workload at TT | none | 100.46 mW (estimate, LF1) |
+| DRC, LVS | no class beyond a stock block's | none; LVS passed (LF1) |
 | candidate interval, latency | at most 128 and 160 cycles | 119.77, 145 |
 | mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (LM9) |
 | coverage | 90% lines and branches | 100%, 100% (582 lines, 186 branches) |
