@@ -158,8 +158,10 @@ later changes), and ``make equiv-release`` proves its netlist equal to
 release 1.5's RTL (EQ16). The four 16-lane mutant draws caught at least
 release 1.5's counts (MS16 to MS19). The derivative is routed with positive
 setup and hold and meets its clock skew goal on layout L17 (runs LS3 and
-LS4), and no whole sign-off run of either design has passed for release
-1.6.
+LS4). Its first whole sign-off run on L17 (LF1) passed every group but the
+record, since no run has yet written its figures with ``--record``. The
+release's ``make signoff --record`` of both designs from a clean checkout,
+and the release bars, have not been run.
 
 Open items
 ----------
