@@ -136,9 +136,11 @@ the banks' ``wclk`` pins lead them by about 44 ps at FF. The figures are
 those of the release 1.5 layout (run SO14).
 
 Either reset empties both windows, so the frame-store reader must reload
-both after any reset of the block. A load cut short by ``fill_rst_n`` must
-be sent again from its first beat. A load cut short by ``core_rst_n`` alone
-is dropped by the block up to its ``fill_tlast``.
+both after any reset of the block. Either reset discards a load in progress,
+so the reader sees both reset inputs: on either, it abandons the load in
+progress and sends it again from its first beat after the reset has ended.
+Power-up needs ``core_rst_n``, which sets the state of both sides; a
+``fill_rst_n`` at power-up is allowed and not needed.
 
 Port timing
 -----------

@@ -380,9 +380,8 @@ synchronously and at the same edge.
      - all core state cleared: configuration to reset values, no block open,
        candidates in flight and results waiting discarded, both windows
        released
-     - its load state cleared; a load in progress is discarded, and its
-       remaining beats are accepted and dropped up to and including the next
-       ``fill_tlast``
+     - its load state cleared; a load in progress is discarded, and the
+       first beat accepted after the reset starts a new load
    * - ``fill_rst_n`` low
      - no new candidate starts; once the candidates in flight have finished
        reading, both windows are released; candidates waiting, results and
@@ -391,10 +390,12 @@ synchronously and at the same edge.
        a new load
 
 After either reset both windows must be loaded again before any candidate is
-scored. A fill beat accepted at the first two edges after ``core_rst_n`` falls
-belongs to the load in progress, so the rest of that load is dropped. When
-both resets overlap, the fill reset's rule applies and the first beat after
-them starts a load. A fill reset counts as a release of both windows: a swap
+scored. Either reset discards the load in progress, with any beat of it
+accepted at the first two fill edges after the reset input falls, so the
+frame-store reader sends a cut load again from its first beat once the reset
+has ended. A core reset alone sets the state of both sides from any power-up
+state, so ``core_rst_n`` is the one reset that power-up needs; ``fill_rst_n``
+may be asserted with it or not. A fill reset counts as a release of both windows: a swap
 still waiting for its load when the reset is seen is satisfied by the reload,
 and candidates that have not started read the reloaded windows. A candidate
 accepted in the last cycles before the core sees a fill reset may have

@@ -114,7 +114,10 @@ edge as an ordinary timed path. The clock-gate wrapper ORs the reset into the
 enable, so a gated register still sees its reset. The minimum reset length of
 16 core cycles and 8 fill cycles covers two synchronizer stages on each clock,
 one cycle of uncertainty on each, and the clearing of the ownership levels,
-which must have reached the far side before it leaves reset.
+which must have reached the far side before it leaves reset. The core reset
+clears the fill port's load state as the fill reset does, so ``core_rst_n``
+alone gives every control register of both sides a defined value from any
+power-up state, and a load that either reset cuts is discarded.
 
 Test
 ----

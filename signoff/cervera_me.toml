@@ -51,7 +51,7 @@ reason = "each reset pin enters a two-flop synchronizer on every clock it acts o
 scheme = "other"
 from = ["core_rst_n", "fill_rst_n"]
 modes = ["shift"]
-reason = "in shift the synchronized resets are held inactive by scan_en, so the reset pins reach no register"
+reason = "the reset pins reach only the first flop of each reset synchronizer, and in shift scan_en holds every synchronized reset inactive, so no register is reset"
 
 [[crossing]]
 scheme = "synchroniser"
