@@ -82,7 +82,10 @@ module cme_fill_port (
 
   // load state
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    // Either reset clears the whole load state, so that a core reset alone
+    // brings it up from any power-up state; a load that it cuts is discarded,
+    // and the next beat taken starts a new load.
+    if (!rst_n || !core_rst_n) begin
       ready_q <= 1'b1;
       loading_q <= 1'b0;
       dropping_q <= 1'b0;
@@ -91,12 +94,6 @@ module cme_fill_port (
       bad_end_q <= 1'b0;
       dest_q <= 1'b0;
       beat_q <= '0;
-    end else if (!core_rst_n) begin
-      // A load that the core reset cuts short is dropped through its fill_tlast.
-      ready_q <= 1'b1;
-      loading_q <= 1'b0;
-      dropping_q <= dropping_q | loading_q;
-      write_q <= 1'b0;
     end else if (!ready_q) begin
       if (free) begin
         ready_q <= 1'b1;
