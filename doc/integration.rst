@@ -165,11 +165,11 @@ reader may spend outside the block.
      - 680 ps
      - 680 ps
 
-``job_ready``, ``res_valid`` and ``fill_tready`` come straight from
-registers. ``fill_tready`` changes only after ``fill_clk`` edges, also when a
-reset asserts, so the frame-store reader can sample it as an ordinary
-synchronous signal. Inputs were timed with a ``BUFx2_ASAP7_75t_R`` driver
-and outputs with a 4 fF load.
+``job_ready``, ``res_valid`` and ``fill_tready`` come from registers on
+their own clock, gated only by the synchronized resets. ``fill_tready``
+changes only after ``fill_clk`` edges, also when a reset asserts, so the
+frame-store reader can sample it as an ordinary synchronous signal. Inputs
+were timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 4 fF load.
 
 Rules for mode decision and the frame-store reader
 ---------------------------------------------------
@@ -181,7 +181,7 @@ Rules for mode decision and the frame-store reader
 - A block queue slot may be written again only after the result of the last
   candidate of the block that used it has been received.
 - Batch many candidates on one window: a swap stops scoring for about 880
-  core cycles.
+  core cycles for each window that it releases.
 
 Floorplan and power
 -------------------
@@ -270,11 +270,11 @@ The derivative's cycle figures differ where the lane count sets them. A
 candidate starts at most 14 cycles after its acceptance, as in the block,
 and its result leaves at most 145 cycles after the acceptance (limit 160),
 against 89 for the block. It takes one candidate every 120 cycles, against
-64, and a window swap stops scoring for about 880 cycles in both. Its die
-is 170.10 by 115.02 um, with the job, result, scan and core reset pins on
-the west edge on M4 and the fill port and both clock pins on the north
-edge on M7, each group spread over a stretch of its edge (record
-*Eight-lane floorplan (L1 to L10)*).
+64. In both, a swap stops scoring for about 880 cycles for each window that
+it releases. Its die is 170.10 by 115.02 um, with the job, result, scan and
+core reset pins on the west edge on M4 and the fill port and both clock pins
+on the north edge on M7, each group spread over a stretch of its edge
+(record *Eight-lane floorplan (L1 to L10)*).
 
 The hold of ``res_ready`` read from the models agrees with the flat block
 by the models' own timer on the derivative's layout L17. A top timed in

@@ -127,8 +127,12 @@ Ports
 
 A handshake (a *transfer*) takes place on a rising clock edge at which both
 valid and ready are high. ``job_ready``, ``res_valid`` and ``fill_tready``
-come straight from registers. ``res_data`` is held stable while ``res_valid``
-is high and ``res_ready`` is low.
+come from registers on their own clock, gated only by the synchronized
+resets. Once ``res_valid`` is high, it stays high until the beat is taken,
+unless a core reset acts, and ``res_data`` is held stable meanwhile.
+
+Both clocks run without stopping in functional operation, each at any
+frequency up to its rated one and at any ratio to the other.
 
 Job packets
 -----------
@@ -224,11 +228,12 @@ slot take effect with the header. A block packet that ends before beat 8 still
 opens the block, but the block is marked *short*, and each of its candidates
 returns invalid with the ``short_block`` status bit.
 
-Mode decision may write a slot again only after it has received the result of
-the last candidate of the block that used the slot before. If it writes
-earlier, the costs of that earlier block's candidates are undefined (their
-other fields stay correct). The other seven slots let the next blocks be sent
-meanwhile.
+Every block packet counts as a write of its slot, also one that ends on its
+header. Mode decision may write a slot again only after it has received the
+result of the last candidate of the block that used the slot before. If it
+writes earlier, the costs of that earlier block's candidates are undefined
+(their other fields stay correct). The other seven slots let the next blocks
+be sent meanwhile.
 
 Candidate packet
 ~~~~~~~~~~~~~~~~
@@ -263,13 +268,15 @@ Acceptance rule
 ~~~~~~~~~~~~~~~
 
 ``job_ready`` is high only when a candidate accepted in that cycle would start
-within 14 cycles, counting the block's own schedule, the credit rule below
-and the state of both windows. It is low in the cycle after a candidate beat
-is accepted, until that candidate has started. It is also low while the block
-queue's write buffer could not take another beat, as the next section gives
-exactly. Because the type of a beat is not known before it is accepted, the
-rule holds for every beat. A block header with a swap bit holds ``job_ready``
-low until the released window has been loaded again (see Windows).
+within 14 cycles, counting the block's own schedule, the four result places (a
+candidate starts only while fewer than four started candidates have results
+that have not been taken) and the state of both windows. It is low in the
+cycle after a candidate beat is accepted, until that candidate has started. It
+is also low while the block queue's write buffer could not take another beat,
+as the next section gives exactly. Because the type of a beat is not known
+before it is accepted, the rule holds for every beat. A block header with a
+swap bit holds ``job_ready`` low until the released window has been loaded
+again (see Windows).
 
 Block store writes
 ~~~~~~~~~~~~~~~~~~
@@ -349,9 +356,9 @@ header that sets the window's swap bit read the window's load k+1, and those
 before any such header read load 1. A swap bit releases the window once every
 earlier candidate has finished reading it, and candidates after the header
 wait until the next load has been handed over. A swap stops scoring for about
-880 core cycles (the 640 ns load and the hand-over) at either lane count,
-because the last candidate before the swap finishes its reads at the end of
-its interval.
+880 core cycles for each window that it releases (the 640 ns load and the
+hand-over) at either lane count, because the last candidate before the swap
+finishes its reads at the end of its interval.
 
 Loads share one stream, so they must arrive in the order in which the
 windows are released. After a reset both windows are released together, and
@@ -384,8 +391,8 @@ synchronously and at the same edge.
        first beat accepted after the reset starts a new load
    * - ``fill_rst_n`` low
      - no new candidate starts; once the candidates in flight have finished
-       reading, both windows are released; candidates waiting, results and
-       configuration are kept
+       reading, both windows are released; candidates waiting, the open
+       block, results and configuration are kept
      - all fill state cleared; the first beat accepted after the reset starts
        a new load
 
@@ -395,21 +402,27 @@ accepted at the first two fill edges after the reset input falls, so the
 frame-store reader sends a cut load again from its first beat once the reset
 has ended. A core reset alone sets the state of both sides from any power-up
 state, so ``core_rst_n`` is the one reset that power-up needs; ``fill_rst_n``
-may be asserted with it or not. A fill reset counts as a release of both windows: a swap
-still waiting for its load when the reset is seen is satisfied by the reload,
-and candidates that have not started read the reloaded windows. A candidate
-accepted in the last cycles before the core sees a fill reset may have
-started already and then reads the old windows. While the windows are being
-released, the first beat of a reload waits in the holding register as
-described under Ownership and swaps. No port accepts or offers a transfer while the logic behind it is in
-reset: ``job_ready`` and ``res_valid`` are low while the core side is in
-reset, and ``fill_tready`` is low while the fill side is in reset, which
-includes the time in which it sees ``core_rst_n``. A transfer can still
-complete at the first two rising edges of the port's clock after the reset
-input falls, and is then discarded with the rest of the domain's state. From
-the third edge on, none completes until the reset has ended. After the reset
-ends, ``fill_tready`` rises within two fill cycles, and ``job_ready`` rises
-once both windows have been loaded.
+may be asserted with it or not.
+
+A fill reset counts as a release of both windows, and candidates that have
+not started read the reloaded windows. The core acts on a fill reset at the
+third core edge after ``fill_rst_n`` falls. A swap header accepted at that
+edge or earlier is satisfied by the reload, and ``job_ready`` stays low from
+then until both windows have been loaded again. A candidate accepted in the
+last cycles before the core sees a fill reset may have started already and
+then reads the old windows. While the windows are being released, the first
+beat of a reload waits in the holding register as described under Ownership
+and swaps.
+
+No port accepts or offers a transfer while the logic behind it is in reset:
+``job_ready`` and ``res_valid`` are low while the core side is in reset, and
+``fill_tready`` is low while the fill side is in reset, which includes the
+time in which it sees ``core_rst_n``. A transfer can still complete at the
+first two rising edges of the port's clock after the reset input falls, and is
+then discarded with the rest of the domain's state. From the third edge on,
+none completes until the reset has ended. After the reset ends,
+``fill_tready`` rises within two fill cycles, and ``job_ready`` rises once
+both windows have been loaded.
 
 Each reset input must stay low for at least 16 cycles of ``core_clk`` and 8
 cycles of ``fill_clk``, whichever is longer, with both clocks running. That
@@ -575,9 +588,8 @@ While ``res_valid`` is low, ``res_data`` holds its value, so between results
 it shows the last result offered. During a core reset ``res_data`` is
 undefined. From the end of the reset until the next result it holds the beat
 of an invalid candidate with no block: tag 0, index 0, cost 65535,
-``no_block`` set and every other field 0, apart from ``outside``, which is set
-when ``job_data`` in the last cycles of the reset, read as a candidate, is
-outside.
+``no_block`` set and every other field 0, apart from ``outside``, which is
+undefined in that beat.
 
 Throughput and latency
 ----------------------
@@ -616,12 +628,12 @@ Where requests meet
      - candidates accepted before beat 1 keep the old values
    * - result port
      - results of candidates that finish while ``res_ready`` is low
-     - kept in order; no new candidate starts while all result places are
-       taken
+     - kept in order; no new candidate starts while all four result places
+       are taken
    * - any port
      - a transfer and its domain's reset
-     - the transfer is refused from the edge at which the reset takes effect
-       (see Resets)
+     - refused from the third rising edge after the reset input falls (see
+       Resets)
 
 Test mode
 ---------
