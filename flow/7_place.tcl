@@ -29,6 +29,35 @@ proc buffered_inputs {} {
 }
 set port_buffers [buffered_inputs]
 
+# Fences
+foreach {name box patterns exceptions} $placement_fences {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        set member 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set member 1
+            }
+        }
+        foreach pattern $exceptions {
+            if {[string match $pattern [$inst getName]]} {
+                set member 0
+            }
+        }
+        if {$member} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "place: fence $name holds $members cells"
+}
+
 global_placement -timing_driven -virtual_cts -density $placement_density
 
 estimate_parasitics -placement

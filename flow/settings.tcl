@@ -133,6 +133,9 @@ set m8_m9_cut_pitch {0.114 0.114}
 # Placement
 set placement_density 0.70
 
+# Fences: name, box in um, cell name patterns and their exceptions
+set placement_fences {}
+
 # Scan chains: 15 on core_clk, one on fill_clk
 set scan_flop_pattern SDF*
 set core_chain_count 15

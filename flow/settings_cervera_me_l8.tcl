@@ -29,6 +29,19 @@ set pin_stretches {
 set west_pin_size {0.084 0.024}
 set north_pin_size {0.032 0.072}
 
+# Placement
+# The fill port's control registers went to the south strip under list 1's
+# row, 100 um from the fill pins, and the one late fill_clk branch then
+# reached them with 75 ps of slew. A fence keeps them, with the fill side's
+# reset synchronizers, in the north strip by the fill pins; their paths to
+# list 1's banks are fill paths with over 500 ps of slack. The holding
+# register stays outside it, in the strip west of it.
+set placement_fences {
+    fill_port {96.0 107.0 110.0 112.86}
+    {u_block.u_fill.* u_block.u_core_rst_fill_sync.* u_block.u_fill_rst_sync.*}
+    {u_block.u_fill.hold_q* u_block.u_fill.u_hold_gate.*}
+}
+
 # Clock tree
 # The spine stands under the clock pins at the middle of the die and the
 # ribs run 14.4 um apart as in the 16-lane block, the last in the north
@@ -63,7 +76,10 @@ set clock_segment_leaf_minimum 3
 # the west outer spine takes its ribs in bands of at most four drivers.
 # Rib 4's east inner segment (354 registers, 24 leaf cells) is cut in two,
 # since its far gates saw 60 to 61 ps of slew.
-set clock_segment_limit 350
+# The north rib's east half (343 registers, 25 leaf cells on 91 um of
+# wire) gave its far gate 60.3 ps of slew at SS_aged once the fill port's
+# registers had moved into the north strip, so the limit stands below it.
+set clock_segment_limit 320
 set clock_segment_part_size 250
 set clock_spine_rib_limit 4
 
