@@ -220,8 +220,7 @@ module cervera_me_tb;
   int release_queue[$];
   load_plan plans0[$];
   load_plan plans1[$];
-  bit fill_abort_all = 0;
-  bit fill_abort_unstarted = 0;
+  bit fill_abort = 0;
   bit fill_handshake = 0;
   bit fill_driver_busy = 0;
   int fill_gap_percent = 0;
@@ -726,17 +725,13 @@ module cervera_me_tb;
       end
     end
 
-    if (fill_effect) begin
-      model.fill_reset_fill_side();
-      fill_abort_all = 1;
-      fill_judged = 1;
-    end
-    if (core_effect) begin
-      model.core_reset_fill_side();
-      fill_abort_unstarted = 1;
-      fill_judged = 1;
-    end
+    // Either reset discards the load in progress, with the beats taken at
+    // this edge and the one before.
+    if (fill_effect) model.reset_fill_side();
+    if (core_effect) model.reset_fill_side();
     if (fill_effect || core_effect) begin
+      fill_abort = 1;
+      fill_judged = 1;
       reset_release_queues();
       early_plan = null;
       early_countdown = -1;
@@ -818,17 +813,14 @@ module cervera_me_tb;
       @(posedge fill_clk);
       #(FILL_DRIVE_NS);
       if (plan != null && fill_tvalid && fill_handshake) accepted++;
-      if (fill_abort_all) begin
-        fill_abort_all = 0;
+      // At either reset the reader abandons its load and sends it again
+      // from the first beat, once the reset has ended.
+      if (fill_abort) begin
+        fill_abort = 0;
+        if (plan != null && list == 0) plans0.push_front(plan);
+        if (plan != null && list == 1) plans1.push_front(plan);
         plan = null;
         fill_tvalid = 0;
-      end
-      if (fill_abort_unstarted) begin
-        fill_abort_unstarted = 0;
-        if (accepted == 0) begin
-          plan = null;
-          fill_tvalid = 0;
-        end
       end
       if (plan != null && accepted == total) begin
         plan = null;

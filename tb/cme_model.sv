@@ -496,14 +496,8 @@ package cme_model;
       clear_core();
     endfunction
 
-    function void core_reset_fill_side();
-      if (fill_in_load) fill_dropping = 1;
-      fill_in_load = 0;
-      fill_beat_count = 0;
-      fill_epoch++;
-    endfunction
-
-    function void fill_reset_fill_side();
+    // Either reset discards the load in progress on the fill side.
+    function void reset_fill_side();
       clear_fill();
       fill_epoch++;
     endfunction
