@@ -1,18 +1,25 @@
 #!/usr/bin/env tclsh
 # The testbench's reset runs in poppy, each from several random two-state starts of the design
-# Usage: tclsh tools/random_start.tcl OUT_DIR [START ...] [+PLUSARG ...]
+# Usage: tclsh tools/random_start.tcl OUT_DIR [START ...] [TEST=START,START,... ...] [+PLUSARG ...]
+# TEST=... gives one test starts of its own in place of the common ones.
 set out_dir [lindex $argv 0]
 if {$out_dir eq ""} {
-    puts stderr "usage: tclsh tools/random_start.tcl OUT_DIR \[START ...\] \[+PLUSARG ...\]"
+    puts stderr "usage: tclsh tools/random_start.tcl OUT_DIR \[START ...\] \[TEST=START,... ...\] \[+PLUSARG ...\]"
     exit 2
 }
 set starts {}
+set test_starts [dict create]
 set extra {}
 foreach word [lrange $argv 1 end] {
     if {[string index $word 0] eq "+"} {
         lappend extra $word
-    } else {
+    } elseif {[regexp {^([a-z_0-9]+)=([0-9,]+)$} $word -> test list]} {
+        dict set test_starts $test [split $list ,]
+    } elseif {[string is integer -strict $word]} {
         lappend starts $word
+    } else {
+        puts stderr "random_start: cannot read '$word'"
+        exit 2
     }
 }
 if {[llength $starts] == 0} {
@@ -31,20 +38,34 @@ foreach source [concat [dict get $design files] [lsort [glob sim/models/*.sv]] [
 close $handle
 
 set runs {}
+set tests {}
 foreach plusargs [dict get $bench plusargs] {
-    if {[string match "+test=reset_*" $plusargs]} {
+    if {[regexp {\+test=(reset_[a-z_0-9]+)} $plusargs -> test]} {
         lappend runs $plusargs
+        lappend tests $test
     }
 }
 if {[llength $runs] == 0} {
     puts stderr "random_start: $design_file lists no reset run"
     exit 1
 }
+# A start list for a test that the design file does not run is a mistake.
+foreach test [dict keys $test_starts] {
+    if {$test ni $tests} {
+        puts stderr "random_start: $design_file has no reset run of $test"
+        exit 1
+    }
+}
 
 set failures 0
 set count 0
 foreach plusargs $runs {
-    foreach start $starts {
+    regexp {\+test=([a-z_0-9]+)} $plusargs -> test
+    set run_starts $starts
+    if {[dict exists $test_starts $test]} {
+        set run_starts [dict get $test_starts $test]
+    }
+    foreach start $run_starts {
         set name "[string map {"+" "" " " ","} $plusargs],start=$start"
         set log [file join $out_dir $name.log]
         set command [list poppy sim -f $list_file --top [dict get $bench top] \
