@@ -73,8 +73,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_fill +seed=9",
       "+test=reset_both +seed=10",
-      "+test=reset_handover +kind=core +seed=11",
-      "+test=reset_handover +kind=fill +seed=12"
+      "+test=reset_handover +seed=11",
+      "+test=reset_power_up +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

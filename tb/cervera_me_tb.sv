@@ -203,6 +203,8 @@ module cervera_me_tb;
   longint last_progress_cycle = 0;
 
   job_packet job_queue[$];
+  longint first_job_cycle = -1;
+  longint hold_end_cycle = -1;
   bit job_abort = 0;
   bit job_handshake = 0;
   bit job_driver_busy = 0;
@@ -500,6 +502,7 @@ module cervera_me_tb;
         automatic string note;
         job_handshake = 1;
         last_progress_cycle = core_cycle;
+        if (first_job_cycle < 0) first_job_cycle = core_cycle;
         if (core_on_core.state == TRACK_FALL1 || core_effect) late_transfers[0]++;
         for (int l = 0; l < 2; l++)
           if (hold_active[l] && core_cycle > hold_from[l])
@@ -717,8 +720,10 @@ module cervera_me_tb;
           latest_image[finished.list] = finished;
           for (int l = 0; l < 2; l++)
             if (hold_active[l] && finished.list == l && finished.epoch == hold_epoch[l]
-                && finished.ordinal >= hold_ordinal[l])
+                && finished.ordinal >= hold_ordinal[l]) begin
               hold_active[l] = 0;
+              hold_end_cycle = core_cycle;
+            end
         end
         last_fill_beat_time.push_back($realtime);
         if (last_fill_beat_time.size() > 16) void'(last_fill_beat_time.pop_front());
@@ -2757,6 +2762,33 @@ module cervera_me_tb;
     end
   endtask
 
+  // After a power-up with core_rst_n alone, the first load of each list is
+  // taken as a load, both windows are handed over, and job_ready rises. The
+  // configuration and the first block, four packets that fit the job queue,
+  // are offered from the end of the reset, so they wait at the port until
+  // then.
+  task automatic test_reset_power_up();
+    int generation = core_generation;
+    int waited = 0;
+    bit sent;
+    res_mode = 0;
+    send(maker.config_packet(maker.random_config(), 2, 1), generation, sent);
+    send_random_block(generation, 2, 2'b00, 0, sent);
+    wait_windows(4000);
+    if (hold_active[0] || hold_active[1])
+      fail($sformatf("windows not loaded after the power-up, %0d loads ended", loads_completed));
+    while (first_job_cycle < 0 && waited < 1000) begin
+      core_wait(1);
+      waited++;
+    end
+    if (first_job_cycle < 0) fail("no job beat taken within 1000 core cycles of the end of both loads");
+    else $display("reset_power_up: %0d loads, first job beat taken %0d core cycles after the last load ended",
+                  loads_completed, first_job_cycle - hold_end_cycle);
+    send_random_block(generation, 3, 2'b00, 0, sent);
+    wait_idle(6000);
+    if (results_received != 5) fail($sformatf("reset_power_up: %0d results of 5 candidates", results_received));
+  endtask
+
   // Early stop cases on windows built for them. A site is a 24 by 24 patch
   // around one position that both lists take. E counts even rows only, so we
   // fill list 1's odd rows (counted from the candidate's) with list 0 moved
@@ -3251,13 +3283,22 @@ module cervera_me_tb;
   // The start of a test: its own random sequence, the model's self-test,
   // its windows, and both resets from low (at once, clear of the clocks'
   // edges, unless they are low from power-on), released in a random order.
-  // The windows are the first loads after the reset.
-  task automatic start_test(string name, int test_seed);
+  // The windows are the first loads after the reset. With core_alone the
+  // core reset is low from power-on for the minimum length and fill_rst_n
+  // stays high.
+  task automatic start_test(string name, int test_seed, bit core_alone = 0);
     rng = new(longint'(test_seed) * 1000 + longint'(name.len()));
     maker = new(rng);
     model_self_test();
     reset_release_queues();
     prepare_test(name);
+
+    if (core_alone) begin
+      #(clear_of_edges(min_reset_ns - $realtime));
+      core_rst_n = 1;
+      core_wait(4);
+      return;
+    end
 
     if (core_rst_n || fill_rst_n) #(clear_of_edges(0.0));
     core_rst_n = 0;
@@ -3313,8 +3354,14 @@ module cervera_me_tb;
 `endif
     if (!SCHEDULE_KNOWN) fail($sformatf("no schedule is specified for %0d lanes", LANES));
 
-    // Power-on reset from an unknown state
-    start_test(test_name, seed);
+    // Power-on reset from an unknown state. The power-up run keeps
+    // fill_rst_n high from time 0, before the first clock edge.
+    if (test_name == "reset_power_up") begin
+      fill_rst_n = 1;
+      start_test(test_name, seed, 1);
+    end else begin
+      start_test(test_name, seed);
+    end
 
     case (test_name)
       "workload": test_workload();
@@ -3328,6 +3375,7 @@ module cervera_me_tb;
       "reset_fill": test_reset_alone(0);
       "reset_both": test_reset_both();
       "reset_handover": test_reset_handover();
+      "reset_power_up": test_reset_power_up();
       "early_stop": test_early_stop();
       default: fail({"unknown test ", test_name});
     endcase
