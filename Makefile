@@ -713,8 +713,10 @@ proof-tie-break-bad:
 	$(SURVIVOR_PROOF) $(PROOF_DIR)/tie_break_bad tie_break bad_drop
 	@echo "proof-tie-break-bad: the damaged input was refused"
 
+# Two power-ups: both resets, and the core reset alone with fill_rst_n high
 xcheck:
 	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck
+	tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck_core_reset +power_up=core
 
 # The same check on the routed netlist, with the kit's cell models
 # Each target copies its inputs into a folder of its own, so that both can
@@ -726,17 +728,23 @@ xcheck-netlist: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_DIR)
 	XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
 	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run
+	XCHECK_NETLIST=$(XCHECK_NETLIST_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_DIR)/cells.f \
+	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_DIR)/run_core_reset +power_up=core
 
 xcheck-netlist-bad: $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS)
 	tclsh scripts/scan_shift_inputs.tcl $(SCAN_SHIFT_NETLIST) $(SCAN_CHAINS) $(XCHECK_NETLIST_BAD_DIR)
 	! XCHECK_NETLIST=$(XCHECK_NETLIST_BAD_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_BAD_DIR)/cells.f \
 	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_BAD_DIR)/run +bad=short_core_reset
-	@echo "xcheck-netlist-bad: the short core reset was refused on the netlist"
+	! XCHECK_NETLIST=$(XCHECK_NETLIST_BAD_DIR)/final.v XCHECK_CELLS=$(XCHECK_NETLIST_BAD_DIR)/cells.f \
+	  tclsh tools/xcheck.tcl $(XCHECK_NETLIST_BAD_DIR)/run_core_reset +power_up=core +bad=short_core_reset
+	@echo "xcheck-netlist-bad: the short core reset was refused on the netlist, with and without the fill reset"
 
-# A core reset pulse that no core edge sees must leave the outputs unknown.
+# A core reset pulse that no core edge sees must leave the outputs unknown,
+# in both power-ups.
 xcheck-bad:
 	! tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck_bad +bad=short_core_reset
-	@echo "xcheck-bad: the short core reset was refused"
+	! tclsh tools/xcheck.tcl $(SIM_DIR)/xcheck_core_reset_bad +power_up=core +bad=short_core_reset
+	@echo "xcheck-bad: the short core reset was refused, with and without the fill reset"
 
 # Scan shift through every chain of the routed netlist, in four states
 SCAN_SHIFT_DIR := $(SIM_DIR)/scan_shift

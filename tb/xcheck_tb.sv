@@ -53,6 +53,7 @@ module xcheck_tb;
   real fill_period_ns = 1.25;
   int check_cycles = 400;
   string bad = "";
+  string power_up = "both";
 
   // Clocks, the fill clock offset so that no two edges meet
   initial begin : core_clock
@@ -103,18 +104,107 @@ module xcheck_tb;
     end
   end
 
+  // Traffic after the quiet cycles: both windows loaded, a configuration
+  // and a block of three candidates, all of whose results must come out
+  localparam int CANDIDATES = 3;
+  localparam int TRAFFIC_CYCLES = 4000;
+  realtime deadline;
+  int beats_taken = 0;
+  int results = 0;
+  int scored = 0;
+
+  function automatic logic [127:0] window_beat(int list, int beat);
+    logic [127:0] data;
+    for (int i = 0; i < 16; i++) data[8*i +: 8] = 8'(7 * (beat / 8) + 3 * (16 * (beat % 8) + i) + 11 * list);
+    return data;
+  endfunction
+
+  task automatic load_window(int list);
+    for (int beat = 0; beat < 512 && $realtime < deadline; beat++) begin
+      fill_tvalid = 1;
+      fill_tdest = list[0];
+      fill_tlast = (beat == 511);
+      fill_tdata = window_beat(list, beat);
+      do @(posedge fill_clk); while (fill_tready !== 1'b1 && $realtime < deadline);
+      if (fill_tready === 1'b1) beats_taken++;
+      #(0.1);
+    end
+    fill_tvalid = 0;
+    fill_tlast = 'x;
+    fill_tdest = 'x;
+    fill_tdata = 'x;
+  endtask
+
+  task automatic send_beat(logic [255:0] data, bit last);
+    job_valid = 1;
+    job_last = last;
+    job_data = data;
+    do @(posedge core_clk); while (job_ready !== 1'b1 && $realtime < deadline);
+    #(0.1);
+    job_valid = 0;
+    job_last = 'x;
+    job_data = 'x;
+  endtask
+
+  task automatic send_packets();
+    logic [255:0] beat = '0;
+
+    // configuration: lambda 1.0, refinement and sub-pel on, rate i for |mvd| i
+    beat[3:0] = 4'd1;
+    beat[31:16] = 16'h0100;
+    beat[33:32] = 2'b11;
+    send_beat(beat, 0);
+    for (int i = 0; i < 32; i++) beat[8*i +: 8] = 8'(i);
+    send_beat(beat, 1);
+
+    // block header, slot 0, no swap, then the original in eight beats
+    beat = '0;
+    beat[3:0] = 4'd2;
+    beat[23:16] = 8'h5a;
+    send_beat(beat, 0);
+    for (int k = 1; k <= 8; k++) begin
+      for (int i = 0; i < 32; i++) beat[8*i +: 8] = 8'(13 * k + 5 * i);
+      send_beat(beat, k == 8);
+    end
+
+    // candidates inside the window bounds
+    for (int c = 0; c < CANDIDATES; c++) begin
+      beat = '0;
+      beat[3:0] = 4'd3;
+      beat[4] = (c == CANDIDATES - 1);
+      beat[26:16] = 11'(16 * (20 + 30 * c) + 3);
+      beat[41:32] = 10'(16 * (10 + 9 * c) + 5);
+      beat[58:48] = 11'(16 * (21 + 30 * c) + 7);
+      beat[73:64] = 10'(16 * (11 + 9 * c) + 2);
+      beat[95:80] = 16'(c + 1);
+      beat[111:96] = 16'(-c);
+      send_beat(beat, 1);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      results++;
+      if (res_data[50] === 1'b1) scored++;
+    end
+  end
+
   // Both resets for the specification's minimum length from power-on, then
-  // released a little apart. With +bad=short_core_reset the core reset is a
-  // pulse that no core edge sees, and the check must fail.
+  // released a little apart, or with +power_up=core the core reset alone,
+  // with fill_rst_n high from time 0. With +bad=short_core_reset the core
+  // reset is a pulse that no core edge sees, and the check must fail.
   initial begin : main
     real reset_ns;
+    void'($value$plusargs("power_up=%s", power_up));
+    if (power_up == "core") fill_rst_n = 1;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("bad=%s", bad));
     reset_ns = 16.0 * core_period_ns;
     if (8.0 * fill_period_ns > reset_ns) reset_ns = 8.0 * fill_period_ns;
     reset_ns += 0.05;
-    $display("xcheck_tb: resets %0.2f ns, %0d core cycles checked after them%s",
-             reset_ns, check_cycles, (bad == "") ? "" : {", bad input ", bad});
+    $display("xcheck_tb: %s %0.2f ns, %0d core cycles checked after them, then two loads and %0d candidates%s",
+             (power_up == "core") ? "core reset alone" : "resets", reset_ns, check_cycles, CANDIDATES,
+             (bad == "") ? "" : {", bad input ", bad});
 
     // The design's assertions see unknown resets until the synchronizers
     // have taken the reset, so they are held off until then.
@@ -132,7 +222,7 @@ module xcheck_tb;
     $asserton;
     core_rst_n = 1;
     #(0.27);
-    fill_rst_n = 1;
+    if (power_up != "core") fill_rst_n = 1;
 
     // From the third edge of each clock after the release
     fork
@@ -147,9 +237,26 @@ module xcheck_tb;
     join
     repeat (check_cycles) @(posedge core_clk);
 
+    // Loads and packets side by side, each beat offered until it is taken
+    #(0.1);
+    res_ready = 1;
+    deadline = $realtime + TRAFFIC_CYCLES * core_period_ns;
+    fork
+      begin
+        load_window(0);
+        load_window(1);
+      end
+      send_packets();
+    join
+    while (results < CANDIDATES && $realtime < deadline) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
+
     $display("xcheck_tb: %0d core and %0d fill samples, %0d unknown", core_samples, fill_samples, unknowns);
+    $display("xcheck_tb: %0d of 1024 fill beats taken, %0d results of %0d candidates, %0d valid", beats_taken, results,
+             CANDIDATES, scored);
     if (!started_unknown) $error("xcheck: the outputs were known before the reset acted, so the run is not four-state");
-    if (unknowns == 0 && started_unknown && core_samples >= check_cycles && fill_samples > 0) $display("XCHECK PASS");
+    if (unknowns == 0 && started_unknown && core_samples >= check_cycles && fill_samples > 0
+        && beats_taken == 1024 && results == CANDIDATES && scored == CANDIDATES) $display("XCHECK PASS");
     else $display("XCHECK FAIL");
     $finish;
   end
