@@ -1,4 +1,5 @@
 // Four-state reset check of Cervera-ME: no control output is unknown after reset
+`timescale 1ns/1ps
 module xcheck_tb;
 
   // Ports
