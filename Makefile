@@ -639,9 +639,10 @@ DESIGN_JSON_cervera_me := design.json
 DESIGN_JSON_cervera_me_l8 := designs/cervera_me_l8.json
 export DESIGN_JSON := $(DESIGN_JSON_$(DESIGN))
 .PHONY: bench-random-start bench-random-start-bad xcheck xcheck-bad
-# The power-up run with the core reset alone runs from starts 1 to 8. Before
-# the fill port's load state was cleared by the core reset, starts 3, 5 and
-# 7 failed it at 16 lanes and starts 5 and 6 at 8 lanes.
+# The power-up run with the core reset alone runs from starts 1 to 8, which
+# at either lane count include draws with both flops of the fill reset
+# synchronizer at 1 and a load in progress (record *Power-up with the core
+# reset alone (PU1 to PU9)*).
 bench-random-start:
 	tclsh tools/random_start.tcl $(SIM_DIR)/random_start 1 2 3 4 reset_power_up=1,2,3,4,5,6,7,8
 

@@ -16,6 +16,22 @@ as the second part of the run
 force to the centre, no sub-pel gate) are faults of the configuration,
 since the default mutant draw holds none of the stop's logic.
 
+Every run but one starts with both resets. ``+test=reset_power_up
++seed=14`` powers up with ``core_rst_n`` alone, low from time 0 for the
+bench's minimum length (11.90 ns) while ``fill_rst_n`` stays high. It
+offers a configuration and a block from the end of the reset, expects a job
+beat to be taken within 1000 core cycles of the end of both loads, and
+checks five results. To keep to the twelve runs that the sign-off command
+allows, one run (``+test=reset_handover +seed=11``) takes the hand-over
+resets of both kinds, core first.
+
+The bench's frame-store reader sees both reset inputs. At either reset it
+abandons the load in progress and sends it again from its first beat, and
+the model clears its fill-side load state at the edge where the reset acts
+there. A beat taken at the first two fill edges after the reset input
+falls therefore belongs to the discarded load (interface page, section
+*Resets*).
+
 Release 1.4 changed the testbench and the interface page for the survivors
 of release 1.3's review draws (record *Release 1.4, tests for the review
 draws' survivors (SO12)*). Every run now checks three rules in every cycle:
@@ -356,12 +372,12 @@ Every simulator target runs for it as ``make l8-TARGET``, in
    * - Target
      - 16 lanes
      - 8 lanes
-   * - ``xcheck``
-     - pass, 0 unknown
-     - pass, 0 unknown
-   * - ``xcheck-bad``
-     - refused (800 unknown)
-     - refused (800 unknown)
+   * - ``xcheck``, both power-ups
+     - pass, 0 unknown, 3 valid results (PU4)
+     - pass, 0 unknown, 3 valid results (PU4)
+   * - ``xcheck-bad``, both power-ups
+     - refused, 8874 and 11503 unknown (PU4)
+     - refused, 8874 and 11503 unknown (PU4)
    * - ``bench-subpel-seeds``
      - 30 of 30, 27 classes and 40 roundings each
      - 30 of 30, 27 classes and 48 roundings each
@@ -369,11 +385,11 @@ Every simulator target runs for it as ``make l8-TARGET``, in
      - refused
      - refused
    * - ``bench-random-start``
-     - 20 of 20
-     - 20 of 20 (15 of 20 before the assertions waited for the reset)
+     - 24 of 24 (PU2)
+     - 24 of 24 (PU2)
    * - ``bench-random-start-bad``
-     - refused (5 of 5 fail)
-     - refused (5 of 5 fail)
+     - refused, 5 of 5 fail (PU2)
+     - refused, 5 of 5 fail (PU2)
    * - ``equiv-final``, ``equiv``
      - routed netlist equivalent (CI23)
      - routed netlist equivalent (CI23)
@@ -401,6 +417,28 @@ On the derivative's routed layouts L14 and L17 the scan shift passed all
 no unknown output, and each refused its damaged input (runs OC1 and OC2,
 record *Eight-lane own checks and hand-off (OC1, OC2)*).
 
+Power-up with the core reset alone
+----------------------------------
+
+The sign-off command's bench starts the design from zeros. The fill side's
+reset synchronizer then holds the fill reset for two fill edges by itself,
+so the power-up run passes there whether or not the core reset clears the
+fill port's load state. A fault of that kind shows only from a start with
+both flops of that synchronizer at 1 and a load in progress (``loading_q``
+or ``dropping_q`` at 1), about 3 starts in 16. ``make bench-random-start``
+runs the power-up run from starts 1 to 8, which hold such draws at both lane
+counts, and the other reset runs from starts 1 to 4.
+
+``make xcheck`` runs the four-state check after both power-ups, the core
+reset alone being the second, and each is followed by both loads and a
+block of three candidates. On the RTL the check cannot show such a fault,
+because an ``if`` takes an unknown condition as false and the unknown
+``dropping_q`` then acts as a clean start. On a netlist the cells carry the
+unknown to ``fill_tready`` and ``job_ready``, as the synthesized netlists
+of the RTL without the mend showed (run PU5). On the routed netlists of the
+mended RTL both power-ups passed and the short core reset was refused in
+both (PU6, record *Power-up with the core reset alone (PU1 to PU9)*).
+
 What was not done
 -----------------
 
@@ -408,3 +446,6 @@ No SoC top with its own cells was routed to the abstract. The eight-lane
 survivors in the clock gates are argued, not proved. The DRC deck sees 50 of
 the die's 247 windows a run. Runs DR8 to DR11 drew four more sets of 50 on
 release 1.3's GDS and passed, and whether their draws overlap is not known.
+The sign-off command's gate-level runs have not run on a netlist of the RTL
+in which the core reset clears the fill port's load state, and no target
+runs the four-state check on a synthesized netlist.

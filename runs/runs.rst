@@ -155,6 +155,13 @@ LM4    mutants                                                            cerver
 LM5    mutants                                                            LM4 on the answering testbench: 29/30, 17/20
 PF6    proof                                                              L8 2/108, 2/14, 3/10: proved, covers reached
 RS1    simulation                                                         random starts 1 to 4 at both lane counts: 40 runs, 0 failed
+PU1    simulation                                                         power-up with core_rst_n alone, starts 1 to 16: 6 and 3 fail on 89c39f6's fill port, 0 on 1df7500's
+PU2    simulation                                                         make bench-random-start, both lane counts: 24 of 24, and -bad refused (5 of 5 fail)
+PU3    simulation                                                         the same on 89c39f6's fill port: 11 and 10 of 24 fail
+PU4    simulation                                                         four-state check of the RTL, both power-ups: pass with or without the mend
+PU5    simulation                                                         the same on synthesized netlists: the core-alone power-up fails on 89c39f6's fill port only
+PU6    simulation                                                         the same on the routed netlists of the mended RTL: both power-ups pass, short reset refused
+PU7    simulation                                                         twelve runs from zeros, both lane counts: 12 pass, and reset_core and reset_handover fail on 89c39f6's
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -206,5 +213,7 @@ RS3)* holds those runs, and
 *Eight-lane mutant draws and their survivors (LM1 to LM9)* the derivative's
 draws and the proofs PF6 to PF8, and *Eight-lane own checks and hand-off
 (OC1, OC2)* the derivative's netlist and view checks, and *Eight-lane
-whole sign-off run on L17 (LF1)* its first whole run. The final
-rows' slack and hold are the flow's, the sign-off rows' the command's.
+whole sign-off run on L17 (LF1)* its first whole run, and *Power-up with
+the core reset alone (PU1 to PU9)* the reset runs and four-state checks of
+that power-up before and after the mend. The final rows' slack and hold
+are the flow's, the sign-off rows' the command's.
