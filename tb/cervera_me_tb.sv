@@ -223,6 +223,7 @@ module cervera_me_tb;
   load_plan plans0[$];
   load_plan plans1[$];
   bit fill_abort = 0;
+  bit fill_resend = 0;
   bit fill_handshake = 0;
   bit fill_driver_busy = 0;
   int fill_gap_percent = 0;
@@ -736,6 +737,7 @@ module cervera_me_tb;
     if (core_effect) model.reset_fill_side();
     if (fill_effect || core_effect) begin
       fill_abort = 1;
+      fill_resend = !fill_effect;
       fill_judged = 1;
       reset_release_queues();
       early_plan = null;
@@ -818,12 +820,16 @@ module cervera_me_tb;
       @(posedge fill_clk);
       #(FILL_DRIVE_NS);
       if (plan != null && fill_tvalid && fill_handshake) accepted++;
-      // At either reset the reader abandons its load and sends it again
-      // from the first beat, once the reset has ended.
+      // At either reset the reader abandons its load. After a core reset
+      // it sends the same load again from the first beat. After a fill
+      // reset it starts afresh from its plans, which the block cannot tell
+      // apart, so that the fill reset runs keep the draws that catch a
+      // window bank written in the fill reset (record *Power-up with the
+      // core reset alone (PU1 to PU9)*).
       if (fill_abort) begin
         fill_abort = 0;
-        if (plan != null && list == 0) plans0.push_front(plan);
-        if (plan != null && list == 1) plans1.push_front(plan);
+        if (fill_resend && plan != null && list == 0) plans0.push_front(plan);
+        if (fill_resend && plan != null && list == 1) plans1.push_front(plan);
         plan = null;
         fill_tvalid = 0;
       end
