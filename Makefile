@@ -642,7 +642,7 @@ export DESIGN_JSON := $(DESIGN_JSON_$(DESIGN))
 # The power-up run with the core reset alone runs from starts 1 to 8, which
 # at either lane count include draws with both flops of the fill reset
 # synchronizer at 1 and a load in progress (record *Power-up with the core
-# reset alone (PU1 to PU9)*).
+# reset alone (PU1 to PU10)*).
 bench-random-start:
 	tclsh tools/random_start.tcl $(SIM_DIR)/random_start 1 2 3 4 reset_power_up=1,2,3,4,5,6,7,8
 

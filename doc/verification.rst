@@ -26,11 +26,12 @@ allows, one run (``+test=reset_handover +seed=11``) takes the hand-over
 resets of both kinds, core first.
 
 The bench's frame-store reader sees both reset inputs. At either reset it
-abandons the load in progress and sends it again from its first beat, and
-the model clears its fill-side load state at the edge where the reset acts
-there. A beat taken at the first two fill edges after the reset input
-falls therefore belongs to the discarded load (interface page, section
-*Resets*).
+abandons the load in progress. After a core reset alone it sends that load
+again from its first beat, and after a fill reset it reloads both windows
+from its plans afresh, which the block cannot tell apart. The model clears
+its fill-side load state at the edge where either reset acts there. A beat
+taken at the first two fill edges after the reset input falls therefore
+belongs to the discarded load (interface page, section *Resets*).
 
 Release 1.4 changed the testbench and the interface page for the survivors
 of release 1.3's review draws (record *Release 1.4, tests for the review
@@ -394,8 +395,8 @@ Every simulator target runs for it as ``make l8-TARGET``, in
      - routed netlist equivalent (CI23)
      - routed netlist equivalent (CI23)
    * - sign-off function groups
-     - pass, mutants 29/30 and 20/20 (CI21 to CI23)
-     - pass, mutants 30/30 and 20/20 (CI21 to CI23)
+     - pass, mutants 28/30 and 20/20 (PU9)
+     - pass, mutants 30/30 and 20/20 (PU10)
 
 At first, random start 2 at 8 lanes failed on the block queue's assertion
 ``read_spacing`` at the first core edge (370 ps), while the bench's own
@@ -437,7 +438,13 @@ because an ``if`` takes an unknown condition as false and the unknown
 unknown to ``fill_tready`` and ``job_ready``, as the synthesized netlists
 of the RTL without the mend showed (run PU5). On the routed netlists of the
 mended RTL both power-ups passed and the short core reset was refused in
-both (PU6, record *Power-up with the core reset alone (PU1 to PU9)*).
+both (PU6, record *Power-up with the core reset alone (PU1 to PU10)*).
+
+Control mutant 90 of the 16-lane default draw, window 0 bank 3's write
+enable stuck at 1, writes that bank in a fill reset. Only ``reset_fill
++seed=9`` catches it, in its edge-row rounds, and only through that run's
+draws. A reader that moved the run's random sequence let it survive (PU8),
+and no test aims at it.
 
 What was not done
 -----------------

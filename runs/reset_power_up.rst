@@ -1,5 +1,5 @@
-Power-up with the core reset alone (PU1 to PU9)
-===============================================
+Power-up with the core reset alone (PU1 to PU10)
+================================================
 
 The interface lets a system power the block up with ``core_rst_n`` alone,
 and ``fill_rst_n`` may stay high. Up to commit 89c39f6 the fill port did
@@ -15,22 +15,25 @@ interface's *Resets* section (commit fe72bb6) now has either reset discard
 the load in progress, which the reader sends again from its first beat.
 
 The testbench follows that in two ways. Its frame-store reader abandons the
-load at either reset and sends the same load again once the reset has
-ended, and its model clears the fill side's load state at both resets
-(commit 876f8e4). The new run ``+test=reset_power_up +seed=14`` (commit
-cc1c9ce) holds ``core_rst_n`` low from time 0 for the bench's minimum
-length, 11.90 ns at 740 ps, with ``fill_rst_n`` high throughout. It offers
-a configuration and a block of two candidates from the end of the reset,
-expects a job beat within 1000 core cycles of the end of both loads, then
-sends three more candidates and checks all five results. The sign-off
-command allows twelve runs, so the two hand-over runs became one. The
-four-state check (commit 367497d) runs the same power-up, and both of its
-power-ups now end in two loads and a block of three candidates.
+load at either reset, and after a core reset alone sends the same load again
+once the reset has ended. Its model clears the fill side's load state at
+both resets (commit 876f8e4, and for the fill reset commit 33196a6, section
+*Function groups*). The new run
+``+test=reset_power_up +seed=14`` (commit cc1c9ce) holds ``core_rst_n`` low
+from time 0 for the bench's minimum length, 11.90 ns at 740 ps, with
+``fill_rst_n`` high throughout. It offers a configuration and a block of two
+candidates from the end of the reset, expects a job beat within 1000 core
+cycles of the end of both loads, then sends three more candidates and checks
+all five results. The sign-off command allows twelve runs, so the two
+hand-over runs became one. The four-state check (commit 367497d) runs the
+same power-up, and both of its power-ups now end in two loads and a block of
+three candidates.
 
 The RTL before the mend is commit 89c39f6's ``rtl/cme_fill_port.sv``, run
 from a copy of the working tree outside the repository, with the
 testbench of each run. Every simulation below ran in the team's simulator
-through the project's scripts.
+through the project's scripts. PU1 to PU3 and PU7 ran again on commit
+33196a6's testbench, with the same results.
 
 Random starts (PU1 to PU3)
 --------------------------
@@ -120,8 +123,63 @@ in two states from zeros, as the sign-off command's bench starts it. On
 the mended RTL all twelve passed at both lane counts. Before the mend
 ``reset_core`` and ``reset_handover`` failed, and ``reset_power_up``
 passed, because from zeros the synchronizer's own zeros reset the fill
-side. The sign-off command's bench therefore shows the power-up fault only
-where its gate-level runs start from all ones.
+side. From all ones, the start of one of the sign-off command's gate-level
+runs, the power-up run failed before the mend at both lane counts (``no job
+beat taken within 1000 core cycles of the end of both loads``) and passed
+on the mended RTL. The gate-level runs themselves were not run.
+
+Function groups (PU8 to PU10)
+-----------------------------
+
+PU8 was ``make signoff-function SIGNOFF_CORES=3`` at 16 lanes on commit
+cc1c9ce's testbench, whose reader sent a cut load again after either
+reset. The bench passed its 16 items and the coverage its 3, but the
+default draw caught 28 of 30 and 19 of 20:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 2041 s
+   PASS  coverage     3 of 3 items passed, 2043 s
+   PASS  mutants      2 of 2 items passed, 2364 s
+   note: survivor 18 (all): rtl/cme_sram_window_bank.sv:19: u_win1.u_bank[2].u_sram.wen stuck at 1 ...
+   note: survivor 31 (all): rtl/cme_interp_vertical.sv:45: bit 0 of 'assign next_samples[c] = ...
+   note: survivor 90 (control): rtl/cme_sram_window_bank.sv:19: u_win0.u_bank[3].u_sram.wen stuck at 1 ...
+
+Survivors 18 and 31 are of the kinds argued for 1/18 and 1/30 on the
+verification page. Control mutant 90, window 0 bank 3's write enable stuck
+at 1, writes that bank whenever its write clock runs, which outside its
+own writes is only in a fill reset. Made by hand in a copy of the RTL, with
+that bank's ``wen`` tied to 1, it failed ``reset_fill +seed=9`` on commit
+89c39f6's testbench and RTL, in the edge-row rounds:
+
+.. code-block:: text
+
+   BENCH FAIL: 17288000 ps core cycle 23341: candidate 86 mismatch
+     expected 15140509f9000000 tag 21 index 1 last 0 valid 1 status 00000 cost 10319 d (-2,2) s (0,0) best 0/0 low 00
+     seen     151404fc99000000 tag 21 index 1 last 0 valid 1 status 00000 cost 10212 d (-2,2) s (0,0) best 0/0 low 00
+
+On cc1c9ce's testbench every run passed with it. The reader's resend after
+a fill reset draws no new plan, which moved that run's random sequence, and
+the edge-row rounds no longer met the extra write. Commit 33196a6 makes the
+reader start afresh from its plans after a fill reset, as before, and the
+hand-made fault fails ``reset_fill`` again. The catch rests on that run's
+draws, and no test aims at it.
+
+PU9 repeated PU8 on commit 33196a6, and PU10 ran the same groups for
+``cervera_me_l8``, side by side with ``SIGNOFF_CORES=2`` each. Both passed
+every group. At 16 lanes the default draw caught 28 of 30 and 20 of 20,
+with mutant 90 caught by ``reset_fill +seed=9`` and 18 and 31 surviving as
+in PU8. At 8 lanes it caught 30 of 30 and 20 of 20. Both reached 100% of
+the RTL's lines and branches. The mutants table names the new run as the
+catching run for 39 of the 16-lane block's 48 caught mutants and 37 of the
+derivative's 50.
+
+.. code-block:: text
+
+   cervera_me     PASS  bench 16 of 16, 2042 s; coverage 3 of 3; mutants 2 of 2, 2441 s
+   cervera_me_l8  PASS  bench 16 of 16, 2166 s; coverage 3 of 3; mutants 2 of 2, 2395 s
+   cervera_me     figures: bench_candidate_cycles=63.77 bench_latency_cycles=89 bench_swap_stall_cycles=969 bench_swap_both_stall_cycles=1834
+   cervera_me_l8  figures: bench_candidate_cycles=119.77 bench_latency_cycles=145 bench_swap_stall_cycles=1025 bench_swap_both_stall_cycles=1890
 
 Results
 -------
@@ -195,9 +253,28 @@ Results
      -
      - refused, 11263 and 11503 unknown
      - refused, 11263 and 11503 unknown
+   * - PU9, PU10
+     - the sign-off command's function groups
+     -
+     -
+     - pass, 100% of lines and branches, mutants 28/30 and 20/20
+     - pass, 100% of lines and branches, mutants 30/30 and 20/20
    * - PU7
      - twelve runs from zeros
      - ``reset_core`` and ``reset_handover`` failed
      - ``reset_core`` and ``reset_handover`` failed
      - 12 passed
      - 12 passed
+
+Not run
+-------
+
+The sign-off command's gate-level runs, and its other groups, were not run
+on either RTL, and no function group ran on the RTL before the mend. The
+review draws (seeds 2 to 4) and the eight-lane draws other than the default
+were not repeated. ``make xcheck-netlist`` and ``xcheck-netlist-bad`` did
+not run as targets (PU6 took their steps by hand), and the scan shift did
+not run. PU8's report was overwritten by PU9, and only its log remains. The
+catch of control mutant 90 rests on ``reset_fill``'s draws, and the
+four-state check of the RTL cannot see a register that a reset leaves
+unknown where an ``if`` tests it.

@@ -162,6 +162,9 @@ PU4    simulation                                                         four-s
 PU5    simulation                                                         the same on synthesized netlists: the core-alone power-up fails on 89c39f6's fill port only
 PU6    simulation                                                         the same on the routed netlists of the mended RTL: both power-ups pass, short reset refused
 PU7    simulation                                                         twelve runs from zeros, both lane counts: 12 pass, and reset_core and reset_handover fail on 89c39f6's
+PU8    sign-off                                                           function groups, 16 lanes, cc1c9ce's testbench: pass, mutants 28/30, 19/20 (90 survives)
+PU9    sign-off                                                           function groups, 16 lanes, 33196a6: pass, lines and branches 100%, mutants 28/30, 20/20
+PU10   sign-off                                                           function groups, cervera_me_l8, 33196a6: pass, lines and branches 100%, mutants 30/30, 20/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -214,6 +217,6 @@ RS3)* holds those runs, and
 draws and the proofs PF6 to PF8, and *Eight-lane own checks and hand-off
 (OC1, OC2)* the derivative's netlist and view checks, and *Eight-lane
 whole sign-off run on L17 (LF1)* its first whole run, and *Power-up with
-the core reset alone (PU1 to PU9)* the reset runs and four-state checks of
+the core reset alone (PU1 to PU10)* the reset runs and four-state checks of
 that power-up before and after the mend. The final rows' slack and hold
 are the flow's, the sign-off rows' the command's.

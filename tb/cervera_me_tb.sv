@@ -825,7 +825,7 @@ module cervera_me_tb;
       // reset it starts afresh from its plans, which the block cannot tell
       // apart, so that the fill reset runs keep the draws that catch a
       // window bank written in the fill reset (record *Power-up with the
-      // core reset alone (PU1 to PU9)*).
+      // core reset alone (PU1 to PU10)*).
       if (fill_abort) begin
         fill_abort = 0;
         if (fill_resend && plan != null && list == 0) plans0.push_front(plan);
