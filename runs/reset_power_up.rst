@@ -16,18 +16,17 @@ the load in progress, which the reader sends again from its first beat.
 
 The testbench follows that in two ways. Its frame-store reader abandons the
 load at either reset, and after a core reset alone sends the same load again
-once the reset has ended. Its model clears the fill side's load state at
-both resets (commit 876f8e4, and for the fill reset commit 33196a6, section
-*Function groups*). The new run
-``+test=reset_power_up +seed=14`` (commit cc1c9ce) holds ``core_rst_n`` low
-from time 0 for the bench's minimum length, 11.90 ns at 740 ps, with
-``fill_rst_n`` high throughout. It offers a configuration and a block of two
-candidates from the end of the reset, expects a job beat within 1000 core
-cycles of the end of both loads, then sends three more candidates and checks
-all five results. The sign-off command allows twelve runs, so the two
-hand-over runs became one. The four-state check (commit 367497d) runs the
-same power-up, and both of its power-ups now end in two loads and a block of
-three candidates.
+once the reset has ended (commit 876f8e4, and for the fill reset 33196a6,
+section *Function groups*). Its model clears the fill side's load state at
+both resets. The new run ``+test=reset_power_up +seed=14`` (commit cc1c9ce)
+holds ``core_rst_n`` low from time 0 for the bench's minimum length, 11.90
+ns at 740 ps, with ``fill_rst_n`` high throughout. It offers a configuration
+and a block of two candidates from the end of the reset, expects a job beat
+within 1000 core cycles of the end of both loads, then sends three more
+candidates and checks all five results. The sign-off command allows twelve
+runs, so the two hand-over runs became one. The four-state check (commit
+367497d) runs the same power-up, and both of its power-ups now end in two
+loads and a block of three candidates.
 
 The RTL before the mend is commit 89c39f6's ``rtl/cme_fill_port.sv``, run
 from a copy of the working tree outside the repository, with the
