@@ -16,23 +16,23 @@ the load in progress, which the reader sends again from its first beat.
 
 The testbench follows that in two ways. Its frame-store reader abandons the
 load at either reset, and after a core reset alone sends the same load again
-once the reset has ended (commit 876f8e4, and for the fill reset 33196a6,
+once the reset has ended (commit 70d5c2e, and for the fill reset 96dd330,
 section *Function groups*). Its model clears the fill side's load state at
-both resets. The new run ``+test=reset_power_up +seed=14`` (commit cc1c9ce)
+both resets. The new run ``+test=reset_power_up +seed=14`` (commit e10d0d1)
 holds ``core_rst_n`` low from time 0 for the bench's minimum length, 11.90
 ns at 740 ps, with ``fill_rst_n`` high throughout. It offers a configuration
 and a block of two candidates from the end of the reset, expects a job beat
 within 1000 core cycles of the end of both loads, then sends three more
 candidates and checks all five results. The sign-off command allows twelve
 runs, so the two hand-over runs became one. The four-state check (commit
-367497d) runs the same power-up, and both of its power-ups now end in two
+19856d8) runs the same power-up, and both of its power-ups now end in two
 loads and a block of three candidates.
 
 The RTL before the mend is commit 89c39f6's ``rtl/cme_fill_port.sv``, run
 from a copy of the working tree outside the repository, with the
 testbench of each run. Every simulation below ran in the team's simulator
 through the project's scripts. PU1 to PU3 and PU7 ran again on commit
-33196a6's testbench, with the same results.
+96dd330's testbench, with the same results.
 
 Random starts (PU1 to PU3)
 --------------------------
@@ -99,7 +99,7 @@ unknown samples of 7065 at 16 lanes and 6422 at 8:
    xcheck_tb: 1 of 1024 fill beats taken, 0 results of 3 candidates, 0 valid
    xcheck: FAIL (exit status 1, last line 'XCHECK FAIL', log .../xcheck.log)
 
-These figures are from the bench with its own timescale (commit 1eb42e0).
+These figures are from the bench with its own timescale (commit 7e7b483).
 Without it the bench took the cell models' 1ns/10ps on a netlist, and ran
 its clocks at 0.74 and 1.26 ns. Neither netlist is kept, and no target of
 the project runs the check on a synthesized netlist.
@@ -131,7 +131,7 @@ Function groups (PU8 to PU10)
 -----------------------------
 
 PU8 was ``make signoff-function SIGNOFF_CORES=3`` at 16 lanes on commit
-cc1c9ce's testbench, whose reader sent a cut load again after either
+e10d0d1's testbench, whose reader sent a cut load again after either
 reset. The bench passed its 16 items and the coverage its 3, but the
 default draw caught 28 of 30 and 19 of 20:
 
@@ -157,14 +157,14 @@ that bank's ``wen`` tied to 1, it failed ``reset_fill +seed=9`` on commit
      expected 15140509f9000000 tag 21 index 1 last 0 valid 1 status 00000 cost 10319 d (-2,2) s (0,0) best 0/0 low 00
      seen     151404fc99000000 tag 21 index 1 last 0 valid 1 status 00000 cost 10212 d (-2,2) s (0,0) best 0/0 low 00
 
-On cc1c9ce's testbench every run passed with it. The reader's resend after
+On e10d0d1's testbench every run passed with it. The reader's resend after
 a fill reset draws no new plan, which moved that run's random sequence, and
-the edge-row rounds no longer met the extra write. Commit 33196a6 makes the
+the edge-row rounds no longer met the extra write. Commit 96dd330 makes the
 reader start afresh from its plans after a fill reset, as before, and the
 hand-made fault fails ``reset_fill`` again. The catch rests on that run's
 draws, and no test aims at it.
 
-PU9 repeated PU8 on commit 33196a6, and PU10 ran the same groups for
+PU9 repeated PU8 on commit 96dd330, and PU10 ran the same groups for
 ``cervera_me_l8``, side by side with ``SIGNOFF_CORES=2`` each. Both passed
 every group. At 16 lanes the default draw caught 28 of 30 and 20 of 20,
 with mutant 90 caught by ``reset_fill +seed=9`` and 18 and 31 surviving as

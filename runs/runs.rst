@@ -162,9 +162,9 @@ PU4    simulation                                                         four-s
 PU5    simulation                                                         the same on synthesized netlists: the core-alone power-up fails on 89c39f6's fill port only
 PU6    simulation                                                         the same on the routed netlists of the mended RTL: both power-ups pass, short reset refused
 PU7    simulation                                                         twelve runs from zeros, both lane counts: 12 pass, and reset_core and reset_handover fail on 89c39f6's
-PU8    sign-off                                                           function groups, 16 lanes, cc1c9ce's testbench: pass, mutants 28/30, 19/20 (90 survives)
-PU9    sign-off                                                           function groups, 16 lanes, 33196a6: pass, lines and branches 100%, mutants 28/30, 20/20
-PU10   sign-off                                                           function groups, cervera_me_l8, 33196a6: pass, lines and branches 100%, mutants 30/30, 20/20
+PU8    sign-off                                                           function groups, 16 lanes, e10d0d1's testbench: pass, mutants 28/30, 19/20 (90 survives)
+PU9    sign-off                                                           function groups, 16 lanes, 96dd330: pass, lines and branches 100%, mutants 28/30, 20/20
+PU10   sign-off                                                           function groups, cervera_me_l8, 96dd330: pass, lines and branches 100%, mutants 30/30, 20/20
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
