@@ -170,11 +170,18 @@ set clock_cluster_minimum 6
 set clock_segment_minimum 0
 set clock_segment_leaf_minimum 0
 set clock_segment_limit 400
-# Parts of a cut segment, at most this many registers each (0: in two)
-set clock_segment_part_size 0
+# Parts of a cut segment, at most this many registers each (0: in two).
+# Rib 3's west outer segment (701 registers) came in two halves of 350
+# whose means stood 9 ps over the median segment and set a clock skew of
+# 26.1 ps at SS_aged after the fill port's reset change moved the
+# placement, so no part takes more than 350. Only that segment is cut in
+# three.
+set clock_segment_part_size 350
 # Rib drivers on one spine driver before a further one takes the next ribs
-# of its half (0: no limit)
-set clock_spine_rib_limit 0
+# of its half (0: no limit). The west outer upper spine driver took seven
+# rib drivers and 34 to 35 ps to their inputs, against 30 ps for three on
+# the east, and its ribs set the late end of the clock skew.
+set clock_spine_rib_limit 5
 # Spine drivers placed by hand, by side, part and half (west,inner,lower),
 # where the centroid of their rib drivers falls on a macro
 set clock_spine_places {}
