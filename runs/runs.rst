@@ -165,6 +165,15 @@ PU7    simulation                                                         twelve
 PU8    sign-off                                                           function groups, 16 lanes, e10d0d1's testbench: pass, mutants 28/30, 19/20 (90 survives)
 PU9    sign-off                                                           function groups, 16 lanes, 96dd330: pass, lines and branches 100%, mutants 28/30, 20/20
 PU10   sign-off                                                           function groups, cervera_me_l8, 96dd330: pass, lines and branches 100%, mutants 30/30, 20/20
+RM1    final         +23.9      0.0       +3.0  0         0               16 lanes, mended fill port: layout checks pass
+RMS1   sign-off      +28.2      0.0       +4.6                  15097     layout groups on RM1: clock skew 26.2 ps misses its goal
+RM2    final         +20.1      0.0       +4.7  0         0               cervera_me_l8, mended fill port: fill_clk leaf slew 75.5 ps
+RM3    final         +17.0      0.0       +3.7  0         0               RM2 with the fill port fenced north: gate slew 60.3 ps
+RM4    final         +24.4      0.0       +4.5  0         0               RM3 with the north rib's east half cut: all layout checks pass
+RMS2   sign-off      +31.0      0.0       +5.8                  12279     layout groups on RM4: skew 21.2 ps, every goal met
+RM5    final         +23.3      0.0       +2.8  0         0               16 lanes, parts of at most 350 registers: skew 25.5 ps
+RM6    final         +21.7      0.0       +2.8  0         0               RM5 with five rib drivers a spine driver: skew 23.9 ps
+RMS3   sign-off      +28.8      0.0       +4.2                  15111     layout groups on RM6: skew 23.8 ps, every goal met
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -218,5 +227,7 @@ draws and the proofs PF6 to PF8, and *Eight-lane own checks and hand-off
 (OC1, OC2)* the derivative's netlist and view checks, and *Eight-lane
 whole sign-off run on L17 (LF1)* its first whole run, and *Power-up with
 the core reset alone (PU1 to PU10)* the reset runs and four-state checks of
-that power-up before and after the mend. The final rows' slack and hold
-are the flow's, the sign-off rows' the command's.
+that power-up before and after the mend, and *Layouts of the reset mend
+(RM1 to RM6)* both designs' layouts of the mended RTL and the sign-off
+command's layout groups on them (RMS1 to RMS3). The final rows' slack and
+hold are the flow's, the sign-off rows' the command's.
