@@ -85,8 +85,9 @@ and hold of the model agree with flat timing within 2 ps, and on D16 within
 0.5 ps. The flat block is timed by the same timer that writes the models
 (``tools/README.rst``). That timer takes two inputs of a cell on one net as
 switching together, and a top timed in OpenSTA, which does not, reads the
-hold of ``res_ready`` from the models up to 10.4 ps more pessimistic than
-from the flat block (92.2 against 86.4 ps at FF on release 1.5's layout).
+hold of ``res_ready`` from the models more pessimistic than from the flat
+block, by up to 2.1 ps on the 16-lane layout of release 1.6 (100.9 against
+98.8 ps at SS_aged) and by up to 10.4 ps on release 1.5's.
 
 Clocks and resets
 -----------------
@@ -120,20 +121,20 @@ tree needs no allowance beyond what the models give.
      - TT min / max (ps)
      - FF min / max (ps)
    * - ``core_clk``
-     - 112.2 / 213.5
-     - 83.5 / 163.6
-     - 70.4 / 142.5
+     - 112.7 / 217.7
+     - 83.8 / 167.7
+     - 70.6 / 145.9
    * - ``fill_clk``
-     - 193.1 / 207.5
-     - 141.0 / 151.0
-     - 116.5 / 124.6
+     - 192.9 / 208.3
+     - 140.7 / 151.6
+     - 116.2 / 125.1
 
 The minimum of ``core_clk`` is at a window bank's ``rclk`` pin, which the
 tree clocks two stages ahead of the registers, and the maximum at a
-register of a horizontal interpolation lane. Both ends of ``fill_clk`` are
-at registers on its late branch (the fill port and a reset synchronizer);
-the banks' ``wclk`` pins lead them by about 44 ps at FF. The figures are
-those of the release 1.5 layout (run SO14).
+register of a block queue entry on the west outer ribs. Both ends of
+``fill_clk`` are at registers of the fill port's holding register, on its
+late branch. The figures are those of the release 1.6 layout of the 16-lane
+block (layout RM6).
 
 Either reset empties both windows, so the frame-store reader must reload
 both after any reset of the block. Either reset discards a load in progress,
@@ -289,14 +290,14 @@ The derivative's earlier layout L14 showed no such difference.
      - SS_aged
      - TT
      - FF
-   * - ``cervera_me``, models' own timer (SO14)
-     - within 2
-     - within 2
-     - within 2
-   * - ``cervera_me``, OpenSTA (SO14)
-     - -118.1 / -107.7
-     - -98.6 / -91.3
-     - -92.2 / -86.4
+   * - ``cervera_me``, models' own timer (RM6)
+     - -100.9 / -100.9
+     - -89.7 / -89.7
+     - -86.5 / -86.5
+   * - ``cervera_me``, OpenSTA (RM6)
+     - -100.9 / -98.8
+     - -89.7 / -88.1
+     - -86.5 / -86.1
    * - ``cervera_me_l8``, models' own timer (L17)
      - -95.1 / -95.1
      - -82.6 / -82.6

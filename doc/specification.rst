@@ -1210,10 +1210,15 @@ the measured synthesis had 6,964.9 um2 of cells (49,461 cells), the macros
 6,050.4 um2, and the outline above follows from them: a die of 189.54 by
 127.98 um (24,257 um2). The routed layout of run SO2 holds 9,547.8 um2 of
 cells, 73,922 in all, at 68.4% utilization of the core, which routes with no
-overflow and no router marker. After freeze, an RTL change needs a reason
-from a report, a review or a failing test. Release 1.5 changes
-``rtl/cme_block_queue.sv`` for the power goal, with the sign-off power
-report as the reason (section *Power at its cause*).
+overflow and no router marker. After freeze, an RTL change needs a reason from
+a report, a review or a failing test. Release 1.5 changes
+``rtl/cme_block_queue.sv`` for the power goal, with the sign-off power report
+as the reason (section *Power at its cause*). Release 1.6 changes
+``rtl/cme_fill_port.sv`` so that a core reset clears the fill side's load
+state, for a power-up with ``core_rst_n`` alone that hung the block from about
+one random start in five (record *Power-up with the core reset alone (PU1 to
+PU10)*). The core reset now sets all eight load-state registers of the fill
+port, both outlines stay, and the 16-lane synthesis has 49,615 cells.
 
 The planned size of about 85,000 placed cells at 16 lanes was an estimate
 made before the RTL existed. At freeze the block synthesized to 49,461 cells
@@ -1483,7 +1488,7 @@ M8 every 10.8 um and M9 every 21.6 um.
 .. figure:: images/layout_l8.png
    :alt: Routed layout of the eight-lane derivative
 
-   The derivative's routed layout L17, drawn by ``make l8-picture``: list
+   The derivative's routed layout RM4, drawn by ``make l8-picture``: list
    0's row under the north strip at the west, list 1's flipped row on the
    south strip at the east, the block queue west of it, and the clock trees
    on M6 (red) and M7 (blue).
@@ -1516,9 +1521,17 @@ queue's write buffer, and came late: their one spine driver carried seven
 rib drivers, and each rib driver fed 23 to 28 leaf cells. The tree of L17
 cuts those segments in three, gives no spine driver more than four rib
 drivers, places the inner lower spine drivers north of the queue and list
-1's row, and joins a segment of two leaf cells to its neighbour. It reads
+1's row, and joins a segment of two leaf cells to its neighbour. It read
 21.0 ps at SS_aged (15.1 at TT, 14.5 at FF) with 59 buffers above the
 leaves, and the record *Eight-lane closure (L11 to L14)* gives the runs.
+
+The fill port's control registers stand in a placement fence in the north
+strip by the fill pins, since the placer once put them under list 1's row
+and the one late ``fill_clk`` branch reached their leaf over 110 um, with
+75 ps of slew. No rib segment holds more than 320 registers, which cuts
+the north rib's east half in two. The release layout RM4 reads 21.2 ps at
+SS_aged with 59 buffers above the leaves (record *Layouts of the reset mend
+(RM1 to RM6)*).
 
 Own goals at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1537,7 +1550,7 @@ plan above.
      - Held by
    * - clock skew within one clock
      - at most 25 ps
-     - ``clock_skew_ns`` in the sign-off configuration (21.0 ps on L17)
+     - ``clock_skew_ns`` in the sign-off configuration (21.2 ps on RM4)
    * - port registers against their clock's mean arrival
      - within 30 ps
      - ``port_skew_ns`` in the sign-off configuration
@@ -1546,7 +1559,7 @@ plan above.
        register, 4 to every bank and queue clock pin
      - the tree stage and ``make l8-clock-level-check``
    * - buffers above the leaves
-     - at most 60 (59 on L17, with list 1's repeater and two early drivers
+     - at most 60 (59 on RM4, with list 1's repeater and two early drivers
        a clock)
      - ``make l8-clock-level-check``
    * - hold insertions
@@ -1555,5 +1568,5 @@ plan above.
      - ``make l8-hold-insertion-check``
    * - clock wire below M6 above the leaves
      - 0 (open); at most the 16-lane block's 29.8 nm for each descent
-     - ``make l8-clock-layer-check`` (17.33 um in 604 descents on L17, 28.7
-       nm each)
+     - ``make l8-clock-layer-check`` (18.61 um in 592 descents on RM4, 31.4
+       nm each, over the bound; L17 had 28.7 nm)
