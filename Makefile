@@ -77,7 +77,7 @@ views-check-unscaled: $(AGED_LIBS)
 
 # The view script must stop on a truncated file, a damaged line, a file
 # without delay tables and a missing file.
-BAD_DIR := build/views/bad_input
+BAD_DIR := $(BUILD_DIR)/views_bad_input
 views-bad-input:
 	mkdir -p $(BAD_DIR)
 	head -n 3000 $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib > $(BAD_DIR)/truncated.lib
@@ -329,11 +329,11 @@ equiv-release: views $(NETLIST)
 
 # The same proof on a netlist with one AND gate turned into an OR must fail.
 .PHONY: equiv-bad
-equiv-bad: views $(SYNTH_DIR)/cervera_me.v
-	@mkdir -p build/equiv_bad
-	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(SYNTH_DIR)/cervera_me.v > build/equiv_bad/cervera_me.v
+equiv-bad: views $(NETLIST)
+	@mkdir -p $(BUILD_DIR)/equiv_bad
+	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(NETLIST) > $(BUILD_DIR)/equiv_bad/$(DESIGN).v
 	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_WORK=equiv_bad/proof \
-	  $(EQUIV) build/equiv_bad/cervera_me.v
+	  $(EQUIV) $(BUILD_DIR)/equiv_bad/$(DESIGN).v
 	@echo "equiv-bad: the damaged netlist was refused"
 
 # Sign-off command, by group
@@ -372,12 +372,12 @@ equiv-final: views $(PNR_DIR)/final.v
 
 # A gate copy whose enable is taken from another gate's must not be folded.
 equiv-fold-bad: views $(PNR_DIR)/final.v
-	@mkdir -p build/equiv_fold_bad
-	tclsh checks/gate_copy_bad.tcl $(PNR_DIR)/final.v build/equiv_fold_bad/final.v
+	@mkdir -p $(BUILD_DIR)/equiv_fold_bad
+	tclsh checks/gate_copy_bad.tcl $(PNR_DIR)/final.v $(BUILD_DIR)/equiv_fold_bad/final.v
 	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_FOLD_GATE_COPIES=1 EQUIV_WORK=equiv_fold_bad/proof $(EQUIV) build/equiv_fold_bad/final.v \
-	  > build/equiv_fold_bad/proof.log 2>&1
-	grep -q 'differs from .* in enable, test enable or clock' build/equiv_fold_bad/proof.log
+	  EQUIV_FOLD_GATE_COPIES=1 EQUIV_WORK=equiv_fold_bad/proof $(EQUIV) $(BUILD_DIR)/equiv_fold_bad/final.v \
+	  > $(BUILD_DIR)/equiv_fold_bad/proof.log 2>&1
+	grep -q 'differs from .* in enable, test enable or clock' $(BUILD_DIR)/equiv_fold_bad/proof.log
 	@echo "equiv-fold-bad: the gate copy with a foreign enable was refused"
 
 # Hand-off views for the SoC top, from the routed database
@@ -669,7 +669,7 @@ bench-subpel-seeds-bad:
 # only inside it. Each has covers, and damaged inputs: the reset rule
 # dropped (a counterexample), a sum that never restarts (no proof), and
 # registers that hold in the reset (a counterexample).
-PROOF_DIR := build/proof
+PROOF_DIR := $(BUILD_DIR)/proof
 SURVIVOR_PROOF = RTL_FILES="$(RTL_FILES)" tclsh checks/survivor_proof.tcl
 .PHONY: proof-sad-enable proof-sad-enable-bad proof-lost-reset proof-lost-reset-bad
 proof-sad-enable:
