@@ -327,13 +327,20 @@ equiv-release: views $(NETLIST)
 	RTL_FILES="$(RELEASE_RTL_DIR)/rtl/cme_pkg.sv $$(ls $(RELEASE_RTL_DIR)/rtl/*.sv | grep -v /cme_pkg.sv | LC_ALL=C sort | tr '\n' ' ')" \
 	  SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_WORK=equiv_release $(EQUIV) $(NETLIST)
 
-# The same proof on a netlist with one AND gate turned into an OR must fail.
+# The same proof on a netlist whose fill_tready gate is a NAND instead of a
+# NOR must find the difference (exit 1). The damage is at an output, so it
+# is always observable, and a proof without an answer (exit 2) does not
+# count as a refusal.
 .PHONY: equiv-bad
 equiv-bad: views $(NETLIST)
 	@mkdir -p $(BUILD_DIR)/equiv_bad
-	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(NETLIST) > $(BUILD_DIR)/equiv_bad/$(DESIGN).v
+	awk '{ line[NR] = $$0 } /\.Y\(fill_tready\)/ { gate = NR - 1 } \
+	  END { for (i = 1; i <= NR; i++) { if (i == gate) sub(/NOR2x1_/, "NAND2x1_", line[i]); print line[i] } }' \
+	  $(NETLIST) > $(BUILD_DIR)/equiv_bad/$(DESIGN).v
+	! cmp -s $(NETLIST) $(BUILD_DIR)/equiv_bad/$(DESIGN).v
 	! RTL_FILES="$(RTL_FILES)" SYNTH_STAGES=$(SYNTH_DIR)/stages EQUIV_WORK=equiv_bad/proof \
-	  $(EQUIV) $(BUILD_DIR)/equiv_bad/$(DESIGN).v
+	  $(EQUIV) $(BUILD_DIR)/equiv_bad/$(DESIGN).v > $(BUILD_DIR)/equiv_bad/proof.log 2>&1
+	grep -q '(exit 1)' $(BUILD_DIR)/equiv_bad/proof.log
 	@echo "equiv-bad: the damaged netlist was refused"
 
 # Sign-off command, by group
