@@ -57,12 +57,25 @@ set changes 0
 set index -1
 foreach line $lines {
     incr index
-    if {[regexp {^(COMPONENTS|END COMPONENTS|NETS|END NETS)} $line -> keyword]} {
+    if {[regexp {^(COMPONENTS|END COMPONENTS|NETS|END NETS|GROUPS|END GROUPS)} $line -> keyword]} {
         set section $keyword
     } elseif {$section eq "COMPONENTS" && [regexp {^    - ([A-Za-z0-9_]+) } $line -> name] \
             && [dict exists $renamed $name]} {
         lset lines $index [string replace $line 0 [expr {5 + [string length $name]}] "    - hold_$name"]
         incr changes
+    } elseif {$section eq "GROUPS"} {
+        # A fence's group lists its members by name
+        set words [regexp -all -inline {\S+} $line]
+        set found 0
+        foreach word $words {
+            if {[dict exists $renamed $word]} {
+                incr found
+            }
+        }
+        if {$found > 0} {
+            lset lines $index [join [lmap word $words {expr {[dict exists $renamed $word] ? "hold_$word" : $word}}] " "]
+            incr changes $found
+        }
     } elseif {$section eq "NETS" && [string first "( " $line] >= 0} {
         set map {}
         foreach {- name} [regexp -all -inline {\( ([A-Za-z0-9_]+) } $line] {
