@@ -278,10 +278,10 @@ on the north edge on M7, each group spread over a stretch of its edge
 (record *Eight-lane floorplan (L1 to L10)*).
 
 The hold of ``res_ready`` read from the models agrees with the flat block
-by the models' own timer on the derivative's layout L17. A top timed in
-OpenSTA reads it from the models 5.7 to 13.7 ps more pessimistic than from
-the flat block, as on the 16-lane block (section *Timing with the models*).
-The derivative's earlier layout L14 showed no such difference.
+by the models' own timer on the derivative's layout RM4. A top timed in
+OpenSTA reads it from the models 2.1 to 6.7 ps more pessimistic than from
+the flat block, and the hold of the job inputs 4.7 to 5.3 ps more, for the
+reason given in section *Timing with the models*.
 
 .. list-table::
    :header-rows: 1
@@ -298,14 +298,14 @@ The derivative's earlier layout L14 showed no such difference.
      - -100.9 / -98.8
      - -89.7 / -88.1
      - -86.5 / -86.1
-   * - ``cervera_me_l8``, models' own timer (L17)
-     - -95.1 / -95.1
-     - -82.6 / -82.6
-     - -77.5 / -77.5
-   * - ``cervera_me_l8``, OpenSTA (L17)
-     - -95.1 / -81.4
-     - -82.6 / -72.9
-     - -77.5 / -71.8
+   * - ``cervera_me_l8``, models' own timer (RM4)
+     - -117.3 / -117.3
+     - -99.3 / -99.3
+     - -91.4 / -91.4
+   * - ``cervera_me_l8``, OpenSTA (RM4)
+     - -117.3 / -110.6
+     - -99.3 / -94.6
+     - -91.4 / -89.3
 
 ``make footprint-check`` compares an abstract with release 1.2's, which is
 a 16-lane footprint. The derivative has no released footprint yet, so
