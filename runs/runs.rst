@@ -174,6 +174,10 @@ RMS2   sign-off      +31.0      0.0       +5.8                  12279     layout
 RM5    final         +23.3      0.0       +2.8  0         0               16 lanes, parts of at most 350 registers: skew 25.5 ps
 RM6    final         +21.7      0.0       +2.8  0         0               RM5 with five rib drivers a spine driver: skew 23.9 ps
 RMS3   sign-off      +28.8      0.0       +4.2                  15111     layout groups on RM6: skew 23.8 ps, every goal met
+SO15   sign-off      +28.8      0.0       +4.2  0         0     15111     make signoff at 26db7e2, RM6 rebuilt: PASS, 30 checks, lock compared
+LF2    sign-off      +31.0      0.0       +5.8  0         0     12279     cervera_me_l8 at 85539b6 and 62bf125, RM4 rebuilt: PASS, 30 checks
+EB1    own check                                                          equiv-bad of f68a2fc, 16 lanes: fill_tready NAND refused, exit 1
+EB2    own check                                                          equiv-bad of f68a2fc, cervera_me_l8: refused, exit 1
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -229,5 +233,6 @@ whole sign-off run on L17 (LF1)* its first whole run, and *Power-up with
 the core reset alone (PU1 to PU10)* the reset runs and four-state checks of
 that power-up before and after the mend, and *Layouts of the reset mend
 (RM1 to RM6)* both designs' layouts of the mended RTL and the sign-off
-command's layout groups on them (RMS1 to RMS3). The final rows' slack and
+command's layout groups on them (RMS1 to RMS3), and *Release 1.6 (SO15,
+LF2)* the release's whole runs and the equivalence runs EB1 and EB2. The final rows' slack and
 hold are the flow's, the sign-off rows' the command's.
