@@ -146,22 +146,49 @@ Release 1.4's commit d2df9fc, rebuilt with ``make final`` after release
 commit f7a6906 has the same RTL, constraints and flow files, so it builds
 the same layout.
 
-Release 1.6, in progress
-------------------------
+Release 1.6
+-----------
 
 Release 1.6 adds the eight-lane derivative ``cervera_me_l8`` beside the
-16-lane block (specification, *Eight-lane derivative*). The RTL, testbench
-and flow serve both lane counts, and the 16-lane block built from the
-release's commits is release 1.5's. Its netlist and every layout database
-are byte for byte release 1.5's (run RB15, and again after the flow's
-later changes), and ``make equiv-release`` proves its netlist equal to
-release 1.5's RTL (EQ16). The four 16-lane mutant draws caught at least
-release 1.5's counts (MS16 to MS19). The derivative is routed with positive
-setup and hold and meets its clock skew goal on layout L17 (runs LS3 and
-LS4). Its first whole sign-off run on L17 (LF1) passed every group but the
-record, since no run has yet written its figures with ``--record``. The
-release's ``make signoff --record`` of both designs from a clean checkout,
-and the release bars, have not been run.
+16-lane block (specification, *Eight-lane derivative*), and in both makes
+a core reset clear the fill side's load state. The RTL, testbench and flow
+serve both lane counts. Before the reset change the 16-lane block built
+from the release's commits was release 1.5's byte for byte, from the
+netlist to the routed database (run RB15), ``make equiv-release`` proved
+its netlist equal to release 1.5's RTL (EQ16), and the four 16-lane mutant
+draws caught at least release 1.5's counts (MS16 to MS19). The derivative
+met its goals on layout L17 (LS3, LS4, LF1).
+
+The interface lets a system power the block up with ``core_rst_n`` alone.
+The fill port did not clear its load state in a core reset, and from about
+one random start in five the reader's first load was dropped and the block
+never started (record *Power-up with the core reset alone (PU1 to PU10)*).
+Either reset now clears that state and discards a load in progress, which
+the frame-store reader sends again from its first beat (interface,
+*Resets*). The testbench has a power-up with the core reset alone in the
+bench, in the random starts and in the four-state check, and each fails on
+the fill port before the change.
+
+Both designs were laid out again from synthesis (record *Layouts of the
+reset mend (RM1 to RM6)*). The derivative's fill port registers stand in a
+fence by the fill pins, and its north rib's east half is cut in two. The
+16-lane tree cuts rib 3's west outer segment in three and gives no spine
+driver more than five rib drivers, which took its clock skew from 26.2 to
+23.8 ps. The 16-lane outline, pins, macro row and LEF abstract stay
+release 1.2's.
+
+Run SO15, ``make signoff SIGNOFF_FLAGS="-j 8 --record"`` on a clean clone
+of commit 26db7e2 beside the working copy, rebuilt the 16-lane layout RM6
+byte for byte and passed all 41 own checks with their damaged inputs
+failing. The sign-off command passed 30 checks, the lock among them, and
+gave **SIGNOFF PASS** with setup at +28.8 ps, hold at +4.2 ps, clock skew
+23.8 ps and 110.05 mW in the workload. Its ``equiv-bad`` passed on an
+answerless end of the equivalence proof, and the stricter target of commit
+f68a2fc was run on its own (EB1, EB2). Run LF2 signed off the derivative on RM4 from a clean clone, brought
+from commit 85539b6 to 62bf125 after its own checks had stopped on a
+damaged-input script, with **SIGNOFF PASS**, 30 checks, setup at +31.0 ps,
+hold at +5.8 ps and clock skew 21.2 ps. The release bars were not
+run (record *Release 1.6 (SO15, LF2)*).
 
 Open items
 ----------
@@ -169,19 +196,22 @@ Open items
 Two items are open, rows in ``tb/pending``: the 16-lane block's clock
 wire below M6 and the derivative's.
 
-Clock wire below M6. Above the leaf cells, 21.55 um of planar clock wire
-lies below M6 (release 1.5, run SO14), against a limit of zero. It lies in
-the 724 ways down from M6 to the tree cells' pins, each with vias on every
-layer but a jog of 29.8 nm on average. That is below release 1.3's
-22.46 um in 741 descents, which is release 1.5's own goal, and below
-release 1.2's 26.99 um. The kit's M2 tracks lie on odd nanometres and its
+Clock wire below M6. Above the leaf cells, 21.12 um of planar clock wire
+lies below M6 (release 1.6, layout RM6), against a limit of zero. It lies
+in the 743 ways down from M6 to the tree cells' pins, each with vias on
+every layer but a jog of 28.4 nm on average. That is below release 1.5's
+21.55 um and release 1.3's 22.46 um in 741 descents, which is the block's
+own goal, and below release 1.2's 26.99 um. The kit's M2 tracks lie on odd nanometres and its
 M4 tracks on even ones, so a stack from an M1 pin always jogs at least
 3 nm on M3 (records *Clock wire below M6 (D11 to D14)* and *Clock wire
 below M6 by descent (D14R, D16, SO11)*).
 
-The derivative's clock wire below M6. On its layout L17, 17.33 um of
-planar clock wire lies below M6 above the leaf cells, in 604 descents of
-28.7 nm each, for the same track offsets of the kit.
+The derivative's clock wire below M6. On its layout RM4, 18.61 um of
+planar clock wire lies below M6 above the leaf cells, in 592 descents of
+31.4 nm each, for the same track offsets of the kit. That is over its own
+bound of 29.8 nm for each descent (specification, *Own goals at 8 lanes*),
+where L17 had 28.7 nm. The bound is not held by any check, and no attempt
+was made to meet it again on RM4.
 
 The derivative's clock skew, closed in release 1.6. Its goal is 25 ps
 within one clock. The sign-off clocks group read 36.9 ps on L14, after

@@ -453,6 +453,6 @@ No SoC top with its own cells was routed to the abstract. The eight-lane
 survivors in the clock gates are argued, not proved. The DRC deck sees 50 of
 the die's 247 windows a run. Runs DR8 to DR11 drew four more sets of 50 on
 release 1.3's GDS and passed, and whether their draws overlap is not known.
-The sign-off command's gate-level runs have not run on a netlist of the RTL
-in which the core reset clears the fill port's load state, and no target
-runs the four-state check on a synthesized netlist.
+No target runs the four-state check on a synthesized netlist. The sign-off
+command's gate-level runs passed on both designs' netlists of release 1.6
+(24 of 24 in SO15 and in LF2, record *Release 1.6 (SO15, LF2)*).

@@ -15,27 +15,22 @@ The repository builds two products from one RTL and one testbench:
 and the eight-lane derivative `cervera_me_l8`, which takes one every 120
 cycles at about half the logic, on an outline of its own.
 
-![Routed layout of release 1.5 (run SO14): the planned clock tree on M6 and M7 over the standard cells, the 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
+![Routed layout of release 1.6's 16-lane block (layout RM6, run SO15): the planned clock tree on M6 and M7 over the standard cells, the 16 window banks under the north strip and the block queue on the south edge](doc/images/layout.png)
 
-The picture is release 1.5's routed layout (trial TP16, which SO14 rebuilt
-byte for byte), drawn by `make picture`. Registers are darker than other
-cells, clock buffers and gates are black squares, clock wire is drawn on M6
-(red) and M7 (blue), and the M8/M9 straps are grey.
+The picture is the 16-lane block's routed layout of release 1.6 (layout
+RM6, which SO15 rebuilt byte for byte), drawn by `make picture`. Registers
+are darker than other cells, clock buffers and gates are black squares,
+clock wire is drawn on M6 (red) and M7 (blue), and the M8/M9 straps are
+grey.
 
 ## Status
 
 Each release builds from its own commit with `make`, and
 [Releases](doc/releases.rst) tells what each one holds and how it was
-rebuilt. Release 1.5 puts the block queue's clock behind a gate, which
-takes the power below release 1.2's, and is signed off by run SO14.
-Releases 1.3 and 1.4 were not, while the power goal was open.
-
-Release 1.6, which adds the eight-lane derivative, is in progress and not
-signed off. The RTL now serves both lane counts, and the 16-lane block
-built from the current commit is release 1.5's byte for byte, from the
-netlist to the routed database (RB15), with its netlist proved equal to
-release 1.5's RTL (EQ16). The derivative is routed and meets its own
-goals on layout L17 (section *Eight-lane derivative* below).
+rebuilt. Release 1.6 adds the eight-lane derivative and makes a core reset
+clear the fill side's load state, so that a power-up with `core_rst_n`
+alone brings both designs up from any start state (interface, *Resets*).
+Both designs were laid out again for it. The 16-lane block is signed off by run SO15 and the derivative by run LF2, both with SIGNOFF PASS.
 
 | Release | Commit | Backed by (`make signoff` on a clean checkout) | What changed |
 |---|---|---|---|
@@ -45,54 +40,55 @@ goals on layout L17 (section *Eight-lane derivative* below).
 | 1.3 | f7a6906 (layout of 1d4990c) | SO11: **SIGNOFF OPEN** on power; release bars failed on it (SR4) | ECO 1 in `rtl/`, clock trees built to plan, hold padded at its cause |
 | 1.4 | d2df9fc (layout of 1.3) | SO12: **SIGNOFF OPEN** on power | testbench checks for the review draws' survivors |
 | 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared; release bars passed (SR5) | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
-| 1.6 | in progress | not signed off; no whole run yet | the eight-lane derivative `cervera_me_l8`, the RTL, testbench and flow for both lane counts |
+| 1.6 | 26db7e2 (16 lanes), 62bf125 (derivative) | SO15 and LF2: **SIGNOFF PASS**, 30 checks each, lock compared; release bars not run | the eight-lane derivative `cervera_me_l8`; a core reset clears the fill side's load state; both designs laid out again |
 
 Open items are rows of `tb/pending`. For the 16-lane block, clock wire
-below M6 above the leaves is 21.55 um in 724 descents, against a limit of 0
-and under release 1.3's 22.46 um (SO14, `make clock-layer-check`). For the
-derivative it is 17.33 um in 604 descents (L17) ([Releases, *Open
-items*](doc/releases.rst#open-items)). Figures
-marked as estimates rest on the SRAMs' typical-only timing and power views.
+below M6 above the leaves is 21.12 um in 743 descents, against a limit of 0
+and under release 1.3's 22.46 um (layout RM6, `make clock-layer-check`).
+For the derivative it is 18.61 um in 592 descents (layout RM4), and its
+31.4 nm for each descent is over the derivative's own bound of 29.8 nm
+([Releases, *Open items*](doc/releases.rst#open-items)). Figures marked as
+estimates rest on the SRAMs' typical-only timing and power views.
 
 ## Targets
 
-Release 1.5's figures are from SO14. Earlier releases' are in
-[Releases](doc/releases.rst) and their run records.
+The 16-lane block's figures are from SO15 on layout RM6, and those of
+earlier releases in [Releases](doc/releases.rst) and their run records.
 
-| Target | Limit | Release 1.5 (SO14) |
+| Target | Limit | Release 1.6 (SO15) |
 |---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.4 ps |
-| hold at FF, unaged | slack >= 0 | +5.5 ps |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.8 ps |
+| hold at FF, unaged | slack >= 0 | +4.2 ps |
 | shift mode, 200 MHz | slack >= 0 | met |
 | window-fill clock | 1250 ps | met in every mode and corner |
 | port budgets | job/result 300 in, 330 out; fill 680 | met |
-| clock slew at every clock pin (`make clock-slew-check`) | 60 ps | 59.0 ps at SS_aged, by the check as mended in release 1.6 (SO14's read no wire: 29.7 ps) |
+| clock slew at every clock pin (`make clock-slew-check`) | 60 ps | 56.3 ps at SS_aged (RM6) |
 | data slew, capacitance | 120 ps, kit x 0.8 | no pin over |
-| clock wire below M6 above the leaves (`make clock-layer-check`) | 0 | 21.55 um in 92 nets (open) |
+| clock wire below M6 above the leaves (`make clock-layer-check`) | 0 | 21.12 um in 94 nets (open) |
 | signal layers | M1 to M7, M8/M9 power | M2 to M7 |
 | pins, outline (`make footprint-check`) | on the edges; 3:2 at 66%, die at most 24,258 um2 | release 1.2's, 189.54 x 127.98 um, 66.2% |
-| SLVT share (`make cell-share-check`) | <= 28% of cells | 17.7% |
+| SLVT share (`make cell-share-check`) | <= 28% of cells | 17.6% |
 | static IR drop | 2% per rail | 1.63% VDD, 1.38% VSS (estimate) |
-| DRC, LVS | no class beyond a stock block's | none, on 50 windows |
+| DRC, LVS | no class beyond a stock block's | none, on 50 windows; LVS passed |
 | candidate interval, latency | <= 64 and <= 96 cycles | 63.77, 89 |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 |
-| coverage | 90% lines and branches | 100%, 100% |
-| size | about 85,000 placed cells (estimate) | 49,339 synthesized, 64,779 placed |
+| mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 100%, 100% (560 lines, 177 branches) |
+| size | about 85,000 placed cells (estimate) | 49,598 synthesized, 64,885 placed |
 
-Release 1.3's own targets, kept by release 1.5 (specification, *Clock
+Release 1.3's own targets, kept by release 1.6 (specification, *Clock
 schedule and tree* and *Power at its cause*), as goals in
 `signoff/cervera_me.toml` or own checks, on the same runs:
 
-| Target | Limit | Release 1.5 |
+| Target | Limit | Release 1.6 |
 |---|---|---|
-| hold insertions (`make hold-insertion-check`) | at most 1,500 | 1,177 |
-| buffers above the leaves (`make clock-level-check`) | at most 60, in the planned levels | 58; 6 stages to every `core_clk` register, 10 to every `fill_clk` register |
-| clock skew within one clock | at most 25 ps at SS_aged | 20.3 ps |
-| port registers against their clock's mean arrival | within 30 ps | 11.4 ps |
-| clock wire below M6 above the leaves | 0 (open); release 1.5 at most 22.46 um, release 1.3 at most 26.99 um | 21.55 um in 724 descents |
-| setup at SS_aged, aged view | at least +25.0 ps | +28.4 ps |
-| power at TT | below 111.98 mW; the change at most 111.5 mW in its trial | 109.90 mW (trial TP15 109.86 mW) |
-| cell area (`make utilization-check`) | below 9,155 um2, utilization 63% to 69% | 9,058.1 um2, 66.2% |
+| hold insertions (`make hold-insertion-check`) | at most 1,500 | 1,208 |
+| buffers above the leaves (`make clock-level-check`) | at most 60, in the planned levels | 60; 6 stages to every `core_clk` register, 10 to every `fill_clk` register |
+| clock skew within one clock | at most 25 ps at SS_aged | 23.8 ps |
+| port registers against their clock's mean arrival | within 30 ps | 11.1 ps |
+| clock wire below M6 above the leaves | 0 (open); at most release 1.3's 22.46 um | 21.12 um in 743 descents |
+| setup at SS_aged, aged view | at least +25.0 ps | +28.8 ps |
+| power at TT | below 111.98 mW | 110.05 mW |
+| cell area (`make utilization-check`) | below 9,155 um2, utilization 63% to 69% | 9,061.0 um2, 66.2% |
 | footprint (`make footprint-check`) | release 1.2's outline, pins, order, layers, macro row | no difference |
 
 ## Eight-lane derivative
@@ -100,36 +96,34 @@ schedule and tree* and *Power at its cause*), as goals in
 `cervera_me_l8` has the block's ports, clocks, modes, corners and locked
 limits at `LANES` = 8, with its own limits file for size and throughput.
 Its RTL was frozen at a53da39 and its outline derived from that synthesis
-(specification, *Eight-lane derivative*). Its layout figures are from the
-routed layout L17 and the sign-off command's runs on it (LS3, LS4, and
-the whole run LF1), its function figures from the bench and the draws
-(CI24, LM1 to LM9). It is not signed off: LF1 passed every group but the
-record, which needs the release's run with `--record`, not yet made.
+(specification, *Eight-lane derivative*). Its figures are from the whole
+run LF2 on its release layout RM4 and from the layout checks on RM4.
+It is signed off by LF2 (SIGNOFF PASS, 30 checks).
 
 | Target | Limit | `cervera_me_l8` |
 |---|---|---|
-| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +28.6 ps (LS3) |
-| hold at FF, unaged | slack >= 0 | +6.7 ps (LS3) |
-| data slew, capacitance | 120 ps, kit x 0.8 | no pin over (LS3) |
-| clock slew at every clock pin (`make l8-clock-slew-check`) | 60 ps | 59.8 ps at SS_aged (L17) |
-| clock skew within one clock | at most 25 ps | 21.0 ps (LS4) |
-| port registers against their clock's mean arrival | within 30 ps | 12.5 ps (LS3) |
-| clock wire below M6 above the leaves | 0 | 17.33 um in 604 descents (open, `tb/pending`) |
-| outline | 3:2 at 66%, die at most 19,565 um2 | 170.10 x 115.02 um, 67.2% (L17) |
-| SLVT share | at most 28% of cells | 16.7% (L17) |
-| static IR drop | 2% per rail | 1.66% (estimate, LF1) |
-| power in the workload at TT | none | 100.46 mW (estimate, LF1) |
-| DRC, LVS | no class beyond a stock block's | none; LVS passed (LF1) |
+| setup at SS_aged (aged view), func | 740 ps, slack >= 0 | +31.0 ps |
+| hold at FF, unaged | slack >= 0 | +5.8 ps |
+| data slew, capacitance | 120 ps, kit x 0.8 | no pin over |
+| clock slew at every clock pin (`make l8-clock-slew-check`) | 60 ps | 52.0 ps at SS_aged (RM4) |
+| clock skew within one clock | at most 25 ps | 21.2 ps |
+| port registers against their clock's mean arrival | within 30 ps | 14.2 ps |
+| clock wire below M6 above the leaves | 0; at most 29.8 nm a descent | 18.61 um in 592 descents, 31.4 nm each (open, `tb/pending`) |
+| outline | 3:2 at 66%, die at most 19,565 um2 | 170.10 x 115.02 um, 67.2% (RM4) |
+| SLVT share | at most 28% of cells | 17.7% (RM4) |
+| static IR drop | 2% per rail | 1.64% VDD, 1.66% VSS (estimate) |
+| power in the workload at TT | none | 100.42 mW (estimate) |
+| DRC, LVS | no class beyond a stock block's | none, on 44 windows; LVS passed |
 | candidate interval, latency | at most 128 and 160 cycles | 119.77, 145 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (LM9) |
-| coverage | 90% lines and branches | 100%, 100% (582 lines, 186 branches) |
-| size | about 50,000 cells (plan) | 31,952 synthesized, 44,931 routed (L11) |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 |
+| coverage | 90% lines and branches | 100%, 100% (577 lines, 185 branches) |
+| size | about 50,000 cells (plan) | 31,779 synthesized, 43,509 placed |
 
-Its own tree targets hold on L17: six stages to every `core_clk` register
+Its own tree targets hold on RM4: six stages to every `core_clk` register
 and ten to every `fill_clk` register, 59 buffers above the leaves (at most
-60) and 1,156 hold insertions (at most 1,500). The clock skew goal was met
-on the third tree of the record *Eight-lane closure (L11 to L14)*, after
-the crowded west rib segments were cut and their spine drivers relieved.
+60) and 1,180 hold insertions (at most 1,500). The fill port's registers
+stand in a placement fence by the fill pins, and the north rib's east half
+is cut in two (record *Layouts of the reset mend (RM1 to RM6)*).
 
 ## Hand-off
 
@@ -151,15 +145,18 @@ and does not apply to it.
 ## Verification
 
 The testbench checks the block against its reference model in twelve runs,
-which reached every line and branch of the RTL in SO12 and SO14 and pass
-on the synthesized and routed netlists. The mutant draws on releases 1.4
-and 1.5 caught 26 to 29 of 30 (SO12, MS10 to MS15, SO14). Three survivors
-have proofs that confine them to the core reset (PF1 to PF5), and the
-others are argued. The eight-lane derivative has draws of its own, whose
-one port-visible survivor is now caught and three others proved (LM1 to
-LM9, PF6 to PF8). [Verification](doc/verification.rst) gives the runs,
-the draws, every survivor with its reason, the proofs and what was not
-done.
+which reach every line and branch of the RTL at both lane counts and pass
+on the synthesized and routed netlists. One run powers the block up with
+`core_rst_n` alone, as do the random-start runs (power-up from starts 1 to
+8) and the four-state reset check, and each of them failed on the fill
+port before release 1.6 (record *Power-up with the core reset alone (PU1
+to PU10)*). The mutant draws on releases 1.4 to 1.6 caught 26 to 29 of 30
+(SO12, MS10 to MS19, SO14, SO15). Three survivors have proofs that
+confine them to the core reset (PF1 to PF5), and the others are argued.
+The eight-lane derivative has draws of its own, whose one port-visible
+survivor is now caught and three others proved (LM1 to LM9, PF6 to PF8).
+[Verification](doc/verification.rst) gives the runs, the draws, every
+survivor with its reason, the proofs and what was not done.
 
 ## RTL freeze
 
@@ -168,10 +165,11 @@ a53da39, and each outline follows from the synthesis measured then
 (specification, *RTL freeze* and *Eight-lane derivative*). An RTL change
 after freeze needs a reason from a report, a review or a failing test.
 Release 1.5 changed the block queue for the power goal. Release 1.6
-generalizes the engine and sequencer to both lane counts and leaves the
-16-lane netlist byte for byte as it was. The lock holds the two limits
-files. The 16-lane outline, pins, macro row and everything else that the
-SoC top sees stay release 1.2's.
+generalizes the engine and sequencer to both lane counts, which left the
+16-lane netlist byte for byte as it was, and changes the fill port's reset
+for the failing power-up above. The lock holds the two limits files. The
+16-lane outline, pins, macro row and everything else that the SoC top sees
+stay release 1.2's.
 
 ## Building
 
