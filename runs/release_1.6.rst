@@ -101,6 +101,19 @@ record                          error (no row)   written
 DRC ran on 44 of the die's 216 windows. LF1's figures are from its record
 *Eight-lane whole sign-off run on L17 (LF1)*.
 
+CI25
+----
+
+``.ci/run`` with HOME unset on a clean clone of commit 979aa82, whose
+design, flow and check files are those of LF2, passed all 37 steps in 45
+minutes, with LF2 running beside it for the first 25:
+
+.. code-block:: text
+
+   ci-cervera_me: 19 passed
+   ci-cervera_me_l8: 18 passed
+   ci: 37 passed, 0 failed
+
 Not run
 -------
 

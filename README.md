@@ -139,7 +139,7 @@ route trial (`make top-route`) and the model check (`make model-check`).
 
 `make l8-handoff` writes the derivative's views, named `cervera_me_l8`, and
 its abstract and models are committed under `handoff/cervera_me_l8/` from
-its layout L17. The footprint check holds release 1.2's 16-lane footprint
+its layout RM4. The footprint check holds release 1.2's 16-lane footprint
 and does not apply to it.
 
 ## Verification
@@ -183,8 +183,9 @@ flow at full size through routing with the routed layout gate, the early
 sign-off run, the floorplan checks, the equivalence proof of the routed
 netlist, the subpel seeds and the survivors' proofs, each check with its
 damaged input, and the aged-view checks once. The whole sign-off runs only
-in `make signoff`. `.ci/run` took 18 minutes on a clean clone of 0564171 with
-HOME unset (run CI24, 37 passed).
+in `make signoff`. `.ci/run` took 45 minutes on a clean clone of 979aa82
+with HOME unset, while the derivative's sign-off run LF2 shared the
+machine for its first half (run CI25, 37 passed).
 
 | Target | What it builds or checks |
 |---|---|
@@ -236,5 +237,5 @@ installed.
 | `tools/` | all that is specific to the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/`, `designs/` | the locked limits and sign-off configuration of each design, and the derivative's design file |
 | `doc/` | the specification, the interface, the design review, the integration notes, verification (`doc/verification.rst`) and releases (`doc/releases.rst`) |
-| `handoff/` | the LEF abstract and Liberty models that `make handoff` writes, for the SoC top: release 1.5's, release 1.2's under `handoff/release_1.2/` and the derivative's under `handoff/cervera_me_l8/` |
+| `handoff/` | the LEF abstract and Liberty models that `make handoff` writes, for the SoC top: release 1.6's, release 1.2's under `handoff/release_1.2/` and the derivative's under `handoff/cervera_me_l8/` |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
