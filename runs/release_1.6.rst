@@ -106,7 +106,8 @@ CI25
 
 ``.ci/run`` with HOME unset on a clean clone of commit 979aa82, whose
 design, flow and check files are those of LF2, passed all 37 steps in 45
-minutes, with LF2 running beside it for the first 25:
+minutes, with LF2 running beside it for the first 25, and rebuilt RM6 and
+RM4 byte for byte (md5 0f166cc5 and 486420ef):
 
 .. code-block:: text
 
