@@ -49,12 +49,10 @@ turned the first AND gate of the synthesized netlist into an OR, and the
 equivalence tool ended after its 1800 s budget with no answer (exit 2),
 which the target took as a refusal. Commit f68a2fc damages ``fill_tready``'s
 gate instead and takes only exit 1. EB1 and EB2 ran that target on the
-16-lane and eight-lane netlists of the release layouts:
-
-.. code-block:: text
-
-   [eqcheck] diagnosis: suspect: _080638_ (NAND2x1_ASAP7_75t_L) net fill_tready, should be the golden's fill_tready
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+16-lane and eight-lane netlists of the release layouts. In each the
+equivalence tool named ``fill_tready``'s gate as the point that differs and
+ended with its not-equivalent verdict (exit 1), in about four minutes. The
+tools page quotes its lines (``tools/README.rst``).
 
 LF2: the derivative
 -------------------
