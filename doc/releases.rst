@@ -1,11 +1,12 @@
 Releases
 ========
 
-Each release of Cervera-ME is one commit of this repository. It builds from
-that commit with ``make``, and ``make signoff`` rebuilds it from a clean
-checkout and runs the sign-off command, which gives SIGNOFF PASS, OPEN or
-FAIL. The release bars (``signoff run --release``) take no open item, so an
-item on the pending list fails them. The release table of the README gives
+Each release of Cervera-ME is one commit of this repository, and release
+1.6 one for each design. It builds from that commit with ``make``, and
+``make signoff`` rebuilds it from a clean checkout and runs the sign-off
+command, which gives SIGNOFF PASS, OPEN or FAIL. The release bars
+(``signoff run --release``) take no open item, so an item on the pending
+list fails them. The release table of the README gives
 the commit, the run and the verdict of each release.
 
 Releases 1.0 and 1.1
@@ -184,11 +185,14 @@ failing. The sign-off command passed 30 checks, the lock among them, and
 gave **SIGNOFF PASS** with setup at +28.8 ps, hold at +4.2 ps, clock skew
 23.8 ps and 110.05 mW in the workload. Its ``equiv-bad`` passed on an
 answerless end of the equivalence proof, and the stricter target of commit
-f68a2fc was run on its own (EB1, EB2). Run LF2 signed off the derivative on RM4 from a clean clone, brought
-from commit 85539b6 to 62bf125 after its own checks had stopped on a
-damaged-input script, with **SIGNOFF PASS**, 30 checks, setup at +31.0 ps,
-hold at +5.8 ps and clock skew 21.2 ps. The release bars were not
-run (record *Release 1.6 (SO15, LF2)*).
+f68a2fc was run on its own (EB1, EB2). Run LF3, ``make
+DESIGN=cervera_me_l8 THREADS=6 signoff SIGNOFF_FLAGS="-j 10 --record"`` on
+a clean clone of commit 5705f86, rebuilt the derivative's layout RM4 byte
+for byte, passed all 39 own checks with their damaged inputs failing, and
+signed off the derivative with **SIGNOFF PASS**, 30 checks, the lock among
+them, setup at +31.0 ps, hold at +5.8 ps, clock skew 21.2 ps and
+100.42 mW in the workload. The release bars were not run (record *Release
+1.6 (SO15, LF2, LF3)*).
 
 Open items
 ----------

@@ -455,4 +455,4 @@ the die's 247 windows a run. Runs DR8 to DR11 drew four more sets of 50 on
 release 1.3's GDS and passed, and whether their draws overlap is not known.
 No target runs the four-state check on a synthesized netlist. The sign-off
 command's gate-level runs passed on both designs' netlists of release 1.6
-(24 of 24 in SO15 and in LF2, record *Release 1.6 (SO15, LF2)*).
+(24 of 24 in SO15 and in LF3, record *Release 1.6 (SO15, LF2, LF3)*).

@@ -1,5 +1,5 @@
-Release 1.6 (SO15, LF2)
-=======================
+Release 1.6 (SO15, LF2, LF3)
+============================
 
 These runs sign off both designs of release 1.6 on the layouts of the
 reset mend, RM6 for the 16-lane block and RM4 for the derivative (record
@@ -113,9 +113,47 @@ RM4 byte for byte (md5 0f166cc5 and 486420ef):
    ci-cervera_me_l8: 18 passed
    ci: 37 passed, 0 failed
 
+LF3: the derivative in one run
+------------------------------
+
+LF2's own checks ran in parts across two commits, so the derivative had no
+single ``make signoff`` run. LF3 is that run: ``make DESIGN=cervera_me_l8
+THREADS=6 signoff SIGNOFF_FLAGS="-j 10 --record"`` on a clean clone of
+commit 5705f86 in ``/work/lf3``, with no build folder, alone on the
+machine, from 16:45 to 18:11 (86 minutes). Commit 5705f86 differs from
+62bf125 only in documents and ``runs/signoff.csv``, so its design, flow and
+check files are LF2's.
+
+The flow built the aged views and rebuilt RM4 byte for byte
+(``build/l8/pnr/12_final.odb`` md5 486420ef). All 39 own checks passed,
+each with its damaged input refused (``own-checks: 39 passed``; the
+derivative has no footprint check). The rebuilt hand-off LEF and the three
+Liberty models equal the committed ones (``cmp``, and the command's
+``rebuilt`` group). The sign-off command passed its 30 groups; some of
+its lines and its verdict:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  gatesim      24 of 24 items passed, 1960 s
+   PASS  drc          3 of 3 items passed, 1967 s
+   PASS  mutants      2 of 2 items passed, 2019 s
+   PASS  ir           2 of 2 items passed, 2022 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 759 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cervera_me_l8: 30 passed; not applicable: frozen, antenna, levels, record
+
+These figures equal LF2's: setup +31.0 ps at SS_aged, hold +5.8 ps at FF,
+clock skew 21.2 ps, port skew 14.2 ps, 100.42 mW in the workload at TT, IR
+drop 1.64% (VDD) and 1.66% (VSS), mutants 30 of 30 and 20 of 20, lines 577
+of 577 and branches 185 of 185. The 17 recorded figures were written equal
+to LF2's, so ``runs/signoff.csv`` is unchanged. DRC ran on 44 of the die's
+216 windows.
+
 Not run
 -------
 
 The release bars (``signoff run --release``) were not run on either build
-in this release, for lack of time. The derivative's whole own-check list did not run in one
-``make signoff`` call, as said above.
+in this release, for lack of time.

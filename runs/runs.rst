@@ -179,6 +179,7 @@ LF2    sign-off      +31.0      0.0       +5.8  0         0     12279     cerver
 EB1    own check                                                          equiv-bad of f68a2fc, 16 lanes: fill_tready NAND refused, exit 1
 EB2    own check                                                          equiv-bad of f68a2fc, cervera_me_l8: refused, exit 1
 CI25   ci                                                                 .ci/run, clean clone of 979aa82, RM6 and RM4 routed: 37 passed, 45 min
+LF3    sign-off      +31.0      0.0       +5.8  0         0     12279     cervera_me_l8, make signoff at 5705f86, RM4 rebuilt, 39 own checks: PASS, 30 checks
 =====  ============  =========  ========  ====  ========  ====  ========  ========================================
 
 From C1 on, hold is at FF in ps (stock fast views, both modes), setup at
@@ -235,6 +236,6 @@ the core reset alone (PU1 to PU10)* the reset runs and four-state checks of
 that power-up before and after the mend, and *Layouts of the reset mend
 (RM1 to RM6)* both designs' layouts of the mended RTL and the sign-off
 command's layout groups on them (RMS1 to RMS3), and *Release 1.6 (SO15,
-LF2)* the release's whole runs, the equivalence runs EB1 and EB2 and the
-CI run CI25. The final rows' slack and
+LF2, LF3)* the release's whole runs, the equivalence runs EB1 and EB2, the
+CI run CI25 and the derivative's single ``make signoff`` run LF3. The final rows' slack and
 hold are the flow's, the sign-off rows' the command's.

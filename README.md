@@ -30,7 +30,9 @@ Each release builds from its own commit with `make`, and
 rebuilt. Release 1.6 adds the eight-lane derivative and makes a core reset
 clear the fill side's load state, so that a power-up with `core_rst_n`
 alone brings both designs up from any start state (interface, *Resets*).
-Both designs were laid out again for it. The 16-lane block is signed off by run SO15 and the derivative by run LF2, both with SIGNOFF PASS.
+Both designs were laid out again for it. The 16-lane block is signed off
+by run SO15 and the derivative by run LF3, each one `make signoff` on a
+clean checkout with SIGNOFF PASS.
 
 | Release | Commit | Backed by (`make signoff` on a clean checkout) | What changed |
 |---|---|---|---|
@@ -40,7 +42,7 @@ Both designs were laid out again for it. The 16-lane block is signed off by run 
 | 1.3 | f7a6906 (layout of 1d4990c) | SO11: **SIGNOFF OPEN** on power; release bars failed on it (SR4) | ECO 1 in `rtl/`, clock trees built to plan, hold padded at its cause |
 | 1.4 | d2df9fc (layout of 1.3) | SO12: **SIGNOFF OPEN** on power | testbench checks for the review draws' survivors |
 | 1.5 | fd3af08 | SO14: **SIGNOFF PASS**, 30 checks, lock compared; release bars passed (SR5) | the block queue's clock gate (109.90 mW against 112.97 mW), tree outputs clear of the M5 straps, the model check on the models' own timer |
-| 1.6 | 26db7e2 (16 lanes), 62bf125 (derivative) | SO15 and LF2: **SIGNOFF PASS**, 30 checks each, lock compared; release bars not run | the eight-lane derivative `cervera_me_l8`; a core reset clears the fill side's load state; both designs laid out again |
+| 1.6 | 26db7e2 (16 lanes), 5705f86 (derivative) | SO15 and LF3: **SIGNOFF PASS**, 30 checks each, lock compared; release bars not run | the eight-lane derivative `cervera_me_l8`; a core reset clears the fill side's load state; both designs laid out again |
 
 Open items are rows of `tb/pending`. For the 16-lane block, clock wire
 below M6 above the leaves is 21.12 um in 743 descents, against a limit of 0
@@ -97,8 +99,8 @@ schedule and tree* and *Power at its cause*), as goals in
 limits at `LANES` = 8, with its own limits file for size and throughput.
 Its RTL was frozen at a53da39 and its outline derived from that synthesis
 (specification, *Eight-lane derivative*). Its figures are from the whole
-run LF2 on its release layout RM4 and from the layout checks on RM4.
-It is signed off by LF2 (SIGNOFF PASS, 30 checks).
+run LF3 on its release layout RM4 and from the layout checks on RM4.
+It is signed off by LF3 (SIGNOFF PASS, 30 checks).
 
 | Target | Limit | `cervera_me_l8` |
 |---|---|---|
